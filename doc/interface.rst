@@ -331,6 +331,11 @@ Packet rules
   tell a new packet from the rest of one cut by the reset. The host resends a
   packet that was answered with ``DROPPED``. The first packet after every
   reset is answered so.
+* The ``START`` check walks the schedule entries in order and stops at the
+  first faulty entry, whose number is the response's argument. Within an
+  entry it checks the fields (``BAD_ENTRY``), then the weight
+  (``OVER_BUDGET``), then the running total of intervals (``LOG_OVERFLOW``).
+  ``BAD_COUNT`` is checked before any entry and has argument 0.
 * ``START`` and ``STOP`` take effect when the response is queued. ``START``
   answers only after the schedule check (at most 300 cycles).
 * A ``READ_MEM`` of the result log during a run waits while the result logger

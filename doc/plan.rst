@@ -72,8 +72,9 @@ Each bank has a 32-bit ring-generator PRPG. Its next state is
 
    s'_i = s_{(i+1) \bmod 32} \oplus (s_0 \text{ if } i \in \{0, 1, 21\})
 
-which runs through all 2\ :sup:`32` - 1 non-zero states (characteristic
-polynomial x\ :sup:`32` + x\ :sup:`22` + x\ :sup:`2` + x + 1). A phase
+which runs through all 2\ :sup:`32` - 1 non-zero states. Its recurrence
+polynomial is x\ :sup:`32` + x\ :sup:`22` + x\ :sup:`2` + x + 1, the
+reciprocal of its transition matrix's characteristic polynomial. A phase
 shifter makes the bank's 64 channel bits, channel j from three PRPG bits:
 
 .. math::
