@@ -96,10 +96,12 @@ Top ports
 Every functional output is driven straight from a register, and every
 functional input except ``dom<d>_capture_ack`` goes straight into one.
 ``rsp_ready`` goes only to the load enable of the response output register,
-because a sender must know in the same cycle whether its word was taken. While
-``rst_n`` is low, and until the logic behind a port has left reset, ``cfg_ready``
-and ``rsp_valid`` are low and ``dom<d>_scan_en`` and ``dom<d>_capture_req`` are
-low. ``dom<d>_chan_out`` carries no meaning while ``dom<d>_scan_en`` is low.
+because a sender must know in the same cycle whether its word was taken. The
+reset passes two register stages before it reaches the units, so from the
+third edge after ``rst_n`` falls until the logic behind a port has left reset,
+``cfg_ready`` and ``rsp_valid`` are low and ``dom<d>_scan_en`` and
+``dom<d>_capture_req`` are low. Words taken in the two cycles before belong to
+the stretch that is dropped after the reset. ``dom<d>_chan_out`` carries no meaning while ``dom<d>_scan_en`` is low.
 
 Domain ports
 ------------
@@ -331,11 +333,14 @@ Packet rules
   tell a new packet from the rest of one cut by the reset. The host resends a
   packet that was answered with ``DROPPED``. The first packet after every
   reset is answered so.
-* The ``START`` check walks the schedule entries in order and stops at the
-  first faulty entry, whose number is the response's argument. Within an
-  entry it checks the fields (``BAD_ENTRY``), then the weight
-  (``OVER_BUDGET``), then the running total of intervals (``LOG_OVERFLOW``).
-  ``BAD_COUNT`` is checked before any entry and has argument 0.
+* The ``START`` check runs one check over every entry before the next:
+  ``BAD_COUNT``, then ``BAD_ENTRY``, ``OVER_BUDGET`` and ``LOG_OVERFLOW``. The
+  argument is the first entry that fails the check, for ``LOG_OVERFLOW`` the
+  entry at which the running total of intervals first exceeds 256, and 0 for
+  ``BAD_COUNT``.
+* A ``WRITE_REG`` writes its register when its data word arrives, so a
+  too-long ``WRITE_REG`` has written a valid value when it is answered with
+  ``BAD_LENGTH``.
 * ``START`` and ``STOP`` take effect when the response is queued. ``START``
   answers only after the schedule check (at most 300 cycles).
 * A ``READ_MEM`` of the result log during a run waits while the result logger

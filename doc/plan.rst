@@ -202,7 +202,9 @@ edge. With conversions enabled the interface starts a conversion on the
 selected input, waits for ``valid``, stores the code in ``MONITOR_STATUS``
 and starts the next. After reset it starts none for 64 ``mon_clk`` cycles, so
 that a conversion begun before the reset ends unseen. The datasheet gives no
-conversion time, so 32 ``mon_clk`` cycles is taken as the longest.
+conversion time, so 32 ``mon_clk`` cycles is taken as the longest, and a
+conversion still unanswered after 40 is given up so that the interface cannot
+hang.
 
 Resets
 ------

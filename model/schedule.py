@@ -99,19 +99,23 @@ def entry_is_bad(entry, chain_lengths):
 def start_check(table, count, budget, chain_lengths):
     """Status and argument of the START response for the schedule table words.
 
-    The check walks the entries in order and stops at the first faulty one.
-    Within an entry the fields come first, then the weight, then the running
-    total of intervals against the result log.
+    Each check runs over every entry before the next check starts, so a bad
+    field anywhere is reported ahead of a weight over the budget.
     """
     if count == 0 or count > MAX_ENTRIES:
         return BAD_COUNT, 0
-    total = 0
-    for number in range(count):
-        entry = Entry.from_words(table[2 * number], table[2 * number + 1])
+    entries = [Entry.from_words(table[2 * e], table[2 * e + 1]) for e in range(count)]
+
+    for number, entry in enumerate(entries):
         if entry_is_bad(entry, chain_lengths):
             return BAD_ENTRY, number
+
+    for number, entry in enumerate(entries):
         if entry.weight > budget:
             return OVER_BUDGET, number
+
+    total = 0
+    for number, entry in enumerate(entries):
         total += entry.intervals
         if total > LOG_WORDS:
             return LOG_OVERFLOW, number

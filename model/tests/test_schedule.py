@@ -70,8 +70,8 @@ def test_check_order():
     over = Entry(0, 0, 48, 12, 1)
     bad = Entry(1, 0, 0, 0, 1)
     good = Entry(2, 0, 48, 0, 1)
-    # the first faulty entry is reported, fields before weight within it
-    assert check([over, good, bad], budget=10) == (OVER_BUDGET, 0)
+    # a bad field anywhere is reported before a weight over the budget
+    assert check([over, good, bad], budget=10) == (BAD_ENTRY, 2)
     assert check([good, bad, over], budget=10) == (BAD_ENTRY, 1)
     assert check([good, over, over], budget=10) == (OVER_BUDGET, 1)
     assert check([Entry(1, 0, 0, 12, 1)], budget=10) == (BAD_ENTRY, 0)
