@@ -1,0 +1,125 @@
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := place-engine
+
+BUILD ?= build
+THREADS ?= 8
+KIT_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+export KIT_DIR THREADS
+
+include tools/tools.mk
+
+# A stamp holds the hashes of a stage's inputs and is written only when they change, so a stage
+# reruns for a change of content and never for a change of date alone.
+define stamp
+@mkdir -p $(@D)
+@{ echo "KIT_DIR=$(KIT_DIR)"; sha256sum $(filter-out FORCE,$^); } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FORCE:
+.PHONY: FORCE
+
+FLOW_COMMON := $(wildcard flow/common/*.tcl)
+SCAN := flow/scan/masters.tcl flow/scan/swap.tcl flow/scan/stitch.tcl
+
+# domain test engine
+ENGINE := $(BUILD)/lbist_engine
+ENGINE_JSON := designs/lbist_engine.json
+ENGINE_RTL ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ENGINE_JSON))
+ENGINE_SDC := constraints/lbist_engine.func.sdc
+ENGINE_FLOW := flow/lbist_engine
+
+$(ENGINE)/stamps/synth: $(ENGINE_RTL) $(ENGINE_SDC) tools/synth.tcl FORCE
+	$(stamp)
+
+$(ENGINE)/1_synth.v: $(ENGINE)/stamps/synth
+	@test -n "$(ENGINE_RTL)" || { echo "$(ENGINE_JSON) lists no RTL files"; exit 1; }
+	rm -rf $(ENGINE)/synth && mkdir -p $(ENGINE)/logs
+	$(call synthesize,lbist_engine,$(ENGINE_RTL),$(ENGINE_SDC),$@,$(ENGINE)/synth) 2>&1 | tee $(ENGINE)/logs/1_synth.log
+
+$(ENGINE)/stamps/floorplan: $(ENGINE)/1_synth.v $(ENGINE_SDC) $(FLOW_COMMON) $(SCAN) \
+    $(ENGINE_FLOW)/setup.tcl $(ENGINE_FLOW)/floorplan.tcl $(ENGINE_FLOW)/pins.tcl FORCE
+	$(stamp)
+
+$(ENGINE)/2_floorplan.odb: $(ENGINE)/stamps/floorplan
+	$(call layout,$(ENGINE_FLOW)/floorplan.tcl,$(ENGINE),$(ENGINE)/1_synth.v,$(ENGINE_SDC)) 2>&1 | tee $(ENGINE)/logs/2_floorplan.log
+
+$(ENGINE)/stamps/pdn: $(ENGINE)/2_floorplan.odb $(FLOW_COMMON) $(ENGINE_FLOW)/setup.tcl $(ENGINE_FLOW)/pdn.tcl FORCE
+	$(stamp)
+
+$(ENGINE)/3_pdn.odb: $(ENGINE)/stamps/pdn
+	$(call layout,$(ENGINE_FLOW)/pdn.tcl,$(ENGINE),,$(ENGINE_SDC)) 2>&1 | tee $(ENGINE)/logs/3_pdn.log
+
+$(ENGINE)/stamps/place_global: $(ENGINE)/3_pdn.odb $(FLOW_COMMON) $(SCAN) $(ENGINE_FLOW)/setup.tcl $(ENGINE_FLOW)/place.tcl FORCE
+	$(stamp)
+
+$(ENGINE)/4_place_global.odb: $(ENGINE)/stamps/place_global
+	$(call layout,$(ENGINE_FLOW)/place.tcl,$(ENGINE),,$(ENGINE_SDC)) 2>&1 | tee $(ENGINE)/logs/4_place_global.log
+
+$(ENGINE)/stamps/place: $(ENGINE)/4_place_global.odb $(FLOW_COMMON) $(ENGINE_FLOW)/setup.tcl $(ENGINE_FLOW)/repair.tcl FORCE
+	$(stamp)
+
+$(ENGINE)/5_place.odb: $(ENGINE)/stamps/place
+	$(call layout,$(ENGINE_FLOW)/repair.tcl,$(ENGINE),,$(ENGINE_SDC)) 2>&1 | tee $(ENGINE)/logs/5_place.log
+
+runs/pictures/lbist_engine_placed.png: $(ENGINE)/5_place.odb flow/common/picture.tcl
+	mkdir -p $(@D)
+	PICTURE_DEF=$(ENGINE)/5_place.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/common/picture.tcl
+
+.PHONY: synth-engine floorplan-engine pdn-engine place-global-engine place-engine picture-engine
+synth-engine: $(ENGINE)/1_synth.v
+floorplan-engine: $(ENGINE)/2_floorplan.odb
+pdn-engine: $(ENGINE)/3_pdn.odb
+place-global-engine: $(ENGINE)/4_place_global.odb
+place-engine: $(ENGINE)/5_place.odb
+picture-engine: runs/pictures/lbist_engine_placed.png
+
+# floorplan and scan targets, on the detailed placement by default and on the global one in CI
+ENGINE_CHECK_DEF ?= $(ENGINE)/5_place.def
+.PHONY: check-floorplan-engine test-check-floorplan
+check-floorplan-engine: $(ENGINE_CHECK_DEF:.def=.odb)
+	python3 scripts/check_floorplan.py --def $(ENGINE_CHECK_DEF) --lef $(KIT_DIR)/lef/sg13g2_stdcell.lef --settings $(ENGINE_FLOW)
+
+# the check must reject a broken placement and name each fault planted in it
+test-check-floorplan:
+	mkdir -p $(BUILD)
+	if python3 scripts/check_floorplan.py --def tests/cases/check_floorplan/broken.def \
+	    --lef $(KIT_DIR)/lef/sg13g2_stdcell.lef --settings tests/cases/check_floorplan > $(BUILD)/check_floorplan_broken.txt; then \
+	  echo "the floorplan check passed a broken placement"; exit 1; fi
+	while read -r fault; do \
+	  grep -qF "FAIL $$fault" $(BUILD)/check_floorplan_broken.txt || { echo "the floorplan check missed: $$fault"; exit 1; }; \
+	done < tests/cases/check_floorplan/expected.txt
+	echo "the floorplan check rejects the broken placement for each planted fault"
+
+# each check of the flow must stop a design that breaks it
+.PHONY: test-flow-checks
+test-flow-checks: $(ENGINE)/4_place_global.odb
+	$(call layout,tests/cases/flow_checks/run.tcl,$(ENGINE),,$(ENGINE_SDC)) 2>&1 | tee $(ENGINE)/logs/test_flow_checks.log
+
+# equivalence of the last netlist of the CI flow with the RTL, in functional mode
+.PHONY: equivalence-engine
+equivalence-engine: $(ENGINE)/4_place_global.odb
+	$(call equivalence,lbist_engine,$(ENGINE_RTL),$(ENGINE)/4_place_global.v,$(ENGINE)/synth/stages,$(ENGINE)/equivalence,dft_scan_out,dft_scan_en: 0)
+
+# constraints and taps of the placed engine against its limits
+.PHONY: early-engine
+early-engine: $(ENGINE)/4_place_global.odb
+	signoff run signoff/lbist_engine.toml --early $(ENGINE)/4_place_global.def --out $(BUILD)/signoff/lbist_engine.early
+
+# CI: synthesis and the flow through global placement with its checks, then equivalence and the early sign-off
+CI_FLOW := place-global-engine test-flow-checks test-check-floorplan equivalence-engine early-engine
+.PHONY: ci-flow
+ci-flow:
+	$(MAKE) $(CI_FLOW)
+	$(MAKE) check-floorplan-engine ENGINE_CHECK_DEF=$(ENGINE)/4_place_global.def
+
+CLEAN := $(ENGINE) $(BUILD)/signoff/lbist_engine.early
+
+# The top level adds its own stages, and may append to CI_FLOW and CLEAN.
+include flow/lbist_top/top.mk
+
+.PHONY: clean
+clean:
+	rm -rf $(CLEAN)

@@ -1,0 +1,44 @@
+set ::flow_common [file dirname [file normalize [info script]]]
+
+# stage files live in $::env(FLOW_OUT), named by stage
+proc stage_file {stage suffix} {
+  return [file join $::env(FLOW_OUT) $stage.$suffix]
+}
+
+proc read_constraints {sdc} {
+  utl::teeStringBegin
+  read_sdc $sdc
+  set text [utl::teeStringEnd]
+  set warnings [regexp -all -inline -line {^(?:\[WARNING |Warning: )[^\n]*} $text]
+  if {[llength $warnings]} {
+    error "constraints $sdc: [llength $warnings] warnings, each taken as an error:\n[join $warnings \n]"
+  }
+}
+
+proc load_stage {stage} {
+  source $::flow_common/libs.tcl
+  read_db [stage_file $stage odb]
+  read_constraints $::env(FLOW_SDC)
+  source $::flow_common/rc.tcl
+}
+
+proc save_stage {stage} {
+  write_db [stage_file $stage odb]
+  write_def [stage_file $stage def]
+}
+
+proc report_stage {stage} {
+  set report [stage_file $stage rpt]
+  report_design_area > $report
+  report_cell_usage >> $report
+  foreach {title side} {setup -max hold -min} {
+    set channel [open $report a]
+    puts $channel "\n$title"
+    close $channel
+    report_worst_slack $side -digits 3 >> $report
+    report_tns $side -digits 3 >> $report
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+  report_checks -path_delay max -group_path_count 5 -format end >> $report
+  report_checks -path_delay max -fields {slew capacitance fanout} >> $report
+}

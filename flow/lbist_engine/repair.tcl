@@ -1,0 +1,26 @@
+source $::env(FLOW_DIR)/common/stage.tcl
+source $::env(FLOW_DIR)/common/checks.tcl
+source $::env(FLOW_DIR)/lbist_engine/setup.tcl
+load_stage 4_place_global
+estimate_parasitics -placement
+
+# a buffer at every port; dft_scan_en, held by case analysis, needs its own
+buffer_ports -inputs -outputs
+insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects [get_ports dft_scan_en]] \
+  -buffer_name scan_enable_port_buffer -net_name scan_enable
+
+# neighbouring ties merge, and the scan enable, held by case analysis, gets its tree too
+repair_design -case_ports
+global_connect
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+global_connect
+
+check_placement
+check_constrained
+check_supplies
+report_stage 5_place
+save_stage 5_place

@@ -1,0 +1,99 @@
+# top level: engines and the monitor as placed blocks, SRAMs from the kit
+TOP := $(BUILD)/lbist_top
+TOP_JSON := design.json
+TOP_RTL ?= $(if $(wildcard $(TOP_JSON)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_JSON)))
+TOP_SDC := constraints/lbist_top.func.sdc
+TOP_FLOW := flow/lbist_top
+
+# views of the blocks: the engine's come from its own flow unless given elsewhere
+ENGINE_VIEWS ?= $(ENGINE)
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TOP_SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+TOP_SLOW_LIBS := $(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) \
+  $(ENGINE_VIEWS)/lbist_engine_slow.lib views/vt_monitor_slow.lib
+TOP_VIEWS := $(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/lef/$(sram).lef $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,$(SRAM_DIR)/lib/$(sram)_$(corner).lib)) \
+  $(ENGINE_VIEWS)/lbist_engine.lef $(foreach corner,slow typ fast,$(ENGINE_VIEWS)/lbist_engine_$(corner).lib) \
+  views/vt_monitor.lef $(foreach corner,slow typ fast,views/vt_monitor_$(corner).lib)
+TOP_BOXES := lbist_engine vt_monitor
+
+export ENGINE_VIEWS
+
+$(TOP)/stamps/synth: $(TOP_RTL) $(TOP_SDC) $(TOP_SLOW_LIBS) tools/synth.tcl FORCE
+	$(stamp)
+
+$(TOP)/1_synth.v: $(TOP)/stamps/synth
+	@test -n "$(TOP_RTL)" || { echo "$(TOP_JSON) lists no RTL files"; exit 1; }
+	rm -rf $(TOP)/synth && mkdir -p $(TOP)/logs
+	SYNTH_LIBS="$(TOP_SLOW_LIBS)" SYNTH_BLACKBOXES="$(TOP_BOXES)" \
+	  $(call synthesize,lbist_top,$(TOP_RTL),$(TOP_SDC),$@,$(TOP)/synth) 2>&1 | tee $(TOP)/logs/1_synth.log
+
+$(TOP)/stamps/floorplan: $(TOP)/1_synth.v $(TOP_SDC) $(TOP_VIEWS) $(FLOW_COMMON) $(SCAN) \
+    $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pins.tcl FORCE
+	$(stamp)
+
+$(TOP)/2_floorplan.odb: $(TOP)/stamps/floorplan
+	mkdir -p $(TOP)/logs
+	$(call layout,$(TOP_FLOW)/floorplan.tcl,$(TOP),$(TOP)/1_synth.v,$(TOP_SDC)) 2>&1 | tee $(TOP)/logs/2_floorplan.log
+
+$(TOP)/stamps/pdn: $(TOP)/2_floorplan.odb $(TOP_VIEWS) $(FLOW_COMMON) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/pdn.tcl FORCE
+	$(stamp)
+
+$(TOP)/3_pdn.odb: $(TOP)/stamps/pdn
+	$(call layout,$(TOP_FLOW)/pdn.tcl,$(TOP),,$(TOP_SDC)) 2>&1 | tee $(TOP)/logs/3_pdn.log
+
+$(TOP)/stamps/place_global: $(TOP)/3_pdn.odb $(TOP_VIEWS) $(FLOW_COMMON) flow/scan/masters.tcl \
+    $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/place.tcl $(TOP_FLOW)/stitch.tcl FORCE
+	$(stamp)
+
+$(TOP)/4_place_global.odb: $(TOP)/stamps/place_global
+	$(call layout,$(TOP_FLOW)/place.tcl,$(TOP),,$(TOP_SDC)) 2>&1 | tee $(TOP)/logs/4_place_global.log
+
+$(TOP)/stamps/place: $(TOP)/4_place_global.odb $(TOP_VIEWS) $(FLOW_COMMON) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/repair.tcl FORCE
+	$(stamp)
+
+$(TOP)/5_place.odb: $(TOP)/stamps/place
+	$(call layout,$(TOP_FLOW)/repair.tcl,$(TOP),,$(TOP_SDC)) 2>&1 | tee $(TOP)/logs/5_place.log
+
+runs/pictures/lbist_top_placed.png: $(TOP)/5_place.odb $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/picture.tcl
+	mkdir -p $(@D)
+	FLOW_DIR=flow PICTURE_DEF=$(TOP)/5_place.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit $(TOP_FLOW)/picture.tcl
+
+.PHONY: synth-top floorplan-top pdn-top place-global-top place-top picture-top
+synth-top: $(TOP)/1_synth.v
+floorplan-top: $(TOP)/2_floorplan.odb
+pdn-top: $(TOP)/3_pdn.odb
+place-global-top: $(TOP)/4_place_global.odb
+place-top: $(TOP)/5_place.odb
+picture-top: runs/pictures/lbist_top_placed.png
+
+# floorplan and scan targets, on the detailed placement by default and on the global one in CI
+TOP_CHECK_DEF ?= $(TOP)/5_place.def
+TOP_CHECK_LEFS := $(KIT_DIR)/lef/sg13g2_stdcell.lef $(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/lef/$(sram).lef) views/vt_monitor.lef
+.PHONY: check-floorplan-top test-check-floorplan-top
+check-floorplan-top: $(TOP_CHECK_DEF:.def=.odb)
+	python3 scripts/check_floorplan_top.py --def $(TOP_CHECK_DEF) --settings $(TOP_FLOW) \
+	  $(foreach lef,$(TOP_CHECK_LEFS) $(ENGINE_VIEWS)/lbist_engine.lef,--lef $(lef))
+
+# the check must reject a broken floorplan and name each fault planted in it
+test-check-floorplan-top:
+	mkdir -p $(BUILD)
+	python3 tests/cases/check_floorplan_top/broken.py > $(BUILD)/check_floorplan_top_broken.def
+	if python3 scripts/check_floorplan_top.py --def $(BUILD)/check_floorplan_top_broken.def \
+	    --settings tests/cases/check_floorplan_top \
+	    $(foreach lef,$(TOP_CHECK_LEFS) tests/cases/check_floorplan_top/lbist_engine.lef,--lef $(lef)) \
+	    > $(BUILD)/check_floorplan_top_broken.txt; then \
+	  echo "the top's floorplan check passed a broken floorplan"; exit 1; fi
+	while read -r fault; do \
+	  grep -qF "FAIL $$fault" $(BUILD)/check_floorplan_top_broken.txt || { echo "the top's floorplan check missed: $$fault"; exit 1; }; \
+	done < tests/cases/check_floorplan_top/expected.txt
+	echo "the top's floorplan check rejects the broken floorplan for each planted fault"
+
+# constraints of the placed top against its limits
+.PHONY: early-top
+early-top: $(TOP)/4_place_global.odb
+	signoff run signoff/lbist_top.toml --early $(TOP)/4_place_global.def -D engine_views=$(ENGINE_VIEWS) \
+	  --out $(BUILD)/signoff/lbist_top.early
+
+CI_FLOW += test-check-floorplan-top
+CLEAN += $(TOP) $(BUILD)/signoff/lbist_top.early
