@@ -1,0 +1,61 @@
+{
+  "top": "lbist_top",
+  "files": [
+    "rtl/top_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/engine_bank.sv",
+    "rtl/engine_control.sv",
+    "rtl/engine_record_buffer.sv",
+    "rtl/lbist_engine.sv",
+    "rtl/lbist_top.sv",
+    "rtl/record_ram.sv",
+    "rtl/sram_capture.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/table_ram.sv",
+    "rtl/top_host_bridge.sv",
+    "rtl/top_monitor_if.sv",
+    "rtl/top_packet_decoder.sv",
+    "rtl/top_record_loader.sv",
+    "rtl/top_registers.sv",
+    "rtl/top_response_output.sv",
+    "rtl/top_result_logger.sv",
+    "rtl/top_retiming_station.sv",
+    "rtl/top_scheduler.sv",
+    "rtl/top_start_check.sv",
+    "rtl/top_table_port.sv",
+    "rtl/vt_monitor.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": null,
+  "spec": "doc/plan.rst",
+  "model": "model/engine.py",
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "vt_monitor"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/lbist_top/setup.tcl",
+    "sdc": [
+      "constraints/lbist_top.func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,182 @@
+source $::env(FLOW_DIR)/common/stage.tcl
+source $::env(FLOW_DIR)/common/checks.tcl
+source $::env(FLOW_DIR)/lbist_top/setup.tcl
+load_top_stage 3_pdn
+source $::env(FLOW_DIR)/scan/masters.tcl
+
+set block [ord::get_db_block]
+set flops [dict values $scan_masters]
+set site_width 0.48
+set row_height 3.78
+set core [$block getCoreArea]
+set core_x0 [ord::dbu_to_microns [$core xMin]]
+set core_y0 [ord::dbu_to_microns [$core yMin]]
+set core_x1 [ord::dbu_to_microns [$core xMax]]
+set core_y1 [ord::dbu_to_microns [$core yMax]]
+foreach row [$block getRows] {
+  set row_orient([lindex [$row getOrigin] 1]) [$row getOrient]
+}
+
+proc is_buffer {inst} { string match sg13g2_buf_* [[$inst getMaster] getName] }
+
+# the flop whose data pin a net reaches, through buffers and at most $gates other gates
+proc register_after {net gates} {
+  if {$net eq "NULL"} { return {} }
+  foreach sink [$net getITerms] {
+    if {[$sink isOutputSignal]} continue
+    set inst [$sink getInst]
+    if {[[$inst getMaster] getName] in $::flops} {
+      if {[[$sink getMTerm] getName] eq "D"} { return $inst }
+      continue
+    }
+    if {[[$inst getMaster] isBlock]} continue
+    set buffer [is_buffer $inst]
+    if {!$buffer && $gates == 0} continue
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal]} continue
+      set flop [register_after [$output getNet] [expr {$buffer ? $gates : $gates - 1}]]
+      if {$flop ne ""} { return $flop }
+    }
+  }
+  return {}
+}
+
+# the flop that drives a net, back through buffers
+proc register_before {net} {
+  while {$net ne "NULL"} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return {} }
+    if {[[$driver getMaster] getName] in $::flops} { return $driver }
+    if {![is_buffer $driver]} { return {} }
+    set net [[$driver findITerm A] getNet]
+  }
+  return {}
+}
+
+# Cells in up to $depth rows beside an edge, rows = 1 above it or -1 below it, each as near to its target x as the rows
+# allow within x0 to x1; targets are {x instance} pairs. Where the east end has no room left, the targets are drawn in
+# towards the west end by a growing share of a cell width and the rows are filled again. The cells stay fixed through
+# global placement.
+proc place_in_rows {targets edge rows depth x0 x1} {
+  set first [expr {$rows > 0 ? ceil(($edge - $::core_y0) / $::row_height - 1e-6) : floor(($edge - $::core_y0) / $::row_height + 1e-6) - 1}]
+  set row_ys {}
+  for {set k 0} {$k < $depth} {incr k} {
+    lappend row_ys [expr {$::core_y0 + ($first + $rows * $k) * $::row_height}]
+  }
+  set targets [lsort -real -index 0 $targets]
+  set low [lindex $targets 0 0]
+  set high [lindex $targets end 0]
+  set width [ord::dbu_to_microns [[[lindex $targets 0 1] getMaster] getWidth]]
+  foreach draw [lmap share {0.0 0.25 0.5 1.0 2.0} { expr {$share * $width} }] {
+    set scale [expr {$high > $low ? ($high - $low - $draw) / ($high - $low) : 1.0}]
+    set cursor [lrepeat [llength $row_ys] $x0]
+    set places {}
+    foreach target $targets {
+      lassign $target target_x inst
+      set target_x [expr {$low + ($target_x - $low) * $scale}]
+      set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+      set best {}
+      for {set k 0} {$k < [llength $row_ys]} {incr k} {
+        set x [expr {max($target_x - $width / 2, [lindex $cursor $k])}]
+        set x [expr {ceil(($x - $::core_x0) / $::site_width - 1e-6) * $::site_width + $::core_x0}]
+        if {$x + $width > $x1} continue
+        set cost [expr {abs($x + $width / 2 - $target_x) + $k * $::row_height / 2}]
+        if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $k $x] }
+      }
+      if {$best eq ""} break
+      lassign $best cost k x
+      lset cursor $k [expr {$x + $width}]
+      lappend places [list $inst $x [lindex $row_ys $k] [lindex $target 0] $width]
+    }
+    if {[llength $places] == [llength $targets]} break
+  }
+  if {[llength $places] != [llength $targets]} { error "place: no room in the rows beside $edge um" }
+
+  set farthest 0.0
+  foreach place $places {
+    lassign $place inst x row_y target_x width
+    $inst setOrient $::row_orient([ord::microns_to_dbu $row_y])
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $row_y]
+    $inst setPlacementStatus FIRM
+    set farthest [expr {max($farthest, abs($row_y + ($rows > 0 ? 0 : $::row_height) - $edge) + abs($x + $width / 2 - $target_x))}]
+  }
+  return $farthest
+}
+
+# one tie cell for each constant pin, which the placer then puts beside it, rather than buffer trees from shared ones
+repair_tie_fanout sg13g2_tiehi/L_HI
+repair_tie_fanout sg13g2_tielo/L_LO
+
+# SRAM capture registers in the rows next to each SRAM's pin edge, under their data pins
+set fixed {}
+foreach sram [$block getInsts] {
+  if {[[$sram getMaster] getName] ni [list $record_sram $table_sram]} continue
+  set targets {}
+  foreach iterm [$sram getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]]} continue
+    set flop [register_after [$iterm getNet] 1]
+    if {$flop eq ""} { error "place: [$sram getName]/[[$iterm getMTerm] getName] reaches no capture register" }
+    lappend targets [list [ord::dbu_to_microns [lindex [$iterm getAvgXY] 1]] $flop]
+  }
+  set box [$sram getBBox]
+  if {[$sram getOrient] eq "MX"} {
+    set farthest [place_in_rows $targets [ord::dbu_to_microns [$box yMax]] 1 8 $core_x0 $core_x1]
+  } else {
+    set farthest [place_in_rows $targets [ord::dbu_to_microns [$box yMin]] -1 8 $core_x0 $core_x1]
+  }
+  if {$farthest > $capture_reach} {
+    error [format "place: a capture register of %s lies %.1f um from its pin" [$sram getName] $farthest]
+  }
+  puts [format "place: %d capture registers of %s, the farthest %.1f um from its pin" [llength $targets] [$sram getName] $farthest]
+  lappend fixed {*}[lmap target $targets { lindex $target 1 }]
+}
+
+# retiming stations in the strip rows under their domain's pins, each synchronizer's second stage beside its first
+set monitor [[find_macro vt_monitor *u_monitor] getBBox]
+set keepout_x0 [expr {[ord::dbu_to_microns [$monitor xMin]] - $monitor_keepout}]
+set keepout_x1 [expr {[ord::dbu_to_microns [$monitor xMax]] + $monitor_keepout}]
+set centre [expr {($core_x0 + $core_x1) / 2}]
+foreach {domain edge rows x0 x1} [list \
+    0 $core_y1 -1 $core_x0 [expr {$centre - $engine_gap / 4}] \
+    1 $core_y1 -1 [expr {$centre + $engine_gap / 4}] $core_x1 \
+    2 $core_y0 1 $core_x0 $keepout_x0 \
+    3 $core_y0 1 $keepout_x1 $core_x1] {
+  set targets {}
+  foreach bterm [$block getBTerms] {
+    if {![string match dom${domain}_* [$bterm getName]]} continue
+    set x [ord::dbu_to_microns [lindex [$bterm getFirstPinLocation] 1]]
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      set flop [register_before [$bterm getNet]]
+    } else {
+      set flop [register_after [$bterm getNet] 0]
+    }
+    if {$flop eq ""} { error "place: port [$bterm getName] has no register" }
+    lappend targets [list $x $flop]
+    if {[$bterm getName] eq "dom${domain}_capture_ack"} {
+      set second [register_after [[$flop findITerm Q] getNet] 0]
+      if {$second eq ""} { error "place: the synchronizer at [$bterm getName] has no second stage" }
+      lappend targets [list [expr {$x + 0.01}] $second]
+    }
+  }
+  set farthest [place_in_rows $targets $edge $rows 24 $x0 $x1]
+  puts [format "place: %d retiming registers of domain %d, the farthest %.1f um from its pin" [llength $targets] $domain $farthest]
+  lappend fixed {*}[lmap target $targets { lindex $target 1 }]
+}
+
+global_placement -timing_driven -density $place_density
+
+# the registers placed by hand are free again for legalizing around the repairs
+foreach flop $fixed { $flop setPlacementStatus PLACED }
+
+# chains follow the first placement
+source $::env(FLOW_DIR)/lbist_top/stitch.tcl
+global_connect
+
+check_constrained
+check_macros
+check_supplies -floorplanning
+save_stage 4_place_global
+write_verilog [stage_file 4_place_global v]
