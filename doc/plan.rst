@@ -70,7 +70,7 @@ Each bank has a 32-bit ring-generator PRPG. Its next state is
 
 .. math::
 
-   s'_i = s_{(i+1) \bmod 32} \oplus (s_0 \text{ if } i \in \{0, 1, 21\})
+   s'_i = s_{(i+1) \mathrm{mod} 32} \oplus (s_0 \text{ if } i \in \{0, 1, 21\})
 
 which runs through all 2\ :sup:`32` - 1 non-zero states. Its recurrence
 polynomial is x\ :sup:`32` + x\ :sup:`22` + x\ :sup:`2` + x + 1, the
@@ -80,8 +80,8 @@ shifter makes the bank's 64 channel bits, channel j from three PRPG bits:
 .. math::
 
    o_j = s_{t_0} \oplus s_{t_1} \oplus s_{t_2},\quad
-   t_0 = j \bmod 32,\ h = \lfloor j / 32 \rfloor,\ 
-   t_1 = (t_0 + 9 + 2h) \bmod 32,\ t_2 = (t_0 + 20 + 5h) \bmod 32
+   t_0 = j \mathrm{mod} 32,\ h = \lfloor j / 32 \rfloor,\ 
+   t_1 = (t_0 + 9 + 2h) \mathrm{mod} 32,\ t_2 = (t_0 + 20 + 5h) \mathrm{mod} 32
 
 The k-th shift of an interval (k from 0) drives the phase shifter's output of
 the PRPG state after k steps from the seed. The PRPG steps once for each
@@ -132,12 +132,8 @@ At a pattern boundary the engine waits only for the capture handshake. At an
 interval boundary it also loads the PRPGs, which takes one cycle. The switch
 costs extra idle cycles only when a record word is late. The load bus brings
 one word a cycle, four cycles after the request, and a record has 20 words,
-so with D = 2 a switch stays within 4 idle cycles as long as an interval lasts
-at least T_min cycles, where T_min is given in chapter Derived sizes below.
-A shorter interval is limited by the load bus: each switch then waits about
-the difference between 20 plus the load latency and the interval's length.
-With D = 1 the next record can only be loaded after the window closes, and a
-switch costs about 24 idle cycles.
+so at D = 2 an interval can last no less than 20 cycles in steady state. The
+figures are derived in chapter Derived sizes.
 
 Capture handshake
 ~~~~~~~~~~~~~~~~~
@@ -206,6 +202,279 @@ conversion time, so 32 ``mon_clk`` cycles is taken as the longest, and a
 conversion still unanswered after 40 is given up so that the interface cannot
 hang.
 
+Derived sizes
+-------------
+
+Handshake and switch
+~~~~~~~~~~~~~~~~~~~~
+
+Let a and b be the ``clk`` edges that the domain's controller takes to raise
+and to lower its acknowledge after the request reaches the domain's port (at
+least 1 each). From the scan enable register of a pattern's last shift at
+edge t, the request register rises at t+2, the acknowledge is in the engine's
+input register at t+6+a, the request falls at t+7+a, the low acknowledge is
+seen at t+11+a+b and the next shift's scan enable register rises at t+12+a+b.
+An ordinary pattern boundary therefore has h = 11 + a + b idle cycles, 13 at
+the fastest acknowledge. The seed load of a new interval takes place during
+the handshake, so an interval boundary costs the same when the next record is
+in.
+
+An interval lasts T = P(L + h) cycles. At D = 2 the extra idle cycles at a
+switch are max(0, 20 - T), because the load bus brings the record's 20 words
+at one word a cycle and the second slot hides the load latency. A switch stays
+within 4 idle cycles for T of 16 cycles or more, which every interval with
+P of 2 or more meets, and an interval of one pattern with L + h of 16 or more.
+The shortest such interval at the fastest acknowledge is L = 3, P = 1. A
+shorter interval costs 20 - T idle cycles at every switch, 6 for L = 1, P = 1.
+With P = 1 a second bound, 2T of at least L + 34, adds at most half a cycle a
+switch near L = 7.
+
+At D = 1 the mask and signature words of the next record can only be asked
+for once the current window closes. Each switch then costs 23 - a - b extra
+cycles with P = 1, and with P of 2 or more the boundary between patterns 0
+and 1 costs 18 - a - b, so D = 1 misses the 4-cycle limit at every ordinary
+acknowledge. D = 3 gives the same switches as D = 2, since the load bus and
+not the buffer is the limit, and is not used.
+
+After the acknowledge wait, the first shift follows ``ctl_start`` at the
+engine's port by 14 cycles: four seed words at five cycles of load latency,
+the seed load and one cycle to set up.
+
+Timing budget
+-------------
+
+The period is 8.695 ns at the slow corner, with 0.26 ns of setup uncertainty,
+5% derates on cells and nets, and scan flops and clock gates in place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - path
+     - budget
+   * - record SRAM read
+     - 6.42 to 6.73 ns from clock to data (the kit's slow Liberty over its
+       slew and load table) into a capture register within 50 um of the
+       pins. With 0.34 ns of setup and the late derate, 1.35 ns remain, and
+       the SRAM's clock may arrive up to 0.3 ns early.
+   * - schedule and result SRAM read
+     - 5.13 to 5.44 ns, about 2.7 ns remain
+   * - monitor outputs
+     - 6.0 ns after a ``mon_clk`` edge, which follows ``clk`` by the divider
+       flop (about 0.4 ns) and its tree, captured one ``clk`` cycle later
+       beside the monitor: about 1.1 ns remain
+   * - monitor inputs
+     - 3.0 ns of setup before the next ``mon_clk`` edge; at the fast corner
+       the 1.0 ns hold needs about 1.2 ns of delay cells on the three nets
+   * - load bus
+     - SRAM capture register, one pipeline register in the channel, the
+       engine's input register; each hop one cycle, the longest (domain 2's
+       second SRAM) about 1.2 mm
+   * - channels
+     - engine register, about 100 um, retiming register, port with 4.4 ns
+       outside
+   * - packets
+     - input register and skid buffer at the west edge, 3.5 ns outside
+
+Engine port budgets
+~~~~~~~~~~~~~~~~~~~
+
+Every functional port of the engine is registered at its edge, so its
+budgets follow from wire length. Inside the engine an output takes at most
+0.79 ns (clock to output of the scan flop and the port buffer) and an input
+0.83 ns (port buffer, wire and setup). Outside, a channel runs about 100 um
+to the retiming strip and needs about 0.7 ns with the strip register and
+0.3 ns of skew, and the load, control and result ports run up to about
+700 um along the inner edge from the SRAM channel, about 1.5 ns buffered.
+The engine keeps about a third of the usable 8.435 ns, three to four times
+what its edge registers need.
+
+.. list-table::
+   :header-rows: 1
+
+   * - engine ports
+     - input delay (ns)
+     - output delay (ns)
+   * - ``chan_in``, ``chan_out``, ``dom_*``
+     - 0 to 5.5
+     - 0 to 5.5
+   * - ``rst_n``
+     - 0 to 5.5
+     -
+   * - ``load_*``, ``ctl_*``, ``res_*``, scan data in ``func``
+     - 0 to 5.0
+     - 0 to 5.0
+   * - every port in ``shift``
+     - 0 to 30% of 20 ns
+     - 0 to 30% of 20 ns
+
+Budgets count from the mean clock arrival at the registers. The driver is
+sg13g2_buf_4 on every input, and the loads are 20 fF on the outer edge's
+outputs and 10 fF on the inner edge's.
+
+Floorplan
+---------
+
+The die is 2,820 um by 2,020 um (1.40 to 1). Its width is set by the SRAM
+rows, which span 2,434 um and leave about 370 um at the west end for the
+packet decoder beside the west pins. Its height is the sum of the bands, from
+south to north:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - band
+     - height (um)
+     - content and sizing
+   * - south strip
+     - 115
+     - retiming stations of domains 2 and 3, port buffers, the monitor at the
+       center
+   * - south engines
+     - 485
+     - ``u_engine2`` (west) and ``u_engine3`` (east), mirrored about x, 40 um
+       apart
+   * - south channel
+     - 60
+     - capture registers of row S, load pipeline for domains 2 and 3
+   * - SRAM row S
+     - 192
+     - ``u_record_ram4``, ``u_record_ram6``, ``u_record_ram7``, pins south;
+       the SRAM is 191.34 um high
+   * - SRAM row M
+     - 212
+     - ``u_record_ram5``, ``u_schedule_ram``, ``u_result_ram``,
+       ``u_record_ram3``, pins north, back to back with row S
+   * - central channel
+     - 100
+     - scheduler, logger, registers, start check, capture registers of row M
+   * - SRAM row N
+     - 192
+     - ``u_record_ram0``, ``u_record_ram1``, ``u_record_ram2``, pins north,
+       40 um between them
+   * - north channel
+     - 60
+     - capture registers of row N, load pipeline for domains 0 and 1
+   * - north engines
+     - 485
+     - ``u_engine0`` (west) and ``u_engine1`` (east), 40 um apart
+   * - north strip
+     - 115
+     - retiming stations of domains 0 and 1, port buffers
+
+The kit's SRAMs have every signal pin on one edge, so row S stands R0 with
+pins south and rows N and M stand MX with pins north, bit order running west
+to east. Row M holds 2,402 um of macros, so no bus crosses it. Domain 2's
+second SRAM stands at its west end and its bus runs west out of the row and
+south through the free west end; domain 1's second SRAM stands at its east
+end and its bus runs north through the 40 um gap between row N's center and
+east SRAMs.
+
+Engine outline
+~~~~~~~~~~~~~~
+
+The engine keeps the 485 um band height, and its width follows from its cell
+area with scan flops at 62% utilization: 1,261 um at ``BUFFER_DEPTH`` 2 (the
+plan's 1,380 um came from an estimate of 0.42 mm2 of cells; the synthesized
+netlist with scan flops has 0.38 mm2). Its 1,024 channel pins and the scan
+enable and capture pins stand on its outer edge in channel order, alternating
+between Metal2 and Metal4; the other ports stand on its inner edge with
+``clk`` and ``rst_n`` at the center.
+
+Strips
+~~~~~~
+
+Each strip holds 2,052 retiming registers and four synchronizer flops. As
+scan flops of 63.5 um2 they take 130,300 um2, which at 62% fills 75 um of the
+north strip's 2,800 um and 81.5 um of the 2,580 um that the south strip keeps
+beside the monitor and its keep-out. Port buffers, antenna cells and clock
+leaves add about 20 um, so 95 and 101 um of the 115 um are needed. The flow
+places each port's register under its pin before global placement.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - span (um)
+     - pitch (um)
+   * - north, domain 0
+     - 1,027
+     - over ``u_engine0``
+     - 1.33
+   * - north, domain 1
+     - 1,027
+     - over ``u_engine1``
+     - 1.33
+   * - south, domain 2
+     - 1,027
+     - west end to 9.6 um before the monitor's keep-out
+     - 1.24
+   * - south, domain 3
+     - 1,027
+     - 9.6 um after the keep-out to the east end
+     - 1.24
+   * - west
+     - 105
+     - 787 to 1,224, ``clk`` at mid-height
+     - 4.20
+
+Channel pins are on Metal4, two or three tracks apart, so that Metal2 stays
+free for the strip's cells. Each domain's pins run west to east in channel
+order, the out and in pins of a channel side by side, with its scan enable
+and capture pins after channel 511.
+
+Monitor
+~~~~~~~
+
+The monitor (180 um by 60 um) stands against the south edge at the center,
+with a 20 um placement keep-out and a routing blockage over it on every signal
+layer. ``VDDA`` enters on a TopMetal2 pin at the south edge below it.
+
+Clocking
+--------
+
+``clk`` enters on the west edge at mid-height and runs on a trunk to the
+center of the central channel, from where a balanced tree feeds the engines,
+the SRAMs, the channel logic and both strips. The top's tree allows for each
+engine's insertion delay, as its timing views give it, so that the retiming
+registers and the engines' edge registers are clocked together. ``mon_clk``
+is the divider's high bit and drives only the monitor. It is defined at the
+monitor's clock pin as a clock generated from ``clk`` divided by 4, so that
+the tree builder is not asked to build a tree from a register's output.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - signal layers
+     - supply layers
+     - static IR drop
+   * - ``lbist_engine``
+     - Metal1 to Metal4
+     - Metal1 rails, vertical Metal4 straps (0.84 um every 100.8 um), Metal5
+       straps (4 um every 60.48 um) as pins
+     - at most 1.0% (12 mV)
+   * - ``lbist_top``
+     - Metal1 to TopMetal1
+     - TopMetal1 straps upright and TopMetal2 straps across (4 um, VDD and
+       VSS every 80 um), Metal5 macro grids over the SRAMs' Metal4 pins
+     - at most 2.0% (24 mV), also on ``VDDA``
+
+The two levels' drops add, so the 3% per rail is shared as 1% in the engine
+and 2% in the top. The TopMetal2 straps stay 4 um wide, under the 5 um at
+which the kit's wide-line spacing applies. The first TopMetal2 strap is
+``VSS`` over the monitor's ``VSS`` pin, so that no ``VDD`` strap crosses the
+monitor. ``VDDA`` runs 15.8 um on TopMetal2 from its pin to the monitor's,
+0.06 ohm and 0.1 mV at 2 mA.
+
 Resets
 ------
 
@@ -258,8 +527,8 @@ interface reference says, with this capture function for chain c and flop q
 
 .. math::
 
-   v'_{c,q} = v_{c,q} \oplus v_{(c+1) \bmod 512,\,q} \oplus
-   (v_{(c+5) \bmod 512,\,(q+1) \bmod L} \wedge v_{(c+9) \bmod 512,\,q})
+   v'_{c,q} = v_{c,q} \oplus v_{(c+1) \mathrm{mod} 512,\,q} \oplus
+   (v_{(c+5) \mathrm{mod} 512,\,(q+1) \mathrm{mod} L} \wedge v_{(c+9) \mathrm{mod} 512,\,q})
 
 Channels c with (37c + d) mod 64 = 0 of domain d are X sources: their
 captured values are random, and every record masks them. A fault is a single
