@@ -64,16 +64,31 @@ $(ENGINE)/stamps/place: $(ENGINE)/4_place_global.odb $(FLOW_COMMON) $(ENGINE_FLO
 $(ENGINE)/5_place.odb: $(ENGINE)/stamps/place
 	$(call layout,$(ENGINE_FLOW)/repair.tcl,$(ENGINE),,$(ENGINE_SDC)) 2>&1 | tee $(ENGINE)/logs/5_place.log
 
+# views for the top: the abstract, and each corner's timing model in a session of its own
+ENGINE_CORNERS := slow typ fast
+ENGINE_VIEWS_OUT := $(ENGINE)/lbist_engine.lef $(foreach corner,$(ENGINE_CORNERS),$(ENGINE)/lbist_engine_$(corner).lib)
+
+$(ENGINE)/stamps/views: $(ENGINE)/5_place.odb $(ENGINE_SDC) $(FLOW_COMMON) $(ENGINE_FLOW)/setup.tcl \
+    $(ENGINE_FLOW)/abstract.tcl $(ENGINE_FLOW)/timing_view.tcl FORCE
+	$(stamp)
+
+$(ENGINE)/lbist_engine.lef: $(ENGINE)/stamps/views
+	$(call layout,$(ENGINE_FLOW)/abstract.tcl,$(ENGINE),,$(ENGINE_SDC)) 2>&1 | tee $(ENGINE)/logs/6_abstract.log
+
+$(ENGINE)/lbist_engine_%.lib: $(ENGINE)/stamps/views
+	VIEW_CORNER=$* $(call layout,$(ENGINE_FLOW)/timing_view.tcl,$(ENGINE),,$(ENGINE_SDC)) 2>&1 | tee $(ENGINE)/logs/6_timing_view_$*.log
+
 runs/pictures/lbist_engine_placed.png: $(ENGINE)/5_place.odb flow/common/picture.tcl
 	mkdir -p $(@D)
 	PICTURE_DEF=$(ENGINE)/5_place.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/common/picture.tcl
 
-.PHONY: synth-engine floorplan-engine pdn-engine place-global-engine place-engine picture-engine
+.PHONY: synth-engine floorplan-engine pdn-engine place-global-engine place-engine views-engine picture-engine
 synth-engine: $(ENGINE)/1_synth.v
 floorplan-engine: $(ENGINE)/2_floorplan.odb
 pdn-engine: $(ENGINE)/3_pdn.odb
 place-global-engine: $(ENGINE)/4_place_global.odb
 place-engine: $(ENGINE)/5_place.odb
+views-engine: $(ENGINE_VIEWS_OUT)
 picture-engine: runs/pictures/lbist_engine_placed.png
 
 # floorplan and scan targets, on the detailed placement by default and on the global one in CI
@@ -119,6 +134,14 @@ CLEAN := $(ENGINE) $(BUILD)/signoff/lbist_engine.early
 
 # The top level adds its own stages, and may append to CI_FLOW and CLEAN.
 include flow/lbist_top/top.mk
+
+# CI of the top, which CI does not place: the engine through placement and its views, the top's synthesis on them, the
+# early sign-off of the top's netlist and the test of the top's floorplan check
+.PHONY: ci-top
+ci-top:
+	$(MAKE) views-engine synth-top test-check-floorplan-top
+	signoff run signoff/lbist_top.toml --early $(TOP)/1_synth.v -D engine_views=$(ENGINE_VIEWS) \
+	  --out $(BUILD)/signoff/lbist_top.early
 
 .PHONY: clean
 clean:

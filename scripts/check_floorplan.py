@@ -33,9 +33,9 @@ class Def:
         self.components = {}
         for name, master, x, y in re.findall(r"^\s*- (\S+) (\S+) [^;]*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)",
                                              section(text, "COMPONENTS"), re.M):
-            self.components[name] = (master, float(x) / self.units, float(y) / self.units)
+            self.components[unescape(name)] = (master, float(x) / self.units, float(y) / self.units)
         unplaced = re.findall(r"^\s*- (\S+) \S+ ;", section(text, "COMPONENTS"), re.M)
-        self.unplaced = unplaced
+        self.unplaced = [unescape(name) for name in unplaced]
         self.pins = {}
         for block in re.split(r"\n\s*- ", section(text, "PINS"))[1:]:
             name = block.split()[0]
@@ -48,7 +48,7 @@ class Def:
         self.wiring = {}
         for block in re.split(r"\n\s*- ", section(text, "NETS"))[1:]:
             name = block.split()[0]
-            self.nets[name] = re.findall(r"\( (\S+) (\S+) \)", block.split("+")[0])
+            self.nets[name] = [(unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", block.split("+")[0])]
             self.wiring[name] = set(re.findall(r"(?:ROUTED|NEW) (\S+)", block))
         self.special = {}
         for block in re.split(r"\n\s*- ", section(text, "SPECIALNETS"))[1:]:
@@ -64,6 +64,25 @@ class Def:
                     y1 = y0 if y1 == "*" else y1
                     shapes.append((layer, float(width) / self.units, float(x0), float(y0), float(x1), float(y1)))
             self.special[name] = shapes
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def fnmatch_regex(pattern):
+    """A flow pattern as a regular expression: * and ? as in Tcl, brackets and escaped characters literal."""
+    out = ""
+    index = 0
+    while index < len(pattern):
+        char = pattern[index]
+        if char == "\\" and index + 1 < len(pattern):
+            out += re.escape(pattern[index + 1])
+            index += 2
+            continue
+        out += ".*" if char == "*" else "." if char == "?" else re.escape(char)
+        index += 1
+    return out
 
 
 def section(text, name):
@@ -238,7 +257,7 @@ def check_chains(design, setting, faults):
     for name in plain[:1]:
         faults.append(f"scan: {len(plain)} flops are no scan flops, such as {name}")
     port_net = {pin: net for net, connections in design.nets.items() for inst, pin in connections if inst == "PIN"}
-    first_stages = setting.get("scan_sync_first", "").strip("{}").split()
+    first_stages = [re.compile(fnmatch_regex(pattern)) for pattern in setting.get("scan_sync_first", "").strip("{}").split()]
     lengths = []
     chained = set()
     for chain in range(CHAINS):
@@ -260,7 +279,7 @@ def check_chains(design, setting, faults):
             if ends:
                 if ends[0] != f"dft_scan_out[{chain}]":
                     faults.append(f"scan: chain {chain} ends at {ends[0]}")
-                if last and any(re.fullmatch(pattern.replace("*", ".*"), last) for pattern in first_stages):
+                if last and any(pattern.fullmatch(last) for pattern in first_stages):
                     faults.append(f"scan: chain {chain} ends on the synchronizer stage {last}")
                 break
             last = flops[0]

@@ -51,12 +51,14 @@ proc place_macro_at {inst x y orient} {
 proc macro_width {master} { ord::dbu_to_microns [[[ord::get_db] findMaster $master] getWidth] }
 proc macro_height {master} { ord::dbu_to_microns [[[ord::get_db] findMaster $master] getHeight] }
 
-# engines: outer edge (north in the abstract) against the strips, so the south pair is mirrored about x
+# engines: outer edge (north in the abstract) against the strips, so the south pair is mirrored about x; each pair
+# stands with its gap on the die's centre line, so that each domain's pins lie in its own half of the edge
 set engine_width [macro_width lbist_engine]
-set engine_east_x [expr {$core_x0 + $engine_width + $engine_gap}]
-place_macro_at [find_macro lbist_engine *u_engine0] $core_x0 $band_bottom(north_engines) R0
+set engine_west_x [expr {floor(($die_width / 2 - $engine_gap / 2 - $engine_width) / 0.48) * 0.48}]
+set engine_east_x [expr {floor(($engine_west_x + $engine_width + $engine_gap) / 0.48) * 0.48}]
+place_macro_at [find_macro lbist_engine *u_engine0] $engine_west_x $band_bottom(north_engines) R0
 place_macro_at [find_macro lbist_engine *u_engine1] $engine_east_x $band_bottom(north_engines) R0
-place_macro_at [find_macro lbist_engine *u_engine2] $core_x0 $band_bottom(south_engines) MX
+place_macro_at [find_macro lbist_engine *u_engine2] $engine_west_x $band_bottom(south_engines) MX
 place_macro_at [find_macro lbist_engine *u_engine3] $engine_east_x $band_bottom(south_engines) MX
 
 # SRAM rows end at the core's east edge; pins lie on the abstract's south edge, so MX turns them north

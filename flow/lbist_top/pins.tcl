@@ -24,9 +24,8 @@ proc place_domain_pins {domain y x0 x1} {
 }
 
 # north: domain 0 over u_engine0, domain 1 over u_engine1
-set engine_west_x1 [expr {$core_x0 + $engine_width}]
-place_domain_pins 0 $die_height [expr {$core_x0 + $pin_margin}] [expr {$engine_west_x1 - $pin_margin}]
-place_domain_pins 1 $die_height [expr {$engine_east_x + $pin_margin}] [expr {$core_x1 - $pin_margin}]
+place_domain_pins 0 $die_height [expr {$engine_west_x + $pin_margin}] [expr {$engine_west_x + $engine_width - $pin_margin}]
+place_domain_pins 1 $die_height [expr {$engine_east_x + $pin_margin}] [expr {$engine_east_x + $engine_width - $pin_margin}]
 
 # south: domains 2 and 3 end and start outside the monitor's keep-out
 place_domain_pins 2 0 [expr {$core_x0 + $pin_margin}] [expr {$monitor_x0 - $monitor_keepout - $pin_margin}]

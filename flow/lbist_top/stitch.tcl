@@ -29,17 +29,31 @@ proc scan_take {iterm_or_bterm} {
   }
 }
 
-# a synchronizer's first stage travels with the flop that it feeds, so that no chain ends on it; names are matched
-# without the escapes that the netlist gives their brackets
+# whether a net reaches a block's input, through buffers and inverters
+proc scan_reaches_block {net} {
+  if {$net eq "NULL"} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} { return 1 }
+    foreach {prefix output} {sg13g2_buf_ X sg13g2_inv_ Y} {
+      if {[string match $prefix* [$master getName]] && [scan_reaches_block [[[$iterm getInst] findITerm $output] getNet]]} { return 1 }
+    }
+  }
+  return 0
+}
+
+# a synchronizer's first stage travels with the flop that it feeds, so that no chain ends on it
 set followers {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $scan_cells} continue
   set name [$inst getName]
   foreach pattern $scan_sync_first {
-    if {![string match $pattern [string map {\\ {}} $name]]} continue
+    if {![scan_name_matches $pattern $name]} continue
     set loads {}
     foreach iterm [[scan_output_net $inst Q] getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D"} { lappend loads [$iterm getInst] }
+      if {[[[$iterm getInst] getMaster] getName] ni $scan_cells} continue
+      if {[[$iterm getMTerm] getName] eq "D"} { lappend loads [$iterm getInst] }
     }
     if {[llength $loads] != 1} { error "scan: synchronizer stage $name feeds [llength $loads] flops" }
     dict set followers $name [lindex $loads 0]
@@ -83,6 +97,19 @@ foreach {half first_domain} {north 0 south 2} {
       }
       set upward [expr {!$upward}]
     }
+
+    # An engine's timing model cannot tell that two of its inputs switch as one, so the flop that enters its chain
+    # must drive no other input of a block: the last flop in the order that drives none, and is no synchronizer
+    # stage, moves to the end.
+    set index [expr {[llength $order] - 1}]
+    while {$index >= 0} {
+      set inst [lindex $order $index]
+      if {![scan_reaches_block [[$inst findITerm Q] getNet]] && ![dict exists $followers [$inst getName]] \
+          && [$inst getName] ni $taken} break
+      incr index -1
+    }
+    if {$index < 0} { error "scan: every flop of chain $chain drives a block" }
+    set order [concat [lreplace $order $index $index] [list $inst]]
 
     set port [$block findBTerm "dft_scan_in\[$chain\]"]
     if {$port eq "NULL"} { error "scan: no port dft_scan_in\[$chain\]" }

@@ -91,9 +91,9 @@ test-check-floorplan-top:
 
 # constraints of the placed top against its limits
 .PHONY: early-top
-early-top: $(TOP)/4_place_global.odb
-	signoff run signoff/lbist_top.toml --early $(TOP)/4_place_global.def -D engine_views=$(ENGINE_VIEWS) \
-	  --out $(BUILD)/signoff/lbist_top.early
+early-top: $(TOP)/5_place.odb
+	signoff run signoff/lbist_top.toml --early $(TOP)/5_place.def -D engine_views=$(ENGINE_VIEWS) \
+	  --out $(BUILD)/signoff/lbist_top.placed.early
 
 CI_FLOW += test-check-floorplan-top
-CLEAN += $(TOP) $(BUILD)/signoff/lbist_top.early
+CLEAN += $(TOP) $(BUILD)/signoff/lbist_top.early $(BUILD)/signoff/lbist_top.placed.early

@@ -40,10 +40,11 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $scan_cells} continue
   set name [$inst getName]
   foreach pattern $scan_sync_first {
-    if {![string match $pattern $name]} continue
+    if {![scan_name_matches $pattern $name]} continue
     set loads {}
     foreach iterm [[scan_output_net $inst] getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D"} { lappend loads [$iterm getInst] }
+      if {[[[$iterm getInst] getMaster] getName] ni $scan_cells} continue
+      if {[[$iterm getMTerm] getName] eq "D"} { lappend loads [$iterm getInst] }
     }
     if {[llength $loads] != 1} { error "scan: synchronizer stage $name feeds [llength $loads] flops" }
     dict set followers $name [lindex $loads 0]

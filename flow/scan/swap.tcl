@@ -12,7 +12,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set excluded 0
   foreach pattern $scan_exclude {
-    if {[string match $pattern $name]} { set excluded 1 }
+    if {[scan_name_matches $pattern $name]} { set excluded 1 }
   }
   if {$excluded} continue
 

@@ -9,7 +9,7 @@ ROW ROW_1 CoreSite 4800 7560 FS DO 100 BY 1 STEP 480 0 ;
 COMPONENTS 6 ;
     - flop0 sg13g2_sdfrbpq_1 + PLACED ( 4800 3780 ) N ;
     - flop1 sg13g2_sdfrbpq_1 + PLACED ( 12000 3780 ) N ;
-    - flop2 sg13g2_sdfrbpq_1 + PLACED ( 19200 3780 ) N ;
+    - u_sync.sync_q\[0\]$_DFF_P_ sg13g2_sdfrbpq_1 + PLACED ( 19200 3780 ) N ;
     - flop3 sg13g2_sdfrbpq_1 + PLACED ( 4800 7560 ) FS ;
     - flop4 sg13g2_dfrbpq_1 + PLACED ( 12000 7560 ) FS ;
     - enable_buffer sg13g2_buf_2 + SOURCE TIMING + PLACED ( 19200 7560 ) FS ;
@@ -109,16 +109,16 @@ SPECIALNETS 2 ;
 END SPECIALNETS
 NETS 12 ;
     - dft_scan_en ( PIN dft_scan_en ) ( enable_buffer A ) + USE SIGNAL ;
-    - scan_enable ( enable_buffer X ) ( flop0 SCE ) ( flop1 SCE ) ( flop2 SCE ) ( flop3 SCE ) ( flop4 D ) + USE SIGNAL ;
+    - scan_enable ( enable_buffer X ) ( flop0 SCE ) ( flop1 SCE ) ( u_sync.sync_q\[0\]$_DFF_P_ SCE ) ( flop3 SCE ) ( flop4 D ) + USE SIGNAL ;
     - dft_scan_in[0] ( PIN dft_scan_in[0] ) ( flop0 SCD ) + USE SIGNAL ;
     - dft_scan_out[0] ( PIN dft_scan_out[0] ) ( flop0 Q ) + USE SIGNAL ;
     - dft_scan_in[1] ( PIN dft_scan_in[1] ) ( flop1 SCD ) + USE SIGNAL ;
-    - flop1_q ( flop1 Q ) ( flop2 SCD ) + USE SIGNAL ;
-    - dft_scan_out[1] ( PIN dft_scan_out[1] ) ( flop2 Q ) + USE SIGNAL ;
+    - flop1_q ( flop1 Q ) ( u_sync.sync_q\[0\]$_DFF_P_ SCD ) + USE SIGNAL ;
+    - dft_scan_out[1] ( PIN dft_scan_out[1] ) ( u_sync.sync_q\[0\]$_DFF_P_ Q ) + USE SIGNAL ;
     - dft_scan_in[2] ( PIN dft_scan_in[2] ) ( flop3 SCD ) + USE SIGNAL ;
     - dft_scan_out[2] ( PIN dft_scan_out[2] ) ( flop3 Q ) + USE SIGNAL ;
     - dft_scan_in[3] ( PIN dft_scan_in[3] ) ( PIN dft_scan_out[3] ) + USE SIGNAL ;
-    - clk ( PIN clk ) ( flop0 CLK ) ( flop1 CLK ) ( flop2 CLK ) ( flop3 CLK ) ( flop4 CLK ) + USE CLOCK ;
+    - clk ( PIN clk ) ( flop0 CLK ) ( flop1 CLK ) ( u_sync.sync_q\[0\]$_DFF_P_ CLK ) ( flop3 CLK ) ( flop4 CLK ) + USE CLOCK ;
     - rst_n ( PIN rst_n ) ( flop4 RESET_B ) + USE SIGNAL ;
 END NETS
 END DESIGN

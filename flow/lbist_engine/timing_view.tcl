@@ -1,0 +1,29 @@
+source $::env(FLOW_DIR)/common/stage.tcl
+source $::env(FLOW_DIR)/lbist_engine/setup.tcl
+source $::env(FLOW_DIR)/common/lef.tcl
+
+# One corner a session: with several corners loaded, every view takes the slow corner's clock to output.
+set corner $::env(VIEW_CORNER)
+set library [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+define_corners $corner
+read_liberty -corner $corner $::env(KIT_DIR)/lib/sg13g2_stdcell_$library.lib
+read_db [stage_file 5_place odb]
+
+# The model is written from the functional constraints without the port drivers, which would be counted into every
+# arc, the clock's too. The top adds its own.
+set source [open $::env(FLOW_SDC)]
+set kept {}
+foreach line [split [read $source] \n] {
+  if {[regexp {^\s*set_driving_cell\M} $line]} continue
+  lappend kept $line
+}
+close $source
+set sdc [stage_file ${design}_$corner sdc]
+set target [open $sdc w]
+puts $target [join $kept \n]
+close $target
+read_constraints $sdc
+source $::env(FLOW_DIR)/common/rc.tcl
+estimate_parasitics -placement
+
+write_timing_model -corner $corner -library_name ${design}_$corner [file join $::env(FLOW_OUT) ${design}_$corner.lib]
