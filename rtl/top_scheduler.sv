@@ -217,7 +217,7 @@ module top_scheduler (
     end
   end
 
-  assign launch = launch_ready_q && !stopping_q && !halt_q;
+  assign launch = launch_ready_q && run_active_q && !stopping_q && !halt_q;
 
   logic [3:0] launch_domain;
   assign launch_domain = launch ? 4'd1 << candidate_domain : 4'd0;
