@@ -38,7 +38,32 @@
     "active": "low",
     "sync": true
   },
-  "bench": null,
+  "bench": {
+    "top": "lbist_top_tb",
+    "files": [
+      "tb/vt_monitor_stimulus_pkg.sv",
+      "tb/top_bench_pkg.sv",
+      "tb/top_domain.sv",
+      "tb/lbist_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tb/vectors"
+    ],
+    "seconds": 10,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=alarm +seed=2",
+      "+test=resets +seed=3",
+      "+test=random_start +seed=4 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=packets +seed=5",
+      "+test=faults +seed=6",
+      "+test=refusals +seed=7",
+      "+test=timeout +seed=8",
+      "+test=shortest +seed=9"
+    ]
+  },
   "spec": "doc/plan.rst",
   "model": "model/engine.py",
   "macros": [

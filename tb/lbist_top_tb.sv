@@ -1,0 +1,1684 @@
+`timescale 1ns / 1ps
+
+module lbist_top_tb;
+
+  import top_bench_pkg::*;
+
+  localparam int VECTOR_WORDS = 8192;
+  localparam logic [63:0] VECTOR_MAGIC = 64'h4C42_5645_0000_0001;
+  localparam int MAX_RECORDS = 192;
+
+  // early ends an entry may take
+  localparam int END_NORMAL = 0;
+  localparam int END_TIMEOUT = 1;
+  localparam int END_MAY_STOP = 2;
+
+  logic clk;
+  logic rst_n;
+  logic cfg_valid;
+  logic cfg_ready;
+  logic cfg_last;
+  logic [31:0] cfg_data;
+  logic rsp_valid;
+  logic rsp_ready;
+  logic rsp_last;
+  logic [31:0] rsp_data;
+  logic [511:0] dom0_chan_out;
+  logic [511:0] dom0_chan_in;
+  logic dom0_scan_en;
+  logic dom0_capture_req;
+  logic dom0_capture_ack;
+  logic [511:0] dom1_chan_out;
+  logic [511:0] dom1_chan_in;
+  logic dom1_scan_en;
+  logic dom1_capture_req;
+  logic dom1_capture_ack;
+  logic [511:0] dom2_chan_out;
+  logic [511:0] dom2_chan_in;
+  logic dom2_scan_en;
+  logic dom2_capture_req;
+  logic dom2_capture_ack;
+  logic [511:0] dom3_chan_out;
+  logic [511:0] dom3_chan_in;
+  logic dom3_scan_en;
+  logic dom3_capture_req;
+  logic dom3_capture_ack;
+  logic dft_scan_en;
+  logic [15:0] dft_scan_in;
+  logic [15:0] dft_scan_out;
+
+  lbist_top dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .cfg_valid        (cfg_valid),
+    .cfg_ready        (cfg_ready),
+    .cfg_last         (cfg_last),
+    .cfg_data         (cfg_data),
+    .rsp_valid        (rsp_valid),
+    .rsp_ready        (rsp_ready),
+    .rsp_last         (rsp_last),
+    .rsp_data         (rsp_data),
+    .dom0_chan_out    (dom0_chan_out),
+    .dom0_chan_in     (dom0_chan_in),
+    .dom0_scan_en     (dom0_scan_en),
+    .dom0_capture_req (dom0_capture_req),
+    .dom0_capture_ack (dom0_capture_ack),
+    .dom1_chan_out    (dom1_chan_out),
+    .dom1_chan_in     (dom1_chan_in),
+    .dom1_scan_en     (dom1_scan_en),
+    .dom1_capture_req (dom1_capture_req),
+    .dom1_capture_ack (dom1_capture_ack),
+    .dom2_chan_out    (dom2_chan_out),
+    .dom2_chan_in     (dom2_chan_in),
+    .dom2_scan_en     (dom2_scan_en),
+    .dom2_capture_req (dom2_capture_req),
+    .dom2_capture_ack (dom2_capture_ack),
+    .dom3_chan_out    (dom3_chan_out),
+    .dom3_chan_in     (dom3_chan_in),
+    .dom3_scan_en     (dom3_scan_en),
+    .dom3_capture_req (dom3_capture_req),
+    .dom3_capture_ack (dom3_capture_ack),
+    .dft_scan_en      (dft_scan_en),
+    .dft_scan_in      (dft_scan_in),
+    .dft_scan_out     (dft_scan_out)
+  );
+
+  top_domain #(.DOMAIN(0)) u_domain0 (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .chan_out    (dom0_chan_out),
+    .chan_in     (dom0_chan_in),
+    .scan_en     (dom0_scan_en),
+    .capture_req (dom0_capture_req),
+    .capture_ack (dom0_capture_ack)
+  );
+
+  top_domain #(.DOMAIN(1)) u_domain1 (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .chan_out    (dom1_chan_out),
+    .chan_in     (dom1_chan_in),
+    .scan_en     (dom1_scan_en),
+    .capture_req (dom1_capture_req),
+    .capture_ack (dom1_capture_ack)
+  );
+
+  top_domain #(.DOMAIN(2)) u_domain2 (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .chan_out    (dom2_chan_out),
+    .chan_in     (dom2_chan_in),
+    .scan_en     (dom2_scan_en),
+    .capture_req (dom2_capture_req),
+    .capture_ack (dom2_capture_ack)
+  );
+
+  top_domain #(.DOMAIN(3)) u_domain3 (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .chan_out    (dom3_chan_out),
+    .chan_in     (dom3_chan_in),
+    .scan_en     (dom3_scan_en),
+    .capture_req (dom3_capture_req),
+    .capture_ack (dom3_capture_ack)
+  );
+
+  logic [3:0] scan_en_port;
+  logic [3:0] request_port;
+
+  assign scan_en_port = {dom3_scan_en, dom2_scan_en, dom1_scan_en, dom0_scan_en};
+  assign request_port = {dom3_capture_req, dom2_capture_req, dom1_capture_req, dom0_capture_req};
+
+  // clock
+  initial begin
+    real high;
+    real low;
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 8.695;
+    end
+    high = period_ns / 2.0;
+    low = period_ns - high;
+    forever begin
+      #(low);
+      edge_count++;
+      clk = 1'b1;
+      #(high);
+      clk = 1'b0;
+    end
+  end
+
+  // bench state
+  string test_name;
+  int seed;
+  int cfg_gap_percent;
+  int rsp_ready_percent;
+  int reset_total;
+  longint watchdog_edges;
+
+  initial begin
+    rst_n = 1'b1;
+    cfg_valid = 1'b0;
+    cfg_last = 1'b0;
+    cfg_data = 32'd0;
+    rsp_ready = 1'b0;
+    dft_scan_en = 1'b0;
+    dft_scan_in = 16'd0;
+    cfg_gap_percent = 20;
+    rsp_ready_percent = 70;
+    reset_total = 0;
+    watchdog_edges = 200000;
+  end
+
+  // watchdog
+  initial begin
+    longint limit;
+    if (!$value$plusargs("watchdog=%d", limit)) begin
+      limit = 0;
+    end
+    forever begin
+      @(posedge clk);
+      if (edge_count > ((limit > 0) ? limit : watchdog_edges)) begin
+        $display("BENCH FAIL watchdog: test %s still running at edge %0d", test_name, edge_count);
+        $finish;
+      end
+    end
+  end
+
+  // outputs held low in reset
+  int reset_low_edges;
+  initial reset_low_edges = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_low_edges++;
+    end else begin
+      reset_low_edges = 0;
+    end
+    if (armed && reset_low_edges >= 5) begin
+      if (cfg_ready) bench_error("cfg_ready high in reset");
+      if (rsp_valid) bench_error("rsp_valid high in reset");
+      if (scan_en_port != 4'd0) bench_error($sformatf("scan enable %b in reset", scan_en_port));
+      if (request_port != 4'd0) bench_error($sformatf("capture request %b in reset", request_port));
+    end
+  end
+
+  // response stream
+  logic [31:0] rsp_words [$];
+  bit rsp_ends [$];
+  bit rsp_pending;
+  logic [31:0] rsp_held_data;
+  logic rsp_held_last;
+  initial rsp_pending = 1'b0;
+
+  always @(posedge clk) begin
+    if (armed && rst_n) begin
+      if (rsp_pending && !(rsp_valid && rsp_data == rsp_held_data && rsp_last == rsp_held_last)) begin
+        bench_error("response word changed or withdrawn before it was taken");
+      end
+      if (rsp_valid && rsp_ready) begin
+        rsp_words.push_back(rsp_data);
+        rsp_ends.push_back(rsp_last);
+      end
+      rsp_pending = rsp_valid && !rsp_ready;
+      rsp_held_data = rsp_data;
+      rsp_held_last = rsp_last;
+    end else begin
+      rsp_pending = 1'b0;
+    end
+    rsp_ready <= ($urandom_range(0, 99) < rsp_ready_percent);
+  end
+
+  // scenario from the reference model
+  logic [63:0] vector_words [VECTOR_WORDS];
+  string scenario_name;
+  int scenario_entries;
+  int scenario_count;
+  int scenario_budget;
+  int scenario_ack_timeout;
+  int scenario_lengths [DOMAINS];
+  logic [31:0] scenario_start_response;
+  int scenario_results;
+  int scenario_fault_total;
+  int scenario_records;
+  int scenario_results_before;
+  logic [31:0] schedule_words [256];
+  int record_domain [MAX_RECORDS];
+  int record_index [MAX_RECORDS];
+  logic [63:0] record_data [MAX_RECORDS][20];
+  logic [31:0] expected_words [256];
+  fault_t scenario_faults [$];
+  int entry_domain [MAX_ENTRIES];
+  int entry_first [MAX_ENTRIES];
+  int entry_intervals [MAX_ENTRIES];
+  int entry_weight [MAX_ENTRIES];
+  int entry_patterns [MAX_ENTRIES];
+  int entry_expected [MAX_ENTRIES];
+  int entry_end [MAX_ENTRIES];
+
+  // results of the checks
+  logic [31:0] log_words [$];
+  int logged [MAX_ENTRIES];
+  bit ended [MAX_ENTRIES];
+  int held_by_budget;
+  int switch_figure;
+  int run_cycles;
+  int alarm_figure;
+  longint alarm_edge;
+
+  // The tasks are static methods of a class so that Verilator keeps them out of
+  // line. Inlined into every caller they made the bench take minutes to compile.
+  class bench;
+
+    // idle data is random, so that a word taken without valid shows
+    static task automatic idle_stream();
+      cfg_valid <= 1'b0;
+      cfg_last <= 1'b0;
+      cfg_data <= $urandom;
+    endtask
+
+    static task automatic send(input logic [31:0] words [$], input int last_index, input int stop_after,
+                        input bit at_once);
+      for (int i = 0; i < words.size(); i++) begin
+        if (stop_after >= 0 && i >= stop_after) begin
+          break;
+        end
+        if (!(at_once && i == 0)) begin
+          while ($urandom_range(0, 99) < cfg_gap_percent) begin
+            idle_stream();
+            @(posedge clk);
+          end
+        end
+        cfg_valid <= 1'b1;
+        cfg_data <= words[i];
+        cfg_last <= (i == last_index);
+        do begin
+          @(posedge clk);
+        end while (!cfg_ready);
+        idle_stream();
+      end
+    endtask
+
+    static task automatic receive(output logic [31:0] words [$], input int limit);
+      int waited;
+      words = {};
+      waited = 0;
+      forever begin
+        while (rsp_words.size() == 0) begin
+          @(posedge clk);
+          waited++;
+          if (waited > limit) begin
+            bench_error($sformatf("no response word for %0d cycles", limit));
+            return;
+          end
+        end
+        words.push_back(rsp_words.pop_front());
+        waited = 0;
+        if (rsp_ends.pop_front()) begin
+          return;
+        end
+      end
+    endtask
+
+    static task automatic exchange(input logic [31:0] words [$], input int last_index,
+                            output logic [31:0] response [$]);
+      send(words, last_index, -1, 1'b0);
+      receive(response, 2000);
+    endtask
+
+    static task automatic same_words(string what, logic [31:0] got [$], logic [31:0] expected [$]);
+      bit same;
+      same = (got.size() == expected.size());
+      for (int i = 0; same && i < got.size(); i++) begin
+        if (got[i] !== expected[i]) same = 1'b0;
+      end
+      if (!same) begin
+        bench_error($sformatf("%s: %0d words, expected %0d", what, got.size(), expected.size()));
+        for (int i = 0; i < got.size() || i < expected.size(); i++) begin
+          if (i < 8 || (i < got.size() && i < expected.size() && got[i] !== expected[i])) begin
+            $display("  word %0d: %h, expected %h", i,
+                     (i < got.size()) ? got[i] : 32'hxxxxxxxx,
+                     (i < expected.size()) ? expected[i] : 32'hxxxxxxxx);
+          end
+        end
+      end
+    endtask
+
+    // a packet whose response is fully known
+    static task automatic packet(string what, logic [31:0] words [$], int last_index, logic [31:0] expected [$]);
+      logic [31:0] response [$];
+      exchange(words, last_index, response);
+      same_words(what, response, expected);
+    endtask
+
+    static task automatic simple(string what, logic [31:0] words [$], logic [3:0] opcode, logic [7:0] status,
+                          logic [15:0] argument);
+      packet(what, words, words.size() - 1, '{status_word(opcode, status, argument)});
+    endtask
+
+    static task automatic nop();
+      simple("NOP", '{header(OP_NOP, 0, 0, 0)}, OP_NOP, ST_OK, 0);
+    endtask
+
+    static task automatic write_reg(logic [7:0] address, logic [31:0] value, logic [7:0] status);
+      simple($sformatf("WRITE_REG %h", address), '{header(OP_WRITE_REG, 0, 0, {1'b0, address}), value},
+             OP_WRITE_REG, status, 0);
+    endtask
+
+    static task automatic read_reg(logic [7:0] address, output logic [31:0] value);
+      logic [31:0] response [$];
+      exchange('{header(OP_READ_REG, 0, 0, {1'b0, address})}, 0, response);
+      value = 32'hxxxxxxxx;
+      if (response.size() == 2 && response[0] == status_word(OP_READ_REG, ST_OK, 1)) begin
+        value = response[1];
+      end else begin
+        same_words($sformatf("READ_REG %h", address), response,
+                         '{status_word(OP_READ_REG, ST_OK, 1), 32'd0});
+      end
+    endtask
+
+    static task automatic check_reg(logic [7:0] address, logic [31:0] expected);
+      logic [31:0] value;
+      read_reg(address, value);
+      if (value !== expected) begin
+        bench_error($sformatf("register %h reads %h, expected %h", address, value, expected));
+      end
+    endtask
+
+    // words of entries from address on, e words an entry
+    static task automatic write_mem(logic [3:0] target, int address, logic [31:0] data [$], int entries,
+                             logic [7:0] status, int argument);
+      logic [31:0] words [$];
+      words = {header(OP_WRITE_MEM, target, 8'(entries - 1), 9'(address))};
+      foreach (data[i]) words.push_back(data[i]);
+      simple($sformatf("WRITE_MEM %0d at %0d", target, address), words, OP_WRITE_MEM, status, 16'(argument));
+    endtask
+
+    static task automatic read_mem(logic [3:0] target, int address, int entries, output logic [31:0] data [$]);
+      logic [31:0] response [$];
+      int words;
+      words = entries * ((target < 8) ? 2 : 1);
+      exchange('{header(OP_READ_MEM, target, 8'(entries - 1), 9'(address))}, 0, response);
+      data = {};
+      if (response.size() == words + 1 && response[0] == status_word(OP_READ_MEM, ST_OK, 16'(words))) begin
+        for (int i = 1; i <= words; i++) data.push_back(response[i]);
+      end else begin
+        bench_error($sformatf("READ_MEM %0d at %0d: %0d words, first %h", target, address,
+                              response.size(), (response.size() > 0) ? response[0] : 32'hx));
+        for (int i = 0; i < words; i++) data.push_back(32'hxxxxxxxx);
+      end
+    endtask
+
+    static task automatic refused_mem(logic [3:0] opcode, logic [3:0] target, int address, int entries,
+                               logic [7:0] status);
+      logic [31:0] words [$];
+      words = {header(opcode, target, 8'(entries - 1), 9'(address))};
+      if (opcode == OP_WRITE_MEM) begin
+        for (int i = 0; i < entries * ((target < 8) ? 2 : 1); i++) words.push_back($urandom);
+      end
+      simple($sformatf("refused %0d on memory %0d at %0d", opcode, target, address), words, opcode, status, 0);
+    endtask
+
+    // reset of exactly cycles edges; the first word after it is offered at once
+    static task automatic apply_reset(int cycles);
+      idle_stream();
+      rst_n <= 1'b0;
+      for (int i = 0; i < cycles; i++) begin
+        @(posedge clk);
+        if (i == 3) armed = 1'b1;
+      end
+      rst_n <= 1'b1;
+      reset_end_edge = edge_count;
+      for (int d = 0; d < DOMAINS; d++) begin
+        plans[d].delete();
+      end
+      if (verbose) $display("edge %0d: reset of %0d cycles ends", edge_count, cycles);
+      rsp_words.delete();
+      rsp_ends.delete();
+      reset_total++;
+    endtask
+
+    static task automatic resync();
+      logic [31:0] response [$];
+      send('{header(OP_NOP, 0, 0, 0)}, 0, -1, 1'b1);
+      receive(response, 2000);
+      same_words("first packet after reset", response, '{status_word(OP_NOP, ST_DROPPED, 0)});
+      nop();
+    endtask
+
+    static task automatic reset_and_resync(int cycles);
+      apply_reset(cycles);
+      resync();
+    endtask
+
+    static task automatic check_reset_values();
+      check_reg(REG_ID, ID_VALUE);
+      check_reg(REG_STATUS, 32'd0);
+      check_reg(REG_BUDGET, 32'd60);
+      check_reg(REG_SCHEDULE_COUNT, 32'd0);
+      check_reg(REG_ACK_TIMEOUT, 32'd1024);
+      check_reg(REG_RESULT_COUNT, 32'd0);
+      check_reg(REG_MONITOR_CONTROL, 32'd0);
+      for (int d = 0; d < DOMAINS; d++) begin
+        check_reg(REG_CHAIN_LENGTH + 8'(d), 32'd0);
+      end
+    endtask
+
+    static task automatic load_scenario(string name);
+      int at;
+      fault_t fault;
+      for (int i = 0; i < VECTOR_WORDS; i++) vector_words[i] = '1;
+      $readmemh({"tb/vectors/", name, ".hex"}, vector_words);
+      if (vector_words[0] !== VECTOR_MAGIC) begin
+        $display("BENCH FAIL vector file tb/vectors/%s.hex missing or not in this format", name);
+        $finish;
+      end
+      scenario_name = name;
+      scenario_entries = int'(vector_words[1]);
+      scenario_budget = int'(vector_words[2]);
+      scenario_ack_timeout = int'(vector_words[3]);
+      for (int d = 0; d < DOMAINS; d++) scenario_lengths[d] = int'(vector_words[4 + d]);
+      scenario_start_response = vector_words[8][31:0];
+      scenario_results = int'(vector_words[9]);
+      scenario_fault_total = int'(vector_words[10]);
+      scenario_records = int'(vector_words[11]);
+      scenario_count = int'(vector_words[12]);
+      at = 13;
+      for (int i = 0; i < 2 * scenario_entries; i++) begin
+        schedule_words[i] = vector_words[at][31:0];
+        at++;
+      end
+      for (int k = 0; k < scenario_records; k++) begin
+        record_domain[k] = int'(vector_words[at][15:8]);
+        record_index[k] = int'(vector_words[at][7:0]);
+        at++;
+        for (int w = 0; w < 20; w++) begin
+          record_data[k][w] = vector_words[at];
+          at++;
+        end
+      end
+      for (int r = 0; r < scenario_results; r++) begin
+        expected_words[r] = vector_words[at][31:0];
+        at++;
+      end
+      scenario_faults.delete();
+      for (int f = 0; f < scenario_fault_total; f++) begin
+        fault.domain = int'(vector_words[at][63:56]);
+        fault.entry = int'(vector_words[at][55:48]);
+        fault.capture = int'(vector_words[at][47:32]);
+        fault.chain = int'(vector_words[at][31:16]);
+        fault.flop = int'(vector_words[at][15:0]);
+        scenario_faults.push_back(fault);
+        at++;
+      end
+      if (vector_words[at] !== 64'h454E44) begin
+        $display("BENCH FAIL vector file tb/vectors/%s.hex has no end mark at word %0d", name, at);
+        $finish;
+      end
+
+      for (int e = 0; e < scenario_entries; e++) begin
+        entry_domain[e] = int'(schedule_words[2 * e][1:0]);
+        entry_first[e] = int'(schedule_words[2 * e][7:2]);
+        entry_intervals[e] = int'(schedule_words[2 * e][13:8]);
+        entry_weight[e] = int'(schedule_words[2 * e][17:14]);
+        entry_patterns[e] = int'(schedule_words[2 * e + 1][15:0]);
+        entry_expected[e] = -1;
+        entry_end[e] = END_NORMAL;
+      end
+      for (int r = scenario_results - 1; r >= 0; r--) begin
+        entry_expected[expected_words[r][22:16]] = r - int'(expected_words[r][13:8]);
+      end
+      $display("scenario %s: %0d entries, %0d records, %0d results, %0d faults", name, scenario_entries,
+               scenario_records, scenario_results, scenario_fault_total);
+    endtask
+
+    static task automatic write_records();
+      int k;
+      int count;
+      int sram;
+      int base;
+      logic [31:0] data [$];
+      k = 0;
+      while (k < scenario_records) begin
+        sram = 2 * record_domain[k] + record_index[k] / 24;
+        base = 20 * (record_index[k] % 24);
+        count = 1;
+        while (k + count < scenario_records && count < 12
+               && record_domain[k + count] == record_domain[k]
+               && record_index[k + count] == record_index[k] + count
+               && record_index[k + count] / 24 == record_index[k] / 24) begin
+          count++;
+        end
+        data = {};
+        for (int n = 0; n < count; n++) begin
+          for (int w = 0; w < 20; w++) begin
+            data.push_back(record_data[k + n][w][31:0]);
+            data.push_back(record_data[k + n][w][63:32]);
+          end
+        end
+        write_mem(4'(sram), base, data, 20 * count, ST_OK, 20 * count);
+        k += count;
+      end
+    endtask
+
+    static task automatic write_schedule();
+      logic [31:0] data [$];
+      data = {};
+      for (int i = 0; i < 2 * scenario_entries; i++) data.push_back(schedule_words[i]);
+      if (data.size() > 0) begin
+        write_mem(TARGET_SCHEDULE, 0, data, data.size(), ST_OK, data.size());
+      end
+    endtask
+
+    static task automatic write_settings();
+      write_reg(REG_BUDGET, 32'(scenario_budget), ST_OK);
+      write_reg(REG_SCHEDULE_COUNT, 32'(scenario_count), ST_OK);
+      write_reg(REG_ACK_TIMEOUT, 32'(scenario_ack_timeout), ST_OK);
+      for (int d = 0; d < DOMAINS; d++) begin
+        write_reg(REG_CHAIN_LENGTH + 8'(d), 32'(scenario_lengths[d]), ST_OK);
+      end
+    endtask
+
+    static task automatic configure();
+      write_records();
+      write_schedule();
+      write_settings();
+    endtask
+
+    // expectations of the domains for the scenario's entries
+    static task automatic plan_run();
+      plan_t plan;
+      clear_observations();
+      for (int d = 0; d < DOMAINS; d++) begin
+        plans[d].delete();
+        if (scenario_lengths[d] > 0) chain_length[d] = scenario_lengths[d];
+      end
+      for (int e = 0; e < scenario_entries; e++) begin
+        plan.entry = e;
+        plan.patterns = entry_patterns[e];
+        plan.intervals = entry_intervals[e];
+        plans[entry_domain[e]].push_back(plan);
+      end
+      foreach (scenario_faults[i]) faults.push_back(scenario_faults[i]);
+    endtask
+
+    static task automatic start_run(logic [31:0] expected);
+      simple("START", '{header(OP_START, 0, 0, 0)}, OP_START, expected[23:16], expected[15:0]);
+    endtask
+
+    static task automatic stop_run();
+      $display("edge %0d: STOP", edge_count);
+      simple("STOP", '{header(OP_STOP, 0, 0, 0)}, OP_STOP, ST_OK, 0);
+    endtask
+
+    static task automatic wait_cycles(int cycles);
+      repeat (cycles) @(posedge clk);
+    endtask
+
+    // poll STATUS until the run has ended
+    static task automatic wait_run_end(int limit, output logic [31:0] status);
+      longint deadline;
+      deadline = edge_count + limit;
+      forever begin
+        wait_cycles(40);
+        read_reg(REG_STATUS, status);
+        if (!status[0]) break;
+        if (edge_count > deadline) begin
+          bench_error($sformatf("run of %s still active after %0d cycles", scenario_name, limit));
+          return;
+        end
+      end
+      if (!status[1]) bench_error($sformatf("STATUS %h: run ended without its ended flag", status));
+    endtask
+
+    static task automatic read_log(int count);
+      log_words = {};
+      if (count > 0) begin
+        read_mem(TARGET_LOG, 0, count, log_words);
+      end
+    endtask
+
+    // the log, word by word, against the model and the order the domains closed their windows in
+    static task automatic check_log(int count, bit check_order);
+      read_log(count);
+      analyze_log(count, check_order);
+    endtask
+
+    static task automatic analyze_log(int count, bit check_order);
+      logic [31:0] word;
+      int e;
+      int i;
+      int d;
+      longint previous_close;
+      int previous_domain;
+      longint close;
+
+      for (e = 0; e < scenario_entries; e++) begin
+        logged[e] = 0;
+        ended[e] = 1'b0;
+      end
+      previous_close = -1;
+      previous_domain = -1;
+      for (int k = 0; k < count; k++) begin
+        word = log_words[k];
+        e = int'(word[22:16]);
+        i = int'(word[13:8]);
+        d = int'(word[15:14]);
+        if (e >= scenario_entries || word[31:26] != 6'd0) begin
+          bench_error($sformatf("log word %0d %h names no entry of the schedule", k, word));
+          continue;
+        end
+        if (d != entry_domain[e]) begin
+          bench_error($sformatf("log word %0d %h: domain %0d, entry %0d is on domain %0d", k, word, d, e, entry_domain[e]));
+        end
+        if (ended[e]) begin
+          bench_error($sformatf("log word %0d %h after the last word of entry %0d", k, word, e));
+        end
+        if (word[24] || word[25]) begin
+          if (entry_end[e] == END_NORMAL) begin
+            bench_error($sformatf("log word %0d %h: entry %0d ended early", k, word, e));
+          end else if (entry_end[e] == END_TIMEOUT && !(word[25] && !word[24])) begin
+            bench_error($sformatf("log word %0d %h: entry %0d should end by timeout", k, word, e));
+          end else if (entry_end[e] == END_MAY_STOP && !(word[24] && !word[25])) begin
+            bench_error($sformatf("log word %0d %h: entry %0d should end by STOP", k, word, e));
+          end
+          if (word[7:0] != 8'hFF || !word[23] || i != logged[e]) begin
+            bench_error($sformatf("log word %0d %h: early end needs fail FF, last and interval %0d", k, word, logged[e]));
+          end
+          if (i > closed_windows[e] || i + 1 < closed_windows[e]) begin
+            bench_error($sformatf("log word %0d %h: entry %0d closed %0d windows at its ports", k, word, e, closed_windows[e]));
+          end
+          ended[e] = 1'b1;
+          continue;
+        end
+        if (i != logged[e]) begin
+          bench_error($sformatf("log word %0d %h: interval %0d of entry %0d, expected %0d", k, word, i, e, logged[e]));
+        end else if (entry_expected[e] < 0 || word !== expected_words[entry_expected[e] + i]) begin
+          bench_error($sformatf("log word %0d %h, expected %h", k, word,
+                                (entry_expected[e] < 0) ? 32'hx : expected_words[entry_expected[e] + i]));
+        end
+        close = close_edge[e][i];
+        if (close < 0) begin
+          bench_error($sformatf("log word %0d %h: domain %0d never closed that window", k, word, d));
+        end else if (check_order) begin
+          if (close < previous_close || (close == previous_close && d <= previous_domain)) begin
+            bench_error($sformatf("log word %0d %h out of order: window closed at edge %0d, the word before at %0d",
+                                  k, word, close, previous_close));
+          end
+          previous_close = close;
+          previous_domain = d;
+        end
+        logged[e]++;
+        if (word[23]) ended[e] = 1'b1;
+      end
+
+      for (e = 0; e < scenario_entries; e++) begin
+        if (entry_end[e] == END_NORMAL && (logged[e] != entry_intervals[e] || !ended[e])) begin
+          bench_error($sformatf("entry %0d: %0d of %0d results logged", e, logged[e], entry_intervals[e]));
+        end
+        if (entry_end[e] == END_TIMEOUT && !ended[e]) begin
+          bench_error($sformatf("entry %0d has no timeout word", e));
+        end
+        if (entry_end[e] == END_MAY_STOP && !ended[e] && (logged[e] != 0 || first_shift[e] >= 0)) begin
+          bench_error($sformatf("entry %0d started but has no last word", e));
+        end
+      end
+    endtask
+
+    static task automatic read_log_count(output int count);
+      logic [31:0] value;
+      read_reg(REG_RESULT_COUNT, value);
+      count = int'(value[8:0]);
+    endtask
+
+    // the part of the log written so far, read during a run
+    static task automatic check_log_so_far();
+      int count;
+      read_log_count(count);
+      read_log(count);
+      analyze_partial_log();
+    endtask
+
+    static task automatic analyze_partial_log();
+      int e;
+      logic [31:0] words [$];
+      int count;
+      words = log_words;
+      count = words.size();
+      foreach (words[k]) begin
+        e = int'(words[k][22:16]);
+        if (e >= scenario_entries || entry_expected[e] < 0
+            || words[k] !== expected_words[entry_expected[e] + int'(words[k][13:8])]) begin
+          bench_error($sformatf("log word %0d %h read during the run is no expected result", k, words[k]));
+        end
+      end
+      $display("edge %0d: %0d log words read during the run", edge_count, count);
+    endtask
+
+    // starts in table order, within the budget, and none held back without a cause
+    static task automatic check_schedule(int slack);
+      longint t;
+      longint base;
+      longint predicted;
+      longint candidates [$];
+      int sum;
+      bit domain_busy;
+      held_by_budget = 0;
+      for (int e = 0; e < scenario_entries; e++) begin
+        if (first_shift[e] < 0) begin
+          bench_error($sformatf("entry %0d never shifted", e));
+          return;
+        end
+      end
+      for (int e = 0; e < scenario_entries; e++) begin
+        t = first_shift[e];
+        if (e > 0 && t < first_shift[e - 1]) begin
+          bench_error($sformatf("entry %0d shifted at %0d, before entry %0d at %0d", e, t, e - 1, first_shift[e - 1]));
+        end
+        sum = entry_weight[e];
+        for (int f = 0; f < scenario_entries; f++) begin
+          if (f != e && first_shift[f] <= t && t <= last_shift[f]) sum += entry_weight[f];
+        end
+        if (sum > scenario_budget) begin
+          bench_error($sformatf("entry %0d shifts at %0d with weight %0d running, budget %0d", e, t, sum, scenario_budget));
+        end
+
+        base = (e > 0) ? first_shift[e - 1] : first_shift[0];
+        candidates = {base};
+        for (int f = 0; f < e; f++) begin
+          if (last_shift[f] > base) candidates.push_back(last_shift[f]);
+        end
+        candidates.sort();
+        predicted = -1;
+        foreach (candidates[c]) begin
+          sum = entry_weight[e];
+          domain_busy = 1'b0;
+          for (int f = 0; f < e; f++) begin
+            if (first_shift[f] <= candidates[c] && candidates[c] < last_shift[f]) begin
+              sum += entry_weight[f];
+              if (entry_domain[f] == entry_domain[e]) domain_busy = 1'b1;
+            end
+          end
+          if (!domain_busy && sum <= scenario_budget) begin
+            predicted = candidates[c];
+            break;
+          end
+        end
+        if (predicted > base) begin
+          sum = 0;
+          for (int f = 0; f < e; f++) begin
+            if (first_shift[f] <= base && base < last_shift[f]) begin
+              if (entry_domain[f] == entry_domain[e]) sum = -100;
+              sum += entry_weight[f];
+            end
+          end
+          if (sum + entry_weight[e] > scenario_budget) held_by_budget++;
+        end
+        if (predicted >= 0 && t > predicted + slack) begin
+          bench_error($sformatf("entry %0d first shifted at %0d, it could start from %0d", e, t, predicted));
+        end
+      end
+    endtask
+
+    static task automatic measure_switches(bit required, bit constant);
+      int extra;
+      switch_figure = -1;
+      for (int d = 0; d < DOMAINS; d++) begin
+        if (switch_total[d] == 0) continue;
+        if (ordinary_total[d] == 0) begin
+          if (required) bench_error($sformatf("domain %0d had interval switches but no pattern boundary", d));
+          continue;
+        end
+        extra = switch_gap_max[d] - ordinary_gap_min[d];
+        $display("domain %0d: %0d pattern boundaries of %0d to %0d idle cycles, %0d interval switches of %0d to %0d",
+                 d, ordinary_total[d], ordinary_gap_min[d], ordinary_gap_max[d], switch_total[d],
+                 switch_gap_min[d], switch_gap_max[d]);
+        if (constant && ordinary_gap_max[d] != ordinary_gap_min[d]) begin
+          bench_error($sformatf("domain %0d: pattern boundaries of %0d and %0d idle cycles with one acknowledge delay",
+                                d, ordinary_gap_min[d], ordinary_gap_max[d]));
+        end
+        if (ordinary_gap_min[d] != 11 + rise_delay[d] + fall_delay[d]) begin
+          bench_error($sformatf("domain %0d: pattern boundary of %0d idle cycles, 11 + a + b = %0d", d,
+                                ordinary_gap_min[d], 11 + rise_delay[d] + fall_delay[d]));
+        end
+        if (extra > switch_figure) switch_figure = extra;
+      end
+    endtask
+
+    // a whole run of a loaded scenario
+    static task automatic run_scenario(int limit, bit order, int during);
+      logic [31:0] status;
+      int count;
+      longint started;
+      plan_run();
+      start_run(scenario_start_response);
+      started = edge_count;
+      if (during > 0) begin
+        wait_cycles(during);
+        check_log_so_far();
+      end
+      wait_run_end(limit, status);
+      run_cycles = int'(edge_count - started);
+      $display("scenario %s ran %0d cycles", scenario_name, run_cycles);
+      if (status[23:16] != 8'(scenario_entries)) begin
+        bench_error($sformatf("STATUS %h: %0d entries finished, expected %0d", status, status[23:16], scenario_entries));
+      end
+      if (status[2] || status[11:8] != 4'd0 || status[7:4] != 4'd0) begin
+        bench_error($sformatf("STATUS %h after a normal run", status));
+      end
+      read_log_count(count);
+      if (count != scenario_results) begin
+        bench_error($sformatf("RESULT_COUNT %0d, expected %0d", count, scenario_results));
+      end
+      check_log(count, order);
+      for (int d = 0; d < DOMAINS; d++) begin
+        if (plans[d].size() != 0) bench_error($sformatf("domain %0d: %0d entries never shifted", d, plans[d].size()));
+      end
+      for (int e = 0; e < scenario_entries; e++) begin
+        if (!entry_finished[e]) bench_error($sformatf("entry %0d did not finish its final unload", e));
+      end
+    endtask
+
+    static task automatic set_acknowledge(int domain, int rise, int fall, real offset);
+      rise_delay[domain] = rise;
+      fall_delay[domain] = fall;
+      ack_offset[domain] = offset;
+      ack_mode[domain] = ACK_NORMAL;
+      late_rise[domain] = -1;
+      late_fall[domain] = -1;
+    endtask
+
+    static task automatic default_acknowledge();
+      for (int d = 0; d < DOMAINS; d++) begin
+        set_acknowledge(d, 2 + d, 3 + (d % 2), 0.25 + 0.15 * d);
+        withdraw_allowed[d] = 1'b0;
+      end
+    endtask
+
+    static task automatic raise_alarm();
+      realtime previous;
+      previous = vt_monitor_stimulus_pkg::alarm_rise_ns;
+      vt_monitor_stimulus_pkg::alarm_request = 1'b1;
+      for (int i = 0; i < 40; i++) begin
+        @(posedge clk);
+        if (vt_monitor_stimulus_pkg::alarm_rise_ns != previous) begin
+          alarm_edge = edge_count;
+          return;
+        end
+      end
+      bench_error("the monitor alarm did not rise");
+    endtask
+
+    static task automatic clear_alarm();
+      vt_monitor_stimulus_pkg::alarm_request = 1'b0;
+    endtask
+
+    // last shift of each domain after edge k, and no shift or new request after k + 6 while the alarm holds
+    static task automatic hold_alarm(int cycles, output int halt);
+      longint requests [DOMAINS];
+      halt = -1;
+      for (int d = 0; d < DOMAINS; d++) begin
+        requests[d] = request_rise_edge[d];
+      end
+      for (int i = 0; i < cycles; i++) begin
+        @(posedge clk);
+        for (int d = 0; d < DOMAINS; d++) begin
+          if (edge_count > alarm_edge + 6 && scan_en_port[d]) begin
+            bench_error($sformatf("domain %0d shifts %0d edges after the alarm", d, edge_count - alarm_edge));
+          end
+          if (request_rise_edge[d] != requests[d] && request_rise_edge[d] > alarm_edge + 6) begin
+            bench_error($sformatf("domain %0d raises a capture request %0d edges after the alarm", d,
+                                  request_rise_edge[d] - alarm_edge));
+            requests[d] = request_rise_edge[d];
+          end
+        end
+      end
+      for (int d = 0; d < DOMAINS; d++) begin
+        if (last_shift_edge[d] >= alarm_edge && int'(last_shift_edge[d] - alarm_edge) > halt) begin
+          halt = int'(last_shift_edge[d] - alarm_edge);
+        end
+      end
+    endtask
+
+    static task automatic test_workload();
+      int count;
+      default_acknowledge();
+      reset_and_resync(16);
+      check_reset_values();
+      load_scenario("workload");
+      configure();
+      run_scenario(40000, 1'b1, 1500);
+      $display("FIGURE cycles %0d", run_cycles);
+      check_schedule(64);
+      $display("%0d entries held back by the budget", held_by_budget);
+      if (held_by_budget == 0) bench_error("the workload never held an entry back on the budget");
+      measure_switches(1'b1, 1'b1);
+      $display("FIGURE switch_idle_cycles %0d", switch_figure);
+      if (switch_figure > 4 || switch_figure < 0) begin
+        bench_error($sformatf("interval switch costs %0d idle cycles, at most 4", switch_figure));
+      end
+      read_log_count(count);
+      if (count != scenario_results) bench_error("RESULT_COUNT changed after the run");
+    endtask
+
+    static task automatic wait_all_shifting(int low, int high);
+      int found;
+      for (int i = 0; i < 4000; i++) begin
+        @(posedge clk);
+        found = 0;
+        if (shifting[0] && pattern_shifts[0] >= low && pattern_shifts[0] <= high) found++;
+        if (shifting[1] && pattern_shifts[1] >= low && pattern_shifts[1] <= high) found++;
+        if (shifting[2] && pattern_shifts[2] >= low && pattern_shifts[2] <= high) found++;
+        if (shifting[3] && pattern_shifts[3] >= low && pattern_shifts[3] <= high) found++;
+        if (found == 4) return;
+      end
+      bench_error($sformatf("the four domains never shifted together; entries first shifted at %0d %0d %0d %0d",
+                            first_shift[0], first_shift[1], first_shift[2], first_shift[3]));
+    endtask
+
+    // record loading went on under the alarm, so every domain shifts again at once
+    static task automatic resume_check(int limit);
+      longint shifts [DOMAINS];
+      bit resumed [DOMAINS];
+      for (int d = 0; d < DOMAINS; d++) begin
+        shifts[d] = shift_total[d];
+        resumed[d] = 1'b0;
+      end
+      for (int i = 0; i < limit; i++) begin
+        @(posedge clk);
+        for (int d = 0; d < DOMAINS; d++) begin
+          if (shift_total[d] != shifts[d]) resumed[d] = 1'b1;
+        end
+      end
+      for (int d = 0; d < DOMAINS; d++) begin
+        if (!resumed[d]) bench_error($sformatf("domain %0d did not shift within %0d edges of the alarm clearing", d, limit));
+      end
+    endtask
+
+    static task automatic test_alarm();
+      logic [31:0] status;
+      logic [31:0] value;
+      int halt;
+      int count;
+      longint captures;
+      longint shifts;
+      longint cleared;
+      default_acknowledge();
+      reset_and_resync(8);
+
+      // conversions are held off for 64 monitor cycles after reset
+      vt_monitor_stimulus_pkg::code_value[2] = 12'hA5C;
+      vt_monitor_stimulus_pkg::code_value[1] = 12'h3C1;
+      write_reg(REG_MONITOR_CONTROL, 32'h5, ST_OK);
+      check_reg(REG_MONITOR_CONTROL, 32'h5);
+      read_reg(REG_MONITOR_STATUS, value);
+      if (value[14]) bench_error($sformatf("MONITOR_STATUS %h: a code within 64 monitor cycles of reset", value));
+
+      load_scenario("alarm");
+      configure();
+      for (int d = 0; d < DOMAINS; d++) set_acknowledge(d, 10, 10, 0.3 + 0.1 * d);
+      plan_run();
+      start_run(scenario_start_response);
+
+      // all four shifting, early in their first pattern while their records load
+      wait_all_shifting(2, scenario_lengths[0] - 16);
+      raise_alarm();
+      hold_alarm(40, halt);
+      alarm_figure = halt;
+      for (int d = 0; d < DOMAINS; d++) begin
+        if (last_shift_edge[d] < alarm_edge) bench_error($sformatf("domain %0d was not shifting at the alarm", d));
+      end
+      read_reg(REG_STATUS, status);
+      if (!status[3]) bench_error($sformatf("STATUS %h: no alarm flag while the alarm is high", status));
+      read_reg(REG_MONITOR_STATUS, value);
+      if (!value[15]) bench_error($sformatf("MONITOR_STATUS %h: no alarm while the alarm is high", value));
+      clear_alarm();
+      resume_check(20);
+      $display("FIGURE alarm_halt_cycles %0d", alarm_figure);
+      if (alarm_figure > 6 || alarm_figure < 0) bench_error($sformatf("alarm to halt %0d cycles, at most 6", alarm_figure));
+
+      // during a capture handshake of domain 0
+      captures = capture_total[0];
+      begin
+        longint seen;
+        seen = request_rise_edge[0];
+        while (request_rise_edge[0] == seen) @(posedge clk);
+      end
+      raise_alarm();
+      hold_alarm(80, halt);
+      if (capture_total[0] != captures + 1 || dom0_capture_req || dom0_capture_ack) begin
+        bench_error("the capture handshake under the alarm did not complete");
+      end
+      clear_alarm();
+
+      // at an interval switch of domain 1
+      begin
+        int target;
+        target = (entry_captures[1] / entry_patterns[1] + 1) * entry_patterns[1];
+        while (entry_captures[1] < target) @(posedge clk);
+      end
+      shifts = shift_total[1];
+      raise_alarm();
+      hold_alarm(60, halt);
+      clear_alarm();
+      cleared = edge_count;
+      while (shift_total[1] == shifts) @(posedge clk);
+      if (edge_count <= cleared) bench_error("domain 1 started its next interval under the alarm");
+      if (edge_count > cleared + 20) begin
+        bench_error($sformatf("domain 1 resumed %0d edges after the alarm cleared", edge_count - cleared));
+      end
+
+      wait_run_end(20000, status);
+      read_log_count(count);
+      if (count != scenario_results) bench_error($sformatf("RESULT_COUNT %0d, expected %0d", count, scenario_results));
+      check_log(count, 1'b0);
+
+      // no entry starts while the alarm is high
+      load_scenario("alarm_start");
+      configure();
+      plan_run();
+      raise_alarm();
+      wait_cycles(8);
+      start_run(scenario_start_response);
+      for (int i = 0; i < 6; i++) begin
+        wait_cycles(20);
+        read_reg(REG_STATUS, status);
+        if (status[7:4] != 4'd0 || !status[0]) begin
+          bench_error($sformatf("STATUS %h: an entry started under the alarm", status));
+        end
+      end
+      for (int e = 0; e < scenario_entries; e++) begin
+        if (first_shift[e] >= 0) bench_error($sformatf("entry %0d shifted under the alarm", e));
+      end
+      clear_alarm();
+      wait_run_end(20000, status);
+      read_log_count(count);
+      if (count != scenario_results) bench_error($sformatf("RESULT_COUNT %0d, expected %0d", count, scenario_results));
+      check_log(count, 1'b1);
+      read_reg(REG_STATUS, status);
+      if (status[3]) bench_error($sformatf("STATUS %h: alarm flag after the alarm cleared", status));
+
+      // the conversion on select 2 has finished by now
+      read_reg(REG_MONITOR_STATUS, value);
+      if (value[15:0] != {2'b01, 2'd2, 12'hA5C}) begin
+        bench_error($sformatf("MONITOR_STATUS %h, expected code A5C of select 2", value));
+      end
+      write_reg(REG_MONITOR_CONTROL, 32'h3, ST_OK);
+      wait_cycles(400);
+      read_reg(REG_MONITOR_STATUS, value);
+      if (value[15:0] != {2'b01, 2'd1, 12'h3C1}) begin
+        bench_error($sformatf("MONITOR_STATUS %h, expected code 3C1 of select 1", value));
+      end
+
+      // conversions that never answer are given up, and the next answered one is stored
+      vt_monitor_stimulus_pkg::conversion_cycles = 1000;
+      wait_cycles(200);
+      vt_monitor_stimulus_pkg::code_value[1] = 12'h6B2;
+      wait_cycles(600);
+      check_reg(REG_MONITOR_STATUS, {16'd0, 2'b01, 2'd1, 12'h3C1});
+      vt_monitor_stimulus_pkg::conversion_cycles = 8;
+      wait_cycles(400);
+      check_reg(REG_MONITOR_STATUS, {16'd0, 2'b01, 2'd1, 12'h6B2});
+    endtask
+
+    // reset in cycle k of the first capture handshake of domain 0
+    static task automatic handshake_reset(int k);
+      longint seen;
+      seen = request_rise_edge[0];
+      while (request_rise_edge[0] == seen) @(posedge clk);
+      repeat (k) @(posedge clk);
+      reset_and_resync(8);
+      write_reg(REG_CHAIN_LENGTH, 32'(scenario_lengths[0]), ST_OK);
+      write_reg(REG_SCHEDULE_COUNT, 32'(scenario_count), ST_OK);
+      plan_run();
+      start_run(scenario_start_response);
+    endtask
+
+    static task automatic test_resets();
+      logic [31:0] response [$];
+      logic [31:0] words [$];
+      logic [31:0] status;
+      logic [31:0] value;
+      int count;
+      default_acknowledge();
+
+      // reset alone, long and at the minimum length; the first packet after it is dropped
+      apply_reset(20);
+      send('{header(OP_WRITE_REG, 0, 0, {1'b0, REG_BUDGET}), 32'd17}, 1, -1, 1'b1);
+      receive(response, 2000);
+      same_words("write in the first cycle after reset", response, '{status_word(OP_NOP, ST_DROPPED, 0)});
+      check_reset_values();
+      write_reg(REG_BUDGET, 32'd17, ST_OK);
+      check_reg(REG_BUDGET, 32'd17);
+      reset_and_resync(20);
+      check_reset_values();
+      reset_and_resync(8);
+      check_reset_values();
+
+      // in mid-packet: the rest of the packet is dropped after the reset
+      load_scenario("reset_short");
+      words = {header(OP_WRITE_MEM, TARGET_SCHEDULE, 8'd15, 9'd0)};
+      for (int i = 0; i < 16; i++) words.push_back($urandom);
+      send(words, 16, 7, 1'b0);
+      apply_reset(8);
+      words = words[7:16];
+      send(words, words.size() - 1, -1, 1'b1);
+      receive(response, 2000);
+      same_words("rest of a packet cut by reset", response, '{status_word(OP_NOP, ST_DROPPED, 0)});
+      nop();
+
+      // while a response is sent, held back by rsp_ready
+      rsp_ready_percent = 0;
+      send('{header(OP_READ_MEM, TARGET_SCHEDULE, 8'd63, 9'd0)}, 0, -1, 1'b0);
+      wait_cycles(12);
+      if (!rsp_valid) bench_error("no response word offered");
+      apply_reset(8);
+      rsp_ready_percent = 70;
+      resync();
+      if (rsp_words.size() != 0) bench_error("words of a response lost in reset arrived");
+
+      // in mid-run
+      configure();
+      run_scenario(5000, 1'b1, 0);
+      plan_run();
+      start_run(scenario_start_response);
+      while (captures_seen[0] < 2) @(posedge clk);
+      wait_cycles(5);
+      reset_and_resync(8);
+      check_reset_values();
+      write_settings();
+      run_scenario(5000, 1'b1, 0);
+
+      // in each cycle of a capture handshake, with the acknowledge held high across the reset's end
+      set_acknowledge(0, 8, 14, 0.45);
+      late_rise[0] = 8;
+      late_fall[0] = 60;
+      withdraw_allowed[0] = 1'b1;
+      plan_run();
+      start_run(scenario_start_response);
+      for (int k = 0; k < 11 + 8 + 14 + 2; k++) begin
+        handshake_reset(k);
+      end
+
+      // a late acknowledge of the abandoned handshake, at the controller's bounds
+      set_acknowledge(0, 150, 14, 0.45);
+      late_rise[0] = 200;
+      late_fall[0] = 240;
+      handshake_reset(2);
+      set_acknowledge(0, 4, 14, 0.45);
+      late_rise[0] = 200;
+      late_fall[0] = 240;
+      withdraw_allowed[0] = 1'b0;
+      wait_run_end(6000, status);
+      if (withdrawn_total[0] < 2) bench_error("no request was withdrawn by a reset");
+      read_log_count(count);
+      check_log(count, 1'b1);
+      if (count != scenario_results) bench_error($sformatf("RESULT_COUNT %0d, expected %0d", count, scenario_results));
+      read_reg(REG_STATUS, value);
+      if (value[11:8] != 4'd0) bench_error($sformatf("STATUS %h: a timeout after the resets", value));
+    endtask
+
+    static task automatic test_random_start();
+      int ones;
+      ones = 0;
+      for (int c = 0; c < 512; c++) begin
+        ones += int'(dom0_chan_out[c]) + int'(dom1_chan_out[c]) + int'(dom2_chan_out[c]) + int'(dom3_chan_out[c]);
+      end
+      $display("%0d of 2048 channel outputs start high", ones);
+      if (ones == 0) bench_error("the design did not start from a random state");
+      default_acknowledge();
+      @(posedge clk);
+      reset_and_resync(8);
+      check_reset_values();
+      load_scenario("reset_all");
+      configure();
+      run_scenario(8000, 1'b1, 0);
+      check_schedule(64);
+    endtask
+
+    static task automatic test_packets();
+      logic [31:0] words [$];
+      logic [31:0] data [$];
+      logic [31:0] record_start [$];
+      logic [31:0] saved [8][$];
+      logic [31:0] schedule_before [$];
+      logic [31:0] status;
+      int count;
+      default_acknowledge();
+      reset_and_resync(8);
+
+      // malformed, each followed by a good packet
+      simple("bad opcode", '{header(4'h7, 0, 0, 0)}, 4'h7, ST_BAD_OPCODE, 0);
+      nop();
+      simple("bad opcode of three words", '{header(4'hF, 4'd3, 8'd1, 9'd5), 32'h1234, 32'h5678}, 4'hF, ST_BAD_OPCODE, 0);
+      check_reg(REG_ID, ID_VALUE);
+      simple("bad target", '{header(OP_WRITE_MEM, 4'd12, 8'd0, 9'd0), 32'h1}, OP_WRITE_MEM, ST_BAD_TARGET, 0);
+      nop();
+      simple("bad target read", '{header(OP_READ_MEM, 4'd10, 8'd0, 9'd0)}, OP_READ_MEM, ST_BAD_TARGET, 0);
+      nop();
+
+      write_mem(4'd0, 510, '{32'h0A0A_0001, 32'h0B0B_0001, 32'h0A0A_0002, 32'h0B0B_0002}, 2, ST_OK, 2);
+      refused_mem(OP_WRITE_MEM, 4'd0, 510, 3, ST_BAD_ADDRESS);
+      read_mem(4'd0, 510, 2, data);
+      same_words("record SRAM 0 after a bad address", data,
+                       '{32'h0A0A_0001, 32'h0B0B_0001, 32'h0A0A_0002, 32'h0B0B_0002});
+      refused_mem(OP_READ_MEM, TARGET_SCHEDULE, 250, 10, ST_BAD_ADDRESS);
+      read_mem(TARGET_LOG, 255, 1, data);
+      simple("bad register read", '{header(OP_READ_REG, 0, 0, 9'h08)}, OP_READ_REG, ST_BAD_ADDRESS, 0);
+      simple("bad register write", '{header(OP_WRITE_REG, 0, 0, 9'h20), 32'h1}, OP_WRITE_REG, ST_BAD_ADDRESS, 0);
+      check_reg(REG_ID, ID_VALUE);
+      write_reg(REG_ID, 32'h1, ST_READ_ONLY);
+      write_reg(REG_STATUS, 32'hF, ST_READ_ONLY);
+      write_reg(REG_RESULT_COUNT, 32'h5, ST_READ_ONLY);
+      write_reg(REG_MONITOR_STATUS, 32'h5, ST_READ_ONLY);
+      refused_mem(OP_WRITE_MEM, TARGET_LOG, 0, 2, ST_READ_ONLY);
+      nop();
+      write_reg(REG_ACK_TIMEOUT, 32'd255, ST_BAD_VALUE);
+      check_reg(REG_ACK_TIMEOUT, 32'd1024);
+      write_reg(REG_ACK_TIMEOUT, 32'd256, ST_OK);
+      check_reg(REG_ACK_TIMEOUT, 32'd256);
+      write_reg(REG_ACK_TIMEOUT, 32'd65535, ST_OK);
+      check_reg(REG_ACK_TIMEOUT, 32'd65535);
+      write_reg(REG_ACK_TIMEOUT, 32'd1024, ST_OK);
+
+      // truncated: complete entries stay written
+      write_mem(TARGET_SCHEDULE, 100, '{32'h11, 32'h22, 32'h33, 32'h44}, 4, ST_OK, 4);
+      packet("truncated WRITE_REG", '{header(OP_WRITE_REG, 0, 0, {1'b0, REG_BUDGET})}, 0,
+             '{status_word(OP_WRITE_REG, ST_BAD_LENGTH, 0)});
+      check_reg(REG_BUDGET, 32'd60);
+      packet("truncated WRITE_MEM", '{header(OP_WRITE_MEM, TARGET_SCHEDULE, 8'd3, 9'd100), 32'hA1, 32'hA2}, 2,
+             '{status_word(OP_WRITE_MEM, ST_BAD_LENGTH, 2)});
+      read_mem(TARGET_SCHEDULE, 100, 4, data);
+      same_words("schedule after a truncated write", data, '{32'hA1, 32'hA2, 32'h33, 32'h44});
+      packet("truncated record write",
+             '{header(OP_WRITE_MEM, 4'd0, 8'd1, 9'd510), 32'hC0C0_0001, 32'hD0D0_0001, 32'hC0C0_0002}, 3,
+             '{status_word(OP_WRITE_MEM, ST_BAD_LENGTH, 1)});
+      read_mem(4'd0, 510, 2, data);
+      same_words("record SRAM 0 after a truncated write", data,
+                       '{32'hC0C0_0001, 32'hD0D0_0001, 32'h0A0A_0002, 32'h0B0B_0002});
+      nop();
+
+      // too long: dropped up to the next cfg_last
+      packet("NOP too long", '{header(OP_NOP, 0, 0, 0), 32'h0}, 1, '{status_word(OP_NOP, ST_BAD_LENGTH, 0)});
+      nop();
+      packet("READ_REG too long", '{header(OP_READ_REG, 0, 0, 9'h0), 32'h0}, 1,
+             '{status_word(OP_READ_REG, ST_BAD_LENGTH, 0)});
+      check_reg(REG_ID, ID_VALUE);
+      packet("WRITE_REG too long", '{header(OP_WRITE_REG, 0, 0, {1'b0, REG_BUDGET}), 32'd33, 32'd7, 32'd9}, 3,
+             '{status_word(OP_WRITE_REG, ST_BAD_LENGTH, 0)});
+      check_reg(REG_BUDGET, 32'd33);
+      write_reg(REG_BUDGET, 32'd60, ST_OK);
+      packet("WRITE_MEM too long",
+             '{header(OP_WRITE_MEM, TARGET_SCHEDULE, 8'd1, 9'd102), 32'hB3, 32'hB4, 32'hB5, 32'hB6, 32'hB7}, 5,
+             '{status_word(OP_WRITE_MEM, ST_BAD_LENGTH, 2)});
+      read_mem(TARGET_SCHEDULE, 100, 4, data);
+      same_words("schedule after a long write", data, '{32'hA1, 32'hA2, 32'hB3, 32'hB4});
+      packet("START inside a long packet",
+             '{header(OP_NOP, 0, 0, 0), header(OP_START, 0, 0, 0), header(OP_WRITE_REG, 0, 0, {1'b0, REG_BUDGET}), 32'd3}, 3,
+             '{status_word(OP_NOP, ST_BAD_LENGTH, 0)});
+      check_reg(REG_STATUS, 32'd0);
+      check_reg(REG_BUDGET, 32'd60);
+      packet("READ_MEM too long", '{header(OP_READ_MEM, TARGET_SCHEDULE, 8'd1, 9'd100), 32'h0}, 1,
+             '{status_word(OP_READ_MEM, ST_BAD_LENGTH, 0)});
+      nop();
+
+      // with no schedule a START starts nothing, whichever way its length fault is taken
+      packet("START too long", '{header(OP_START, 0, 0, 0), 32'h0, 32'h0}, 2,
+             '{status_word(OP_START, ST_BAD_LENGTH, 0)});
+      check_reg(REG_STATUS, 32'd0);
+      packet("STOP too long", '{header(OP_STOP, 0, 0, 0), 32'h0}, 1, '{status_word(OP_STOP, ST_BAD_LENGTH, 0)});
+      check_reg(REG_STATUS, 32'd0);
+      simple("STOP with no run", '{header(OP_STOP, 0, 0, 0)}, OP_STOP, ST_OK, 0);
+      check_reg(REG_STATUS, 32'd0);
+
+      // refused during a run, for a running and a waiting domain
+      load_scenario("packets");
+      configure();
+      read_mem(TARGET_SCHEDULE, 0, 2 * scenario_entries, schedule_before);
+      read_mem(4'd0, 0, 2, record_start);
+      for (int target = 0; target < 8; target++) read_mem(4'(target), 2, 2, saved[target]);
+      plan_run();
+      start_run(scenario_start_response);
+      for (int target = 0; target < 9; target++) begin
+        refused_mem(OP_WRITE_MEM, 4'(target), 2, 2, ST_BUSY);
+        refused_mem(OP_READ_MEM, 4'(target), 0, 1, ST_BUSY);
+      end
+      refused_mem(OP_WRITE_MEM, 4'd3, 511, 2, ST_BAD_ADDRESS);
+      packet("truncated write during a run", '{header(OP_WRITE_MEM, 4'd2, 8'd3, 9'd0), 32'h1, 32'h2}, 2,
+             '{status_word(OP_WRITE_MEM, ST_BUSY, 0)});
+      simple("START during a run", '{header(OP_START, 0, 0, 0)}, OP_START, ST_BUSY, 0);
+      write_reg(REG_BUDGET, 32'd50, ST_BUSY);
+      write_reg(REG_SCHEDULE_COUNT, 32'd1, ST_BUSY);
+      write_reg(REG_ACK_TIMEOUT, 32'd100, ST_BUSY);
+      write_reg(REG_ACK_TIMEOUT, 32'd2000, ST_BUSY);
+      for (int d = 0; d < DOMAINS; d++) write_reg(REG_CHAIN_LENGTH + 8'(d), 32'd5, ST_BUSY);
+      write_reg(REG_MONITOR_CONTROL, 32'd0, ST_OK);
+      check_log_so_far();
+      read_reg(REG_STATUS, status);
+      if (!status[0]) bench_error("the run ended before every refusal was tried");
+      if (first_shift[1] >= 0) bench_error("the second entry started before every refusal was tried");
+      wait_run_end(20000, status);
+      read_log_count(count);
+      if (count != scenario_results) bench_error($sformatf("RESULT_COUNT %0d, expected %0d", count, scenario_results));
+      check_log(count, 1'b1);
+      check_schedule(64);
+
+      // nothing changed
+      read_mem(TARGET_SCHEDULE, 0, 2 * scenario_entries, data);
+      same_words("schedule after refused writes", data, schedule_before);
+      read_mem(4'd0, 0, 2, data);
+      same_words("record SRAM 0 after refused writes", data, record_start);
+      for (int target = 0; target < 8; target++) begin
+        read_mem(4'(target), 2, 2, data);
+        same_words($sformatf("record SRAM %0d after refused writes", target), data, saved[target]);
+      end
+      check_reg(REG_BUDGET, 32'(scenario_budget));
+      check_reg(REG_SCHEDULE_COUNT, 32'(scenario_count));
+      check_reg(REG_ACK_TIMEOUT, 32'(scenario_ack_timeout));
+      for (int d = 0; d < DOMAINS; d++) check_reg(REG_CHAIN_LENGTH + 8'(d), 32'(scenario_lengths[d]));
+    endtask
+
+    static task automatic test_faults();
+      int interval;
+      int bank;
+      logic [7:0] fails [MAX_ENTRIES][MAX_INTERVALS];
+      bit masked;
+      default_acknowledge();
+      reset_and_resync(8);
+      load_scenario("faults");
+
+      // the rule that a fault fails the bank and interval of its unload, against the model
+      foreach (fails[e, i]) fails[e][i] = 8'd0;
+      foreach (scenario_faults[f]) begin
+        interval = scenario_faults[f].capture / entry_patterns[scenario_faults[f].entry];
+        bank = scenario_faults[f].chain / 64;
+        masked = ((37 * scenario_faults[f].chain + scenario_faults[f].domain) % 64 == 0);
+        for (int k = 0; k < scenario_records; k++) begin
+          if (record_domain[k] == scenario_faults[f].domain
+              && record_index[k] == entry_first[scenario_faults[f].entry] + interval
+              && record_data[k][4 + bank][scenario_faults[f].chain % 64]) begin
+            masked = 1'b1;
+          end
+        end
+        if (!masked) fails[scenario_faults[f].entry][interval][bank] = 1'b1;
+      end
+      for (int e = 0; e < scenario_entries; e++) begin
+        for (int i = 0; i < entry_intervals[e]; i++) begin
+          if (expected_words[entry_expected[e] + i][7:0] != fails[e][i]) begin
+            bench_error($sformatf("model gives fail %h for entry %0d interval %0d, the fault rule %h", expected_words[entry_expected[e] + i][7:0], e, i, fails[e][i]));
+          end
+        end
+      end
+
+      configure();
+      run_scenario(20000, 1'b1, 400);
+      check_schedule(64);
+    endtask
+
+    static task automatic refusal(string name);
+      logic [31:0] status;
+      load_scenario(name);
+      write_schedule();
+      write_settings();
+      read_reg(REG_STATUS, status);
+      start_run(scenario_start_response);
+      check_reg(REG_STATUS, status);
+      check_reg(REG_RESULT_COUNT, 32'(scenario_results_before));
+      load_scenario("refusal_good");
+      write_schedule();
+      write_settings();
+      run_scenario(6000, 1'b1, 0);
+      scenario_results_before = scenario_results;
+    endtask
+
+    static task automatic test_refusals();
+      logic [31:0] status;
+      int count;
+      default_acknowledge();
+      reset_and_resync(8);
+      load_scenario("refusal_good");
+      configure();
+      run_scenario(6000, 1'b1, 0);
+      scenario_results_before = scenario_results;
+      refusal("refuse_count0");
+      refusal("refuse_count129");
+      refusal("refuse_intervals");
+      refusal("refuse_records");
+      refusal("refuse_patterns");
+      refusal("refuse_length");
+      refusal("refuse_budget");
+      refusal("refuse_order");
+      refusal("refuse_overflow");
+
+      // a log of exactly 256 words is accepted
+      load_scenario("accept_full_log");
+      write_schedule();
+      write_settings();
+      plan_run();
+      for (int e = 0; e < scenario_entries; e++) entry_end[e] = END_MAY_STOP;
+      for (int d = 0; d < DOMAINS; d++) withdraw_allowed[d] = 1'b1;
+      start_run(scenario_start_response);
+      wait_cycles(30);
+      stop_run();
+      wait_cycles(8);
+      wait_run_end(2000, status);
+      if (!status[2]) bench_error($sformatf("STATUS %h: no STOP flag", status));
+      for (int d = 0; d < DOMAINS; d++) drop_plans(d);
+      read_log_count(count);
+      for (int e = 0; e < scenario_entries; e++) entry_expected[e] = -1;
+      check_log_early(count);
+      wait_cycles(300);
+      load_scenario("refusal_good");
+      write_schedule();
+      write_settings();
+      run_scenario(6000, 1'b1, 0);
+    endtask
+
+    // only early ends and results whose content is not judged
+    static task automatic check_log_early(int count);
+      read_log(count);
+      analyze_early_log();
+    endtask
+
+    static task automatic analyze_early_log();
+      logic [31:0] words [$];
+      int e;
+      int results [MAX_ENTRIES];
+      words = log_words;
+      for (e = 0; e < MAX_ENTRIES; e++) results[e] = 0;
+      foreach (words[k]) begin
+        e = int'(words[k][22:16]);
+        if (e >= scenario_entries || int'(words[k][15:14]) != entry_domain[e]
+            || int'(words[k][13:8]) != results[e]) begin
+          bench_error($sformatf("log word %0d %h after STOP", k, words[k]));
+        end else if (words[k][24]) begin
+          if (words[k][7:0] != 8'hFF || !words[k][23]) bench_error($sformatf("stopped word %0d %h", k, words[k]));
+          results[e] = 1000;
+        end else begin
+          results[e]++;
+        end
+      end
+    endtask
+
+    static task automatic test_timeout();
+      logic [31:0] status;
+      int count;
+      longint request;
+      default_acknowledge();
+      reset_and_resync(8);
+
+      // domain 1 never acknowledges
+      load_scenario("timeout_never");
+      configure();
+      plan_run();
+      ack_mode[1] = ACK_NEVER;
+      withdraw_allowed[1] = 1'b1;
+      entry_end[0] = END_TIMEOUT;
+      request = request_rise_edge[1];
+      start_run(scenario_start_response);
+      while (request_rise_edge[1] == request) @(posedge clk);
+      request = request_rise_edge[1];
+      wait_run_end(20000, status);
+      drop_plans(1);
+      if (status[11:8] != 4'b0010) bench_error($sformatf("STATUS %h: expected the timeout of domain 1", status));
+      if (first_shift[2] < request + scenario_ack_timeout - 10) begin
+        bench_error($sformatf("entry 2 shifted at %0d, before the timeout of entry 0 freed its weight", first_shift[2]));
+      end
+      if (first_shift[2] > request + scenario_ack_timeout + 80) begin
+        bench_error($sformatf("entry 2 shifted at %0d, long after the timeout at about %0d", first_shift[2],
+                              request + scenario_ack_timeout));
+      end
+      if (last_shift[1] < first_shift[2]) bench_error("entry 1 ended before entry 2 started; no weight freed by the timeout");
+      read_log_count(count);
+      check_log(count, 1'b0);
+
+      // domain 0 acknowledge stuck high before its entry, domain 1 stuck high after three captures
+      ack_mode[1] = ACK_NORMAL;
+      load_scenario("timeout_stuck");
+      configure();
+      plan_run();
+      ack_mode[0] = ACK_STUCK_HIGH;
+      withdraw_allowed[0] = 1'b1;
+      port_checks[0] = 1'b0;
+      ack_mode[1] = ACK_STUCK_AFTER;
+      stuck_after[1] = 3;
+      withdraw_allowed[1] = 1'b1;
+      for (int e = 0; e < scenario_entries; e++) begin
+        if (entry_domain[e] < 2) entry_end[e] = END_TIMEOUT;
+      end
+      start_run(scenario_start_response);
+      wait_run_end(20000, status);
+      if (status[11:8] != 4'b0011) bench_error($sformatf("STATUS %h: expected the timeouts of domains 0 and 1", status));
+      for (int d = 0; d < 2; d++) drop_plans(d);
+      read_log_count(count);
+      check_log(count, 1'b0);
+      for (int e = 0; e < scenario_entries; e++) begin
+        if (entry_domain[e] == 1 && logged[e] != 1) bench_error($sformatf("entry %0d: %0d results before its timeout, expected 1", e, logged[e]));
+        if (entry_domain[e] == 0 && logged[e] != 0) bench_error($sformatf("entry %0d: results with the acknowledge stuck", e));
+      end
+      ack_mode[0] = ACK_NORMAL;
+      ack_mode[1] = ACK_NORMAL;
+      wait_cycles(300);
+      port_checks[0] = 1'b1;
+
+      // STOP during a run
+      load_scenario("stop");
+      configure();
+      plan_run();
+      for (int e = 0; e < scenario_entries; e++) entry_end[e] = END_MAY_STOP;
+      for (int d = 0; d < DOMAINS; d++) withdraw_allowed[d] = 1'b1;
+      start_run(scenario_start_response);
+      wait_cycles(250);
+      stop_run();
+      wait_cycles(8);
+      for (int d = 0; d < DOMAINS; d++) begin
+        drop_plans(d);
+        quiet_required[d] = 1'b1;
+      end
+      wait_run_end(2000, status);
+      if (!status[2] || !status[1]) bench_error($sformatf("STATUS %h: expected a run ended by STOP", status));
+      read_log_count(count);
+      check_log(count, 1'b0);
+      if (first_shift[scenario_entries - 1] >= 0) bench_error("the waiting entry started");
+      stop_run();
+      check_reg(REG_STATUS, status);
+      check_reg(REG_RESULT_COUNT, 32'(count));
+
+      // the aborted domains test again
+      default_acknowledge();
+      load_scenario("reset_all");
+      configure();
+      run_scenario(8000, 1'b1, 0);
+    endtask
+
+    static task automatic test_shortest();
+      default_acknowledge();
+      for (int d = 0; d < DOMAINS; d++) set_acknowledge(d, 1, 1, 0.2 + 0.2 * d);
+      reset_and_resync(8);
+      load_scenario("shortest");
+      configure();
+      run_scenario(20000, 1'b1, 0);
+      measure_switches(1'b1, 1'b0);
+      $display("FIGURE shortest_switch_idle_cycles %0d", switch_figure);
+      if (switch_figure > 4 || switch_figure < 0) begin
+        bench_error($sformatf("switch at the shortest interval costs %0d idle cycles, at most 4", switch_figure));
+      end
+      load_scenario("below_shortest");
+      configure();
+      run_scenario(20000, 1'b1, 0);
+      measure_switches(1'b1, 1'b0);
+      $display("FIGURE below_shortest_switch_idle_cycles %0d", switch_figure);
+      if (switch_figure != 20 - (scenario_lengths[0] + 13)) begin
+        bench_error($sformatf("switch below the shortest interval costs %0d idle cycles, 20 - T = %0d", switch_figure,
+                              20 - (scenario_lengths[0] + 13)));
+      end
+    endtask
+
+  endclass
+
+  // main
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    verbose = $test$plusargs("verbose");
+    void'($urandom(seed));
+    clear_observations();
+    bench::default_acknowledge();
+    $display("test %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
+
+    // the first edges judge nothing: the state is not yet reset
+    bench::wait_cycles(3);
+    case (test_name)
+      "workload": begin
+        watchdog_edges = 60000;
+        bench::test_workload();
+      end
+      "alarm": begin
+        watchdog_edges = 40000;
+        bench::test_alarm();
+      end
+      "resets": begin
+        watchdog_edges = 60000;
+        bench::test_resets();
+      end
+      "random_start": begin
+        watchdog_edges = 20000;
+        bench::test_random_start();
+      end
+      "packets": begin
+        watchdog_edges = 40000;
+        bench::test_packets();
+      end
+      "faults": begin
+        watchdog_edges = 40000;
+        bench::test_faults();
+      end
+      "refusals": begin
+        watchdog_edges = 60000;
+        bench::test_refusals();
+      end
+      "timeout": begin
+        watchdog_edges = 60000;
+        bench::test_timeout();
+      end
+      "shortest": begin
+        watchdog_edges = 40000;
+        bench::test_shortest();
+      end
+      default: begin
+        bench_error($sformatf("no test %s", test_name));
+      end
+    endcase
+
+    bench::wait_cycles(20);
+    if (rsp_words.size() != 0) bench_error($sformatf("%0d response words nobody asked for", rsp_words.size()));
+    $display("test %s ended at edge %0d after %0d resets", test_name, edge_count, reset_total);
+    if (error_total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", error_total);
+    end
+    $finish;
+  end
+
+endmodule
