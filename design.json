@@ -69,7 +69,8 @@
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
     "RM_IHPSG13_1P_256x32_c2_bm_bist",
-    "vt_monitor"
+    "vt_monitor",
+    "lbist_engine"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
