@@ -334,7 +334,7 @@ south to north:
    * - south engines
      - 485
      - ``u_engine2`` (west) and ``u_engine3`` (east), mirrored about x, 40 um
-       apart
+       apart, the pair centred on the die
    * - south channel
      - 60
      - capture registers of row S, load pipeline for domains 2 and 3
@@ -358,7 +358,8 @@ south to north:
      - capture registers of row N, load pipeline for domains 0 and 1
    * - north engines
      - 485
-     - ``u_engine0`` (west) and ``u_engine1`` (east), 40 um apart
+     - ``u_engine0`` (west) and ``u_engine1`` (east), 40 um apart, the pair
+       centred on the die
    * - north strip
      - 115
      - retiming stations of domains 0 and 1, port buffers
@@ -404,19 +405,19 @@ Pins
      - pitch (um)
    * - north, domain 0
      - 1,027
-     - over ``u_engine0``
-     - 1.33
+     - 139 to 1,380, over ``u_engine0``
+     - 1.21
    * - north, domain 1
      - 1,027
-     - over ``u_engine1``
-     - 1.33
+     - 1,439 to 2,680, over ``u_engine1``
+     - 1.21
    * - south, domain 2
      - 1,027
-     - west end to 9.6 um before the monitor's keep-out
+     - 19 to 1,290, ending 9.6 um before the monitor's keep-out
      - 1.24
    * - south, domain 3
      - 1,027
-     - 9.6 um after the keep-out to the east end
+     - 1,530 to 2,801, starting 9.6 um after the keep-out
      - 1.24
    * - west
      - 105
