@@ -1119,6 +1119,77 @@ module lbist_top_tb;
       vt_monitor_stimulus_pkg::conversion_cycles = 8;
       wait_cycles(400);
       check_reg(REG_MONITOR_STATUS, {16'd0, 2'b01, 2'd1, 12'h6B2});
+
+      monitor_after_reset();
+    endtask
+
+    // poll MONITOR_STATUS for a code of one select, seen at edge seen or never (-1)
+    static task automatic wait_code(logic [1:0] select, logic [11:0] code, int limit, output longint seen);
+      logic [31:0] value;
+      longint deadline;
+      deadline = edge_count + limit;
+      seen = -1;
+      while (edge_count <= deadline) begin
+        read_reg(REG_MONITOR_STATUS, value);
+        if (value[14] && value[13:12] == select && value[11:0] == code) begin
+          seen = edge_count;
+          return;
+        end
+      end
+    endtask
+
+    // The model converts in 8 monitor cycles (32 clk). After reset no start may reach it for
+    // 64 monitor cycles, so no code can be read before 256 + 32 clk cycles. After that a
+    // changed input is read by the conversion in progress or the next one.
+    static task automatic monitor_after_reset();
+      longint seen;
+      longint changed;
+      int code;
+      int slowest;
+
+      // a long conversion of select 3 is cut by the reset and its answer is not stored
+      vt_monitor_stimulus_pkg::conversion_cycles = 30;
+      vt_monitor_stimulus_pkg::code_value[3] = 12'h111;
+      write_reg(REG_MONITOR_CONTROL, 32'h7, ST_OK);
+      wait_cycles(60);
+      apply_reset(8);
+      vt_monitor_stimulus_pkg::conversion_cycles = 8;
+      vt_monitor_stimulus_pkg::code_value[3] = 12'h222;
+      resync();
+      write_reg(REG_MONITOR_CONTROL, 32'h7, ST_OK);
+      wait_code(2'd3, 12'h222, 800, seen);
+      $display("first code %0d cycles after the reset", seen - reset_end_edge);
+      if (seen < 0) begin
+        bench_error("no code read within 800 cycles of conversions enabled after reset");
+      end else if (seen < reset_end_edge + 256 + 32) begin
+        bench_error($sformatf("code read %0d cycles after reset, inside the hold-off of 64 monitor cycles",
+                              seen - reset_end_edge));
+      end else if (seen > reset_end_edge + 256 + 32 + 120) begin
+        bench_error($sformatf("first code read %0d cycles after reset, long after the hold-off",
+                              seen - reset_end_edge));
+      end
+
+      // every later change is reported within two conversions, for several hundred monitor cycles
+      slowest = 0;
+      code = 12'h300;
+      while (edge_count < reset_end_edge + 1600) begin
+        code++;
+        vt_monitor_stimulus_pkg::code_value[3] = 12'(code);
+        changed = edge_count;
+        wait_code(2'd3, 12'(code), 400, seen);
+        if (seen < 0) begin
+          bench_error($sformatf("code %h not read within 400 cycles, %0d cycles after reset", code,
+                                changed - reset_end_edge));
+          break;
+        end
+        if (int'(seen - changed) > slowest) slowest = int'(seen - changed);
+        if (seen - changed > 120) begin
+          bench_error($sformatf("code %h read %0d cycles after it changed, %0d cycles after reset", code,
+                                seen - changed, changed - reset_end_edge));
+        end
+        wait_cycles($urandom_range(0, 40));
+      end
+      $display("%0d codes followed, the slowest read %0d cycles after its change", code - 12'h300, slowest);
     endtask
 
     // reset in cycle k of the first capture handshake of domain 0
@@ -1236,6 +1307,39 @@ module lbist_top_tb;
       check_schedule(64);
     endtask
 
+    // Every data bit of every record SRAM and of the schedule table is written and read back as 0
+    // and 1, in entries that no record uses. All are written before any is read, so that a memory
+    // answering for another shows.
+    static task automatic memory_patterns();
+      logic [31:0] written [9][8];
+      logic [31:0] words [$];
+      logic [31:0] data [$];
+      int width;
+      for (int target = 0; target < 9; target++) begin
+        width = (target < 8) ? 2 : 1;
+        words = {};
+        for (int entry = 0; entry < 4; entry += 2) begin
+          for (int k = 0; k < width; k++) begin
+            written[target][entry * width + k] = $urandom;
+            written[target][(entry + 1) * width + k] = ~written[target][entry * width + k];
+          end
+        end
+        for (int i = 0; i < 4 * width; i++) words.push_back(written[target][i]);
+        write_mem(4'(target), pattern_address(target), words, 4, ST_OK, 4);
+      end
+      for (int target = 0; target < 9; target++) begin
+        width = (target < 8) ? 2 : 1;
+        words = {};
+        for (int i = 0; i < 4 * width; i++) words.push_back(written[target][i]);
+        read_mem(4'(target), pattern_address(target), 4, data);
+        same_words($sformatf("memory %0d read back", target), data, words);
+      end
+    endtask
+
+    static function automatic int pattern_address(int target);
+      return (target < 8) ? 480 + 4 * target : 252;
+    endfunction
+
     static task automatic test_packets();
       logic [31:0] words [$];
       logic [31:0] data [$];
@@ -1246,6 +1350,7 @@ module lbist_top_tb;
       int count;
       default_acknowledge();
       reset_and_resync(8);
+      memory_patterns();
 
       // malformed, each followed by a good packet
       simple("bad opcode", '{header(4'h7, 0, 0, 0)}, 4'h7, ST_BAD_OPCODE, 0);
@@ -1449,6 +1554,9 @@ module lbist_top_tb;
       refusal("refuse_budget");
       refusal("refuse_order");
       refusal("refuse_overflow");
+      refusal("refuse_entry_middle");
+      refusal("refuse_budget_middle");
+      refusal("refuse_overflow_middle");
 
       // a log of exactly 256 words is accepted
       load_scenario("accept_full_log");
@@ -1592,6 +1700,7 @@ module lbist_top_tb;
     endtask
 
     static task automatic test_shortest();
+      int late;
       default_acknowledge();
       for (int d = 0; d < DOMAINS; d++) set_acknowledge(d, 1, 1, 0.2 + 0.2 * d);
       reset_and_resync(8);
@@ -1599,19 +1708,86 @@ module lbist_top_tb;
       configure();
       run_scenario(20000, 1'b1, 0);
       measure_switches(1'b1, 1'b0);
+      check_record_waits(late);
       $display("FIGURE shortest_switch_idle_cycles %0d", switch_figure);
       if (switch_figure > 4 || switch_figure < 0) begin
         bench_error($sformatf("switch at the shortest interval costs %0d idle cycles, at most 4", switch_figure));
       end
+      check_steady_switches();
+      load_scenario("near_shortest");
+      configure();
+      run_scenario(20000, 1'b1, 0);
+      measure_switches(1'b1, 1'b0);
+      check_record_waits(late);
+      check_steady_switches();
       load_scenario("below_shortest");
       configure();
       run_scenario(20000, 1'b1, 0);
       measure_switches(1'b1, 1'b0);
+      check_steady_switches();
       $display("FIGURE below_shortest_switch_idle_cycles %0d", switch_figure);
       if (switch_figure != 20 - (scenario_lengths[0] + 13)) begin
         bench_error($sformatf("switch below the shortest interval costs %0d idle cycles, 20 - T = %0d", switch_figure,
                               20 - (scenario_lengths[0] + 13)));
       end
+      check_record_waits(late);
+      if (late == 0) bench_error("no last interval below the shortest waited for its record");
+    endtask
+
+    // Extra idle cycles over the switches after each entry's first, against the two bounds at
+    // D = 2: 20 - T from the load bus, and (L + 34 - 2T) / 2 where 2T falls short of L + 34.
+    // Both are counted in half cycles.
+    static task automatic check_steady_switches();
+      int length;
+      int period;
+      int bound;
+      int extra;
+      int allowed;
+      for (int d = 0; d < DOMAINS; d++) begin
+        if (steady_total[d] == 0) begin
+          bench_error($sformatf("domain %0d: no interval switch after an entry's first", d));
+          continue;
+        end
+        length = scenario_lengths[d];
+        period = length + ordinary_gap_min[d];
+        bound = 0;
+        if (2 * (20 - period) > bound) bound = 2 * (20 - period);
+        if (length + 34 - 2 * period > bound) bound = length + 34 - 2 * period;
+        extra = steady_gap_sum[d] - steady_total[d] * ordinary_gap_min[d];
+        allowed = (steady_total[d] * bound + 1) / 2;
+        $display("domain %0d: L = %0d, T = %0d, %0d extra idle cycles over %0d switches, at most %0d", d, length,
+                 period, extra, steady_total[d], allowed);
+        if (extra > allowed) begin
+          bench_error($sformatf("domain %0d: %0d extra idle cycles over %0d switches at L = %0d, at most %0d", d,
+                                extra, steady_total[d], length, allowed));
+        end
+      end
+    endtask
+
+    // A window needs all 20 words of its record. Where the shift before it waited for that record's
+    // seeds (words 0 to 3), the other 16 words follow at one a cycle, and the window needs no PRPG
+    // load, so its first shift comes at least 15 cycles after that shift. An entry's first shift
+    // always waits for record 0's seeds; a last interval that started late waited for its own.
+    static task automatic check_record_waits(output int checked);
+      longint lead;
+      checked = 0;
+      for (int e = 0; e < scenario_entries; e++) begin
+        lead = first_window_shift[e] - first_shift[e];
+        if (first_window_shift[e] < 0 || first_shift[e] < 0 || lead < 15) begin
+          bench_error($sformatf("entry %0d: first window shift %0d cycles after its first shift, before record 0 was in",
+                                e, lead));
+        end
+        if (entry_patterns[e] != 1 || entry_intervals[e] < 2) continue;
+        if (last_switch_gap[e] <= ordinary_gap_min[entry_domain[e]]) continue;
+        lead = final_shift[e] - last_interval_shift[e];
+        checked++;
+        if (final_shift[e] < 0 || last_interval_shift[e] < 0 || lead < 15) begin
+          bench_error($sformatf("entry %0d: final unload %0d cycles after its last interval started, before its record was in",
+                                e, lead));
+        end
+      end
+      $display("%0d entries, %0d final unloads after a late last interval, checked against their records' words",
+               scenario_entries, checked);
     endtask
 
   endclass

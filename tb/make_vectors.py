@@ -73,9 +73,12 @@ SCENARIOS["packets"] = {
     "entries": [entry(0, 0, 6, 4, 10), entry(1, 0, 2, 2, 8)],
 }
 
+# Domain 2's chain length is odd, so that its load requests also pause for odd
+# numbers of cycles. Its last two entries cross from record SRAM 4 to 5, and then
+# start in SRAM 4 again.
 X2 = x_sources(2)
 SCENARIOS["faults"] = {
-    "seed": 51, "chain_length": [10, 12, 12, 8],
+    "seed": 51, "chain_length": [10, 12, 13, 8],
     "entries": [
         entry(2, 0, 1, 1, 4, faults=[fault(0, 200, 5)]),
         entry(2, 1, 3, 3, 4, faults=[fault(3, 130, 2), fault(5, 400, 11), fault(8, 3, 0)]),
@@ -85,6 +88,8 @@ SCENARIOS["faults"] = {
         entry(0, 0, 2, 2, 4),
         entry(1, 0, 2, 1, 4),
         entry(3, 0, 3, 2, 4, mask=[1, 2, 3]),
+        entry(2, 22, 4, 1, 4),
+        entry(2, 8, 2, 2, 4),
     ],
 }
 
@@ -115,12 +120,20 @@ SCENARIOS["shortest"] = {
     "entries": [entry(d, 0, 2, 2, 5) for d in range(4)] + [entry(d, 2, 12, 1, 5) for d in range(4)],
 }
 
+# one pattern an interval at L = 7, where the second bound (2T of at least
+# L + 34) costs half a cycle a switch, and at L = 8, where it is just met
+SCENARIOS["near_shortest"] = {
+    "seed": 83, "chain_length": [7, 8, 7, 8],
+    "entries": [entry(d, 0, 2, 2, 5) for d in range(4)] + [entry(d, 2, 16, 1, 5) for d in range(4)],
+}
+
 SCENARIOS["below_shortest"] = {
     "seed": 82, "chain_length": [1, 1, 1, 1],
     "entries": [entry(d, 0, 2, 2, 5) for d in range(4)] + [entry(d, 2, 12, 1, 5) for d in range(4)],
 }
 
-# START refusals: the schedule table and settings alone
+# START refusals, the schedule table and settings alone. In the middle ones a
+# good entry follows the faulty one, so the check must hold the first fault.
 GOOD = entry(0, 0, 1, 2, 3)
 REFUSALS = {
     "refuse_count0": {"chain_length": [8, 8, 8, 8], "entries": [GOOD], "count": 0},
@@ -135,6 +148,12 @@ REFUSALS = {
                      "entries": [entry(0, 0, 1, 1, 13), entry(1, 0, 49, 1, 3)]},
     "refuse_overflow": {"chain_length": [8, 8, 8, 8],
                         "entries": [entry(d % 4, 0, 48, 1, 3) for d in range(6)]},
+    "refuse_entry_middle": {"chain_length": [8, 8, 8, 8],
+                            "entries": [GOOD, entry(2, 0, 1, 0, 3), GOOD]},
+    "refuse_budget_middle": {"budget": 12, "chain_length": [8, 8, 8, 8],
+                             "entries": [GOOD, entry(1, 0, 1, 1, 13), GOOD]},
+    "refuse_overflow_middle": {"chain_length": [8, 8, 8, 8],
+                               "entries": [entry(d % 4, 0, 48, 1, 3) for d in range(7)]},
     "accept_full_log": {"chain_length": [8, 8, 8, 8],
                         "entries": [entry(d % 4, 0, 48, 1, 3) for d in range(5)]
                         + [entry(1, 0, 16, 1, 3)]},

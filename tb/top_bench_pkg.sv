@@ -119,6 +119,10 @@ package top_bench_pkg;
   int closed_windows [MAX_ENTRIES];
   bit entry_finished [MAX_ENTRIES];
   int captures_seen [MAX_ENTRIES];
+  longint first_window_shift [MAX_ENTRIES];
+  longint last_interval_shift [MAX_ENTRIES];
+  int last_switch_gap [MAX_ENTRIES];
+  longint final_shift [MAX_ENTRIES];
 
   // what the domains saw at their ports
   longint last_shift_edge [DOMAINS] = '{0, 0, 0, 0};
@@ -134,6 +138,8 @@ package top_bench_pkg;
   int switch_gap_max [DOMAINS];
   int switch_gap_min [DOMAINS];
   int switch_total [DOMAINS];
+  int steady_total [DOMAINS];
+  int steady_gap_sum [DOMAINS];
   int ordinary_total [DOMAINS];
 
   int error_total = 0;
@@ -157,6 +163,8 @@ package top_bench_pkg;
       switch_gap_max[d] = -1;
       switch_gap_min[d] = 1 << 30;
       switch_total[d] = 0;
+      steady_total[d] = 0;
+      steady_gap_sum[d] = 0;
       ordinary_total[d] = 0;
     end
   endfunction
@@ -168,6 +176,10 @@ package top_bench_pkg;
       closed_windows[e] = 0;
       entry_finished[e] = 1'b0;
       captures_seen[e] = 0;
+      first_window_shift[e] = -1;
+      last_interval_shift[e] = -1;
+      last_switch_gap[e] = -1;
+      final_shift[e] = -1;
       for (int i = 0; i < MAX_INTERVALS; i++) begin
         close_edge[e][i] = -1;
       end

@@ -146,12 +146,24 @@ module top_domain #(
       captures = 0;
       gap_pending = 1'b0;
       first_shift[plan.entry] = edge_count;
+      if (plan.intervals == 1) last_interval_shift[plan.entry] = edge_count;
       if (verbose) $display("edge %0d: domain %0d starts entry %0d", edge_count, DOMAIN, plan.entry);
     end
 
     if (gap_pending) begin
       gap = int'(edge_count - previous_shift) - 1;
+      if (captures == 1) first_window_shift[plan.entry] = edge_count;
       if (gap_is_switch) begin
+        if (captures == plan.patterns * plan.intervals) begin
+          final_shift[plan.entry] = edge_count;
+        end else if (captures == plan.patterns * (plan.intervals - 1)) begin
+          last_interval_shift[plan.entry] = edge_count;
+          last_switch_gap[plan.entry] = gap;
+        end
+        if (captures > plan.patterns && captures < plan.patterns * plan.intervals) begin
+          steady_total[DOMAIN]++;
+          steady_gap_sum[DOMAIN] += gap;
+        end
         switch_total[DOMAIN]++;
         if (gap > switch_gap_max[DOMAIN]) switch_gap_max[DOMAIN] = gap;
         if (gap < switch_gap_min[DOMAIN]) switch_gap_min[DOMAIN] = gap;
