@@ -1,4 +1,4 @@
-# every command line that names the synthesis, layout or equivalence tool; the root Makefile calls these
+# every command line that names the synthesis, layout, equivalence or stream tool; the root Makefile calls these
 
 SYNTHESIS = gatesyn
 LAYOUT = laypnr
@@ -12,6 +12,12 @@ synthesize = SYNTH_TOP=$(1) SYNTH_FILES="$(2)" SYNTH_SDC=$(3) SYNTH_NETLIST=$(4)
 # $(call layout,SCRIPT,OUT,NETLIST,SDC); the script reads and writes the stage files in OUT
 layout = FLOW_DIR=flow FLOW_OUT=$(2) FLOW_NETLIST=$(3) FLOW_SDC=$(4) \
   $(LAYOUT) -threads $(THREADS) -no_splash -exit $(1)
+
+# $(call stream,DEF,TOP,GDS): KLayout writes the layout of a DEF with the kit's cells merged in from their GDS
+STREAM = klayout
+stream = $(STREAM) -zz -r flow/common/gds.py -rd tech_file=$(KIT_DIR)/sg13g2.lyt -rd def_file=$(1) \
+  -rd lef_files="$(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef" \
+  -rd gds_files="$(KIT_DIR)/gds/sg13g2_stdcell.gds" -rd top_name=$(2) -rd out_file=$(3)
 
 # $(call equivalence,TOP,FILES,NETLIST,STAGES,DIR,SCAN_OUTPUTS,CONSTANTS)
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real folder with
