@@ -64,32 +64,106 @@ $(ENGINE)/stamps/place: $(ENGINE)/4_place_global.odb $(FLOW_COMMON) $(ENGINE_FLO
 $(ENGINE)/5_place.odb: $(ENGINE)/stamps/place
 	$(call layout,$(ENGINE_FLOW)/repair.tcl,$(ENGINE),,$(ENGINE_SDC)) 2>&1 | tee $(ENGINE)/logs/5_place.log
 
-# views for the top: the abstract, and each corner's timing model in a session of its own
+# clock tree with timing repair, global route with antenna diodes, detailed route, then fill and extraction
+$(ENGINE)/stamps/cts: $(ENGINE)/5_place.odb $(ENGINE_SDC) $(FLOW_COMMON) $(ENGINE_FLOW)/setup.tcl $(ENGINE_FLOW)/cts.tcl \
+    $(ENGINE_FLOW)/corners.tcl FORCE
+	$(stamp)
+
+$(ENGINE)/6_cts.odb: $(ENGINE)/stamps/cts
+	$(call layout,$(ENGINE_FLOW)/cts.tcl,$(ENGINE),,$(ENGINE_SDC)) 2>&1 | tee $(ENGINE)/logs/6_cts.log
+
+$(ENGINE)/stamps/global_route: $(ENGINE)/6_cts.odb $(ENGINE_SDC) $(FLOW_COMMON) $(ENGINE_FLOW)/setup.tcl \
+    $(ENGINE_FLOW)/global_route.tcl $(ENGINE_FLOW)/corners.tcl FORCE
+	$(stamp)
+
+$(ENGINE)/7_global_route.odb: $(ENGINE)/stamps/global_route
+	$(call layout,$(ENGINE_FLOW)/global_route.tcl,$(ENGINE),,$(ENGINE_SDC)) 2>&1 | tee $(ENGINE)/logs/7_global_route.log
+
+$(ENGINE)/stamps/route: $(ENGINE)/7_global_route.odb $(ENGINE_SDC) $(FLOW_COMMON) $(ENGINE_FLOW)/setup.tcl $(ENGINE_FLOW)/route.tcl FORCE
+	$(stamp)
+
+$(ENGINE)/8_route.odb: $(ENGINE)/stamps/route
+	$(call layout,$(ENGINE_FLOW)/route.tcl,$(ENGINE),,$(ENGINE_SDC)) 2>&1 | tee $(ENGINE)/logs/8_route.log
+
+$(ENGINE)/stamps/final: $(ENGINE)/8_route.odb $(ENGINE_SDC) $(FLOW_COMMON) $(ENGINE_FLOW)/setup.tcl \
+    $(ENGINE_FLOW)/finish.tcl $(ENGINE_FLOW)/corners.tcl FORCE
+	$(stamp)
+
+# the DEF, netlist and SPEF are written by the same session
+$(ENGINE)/9_final.odb: $(ENGINE)/stamps/final
+	$(call layout,$(ENGINE_FLOW)/finish.tcl,$(ENGINE),,$(ENGINE_SDC)) 2>&1 | tee $(ENGINE)/logs/9_final.log
+
+$(ENGINE)/stamps/gds: $(ENGINE)/9_final.odb flow/common/gds.py FORCE
+	$(stamp)
+
+$(ENGINE)/lbist_engine.gds: $(ENGINE)/stamps/gds
+	$(call stream,$(ENGINE)/9_final.def,lbist_engine,$@) 2>&1 | tee $(ENGINE)/logs/10_gds.log
+
+# views for the top, from the routed engine: the abstract, and each corner's timing model in a session of its own
 ENGINE_CORNERS := slow typ fast
 ENGINE_VIEWS_OUT := $(ENGINE)/lbist_engine.lef $(foreach corner,$(ENGINE_CORNERS),$(ENGINE)/lbist_engine_$(corner).lib)
 
-$(ENGINE)/stamps/views: $(ENGINE)/5_place.odb $(ENGINE_SDC) $(FLOW_COMMON) $(ENGINE_FLOW)/setup.tcl \
+$(ENGINE)/stamps/views: $(ENGINE)/9_final.odb $(ENGINE_SDC) $(FLOW_COMMON) $(ENGINE_FLOW)/setup.tcl \
     $(ENGINE_FLOW)/abstract.tcl $(ENGINE_FLOW)/timing_view.tcl FORCE
 	$(stamp)
 
 $(ENGINE)/lbist_engine.lef: $(ENGINE)/stamps/views
-	$(call layout,$(ENGINE_FLOW)/abstract.tcl,$(ENGINE),,$(ENGINE_SDC)) 2>&1 | tee $(ENGINE)/logs/6_abstract.log
+	VIEW_DATABASE=$(ENGINE)/9_final.odb \
+	  $(call layout,$(ENGINE_FLOW)/abstract.tcl,$(ENGINE),,$(ENGINE_SDC)) 2>&1 | tee $(ENGINE)/logs/10_abstract.log
 
 $(ENGINE)/lbist_engine_%.lib: $(ENGINE)/stamps/views
-	VIEW_CORNER=$* $(call layout,$(ENGINE_FLOW)/timing_view.tcl,$(ENGINE),,$(ENGINE_SDC)) 2>&1 | tee $(ENGINE)/logs/6_timing_view_$*.log
+	VIEW_CORNER=$* VIEW_DATABASE=$(ENGINE)/9_final.odb VIEW_SPEF=$(ENGINE)/9_final.spef \
+	  $(call layout,$(ENGINE_FLOW)/timing_view.tcl,$(ENGINE),,$(ENGINE_SDC)) 2>&1 | tee $(ENGINE)/logs/10_timing_view_$*.log
+
+# the same views from the placed engine, with an ideal clock and estimated wires, for CI, which does not route
+ENGINE_PLACED_VIEWS := $(ENGINE)/placed
+ENGINE_PLACED_VIEWS_OUT := $(ENGINE_PLACED_VIEWS)/lbist_engine.lef \
+  $(foreach corner,$(ENGINE_CORNERS),$(ENGINE_PLACED_VIEWS)/lbist_engine_$(corner).lib)
+
+$(ENGINE)/stamps/views_placed: $(ENGINE)/5_place.odb $(ENGINE_SDC) $(FLOW_COMMON) $(ENGINE_FLOW)/setup.tcl \
+    $(ENGINE_FLOW)/abstract.tcl $(ENGINE_FLOW)/timing_view.tcl FORCE
+	$(stamp)
+
+$(ENGINE_PLACED_VIEWS)/lbist_engine.lef: $(ENGINE)/stamps/views_placed
+	mkdir -p $(@D)
+	VIEW_DATABASE=$(ENGINE)/5_place.odb \
+	  $(call layout,$(ENGINE_FLOW)/abstract.tcl,$(ENGINE_PLACED_VIEWS),,$(ENGINE_SDC)) 2>&1 | tee $(ENGINE)/logs/6_abstract_placed.log
+
+$(ENGINE_PLACED_VIEWS)/lbist_engine_%.lib: $(ENGINE)/stamps/views_placed
+	mkdir -p $(@D)
+	VIEW_CORNER=$* VIEW_DATABASE=$(ENGINE)/5_place.odb \
+	  $(call layout,$(ENGINE_FLOW)/timing_view.tcl,$(ENGINE_PLACED_VIEWS),,$(ENGINE_SDC)) 2>&1 | tee $(ENGINE)/logs/6_timing_view_placed_$*.log
 
 runs/pictures/lbist_engine_placed.png: $(ENGINE)/5_place.odb flow/common/picture.tcl
 	mkdir -p $(@D)
 	PICTURE_DEF=$(ENGINE)/5_place.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/common/picture.tcl
 
-.PHONY: synth-engine floorplan-engine pdn-engine place-global-engine place-engine views-engine picture-engine
+runs/pictures/lbist_engine_routed.png: $(ENGINE)/9_final.odb $(ENGINE_FLOW)/picture.tcl
+	mkdir -p $(@D)
+	FLOW_DIR=flow PICTURE_DEF=$(ENGINE)/9_final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit $(ENGINE_FLOW)/picture.tcl
+
+.PHONY: synth-engine floorplan-engine pdn-engine place-global-engine place-engine cts-engine global-route-engine \
+  route-engine finish-engine gds-engine views-engine views-engine-placed picture-engine picture-engine-routed
 synth-engine: $(ENGINE)/1_synth.v
 floorplan-engine: $(ENGINE)/2_floorplan.odb
 pdn-engine: $(ENGINE)/3_pdn.odb
 place-global-engine: $(ENGINE)/4_place_global.odb
 place-engine: $(ENGINE)/5_place.odb
+cts-engine: $(ENGINE)/6_cts.odb
+global-route-engine: $(ENGINE)/7_global_route.odb
+route-engine: $(ENGINE)/8_route.odb
+finish-engine: $(ENGINE)/9_final.odb
+gds-engine: $(ENGINE)/lbist_engine.gds
 views-engine: $(ENGINE_VIEWS_OUT)
+views-engine-placed: $(ENGINE_PLACED_VIEWS_OUT)
 picture-engine: runs/pictures/lbist_engine_placed.png
+picture-engine-routed: runs/pictures/lbist_engine_routed.png
+
+# the whole sign-off of the routed engine, which takes long and runs outside CI
+.PHONY: signoff-engine
+signoff-engine: $(ENGINE)/lbist_engine.gds
+	signoff run signoff/lbist_engine.toml -j $(THREADS) --out $(BUILD)/signoff/lbist_engine
 
 # floorplan and scan targets, on the detailed placement by default and on the global one in CI
 ENGINE_CHECK_DEF ?= $(ENGINE)/5_place.def
@@ -130,18 +204,38 @@ ci-flow:
 	$(MAKE) $(CI_FLOW)
 	$(MAKE) check-floorplan-engine ENGINE_CHECK_DEF=$(ENGINE)/4_place_global.def
 
-CLEAN := $(ENGINE) $(BUILD)/signoff/lbist_engine.early
+CLEAN := $(ENGINE) $(BUILD)/signoff/lbist_engine.early $(BUILD)/signoff/lbist_engine
 
 # The top level adds its own stages, and may append to CI_FLOW and CLEAN.
 include flow/lbist_top/top.mk
 
-# CI of the top, which CI does not place: the engine through placement and its views, the top's synthesis on them, the
+# CI of the top, which CI does not place: the engine through placement and its placed views, the top's synthesis on them, the
 # early sign-off of the top's netlist and the test of the top's floorplan check
 .PHONY: ci-top
 ci-top:
-	$(MAKE) views-engine synth-top test-check-floorplan-top
-	signoff run signoff/lbist_top.toml --early $(TOP)/1_synth.v -D engine_views=$(ENGINE_VIEWS) \
+	$(MAKE) views-engine-placed synth-top test-check-floorplan-top ENGINE_VIEWS=$(ENGINE_PLACED_VIEWS)
+	signoff run signoff/lbist_top.toml --early $(TOP)/1_synth.v -D engine_views=$(ENGINE_PLACED_VIEWS) \
 	  --out $(BUILD)/signoff/lbist_top.early
+
+# function of both levels: the reference model's tests, then the benches, coverage and mutants under sign-off
+.PHONY: test-model function-engine function-top
+test-model:
+	python3 -m pytest -q model/tests
+
+function-engine:
+	signoff run signoff/lbist_engine.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/lbist_engine.function
+
+function-top:
+	signoff run signoff/lbist_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/lbist_top.function
+
+# the test command of the README
+.PHONY: ci
+ci: test-model
+	$(MAKE) function-engine
+	$(MAKE) function-top
+	$(MAKE) ci-flow
+	$(MAKE) ci-top
+	@echo "ci: every step passed"
 
 .PHONY: clean
 clean:

@@ -6,3 +6,10 @@ views-top-1,2026-12-25,lbist_top,global place,,,,,,,,stopped: a chain's last top
 views-top-2,2026-12-25,lbist_top,place,1.345,0.000,-0.821,,,25730,4399078,floorplan check failed: domain 1 pins west of the centre line
 views-top-3,2026-12-25,lbist_top,place,1.345,0.000,-0.897,,,25678,4398437,engines centred; engine models without case analysis
 views-top-4,2026-12-25,lbist_top,place,1.344,0.000,-0.899,,,25685,4398430,floorplan check and early sign-off pass; hold not yet repaired
+engine-cts-1,2026-12-25,lbist_engine,cts,2.089,0.000,0.050,,,15664,409040,"tree with the libraries' leaf slew aim (84 ps): 1,259 clock buffers, leaves of 4 to 6 sinks; not kept"
+engine-layout-1,2026-12-25,lbist_engine,cts,2.119,0.000,0.050,,,15430,404116,"leaf slew aim 150 ps, leaves of 8 sinks, 896 clock buffers, skew 106 ps"
+engine-layout-1,2026-12-25,lbist_engine,global route,2.137,0.000,0.057,0,,15666,405830,"no overflow after one extra round, 35% of the tracks used, repaired on the routes"
+engine-layout-1,2026-12-25,lbist_engine,route,2.111,0.000,0.062,0,0,15666,405830,"detailed route, fill cells, extracted in the flow; 0 antenna violations"
+signoff-engine-1,2026-12-25,lbist_engine,signoff,2.133,0.000,0.056,,0,15666,405830,"every layout, timing and deck check passes; function, power and drop cannot run without an engine bench"
+signoff-engine-2,2026-12-25,lbist_engine,signoff decks,,,,,0,15666,405830,"drc and lvs again on the GDS without doubled pin shapes or time stamps"
+signoff-engine-3,2026-12-25,lbist_engine,signoff,2.133,0.000,0.056,,,15666,405830,"logic, timing and layout groups with the pending list brought up to date: all pass, power and drop open"

@@ -3,7 +3,8 @@ design = "designs/lbist_engine.json"
 
 [files]
 synth = "build/lbist_engine/1_synth.v"
-def = "build/lbist_engine/5_place.def"
+def = "build/lbist_engine/9_final.def"
+gds = "build/lbist_engine/lbist_engine.gds"
 
 [[mode]]
 name = "func"

@@ -7,7 +7,7 @@ set corner $::env(VIEW_CORNER)
 set library [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
 define_corners $corner
 read_liberty -corner $corner $::env(KIT_DIR)/lib/sg13g2_stdcell_$library.lib
-read_db [stage_file 5_place odb]
+read_db $::env(VIEW_DATABASE)
 
 # The model is written from the functional constraints without the port drivers, which would be counted into every
 # arc, the clock's too. The top adds its own.
@@ -18,12 +18,22 @@ foreach line [split [read $source] \n] {
   lappend kept $line
 }
 close $source
-set sdc [stage_file ${design}_$corner sdc]
+set sdc [file join $::env(FLOW_OUT) ${design}_$corner.sdc]
+file mkdir $::env(FLOW_OUT)
 set target [open $sdc w]
 puts $target [join $kept \n]
 close $target
-read_constraints $sdc
-source $::env(FLOW_DIR)/common/rc.tcl
-estimate_parasitics -placement
+
+# a routed engine brings its tree and extracted wires, a placed one an ideal clock and estimated wires
+if {[info exists ::env(VIEW_SPEF)]} {
+  set ::clock_tree_built 1
+  read_constraints $sdc
+  set_propagated_clock [all_clocks]
+  read_spef $::env(VIEW_SPEF)
+} else {
+  read_constraints $sdc
+  source $::env(FLOW_DIR)/common/rc.tcl
+  estimate_parasitics -placement
+}
 
 write_timing_model -corner $corner -library_name ${design}_$corner [file join $::env(FLOW_OUT) ${design}_$corner.lib]
