@@ -632,7 +632,9 @@ Load bus
 
 Each ``load_request`` is answered by exactly one word with ``load_valid``,
 in request order. The top's record loader answers four cycles after the
-request reaches its port, from either of the domain's SRAMs. Words come in
+request reaches its port, from either of the domain's SRAMs, and the engine
+relies on that latency: it is built for words that arrive exactly four cycles
+after their request. Words come in
 record order from the entry's first record, and within a record in index
 order 0 to 19. The engine asks for a word only when the place it goes to is
 free, so it never refuses one. It ignores ``load_valid`` while it has no
