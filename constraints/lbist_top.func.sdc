@@ -37,8 +37,9 @@ set_output_delay {*}$outside -min 0.0 [get_ports {dom*_chan_out[*] dom*_scan_en 
 # capture acknowledge
 # It comes from the domain's clock controller on a clock unrelated to clk and enters a two-stage synchronizer. The zero
 # port delay only starts the path: the wire to the first stage is bounded to leave that stage most of a cycle to settle,
-# and hold is not checked.
-set_input_delay {*}$outside 0.0 [get_ports {dom*_capture_ack}]
+# and hold is not checked. The delay is given against the clock's source, not the registers' mean arrival, because
+# the bound leaves clock latency out and would otherwise count the tree's whole insertion delay against the wire.
+set_input_delay -clock clk 0.0 [get_ports {dom*_capture_ack}]
 set_max_delay 2.0 -ignore_clock_latency -from [get_ports {dom*_capture_ack}]
 set_false_path -hold -from [get_ports {dom*_capture_ack}]
 

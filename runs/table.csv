@@ -13,3 +13,15 @@ engine-layout-1,2026-12-25,lbist_engine,route,2.111,0.000,0.062,0,0,15666,405830
 signoff-engine-1,2026-12-25,lbist_engine,signoff,2.133,0.000,0.056,,0,15666,405830,"every layout, timing and deck check passes; function, power and drop cannot run without an engine bench"
 signoff-engine-2,2026-12-25,lbist_engine,signoff decks,,,,,0,15666,405830,"drc and lvs again on the GDS without doubled pin shapes or time stamps"
 signoff-engine-3,2026-12-25,lbist_engine,signoff,2.133,0.000,0.056,,,15666,405830,"logic, timing and layout groups with the pending list brought up to date: all pass, power and drop open"
+top-cts-1,2026-12-25,lbist_top,cts,-1.310,-5.217,0.100,,,28963,4456380,"placed engine views; acknowledge bound missed by the tree's latency, SDC fixed"
+top-route-1,2026-12-25,lbist_top,global route,0.931,0.000,0.100,4460,,35890,4510656,"placed engine views; TopMetal1 over the SRAM rows"
+top-route-2,2026-12-25,lbist_top,global route,,,,1338,,,,"placed engine views; no TopMetal1 reserve"
+top-route-3,2026-12-25,lbist_top,global route,,,,1526,,,,"placed engine views; cells blocked over the SRAM bands"
+top-route-4,2026-12-25,lbist_top,global route,,,,51321,,,,"central units fenced by name; stopped (GRT-0116), reverted"
+top-route-5,2026-12-25,lbist_top,global route,,,,421,,,,"routed engine views, no fence, 100 rounds"
+top-route-6,2026-12-25,lbist_top,global route,,,,317,,,,"Metal2, Metal3 and Metal5 reserves cut"
+top-route-7,2026-12-25,lbist_top,global route,,,,2907,,,,"central units fenced with their logic cones; stopped, reverted"
+top-route-8,2026-12-25,lbist_top,global route,0.988,0.000,0.100,34,,37233,4523856,"Metal4 reserve cut; kept"
+top-route-9,2026-12-25,lbist_top,global route,,,,1931,,,,"half density where the gaps meet the channels; reverted"
+top-route-10,2026-12-25,lbist_top,global route,1.034,0.000,0.096,188,,,,"top-route-8 without the blockage over the SRAM bands"
+top-first-pass,2026-12-25,lbist_top,gds,1.088,0.000,0.063,34,0,37233,4523856,"extracted; hold at the fast corner; 73447 fill cells not counted"

@@ -43,7 +43,9 @@ DOMAIN_EDGES = {0: ("north", "west"), 1: ("north", "east"), 2: ("south", "west")
 PHYSICAL = ("sg13g2_fill", "sg13g2_decap", "sg13g2_antenna")
 SCAN_FLOPS = ("sg13g2_sdfrbp",)
 PLAIN_FLOPS = ("sg13g2_dfrbp",)
-BUFFERS = ("sg13g2_buf_", "sg13g2_inv_")
+# cells that pass a signal on unchanged or inverted, with their output pins; delay cells come with hold repair
+BUFFERS = ("sg13g2_buf_", "sg13g2_inv_", "sg13g2_dlygate")
+BUFFER_OUTPUTS = {"sg13g2_buf_": "X", "sg13g2_inv_": "Y", "sg13g2_dlygate": "X"}
 CLOCK_GATES = ("sg13g2_slgcp",)
 MACROS = ("lbist_engine", "vt_monitor", "RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist")
 DIVIDER_FLOPS = 2
@@ -148,7 +150,8 @@ class Def:
 
 
 def wiring(text, units):
-    """Straight signal wire pieces as (layer, x0, y0, x1, y1)."""
+    """Straight signal wire pieces as (layer, x0, y0, x1, y1). A patch (RECT) counts as a piece over its own box, and a
+    VIRTUAL point only joins two pieces of wire without any metal between them."""
     pieces = []
     for chunk in re.split(r"\+ ROUTED |\bNEW ", text)[1:]:
         tokens = chunk.replace("(", " ( ").replace(")", " ) ").split()
@@ -158,17 +161,25 @@ def wiring(text, units):
         points = []
         index = 1
         while index < len(tokens):
-            if tokens[index] == "(":
+            if tokens[index] == "RECT" and points:
+                x0, y0, x1, y1 = (float(value) / units for value in tokens[index + 2:index + 6])
+                cx, cy = points[-1]
+                pieces.append((layer, cx + x0, cy + y0, cx + x1, cy + y1))
+                index = tokens.index(")", index) + 1
+            elif tokens[index] == "VIRTUAL":
+                points = []
+                index += 1
+            elif tokens[index] == "(":
                 x, y = tokens[index + 1], tokens[index + 2]
                 last = points[-1] if points else (None, None)
                 points.append((last[0] if x == "*" else float(x) / units, last[1] if y == "*" else float(y) / units))
+                if len(points) > 1:
+                    pieces.append((layer, *points[-2], *points[-1]))
                 index = tokens.index(")", index) + 1
             elif tokens[index] in ("+", ";"):
                 break
             else:
                 index += 1
-        for (x0, y0), (x1, y1) in zip(points, points[1:]):
-            pieces.append((layer, x0, y0, x1, y1))
     return pieces
 
 
@@ -722,8 +733,11 @@ def reach(design, net, pins, gates=0, macros=False):
             master = design.components.get(inst, {}).get("master", "")
             if pin in design.lef.outputs.get(master, ()):
                 continue
+            if master.startswith(PHYSICAL):
+                continue
             if master.startswith(BUFFERS) and pin == "A":
-                todo.append((design.pin_net.get((inst, "X" if master.startswith("sg13g2_buf_") else "Y")), left))
+                output = next(out for prefix, out in BUFFER_OUTPUTS.items() if master.startswith(prefix))
+                todo.append((design.pin_net.get((inst, output)), left))
             elif pins is None or matches(pin, pins):
                 if macros or master not in MACROS:
                     found.append((inst, pin))

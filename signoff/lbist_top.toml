@@ -6,7 +6,8 @@ engine_views = "build/lbist_engine"
 
 [files]
 synth = "build/lbist_top/1_synth.v"
-def = "build/lbist_top/5_place.def"
+def = "build/lbist_top/9_final.def"
+gds = "build/lbist_top/9_final.gds"
 
 [[mode]]
 name = "func"
@@ -44,3 +45,62 @@ hold = { dft_scan_en = 0 }
 ports = ["dft_scan_in*", "dft_scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched by location after global placement, through the engines' chains"
+
+# The block's supply pins are its TopMetal2 straps, 4 um wide every 80 um across the die, which the chip's grid meets at
+# the block's west and east edges; each strap is fed at both ends. VDDA enters at its pin on the south edge.
+[power]
+sources.VDD = [
+  ["TopMetal2", 12.0, 93.78], ["TopMetal2", 2808.0, 93.78],
+  ["TopMetal2", 12.0, 173.78], ["TopMetal2", 2808.0, 173.78],
+  ["TopMetal2", 12.0, 253.78], ["TopMetal2", 2808.0, 253.78],
+  ["TopMetal2", 12.0, 333.78], ["TopMetal2", 2808.0, 333.78],
+  ["TopMetal2", 12.0, 413.78], ["TopMetal2", 2808.0, 413.78],
+  ["TopMetal2", 12.0, 493.78], ["TopMetal2", 2808.0, 493.78],
+  ["TopMetal2", 12.0, 573.78], ["TopMetal2", 2808.0, 573.78],
+  ["TopMetal2", 12.0, 653.78], ["TopMetal2", 2808.0, 653.78],
+  ["TopMetal2", 12.0, 733.78], ["TopMetal2", 2808.0, 733.78],
+  ["TopMetal2", 12.0, 813.78], ["TopMetal2", 2808.0, 813.78],
+  ["TopMetal2", 12.0, 893.78], ["TopMetal2", 2808.0, 893.78],
+  ["TopMetal2", 12.0, 973.78], ["TopMetal2", 2808.0, 973.78],
+  ["TopMetal2", 12.0, 1053.78], ["TopMetal2", 2808.0, 1053.78],
+  ["TopMetal2", 12.0, 1133.78], ["TopMetal2", 2808.0, 1133.78],
+  ["TopMetal2", 12.0, 1213.78], ["TopMetal2", 2808.0, 1213.78],
+  ["TopMetal2", 12.0, 1293.78], ["TopMetal2", 2808.0, 1293.78],
+  ["TopMetal2", 12.0, 1373.78], ["TopMetal2", 2808.0, 1373.78],
+  ["TopMetal2", 12.0, 1453.78], ["TopMetal2", 2808.0, 1453.78],
+  ["TopMetal2", 12.0, 1533.78], ["TopMetal2", 2808.0, 1533.78],
+  ["TopMetal2", 12.0, 1613.78], ["TopMetal2", 2808.0, 1613.78],
+  ["TopMetal2", 12.0, 1693.78], ["TopMetal2", 2808.0, 1693.78],
+  ["TopMetal2", 12.0, 1773.78], ["TopMetal2", 2808.0, 1773.78],
+  ["TopMetal2", 12.0, 1853.78], ["TopMetal2", 2808.0, 1853.78],
+  ["TopMetal2", 12.0, 1933.78], ["TopMetal2", 2808.0, 1933.78],
+  ["TopMetal2", 12.0, 2013.78], ["TopMetal2", 2808.0, 2013.78],
+]
+sources.VSS = [
+  ["TopMetal2", 12.0, 53.78], ["TopMetal2", 2808.0, 53.78],
+  ["TopMetal2", 12.0, 133.78], ["TopMetal2", 2808.0, 133.78],
+  ["TopMetal2", 12.0, 213.78], ["TopMetal2", 2808.0, 213.78],
+  ["TopMetal2", 12.0, 293.78], ["TopMetal2", 2808.0, 293.78],
+  ["TopMetal2", 12.0, 373.78], ["TopMetal2", 2808.0, 373.78],
+  ["TopMetal2", 12.0, 453.78], ["TopMetal2", 2808.0, 453.78],
+  ["TopMetal2", 12.0, 533.78], ["TopMetal2", 2808.0, 533.78],
+  ["TopMetal2", 12.0, 613.78], ["TopMetal2", 2808.0, 613.78],
+  ["TopMetal2", 12.0, 693.78], ["TopMetal2", 2808.0, 693.78],
+  ["TopMetal2", 12.0, 773.78], ["TopMetal2", 2808.0, 773.78],
+  ["TopMetal2", 12.0, 853.78], ["TopMetal2", 2808.0, 853.78],
+  ["TopMetal2", 12.0, 933.78], ["TopMetal2", 2808.0, 933.78],
+  ["TopMetal2", 12.0, 1013.78], ["TopMetal2", 2808.0, 1013.78],
+  ["TopMetal2", 12.0, 1093.78], ["TopMetal2", 2808.0, 1093.78],
+  ["TopMetal2", 12.0, 1173.78], ["TopMetal2", 2808.0, 1173.78],
+  ["TopMetal2", 12.0, 1253.78], ["TopMetal2", 2808.0, 1253.78],
+  ["TopMetal2", 12.0, 1333.78], ["TopMetal2", 2808.0, 1333.78],
+  ["TopMetal2", 12.0, 1413.78], ["TopMetal2", 2808.0, 1413.78],
+  ["TopMetal2", 12.0, 1493.78], ["TopMetal2", 2808.0, 1493.78],
+  ["TopMetal2", 12.0, 1573.78], ["TopMetal2", 2808.0, 1573.78],
+  ["TopMetal2", 12.0, 1653.78], ["TopMetal2", 2808.0, 1653.78],
+  ["TopMetal2", 12.0, 1733.78], ["TopMetal2", 2808.0, 1733.78],
+  ["TopMetal2", 12.0, 1813.78], ["TopMetal2", 2808.0, 1813.78],
+  ["TopMetal2", 12.0, 1893.78], ["TopMetal2", 2808.0, 1893.78],
+  ["TopMetal2", 12.0, 1973.78], ["TopMetal2", 2808.0, 1973.78],
+]
+sources.VDDA = [["TopMetal2", 1410.0, 2.0]]

@@ -92,6 +92,14 @@ place_macro_at [find_macro $record_sram *u_record_ram4*] $row_west $y R0
 place_macro_at [find_macro $record_sram *u_record_ram6*] $row_centre $y R0
 place_macro_at [find_macro $record_sram *u_record_ram7*] $row_east $y R0
 
+# No cells between the SRAMs of a row, nor in the pockets of rows S and M beside the shorter tables: these spaces are
+# the only upright ways across the spine below TopMetal1, and cells there would crowd their lower layers with pins.
+set block [ord::get_db_block]
+foreach {bottom top} [list $band_bottom(row_s) $band_top(row_m) $band_bottom(row_n) $band_top(row_n)] {
+  odb::dbBlockage_create $block [ord::microns_to_dbu $row_west] [ord::microns_to_dbu $bottom] \
+    [ord::microns_to_dbu $core_x1] [ord::microns_to_dbu $top]
+}
+
 # monitor against the south edge at the centre of the die
 set monitor [find_macro vt_monitor *u_monitor]
 set monitor_width [macro_width vt_monitor]
@@ -101,7 +109,6 @@ set monitor_x0 [ord::dbu_to_microns [$box xMin]]
 set monitor_x1 [ord::dbu_to_microns [$box xMax]]
 
 # keep-out of the monitor for cells
-set block [ord::get_db_block]
 odb::dbBlockage_create $block \
   [ord::microns_to_dbu [expr {$monitor_x0 - $monitor_keepout}]] 0 \
   [ord::microns_to_dbu [expr {$monitor_x1 + $monitor_keepout}]] [expr {[$box yMax] + [ord::microns_to_dbu $monitor_keepout]}]

@@ -33,8 +33,14 @@ set west_pin_layer Metal3
 set west_pin_pitch 4.20
 set pin_margin 9.60
 
-# routing
+# routing: global routing keeps part of the lower layers free for pin access
 set signal_layers Metal2-TopMetal1
+set route_adjustments {Metal2 0.4 Metal3 0.2 Metal4 0.05 Metal5 0.05 TopMetal1 0.0}
+set antenna_cell sg13g2_antennanp
+
+# finish
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set shift_sdc constraints/lbist_top.shift.sdc
 
 # scan: the divider flops stay plain, and each acknowledge synchronizer's first stage is chained to its second
 set scan_exclude {*u_monitor_if.divider_q*}
@@ -43,6 +49,24 @@ set scan_sync_first {*u_ack_sync.sync_q?0?*}
 # placement
 set place_density 0.62
 set capture_reach 50.0
+
+# clock tree: a trunk from the west pin to the centre of the central channel, then a tree of at most 8 loads a net
+set trunk_buffer sg13g2_buf_16
+set trunk_step 250.0
+set trunk_clearance 20.0
+set max_fanout 8
+set cts_cluster_size 8
+set cts_max_skew 0.15
+
+# SRAM clocks may lead the registers by up to 0.3 ns for the read path; they join a nearby tree net within this lead
+set sram_clock_lead_min -0.03
+set sram_clock_lead_max 0.25
+set sram_clock_reach 200.0
+
+# repair after the tree; the SRAMs' data inputs need the hold margin
+set setup_margin 0.0
+set hold_margin 0.1
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
 
 # views of the macros
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram

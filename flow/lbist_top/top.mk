@@ -54,18 +54,71 @@ $(TOP)/stamps/place: $(TOP)/4_place_global.odb $(TOP_VIEWS) $(FLOW_COMMON) $(TOP
 $(TOP)/5_place.odb: $(TOP)/stamps/place
 	$(call layout,$(TOP_FLOW)/repair.tcl,$(TOP),,$(TOP_SDC)) 2>&1 | tee $(TOP)/logs/5_place.log
 
+$(TOP)/stamps/cts: $(TOP)/5_place.odb $(TOP_VIEWS) $(FLOW_COMMON) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/clock_report.tcl \
+    $(TOP_FLOW)/cts.tcl FORCE
+	$(stamp)
+
+$(TOP)/6_cts.odb: $(TOP)/stamps/cts
+	$(call layout,$(TOP_FLOW)/cts.tcl,$(TOP),,$(TOP_SDC)) 2>&1 | tee $(TOP)/logs/6_cts.log
+
+$(TOP)/stamps/global_route: $(TOP)/6_cts.odb $(TOP_VIEWS) $(FLOW_COMMON) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/global_route.tcl FORCE
+	$(stamp)
+
+$(TOP)/7_groute.odb: $(TOP)/stamps/global_route
+	$(call layout,$(TOP_FLOW)/global_route.tcl,$(TOP),,$(TOP_SDC)) 2>&1 | tee $(TOP)/logs/7_groute.log
+	python3 $(TOP_FLOW)/congestion_map.py --report $(TOP)/7_groute_congestion.rpt --def $(TOP)/7_groute.def \
+	  $(foreach lef,$(filter %.lef,$(TOP_VIEWS)),--lef $(lef)) --png $(TOP)/7_groute_congestion.png
+
+$(TOP)/stamps/route: $(TOP)/7_groute.odb $(TOP_VIEWS) $(FLOW_COMMON) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/route.tcl FORCE
+	$(stamp)
+
+$(TOP)/8_route.odb: $(TOP)/stamps/route
+	$(call layout,$(TOP_FLOW)/route.tcl,$(TOP),,$(TOP_SDC)) 2>&1 | tee $(TOP)/logs/8_route.log
+
+$(TOP)/stamps/finish: $(TOP)/8_route.odb $(TOP_VIEWS) $(FLOW_COMMON) constraints/lbist_top.shift.sdc \
+    $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/clock_report.tcl $(TOP_FLOW)/finish.tcl FORCE
+	$(stamp)
+
+$(TOP)/9_final.odb: $(TOP)/stamps/finish
+	$(call layout,$(TOP_FLOW)/finish.tcl,$(TOP),,$(TOP_SDC)) 2>&1 | tee $(TOP)/logs/9_final.log
+
+# GDS from KLayout: the kit's cells and SRAMs and the engine's own layout; the monitor keeps the pins of its abstract
+TOP_GDS_LEFS := $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef $(filter %.lef,$(TOP_VIEWS))
+TOP_GDS_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+TOP_GDS_MACROS := $(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/gds/$(sram).gds) $(ENGINE_VIEWS)/lbist_engine.gds
+
+$(TOP)/stamps/gds: $(TOP)/9_final.odb $(TOP_GDS_LEFS) $(TOP_GDS_CELLS) $(TOP_GDS_MACROS) $(TOP_FLOW)/gds.py FORCE
+	$(stamp)
+
+$(TOP)/9_final.gds: $(TOP)/stamps/gds
+	klayout -zz -r $(TOP_FLOW)/gds.py -rd tech=$(KIT_DIR)/sg13g2.lyt -rd def=$(TOP)/9_final.def \
+	  -rd lefs="$(abspath $(TOP_GDS_LEFS))" -rd cells="$(abspath $(TOP_GDS_CELLS))" -rd macros="$(abspath $(TOP_GDS_MACROS))" \
+	  -rd boxes=vt_monitor -rd top=lbist_top -rd out=$@ 2>&1 | grep -v '^Warning: No mapping for' | tee $(TOP)/logs/9_gds.log
+	test -s $@
+
+runs/pictures/lbist_top_routed.png: $(TOP)/9_final.odb $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/picture.tcl
+	mkdir -p $(@D)
+	FLOW_DIR=flow PICTURE_DEF=$(TOP)/9_final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit $(TOP_FLOW)/picture.tcl
+
 runs/pictures/lbist_top_placed.png: $(TOP)/5_place.odb $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/picture.tcl
 	mkdir -p $(@D)
 	FLOW_DIR=flow PICTURE_DEF=$(TOP)/5_place.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit $(TOP_FLOW)/picture.tcl
 
-.PHONY: synth-top floorplan-top pdn-top place-global-top place-top picture-top
+.PHONY: synth-top floorplan-top pdn-top place-global-top place-top cts-top global-route-top route-top finish-top gds-top picture-top picture-routed-top
 synth-top: $(TOP)/1_synth.v
 floorplan-top: $(TOP)/2_floorplan.odb
 pdn-top: $(TOP)/3_pdn.odb
 place-global-top: $(TOP)/4_place_global.odb
 place-top: $(TOP)/5_place.odb
+cts-top: $(TOP)/6_cts.odb
+global-route-top: $(TOP)/7_groute.odb
+route-top: $(TOP)/8_route.odb
+finish-top: $(TOP)/9_final.odb
+gds-top: $(TOP)/9_final.gds
 picture-top: runs/pictures/lbist_top_placed.png
+picture-routed-top: runs/pictures/lbist_top_routed.png
 
 # floorplan and scan targets, on the detailed placement by default and on the global one in CI
 TOP_CHECK_DEF ?= $(TOP)/5_place.def

@@ -1,0 +1,176 @@
+source $::env(FLOW_DIR)/common/stage.tcl
+source $::env(FLOW_DIR)/common/checks.tcl
+source $::env(FLOW_DIR)/lbist_top/setup.tcl
+source $::env(FLOW_DIR)/lbist_top/clock_report.tcl
+load_top_stage 5_place
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set clock_net [$block findNet clk]
+
+# channel and row edges from the SRAMs as placed
+set row_west 1e9
+set row_m_top 0.0
+set row_n_bottom 1e9
+foreach sram [$block getInsts] {
+  if {[[$sram getMaster] getName] ni [list $record_sram $table_sram]} continue
+  set box [$sram getBBox]
+  set name [$sram getName]
+  set row_west [expr {min($row_west, [ord::dbu_to_microns [$box xMin]])}]
+  if {[regexp {u_record_ram[0-2]\M} $name]} {
+    set row_n_bottom [expr {min($row_n_bottom, [ord::dbu_to_microns [$box yMin]])}]
+  } elseif {[regexp {u_record_ram[35]\M|u_schedule_ram|u_result_ram} $name]} {
+    set row_m_top [expr {max($row_m_top, [ord::dbu_to_microns [$box yMax]])}]
+  }
+}
+set channel_y [expr {($row_m_top + $row_n_bottom) / 2}]
+set centre_x [expr {[ord::dbu_to_microns [[$block getDieArea] xMax]] / 2}]
+
+# The SRAMs leave the tree for now: the tree builder would put them on one tree with the engines, apart from the
+# registers that read them. They are hung on the register tree once it stands.
+set sram_clocks {}
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] getName] in [list $record_sram $table_sram]} {
+    lappend sram_clocks $iterm
+  }
+}
+foreach iterm $sram_clocks { $iterm disconnect }
+
+# trunk from the west pin along the free west end and the central channel to the channel's centre
+lassign [[$block findBTerm clk] getFirstPinLocation] found pin_x pin_y
+set pin_x [ord::dbu_to_microns $pin_x]
+set pin_y [ord::dbu_to_microns $pin_y]
+set turn_x [expr {$row_west - $trunk_clearance}]
+set points [list [list [expr {$pin_x + $trunk_clearance}] $pin_y] [list $turn_x $pin_y] [list $turn_x $channel_y] \
+  [list $centre_x $channel_y]]
+set length 0.0
+foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+  set length [expr {$length + abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+}
+set stages [expr {int(ceil($length / $trunk_step))}]
+set step [expr {$length / $stages}]
+
+proc point_along {points distance} {
+  foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+    lassign $a x0 y0
+    lassign $b x1 y1
+    set piece [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$distance <= $piece} {
+      set share [expr {$piece > 0 ? $distance / $piece : 0}]
+      return [list [expr {$x0 + ($x1 - $x0) * $share}] [expr {$y0 + ($y1 - $y0) * $share}]]
+    }
+    set distance [expr {$distance - $piece}]
+  }
+  return [lindex $points end]
+}
+
+set net $clock_net
+set trunk_master [$db findMaster $trunk_buffer]
+for {set k 0} {$k <= $stages} {incr k} {
+  lassign [point_along $points [expr {$k * $step}]] x y
+  # Buffers and nets are named apart: the parasitics file writes a node of net N as N:k, which the timer would
+  # otherwise take for pin k of an instance N.
+  set buffer [odb::dbInst_create $block $trunk_master "clock_trunk_buffer_$k"]
+  set out [odb::dbNet_create $block "clock_trunk_$k"]
+  $out setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $out
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $out
+  $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $buffer setPlacementStatus PLACED
+  set net $out
+}
+puts [format "cts: trunk of %d %s over %.0f um, one every %.0f um, ending at %.1f %.1f" \
+  [expr {$stages + 1}] $trunk_buffer $length $step $centre_x $channel_y]
+global_connect
+detailed_placement
+
+# balanced tree from the trunk's end; engines come in with the insertion delay of their models
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets [list [$net getName]] -root_buf $trunk_buffer -sink_clustering_size $cts_cluster_size \
+  -max_skew $cts_max_skew -apply_ndr none
+
+# Each SRAM clock pin joins the nearest net of the tree whose slow-corner arrival leads the SRAM's own capture registers
+# by no more than the read path allows: an early SRAM clock gives that path time, and its inputs have setup to spare.
+proc tree_nets {net} {
+  set found [list $net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} continue
+    foreach out [$inst getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend found {*}[tree_nets [$out getNet]] }
+    }
+  }
+  return $found
+}
+
+proc load_count {net} {
+  llength [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+}
+
+estimate_parasitics -placement
+set drivers {}
+foreach tree_net [lrange [tree_nets $net] 1 end] {
+  foreach iterm [$tree_net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend drivers [list $tree_net $x $y [get_property [get_pins [$iterm getName /]] arrival_max_rise]]
+  }
+}
+foreach iterm $sram_clocks {
+  set sram [[$iterm getInst] getName]
+  set times {}
+  foreach cell [get_fanout -from [get_pins $sram/A_DOUT*] -endpoints_only -only_cells -levels 3] {
+    set clock_pin [get_pins -quiet -of_objects $cell -filter "name == CLK"]
+    if {[llength $clock_pin]} { lappend times [get_property $clock_pin arrival_max_rise] }
+  }
+  set capture_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  lassign [$iterm getAvgXY] found x y
+  set best {}
+  set near {}
+  foreach driver $drivers {
+    lassign $driver tree_net driver_x driver_y time
+    set lead [expr {$capture_mean - $time}]
+    set distance [ord::dbu_to_microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
+    if {$distance <= $sram_clock_reach} {
+      lappend near [format "%s (%.0f um, lead %.3f ns, %d loads)" [$tree_net getName] $distance $lead [load_count $tree_net]]
+    }
+    if {$lead < $sram_clock_lead_min || $lead > $sram_clock_lead_max || [load_count $tree_net] >= $max_fanout} continue
+    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $tree_net $lead] }
+  }
+  if {$best eq "" || [lindex $best 0] > $sram_clock_reach} {
+    error "cts: no tree net within $sram_clock_reach um of $sram leads its capture registers as its clock may;\
+      nearby: [join [lrange [lsort $near] 0 11] {; }]"
+  }
+  lassign $best distance tree_net lead
+  $iterm connect $tree_net
+  puts [format "cts: %s/A_CLK on %s, %.0f um from its driver, %.3f ns ahead of its %d capture registers" $sram \
+    [$tree_net getName] $distance $lead [llength $times]]
+}
+
+# port budgets follow the tree
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+estimate_parasitics -placement
+report_clock_arrivals [stage_file 6_cts_tree rpt]
+
+repair_design -case_ports
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_connect
+
+estimate_parasitics -placement
+check_placement
+check_constrained
+check_supplies
+report_clock_arrivals [stage_file 6_cts_clock rpt]
+report_stage 6_cts
+save_stage 6_cts

@@ -1,0 +1,86 @@
+source $::env(FLOW_DIR)/common/stage.tcl
+source $::env(FLOW_DIR)/common/checks.tcl
+source $::env(FLOW_DIR)/lbist_top/setup.tcl
+set ::clock_tree_built 1
+load_top_stage 6_cts
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set antenna_master [$db findMaster $antenna_cell]
+set row_height 3.78
+
+# A diode stands beside each engine input, just outside its edge, and beside each gate that an engine drives: wires
+# across the block's edge can break the antenna rule in the GDS while the router, which sees only the abstract, passes.
+proc add_antenna {name net x y} {
+  set inst [odb::dbInst_create $::block $::antenna_master $name]
+  [$inst findITerm A] connect $net
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+set count 0
+foreach engine [$block getInsts] {
+  if {[[$engine getMaster] getName] ne "lbist_engine"} continue
+  set box [$engine getBBox]
+  set engine_name [$engine getName]
+  foreach iterm [$engine getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+    set pin [string map {[ _ ] {}} [[$iterm getMTerm] getName]]
+    lassign [$iterm getAvgXY] found x y
+    if {[$iterm isInputSignal]} {
+      if {$y - [$box yMin] < [$box yMax] - $y} {
+        set y [expr {[$box yMin] - [ord::microns_to_dbu $row_height]}]
+      } else {
+        set y [$box yMax]
+      }
+      add_antenna "antenna_${engine_name}_$pin" $net $x $y
+      incr count
+    } else {
+      set index 0
+      foreach sink [$net getITerms] {
+        if {![$sink isInputSignal] || [[[$sink getInst] getMaster] isBlock]} continue
+        lassign [[$sink getInst] getLocation] x y
+        add_antenna "antenna_${engine_name}_${pin}_$index" $net $x $y
+        incr index
+        incr count
+      }
+    }
+  }
+}
+puts "route: $count antenna diodes at the engines"
+global_connect
+detailed_placement
+check_placement
+
+# Metal2 and Metal3 carry most pin access, so they keep a larger share free for the detailed router
+set_routing_layers -signal $signal_layers -clock $signal_layers
+foreach {layer share} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $share
+}
+
+# The router ends its rounds early while the overflow still falls, so it is given more of them.
+global_route -congestion_report_file [stage_file 7_groute_congestion rpt] -congestion_iterations 100 -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# repairs on the global routes, which are then brought up to date
+global_route -start_incremental
+repair_design -case_ports
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file [stage_file 7_groute_congestion rpt]
+global_connect
+
+estimate_parasitics -global_routing
+check_placement
+check_constrained
+check_supplies
+report_wire_length -summary -global_route
+report_stage 7_groute
+save_stage 7_groute
+write_guides [stage_file 7_groute guide]
