@@ -627,6 +627,10 @@ once, 1 to 3).
      - 4, 4
      - scan chains
 
+Between results, ``res_interval``, ``res_fail`` and ``res_done`` hold the
+values of the last result, and are zero after reset. ``chan_out`` holds its
+value while ``dom_scan_en`` is low.
+
 Load bus
 ~~~~~~~~
 
