@@ -66,7 +66,8 @@ of the engine's own testbench likewise with the prefix ``engine``.
      - serious
      - Narrow vertical Metal4 straps join the rails to the Metal5 straps.
      - engine floorplan and scan check (grid layers and directions); the
-       grid and IR checks of the engine's first sign-off run
+       grid and IR checks of the engine's first whole sign-off run (grid
+       passes, drop 0.26% against 1%, run signoff-engine-4)
    * - R6
      - Row M is full, so domain 2's load bus could not cross it, and no
        pipeline register fits over a macro.
@@ -75,14 +76,17 @@ of the engine's own testbench likewise with the prefix ``engine``.
        south through the free area at the west end. Domain 1's bus runs north
        through the gap in row N.
      - top placement run (placed timing of the load paths of domains 1 and
-       2); global route of the top without overflow in the first full pass
+       2); global and detailed route of the top's first full pass (global
+       route ends 34 tracks over the router's reserve on 34 edges, none over
+       the physical tracks, and detailed route is clean, runs top-route-8 and top-first-pass)
    * - R7
      - The south strip at 100 um had to hold 81 um of retiming registers
        beside the monitor plus port buffers, antenna cells and clock leaves.
      - serious
      - Both strips are 115 um and the die is about 2,820 um by 2,020 um.
      - top placement run with the floorplan check's utilization of each
-       strip
+       strip (north 48.0%, south 50.2% placed, run views-top-4; 59.7% and 62.5%
+       routed, run top-first-pass)
    * - R8
      - A domain's two record SRAMs had different load latencies, so a stream
        that turned from one to the other delivered two words in one cycle.
@@ -99,7 +103,7 @@ of the engine's own testbench likewise with the prefix ``engine``.
        signature words when the window closes. The specification gives the
        shortest interval that keeps a switch within 4 cycles.
      - ``test=workload`` (figure ``switch_idle_cycles``);
-       ``test=shortest``; ``engine test=shortest``
+       ``test=shortest``; ``engine test=short``
    * - R10
      - ``ctl_intervals`` took up to 63 with only 48 records, and a schedule
        could log more than 256 results.

@@ -25,3 +25,4 @@ top-route-8,2026-12-25,lbist_top,global route,0.988,0.000,0.100,34,,37233,452385
 top-route-9,2026-12-25,lbist_top,global route,,,,1931,,,,"half density where the gaps meet the channels; reverted"
 top-route-10,2026-12-25,lbist_top,global route,1.034,0.000,0.096,188,,,,"top-route-8 without the blockage over the SRAM bands"
 top-first-pass,2026-12-25,lbist_top,gds,1.088,0.000,0.063,34,0,37233,4523856,"extracted; hold at the fast corner; 73447 fill cells not counted"
+signoff-engine-4,2026-12-25,lbist_engine,signoff,2.133,0.000,0.056,,0,15666,405830,"whole run with the engine bench: every check passes but mutants (24 of 30); power 17.9 mW, drop 0.26%"

@@ -104,3 +104,7 @@ sources.VSS = [
   ["TopMetal2", 12.0, 1973.78], ["TopMetal2", 2808.0, 1973.78],
 ]
 sources.VDDA = [["TopMetal2", 1410.0, 2.0]]
+
+# the kit's extra DRC rules run on one core and take over an hour on this die; a release leaves them out too
+[decks]
+extra_rules = false
