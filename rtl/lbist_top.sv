@@ -664,6 +664,7 @@ module lbist_top (
   top_monitor_if u_monitor_if (
     .clk           (clk),
     .rst_n         (rst_n_monitor_q),
+    .scan_enable   (dft_scan_en),
     .mon_clk       (mon_clk),
     .monitor_start (monitor_start),
     .monitor_select(monitor_select_pin),

@@ -1,6 +1,7 @@
 module top_monitor_if (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_enable,
 
   // monitor
   output logic        mon_clk,
@@ -21,11 +22,15 @@ module top_monitor_if (
   // give up on a conversion after this many mon_clk cycles, above the longest of 32
   localparam logic [5:0] WAIT_LIMIT = 6'd40;
 
-  // divider, kept off the scan chains so that mon_clk divides clk in both modes
+  // divider, kept off the scan chains so that mon_clk divides clk in both modes;
+  // its clear comes from a chained reset register, so shift mode ignores it
   logic [1:0] divider_q;
+  logic       divider_clear;
+
+  assign divider_clear = !rst_n && !scan_enable;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (divider_clear) begin
       divider_q <= 2'd0;
     end else begin
       divider_q <= divider_q + 2'd1;

@@ -63,7 +63,7 @@ module top_response_output (
       last_q  <= 1'b0;
     end else if (load) begin
       valid_q <= count_q != 3'd0;
-      last_q  <= queue_q[read_q][32];
+      last_q  <= count_q != 3'd0 && queue_q[read_q][32];
     end
   end
 
