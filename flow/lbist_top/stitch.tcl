@@ -29,6 +29,16 @@ proc scan_take {iterm_or_bterm} {
   }
 }
 
+# a port's own net keeps the port's name, which netlists written from the layout rely on
+proc scan_port_connect {block port} {
+  set name [$port getName]
+  set old [$block findNet $name]
+  if {$old ne "NULL"} { $old rename "${name}_held" }
+  set net [odb::dbNet_create $block $name]
+  $port connect $net
+  return $net
+}
+
 # whether a net reaches a block's input, through buffers and inverters
 proc scan_reaches_block {net} {
   if {$net eq "NULL"} { return 0 }
@@ -116,8 +126,7 @@ foreach {half first_domain} {north 0 south 2} {
     set previous [$port getNet]
     if {$previous eq "NULL" || [llength [$previous getITerms]]} {
       scan_take $port
-      set previous [odb::dbNet_create $block "dft_scan_in_$chain"]
-      $port connect $previous
+      set previous [scan_port_connect $block $port]
     }
     foreach inst $order {
       [$inst findITerm SCD] connect $previous
@@ -135,8 +144,7 @@ foreach {half first_domain} {north 0 south 2} {
     $engine_out connect $from_engine
     set port [$block findBTerm "dft_scan_out\[$chain\]"]
     scan_take $port
-    set port_net [odb::dbNet_create $block "dft_scan_out_$chain"]
-    $port connect $port_net
+    set port_net [scan_port_connect $block $port]
     set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] "scan_out_buffer_$chain"]
     [$buffer findITerm A] connect $from_engine
     [$buffer findITerm X] connect $port_net
