@@ -1,0 +1,112 @@
+# gate-level scan shift through every chain, and four-state outputs after reset
+
+include tools/sim.mk
+
+BUILD ?= build
+SIM_CHECKS := $(BUILD)/scan-sim
+SIM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SIM_ENGINE_NETLIST ?= $(BUILD)/lbist_engine/9_final.v
+SIM_TOP_NETLIST ?= $(BUILD)/lbist_top/9_final.v
+SIM_TOP_RTL := $(filter-out rtl/vt_monitor.sv,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+
+# models: cells from the kit's Liberty, the clock gate that the Liberty reader leaves out, the SRAMs and the monitor
+SIM_CELL_LIBERTY := $(SIM_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SIM_CELLS := $(SIM_CHECKS)/cells/sg13g2_stdcell.v tb/sg13g2_slgcp_1.sv
+SIM_SRAMS := $(foreach model,RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist \
+  RM_IHPSG13_1P_256x32_c2_bm_bist,$(SIM_KIT)/sg13g2_sram/verilog/$(model).v)
+SIM_MONITOR := tb/vt_monitor_stimulus_pkg.sv tb/vt_monitor_model.sv
+SIM_PIN_LIBERTY := $(SIM_CELL_LIBERTY) $(foreach sram,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist,\
+  $(SIM_KIT)/sg13g2_sram/lib/$(sram)_typ_1p20V_25C.lib) views/vt_monitor_typ.lib
+
+$(SIM_CHECKS)/cells/sg13g2_stdcell.v: $(SIM_CELL_LIBERTY)
+	mkdir -p $(@D)
+	yosys -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@.new"
+	grep -q '^module sg13g2_sdfrbpq_1' $@.new
+	mv $@.new $@
+
+# $(call scan_shift_engine,NETLIST,OUT) and $(call scan_shift_top,ENGINE NETLIST,TOP NETLIST,OUT) trace the chains and
+# then shift through them. The simulation runs also where the trace has found a fault, and the subshell exits 1 on either.
+define scan_shift_engine
+( status=0; start=$$SECONDS; mkdir -p $(2); \
+  python3 scripts/scan_chains.py --engine $(1) $(foreach lib,$(SIM_PIN_LIBERTY),--liberty $(lib)) \
+    --lengths $(2)/lengths.hex > $(2)/trace.txt || status=1; \
+  cat $(2)/trace.txt; \
+  $(call simulate,scan_shift_engine_tb,$(SIM_CELLS) $(1) tb/scan_shift_checker.sv tb/scan_shift_engine_tb.sv,\
+    +lengths=$(2)/lengths.hex,$(2)/simulation.log) || status=1; \
+  grep '^scan shift:' $(2)/simulation.log || true; \
+  grep -q '^scan shift: lbist_engine PASS' $(2)/simulation.log || status=1; \
+  echo "scan shift: lbist_engine took $$((SECONDS - start)) s"; \
+  exit $$status )
+endef
+
+define scan_shift_top
+( status=0; start=$$SECONDS; mkdir -p $(3); \
+  python3 scripts/scan_chains.py --engine $(1) --top $(2) $(foreach lib,$(SIM_PIN_LIBERTY),--liberty $(lib)) \
+    --plain 'u_monitor_if\.divider_q\[[01]\].*' --lengths $(3)/lengths.hex > $(3)/trace.txt || status=1; \
+  cat $(3)/trace.txt; \
+  $(call simulate,scan_shift_top_tb,$(SIM_CELLS) $(SIM_SRAMS) $(SIM_MONITOR) $(1) $(2) tb/scan_shift_checker.sv \
+    tb/scan_shift_top_tb.sv,+lengths=$(3)/lengths.hex,$(3)/simulation.log) || status=1; \
+  grep '^scan shift:' $(3)/simulation.log || true; \
+  grep -q '^scan shift: lbist_top PASS' $(3)/simulation.log || status=1; \
+  echo "scan shift: lbist_top took $$((SECONDS - start)) s"; \
+  exit $$status )
+endef
+
+.PHONY: scan-shift test-scan-shift
+scan-shift: $(SIM_CHECKS)/cells/sg13g2_stdcell.v $(SIM_ENGINE_NETLIST) $(SIM_TOP_NETLIST)
+	status=0; \
+	$(call scan_shift_engine,$(SIM_ENGINE_NETLIST),$(SIM_CHECKS)/scan_shift/lbist_engine) || status=1; \
+	$(call scan_shift_top,$(SIM_ENGINE_NETLIST),$(SIM_TOP_NETLIST),$(SIM_CHECKS)/scan_shift/lbist_top) || status=1; \
+	if [ $$status = 0 ]; then echo "scan shift: PASS"; else echo "scan shift: FAIL"; fi; \
+	exit $$status
+
+# every planted fault must fail the engine's check with the lines that name it
+test-scan-shift: $(SIM_CHECKS)/cells/sg13g2_stdcell.v $(SIM_ENGINE_NETLIST)
+	rm -rf $(SIM_CHECKS)/scan_cases && mkdir -p $(SIM_CHECKS)/scan_cases
+	python3 tests/cases/scan_shift/make_cases.py --netlist $(SIM_ENGINE_NETLIST) --out $(SIM_CHECKS)/scan_cases
+	for case in $$(cut -f1 tests/cases/scan_shift/expected.txt | sort -u); do \
+	  out=$(SIM_CHECKS)/scan_cases/$$case; \
+	  if $(call scan_shift_engine,$$out.v,$$out) > $$out.txt 2>&1; then \
+	    echo "scan shift passed the $$case netlist"; exit 1; fi; \
+	  grep -P "^$$case\t" tests/cases/scan_shift/expected.txt | cut -f2 | while read -r line; do \
+	    grep -qE "$$line" $$out.txt || { echo "scan shift missed in the $$case netlist: $$line"; exit 1; }; \
+	  done; \
+	  echo "scan shift fails the $$case netlist"; \
+	done
+
+# $(call reset_four_state,FILES,LOG)
+define reset_four_state
+( status=0; \
+  $(call simulate,reset_four_state_tb,$(SIM_SRAMS) $(SIM_MONITOR) $(1) tb/reset_four_state_tb.sv,,$(2)) || status=1; \
+  grep '^reset four-state:' $(2) || true; \
+  grep -q '^reset four-state: PASS' $(2) || status=1; \
+  exit $$status )
+endef
+
+.PHONY: reset-four-state test-reset-four-state
+reset-four-state: $(SIM_CHECKS)/cells/sg13g2_stdcell.v $(SIM_TOP_RTL) $(SIM_ENGINE_NETLIST) $(SIM_TOP_NETLIST)
+	mkdir -p $(SIM_CHECKS)/reset_four_state
+	status=0; \
+	echo "reset four-state: RTL"; \
+	$(call reset_four_state,tb/sg13g2_slgcp_1.sv $(SIM_TOP_RTL),$(SIM_CHECKS)/reset_four_state/rtl.log) || status=1; \
+	echo "reset four-state: routed netlists"; \
+	$(call reset_four_state,$(SIM_CELLS) $(SIM_ENGINE_NETLIST) $(SIM_TOP_NETLIST),$(SIM_CHECKS)/reset_four_state/netlist.log) \
+	  || status=1; \
+	if [ $$status = 0 ]; then echo "reset four-state: PASS"; else echo "reset four-state: FAIL"; fi; \
+	exit $$status
+
+# each patch takes the reset off one register of an RTL copy, which must fail with the line that names its output
+test-reset-four-state: $(SIM_TOP_RTL)
+	rm -rf $(SIM_CHECKS)/reset_cases && mkdir -p $(SIM_CHECKS)/reset_cases
+	for patch in tests/cases/reset_four_state/*.patch; do \
+	  case=$$(basename $$patch .patch); \
+	  out=$(SIM_CHECKS)/reset_cases/$$case; \
+	  mkdir -p $$out && cp --parents $(SIM_TOP_RTL) $$out; \
+	  patch -s -p1 -d $$out < $$patch; \
+	  if $(call reset_four_state,tb/sg13g2_slgcp_1.sv $(addprefix $$out/,$(SIM_TOP_RTL)),$$out.log) > $$out.txt; then \
+	    echo "reset four-state passed the $$case RTL"; exit 1; fi; \
+	  grep -v '^#' $${patch%.patch}.expected | while read -r line; do \
+	    grep -qF "$$line" $$out.txt || { echo "reset four-state missed in the $$case RTL: $$line"; exit 1; }; \
+	  done; \
+	  echo "reset four-state fails the $$case RTL"; \
+	done
