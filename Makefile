@@ -209,6 +209,7 @@ CLEAN := $(ENGINE) $(BUILD)/signoff/lbist_engine.early $(BUILD)/signoff/lbist_en
 # The top level adds its own stages, and may append to CI_FLOW and CLEAN.
 include flow/lbist_top/top.mk
 include scripts/sim_checks.mk
+include scripts/checks.mk
 
 # CI of the top, which CI does not place: the engine through placement and its placed views, the top's synthesis on them, the
 # early sign-off of the top's netlist and the test of the top's floorplan check

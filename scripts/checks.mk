@@ -1,0 +1,118 @@
+# The project's own checks of the targets that sign-off leaves to it, run on the routed layouts of both levels.
+# Each prints a PASS or FAIL line and fails on FAIL; each test-* target gives its check a bad input and expects FAIL.
+
+OWN = $(BUILD)/own-checks
+OWN_JOBS ?= 4
+KIT_LIBS = $(KIT_DIR)/lib
+SRAM_MODELS = $(foreach name,$(TOP_SRAMS) RM_IHPSG13_1P_core_behavioral_bm_bist,$(SRAM_DIR)/verilog/$(name).v)
+
+# sign-off's parasitics of a level at each corner where a run has extracted them since its netlist, else the flow's
+level_spefs = '$(BUILD)/signoff/$(1)*/parasitics/{corner}.spef' $(2)
+FLAT_VIEWS = --lib-dir $(KIT_LIBS) --sram-dir $(SRAM_DIR)/lib --monitor-views views --jobs $(OWN_JOBS)
+FLAT_LEVELS = --top-netlist $(TOP)/9_final.v --block-netlist $(ENGINE)/9_final.v \
+  $(foreach spef,$(call level_spefs,lbist_top,$(TOP)/9_final.spef),--top-spef $(spef)) \
+  $(foreach spef,$(call level_spefs,lbist_engine,$(ENGINE)/9_final.spef),--block-spef $(spef))
+
+# $(call expect_failure,COMMAND,RESULT,CHECK,EXPECTED): the check must fail and name every expected fault
+define expect_failure
+mkdir -p $(dir $(2))
+if $(1) | tee $(2); then echo "$(3) passed a bad input"; exit 1; fi
+while read -r fault; do grep -qF "$$fault" $(2) || { echo "$(3) missed: $$fault"; exit 1; }; done < $(4)
+echo "test-$(3): PASS, the check fails on the bad input with each expected fault"
+endef
+
+# flat timing of both levels, each mode at the slow and fast corners, with the monitor's other view swapped in
+FLAT_TIMING = python3 scripts/flat_timing.py $(FLAT_LEVELS) \
+  --sdc func=constraints/lbist_top.func.sdc --sdc shift=constraints/lbist_top.shift.sdc \
+  --corner slow --corner fast $(FLAT_VIEWS) --out $(OWN)/flat_timing
+
+.PHONY: flat-timing test-flat-timing
+flat-timing:
+	$(FLAT_TIMING)
+
+test-flat-timing:
+	rm -rf $(OWN)/test-flat-timing
+	python3 tests/cases/flat_timing/make_case.py $(OWN)/test-flat-timing/case
+	$(call expect_failure,python3 scripts/flat_timing.py --top-netlist $(OWN)/test-flat-timing/case/lbist_top.v \
+	  --block-netlist $(OWN)/test-flat-timing/case/lbist_engine.v --top-spef $(OWN)/test-flat-timing/case/lbist_top.spef \
+	  --block-spef $(OWN)/test-flat-timing/case/lbist_engine.spef --sdc func=tests/cases/flat_timing/func.sdc \
+	  --corner slow --corner fast $(FLAT_VIEWS) --out $(OWN)/test-flat-timing,$(OWN)/test-flat-timing/result.txt,flat-timing,tests/cases/flat_timing/expected.txt)
+
+# spacing beside TopMetal2 lines over 5 um wide in the top's GDS
+TOPMETAL2_SPACING = python3 scripts/topmetal2_spacing.py $(TOP)/9_final.gds --top lbist_top
+
+.PHONY: topmetal2-spacing test-topmetal2-spacing
+topmetal2-spacing:
+	$(TOPMETAL2_SPACING)
+
+test-topmetal2-spacing:
+	mkdir -p $(OWN)/test-topmetal2-spacing
+	python3 tests/cases/topmetal2_spacing/make_layout.py $(OWN)/test-topmetal2-spacing/lines.gds
+	$(call expect_failure,python3 scripts/topmetal2_spacing.py $(OWN)/test-topmetal2-spacing/lines.gds,$(OWN)/test-topmetal2-spacing/result.txt,topmetal2-spacing,tests/cases/topmetal2_spacing/expected.txt)
+
+# utilization, clock insertion and skew, channels between engines and the alarm latency, on the routed layout
+FLOORPLAN_LEFS = $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef \
+  $(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/lef/$(sram).lef) views/vt_monitor.lef
+FLOORPLAN_MEASURES = python3 scripts/floorplan_measures.py --top-def $(TOP)/9_final.def --engine-def $(ENGINE)/9_final.def \
+  $(foreach lef,$(FLOORPLAN_LEFS) $(ENGINE)/lbist_engine.lef,--lef $(lef)) \
+  $(FLAT_LEVELS) --sdc constraints/lbist_top.func.sdc --corner slow --corner fast $(FLAT_VIEWS) \
+  --stub rtl/vt_monitor.sv $(foreach model,tb/vt_monitor_model.sv tb/sg13g2_slgcp_1.sv $(SRAM_MODELS),--model $(model)) \
+  --out $(OWN)/floorplan_measures
+
+.PHONY: floorplan-measures test-floorplan-measures
+floorplan-measures:
+	$(FLOORPLAN_MEASURES)
+
+test-floorplan-measures:
+	rm -rf $(OWN)/test-floorplan-measures
+	python3 tests/cases/floorplan_measures/make_layout.py $(OWN)/test-floorplan-measures/layout
+	python3 tests/cases/flat_timing/make_case.py $(OWN)/test-floorplan-measures/netlists
+	$(call expect_failure,python3 scripts/floorplan_measures.py --top-def $(OWN)/test-floorplan-measures/layout/lbist_top.def \
+	  --engine-def $(OWN)/test-floorplan-measures/layout/lbist_engine.def \
+	  $(foreach lef,$(FLOORPLAN_LEFS) $(OWN)/test-floorplan-measures/layout/lbist_engine.lef,--lef $(lef)) \
+	  --top-netlist $(OWN)/test-floorplan-measures/netlists/lbist_top.v \
+	  --block-netlist $(OWN)/test-floorplan-measures/netlists/lbist_engine.v \
+	  --top-spef $(OWN)/test-floorplan-measures/netlists/lbist_top.spef \
+	  --block-spef $(OWN)/test-floorplan-measures/netlists/lbist_engine.spef \
+	  --sdc tests/cases/flat_timing/func.sdc --corner slow --corner fast $(FLAT_VIEWS) \
+	  --alarm-log tests/cases/floorplan_measures/alarm_late.log --out $(OWN)/test-floorplan-measures,$(OWN)/test-floorplan-measures/result.txt,floorplan-measures,tests/cases/floorplan_measures/expected.txt)
+
+# clock-path slew at every clock pin, where a mode's SDC limits it
+CLOCK_SLEW_SDCS = $(foreach level,lbist_engine lbist_top,$(foreach mode,func shift,--sdc $(level):$(mode)=constraints/$(level).$(mode).sdc))
+CLOCK_SLEW_LEVELS = --netlist lbist_engine=$(ENGINE)/9_final.v --netlist lbist_top=$(TOP)/9_final.v \
+  $(foreach spef,$(call level_spefs,lbist_engine,$(ENGINE)/9_final.spef),--spef lbist_engine=$(spef)) \
+  $(foreach spef,$(call level_spefs,lbist_top,$(TOP)/9_final.spef),--spef lbist_top=$(spef)) \
+  $(foreach sram,$(TOP_SRAMS),--lib lbist_top=$(SRAM_DIR)/lib/$(sram)_{sram}.lib) \
+  --lib lbist_top=$(ENGINE_VIEWS)/lbist_engine_{view}.lib --lib lbist_top=views/vt_monitor_{view}.lib \
+  --lib-dir $(KIT_LIBS) --corner slow --corner typ --corner fast --jobs $(OWN_JOBS)
+CLOCK_SLEW = python3 scripts/clock_slew.py $(CLOCK_SLEW_SDCS) $(CLOCK_SLEW_LEVELS) --out $(OWN)/clock_slew
+
+.PHONY: clock-slew test-clock-slew
+clock-slew:
+	$(CLOCK_SLEW)
+
+test-clock-slew:
+	rm -rf $(OWN)/test-clock-slew
+	$(call expect_failure,python3 scripts/clock_slew.py --sdc lbist_engine:func=tests/cases/clock_slew/tight_limit.sdc \
+	  $(CLOCK_SLEW_LEVELS) --out $(OWN)/test-clock-slew,$(OWN)/test-clock-slew/tight.txt,clock-slew,tests/cases/clock_slew/expected_tight.txt)
+	$(call expect_failure,python3 scripts/clock_slew.py --sdc lbist_engine:func=tests/cases/clock_slew/unread_limit.sdc \
+	  $(CLOCK_SLEW_LEVELS) --out $(OWN)/test-clock-slew,$(OWN)/test-clock-slew/unread.txt,clock-slew,tests/cases/clock_slew/expected_unread.txt)
+
+# all four, each run even when another fails, with the time each took
+.PHONY: own-checks test-own-checks
+own-checks:
+	@failed=""; \
+	for check in FLAT_TIMING TOPMETAL2_SPACING FLOORPLAN_MEASURES CLOCK_SLEW; do \
+	  start=$$SECONDS; \
+	  case $$check in \
+	    FLAT_TIMING) $(FLAT_TIMING) || failed="$$failed flat-timing" ;; \
+	    TOPMETAL2_SPACING) $(TOPMETAL2_SPACING) || failed="$$failed topmetal2-spacing" ;; \
+	    FLOORPLAN_MEASURES) $(FLOORPLAN_MEASURES) || failed="$$failed floorplan-measures" ;; \
+	    CLOCK_SLEW) $(CLOCK_SLEW) || failed="$$failed clock-slew" ;; \
+	  esac; \
+	  echo "own-checks: $$check took $$((SECONDS - start)) s"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \
+	echo "own-checks: PASS"
+
+test-own-checks: test-flat-timing test-topmetal2-spacing test-floorplan-measures test-clock-slew
