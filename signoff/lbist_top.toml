@@ -42,7 +42,7 @@ reason = "each domain's clock controller raises and lowers its acknowledge on a 
 
 [[inserted]]
 hold = { dft_scan_en = 0 }
-ports = ["dft_scan_in*", "dft_scan_out*"]
+ports = ["dft_scan_in*", "dft_scan_out*", "u_engine*/dft_scan_in*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched by location after global placement, through the engines' chains"
 
