@@ -39,6 +39,8 @@
       "+test=workload",
       "+test=windows",
       "+test=faults",
+      "+test=golden",
+      "+test=patterns",
       "+test=halt",
       "+test=abort",
       "+test=resets",

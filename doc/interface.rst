@@ -628,8 +628,11 @@ once, 1 to 3).
      - scan chains
 
 Between results, ``res_interval``, ``res_fail`` and ``res_done`` hold the
-values of the last result, and are zero after reset. ``chan_out`` holds its
-value while ``dom_scan_en`` is low.
+values of the last result, and are zero after reset. ``chan_out`` changes only
+in the cycle after a shift, when the generator steps, when an interval's
+seeds are loaded during the capture handshake before its first shift, and up
+to three edges after ``rst_n`` falls; its value carries meaning only at a
+shift.
 
 Load bus
 ~~~~~~~~

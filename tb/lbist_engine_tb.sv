@@ -148,6 +148,13 @@ module lbist_engine_tb;
   int     final_gap = 0;
   int     inner_gaps = 0;
   int     inner_gap_max = 0;
+  logic [5:0]   held_interval = '0;
+  logic [7:0]   held_fail = '0;
+  logic         held_done = 1'b0;
+  logic [511:0] chan_out_seen = '0;
+  logic         scan_en_seen = 1'b0;
+  logic         busy_seen = 1'b0;
+  logic         seed_change_seen = 1'b0;
 
   // figures
   int halt_shift_max = 0;
@@ -492,6 +499,45 @@ module lbist_engine_tb;
       end
     end
 
+    // Between results the result outputs hold the last result's values, and
+    // they are zero from the reset's effect on.
+    if (in_window(reset_from, 2, reset_until, 1)) begin
+      held_interval <= '0;
+      held_fail <= '0;
+      held_done <= 1'b0;
+      if (res_interval !== '0 || res_fail !== '0 || res_done !== 1'b0) begin
+        fail($sformatf("result outputs in reset: interval %0d fail %b done %b", res_interval, res_fail, res_done));
+      end
+    end else if (res_valid) begin
+      held_interval <= res_interval;
+      held_fail <= res_fail;
+      held_done <= res_done;
+    end else if (judging && (res_interval !== held_interval || res_fail !== held_fail || res_done !== held_done)) begin
+      fail($sformatf("result outputs changed between results: interval %0d fail %b done %b, the last result gave %0d %b %b",
+                     res_interval, res_fail, res_done, held_interval, held_fail, held_done));
+    end
+
+    // chan_out holds while dom_scan_en is low. The engine drives the generator
+    // state, so it also changes in the first cycle after a shift and once at
+    // each interval start of a running entry, when the seeds are loaded. What a
+    // shift or load decided before a reset reached the engine's logic still
+    // shows up to three edges after the port falls.
+    if (judging && !dom_scan_en && chan_out !== chan_out_seen && !scan_en_seen
+        && !in_window(reset_from, 0, reset_from, 3)) begin
+      if (busy_seen && !seed_change_seen && at_interval_start()) begin
+        seed_change_seen <= 1'b1;
+      end else begin
+        fail($sformatf("chan_out changed while dom_scan_en was low (busy %b, %0d shifts of the entry)",
+                       busy_seen, engine_shifts));
+      end
+    end
+    if (dom_scan_en || ctl_start) begin
+      seed_change_seen <= 1'b0;
+    end
+    chan_out_seen <= chan_out;
+    scan_en_seen <= dom_scan_en;
+    busy_seen <= ctl_busy;
+
     // busy
     if (test_active && start_edge != NEVER && done_number != test_number && cycle >= start_edge + 3
         && !ctl_busy && !(res_valid && res_done)) begin
@@ -518,6 +564,12 @@ module lbist_engine_tb;
       ctl_intervals = 6'($urandom);
     end
   end
+
+  // the entry's shifts so far end an interval that a later one follows, or none has started
+  function automatic bit at_interval_start();
+    int interval_shifts = patterns * chain_length;
+    return engine_shifts % interval_shifts == 0 && engine_shifts < intervals * interval_shifts;
+  endfunction
 
   task automatic tick(int count = 1);
     repeat (count) @(negedge clk);
@@ -741,6 +793,10 @@ module lbist_engine_tb;
     run_entry("faults", 0, scenario_intervals, 1'b1);
     set_delays(0, 0, 0, 0, 1'b0);
     run_entry("faults", 0, scenario_intervals, 1'b1);
+
+    // the last result failed, and a reset clears the result outputs
+    reset_engine(RESET_CYCLES);
+    tick(20);
   endtask
 
   task automatic check_halt_latency();
@@ -876,6 +932,22 @@ module lbist_engine_tb;
     start_entry(0, 1, 1'b0);
     wait_done(entry_cycles(1) + 600);
 
+    // in each cycle around the first seed load and around the switch to interval 1
+    for (int offset = 0; offset < 18; offset++) begin
+      tick(ACK_WAIT + 40);
+      start_entry(0, 3, 1'b0);
+      tick(offset);
+      abort_engine();
+    end
+    for (int offset = 0; offset < 24; offset++) begin
+      tick(ACK_WAIT + 40);
+      start_entry(0, 3, 1'b0);
+      wait_for("shifts", 2000, engine_shifts, patterns * chain_length);
+      tick(offset);
+      abort_engine();
+    end
+    tick(ACK_WAIT + 40);
+
     // while halted, with the halt held past the acknowledge wait
     start_entry(2, 2, 1'b0);
     wait_for("shifts", 2000, engine_shifts, 5);
@@ -962,6 +1034,15 @@ module lbist_engine_tb;
     for (int offset = 0; offset <= span + 1; offset++) begin
       reset_in_handshake(offset);
     end
+
+    // in each cycle around the first seed load and the first pattern's shifts
+    for (int offset = 0; offset < 20; offset++) begin
+      tick(ACK_WAIT + 40);
+      start_entry(0, 2, 1'b0);
+      tick(offset);
+      reset_engine(RESET_CYCLES);
+    end
+    tick(ACK_WAIT + 40);
     withdraw_allowed = 1'b0;
   endtask
 
@@ -1022,6 +1103,22 @@ module lbist_engine_tb;
     if (switch_idle(fast_gap) != 0) begin
       fail($sformatf("intervals of %0d cycles switch with %0d idle cycles", 1 + fast_gap, switch_idle(fast_gap)));
     end
+  endtask
+
+  // Golden signatures that differ from the right ones in single bits, each
+  // bit of each bank in some interval; exactly those banks and intervals fail.
+  task automatic test_golden();
+    set_delays(0, 2, 0, 2, 1'b1);
+    load_scenario("golden_a");
+    run_entry("golden_a", 0, scenario_intervals, 1'b1);
+    load_scenario("golden_b");
+    run_entry("golden_b", 0, scenario_intervals, 1'b1);
+  endtask
+
+  // more than 16,384 patterns in an interval, for the upper bits of the pattern count
+  task automatic test_patterns();
+    set_delays(0, 0, 0, 0, 1'b0);
+    run_entry("long_interval", 0, 1);
   endtask
 
   task automatic test_latency();
@@ -1087,6 +1184,8 @@ module lbist_engine_tb;
       "resets":   test_resets();
       "short":    test_short();
       "latency":  test_latency();
+      "golden":   test_golden();
+      "patterns": test_patterns();
       default: begin
         fail($sformatf("unknown test %s", test));
       end

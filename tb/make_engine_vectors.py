@@ -5,6 +5,9 @@ Each scenario is one entry of one domain and gives two files for $readmemh:
 NAME_records.hex, the entry's records in load order (20 words of 64 bits
 each), and NAME_settings.hex, the entry's settings, its faults and the fail
 bits that the model expects for each interval.
+
+The golden scenarios carry signatures that differ from the model's in one bit
+of some banks. Taken in order they flip every bit of every bank at least once.
 """
 
 import argparse
@@ -15,7 +18,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT))
 
-from model import Fault, fail_bits, make_record, rule_seeds, run_entry, x_mask  # noqa: E402
+from model import Fault, Record, fail_bits, make_record, rule_seeds, run_entry, x_mask  # noqa: E402
 
 COMMAND = "python3 tb/make_engine_vectors.py"
 BANKS = 8
@@ -44,7 +47,16 @@ SCENARIOS = {
                   mask_density=4),
     "long_chain": dict(domain=0, chain_length=2100, patterns=2, intervals=1, first_record=47),
     "many_patterns": dict(domain=1, chain_length=1, patterns=260, intervals=1, first_record=0),
+    "long_interval": dict(domain=2, chain_length=1, patterns=24577, intervals=1, first_record=10,
+                          mask_density=4),
+    "golden_a": dict(domain=0, chain_length=2, patterns=1, intervals=48, first_record=0,
+                     mask_density=4, golden_flips=0),
+    "golden_b": dict(domain=1, chain_length=1, patterns=2, intervals=48, first_record=0,
+                     mask_density=4, golden_flips=48),
 }
+
+# a bank keeps its right golden signature in one interval of every FLIP_PERIOD
+FLIP_PERIOD = 4
 
 
 def random_masks(domain, density, extra, generator):
@@ -79,6 +91,29 @@ def spec_fails(scenario, masks):
     return fails
 
 
+def flipped_bit(interval, bank):
+    """Golden bit flipped in this bank and interval of the golden sequence, or None.
+
+    Bank b is flipped in three intervals of every four, and its k-th flip takes
+    bit 37k + 11b mod 64, so 64 flips of a bank reach all its bits.
+    """
+    if (interval + bank) % FLIP_PERIOD == FLIP_PERIOD - 1:
+        return None
+    flips = sum(1 for earlier in range(interval) if (earlier + bank) % FLIP_PERIOD != FLIP_PERIOD - 1)
+    return (37 * flips + 11 * bank) % BANK_WIDTH
+
+
+def flip_golden(record, interval):
+    golden = list(record.golden)
+    fails = 0
+    for bank in range(BANKS):
+        bit = flipped_bit(interval, bank)
+        if bit is not None:
+            golden[bank] ^= 1 << bit
+            fails |= 1 << bank
+    return Record(record.seeds, record.masks, tuple(golden)), fails
+
+
 def build(name, scenario, seed):
     domain = scenario["domain"]
     length = scenario["chain_length"]
@@ -98,6 +133,11 @@ def build(name, scenario, seed):
         masks.append(random_masks(domain, scenario.get("mask_density", 0), extra, generator))
 
     records = [make_record(domain, length, patterns, seeds[i], masks[i]) for i in range(intervals)]
+    flip_fails = None
+    if "golden_flips" in scenario:
+        flipped = [flip_golden(record, scenario["golden_flips"] + i) for i, record in enumerate(records)]
+        records = [record for record, _ in flipped]
+        flip_fails = [fails for _, fails in flipped]
 
     faults = scenario.get("faults", [])
     if len(faults) > MAX_FAULTS:
@@ -114,6 +154,12 @@ def build(name, scenario, seed):
         expected = spec_fails(scenario, masks)
         if fails != expected:
             raise AssertionError(f"{name}: model fails {fails} differ from the window rule {expected}")
+
+    if flip_fails is not None:
+        signatures = run_entry(domain, length, patterns, seeds, masks, rng=1)
+        fails = [fail_bits(signature, record.golden) for signature, record in zip(signatures, records)]
+        if fails != flip_fails:
+            raise AssertionError(f"{name}: model fails {fails} differ from the flipped banks {flip_fails}")
 
     settings = [domain, length, patterns, intervals, len(faults)]
     for index in range(MAX_FAULTS):
@@ -136,6 +182,13 @@ def main(argv=None):
     options.add_argument("--seed", type=int, default=1, help="integer seed of the seed rule")
     arguments = options.parse_args(argv)
     arguments.out.mkdir(parents=True, exist_ok=True)
+
+    covered = {(bank, flipped_bit(interval, bank))
+               for scenario in SCENARIOS.values() if "golden_flips" in scenario
+               for interval in range(scenario["golden_flips"], scenario["golden_flips"] + scenario["intervals"])
+               for bank in range(BANKS)}
+    if not all((bank, bit) in covered for bank in range(BANKS) for bit in range(BANK_WIDTH)):
+        raise AssertionError("the golden scenarios miss some bit of some bank")
 
     for name, scenario in SCENARIOS.items():
         words, settings, fails = build(name, scenario, arguments.seed)
