@@ -9,8 +9,10 @@ EQUIVALENCE = eqcheck
 synthesize = SYNTH_TOP=$(1) SYNTH_FILES="$(2)" SYNTH_SDC=$(3) SYNTH_NETLIST=$(4) SYNTH_REPORTS=$(5) \
   $(SYNTHESIS) tools/synth.tcl
 
-# $(call layout,SCRIPT,OUT,NETLIST,SDC); the script reads and writes the stage files in OUT
-layout = FLOW_DIR=flow FLOW_OUT=$(2) FLOW_NETLIST=$(3) FLOW_SDC=$(4) \
+# $(call layout,SCRIPT,OUT,NETLIST,SDC); the script reads and writes the stage files in OUT, and each stage
+# sources the hooks, which hold the steps that only the layout tool has
+LAYOUT_HOOKS = tools/layout.tcl
+layout = FLOW_DIR=flow FLOW_HOOKS=$(LAYOUT_HOOKS) FLOW_OUT=$(2) FLOW_NETLIST=$(3) FLOW_SDC=$(4) \
   $(LAYOUT) -threads $(THREADS) -no_splash -exit $(1)
 
 # $(call stream,DEF,TOP,GDS): KLayout writes the layout of a DEF with the kit's cells merged in from their GDS

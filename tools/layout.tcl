@@ -1,0 +1,18 @@
+# laypnr's own commands and options, behind procs named by what they do
+
+# Design repair that also buffers the nets of ports held by set_case_analysis (dft_scan_en), which repair_design
+# otherwise leaves with all their loads (RSZ-9702). The same call lets neighbouring tie cells merge again.
+proc repair_nets_with_held_ports {} {
+  repair_design -case_ports
+}
+
+# Clock tree under limits given as a list of skew and slew, such as {skew 0.15 slew 0.15}, in ns. Without a skew bound
+# the tree builder spends skew on data paths. The slew is the aim at the register clock pins, in place of the one
+# taken from the libraries. Other arguments go to clock_tree_synthesis as they are.
+proc build_clock_tree {limits args} {
+  set options {}
+  dict for {limit value} $limits {
+    lappend options [dict get {skew -max_skew slew -max_slew} $limit] $value
+  }
+  clock_tree_synthesis {*}$args {*}$options
+}
