@@ -21,7 +21,7 @@ endef
 FORCE:
 .PHONY: FORCE
 
-FLOW_COMMON := $(wildcard flow/common/*.tcl)
+FLOW_COMMON := $(wildcard flow/common/*.tcl) $(LAYOUT_HOOKS)
 SCAN := flow/scan/masters.tcl flow/scan/swap.tcl flow/scan/stitch.tcl
 
 # domain test engine

@@ -1,5 +1,8 @@
 set ::flow_common [file dirname [file normalize [info script]]]
 
+# the layout tool's own steps, from the file that the make include names
+source $::env(FLOW_HOOKS)
+
 # stage files live in $::env(FLOW_OUT), named by stage
 proc stage_file {stage suffix} {
   return [file join $::env(FLOW_OUT) $stage.$suffix]

@@ -5,10 +5,10 @@ source $::env(FLOW_DIR)/lbist_engine/corners.tcl
 load_stage 5_place
 estimate_parasitics -placement
 
-# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters stop at 8 sinks. The skew bound keeps
-# the builder from spending skew on data paths, which would move the edge registers off the mean arrival.
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_size $clock_leaf_fanout -max_skew $clock_max_skew -max_slew $clock_max_slew
+# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters stop at 8 sinks. The skew is bounded so that
+# the edge registers stay at the mean arrival, which the port budgets count from.
+build_clock_tree [list skew $clock_max_skew slew $clock_max_slew] -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_size $clock_leaf_fanout
 set_propagated_clock [all_clocks]
 detailed_placement
 report_cts -out_file [stage_file 6_cts cts.rpt]

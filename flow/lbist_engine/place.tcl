@@ -3,8 +3,7 @@ source $::env(FLOW_DIR)/common/checks.tcl
 source $::env(FLOW_DIR)/lbist_engine/setup.tcl
 load_stage 3_pdn
 
-# a tie cell for each load before placement, so that no buffer tree grows on a constant;
-# repair later lets neighbours share them
+# a tie cell for each load before placement, so that no buffer tree grows on a constant
 remove_buffers
 repair_tie_fanout sg13g2_tiehi/L_HI
 repair_tie_fanout sg13g2_tielo/L_LO

@@ -9,8 +9,8 @@ buffer_ports -inputs -outputs
 insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects [get_ports dft_scan_en]] \
   -buffer_name scan_enable_port_buffer -net_name scan_enable
 
-# neighbouring ties merge, and the scan enable, held by case analysis, gets its tree too
-repair_design -case_ports
+# buffer trees, the scan enable's too although case analysis holds it
+repair_nets_with_held_ports
 global_connect
 detailed_placement
 

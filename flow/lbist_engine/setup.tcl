@@ -21,7 +21,7 @@ set clock_leaf_fanout 8
 set clock_max_skew 0.15
 
 # Leaves aim at 150 ps at the slow corner, about 95 ps at the typical one, so that the fanout limit and not
-# the slew sets their size. The libraries' own aim of 84 ps took 40% more clock buffers.
+# the slew sets their size. An aim of 84 ps took 40% more clock buffers.
 set clock_max_slew 0.15
 
 # repair after the tree

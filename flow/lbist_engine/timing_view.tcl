@@ -36,4 +36,4 @@ if {[info exists ::env(VIEW_SPEF)]} {
   estimate_parasitics -placement
 }
 
-write_timing_model -corner $corner -library_name ${design}_$corner [file join $::env(FLOW_OUT) ${design}_$corner.lib]
+write_timing_model -scene $corner -library_name ${design}_$corner [file join $::env(FLOW_OUT) ${design}_$corner.lib]

@@ -60,7 +60,7 @@ foreach {layer share} $route_adjustments {
   set_global_routing_layer_adjustment $layer $share
 }
 
-# The router ends its rounds early while the overflow still falls, so it is given more of them.
+# The overflow still falls where the router stops by default, so it is given more rounds.
 global_route -congestion_report_file [stage_file 7_groute_congestion rpt] -congestion_iterations 100 -verbose
 
 estimate_parasitics -global_routing
@@ -69,7 +69,7 @@ report_worst_slack -min -digits 3
 
 # repairs on the global routes, which are then brought up to date
 global_route -start_incremental
-repair_design -case_ports
+repair_nets_with_held_ports
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -12,7 +12,7 @@ insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects [get_ports df
 # ties by their loads, and trees for the scan enable and the reset
 repair_tie_fanout sg13g2_tiehi/L_HI
 repair_tie_fanout sg13g2_tielo/L_LO
-repair_design -case_ports
+repair_nets_with_held_ports
 global_connect
 detailed_placement
 
