@@ -225,10 +225,10 @@ test-model:
 	python3 -m pytest -q model/tests
 
 function-engine:
-	signoff run signoff/lbist_engine.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/lbist_engine.function
+	signoff run signoff/lbist_engine.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/lbist_engine.function
 
 function-top:
-	signoff run signoff/lbist_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/lbist_top.function
+	signoff run signoff/lbist_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/lbist_top.function
 
 # the test command of the README
 .PHONY: ci
@@ -238,6 +238,19 @@ ci: test-model
 	$(MAKE) ci-flow
 	$(MAKE) ci-top
 	@echo "ci: every step passed"
+
+# every level from its sources to GDS, the whole sign-off of each and the project's own checks, outside CI;
+# each step runs even when an earlier one fails, and the target fails if any did
+.PHONY: signoff
+signoff:
+	$(MAKE) gds-engine views-engine gds-top
+	status=0; \
+	signoff run signoff/lbist_engine.toml -j $(THREADS) --out $(BUILD)/signoff/lbist_engine || status=1; \
+	signoff run signoff/lbist_top.toml -j $(THREADS) --out $(BUILD)/signoff/lbist_top || status=1; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) scan-shift || status=1; \
+	$(MAKE) reset-four-state || status=1; \
+	exit $$status
 
 .PHONY: clean
 clean:

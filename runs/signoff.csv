@@ -1,0 +1,20 @@
+name,figure,value
+lbist_engine,bench_cycles,1873
+lbist_engine,bench_halt_last_shift_cycles,3
+lbist_engine,bench_short_interval_cycles,14
+lbist_engine,bench_short_interval_idle_cycles,6
+lbist_engine,bench_shortest_interval_cycles,16
+lbist_engine,bench_shortest_interval_idle_cycles,4
+lbist_engine,bench_switch_idle_cycles,0
+lbist_engine,cell_area_um2,405830
+lbist_engine,core_area_um2,595769
+lbist_engine,die_area_um2,611333
+lbist_engine,excepted_endpoints,0
+lbist_engine,exceptions,2
+lbist_engine,hold_slack_ns,0.05555
+lbist_engine,period_ns,8.695
+lbist_engine,power_mw,17.9461
+lbist_engine,setup_slack_ns,2.1332
+lbist_engine,synth_cells,11068
+lbist_engine,timed_endpoints,20004
+lbist_engine,wire_length_um,911930
