@@ -2,8 +2,8 @@
 
 # Design repair that also buffers the nets of ports held by set_case_analysis (dft_scan_en), which repair_design
 # otherwise leaves with all their loads (RSZ-9702). The same call lets neighbouring tie cells merge again.
-proc repair_nets_with_held_ports {} {
-  repair_design -case_ports
+proc repair_nets_with_held_ports {args} {
+  repair_design -case_ports {*}$args
 }
 
 # Clock tree under limits given as a list of skew and slew, such as {skew 0.15 slew 0.15}, in ns. Without a skew bound
