@@ -476,6 +476,30 @@ which the kit's wide-line spacing applies. The first TopMetal2 strap is
 monitor. ``VDDA`` runs 15.8 um on TopMetal2 from its pin to the monitor's,
 0.06 ohm and 0.1 mV at 2 mA.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 817b163 (monitor divider free in shift, rsp_last
+known after reset), after the first full layout pass of both levels and their
+whole sign-off runs. A later RTL change needs a reason from a report, a review
+or a failing test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value at freeze
+   * - ``BUFFER_DEPTH``
+     - 2
+   * - ``lbist_engine`` cells
+     - 11,068 synthesized, 15,666 placed and routed
+   * - ``lbist_engine`` outline
+     - 1,260.48 um x 485 um, 62.0% utilization after the scan swap
+   * - ``lbist_top`` cells of its own
+     - 15,709 synthesized, 36,399 placed and routed (run signoff-top-3)
+   * - die outline
+     - 2,820 um x 2,020 um
+
 Resets
 ------
 

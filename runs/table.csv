@@ -26,3 +26,10 @@ top-route-9,2026-12-25,lbist_top,global route,,,,1931,,,,"half density where the
 top-route-10,2026-12-25,lbist_top,global route,1.034,0.000,0.096,188,,,,"top-route-8 without the blockage over the SRAM bands"
 top-first-pass,2026-12-25,lbist_top,gds,1.088,0.000,0.063,34,0,37233,4523856,"extracted; hold at the fast corner; 73447 fill cells not counted"
 signoff-engine-4,2026-12-25,lbist_engine,signoff,2.133,0.000,0.056,,0,15666,405830,"whole run with the engine bench: every check passes but mutants (24 of 30); power 17.9 mW, drop 0.26%"
+signoff-engine-5,2026-12-25,lbist_engine,signoff,2.133,0.000,0.056,,0,15666,405830,"whole run after the engine bench's new runs and the layout hooks: SIGNOFF PASS; figures recorded"
+signoff-top-1,2026-12-25,lbist_top,signoff,0.788,0.000,0.057,,0,36330,760680,"first whole run: DRC, LVS, power and drop pass (0.46%); electrical 305 fF on one repair buffer; engines' scan inputs not yet held in equiv"
+signoff-top-2,2026-12-25,lbist_top,signoff,,,,,,,,"engines' scan inputs named as inserted ports, which sign-off refuses (no port of the netlist); levels read a partial engine report"
+signoff-top-3,2026-12-25,lbist_top,signoff,0.432,0.000,0.037,,0,36399,761230,"repair held to 70% of the capacitance limit at global route: electrical still 304 fF and two slews of 2.59 ns at the slow corner; every other check passes"
+own-checks-1,2026-12-25,both,own checks,0.788,0.000,0.049,,,,,"flat timing over both levels (slow setup, fast hold), TopMetal2 widest 4 um, channel 39.84 um, alarm 4 cycles; on signoff-top-1's layout"
+scan-shift-1,2026-12-25,both,scan shift,,,,,,,,"4 engine and 16 top chains shifted exactly; mon_clk a quarter of the shift clock after the divider fix"
+reset-four-state-1,2026-12-25,both,reset,,,,,,,,"every control output known from edge 4 of an 8-cycle reset, RTL and routed netlists, after the rsp_last fix"

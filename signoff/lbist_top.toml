@@ -6,8 +6,8 @@ engine_views = "build/lbist_engine"
 
 [files]
 synth = "build/lbist_top/1_synth.v"
-def = "build/lbist_top/9_final.def"
-gds = "build/lbist_top/9_final.gds"
+def = "build/lbist_top/10_eco.def"
+gds = "build/lbist_top/10_eco.gds"
 
 [[mode]]
 name = "func"
@@ -34,6 +34,7 @@ name = "lbist_engine"
 lef = "$engine_views/lbist_engine.lef"
 gds = "$engine_views/lbist_engine.gds"
 lib = { slow = "$engine_views/lbist_engine_slow.lib", typical = "$engine_views/lbist_engine_typ.lib", fast = "$engine_views/lbist_engine_fast.lib" }
+report = "build/signoff/lbist_engine/report.json"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -41,10 +42,10 @@ from = ["dom0_capture_ack", "dom1_capture_ack", "dom2_capture_ack", "dom3_captur
 reason = "each domain's clock controller raises and lowers its acknowledge on a clock unrelated to clk; it passes a two-stage synchronizer in the strip beside its pin"
 
 [[inserted]]
-hold = { dft_scan_en = 0 }
-ports = ["dft_scan_in*", "dft_scan_out*", "u_engine*/dft_scan_in*"]
+hold = { dft_scan_en = 0, "u_engine*/dft_scan_in*" = 0 }
+ports = ["dft_scan_in*", "dft_scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains stitched by location after global placement, through the engines' chains"
+reason = "scan flops are swapped in after the floorplan and the chains stitched by location after global placement, through the engines' chains; the engines' scan inputs, which the RTL takes from the scan ports and the layout from the top's chains, serve only with dft_scan_en at 1"
 
 # The block's supply pins are its TopMetal2 straps, 4 um wide every 80 um across the die, which the chip's grid meets at
 # the block's west and east edges; each strap is fed at both ends. VDDA enters at its pin on the south edge.

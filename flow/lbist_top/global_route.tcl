@@ -74,8 +74,8 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # Sign-off extracts the slow corner with 1.12 times the nominal capacitance that the flow estimates, so the
-# nets that timing repair leaves are held to 85% of their capacitance limit.
-repair_nets_with_held_ports -cap_margin 15
+# nets are held to 70% of their capacitance limit, which also covers detours of the detailed routes.
+repair_nets_with_held_ports -cap_margin 30
 detailed_placement
 global_route -end_incremental -congestion_report_file [stage_file 7_groute_congestion rpt]
 global_connect
