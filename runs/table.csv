@@ -33,3 +33,5 @@ signoff-top-3,2026-12-25,lbist_top,signoff,0.432,0.000,0.037,,0,36399,761230,"re
 own-checks-1,2026-12-25,both,own checks,0.788,0.000,0.049,,,,,"flat timing over both levels (slow setup, fast hold), TopMetal2 widest 4 um, channel 39.84 um, alarm 4 cycles; on signoff-top-1's layout"
 scan-shift-1,2026-12-25,both,scan shift,,,,,,,,"4 engine and 16 top chains shifted exactly; mon_clk a quarter of the shift clock after the divider fix"
 reset-four-state-1,2026-12-25,both,reset,,,,,,,,"every control output known from edge 4 of an 8-cycle reset, RTL and routed netlists, after the rsp_last fix"
+top-eco,2026-12-25,lbist_top,eco,0.318,0.000,0.070,,0,36418,4517192,"routed database repaired on its extraction scaled by corner (1.12 slow, 0.88 fast); 16 cells changed; 73381 fill cells not counted"
+top-eco-signoff,2026-12-25,lbist_top,signoff,0.533,0.000,0.057,,,,,"electrical and slack on 10_eco.def: no pin over a limit, worst slew 2.279 ns and capacitance 255.2 fF at the slow corner (9_final: 2.592 ns and 304.2 fF)"

@@ -9,8 +9,8 @@ SRAM_MODELS = $(foreach name,$(TOP_SRAMS) RM_IHPSG13_1P_core_behavioral_bm_bist,
 # sign-off's parasitics of a level at each corner where a run has extracted them since its netlist, else the flow's
 level_spefs = '$(BUILD)/signoff/$(1)*/parasitics/{corner}.spef' $(2)
 FLAT_VIEWS = --lib-dir $(KIT_LIBS) --sram-dir $(SRAM_DIR)/lib --monitor-views views --jobs $(OWN_JOBS)
-FLAT_LEVELS = --top-netlist $(TOP)/9_final.v --block-netlist $(ENGINE)/9_final.v \
-  $(foreach spef,$(call level_spefs,lbist_top,$(TOP)/9_final.spef),--top-spef $(spef)) \
+FLAT_LEVELS = --top-netlist $(TOP)/10_eco.v --block-netlist $(ENGINE)/9_final.v \
+  $(foreach spef,$(call level_spefs,lbist_top,$(TOP)/10_eco.spef),--top-spef $(spef)) \
   $(foreach spef,$(call level_spefs,lbist_engine,$(ENGINE)/9_final.spef),--block-spef $(spef))
 
 # $(call expect_failure,COMMAND,RESULT,CHECK,EXPECTED): the check must fail and name every expected fault
@@ -39,7 +39,7 @@ test-flat-timing:
 	  --corner slow --corner fast $(FLAT_VIEWS) --out $(OWN)/test-flat-timing,$(OWN)/test-flat-timing/result.txt,flat-timing,tests/cases/flat_timing/expected.txt)
 
 # spacing beside TopMetal2 lines over 5 um wide in the top's GDS
-TOPMETAL2_SPACING = python3 scripts/topmetal2_spacing.py $(TOP)/9_final.gds --top lbist_top
+TOPMETAL2_SPACING = python3 scripts/topmetal2_spacing.py $(TOP)/10_eco.gds --top lbist_top
 
 .PHONY: topmetal2-spacing test-topmetal2-spacing
 topmetal2-spacing:
@@ -53,7 +53,7 @@ test-topmetal2-spacing:
 # utilization, clock insertion and skew, channels between engines and the alarm latency, on the routed layout
 FLOORPLAN_LEFS = $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef \
   $(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/lef/$(sram).lef) views/vt_monitor.lef
-FLOORPLAN_MEASURES = python3 scripts/floorplan_measures.py --top-def $(TOP)/9_final.def --engine-def $(ENGINE)/9_final.def \
+FLOORPLAN_MEASURES = python3 scripts/floorplan_measures.py --top-def $(TOP)/10_eco.def --engine-def $(ENGINE)/9_final.def \
   $(foreach lef,$(FLOORPLAN_LEFS) $(ENGINE)/lbist_engine.lef,--lef $(lef)) \
   $(FLAT_LEVELS) --sdc constraints/lbist_top.func.sdc --corner slow --corner fast $(FLAT_VIEWS) \
   --stub rtl/vt_monitor.sv $(foreach model,tb/vt_monitor_model.sv tb/sg13g2_slgcp_1.sv $(SRAM_MODELS),--model $(model)) \
@@ -79,9 +79,9 @@ test-floorplan-measures:
 
 # clock-path slew at every clock pin, where a mode's SDC limits it
 CLOCK_SLEW_SDCS = $(foreach level,lbist_engine lbist_top,$(foreach mode,func shift,--sdc $(level):$(mode)=constraints/$(level).$(mode).sdc))
-CLOCK_SLEW_LEVELS = --netlist lbist_engine=$(ENGINE)/9_final.v --netlist lbist_top=$(TOP)/9_final.v \
+CLOCK_SLEW_LEVELS = --netlist lbist_engine=$(ENGINE)/9_final.v --netlist lbist_top=$(TOP)/10_eco.v \
   $(foreach spef,$(call level_spefs,lbist_engine,$(ENGINE)/9_final.spef),--spef lbist_engine=$(spef)) \
-  $(foreach spef,$(call level_spefs,lbist_top,$(TOP)/9_final.spef),--spef lbist_top=$(spef)) \
+  $(foreach spef,$(call level_spefs,lbist_top,$(TOP)/10_eco.spef),--spef lbist_top=$(spef)) \
   $(foreach sram,$(TOP_SRAMS),--lib lbist_top=$(SRAM_DIR)/lib/$(sram)_{sram}.lib) \
   --lib lbist_top=$(ENGINE_VIEWS)/lbist_engine_{view}.lib --lib lbist_top=views/vt_monitor_{view}.lib \
   --lib-dir $(KIT_LIBS) --corner slow --corner typ --corner fast --jobs $(OWN_JOBS)

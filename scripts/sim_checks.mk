@@ -6,7 +6,7 @@ BUILD ?= build
 SIM_CHECKS := $(BUILD)/scan-sim
 SIM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SIM_ENGINE_NETLIST ?= $(BUILD)/lbist_engine/9_final.v
-SIM_TOP_NETLIST ?= $(BUILD)/lbist_top/9_final.v
+SIM_TOP_NETLIST ?= $(BUILD)/lbist_top/10_eco.v
 SIM_TOP_RTL := $(filter-out rtl/vt_monitor.sv,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 
 # models: cells from the kit's Liberty, the clock gate that the Liberty reader leaves out, the SRAMs and the monitor

@@ -82,23 +82,31 @@ $(TOP)/stamps/finish: $(TOP)/8_route.odb $(TOP_VIEWS) $(FLOW_COMMON) constraints
 $(TOP)/9_final.odb: $(TOP)/stamps/finish
 	$(call layout,$(TOP_FLOW)/finish.tcl,$(TOP),,$(TOP_SDC)) 2>&1 | tee $(TOP)/logs/9_final.log
 
+# repair on the routed database against the extracted, corner-scaled wires, then routed again
+$(TOP)/stamps/eco: $(TOP)/9_final.odb $(TOP_VIEWS) $(FLOW_COMMON) constraints/lbist_top.shift.sdc \
+    $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/eco.tcl FORCE
+	$(stamp)
+
+$(TOP)/10_eco.odb: $(TOP)/stamps/eco
+	$(call layout,$(TOP_FLOW)/eco.tcl,$(TOP),,$(TOP_SDC)) 2>&1 | tee $(TOP)/logs/10_eco.log
+
 # GDS from KLayout: the kit's cells and SRAMs and the engine's own layout; the monitor keeps the pins of its abstract
 TOP_GDS_LEFS := $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef $(filter %.lef,$(TOP_VIEWS))
 TOP_GDS_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 TOP_GDS_MACROS := $(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/gds/$(sram).gds) $(ENGINE_VIEWS)/lbist_engine.gds
 
-$(TOP)/stamps/gds: $(TOP)/9_final.odb $(TOP_GDS_LEFS) $(TOP_GDS_CELLS) $(TOP_GDS_MACROS) $(TOP_FLOW)/gds.py FORCE
+$(TOP)/stamps/gds: $(TOP)/10_eco.odb $(TOP_GDS_LEFS) $(TOP_GDS_CELLS) $(TOP_GDS_MACROS) $(TOP_FLOW)/gds.py FORCE
 	$(stamp)
 
-$(TOP)/9_final.gds: $(TOP)/stamps/gds
-	klayout -zz -r $(TOP_FLOW)/gds.py -rd tech=$(KIT_DIR)/sg13g2.lyt -rd def=$(TOP)/9_final.def \
+$(TOP)/10_eco.gds: $(TOP)/stamps/gds
+	klayout -zz -r $(TOP_FLOW)/gds.py -rd tech=$(KIT_DIR)/sg13g2.lyt -rd def=$(TOP)/10_eco.def \
 	  -rd lefs="$(abspath $(TOP_GDS_LEFS))" -rd cells="$(abspath $(TOP_GDS_CELLS))" -rd macros="$(abspath $(TOP_GDS_MACROS))" \
-	  -rd boxes=vt_monitor -rd top=lbist_top -rd out=$@ 2>&1 | grep -v '^Warning: No mapping for' | tee $(TOP)/logs/9_gds.log
+	  -rd boxes=vt_monitor -rd top=lbist_top -rd out=$@ 2>&1 | grep -v '^Warning: No mapping for' | tee $(TOP)/logs/10_gds.log
 	test -s $@
 
-runs/pictures/lbist_top_routed.png: $(TOP)/9_final.odb $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/picture.tcl
+runs/pictures/lbist_top_routed.png: $(TOP)/10_eco.odb $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/picture.tcl
 	mkdir -p $(@D)
-	FLOW_DIR=flow PICTURE_DEF=$(TOP)/9_final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	FLOW_DIR=flow PICTURE_DEF=$(TOP)/10_eco.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit $(TOP_FLOW)/picture.tcl
 
 runs/pictures/lbist_top_placed.png: $(TOP)/5_place.odb $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/picture.tcl
@@ -106,7 +114,7 @@ runs/pictures/lbist_top_placed.png: $(TOP)/5_place.odb $(TOP_FLOW)/setup.tcl $(T
 	FLOW_DIR=flow PICTURE_DEF=$(TOP)/5_place.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit $(TOP_FLOW)/picture.tcl
 
-.PHONY: synth-top floorplan-top pdn-top place-global-top place-top cts-top global-route-top route-top finish-top gds-top picture-top picture-routed-top
+.PHONY: synth-top floorplan-top pdn-top place-global-top place-top cts-top global-route-top route-top finish-top eco-top gds-top picture-top picture-routed-top
 synth-top: $(TOP)/1_synth.v
 floorplan-top: $(TOP)/2_floorplan.odb
 pdn-top: $(TOP)/3_pdn.odb
@@ -116,7 +124,8 @@ cts-top: $(TOP)/6_cts.odb
 global-route-top: $(TOP)/7_groute.odb
 route-top: $(TOP)/8_route.odb
 finish-top: $(TOP)/9_final.odb
-gds-top: $(TOP)/9_final.gds
+eco-top: $(TOP)/10_eco.odb
+gds-top: $(TOP)/10_eco.gds
 picture-top: runs/pictures/lbist_top_placed.png
 picture-routed-top: runs/pictures/lbist_top_routed.png
 

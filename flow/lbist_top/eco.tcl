@@ -1,0 +1,172 @@
+source $::env(FLOW_DIR)/common/stage.tcl
+source $::env(FLOW_DIR)/common/checks.tcl
+source $::env(FLOW_DIR)/lbist_top/setup.tcl
+set ::clock_tree_built 1
+load_top_stage 9_final
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+
+# Sign-off extracts with the kit's rules and scales the capacitance by corner (1.12 at the slow one). The flow's
+# estimate at global route is too far from that to repair against, so the routed wires are extracted and scaled
+# alike here, for the repair and for the check at the end.
+set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
+proc read_scaled_parasitics {stage} {
+  extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
+  write_spef [stage_file $stage spef]
+  set channel [open [stage_file $stage spef]]
+  set text [read $channel]
+  close $channel
+  dict for {corner scale} $::capacitance_scale {
+    set scaled $text
+    if {![regsub -line {^\*C_UNIT 1 PF$} $scaled "*C_UNIT $scale PF" scaled]} {
+      error "[stage_file $stage spef] has no capacitance unit of 1 PF"
+    }
+    set channel [open [stage_file ${stage}_$corner spef] w]
+    puts -nonewline $channel $scaled
+    close $channel
+    read_spef -corner $corner [stage_file ${stage}_$corner spef]
+  }
+}
+
+# the pins over a slew, capacitance or fanout limit at any corner, as report_check_types lists them
+proc limit_report {} {
+  utl::redirectStringBegin
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  return [utl::redirectStringEnd]
+}
+proc count_violations {text} {
+  return [llength [regexp -all -inline -line {\(VIOLATED\)$} $text]]
+}
+
+read_scaled_parasitics 10_eco_before
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+set limits [limit_report]
+puts $limits
+puts "eco: [count_violations $limits] pins over a limit before the repair"
+
+# cells, places and net pins ahead of the repair
+remove_fillers
+set placed {}
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set pins_before [$net getName] [net_pins $net]
+}
+
+# The margins cover the detours of the new routes against their global estimate.
+global_route -start_incremental
+repair_nets_with_held_ports -slew_margin 5 -cap_margin 5
+
+# Routing the new wires shifts the couplings of their neighbours, so the worst setup paths are given some room.
+repair_timing -setup -setup_margin 0.3
+
+# Hold is repaired only where it fails: padding every end to the flow's margin took some 1,300 buffers.
+repair_timing -hold -hold_margin 0.0
+
+# only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $placed $name]} continue
+  if {[lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# the wires of nets whose pins changed or moved are routed again
+set touched {}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $placed $name] && [dict get $placed $name] eq $now} continue
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+set destroyed 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco: $changed cells new, resized or moved, [dict size $touched] nets touched, $destroyed wires removed"
+global_route -end_incremental -congestion_report_file [stage_file 10_eco_congestion rpt]
+
+set_routing_layers -signal $signal_layers -clock $signal_layers
+detailed_route -output_drc [stage_file 10_eco_drc rpt] -top_routing_layer TopMetal1 -verbose 1
+set antennas [check_antennas -report_file [stage_file 10_eco_antenna rpt]]
+
+filler_placement $fill_cells
+global_connect
+check_placement
+check_supplies
+check_power_grid -net VDDA
+save_stage 10_eco
+write_verilog [stage_file 10_eco v]
+
+read_scaled_parasitics 10_eco
+set report [stage_file 10_eco rpt]
+report_design_area > $report
+report_cell_usage >> $report
+foreach {title side} {setup -max hold -min} {
+  set channel [open $report a]
+  puts $channel "\n$title"
+  close $channel
+  report_worst_slack $side -digits 3 >> $report
+  report_tns $side -digits 3 >> $report
+}
+set limits [limit_report]
+set violations [count_violations $limits]
+set channel [open $report a]
+puts $channel $limits
+close $channel
+report_checks -path_delay max -group_path_count 5 -format end >> $report
+report_checks -path_delay min -group_path_count 5 -format end >> $report
+read_sdc $shift_sdc
+set channel [open $report a]
+puts $channel "\nshift"
+close $channel
+report_worst_slack -max -digits 3 >> $report
+report_worst_slack -min -digits 3 >> $report
+set limits [limit_report]
+incr violations [count_violations $limits]
+set channel [open $report a]
+puts $channel $limits
+close $channel
+puts [read [set channel [open $report]]][close $channel]
+
+# the stage fails on a router violation, an antenna fault or a limit broken at any corner in either mode
+if {[file size [stage_file 10_eco_drc rpt]] > 0 || $antennas > 0 || $violations} {
+  error "eco: violations left in [stage_file 10_eco_drc rpt], $antennas antenna faults, $violations pins over a limit"
+}
