@@ -58,8 +58,8 @@ of the engine's own testbench likewise with the prefix ``engine``.
      - ``dft_scan_en`` is buffered from its port to every scan enable and
        clock gate test enable. Scan ports are exempt from port registers.
      - floorplan and scan check of each level (no register on
-       ``dft_scan_en``); scan shift simulation of every chain in the first
-       full layout pass
+       ``dft_scan_en``); scan shift simulation of every chain at both levels,
+       which traces ``dft_scan_en`` through buffers only (run scan-shift-1)
    * - R5
      - The engine grid had Metal1 rails and Metal5 straps, both horizontal,
        so three rails in four reached no strap.
@@ -116,8 +116,9 @@ of the engine's own testbench likewise with the prefix ``engine``.
        followed chain data.
      - minor
      - The two divider flops stay off the chains.
-     - scan shift simulation of the first full layout pass, which shows
-       ``mon_clk`` at a quarter of the shift clock
+     - scan shift simulation of the routed top, which shows ``mon_clk`` at a
+       quarter of the shift clock (run scan-shift-1, after the divider's clear
+       was made to ignore reset in shift mode)
    * - R12
      - Rows N and S were 191 um for 191.34 um SRAMs, and the record SRAM's
        clock to data was quoted as 6.67 ns against a table that reaches
