@@ -496,7 +496,7 @@ or a failing test.
    * - ``lbist_engine`` outline
      - 1,260.48 um x 485 um, 62.0% utilization after the scan swap
    * - ``lbist_top`` cells of its own
-     - 15,709 synthesized, 36,399 placed and routed (run signoff-top-3)
+     - 15,709 synthesized, 36,403 placed and routed (run signoff-top-4)
    * - die outline
      - 2,820 um x 2,020 um
 

@@ -23,16 +23,16 @@ lbist_top,bench_below_shortest_switch_idle_cycles,6
 lbist_top,bench_cycles,7713
 lbist_top,bench_shortest_switch_idle_cycles,4
 lbist_top,bench_switch_idle_cycles,0
-lbist_top,cell_area_um2,761228
+lbist_top,cell_area_um2,761264
 lbist_top,core_area_um2,5.6323e+06
 lbist_top,die_area_um2,5.6964e+06
 lbist_top,excepted_endpoints,16
 lbist_top,exceptions,6
-lbist_top,hold_slack_ns,0.036931
+lbist_top,hold_slack_ns,0.056952
 lbist_top,max_delays_ns,2
 lbist_top,period_ns,8.695
-lbist_top,power_mw,132.667
-lbist_top,setup_slack_ns,0.432104
+lbist_top,power_mw,132.668
+lbist_top,setup_slack_ns,0.533154
 lbist_top,synth_cells,15709
 lbist_top,timed_endpoints,42208
-lbist_top,wire_length_um,3.51362e+06
+lbist_top,wire_length_um,3.51213e+06

@@ -35,3 +35,7 @@ scan-shift-1,2026-12-25,both,scan shift,,,,,,,,"4 engine and 16 top chains shift
 reset-four-state-1,2026-12-25,both,reset,,,,,,,,"every control output known from edge 4 of an 8-cycle reset, RTL and routed netlists, after the rsp_last fix"
 top-eco,2026-12-25,lbist_top,eco,0.318,0.000,0.070,,0,36418,4517192,"routed database repaired on its extraction scaled by corner (1.12 slow, 0.88 fast); 16 cells changed; 73381 fill cells not counted"
 top-eco-signoff,2026-12-25,lbist_top,signoff,0.533,0.000,0.057,,,,,"electrical and slack on 10_eco.def: no pin over a limit, worst slew 2.279 ns and capacitance 255.2 fF at the slow corner (9_final: 2.592 ns and 304.2 fF)"
+signoff-top-4,2026-12-25,lbist_top,signoff,0.533,0.000,0.057,,0,36403,761230,"whole run on the ECO database: SIGNOFF PASS (the kit's extra DRC rules left out, as at a release); drop 0.46%; figures recorded"
+own-checks-2,2026-12-25,both,own checks,0.533,0.000,0.050,,,,,"flat timing on the ECO database (slow setup, fast hold), monitor range held, TopMetal2 widest 4 um, channel 39.84 um, strips 63.1% and 67.1%, alarm 4 cycles: all pass"
+scan-shift-2,2026-12-25,both,scan shift,,,,,,,,"every chain of the engine and of the ECO top shifted exactly; mon_clk a quarter of the shift clock"
+reset-four-state-2,2026-12-25,both,reset,,,,,,,,"every control output known from edge 4 of an 8-cycle reset on the RTL and the ECO netlists"
