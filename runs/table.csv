@@ -39,3 +39,4 @@ signoff-top-4,2026-12-25,lbist_top,signoff,0.533,0.000,0.057,,0,36403,761230,"wh
 own-checks-2,2026-12-25,both,own checks,0.533,0.000,0.050,,,,,"flat timing on the ECO database (slow setup, fast hold), monitor range held, TopMetal2 widest 4 um, channel 39.84 um, strips 63.1% and 67.1%, alarm 4 cycles: all pass"
 scan-shift-2,2026-12-25,both,scan shift,,,,,,,,"every chain of the engine and of the ECO top shifted exactly; mon_clk a quarter of the shift clock"
 reset-four-state-2,2026-12-25,both,reset,,,,,,,,"every control output known from edge 4 of an 8-cycle reset on the RTL and the ECO netlists"
+antenna-strict-1,2026-12-25,lbist_top,antenna deck,,,,,0,,,"a stricter copy of the kit's antenna deck, which counts a net as protected only by a diode on it and not by a driver that a higher metal joins, on 10_eco.gds: 0 markers, 17 minutes"
