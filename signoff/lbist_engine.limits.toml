@@ -24,3 +24,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 20.0
 uncertainty_ns = [0.05, 0.26]
+
+# Outline at RTL freeze: 1,260.48 um by 485 um, from the engine's cells at 62% utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 612000

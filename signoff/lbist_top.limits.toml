@@ -76,3 +76,9 @@ max = 4
 [[goal]]
 figure = "bench_max_alarm_halt_cycles"
 max = 6
+
+# Outline at RTL freeze: 2,820 um by 2,020 um (1.40:1), from the engines at 62% utilization,
+# the SRAM rows, the strips and the 40 um channels.
+[[goal]]
+figure = "die_area_um2"
+max = 5700000
