@@ -14,6 +14,7 @@ set_case_analysis 0 [get_ports dft_scan_en]
 
 # electrical
 set_max_fanout 8 [current_design]
+set_max_transition -clock_path 0.20 [all_clocks]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [get_ports {chan_out[*] dom_scan_en dom_capture_req}]
 set_load 0.010 [get_ports {load_request ctl_busy res_* dft_scan_out[*]}]

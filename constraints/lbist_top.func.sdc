@@ -21,6 +21,7 @@ set_case_analysis 0 [get_ports dft_scan_en]
 
 # electrical
 set_max_fanout 8 [current_design]
+set_max_transition -clock_path 0.20 [all_clocks]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [get_ports {dom*_chan_out[*] dom*_scan_en dom*_capture_req}]
 set_load 0.010 [get_ports {cfg_ready rsp_valid rsp_last rsp_data[*] dft_scan_out[*]}]

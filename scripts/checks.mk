@@ -77,7 +77,7 @@ test-floorplan-measures:
 	  --sdc tests/cases/flat_timing/func.sdc --corner slow --corner fast $(FLAT_VIEWS) \
 	  --alarm-log tests/cases/floorplan_measures/alarm_late.log --out $(OWN)/test-floorplan-measures,$(OWN)/test-floorplan-measures/result.txt,floorplan-measures,tests/cases/floorplan_measures/expected.txt)
 
-# clock-path slew at every clock pin, where a mode's SDC limits it
+# clock-path slew at every clock pin against each mode's limit
 CLOCK_SLEW_SDCS = $(foreach level,lbist_engine lbist_top,$(foreach mode,func shift,--sdc $(level):$(mode)=constraints/$(level).$(mode).sdc))
 CLOCK_SLEW_LEVELS = --netlist lbist_engine=$(ENGINE)/9_final.v --netlist lbist_top=$(TOP)/10_eco.v \
   $(foreach spef,$(call level_spefs,lbist_engine,$(ENGINE)/9_final.spef),--spef lbist_engine=$(spef)) \
@@ -97,6 +97,8 @@ test-clock-slew:
 	  $(CLOCK_SLEW_LEVELS) --out $(OWN)/test-clock-slew,$(OWN)/test-clock-slew/tight.txt,clock-slew,tests/cases/clock_slew/expected_tight.txt)
 	$(call expect_failure,python3 scripts/clock_slew.py --sdc lbist_engine:func=tests/cases/clock_slew/unread_limit.sdc \
 	  $(CLOCK_SLEW_LEVELS) --out $(OWN)/test-clock-slew,$(OWN)/test-clock-slew/unread.txt,clock-slew,tests/cases/clock_slew/expected_unread.txt)
+	$(call expect_failure,python3 scripts/clock_slew.py --sdc lbist_engine:func=tests/cases/clock_slew/no_limit.sdc \
+	  $(CLOCK_SLEW_LEVELS) --out $(OWN)/test-clock-slew,$(OWN)/test-clock-slew/no_limit.txt,clock-slew,tests/cases/clock_slew/expected_no_limit.txt)
 
 # all four, each run even when another fails, with the time each took
 .PHONY: own-checks test-own-checks

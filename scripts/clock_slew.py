@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Clock-path slew on the final layout, wherever a mode's SDC limits it with set_max_transition -clock_path: the slew at
-every pin of the clock network, at every corner, against the tightest such limit of that SDC."""
+"""Clock-path slew on the final layout: the slew at every pin of the clock network, at every corner, against the tightest
+set_max_transition -clock_path of each mode's SDC, which every mode must set."""
 
 import argparse
 import concurrent.futures
@@ -106,12 +106,11 @@ def main():
             except ValueError as error:
                 print(f"clock_slew: FAIL {error}")
                 return 1
-            print(f"{level} {mode}: {sdc} {'sets no clock-path slew limit' if limit is None else f'limits clock-path slew to {limit} ns'}")
-            if limit is not None:
-                limited[(level, mode)] = (sdc, limit)
-    if not limited:
-        print("clock_slew: PASS (not applicable: no SDC limits clock-path slew with set_max_transition -clock_path)")
-        return 0
+            if limit is None:
+                print(f"clock_slew: FAIL {level} {mode}: {sdc} sets no clock-path slew limit (set_max_transition -clock_path)")
+                return 1
+            print(f"{level} {mode}: {sdc} limits clock-path slew to {limit} ns")
+            limited[(level, mode)] = (sdc, limit)
 
     # slew at every clock pin where a limit is set
     netlists = keyed(args.netlist, "--netlist")

@@ -20,9 +20,9 @@ set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_leaf_fanout 8
 set clock_max_skew 0.15
 
-# Leaves aim at 150 ps at the slow corner, about 95 ps at the typical one, so that the fanout limit and not
-# the slew sets their size. An aim of 84 ps took 40% more clock buffers.
-set clock_max_slew 0.15
+# The aim sits under the constraints' clock-path limit of 0.20 ns, since the built tree came out about 10% over its
+# aim at the slow corner. Leaves are then sized by the fanout limit, not by the slew.
+set clock_max_slew 0.165
 
 # repair after the tree
 set hold_margin 0.05

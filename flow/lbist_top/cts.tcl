@@ -93,8 +93,8 @@ detailed_placement
 
 # balanced tree from the trunk's end; engines come in with the insertion delay of their models
 estimate_parasitics -placement
-build_clock_tree [list skew $cts_max_skew] -clk_nets [list [$net getName]] -root_buf $trunk_buffer \
-  -sink_clustering_size $cts_cluster_size -apply_ndr none
+build_clock_tree [list skew $cts_max_skew slew $cts_max_slew] -clk_nets [list [$net getName]] -root_buf $trunk_buffer \
+  -sink_clustering_size $cts_cluster_size -distance_between_buffers $cts_buffer_distance -apply_ndr none
 
 # Each SRAM clock pin joins the nearest net of the tree whose slow-corner arrival leads the SRAM's own capture registers
 # by no more than the read path allows: an early SRAM clock gives that path time, and its inputs have setup to spare.
@@ -160,6 +160,9 @@ set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 estimate_parasitics -placement
 report_clock_arrivals [stage_file 6_cts_tree rpt]
+
+source $::env(FLOW_DIR)/common/clock_slew.tcl
+repair_clock_slew clk $cts_max_slew
 
 repair_nets_with_held_ports
 repair_timing -setup -setup_margin $setup_margin

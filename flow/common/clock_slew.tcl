@@ -1,0 +1,47 @@
+# clock-path slew repair by upsizing tree cells
+
+# nets of the clock network from a clock port, through buffers, inverters and clock gates
+proc clock_network_nets {port} {
+  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  set found {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} [[$inst getMaster] getName]]} continue
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+      }
+    }
+  }
+  return $found
+}
+
+# Each buffer or inverter whose net has a pin over the slew limit at any corner takes the next size up, for a few
+# rounds. The tree builder aims at the register pins, so its upper nets and the nets that the SRAM clocks joined
+# after it can end over the limit.
+proc repair_clock_slew {port limit} {
+  set db [ord::get_db]
+  for {set round 1} {$round <= 4} {incr round} {
+    set resized 0
+    foreach net [clock_network_nets $port] {
+      set driver ""
+      set worst 0.0
+      foreach iterm [$net getITerms] {
+        set slew [get_property [get_pins [$iterm getName /]] slew_max]
+        set worst [expr {max($worst, $slew)}]
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver eq "" || $worst <= $limit} continue
+      if {![regexp {^(sg13g2_(?:buf|inv))_(\d+)$} [[$driver getMaster] getName] all family size]} continue
+      set next [dict get {1 2 2 4 4 8 8 16 16 16} $size]
+      if {$next == $size} continue
+      replace_cell [get_cells [$driver getName]] ${family}_$next
+      incr resized
+    }
+    puts "clock slew: round $round, $resized cells upsized for slews over $limit ns"
+    if {!$resized} break
+  }
+}
