@@ -448,6 +448,32 @@ is the divider's high bit and drives only the monitor. It is defined at the
 monitor's clock pin as a clock generated from ``clk`` divided by 4, so that
 the tree builder is not asked to build a tree from a register's output.
 
+Clock-path slew is limited to 0.20 ns at every pin of the clock network, at
+every corner and in both modes, by ``set_max_transition -clock_path`` in each
+level's constraints. The limit is set from three figures:
+
+* The sign-off limit on clock-pin slew is 150 ps at the typical corner. The
+  same tree's slew at the slow corner is 1.55 times its typical slew and 2.26
+  times its fast slew (engine tree at RTL freeze: 0.167, 0.108 and 0.074 ns),
+  so 0.20 ns at the slow corner is about 0.13 ns at the typical one.
+* The kit characterizes clock transitions at 18.6, 96.6, 174 and 329 ps, and
+  0.20 ns lies in the first interval above the second point.
+* Between 18.6 and 174 ps of clock slew, a flop's clock-to-output grows by
+  0.5 ps per ps at the slow corner and by 0.32 ps per ps at the fast corner.
+  At 0.20 ns slow, the fast-corner slew is at most about 89 ps, so two
+  registers' clock-to-output differ by at most 23 ps at the fast corner.
+  That is within the 50 ps hold uncertainty, and the tree's 150 ps skew bound
+  is left for insertion delay.
+
+Both trees aim at 0.165 ns at the slow corner, since a built tree came out
+about 10% over its aim. Leaves take up to eight sinks, the kit's fanout limit,
+which the slew limit does not make smaller. About a third of the engine's
+clock buffers sit above the leaves, most of them delaying the free branches
+against the branches behind the clock gates. The top's tree has a buffer at
+least every 300 um on the branches from the central channel to the engine
+bands. The project's clock slew check measures every clock pin against the
+limit on the final layout, and ``make signoff`` fails on any pin over it.
+
 Power
 -----
 
@@ -535,7 +561,17 @@ Every register but the two divider flops is a scan flop, and clock gates are
 sg13g2_slgcp_1 behind a wrapper whose test enable is ``dft_scan_en``. Reset is
 synchronous, so shift needs no reset bypass. ``dft_scan_en`` is buffered from
 its port to every scan enable and clock gate test enable, with no register on
-the way. Each engine has four chains. The top has 16, each of which passes
+the way.
+
+At the top, ``dft_scan_en`` drives about 7,900 scan enables and the four
+engines' ``dft_scan_en`` pins. Its port buffer at the west pin drives one
+trunk to each region that it serves (the north strip, the central units and
+the south strip) and one to each engine pin, with a repeater every 600 um.
+In each region a tree of at most eight loads a net is built from the loads
+up, each level cut in halves across the longer side so that groups stay
+compact, and each buffer is sized for its pins and wire. The tree is kept
+as built through the later repairs, since the enable is constant in both
+modes and timing repair would otherwise take it apart to save area. Each engine has four chains. The top has 16, each of which passes
 through top registers and one engine chain (top chain 4d + k through engine
 d's chain k). Chains are ordered by location after the first global placement
 and none ends on a synchronizer's first stage.

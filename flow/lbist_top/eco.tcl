@@ -72,6 +72,10 @@ foreach net [$block getNets] {
 global_route -start_incremental
 repair_nets_with_held_ports -slew_margin 5 -cap_margin 5
 
+# the clock-path limit of the constraints, with room for the new routes
+source $::env(FLOW_DIR)/common/clock_slew.tcl
+repair_clock_slew clk $eco_clock_slew
+
 # Routing the new wires shifts the couplings of their neighbours, so the worst setup paths are given some room.
 repair_timing -setup -setup_margin 0.3
 
@@ -164,6 +168,8 @@ incr violations [count_violations $limits]
 set channel [open $report a]
 puts $channel $limits
 close $channel
+source $::env(FLOW_DIR)/lbist_top/scan_enable.tcl
+report_scan_enable [stage_file 10_eco_scan_enable rpt]
 puts [read [set channel [open $report]]][close $channel]
 
 # the stage fails on a router violation, an antenna fault or a limit broken at any corner in either mode

@@ -2,6 +2,7 @@ source $::env(FLOW_DIR)/common/stage.tcl
 source $::env(FLOW_DIR)/common/checks.tcl
 source $::env(FLOW_DIR)/lbist_top/setup.tcl
 source $::env(FLOW_DIR)/lbist_top/clock_report.tcl
+source $::env(FLOW_DIR)/lbist_top/scan_enable.tcl
 set ::clock_tree_built 1
 load_top_stage 8_route
 
@@ -48,4 +49,5 @@ report_clock_arrivals [stage_file 9_final_clock rpt]
 read_sdc $shift_sdc
 report_corners $report shift
 report_checks -path_delay min -group_path_count 5 -format end >> $report
+report_scan_enable [stage_file 9_final_scan_enable rpt]
 puts [read [set channel [open $report]]][close $channel]

@@ -14,7 +14,10 @@ set row_height 3.78
 # across the block's edge can break the antenna rule in the GDS while the router, which sees only the abstract, passes.
 proc add_antenna {name net x y} {
   set inst [odb::dbInst_create $::block $::antenna_master $name]
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$inst findITerm A] connect $net
+  $net setDoNotTouch $held
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }

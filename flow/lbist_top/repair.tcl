@@ -4,15 +4,24 @@ source $::env(FLOW_DIR)/lbist_top/setup.tcl
 load_top_stage 4_place_global
 estimate_parasitics -placement
 
-# a buffer at every port; dft_scan_en is held by case analysis, so the one that carries it to every scan enable goes in by hand
+# a buffer at every port; dft_scan_en is held by case analysis, so its port buffer goes in by hand
 buffer_ports -inputs -outputs
-insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects [get_ports dft_scan_en]] \
+insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects [get_ports dft_scan_en]] \
   -buffer_name scan_enable_port_buffer -net_name scan_enable
 
-# ties by their loads, and trees for the scan enable and the reset
+# Scan enable: trunks from the port buffer to the north strip, the central units, the south strip and each engine pin,
+# and a tree of at most eight loads a net in each region. Left to the design repair, the one net became a chain of
+# buffers 21 levels deep.
+source $::env(FLOW_DIR)/lbist_top/scan_enable.tcl
+build_scan_enable
+global_connect
+detailed_placement
+
+# ties by their loads, and the reset tree
 repair_tie_fanout sg13g2_tiehi/L_HI
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_nets_with_held_ports
+hold_scan_enable
 global_connect
 detailed_placement
 
@@ -24,5 +33,8 @@ global_connect
 check_placement
 check_constrained
 check_supplies
+read_sdc $shift_sdc
+report_scan_enable [stage_file 5_place_scan_enable rpt]
+read_sdc $::env(FLOW_SDC)
 report_stage 5_place
 save_stage 5_place

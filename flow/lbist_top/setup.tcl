@@ -46,6 +46,13 @@ set shift_sdc constraints/lbist_top.shift.sdc
 set scan_exclude {*u_monitor_if.divider_q*}
 set scan_sync_first {*u_ack_sync.sync_q?0?*}
 
+# scan enable tree: buffers by the load they drive in pF, at 0.2 fF/um of wire, and a repeater every 600 um
+set scan_enable_buffers {sg13g2_buf_1 0.05 sg13g2_buf_2 0.1 sg13g2_buf_4 0.2 sg13g2_buf_8 0.4 sg13g2_buf_16 1.0}
+set scan_enable_wire_cap 0.0002
+set scan_enable_repeater sg13g2_buf_4
+set scan_enable_inverter sg13g2_inv_8
+set scan_enable_step 600.0
+
 # placement
 set place_density 0.62
 set capture_reach 50.0
@@ -58,6 +65,11 @@ set max_fanout 8
 set cts_cluster_size 8
 set cts_max_skew 0.15
 
+# The aim sits under the constraints' clock-path limit of 0.20 ns, as in the engine. Branches of the tree's top levels
+# run up to 700 um from the channel's centre to the engine bands, and get a buffer every 300 um.
+set cts_max_slew 0.165
+set cts_buffer_distance 300
+
 # SRAM clocks may lead the registers by up to 0.3 ns for the read path; they join a nearby tree net within this lead
 set sram_clock_lead_min -0.03
 set sram_clock_lead_max 0.25
@@ -66,6 +78,7 @@ set sram_clock_reach 200.0
 # repair after the tree; the SRAMs' data inputs need the hold margin
 set setup_margin 0.0
 set hold_margin 0.1
+set eco_clock_slew 0.19
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
 
 # views of the macros

@@ -48,7 +48,8 @@ $(TOP)/stamps/place_global: $(TOP)/3_pdn.odb $(TOP_VIEWS) $(FLOW_COMMON) flow/sc
 $(TOP)/4_place_global.odb: $(TOP)/stamps/place_global
 	$(call layout,$(TOP_FLOW)/place.tcl,$(TOP),,$(TOP_SDC)) 2>&1 | tee $(TOP)/logs/4_place_global.log
 
-$(TOP)/stamps/place: $(TOP)/4_place_global.odb $(TOP_VIEWS) $(FLOW_COMMON) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/repair.tcl FORCE
+$(TOP)/stamps/place: $(TOP)/4_place_global.odb $(TOP_VIEWS) $(FLOW_COMMON) constraints/lbist_top.shift.sdc \
+    $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/repair.tcl $(TOP_FLOW)/scan_enable.tcl FORCE
 	$(stamp)
 
 $(TOP)/5_place.odb: $(TOP)/stamps/place
@@ -76,7 +77,7 @@ $(TOP)/8_route.odb: $(TOP)/stamps/route
 	$(call layout,$(TOP_FLOW)/route.tcl,$(TOP),,$(TOP_SDC)) 2>&1 | tee $(TOP)/logs/8_route.log
 
 $(TOP)/stamps/finish: $(TOP)/8_route.odb $(TOP_VIEWS) $(FLOW_COMMON) constraints/lbist_top.shift.sdc \
-    $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/clock_report.tcl $(TOP_FLOW)/finish.tcl FORCE
+    $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/clock_report.tcl $(TOP_FLOW)/scan_enable.tcl $(TOP_FLOW)/finish.tcl FORCE
 	$(stamp)
 
 $(TOP)/9_final.odb: $(TOP)/stamps/finish
@@ -84,7 +85,7 @@ $(TOP)/9_final.odb: $(TOP)/stamps/finish
 
 # repair on the routed database against the extracted, corner-scaled wires, then routed again
 $(TOP)/stamps/eco: $(TOP)/9_final.odb $(TOP_VIEWS) $(FLOW_COMMON) constraints/lbist_top.shift.sdc \
-    $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/eco.tcl FORCE
+    $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/scan_enable.tcl $(TOP_FLOW)/eco.tcl FORCE
 	$(stamp)
 
 $(TOP)/10_eco.odb: $(TOP)/stamps/eco
