@@ -22,6 +22,9 @@ FORCE:
 .PHONY: FORCE
 
 FLOW_COMMON := $(wildcard flow/common/*.tcl) $(LAYOUT_HOOKS)
+
+# Sign-off scales the extracted capacitance by corner; the engine's timing views and the hand-off SPEFs do the same.
+CAPACITANCE_SCALE := slow:1.12 typ:1.0 fast:0.88
 SCAN := flow/scan/masters.tcl flow/scan/swap.tcl flow/scan/stitch.tcl
 
 # domain test engine
@@ -99,11 +102,20 @@ $(ENGINE)/stamps/gds: $(ENGINE)/9_final.odb flow/common/gds.py FORCE
 $(ENGINE)/lbist_engine.gds: $(ENGINE)/stamps/gds
 	$(call stream,$(ENGINE)/9_final.def,lbist_engine,$@) 2>&1 | tee $(ENGINE)/logs/10_gds.log
 
-# views for the top, from the routed engine: the abstract, and each corner's timing model in a session of its own
+# views for the top, from the routed engine: the abstract, and each corner's timing model in a session of its own, on
+# that corner's parasitics
 ENGINE_CORNERS := slow typ fast
 ENGINE_VIEWS_OUT := $(ENGINE)/lbist_engine.lef $(foreach corner,$(ENGINE_CORNERS),$(ENGINE)/lbist_engine_$(corner).lib)
 
-$(ENGINE)/stamps/views: $(ENGINE)/9_final.odb $(ENGINE_SDC) $(FLOW_COMMON) $(ENGINE_FLOW)/setup.tcl \
+$(ENGINE)/stamps/spef_corners: $(ENGINE)/9_final.odb scripts/spef_scale.py Makefile FORCE
+	$(stamp)
+
+ENGINE_SPEFS := $(foreach corner,$(ENGINE_CORNERS),$(ENGINE)/9_final_$(corner).spef)
+$(ENGINE_SPEFS) &: $(ENGINE)/stamps/spef_corners
+	python3 scripts/spef_scale.py $(ENGINE)/9_final.spef \
+	  $(foreach pair,$(CAPACITANCE_SCALE),--corner $(lastword $(subst :, ,$(pair))):$(ENGINE)/9_final_$(firstword $(subst :, ,$(pair))).spef)
+
+$(ENGINE)/stamps/views: $(ENGINE)/9_final.odb $(ENGINE_SPEFS) $(ENGINE_SDC) $(FLOW_COMMON) $(ENGINE_FLOW)/setup.tcl \
     $(ENGINE_FLOW)/abstract.tcl $(ENGINE_FLOW)/timing_view.tcl FORCE
 	$(stamp)
 
@@ -112,7 +124,7 @@ $(ENGINE)/lbist_engine.lef: $(ENGINE)/stamps/views
 	  $(call layout,$(ENGINE_FLOW)/abstract.tcl,$(ENGINE),,$(ENGINE_SDC)) 2>&1 | tee $(ENGINE)/logs/10_abstract.log
 
 $(ENGINE)/lbist_engine_%.lib: $(ENGINE)/stamps/views
-	VIEW_CORNER=$* VIEW_DATABASE=$(ENGINE)/9_final.odb VIEW_SPEF=$(ENGINE)/9_final.spef \
+	VIEW_CORNER=$* VIEW_DATABASE=$(ENGINE)/9_final.odb VIEW_SPEF=$(ENGINE)/9_final_$*.spef \
 	  $(call layout,$(ENGINE_FLOW)/timing_view.tcl,$(ENGINE),,$(ENGINE_SDC)) 2>&1 | tee $(ENGINE)/logs/10_timing_view_$*.log
 
 # the same views from the placed engine, with an ideal clock and estimated wires, for CI, which does not route
@@ -210,6 +222,7 @@ CLEAN := $(ENGINE) $(BUILD)/signoff/lbist_engine.early $(BUILD)/signoff/lbist_en
 include flow/lbist_top/top.mk
 include scripts/sim_checks.mk
 include scripts/checks.mk
+include flow/handoff/handoff.mk
 
 # CI of the top, which CI does not place: the engine through placement and its placed views, the top's synthesis on them, the
 # early sign-off of the top's netlist and the test of the top's floorplan check
