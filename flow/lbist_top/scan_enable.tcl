@@ -1,8 +1,10 @@
 # scan enable distribution from the west pin
 
+# Cells and nets are named apart: the parasitics file writes a node of net N as N:k, which readers take for pin k of
+# an instance N.
 proc scan_enable_buffer {name master x y} {
   set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
   set net [odb::dbNet_create $block $name]
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} { $iterm connect $net }
