@@ -121,9 +121,12 @@ field is free:
 
 An interval starts only when its four seed words are in, and the engine
 starts no shift whose unload belongs to a window whose mask and signature
-words are not all in. The masks of interval i therefore stay in use until its
-window closes, during pattern 0 of interval i+1, and a second slot holds
-interval i+1's record meanwhile.
+words are not all in. Such a shift comes no sooner than the fourth edge after
+the window's last word was on the load bus, since the word is registered at
+the edge, written into its field at the next, and the field's ready flag is
+registered once more before the control starts the shift. The masks of
+interval i therefore stay in use until its window closes, during pattern 0 of
+interval i+1, and a second slot holds interval i+1's record meanwhile.
 
 Interval switch
 ~~~~~~~~~~~~~~~
@@ -311,6 +314,156 @@ what its edge registers need.
 Budgets count from the mean clock arrival at the registers. The driver is
 sg13g2_buf_4 on every input, and the loads are 20 fF on the outer edge's
 outputs and 10 fF on the inner edge's.
+Chapter Partition budgets below gives the share that each side takes of
+these budgets in the flat timing of both levels.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+Each engine port budget is an outside delay that the top's side of the path
+must stay within, and the rest of the period, less the outside delay, is the
+engine's share. The top's side of a port is its retiming or pipeline
+register and the wire to the engine's pin, so the budgets follow from where
+those registers stand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - engine ports
+     - top's side
+   * - ``chan_in``, ``chan_out``, ``dom_*``
+     - the retiming station in the strip, about 100 um from the engine's
+       outer edge, with its clock within 0.3 ns of the engine's edge
+       registers
+   * - ``rst_n``
+     - the top's engine reset register, across the SRAM channel
+   * - ``load_*``, ``ctl_*``, ``res_*``
+     - the record loader, scheduler and result logger in the SRAM channels,
+       up to about 700 um along the inner edge
+   * - ``dft_scan_in``
+     - the top's last flop of the chain before the engine
+   * - ``dft_scan_out``
+     - no register: the engine's chain ends the top's chain at the block's
+       ``dft_scan_out`` port on the west edge, so the top's side holds the
+       wire to the west edge and the top's own port budget
+
+``scripts/partition_budgets.py`` (``make partition-budgets``) times both
+levels flat, with each engine as its routed netlist and both levels' sign-off
+parasitics, in each mode, setup at the slow corner and hold at the fast one.
+For every engine pin it takes the worst path through the pin and splits it
+where it crosses the engine's edge. The reference is the mean clock arrival
+at the instance's registers, midway between early and late arrival. The top's
+part of a setup path is the arrival at the engine's first pin, for an input,
+or the time after the engine's last pin up to the capturing register's
+required time, for an output. The wire that crosses the edge counts on the
+top's side, and the clock uncertainty on the engine's, as in the engine's own
+sign-off. The two sides' slacks against their shares add up to the flat
+slack, so a change on either side can be held to its own share. The check
+fails where either side's slack is negative.
+
+Run partition-budgets-1 measured the layouts of runs signoff-engine-5 and
+signoff-top-4 (reference 2.862 to 2.912 ns at the slow corner, 1.271 to
+1.318 ns at the fast one). Each figure is the worst of the four instances and
+of the pins in the row, so the part and the slack of a row can come from
+different pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 10 14 14 14 14
+
+   * - engine ports (partition-budgets-1)
+     - mode
+     - outside budget (ns)
+     - top's setup part and slack (ns)
+     - engine's setup part and slack (ns)
+     - top's hold slack (ns)
+     - engine's hold slack (ns)
+   * - ``chan_in``, ``dom_capture_ack``
+     - ``func``
+     - 5.5
+     - 1.083, +4.417
+     - 1.076 of 3.195, +2.119
+     - +0.061
+     - +0.115
+   * - ``rst_n``
+     - ``func``
+     - 5.5
+     - 1.987, +3.513
+     - 1.044 of 3.195, +2.151
+     - +0.273
+     - +0.165
+   * - ``chan_out``, ``dom_scan_en``, ``dom_capture_req``
+     - ``func``
+     - 5.5
+     - 1.052, +4.448
+     - 1.206 of 3.195, +1.989
+     - +0.077
+     - +0.037
+   * - ``load_*``, ``ctl_*`` inputs
+     - ``func``
+     - 5.0
+     - 2.736, +2.264 (``ctl_halt``)
+     - 1.336 of 3.695, +2.359
+     - +0.053
+     - +0.115
+   * - ``load_request``, ``ctl_busy``, ``res_*``
+     - ``func``
+     - 5.0
+     - 3.402, +1.598 (``load_request``)
+     - 1.727 of 3.695, +1.968
+     - +0.056
+     - +0.053
+   * - ``dft_scan_in``
+     - ``func``
+     - 5.0
+     - 1.975, +3.025
+     - 1.527 of 3.695, +2.168
+     - +0.165
+     - +0.165
+   * - ``dft_scan_out``
+     - ``func``
+     - 5.0
+     - 5.371, -0.371
+     - 2.151 of 3.695, +1.544
+     - +0.276
+     - +0.163
+   * - every input
+     - ``shift``
+     - 6.0
+     - 2.736, +3.264 (``ctl_halt``)
+     - 1.527 of 14.0, +12.473
+     - +0.053
+     - +0.115
+   * - every output but ``dft_scan_out``
+     - ``shift``
+     - 6.0
+     - 3.402, +2.598 (``load_request``)
+     - 1.727 of 14.0, +12.273
+     - +0.056
+     - +0.037
+   * - ``dft_scan_out``
+     - ``shift``
+     - 6.0
+     - 7.871, -1.871
+     - 2.151 of 14.0, +11.849
+     - +0.276
+     - +0.163
+
+Apart from the scan outputs, the engine takes at most 1.73 ns of a setup
+share of 3.195 ns or more, and the top at most 3.40 ns of a functional budget
+of 5.0 ns, against the 1.5 ns estimated above for the inner edge. The scan
+outputs are the exception: in ``shift`` the top's side
+of ``dft_scan_out`` takes up to 7.871 ns (``u_engine1`` to
+``dft_scan_out[6]``), its 6.0 ns port budget and 1.871 ns of wire and
+buffers to the west edge, against the engine's budget of 6.0 ns. The flat
+slack of those paths is still +10.376 ns in ``shift`` and +1.571 ns in
+``func``, so the block meets timing, but the engine's budget for its scan
+outputs does not hold the top's side, and ``make partition-budgets`` fails on
+all 16 of them in ``shift`` and on 7 in ``func``. An outside delay for
+``dft_scan_out`` of at least 8.0 ns in ``shift`` and 5.5 ns in ``func`` would
+hold it, and leaves the engine, which uses 2.15 ns, more than 9 ns and 1 ns
+of slack.
 
 Floorplan
 ---------

@@ -20,6 +20,8 @@ module engine_tb_loader #(
   input  logic        engine_idle,
 
   output int          requests,
+  output logic        answered,
+  output int          answered_word,
   output int          errors
 );
 
@@ -28,6 +30,8 @@ module engine_tb_loader #(
   longint      cycle;
   longint      due [$];
   int          word [$];
+  int          entry [$];
+  int          entry_number;
   longint      last_due;
   int          next_word;
   logic        answer_valid;
@@ -41,8 +45,11 @@ module engine_tb_loader #(
     cycle = 0;
     last_due = 0;
     next_word = 0;
+    entry_number = 0;
     requests = 0;
     errors = 0;
+    answered = 1'b0;
+    answered_word = 0;
     answer_valid = 1'b0;
     answer_index = '0;
     answer_data = '0;
@@ -68,10 +75,12 @@ module engine_tb_loader #(
     longint answer_due;
     cycle <= cycle + 1;
     answer_valid <= 1'b0;
+    answered <= 1'b0;
 
     if (!rst_n) begin
       due.delete();
       word.delete();
+      entry.delete();
       last_due <= 0;
       next_word <= 0;
       requests <= 0;
@@ -83,6 +92,7 @@ module engine_tb_loader #(
         end
         due.push_back(answer_due);
         word.push_back(next_word);
+        entry.push_back(entry_number);
         last_due <= answer_due;
         if (!test_start && next_word >= word_limit) begin
           $display("ERROR %0t: load request %0d is beyond the entry's %0d record words",
@@ -95,6 +105,7 @@ module engine_tb_loader #(
       if (test_start) begin
         next_word <= 0;
         requests <= 0;
+        entry_number <= entry_number + 1;
       end else if (load_request) begin
         next_word <= next_word + 1;
         requests <= requests + 1;
@@ -104,8 +115,11 @@ module engine_tb_loader #(
         answer_valid <= 1'b1;
         answer_index <= 5'(word[0] % RECORD_WORDS);
         answer_data <= records[(first_word + word[0]) % MEMORY_WORDS];
+        answered <= entry[0] == entry_number && !test_start;
+        answered_word <= word[0];
         void'(due.pop_front());
         void'(word.pop_front());
+        void'(entry.pop_front());
       end
     end
   end

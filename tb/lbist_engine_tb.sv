@@ -19,6 +19,8 @@ module lbist_engine_tb;
   localparam int HANDSHAKE_IDLE = 11;
   localparam int SHORTEST_INTERVAL = RECORD_WORDS - SWITCH_IDLE_LIMIT;
   localparam int START_TO_SHIFT = 14;
+  localparam int WORD_TO_SHIFT = 4;
+  localparam int RECORD_SLOTS = 2;
   localparam string VECTORS = "tb/vectors/engine/";
 
   real   period_ns = 8.695;
@@ -106,6 +108,8 @@ module lbist_engine_tb;
   int          domain_captures;
   int          domain_errors;
   int          loader_requests;
+  logic        loader_answered;
+  int          loader_answered_word;
   int          loader_errors;
   int          reference_shifts;
   int          reference_windows;
@@ -155,6 +159,9 @@ module lbist_engine_tb;
   logic         scan_en_seen = 1'b0;
   logic         busy_seen = 1'b0;
   logic         seed_change_seen = 1'b0;
+  longint       record_end_edge [MAX_INTERVALS] = '{default: NEVER};
+  int           word_shift_margin = 1 << 30;
+  int           seeded_intervals = 0;
 
   // figures
   int halt_shift_max = 0;
@@ -264,6 +271,8 @@ module lbist_engine_tb;
     .stray_words  (stray_words),
     .engine_idle  (!test_active && !ctl_busy),
     .requests     (loader_requests),
+    .answered     (loader_answered),
+    .answered_word(loader_answered_word),
     .errors       (loader_errors)
   );
 
@@ -320,6 +329,9 @@ module lbist_engine_tb;
   task automatic finish_bench();
     int count = total_errors();
     $display("cycles %0d, tests %0d, errors %0d", cycle, test_number, count);
+    if (word_shift_margin < 1 << 30) begin
+      $display("fewest edges from a record's last word to a shift that unloads into its window: %0d", word_shift_margin);
+    end
     if (count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -526,6 +538,7 @@ module lbist_engine_tb;
         && !in_window(reset_from, 0, reset_from, 3)) begin
       if (busy_seen && !seed_change_seen && at_interval_start()) begin
         seed_change_seen <= 1'b1;
+        seeded_intervals <= engine_shifts / (patterns * chain_length) + 1;
       end else begin
         fail($sformatf("chan_out changed while dom_scan_en was low (busy %b, %0d shifts of the entry)",
                        busy_seen, engine_shifts));
@@ -534,9 +547,58 @@ module lbist_engine_tb;
     if (dom_scan_en || ctl_start) begin
       seed_change_seen <= 1'b0;
     end
+    if (ctl_start) begin
+      seeded_intervals <= 0;
+    end
     chan_out_seen <= chan_out;
     scan_en_seen <= dom_scan_en;
     busy_seen <= ctl_busy;
+
+    // edge at which the engine samples each record's last word
+    if (ctl_start) begin
+      for (int r = 0; r < MAX_INTERVALS; r++) begin
+        record_end_edge[r] <= NEVER;
+      end
+    end else if (loader_answered && loader_answered_word % RECORD_WORDS == RECORD_WORDS - 1
+                 && loader_answered_word / RECORD_WORDS < MAX_INTERVALS) begin
+      record_end_edge[loader_answered_word / RECORD_WORDS] <= cycle;
+    end
+
+    // A shift whose unload belongs to a window waits for the window's last mask
+    // and signature word. Sampled at edge n, the word is in its field at n+1,
+    // the ready flag at n+2 and the scan enable register at n+3, which the
+    // bench sees at n+4.
+    if (engine_counting && dom_scan_en && engine_shifts >= chain_length) begin
+      int window;
+      window = (engine_shifts / chain_length - 1) / patterns;
+      if (window < intervals) begin
+        if (record_end_edge[window] == NEVER) begin
+          fail($sformatf("shift %0d unloads into window %0d before its record's last word came", engine_shifts, window));
+        end else begin
+          if (cycle - record_end_edge[window] < longint'(WORD_TO_SHIFT)) begin
+            fail($sformatf("shift %0d unloads into window %0d %0d edges after its record's last word, the engine needs %0d",
+                           engine_shifts, window, cycle - record_end_edge[window], WORD_TO_SHIFT));
+          end
+          if (cycle - record_end_edge[window] < longint'(word_shift_margin)) begin
+            word_shift_margin <= int'(cycle - record_end_edge[window]);
+          end
+        end
+      end
+    end
+
+    // Record k's seed fields hold interval k - 2's seeds until the PRPGs take
+    // them, which chan_out shows at once, or at the latest the interval's first
+    // shift. The engine asks for the word only after record k - 1's mask
+    // words, so its seed fields are never found occupied.
+    if (engine_counting && load_request && loader_requests % RECORD_WORDS == 0
+        && loader_requests >= RECORD_SLOTS * RECORD_WORDS) begin
+      int held;
+      held = loader_requests / RECORD_WORDS - RECORD_SLOTS;
+      if (seeded_intervals <= held && engine_shifts <= held * patterns * chain_length) begin
+        fail($sformatf("the engine asked for record %0d's seeds before interval %0d, whose seeds fill their fields, took them",
+                       loader_requests / RECORD_WORDS, held));
+      end
+    end
 
     // busy
     if (test_active && start_edge != NEVER && done_number != test_number && cycle >= start_edge + 3
