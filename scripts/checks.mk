@@ -100,21 +100,39 @@ test-clock-slew:
 	$(call expect_failure,python3 scripts/clock_slew.py --sdc lbist_engine:func=tests/cases/clock_slew/no_limit.sdc \
 	  $(CLOCK_SLEW_LEVELS) --out $(OWN)/test-clock-slew,$(OWN)/test-clock-slew/no_limit.txt,clock-slew,tests/cases/clock_slew/expected_no_limit.txt)
 
-# all four, each run even when another fails, with the time each took
+# all of them, each run even when another fails, with the time each took
 .PHONY: own-checks test-own-checks
 own-checks:
 	@failed=""; \
-	for check in FLAT_TIMING TOPMETAL2_SPACING FLOORPLAN_MEASURES CLOCK_SLEW; do \
+	for check in FLAT_TIMING TOPMETAL2_SPACING FLOORPLAN_MEASURES CLOCK_SLEW PARTITION_BUDGETS; do \
 	  start=$$SECONDS; \
 	  case $$check in \
 	    FLAT_TIMING) $(FLAT_TIMING) || failed="$$failed flat-timing" ;; \
 	    TOPMETAL2_SPACING) $(TOPMETAL2_SPACING) || failed="$$failed topmetal2-spacing" ;; \
 	    FLOORPLAN_MEASURES) $(FLOORPLAN_MEASURES) || failed="$$failed floorplan-measures" ;; \
 	    CLOCK_SLEW) $(CLOCK_SLEW) || failed="$$failed clock-slew" ;; \
+	    PARTITION_BUDGETS) $(PARTITION_BUDGETS) || failed="$$failed partition-budgets" ;; \
 	  esac; \
 	  echo "own-checks: $$check took $$((SECONDS - start)) s"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \
 	echo "own-checks: PASS"
 
-test-own-checks: test-flat-timing test-topmetal2-spacing test-floorplan-measures test-clock-slew
+test-own-checks: test-flat-timing test-topmetal2-spacing test-floorplan-measures test-clock-slew test-partition-budgets
+
+# the engine's port budgets against the flat timing of both levels, setup at the slow corner and hold at the fast one
+PARTITION_BUDGETS = python3 scripts/partition_budgets.py $(FLAT_LEVELS) \
+  --sdc func=constraints/lbist_top.func.sdc --sdc shift=constraints/lbist_top.shift.sdc \
+  --budgets signoff/lbist_engine.toml $(FLAT_VIEWS) --out $(OWN)/partition_budgets
+
+.PHONY: partition-budgets test-partition-budgets
+partition-budgets:
+	$(PARTITION_BUDGETS)
+
+test-partition-budgets:
+	rm -rf $(OWN)/test-partition-budgets
+	python3 tests/cases/flat_timing/make_case.py $(OWN)/test-partition-budgets/case
+	$(call expect_failure,python3 scripts/partition_budgets.py --top-netlist $(OWN)/test-partition-budgets/case/lbist_top.v \
+	  --block-netlist $(OWN)/test-partition-budgets/case/lbist_engine.v --top-spef $(OWN)/test-partition-budgets/case/lbist_top.spef \
+	  --block-spef $(OWN)/test-partition-budgets/case/lbist_engine.spef --sdc func=tests/cases/flat_timing/func.sdc \
+	  --budgets tests/cases/partition_budgets/budgets.toml $(FLAT_VIEWS) --out $(OWN)/test-partition-budgets,$(OWN)/test-partition-budgets/result.txt,partition-budgets,tests/cases/partition_budgets/expected.txt)

@@ -1,0 +1,432 @@
+Esperite-LBIST integration notes
+================================
+
+``lbist_top`` is a hard block of 2,820 um by 2,020 um in IHP SG13G2 that the
+chip places whole. It holds four placed instances of the domain test engine
+``lbist_engine``, ten SRAMs and the voltage-temperature monitor
+``vt_monitor``, and it tests the chip's four clock domains through their
+STUMPS channels at key-off. The behaviour at its ports is specified in the
+interface reference and its design in the specification. What the chip must
+provide around the block is given here.
+
+Figures name the run that made them (``runs/table.csv``). The layout is that
+of ``build/lbist_top/10_eco.def``, the top's ECO database, which run
+signoff-top-4 signed off, with the engine of
+``build/lbist_engine/9_final.def``, signed off in run signoff-engine-5.
+
+.. image:: ../runs/pictures/lbist_top_routed.png
+   :width: 600
+
+The picture shows the routed top of run top-eco, north up. The engines of
+domains 0 and 1 stand along the north edge and those of domains 2 and 3
+along the south edge, the SRAM rows lie between them, and the monitor sits
+at the centre of the south edge.
+
+Outline and orientation
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - value
+   * - outline (DIEAREA)
+     - (0, 0) to (2,820, 2,020) um, 5.696 mm2, a rectangle of 1.40 to 1
+   * - core (rows)
+     - 2,800.8 um by 2,010.96 um
+   * - orientation of the views
+     - R0, north up, for which the pin edges below hold
+   * - signal layers used inside
+     - Metal1 to TopMetal1, over the whole outline
+   * - supply layers
+     - TopMetal1 straps upright, TopMetal2 straps across
+   * - engine outline
+     - 1,260.48 um by 485 um (run signoff-engine-5)
+
+The engines stand at (129.12, 1,417.92) um and (1,429.44, 1,417.92) um in
+orientation N (``u_engine0`` and ``u_engine1``), and at (129.12, 117.18) um
+and (1,429.44, 117.18) um in orientation FS (``u_engine2`` and
+``u_engine3``). The monitor stands at (1,320, 3.78) um in orientation N.
+
+.. image:: ../runs/pictures/lbist_engine_routed.png
+   :width: 600
+
+The routed engine, drawn from its ``9_final.def`` in run engine-layout-1,
+has its 1,024 channel pins and the domain control pins on its outer edge and
+every other port on its inner edge.
+
+A mirrored placement of the block changes nothing in its own checks, but it
+moves the domain edges, the packet edge and the ``VDDA`` entry named here.
+
+Pins
+----
+
+Channels, scan enable and capture handshake of domains 0 and 1 stand on the
+north edge, those of domains 2 and 3 on the south edge, each domain's
+channels in channel order with the out and in pins of a channel side by
+side. Packets, clock, reset and the scan ports stand on the west edge. The
+east edge has no signal pin. Every signal pin reaches 0.72 um into the
+outline. The table below is generated from the DEF and is replaced after the
+final layout.
+
+.. include:: pins.rst
+
+Supplies
+--------
+
+The block has three supply pins, all on TopMetal2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - net
+     - pin
+     - where the chip connects
+   * - ``VDD``
+     - 25 straps 4 um wide from x = 9.6 to 2,810.4 um, centred at
+       y = 93.78 + 80k um (k = 0 to 24)
+     - both ends of every strap, at the west and east edges
+   * - ``VSS``
+     - 25 straps 4 um wide, centred at y = 53.78 + 80k um, the one at
+       53.78 um split around the monitor (9.6 to 1,324 um and 1,496 to
+       2,810.4 um)
+     - both ends of every strap, at the west and east edges
+   * - ``VDDA``
+     - 4 um by 4 um at (1,408 to 1,412, 0 to 4) um on the south edge
+     - from below, with the analog supply alone
+
+The chip's grid must meet each ``VDD`` and ``VSS`` strap at both of its
+ends, with TopMetal2 that runs from the block's edge over the strap's end.
+The straps stop 9.6 um inside the outline, so that piece of every feed is
+drawn by the chip. Sign-off's static drop analysis places its ideal sources
+on every strap at x = 12 um and x = 2,808 um (``[power]`` of the top's
+sign-off file), so the block's drop figures count from there. The straps
+stay 4 um wide, below the 5 um from which the kit's TopMetal2 wide-line
+spacing (TM2.bR) applies. A feed wider than 5 um must keep 5 um from any
+TopMetal2 line that runs beside it for more than 50 um.
+
+``VDDA`` is the monitor's own 1.2 V analog supply. The monitor draws 2 mA
+from it (2.4 mW in its Liberty views), and the block carries it 15.78 um on
+a 4 um TopMetal2 strap from the pin to the monitor's ``VDDA`` stripe. It is a
+net of its own in the block, joined to no cell but the monitor, and no
+``VDD`` strap crosses the monitor. The first TopMetal2 strap above the south
+edge is ``VSS`` over the monitor's ground stripe, and the first ``VDD`` strap
+is centred 30 um above the monitor's top edge. The chip must bring ``VDDA`` from
+its analog source to the pin and keep it apart from ``VDD`` all the way.
+
+The specification allows 3% of static drop on each rail, core and analog,
+and the two levels of the block share it, 1% for the engine and 2% for the
+top, because their drops add. The chip's drop up to the strap ends is not
+part of that share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - level
+     - share
+     - measured
+     - worst at
+     - run
+   * - ``VDD``
+     - ``lbist_engine``
+     - 1.0% (12 mV)
+     - 0.221% (2.66 mV)
+     - a channel input buffer, (5.73, 468.55) um in the engine
+     - signoff-engine-5
+   * - ``VSS``
+     - ``lbist_engine``
+     - 1.0% (12 mV)
+     - 0.264% (3.17 mV)
+     - a channel output flop, (1,246.98, 472.80) um in the engine
+     - signoff-engine-5
+   * - ``VDD``
+     - ``lbist_top``
+     - 2.0% (24 mV)
+     - 0.460% (5.52 mV)
+     - ``u_engine2``, (759.36, 343.04) um
+     - signoff-top-4
+   * - ``VSS``
+     - ``lbist_top``
+     - 2.0% (24 mV)
+     - 0.443% (5.31 mV)
+     - ``u_monitor``, (1,410, 53.78) um
+     - signoff-top-4
+   * - ``VDDA``
+     - ``lbist_top``
+     - 2.0% (24 mV)
+     - 0.0079% (0.095 mV)
+     - ``u_monitor``, (1,410, 13.78) um
+     - signoff-top-4
+
+The drop is static, with the supplies ideal at the sources named above. The
+top's power in the same run is 132.7 mW at the typical corner, each engine
+counted with the 17.95 mW of its own run. The monitor's current comes only
+from its Liberty views, so its part of the figures is an estimate. The worst
+sums of the two levels, 0.68% on ``VDD`` and 0.71% on ``VSS``, leave most of
+the 3% unused.
+
+LVS of the top showed ``VDDA`` as a net of its own. The extraction of run
+signoff-top-4 (``build/signoff/lbist_top/lvs/lbist_top.ext``) has the
+monitor as ``i100441`` and the top's ``VDDA`` pin as the label
+``label4214x`` at (1,408, 0) to (1,412, 4) um on TopMetal2 (``m7``, in units
+of 5 nm). The pin's node has the area of the 4 um by 15.78 um strap alone
+(63.1 um2), and its one merge is with the monitor's ``VDDA``::
+
+   use master57x i100441 1 0 264000 0 1 756
+   port "label4214x" 4218 281600 0 282400 800 m7
+   node "label4214x" 0 0 281600 0 m7 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 2524800 7912 0 0 0 0 0 0
+   merge "i100441/VDDA" "label4214x" 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0
+
+The SRAMs' ``VDDARRAY!`` pins merge into ``VDD`` in the same file. The check
+passed (``runs/signoff/lbist_top.txt``), and its items in
+``build/signoff/lbist_top/report.json`` read, by name, status and text::
+
+   PASS  lvs          13 of 13 items passed, 730 s
+   shorts         pass  0 shorts
+   ports          pass  0 port faults
+   top/lbist_top  pass  compared 109799 instances, 36581 nets and 4216 ports
+
+The monitor and the engines are black boxes there. The monitor is compared
+at its pins, since the project has no layout of it.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - clock
+     - source
+     - use
+   * - ``clk``
+     - the chip, on the west pin at y = 1,010.10 um
+     - 115 MHz (8.695 ns) in function, at most 50 MHz (20 ns) in scan shift
+   * - ``mon_clk``
+     - inside, ``clk`` divided by 4
+     - the monitor alone, 28.75 MHz in function and a quarter of the shift
+       clock in scan shift, and not a port
+   * - ``dom<d>_capture_ack``
+     - domain d's clock controller
+     - asynchronous to ``clk``, through a two-stage synchronizer
+
+At each edge of ``clk`` at which ``dom<d>_scan_en`` is high, domain d's
+chains shift by one place, so the domain's scan clock in the test is ``clk``
+itself. The channel budgets below count from the block's own clock at its
+port registers. ``clk`` reaches them 2.909 ns after the ``clk`` pin at the
+slow corner, 1.881 ns at the typical corner and 1.304 ns at the fast corner,
+with 0.096 ns of spread (run signoff-top-4). The domains' registers at the
+other end of a channel are clocked by the chip, which must balance them
+against those arrivals.
+
+For scan shift of the block's own chains the chip must provide:
+
+* ``clk`` at 50 MHz or slower;
+* ``dft_scan_en`` high for the whole shift. It reaches every scan enable and
+  clock gate test enable through buffers and inverter pairs alone, with no
+  register on the way. It is constant in both modes' timing, so its change
+  between shift and capture is not timed, and the test program must give it
+  time to settle;
+* ``rst_n`` high during the shift;
+* chain data on ``dft_scan_in[15:0]`` and capture of ``dft_scan_out[15:0]``
+  within the shift-mode budgets below.
+
+The retiming stations' scan enable and capture request flops are on the
+chains, so ``dom<d>_scan_en`` and ``dom<d>_capture_req`` follow chain data
+while ``dft_scan_en`` is high. The chip must keep every domain from acting on
+them during the block's own scan test.
+
+Port budgets
+------------
+
+The outside delays that the block was built and signed off against are the
+specification's, and they stand in the constraints of each mode. Each is the time the chip's side of a port may take, counted from the
+block's clock at its port registers as given above (the mean clock arrival
+at the block's registers, ``at_mean_arrival clk``). The resolved SDC of the
+hand-off names the register whose clock arrival they count from, chosen over
+the three corners together, so a delay there can differ from sign-off's by
+the skew between that register and the one sign-off chose at the corner. An input's driver is
+taken as sg13g2_buf_4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 12 12 30
+
+   * - ports
+     - mode
+     - input delay (ns)
+     - output delay (ns)
+     - load
+   * - ``dom<d>_chan_in``, ``dom<d>_chan_out``, ``dom<d>_scan_en``,
+       ``dom<d>_capture_req``
+     - ``func``
+     - 0 to 4.4
+     - 0 to 4.4
+     - 20 fF
+   * - ``cfg_*``, ``rsp_*``, ``rst_n``
+     - ``func``
+     - 0 to 3.5
+     - 0 to 3.5
+     - 10 fF
+   * - ``dft_scan_en``, ``dft_scan_in``, ``dft_scan_out`` (idle)
+     - ``func``
+     - 0 to 3.5
+     - 0 to 3.5
+     - 10 fF
+   * - every port but the acknowledges
+     - ``shift``
+     - 0 to 6.0 (30% of 20 ns)
+     - 0 to 6.0
+     - 20 fF on the domain outputs, 10 fF on the others
+   * - ``dom<d>_capture_ack``
+     - both
+     - at most 2.0 ns from the pin to the first synchronizer stage, hold not
+       checked
+     -
+     -
+
+The acknowledge's bound is given against ``clk``'s source and leaves the
+clock's latency out, because the acknowledge has no timing relation to
+``clk``. Every functional output is driven straight from a register and
+every functional input but the acknowledges goes straight into one.
+
+Reset
+-----
+
+``rst_n`` is a synchronous reset, active low, on the west pin at
+y = 1,005.90 um. It must last at least 8 ``clk`` cycles with ``clk``
+running: 4 for the reset to reach every register through its register
+stages and 4 more to empty the load and response pipelines. It resets the
+logic but not the SRAMs' contents. After a reset the first packet is
+answered ``DROPPED``, and each engine holds scan enable and capture request
+low until the synchronized acknowledge has been low for 256 cycles
+(interface reference, Where requests meet).
+
+Capture handshake
+-----------------
+
+Each domain's clock controller answers ``dom<d>_capture_req`` with
+``dom<d>_capture_ack`` in a four-phase handshake: it applies its capture
+clocks, raises the acknowledge, and lowers it after the request has fallen.
+The block starts the next shift only after it has seen the acknowledge low
+again. Each controller must:
+
+* keep within the three bounds of the interface reference, section Domain
+  ports: at most 200 ``clk`` cycles from request high to acknowledge high,
+  at most 200 from request low to acknowledge low, and at most 240 from
+  request high to acknowledge low again when a request is withdrawn before
+  its acknowledge;
+* drive the acknowledge from a register of its own clock, glitch-free, since
+  the block samples it through a two-stage synchronizer at every ``clk``
+  edge and sees each change three edges after it reaches the pin;
+* apply every capture clock before it raises the acknowledge, and have the
+  domain's chains back on ``clk`` before it lowers it, because the next
+  shift can follow a few cycles after the block sees the low.
+
+A controller that never raises or never lowers its acknowledge ends its
+entry by the acknowledge timeout with a failure, and the run goes on. The
+timeout is the register ``ACK_TIMEOUT``, 1,024 cycles after reset and
+settable from 256 to 65,535.
+
+Scan
+----
+
+The block has 16 scan chains from ``dft_scan_in[i]`` to
+``dft_scan_out[i]``, whose pins stand on the west edge from y = 791.70 to
+1,224.30 um with ``dft_scan_en`` at 787.50 um. Top chain 4d + k passes through top flops and then
+through chain k of engine d, whose scan output is the block's
+``dft_scan_out[4d + k]``. No chain inverts. Lengths are from the routed
+netlists of run scan-shift-2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - engine
+     - length (flops)
+   * - 0 to 3
+     - ``u_engine0``
+     - 1,760, 1,760, 1,760, 1,761
+   * - 4 to 7
+     - ``u_engine1``
+     - 1,761, 1,760, 1,760, 1,763
+   * - 8 to 11
+     - ``u_engine2``
+     - 1,581, 1,582, 1,581, 1,584
+   * - 12 to 15
+     - ``u_engine3``
+     - 1,582, 1,581, 1,582, 1,584
+
+Each engine chain holds 1,177 flops (1,178 for chain 3). A load of the
+longest chain takes 1,763 shifts, 35.3 us at 50 MHz. The two divider flops of
+``mon_clk`` are the only registers off the chains.
+
+Keep-outs and routing over the block
+------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - object
+     - area (um)
+     - rule
+   * - monitor ``u_monitor``
+     - (1,320, 3.78) to (1,500, 63.78)
+     - routing blockage on Metal1 to TopMetal1 inside the block, with only
+       the Metal2 pin access along its north side open
+   * - monitor keep-out
+     - (1,300, 0) to (1,520, 83.78)
+     - no standard cell inside the block
+   * - keep-out beyond the south edge
+     - (1,300, -16.22) to (1,520, 0)
+     - no chip cell, so that the monitor's 20 um keep-out holds below the
+       block too
+
+The chip routes no wire of its own over the block. The block's signals use
+Metal2 to TopMetal1 across the whole outline and its straps use TopMetal1 and
+TopMetal2. The only chip wires inside the outline are the TopMetal2 feeds to
+the ends of the straps and the ``VDDA`` line to its pin. No signal of the
+block runs on TopMetal2 (run signoff-top-4, routing check), and the routing
+blockage keeps the block's own signals off the monitor.
+
+Hand-off views
+--------------
+
+``make handoff`` writes each level's views into ``build/handoff/<level>/``
+(``lbist_engine`` and ``lbist_top``), each folder with a ``MANIFEST.txt``
+that lists its files, the databases they come from and the run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - view
+     - content
+   * - GDS
+     - the level's layout, in the top's with the engines' layout, the kit's
+       cells and SRAMs, and the monitor as the pins of its abstract
+   * - LEF
+     - abstract with the signal and supply pins, in the top's with every
+       layer that it uses blocked over its outline
+   * - Liberty
+     - timing model of the functional mode at the slow, typical and fast
+       corners
+   * - netlist
+     - the routed Verilog netlist
+   * - SPEF
+     - one for each corner, extracted with the flow's rules, capacitance
+       scaled as sign-off scales it, resistance nominal
+   * - SDC
+     - each mode's constraints as signed off, and a resolved copy of each
+       that reads without the sign-off helper
+
+The top's folder also holds the monitor's views, ``vt_monitor.lef``, its
+slow, typical and fast Liberty and its simulation model. This project wrote
+them from the datasheet figures, and they stand in for the analog team's
+views, which replace them when they are delivered. The figures that the
+datasheet does not give, and their assumed values, are listed in the
+monitor's notes.
