@@ -8,3 +8,7 @@ SIM_TIMEOUT ?= 600
 # cell timing. A failed check, a compile error and the time-out all exit non-zero.
 simulate = timeout $(SIM_TIMEOUT) $(SIMULATOR) sim --timescale 1ns/1ps -DFUNCTIONAL --threads $(SIM_THREADS) \
   --top $(1) $(2) $(3) > $(4) 2>&1
+
+# $(call random_start,SEED,MODULE): every register of MODULE starts from a value drawn with SEED, for the bench's runs
+# that ask for a random start state
+random_start = --two-state=random:$(1) --two-state-module $(2)
