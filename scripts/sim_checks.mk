@@ -110,3 +110,64 @@ test-reset-four-state: $(SIM_TOP_RTL)
 	  done; \
 	  echo "reset four-state fails the $$case RTL"; \
 	done
+
+# properties of the top's RTL that no port shows, bound into its hierarchy and checked in every run of the top testbench
+PROPERTY_CHECKS ?= $(SIM_CHECKS)/properties
+PROPERTY_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') \
+  tb/vt_monitor_model.sv tb/top_properties.sv
+PROPERTY_CHECKERS := 12
+
+# $(call property_runs,RTL FILES,OUT): each run fails on a failed property, a failed bench, a simulator error, or a log
+# that lacks the figures of a checker, which shows that one was not bound.
+define property_runs
+( status=0; mkdir -p $(2); \
+  python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(2)/runs.txt \
+    || status=1; \
+  count=$$(grep -c . $(2)/runs.txt); \
+  [ "$$count" -gt 0 ] || { echo "properties: design.json lists no run of the top testbench"; status=1; }; \
+  for index in $$(seq 1 $$count); do \
+    plusargs=$$(sed -n "$${index}p" $(2)/runs.txt); \
+    name=$$index-$$(echo "$$plusargs" | sed -n 's/.*+test=\([a-z_]*\).*/\1/p'); \
+    options=; \
+    if echo "$$plusargs" | grep -q '+verilator+rand+reset+2'; then \
+      seed=$$(echo "$$plusargs" | sed -n 's/.*+verilator+seed+\([0-9]*\).*/\1/p'); \
+      options="$(call random_start,$${seed:-1},lbist_top)"; \
+    fi; \
+    start=$$SECONDS; result=PASS; \
+    $(call simulate,lbist_top_tb,$(SIM_SRAMS) tb/sg13g2_slgcp_1.sv $(1) $(PROPERTY_BENCH),$$options $$plusargs,\
+      $(2)/$$name.log) || result=FAIL; \
+    grep -q '^BENCH PASS' $(2)/$$name.log || result=FAIL; \
+    failed=$$(grep -c 'property [a-z_]* failed' $(2)/$$name.log || true); \
+    [ "$$failed" = 0 ] || result=FAIL; \
+    [ "$$(grep -c '^properties: ' $(2)/$$name.log || true)" = $(PROPERTY_CHECKERS) ] || result=FAIL; \
+    echo "properties: run $$name $$result, $$failed failed checks, $$((SECONDS - start)) s"; \
+    [ $$result = PASS ] || status=1; \
+  done; \
+  exit $$status )
+endef
+
+.PHONY: properties test-properties
+properties: $(SIM_TOP_RTL)
+	rm -rf $(PROPERTY_CHECKS)/runs
+	status=0; start=$$SECONDS; \
+	$(call property_runs,$(SIM_TOP_RTL),$(PROPERTY_CHECKS)/runs) || status=1; \
+	echo "properties: every run took $$((SECONDS - start)) s"; \
+	if [ $$status = 0 ]; then echo "properties: PASS"; else echo "properties: FAIL"; fi; \
+	exit $$status
+
+# each patch breaks one property in an RTL copy, which must fail with the lines that name the property
+test-properties: $(SIM_TOP_RTL)
+	rm -rf $(PROPERTY_CHECKS)/cases && mkdir -p $(PROPERTY_CHECKS)/cases
+	for patch in tests/cases/properties/*.patch; do \
+	  case=$$(basename $$patch .patch); \
+	  out=$(PROPERTY_CHECKS)/cases/$$case; \
+	  mkdir -p $$out/rtl_copy && cp --parents $(SIM_TOP_RTL) $$out/rtl_copy; \
+	  patch -s -p1 -d $$out/rtl_copy < $$patch || exit 1; \
+	  if $(call property_runs,$(addprefix $$out/rtl_copy/,$(SIM_TOP_RTL)),$$out) > $$out/summary.txt; then \
+	    echo "properties passed the $$case RTL"; exit 1; fi; \
+	  missing=$$(grep -v '^#' $${patch%.patch}.expected | while read -r line; do \
+	    grep -qF "$$line" $$out/*.log || echo "$$line"; done); \
+	  [ -z "$$missing" ] || { echo "properties missed in the $$case RTL: $$missing"; exit 1; }; \
+	  fired=$$(grep -l 'property [a-z_]* failed' $$out/*.log | xargs -n1 basename | tr '\n' ' '); \
+	  echo "properties fail the $$case RTL in $$fired"; \
+	done
