@@ -43,7 +43,9 @@ set_output_delay {*}$outside -max 5.0 $outputs
 set_output_delay {*}$outside -min 0.0 $outputs
 
 # scan data, idle in this mode
+# The outputs end the top's chains at its west edge with no register after them, so they leave the top its own port
+# budget and the wire there.
 set_input_delay {*}$outside -max 5.0 [get_ports {dft_scan_in[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {dft_scan_in[*]}]
-set_output_delay {*}$outside -max 5.0 [get_ports {dft_scan_out[*]}]
+set_output_delay {*}$outside -max 6.0 [get_ports {dft_scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {dft_scan_out[*]}]

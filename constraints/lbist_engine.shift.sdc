@@ -27,3 +27,7 @@ set_input_delay {*}$outside -max 6.0 [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0.0 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max 6.0 [all_outputs]
 set_output_delay {*}$outside -min 0.0 [all_outputs]
+
+# Scan outputs end the top's chains at its west edge with no register after them, so they leave the top its own port
+# budget and the wire there.
+set_output_delay {*}$outside -max 8.0 [get_ports {dft_scan_out[*]}]

@@ -304,12 +304,25 @@ what its edge registers need.
    * - ``rst_n``
      - 0 to 5.5
      -
-   * - ``load_*``, ``ctl_*``, ``res_*``, scan data in ``func``
+   * - ``load_*``, ``ctl_*``, ``res_*``, ``dft_scan_in`` in ``func``
      - 0 to 5.0
      - 0 to 5.0
-   * - every port in ``shift``
+   * - ``dft_scan_out`` in ``func``
+     -
+     - 0 to 6.0
+   * - every port in ``shift`` but ``dft_scan_out``
      - 0 to 30% of 20 ns
      - 0 to 30% of 20 ns
+   * - ``dft_scan_out`` in ``shift``
+     -
+     - 0 to 40% of 20 ns
+
+The engine's scan outputs end the top's chains at the block's west edge with
+no top register after them, so the top's side of those paths holds the top's
+own port budget (3.5 ns in ``func``, 6.0 ns in ``shift``) and up to about
+1,900 um of buffered wire, about 1.9 ns. Their budgets leave the engine about
+2.4 ns in ``func``, of which its last scan flop and port buffer take about
+2.2 ns, and 12 ns in ``shift``.
 
 Budgets count from the mean clock arrival at the registers. The driver is
 sg13g2_buf_4 on every input, and the loads are 20 fF on the outer edge's

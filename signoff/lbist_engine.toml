@@ -30,6 +30,22 @@ output_ns = [0.0, 5.5]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+# Scan outputs end the top's chains at its west edge, with no top register after them, so the top's
+# side holds its own port budget and about 1,900 um of wire.
+[[timing.port]]
+name = "dft_scan_out*"
+modes = ["func"]
+output_ns = [0.0, 6.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "dft_scan_out*"
+modes = ["shift"]
+output_pct = [0, 40]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 # Record load, control, results and idle scan data on the inner edge, with up to about 700 um of
 # wire from the SRAM channel.
 [[timing.port]]
