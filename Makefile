@@ -248,21 +248,25 @@ function-top:
 ci: test-model
 	$(MAKE) function-engine
 	$(MAKE) function-top
+	$(MAKE) properties
 	$(MAKE) ci-flow
 	$(MAKE) ci-top
 	@echo "ci: every step passed"
 
 # every level from its sources to GDS, the whole sign-off of each and the project's own checks, outside CI;
-# each step runs even when an earlier one fails, and the target fails if any did
+# each step runs even when an earlier one fails, and the target fails if any did. SIGNOFF_FLAGS=--release applies
+# the release bars.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff:
 	$(MAKE) gds-engine views-engine gds-top
 	status=0; \
-	signoff run signoff/lbist_engine.toml -j $(THREADS) --out $(BUILD)/signoff/lbist_engine || status=1; \
-	signoff run signoff/lbist_top.toml -j $(THREADS) --out $(BUILD)/signoff/lbist_top || status=1; \
+	signoff run signoff/lbist_engine.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/lbist_engine || status=1; \
+	signoff run signoff/lbist_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/lbist_top || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) reset-four-state || status=1; \
+	$(MAKE) properties || status=1; \
 	exit $$status
 
 .PHONY: clean
