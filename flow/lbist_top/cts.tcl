@@ -94,7 +94,7 @@ detailed_placement
 # balanced tree from the trunk's end; engines come in with the insertion delay of their models
 estimate_parasitics -placement
 build_clock_tree [list skew $cts_max_skew slew $cts_max_slew] -clk_nets [list [$net getName]] -root_buf $trunk_buffer \
-  -sink_clustering_size $cts_cluster_size -distance_between_buffers $cts_buffer_distance -apply_ndr none
+  -sink_clustering_size $cts_cluster_size -apply_ndr none
 
 # Each SRAM clock pin joins the nearest net of the tree whose slow-corner arrival leads the SRAM's own capture registers
 # by no more than the read path allows: an early SRAM clock gives that path time, and its inputs have setup to spare.

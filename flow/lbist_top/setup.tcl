@@ -65,10 +65,10 @@ set max_fanout 8
 set cts_cluster_size 8
 set cts_max_skew 0.15
 
-# The aim sits under the constraints' clock-path limit of 0.20 ns, as in the engine. Branches of the tree's top levels
-# run up to 700 um from the channel's centre to the engine bands, and get a buffer every 300 um.
+# The aim sits under the constraints' clock-path limit of 0.20 ns, as in the engine. The root's two branches run 500 to
+# 700 um from the channel's centre, and a repeater on each, placed after the tree, keeps their slew under the limit.
+# A buffer every 300 um built into the tree made it 1.4 ns later and some 200 buffers larger.
 set cts_max_slew 0.165
-set cts_buffer_distance 300
 
 # SRAM clocks may lead the registers by up to 0.3 ns for the read path; they join a nearby tree net within this lead
 set sram_clock_lead_min -0.03
