@@ -136,3 +136,18 @@ test-partition-budgets:
 	  --block-netlist $(OWN)/test-partition-budgets/case/lbist_engine.v --top-spef $(OWN)/test-partition-budgets/case/lbist_top.spef \
 	  --block-spef $(OWN)/test-partition-budgets/case/lbist_engine.spef --sdc func=tests/cases/flat_timing/func.sdc \
 	  --budgets tests/cases/partition_budgets/budgets.toml $(FLAT_VIEWS) --out $(OWN)/test-partition-budgets,$(OWN)/test-partition-budgets/result.txt,partition-budgets,tests/cases/partition_budgets/expected.txt)
+
+# clock and scan enable tree figures of the final databases, on sign-off's parasitics, for the run records
+.PHONY: tree-figures
+tree-figures:
+	mkdir -p $(OWN)/tree_figures
+	for corner in slow typ fast; do \
+	  for level in lbist_engine lbist_top; do \
+	    full=$$(ls $(BUILD)/signoff/$$level/parasitics/$${corner}_*.spef) && ln -sf $$(realpath $$full) $(OWN)/tree_figures/$$level.$$corner.spef; \
+	  done; \
+	done
+	TREE_LEVEL=lbist_engine TREE_STAGE=9_final TREE_SPEF=$(abspath $(OWN)/tree_figures)/lbist_engine.@.spef \
+	  $(call layout,flow/common/tree_figures.tcl,$(ENGINE),,$(ENGINE_SDC)) 2>&1 | grep '^tree:'
+	TREE_LEVEL=lbist_top TREE_STAGE=10_eco TREE_SPEF=$(abspath $(OWN)/tree_figures)/lbist_top.@.spef \
+	  TREE_REPORT=$(OWN)/tree_figures/scan_enable.rpt \
+	  $(call layout,flow/common/tree_figures.tcl,$(TOP),,$(TOP_SDC)) 2>&1 | grep '^tree:\|^dft_scan_en:'
