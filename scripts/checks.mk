@@ -147,7 +147,7 @@ tree-figures:
 	  done; \
 	done
 	TREE_LEVEL=lbist_engine TREE_STAGE=9_final TREE_SPEF=$(abspath $(OWN)/tree_figures)/lbist_engine.@.spef \
-	  $(call layout,flow/common/tree_figures.tcl,$(ENGINE),,$(ENGINE_SDC)) 2>&1 | grep '^tree:'
+	  $(call layout,scripts/tree_figures.tcl,$(ENGINE),,$(ENGINE_SDC)) 2>&1 | grep '^tree:'
 	TREE_LEVEL=lbist_top TREE_STAGE=10_eco TREE_SPEF=$(abspath $(OWN)/tree_figures)/lbist_top.@.spef \
 	  TREE_REPORT=$(OWN)/tree_figures/scan_enable.rpt \
-	  $(call layout,flow/common/tree_figures.tcl,$(TOP),,$(TOP_SDC)) 2>&1 | grep '^tree:\|^dft_scan_en:'
+	  $(call layout,scripts/tree_figures.tcl,$(TOP),,$(TOP_SDC)) 2>&1 | grep '^tree:\|^dft_scan_en:'
