@@ -6,33 +6,33 @@ lbist_engine,bench_short_interval_idle_cycles,6
 lbist_engine,bench_shortest_interval_cycles,16
 lbist_engine,bench_shortest_interval_idle_cycles,4
 lbist_engine,bench_switch_idle_cycles,0
-lbist_engine,cell_area_um2,405830
+lbist_engine,cell_area_um2,406810
 lbist_engine,core_area_um2,595769
 lbist_engine,die_area_um2,611333
 lbist_engine,excepted_endpoints,0
 lbist_engine,exceptions,2
-lbist_engine,hold_slack_ns,0.05555
+lbist_engine,hold_slack_ns,0.051676
 lbist_engine,period_ns,8.695
-lbist_engine,power_mw,17.9461
-lbist_engine,setup_slack_ns,2.1332
+lbist_engine,power_mw,18.0461
+lbist_engine,setup_slack_ns,1.4766
 lbist_engine,synth_cells,11068
 lbist_engine,timed_endpoints,20004
-lbist_engine,wire_length_um,911930
+lbist_engine,wire_length_um,909548
 lbist_top,bench_alarm_halt_cycles,4
 lbist_top,bench_below_shortest_switch_idle_cycles,6
 lbist_top,bench_cycles,7713
 lbist_top,bench_shortest_switch_idle_cycles,4
 lbist_top,bench_switch_idle_cycles,0
-lbist_top,cell_area_um2,761264
+lbist_top,cell_area_um2,736641
 lbist_top,core_area_um2,5.6323e+06
 lbist_top,die_area_um2,5.6964e+06
 lbist_top,excepted_endpoints,16
 lbist_top,exceptions,6
-lbist_top,hold_slack_ns,0.056952
+lbist_top,hold_slack_ns,0.038405
 lbist_top,max_delays_ns,2
 lbist_top,period_ns,8.695
-lbist_top,power_mw,132.668
-lbist_top,setup_slack_ns,0.533154
-lbist_top,synth_cells,15709
+lbist_top,power_mw,129.755
+lbist_top,setup_slack_ns,0.963447
+lbist_top,synth_cells,15728
 lbist_top,timed_endpoints,42208
-lbist_top,wire_length_um,3.51213e+06
+lbist_top,wire_length_um,3.42824e+06
