@@ -6,18 +6,18 @@ lbist_engine,bench_short_interval_idle_cycles,6
 lbist_engine,bench_shortest_interval_cycles,16
 lbist_engine,bench_shortest_interval_idle_cycles,4
 lbist_engine,bench_switch_idle_cycles,0
-lbist_engine,cell_area_um2,406810
+lbist_engine,cell_area_um2,407478
 lbist_engine,core_area_um2,595769
 lbist_engine,die_area_um2,611333
 lbist_engine,excepted_endpoints,0
 lbist_engine,exceptions,2
-lbist_engine,hold_slack_ns,0.051676
+lbist_engine,hold_slack_ns,0.060817
 lbist_engine,period_ns,8.695
-lbist_engine,power_mw,18.0461
-lbist_engine,setup_slack_ns,1.4766
+lbist_engine,power_mw,18.046
+lbist_engine,setup_slack_ns,1.50572
 lbist_engine,synth_cells,11068
 lbist_engine,timed_endpoints,20004
-lbist_engine,wire_length_um,909548
+lbist_engine,wire_length_um,909045
 lbist_top,bench_alarm_halt_cycles,4
 lbist_top,bench_below_shortest_switch_idle_cycles,6
 lbist_top,bench_cycles,7713

@@ -1,42 +1,55 @@
-run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,note
-flow-engine,2026-12-25,lbist_engine,place,2.307,0.000,0.087,,,14181,389633,first engine placement
-flow-top,2026-12-25,lbist_top,place,1.344,0.000,-0.862,,,25663,4630736,"stand-in engine abstract (1,380 um wide, fixed 1.2 ns arcs), not the engine's own views"
-views-engine,2026-12-25,lbist_engine,views,2.318,0.000,0.087,,,14144,389555,"abstract and slow, typical and fast models written from 5_place.odb"
-views-top-1,2026-12-25,lbist_top,global place,,,,,,,,stopped: a chain's last top flop drove an engine's channel input too (STA-3792)
-views-top-2,2026-12-25,lbist_top,place,1.345,0.000,-0.821,,,25730,4399078,floorplan check failed: domain 1 pins west of the centre line
-views-top-3,2026-12-25,lbist_top,place,1.345,0.000,-0.897,,,25678,4398437,engines centred; engine models without case analysis
-views-top-4,2026-12-25,lbist_top,place,1.344,0.000,-0.899,,,25685,4398430,floorplan check and early sign-off pass; hold not yet repaired
-engine-cts-1,2026-12-25,lbist_engine,cts,2.089,0.000,0.050,,,15664,409040,"tree with the libraries' leaf slew aim (84 ps): 1,259 clock buffers, leaves of 4 to 6 sinks; not kept"
-engine-layout-1,2026-12-25,lbist_engine,cts,2.119,0.000,0.050,,,15430,404116,"leaf slew aim 150 ps, leaves of 8 sinks, 896 clock buffers, skew 106 ps"
-engine-layout-1,2026-12-25,lbist_engine,global route,2.137,0.000,0.057,0,,15666,405830,"no overflow after one extra round, 35% of the tracks used, repaired on the routes"
-engine-layout-1,2026-12-25,lbist_engine,route,2.111,0.000,0.062,0,0,15666,405830,"detailed route, fill cells, extracted in the flow; 0 antenna violations"
-signoff-engine-1,2026-12-25,lbist_engine,signoff,2.133,0.000,0.056,,0,15666,405830,"every layout, timing and deck check passes; function, power and drop cannot run without an engine bench"
-signoff-engine-2,2026-12-25,lbist_engine,signoff decks,,,,,0,15666,405830,"drc and lvs again on the GDS without doubled pin shapes or time stamps"
-signoff-engine-3,2026-12-25,lbist_engine,signoff,2.133,0.000,0.056,,,15666,405830,"logic, timing and layout groups with the pending list brought up to date: all pass, power and drop open"
-top-cts-1,2026-12-25,lbist_top,cts,-1.310,-5.217,0.100,,,28963,4456380,"placed engine views; acknowledge bound missed by the tree's latency, SDC fixed"
-top-route-1,2026-12-25,lbist_top,global route,0.931,0.000,0.100,4460,,35890,4510656,"placed engine views; TopMetal1 over the SRAM rows"
-top-route-2,2026-12-25,lbist_top,global route,,,,1338,,,,"placed engine views; no TopMetal1 reserve"
-top-route-3,2026-12-25,lbist_top,global route,,,,1526,,,,"placed engine views; cells blocked over the SRAM bands"
-top-route-4,2026-12-25,lbist_top,global route,,,,51321,,,,"central units fenced by name; stopped (GRT-0116), reverted"
-top-route-5,2026-12-25,lbist_top,global route,,,,421,,,,"routed engine views, no fence, 100 rounds"
-top-route-6,2026-12-25,lbist_top,global route,,,,317,,,,"Metal2, Metal3 and Metal5 reserves cut"
-top-route-7,2026-12-25,lbist_top,global route,,,,2907,,,,"central units fenced with their logic cones; stopped, reverted"
-top-route-8,2026-12-25,lbist_top,global route,0.988,0.000,0.100,34,,37233,4523856,"Metal4 reserve cut; kept"
-top-route-9,2026-12-25,lbist_top,global route,,,,1931,,,,"half density where the gaps meet the channels; reverted"
-top-route-10,2026-12-25,lbist_top,global route,1.034,0.000,0.096,188,,,,"top-route-8 without the blockage over the SRAM bands"
-top-first-pass,2026-12-25,lbist_top,gds,1.088,0.000,0.063,34,0,37233,4523856,"extracted; hold at the fast corner; 73447 fill cells not counted"
-signoff-engine-4,2026-12-25,lbist_engine,signoff,2.133,0.000,0.056,,0,15666,405830,"whole run with the engine bench: every check passes but mutants (24 of 30); power 17.9 mW, drop 0.26%"
-signoff-engine-5,2026-12-25,lbist_engine,signoff,2.133,0.000,0.056,,0,15666,405830,"whole run after the engine bench's new runs and the layout hooks: SIGNOFF PASS; figures recorded"
-signoff-top-1,2026-12-25,lbist_top,signoff,0.788,0.000,0.057,,0,36330,760680,"first whole run: DRC, LVS, power and drop pass (0.46%); electrical 305 fF on one repair buffer; engines' scan inputs not yet held in equiv"
-signoff-top-2,2026-12-25,lbist_top,signoff,,,,,,,,"engines' scan inputs named as inserted ports, which sign-off refuses (no port of the netlist); levels read a partial engine report"
-signoff-top-3,2026-12-25,lbist_top,signoff,0.432,0.000,0.037,,0,36399,761230,"repair held to 70% of the capacitance limit at global route: electrical still 304 fF and two slews of 2.59 ns at the slow corner; every other check passes"
-own-checks-1,2026-12-25,both,own checks,0.788,0.000,0.049,,,,,"flat timing over both levels (slow setup, fast hold), TopMetal2 widest 4 um, channel 39.84 um, alarm 4 cycles; on signoff-top-1's layout"
-scan-shift-1,2026-12-25,both,scan shift,,,,,,,,"4 engine and 16 top chains shifted exactly; mon_clk a quarter of the shift clock after the divider fix"
-reset-four-state-1,2026-12-25,both,reset,,,,,,,,"every control output known from edge 4 of an 8-cycle reset, RTL and routed netlists, after the rsp_last fix"
-top-eco,2026-12-25,lbist_top,eco,0.318,0.000,0.070,,0,36418,4517192,"routed database repaired on its extraction scaled by corner (1.12 slow, 0.88 fast); 16 cells changed; 73381 fill cells not counted"
-top-eco-signoff,2026-12-25,lbist_top,signoff,0.533,0.000,0.057,,,,,"electrical and slack on 10_eco.def: no pin over a limit, worst slew 2.279 ns and capacitance 255.2 fF at the slow corner (9_final: 2.592 ns and 304.2 fF)"
-signoff-top-4,2026-12-25,lbist_top,signoff,0.533,0.000,0.057,,0,36403,761230,"whole run on the ECO database: SIGNOFF PASS (the kit's extra DRC rules left out, as at a release); drop 0.46%; figures recorded"
-own-checks-2,2026-12-25,both,own checks,0.533,0.000,0.050,,,,,"flat timing on the ECO database (slow setup, fast hold), monitor range held, TopMetal2 widest 4 um, channel 39.84 um, strips 63.1% and 67.1%, alarm 4 cycles: all pass"
-scan-shift-2,2026-12-25,both,scan shift,,,,,,,,"every chain of the engine and of the ECO top shifted exactly; mon_clk a quarter of the shift clock"
-reset-four-state-2,2026-12-25,both,reset,,,,,,,,"every control output known from edge 4 of an 8-cycle reset on the RTL and the ECO netlists"
-antenna-strict-1,2026-12-25,lbist_top,antenna deck,,,,,0,,,"a stricter copy of the kit's antenna deck, which counts a net as protected only by a diode on it and not by a driver that a higher metal joins, on 10_eco.gds: 0 markers, 17 minutes"
+run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,note,superseded_by
+flow-engine,2026-12-25,lbist_engine,place,2.307,0.000,0.087,,,14181,389633,first engine placement,"signoff-engine-5, signoff-top-4 (first pass, after the ECO); then clean-signoff-1"
+flow-top,2026-12-25,lbist_top,place,1.344,0.000,-0.862,,,25663,4630736,"stand-in engine abstract (1,380 um wide, fixed 1.2 ns arcs), not the engine's own views","signoff-engine-5, signoff-top-4 (first pass, after the ECO); then clean-signoff-1"
+views-engine,2026-12-25,lbist_engine,views,2.318,0.000,0.087,,,14144,389555,"abstract and slow, typical and fast models written from 5_place.odb","signoff-engine-5, signoff-top-4 (first pass, after the ECO); then clean-signoff-1"
+views-top-1,2026-12-25,lbist_top,global place,,,,,,,,stopped: a chain's last top flop drove an engine's channel input too (STA-3792),"signoff-engine-5, signoff-top-4 (first pass, after the ECO); then clean-signoff-1"
+views-top-2,2026-12-25,lbist_top,place,1.345,0.000,-0.821,,,25730,4399078,floorplan check failed: domain 1 pins west of the centre line,"signoff-engine-5, signoff-top-4 (first pass, after the ECO); then clean-signoff-1"
+views-top-3,2026-12-25,lbist_top,place,1.345,0.000,-0.897,,,25678,4398437,engines centred; engine models without case analysis,"signoff-engine-5, signoff-top-4 (first pass, after the ECO); then clean-signoff-1"
+views-top-4,2026-12-25,lbist_top,place,1.344,0.000,-0.899,,,25685,4398430,floorplan check and early sign-off pass; hold not yet repaired,"signoff-engine-5, signoff-top-4 (first pass, after the ECO); then clean-signoff-1"
+engine-cts-1,2026-12-25,lbist_engine,cts,2.089,0.000,0.050,,,15664,409040,"tree with the libraries' leaf slew aim (84 ps): 1,259 clock buffers, leaves of 4 to 6 sinks; not kept","signoff-engine-5, signoff-top-4 (first pass, after the ECO); then clean-signoff-1"
+engine-layout-1,2026-12-25,lbist_engine,cts,2.119,0.000,0.050,,,15430,404116,"leaf slew aim 150 ps, leaves of 8 sinks, 896 clock buffers, skew 106 ps","signoff-engine-5, signoff-top-4 (first pass, after the ECO); then clean-signoff-1"
+engine-layout-1,2026-12-25,lbist_engine,global route,2.137,0.000,0.057,0,,15666,405830,"no overflow after one extra round, 35% of the tracks used, repaired on the routes","signoff-engine-5, signoff-top-4 (first pass, after the ECO); then clean-signoff-1"
+engine-layout-1,2026-12-25,lbist_engine,route,2.111,0.000,0.062,0,0,15666,405830,"detailed route, fill cells, extracted in the flow; 0 antenna violations","signoff-engine-5, signoff-top-4 (first pass, after the ECO); then clean-signoff-1"
+signoff-engine-1,2026-12-25,lbist_engine,signoff,2.133,0.000,0.056,,0,15666,405830,"every layout, timing and deck check passes; function, power and drop cannot run without an engine bench","signoff-engine-5, signoff-top-4 (first pass, after the ECO); then clean-signoff-1"
+signoff-engine-2,2026-12-25,lbist_engine,signoff decks,,,,,0,15666,405830,drc and lvs again on the GDS without doubled pin shapes or time stamps,"signoff-engine-5, signoff-top-4 (first pass, after the ECO); then clean-signoff-1"
+signoff-engine-3,2026-12-25,lbist_engine,signoff,2.133,0.000,0.056,,,15666,405830,"logic, timing and layout groups with the pending list brought up to date: all pass, power and drop open","signoff-engine-5, signoff-top-4 (first pass, after the ECO); then clean-signoff-1"
+top-cts-1,2026-12-25,lbist_top,cts,-1.310,-5.217,0.100,,,28963,4456380,"placed engine views; acknowledge bound missed by the tree's latency, SDC fixed","signoff-engine-5, signoff-top-4 (first pass, after the ECO); then clean-signoff-1"
+top-route-1,2026-12-25,lbist_top,global route,0.931,0.000,0.100,4460,,35890,4510656,placed engine views; TopMetal1 over the SRAM rows,"signoff-engine-5, signoff-top-4 (first pass, after the ECO); then clean-signoff-1"
+top-route-2,2026-12-25,lbist_top,global route,,,,1338,,,,placed engine views; no TopMetal1 reserve,"signoff-engine-5, signoff-top-4 (first pass, after the ECO); then clean-signoff-1"
+top-route-3,2026-12-25,lbist_top,global route,,,,1526,,,,placed engine views; cells blocked over the SRAM bands,"signoff-engine-5, signoff-top-4 (first pass, after the ECO); then clean-signoff-1"
+top-route-4,2026-12-25,lbist_top,global route,,,,51321,,,,"central units fenced by name; stopped (GRT-0116), reverted","signoff-engine-5, signoff-top-4 (first pass, after the ECO); then clean-signoff-1"
+top-route-5,2026-12-25,lbist_top,global route,,,,421,,,,"routed engine views, no fence, 100 rounds","signoff-engine-5, signoff-top-4 (first pass, after the ECO); then clean-signoff-1"
+top-route-6,2026-12-25,lbist_top,global route,,,,317,,,,"Metal2, Metal3 and Metal5 reserves cut","signoff-engine-5, signoff-top-4 (first pass, after the ECO); then clean-signoff-1"
+top-route-7,2026-12-25,lbist_top,global route,,,,2907,,,,"central units fenced with their logic cones; stopped, reverted","signoff-engine-5, signoff-top-4 (first pass, after the ECO); then clean-signoff-1"
+top-route-8,2026-12-25,lbist_top,global route,0.988,0.000,0.100,34,,37233,4523856,Metal4 reserve cut; kept,"signoff-engine-5, signoff-top-4 (first pass, after the ECO); then clean-signoff-1"
+top-route-9,2026-12-25,lbist_top,global route,,,,1931,,,,half density where the gaps meet the channels; reverted,"signoff-engine-5, signoff-top-4 (first pass, after the ECO); then clean-signoff-1"
+top-route-10,2026-12-25,lbist_top,global route,1.034,0.000,0.096,188,,,,top-route-8 without the blockage over the SRAM bands,"signoff-engine-5, signoff-top-4 (first pass, after the ECO); then clean-signoff-1"
+top-first-pass,2026-12-25,lbist_top,gds,1.088,0.000,0.063,34,0,37233,4523856,extracted; hold at the fast corner; 73447 fill cells not counted,"signoff-engine-5, signoff-top-4 (first pass, after the ECO); then clean-signoff-1"
+signoff-engine-4,2026-12-25,lbist_engine,signoff,2.133,0.000,0.056,,0,15666,405830,"whole run with the engine bench: every check passes but mutants (24 of 30); power 17.9 mW, drop 0.26%","signoff-engine-5, signoff-top-4 (first pass, after the ECO); then clean-signoff-1"
+signoff-engine-5,2026-12-25,lbist_engine,signoff,2.133,0.000,0.056,,0,15666,405830,whole run after the engine bench's new runs and the layout hooks: SIGNOFF PASS; figures recorded,clean-signoff-1
+signoff-top-1,2026-12-25,lbist_top,signoff,0.788,0.000,0.057,,0,36330,760680,"first whole run: DRC, LVS, power and drop pass (0.46%); electrical 305 fF on one repair buffer; engines' scan inputs not yet held in equiv","signoff-engine-5, signoff-top-4 (first pass, after the ECO); then clean-signoff-1"
+signoff-top-2,2026-12-25,lbist_top,signoff,,,,,,,,"engines' scan inputs named as inserted ports, which sign-off refuses (no port of the netlist); levels read a partial engine report","signoff-engine-5, signoff-top-4 (first pass, after the ECO); then clean-signoff-1"
+signoff-top-3,2026-12-25,lbist_top,signoff,0.432,0.000,0.037,,0,36399,761230,repair held to 70% of the capacitance limit at global route: electrical still 304 fF and two slews of 2.59 ns at the slow corner; every other check passes,"signoff-engine-5, signoff-top-4 (first pass, after the ECO); then clean-signoff-1"
+own-checks-1,2026-12-25,both,own checks,0.788,0.000,0.049,,,,,"flat timing over both levels (slow setup, fast hold), TopMetal2 widest 4 um, channel 39.84 um, alarm 4 cycles; on signoff-top-1's layout","signoff-engine-5, signoff-top-4 (first pass, after the ECO); then clean-signoff-1"
+scan-shift-1,2026-12-25,both,scan shift,,,,,,,,4 engine and 16 top chains shifted exactly; mon_clk a quarter of the shift clock after the divider fix,"signoff-engine-5, signoff-top-4 (first pass, after the ECO); then clean-signoff-1"
+reset-four-state-1,2026-12-25,both,reset,,,,,,,,"every control output known from edge 4 of an 8-cycle reset, RTL and routed netlists, after the rsp_last fix","signoff-engine-5, signoff-top-4 (first pass, after the ECO); then clean-signoff-1"
+top-eco,2026-12-25,lbist_top,eco,0.318,0.000,0.070,,0,36418,4517192,"routed database repaired on its extraction scaled by corner (1.12 slow, 0.88 fast); 16 cells changed; 73381 fill cells not counted",clean-signoff-1
+top-eco-signoff,2026-12-25,lbist_top,signoff,0.533,0.000,0.057,,,,,"electrical and slack on 10_eco.def: no pin over a limit, worst slew 2.279 ns and capacitance 255.2 fF at the slow corner (9_final: 2.592 ns and 304.2 fF)",clean-signoff-1
+signoff-top-4,2026-12-25,lbist_top,signoff,0.533,0.000,0.057,,0,36403,761230,"whole run on the ECO database: SIGNOFF PASS (the kit's extra DRC rules left out, as at a release); drop 0.46%; figures recorded",clean-signoff-1
+own-checks-2,2026-12-25,both,own checks,0.533,0.000,0.050,,,,,"flat timing on the ECO database (slow setup, fast hold), monitor range held, TopMetal2 widest 4 um, channel 39.84 um, strips 63.1% and 67.1%, alarm 4 cycles: all pass",clean-signoff-1
+scan-shift-2,2026-12-25,both,scan shift,,,,,,,,every chain of the engine and of the ECO top shifted exactly; mon_clk a quarter of the shift clock,clean-signoff-1
+reset-four-state-2,2026-12-25,both,reset,,,,,,,,every control output known from edge 4 of an 8-cycle reset on the RTL and the ECO netlists,clean-signoff-1
+antenna-strict-1,2026-12-25,lbist_top,antenna deck,,,,,0,,,"a stricter copy of the kit's antenna deck, which counts a net as protected only by a diode on it and not by a driver that a higher metal joins, on 10_eco.gds: 0 markers, 17 minutes",clean-signoff-1
+partition-budgets-1,2026-12-25,both,partition budgets,1.571,,0.149,,,,,"engine port budgets split at the engine's edge in flat timing (slow setup, fast hold) on the layouts of signoff-engine-5 and signoff-top-4: FAIL on dft_scan_out, whose top side takes up to 7.871 ns of 6.0 in shift and 5.371 of 5.0 in func (16 and 7 pins); every other port within its share",clean-signoff-1
+mutants-engine-3,2026-12-25,lbist_engine,"mutants, seed 1",,,,,,,,"bench, coverage and mutants with the mask-wait and seed-order checks: 30 of 30 and 19 of 20 (from 28 and 19); lines 99.38%, branches 99.27%; release_seed[0] survives, no port effect",
+mutants-engine-3,2026-12-25,lbist_engine,"mutants, seed 2",,,,,,,,30 of 30 and 20 of 20 (from 30 and 19); the early mask_ready caught by test=patterns,
+mutants-top-3,2026-12-25,lbist_top,"mutants, seed 1",,,,,,,,"29 of 30 and 19 of 20, bench unchanged; lines 99.73%, branches 99.11%; seed_free and launch_domain[3] survive, their properties checked by make properties",
+mutants-top-3,2026-12-25,lbist_top,"mutants, seed 2",,,,,,,,"29 of 30 and 18 of 20, bench unchanged; three survivors with no effect at the top's ports, their properties checked by make properties",
+properties-1,2026-12-25,lbist_top,properties,,,,,,,,"five properties behind the unobservable survivors, bound into the RTL: hold in all 9 top runs; each fires on its patched RTL copy (make test-properties)",
+signoff-top-5,2026-12-25,lbist_top,signoff,,,,,,,,"first whole run with the scan enable tree: parasitics, gate-level simulation, power and drop stop because buffers and their nets shared names; fixed in 83d2484",
+signoff-top-6,2026-12-25,lbist_top,signoff,0.506,0.000,0.070,,0,,780420,"every check passes but record: cell area 780,420 um2 against 761,264 recorded; top tree then had a buffer every 300 um (1,593 clock buffers)",clean-signoff-1
+signoff-engine-6,2026-12-25,lbist_engine,signoff,1.477,0.000,0.052,,0,,406810,whole run with --record after the scan-out budget (d44affe): SIGNOFF PASS; figures recorded,engine-record-1
+signoff-top-7,2026-12-25,lbist_top,signoff,0.963,0.000,0.038,,0,,736640,"whole run with --record on 566f41c (tree without forced spacing, 1,251 clock buffers): SIGNOFF PASS; figures recorded",clean-signoff-1
+own-checks-3,2026-12-25,both,own checks,,,,,,,,"flat timing, TopMetal2 spacing, floorplan measures, clock slew (worst 0.158 ns engine, 0.181 ns top, slow) and partition budgets on the layouts of signoff-engine-6 and signoff-top-7: all pass",clean-signoff-1
+clean-signoff-1,2026-12-25,both,make signoff,0.963,0.000,0.038,63,0,,,"make signoff THREADS=8 on a fresh clone of 9488ea7, 1,331 s: SIGNOFF PASS lbist_engine (setup +1.506, hold +0.061, 15,943 placed, 407,478 um2) and lbist_top (setup +0.963, hold +0.038, 34,806 placed, 736,641 um2); own checks, scan shift, reset and properties pass; overflow is gcell edges over the router's reserve after global route",
+engine-record-1,2026-12-25,lbist_engine,signoff,1.506,0.000,0.061,,0,15943,407478,"whole run with --record on the clean build of 9488ea7: SIGNOFF PASS, figures equal to clean-signoff-1 and recorded",
