@@ -10,17 +10,18 @@ interface reference and its design in the specification. What the chip must
 provide around the block is given here.
 
 Figures name the run that made them (``runs/table.csv``). The layout is that
-of ``build/lbist_top/10_eco.def``, the top's ECO database, which run
-signoff-top-4 signed off, with the engine of
-``build/lbist_engine/9_final.def``, signed off in run signoff-engine-5.
+of ``build/lbist_top/10_eco.def``, the top's ECO database, with the engine of
+``build/lbist_engine/9_final.def``. Run clean-signoff-1 built both from a
+fresh checkout and signed off both levels, and the figures here come from
+its layouts and reports.
 
 .. image:: ../runs/pictures/lbist_top_routed.png
    :width: 600
 
-The picture shows the routed top of run top-eco, north up. The engines of
-domains 0 and 1 stand along the north edge and those of domains 2 and 3
-along the south edge, the SRAM rows lie between them, and the monitor sits
-at the centre of the south edge.
+The picture of the routed top is drawn from the layout of run
+clean-signoff-1, north up. The engines of domains 0 and 1 stand along the
+north edge and those of domains 2 and 3 along the south edge, the SRAM rows
+lie between them, and the monitor sits at the centre of the south edge.
 
 Outline and orientation
 -----------------------
@@ -42,7 +43,7 @@ Outline and orientation
    * - supply layers
      - TopMetal1 straps upright, TopMetal2 straps across
    * - engine outline
-     - 1,260.48 um by 485 um (run signoff-engine-5)
+     - 1,260.48 um by 485 um (run clean-signoff-1)
 
 The engines stand at (129.12, 1,417.92) um and (1,429.44, 1,417.92) um in
 orientation N (``u_engine0`` and ``u_engine1``), and at (129.12, 117.18) um
@@ -52,9 +53,9 @@ and (1,429.44, 117.18) um in orientation FS (``u_engine2`` and
 .. image:: ../runs/pictures/lbist_engine_routed.png
    :width: 600
 
-The routed engine, drawn from its ``9_final.def`` in run engine-layout-1,
-has its 1,024 channel pins and the domain control pins on its outer edge and
-every other port on its inner edge.
+The routed engine, drawn from the layout of run clean-signoff-1, has its
+1,024 channel pins and the domain control pins on its outer edge and every
+other port on its inner edge.
 
 A mirrored placement of the block changes nothing in its own checks, but it
 moves the domain edges, the packet edge and the ``VDDA`` entry named here.
@@ -67,8 +68,8 @@ north edge, those of domains 2 and 3 on the south edge, each domain's
 channels in channel order with the out and in pins of a channel side by
 side. Packets, clock, reset and the scan ports stand on the west edge. The
 east edge has no signal pin. Every signal pin reaches 0.72 um into the
-outline. The table below is generated from the DEF and is replaced after the
-final layout.
+outline. The table below is generated from the top's final DEF in run
+clean-signoff-1.
 
 .. include:: pins.rst
 
@@ -133,61 +134,63 @@ part of that share.
    * - ``VDD``
      - ``lbist_engine``
      - 1.0% (12 mV)
-     - 0.221% (2.66 mV)
-     - a channel input buffer, (5.73, 468.55) um in the engine
-     - signoff-engine-5
+     - 0.222% (2.66 mV)
+     - a channel input buffer, (7.17, 460.99) um in the engine
+     - clean-signoff-1
    * - ``VSS``
      - ``lbist_engine``
      - 1.0% (12 mV)
-     - 0.264% (3.17 mV)
+     - 0.276% (3.31 mV)
      - a channel output flop, (1,246.98, 472.80) um in the engine
-     - signoff-engine-5
+     - clean-signoff-1
    * - ``VDD``
      - ``lbist_top``
      - 2.0% (24 mV)
-     - 0.460% (5.52 mV)
+     - 0.454% (5.45 mV)
      - ``u_engine2``, (759.36, 343.04) um
-     - signoff-top-4
+     - clean-signoff-1
    * - ``VSS``
      - ``lbist_top``
      - 2.0% (24 mV)
-     - 0.443% (5.31 mV)
+     - 0.434% (5.21 mV)
      - ``u_monitor``, (1,410, 53.78) um
-     - signoff-top-4
+     - clean-signoff-1
    * - ``VDDA``
      - ``lbist_top``
      - 2.0% (24 mV)
      - 0.0079% (0.095 mV)
      - ``u_monitor``, (1,410, 13.78) um
-     - signoff-top-4
+     - clean-signoff-1
 
 The drop is static, with the supplies ideal at the sources named above. The
-top's power in the same run is 132.7 mW at the typical corner, each engine
-counted with the 17.95 mW of its own run. The monitor's current comes only
+top's power in the same run is 129.8 mW at the typical corner, each engine
+counted with the 18.05 mW of its own run. The monitor's current comes only
 from its Liberty views, so its part of the figures is an estimate. The worst
 sums of the two levels, 0.68% on ``VDD`` and 0.71% on ``VSS``, leave most of
 the 3% unused.
 
 LVS of the top showed ``VDDA`` as a net of its own. The extraction of run
-signoff-top-4 (``build/signoff/lbist_top/lvs/lbist_top.ext``) has the
-monitor as ``i100441`` and the top's ``VDDA`` pin as the label
+clean-signoff-1 (``build/signoff/lbist_top/lvs/lbist_top.ext``) has the
+monitor as ``i101909`` and the top's ``VDDA`` pin as the label
 ``label4214x`` at (1,408, 0) to (1,412, 4) um on TopMetal2 (``m7``, in units
 of 5 nm). The pin's node has the area of the 4 um by 15.78 um strap alone
-(63.1 um2), and its one merge is with the monitor's ``VDDA``::
+(63.1 um2). The extraction's second label at the pin, ``probe25x``, names
+the same node, and the node's one merge is with the monitor's ``VDDA``::
 
-   use master57x i100441 1 0 264000 0 1 756
+   use master55x i101909 1 0 264000 0 1 756
    port "label4214x" 4218 281600 0 282400 800 m7
    node "label4214x" 0 0 281600 0 m7 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 2524800 7912 0 0 0 0 0 0
-   merge "i100441/VDDA" "label4214x" 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0
+   equiv "label4214x" "probe25x"
+   merge "i101909/VDDA" "label4214x" 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0
 
 The SRAMs' ``VDDARRAY!`` pins merge into ``VDD`` in the same file. The check
 passed (``runs/signoff/lbist_top.txt``), and its items in
 ``build/signoff/lbist_top/report.json`` read, by name, status and text::
 
-   PASS  lvs          13 of 13 items passed, 730 s
+   PASS  lvs          13 of 13 items passed, 518 s
    shorts         pass  0 shorts
    ports          pass  0 port faults
-   top/lbist_top  pass  compared 109799 instances, 36581 nets and 4216 ports
+   top/lbist_top  pass  compared 111264 instances, 34979 nets and 4216 ports
 
 The monitor and the engines are black boxes there. The monitor is compared
 at its pins, since the project has no layout of it.
@@ -216,20 +219,27 @@ Clocks
 At each edge of ``clk`` at which ``dom<d>_scan_en`` is high, domain d's
 chains shift by one place, so the domain's scan clock in the test is ``clk``
 itself. The channel budgets below count from the block's own clock at its
-port registers. ``clk`` reaches them 2.909 ns after the ``clk`` pin at the
-slow corner, 1.881 ns at the typical corner and 1.304 ns at the fast corner,
-with 0.096 ns of spread (run signoff-top-4). The domains' registers at the
-other end of a channel are clocked by the chip, which must balance them
-against those arrivals.
+port registers. ``clk`` reaches them 2.715 ns after the ``clk`` pin at the
+slow corner, 1.722 ns at the typical corner and 1.163 ns at the fast corner,
+on average, and no port register is more than 0.123 ns from that mean at the
+slow corner. Sign-off reports 0.234 ns of clock skew over the whole tree
+(run clean-signoff-1). The domains' registers at the other end of a
+channel are clocked by the chip, which must balance them against those
+arrivals.
 
 For scan shift of the block's own chains the chip must provide:
 
 * ``clk`` at 50 MHz or slower;
 * ``dft_scan_en`` high for the whole shift. It reaches every scan enable and
-  clock gate test enable through buffers and inverter pairs alone, with no
-  register on the way. It is constant in both modes' timing, so its change
-  between shift and capture is not timed, and the test program must give it
-  time to settle;
+  clock gate test enable through buffers alone, with no register on the way:
+  at the top a tree of 1,175 buffers, 11 stages on the longest way, and each
+  engine's own tree behind its pin. It is constant in both modes' timing, so
+  sign-off does not time its change between shift and capture. With the
+  shift constraints and the enable left free, its latest arrival at the top's
+  scan enables is 12.48 ns against the 20 ns shift clock, with 6.0 ns of
+  input delay, 9.49 ns of slack at the slow corner (``make tree-figures`` on
+  the layout of run clean-signoff-1). The test program must change it at
+  least one shift period before the next active clock edge;
 * ``rst_n`` high during the shift;
 * chain data on ``dft_scan_in[15:0]`` and capture of ``dft_scan_out[15:0]``
   within the shift-mode budgets below.
@@ -339,7 +349,7 @@ The block has 16 scan chains from ``dft_scan_in[i]`` to
 1,224.30 um with ``dft_scan_en`` at 787.50 um. Top chain 4d + k passes through top flops and then
 through chain k of engine d, whose scan output is the block's
 ``dft_scan_out[4d + k]``. No chain inverts. Lengths are from the routed
-netlists of run scan-shift-2:
+netlists of run clean-signoff-1:
 
 .. list-table::
    :header-rows: 1
@@ -349,19 +359,19 @@ netlists of run scan-shift-2:
      - length (flops)
    * - 0 to 3
      - ``u_engine0``
-     - 1,760, 1,760, 1,760, 1,761
+     - 1,761, 1,761, 1,761, 1,763
    * - 4 to 7
      - ``u_engine1``
-     - 1,761, 1,760, 1,760, 1,763
+     - 1,762, 1,761, 1,761, 1,764
    * - 8 to 11
      - ``u_engine2``
-     - 1,581, 1,582, 1,581, 1,584
+     - 1,580, 1,581, 1,580, 1,583
    * - 12 to 15
      - ``u_engine3``
-     - 1,582, 1,581, 1,582, 1,584
+     - 1,580, 1,581, 1,580, 1,583
 
 Each engine chain holds 1,177 flops (1,178 for chain 3). A load of the
-longest chain takes 1,763 shifts, 35.3 us at 50 MHz. The two divider flops of
+longest chain takes 1,764 shifts, 35.3 us at 50 MHz. The two divider flops of
 ``mon_clk`` are the only registers off the chains.
 
 Keep-outs and routing over the block
@@ -390,7 +400,7 @@ The chip routes no wire of its own over the block. The block's signals use
 Metal2 to TopMetal1 across the whole outline and its straps use TopMetal1 and
 TopMetal2. The only chip wires inside the outline are the TopMetal2 feeds to
 the ends of the straps and the ``VDDA`` line to its pin. No signal of the
-block runs on TopMetal2 (run signoff-top-4, routing check), and the routing
+block runs on TopMetal2 (run clean-signoff-1, routing check), and the routing
 blockage keeps the block's own signals off the monitor.
 
 Hand-off views

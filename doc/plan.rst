@@ -320,9 +320,9 @@ what its edge registers need.
 The engine's scan outputs end the top's chains at the block's west edge with
 no top register after them, so the top's side of those paths holds the top's
 own port budget (3.5 ns in ``func``, 6.0 ns in ``shift``) and up to about
-1,900 um of buffered wire, about 1.9 ns. Their budgets leave the engine about
-2.4 ns in ``func``, of which its last scan flop and port buffer take about
-2.2 ns, and 12 ns in ``shift``.
+1,900 um of buffered wire, about 1.9 ns. Their budgets leave the engine
+2.695 ns in ``func``, of which its scan output paths take 2.282 ns in run
+clean-signoff-1, and 12 ns in ``shift``.
 
 Budgets count from the mean clock arrival at the registers. The driver is
 sg13g2_buf_4 on every input, and the loads are 20 fF on the outer edge's
@@ -375,17 +375,17 @@ sign-off. The two sides' slacks against their shares add up to the flat
 slack, so a change on either side can be held to its own share. The check
 fails where either side's slack is negative.
 
-Run partition-budgets-1 measured the layouts of runs signoff-engine-5 and
-signoff-top-4 (reference 2.862 to 2.912 ns at the slow corner, 1.271 to
-1.318 ns at the fast one). Each figure is the worst of the four instances and
-of the pins in the row, so the part and the slack of a row can come from
-different pins.
+Run clean-signoff-1 measured the final layouts of both levels (reference
+2.680 to 2.738 ns at the slow corner, 1.149 to 1.197 ns at the fast one),
+and the check passed in all four sessions, on 18,576 port paths. Each
+figure is the worst of the four instances and of the pins in the row, so the part and the slack of
+a row can come from different pins.
 
 .. list-table::
    :header-rows: 1
    :widths: 26 8 10 14 14 14 14
 
-   * - engine ports (partition-budgets-1)
+   * - engine ports (clean-signoff-1)
      - mode
      - outside budget (ns)
      - top's setup part and slack (ns)
@@ -395,88 +395,87 @@ different pins.
    * - ``chan_in``, ``dom_capture_ack``
      - ``func``
      - 5.5
-     - 1.083, +4.417
-     - 1.076 of 3.195, +2.119
-     - +0.061
-     - +0.115
+     - 1.040, +4.460
+     - 1.519 of 3.195, +1.676
+     - +0.064
+     - +0.119
    * - ``rst_n``
      - ``func``
      - 5.5
-     - 1.987, +3.513
-     - 1.044 of 3.195, +2.151
-     - +0.273
-     - +0.165
+     - 2.997, +2.503
+     - 1.089 of 3.195, +2.106
+     - +0.446
+     - +0.178
    * - ``chan_out``, ``dom_scan_en``, ``dom_capture_req``
      - ``func``
      - 5.5
-     - 1.052, +4.448
-     - 1.206 of 3.195, +1.989
-     - +0.077
-     - +0.037
+     - 1.007, +4.493
+     - 1.416 of 3.195, +1.779
+     - +0.096
+     - +0.042
    * - ``load_*``, ``ctl_*`` inputs
      - ``func``
      - 5.0
-     - 2.736, +2.264 (``ctl_halt``)
-     - 1.336 of 3.695, +2.359
-     - +0.053
-     - +0.115
+     - 2.568, +2.432 (``ctl_halt``)
+     - 1.339 of 3.695, +2.356
+     - +0.046
+     - +0.129
    * - ``load_request``, ``ctl_busy``, ``res_*``
      - ``func``
      - 5.0
-     - 3.402, +1.598 (``load_request``)
-     - 1.727 of 3.695, +1.968
-     - +0.056
-     - +0.053
+     - 3.348, +1.652 (``load_request``)
+     - 1.742 of 3.695, +1.953
+     - +0.079
+     - +0.054
    * - ``dft_scan_in``
      - ``func``
      - 5.0
-     - 1.975, +3.025
-     - 1.527 of 3.695, +2.168
-     - +0.165
-     - +0.165
+     - 1.677, +3.323
+     - 1.543 of 3.695, +2.152
+     - +0.137
+     - +0.204
    * - ``dft_scan_out``
      - ``func``
-     - 5.0
-     - 5.371, -0.371
-     - 2.151 of 3.695, +1.544
-     - +0.276
-     - +0.163
+     - 6.0
+     - 5.210, +0.790
+     - 2.282 of 2.695, +0.413
+     - +0.348
+     - +0.173
    * - every input
      - ``shift``
      - 6.0
-     - 2.736, +3.264 (``ctl_halt``)
-     - 1.527 of 14.0, +12.473
-     - +0.053
-     - +0.115
+     - 2.997, +3.003 (``rst_n``)
+     - 1.543 of 14.0, +12.457
+     - +0.046
+     - +0.119
    * - every output but ``dft_scan_out``
      - ``shift``
      - 6.0
-     - 3.402, +2.598 (``load_request``)
-     - 1.727 of 14.0, +12.273
-     - +0.056
-     - +0.037
+     - 3.348, +2.652 (``load_request``)
+     - 1.742 of 14.0, +12.258
+     - +0.079
+     - +0.042
    * - ``dft_scan_out``
      - ``shift``
-     - 6.0
-     - 7.871, -1.871
-     - 2.151 of 14.0, +11.849
-     - +0.276
-     - +0.163
+     - 8.0
+     - 7.710, +0.290
+     - 2.282 of 12.0, +9.718
+     - +0.348
+     - +0.173
 
-Apart from the scan outputs, the engine takes at most 1.73 ns of a setup
-share of 3.195 ns or more, and the top at most 3.40 ns of a functional budget
+Apart from the scan outputs, the engine takes at most 1.74 ns of a setup
+share of 3.195 ns or more, and the top at most 3.35 ns of a functional budget
 of 5.0 ns, against the 1.5 ns estimated above for the inner edge. The scan
-outputs are the exception: in ``shift`` the top's side
-of ``dft_scan_out`` takes up to 7.871 ns (``u_engine1`` to
-``dft_scan_out[6]``), its 6.0 ns port budget and 1.871 ns of wire and
-buffers to the west edge, against the engine's budget of 6.0 ns. The flat
-slack of those paths is still +10.376 ns in ``shift`` and +1.571 ns in
-``func``, so the block meets timing, but the engine's budget for its scan
-outputs does not hold the top's side, and ``make partition-budgets`` fails on
-all 16 of them in ``shift`` and on 7 in ``func``. An outside delay for
-``dft_scan_out`` of at least 8.0 ns in ``shift`` and 5.5 ns in ``func`` would
-hold it, and leaves the engine, which uses 2.15 ns, more than 9 ns and 1 ns
-of slack.
+outputs have the least margin on both sides. The top's side of
+``dft_scan_out`` takes up to 5.210 ns in ``func`` and 7.710 ns in ``shift``
+(``u_engine3`` to ``dft_scan_out[12]``), its own port budget and the wire and
+buffers to the west edge, and the engine's side takes 2.282 ns of the 2.695
+ns that ``func`` leaves it. The flat slack of those paths is +1.685 ns in
+``func`` and +10.490 ns in ``shift``. Run partition-budgets-1, on the
+first-pass layouts of runs signoff-engine-5 and signoff-top-4, had found the
+top's side of ``dft_scan_out`` at up to 5.371 ns in ``func`` and 7.871 ns in
+``shift``, over the engine's former budgets of 5.0 ns and 6.0 ns, and led to
+the present 6.0 ns and 40% of the shift period.
 
 Floorplan
 ---------
@@ -691,6 +690,10 @@ or a failing test.
      - 15,709 synthesized, 36,403 placed and routed (run signoff-top-4)
    * - die outline
      - 2,820 um x 2,020 um
+
+The layouts that run clean-signoff-1 signed off hold 11,068 synthesized and
+15,943 placed and routed cells in the engine, and 15,728 synthesized and
+34,806 placed and routed cells of the top's own.
 
 Resets
 ------
