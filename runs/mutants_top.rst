@@ -117,3 +117,36 @@ testbench, and the two engine survivors of seed 2 are caught there as
 behaviours of the engine. The read enable and ``launch_domain[3]`` have
 none, because the SRAM's output between reads and the scheduler's entry
 fetch show at no port of either level.
+
+Properties behind the survivors
+-------------------------------
+
+Since the sign-off testbench cannot reach inside the design, the property
+that each argument rests on is asserted by a checker bound into the RTL
+(``tb/top_properties.sv``) and run with every top testbench run by ``make
+properties``, in CI and in ``make signoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - property checked in every cycle of every run
+   * - ``seed_free`` of engine 3 (and the engine's ``release_seed[0]``)
+     - a seed request never meets an occupied seed field, in every engine
+   * - ``launch_domain[3]`` as a load condition
+     - a loader starts two cycles after its domain's launch, and the next
+       entry is not taken within four cycles of the launch
+   * - loader 3's read enable held
+     - every load word and host half-word comes from its own read of its
+       SRAM, with no access in between
+   * - engine 1 asking for words after its last record
+     - no engine asks for a word beyond its entry's words
+   * - engine 2's settings following its ports
+     - an engine's settings do not change while it starts or runs
+
+All five hold in all nine runs (run properties-1, 657 seed requests, 138
+launches, 12,457 load words). ``make test-properties`` applies one patch per
+property to a copy of the RTL and sees the named assertion fire; three of
+those patches pass the sign-off testbench itself. In run clean-signoff-1 the
+sign-off's draw caught 29 of 30 mutants over all modules and 20 of 20 in
+control logic.
