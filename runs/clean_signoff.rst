@@ -76,8 +76,12 @@ cell area 406,810 against 407,478 um2). That run read an engine layout of
 36,573 components, built from synthesis a few minutes earlier; a rerun of the
 engine's layout stages, started two minutes into the sign-off run by a change
 in a common flow script that the engine does not read, gave 36,600
-components, equal to the clean run's. Both builds used 8 threads, and what
-made them differ was not found. The record check passed within its 2%, and
+components, equal to the clean run's. Both builds used 8 threads. The
+engine was then rebuilt three more times in fresh build folders, at commit
+d44affe alone and twice at once at commit 9488ea7, and every rebuild gave the
+clean run's final DEF byte for byte, so the flow repeats under load. The
+layout that signoff-engine-6 read could not be made again, and where it came
+from was not found. The record check passed within its 2%, and
 the engine's figures were then recorded again from the clean build (run
 engine-record-1, ``signoff run signoff/lbist_engine.toml -j 8 --record`` in
 the clean clone). Sign-off runs now start only after every flow run has
