@@ -421,7 +421,9 @@ that lists its files, the databases they come from and the run.
        cells and SRAMs, and the monitor as the pins of its abstract
    * - LEF
      - abstract with the signal and supply pins, in the top's with every
-       layer that it uses blocked over its outline
+       layer that it uses blocked over its outline but TopMetal2 at the
+       supply pins and on the lanes from the outline's edge to their ends,
+       where the chip's feeds run
    * - Liberty
      - timing model of the functional mode at the slow, typical and fast
        corners

@@ -139,13 +139,16 @@ $(HANDOFF_TOP_OUT)/lbist_top.gds: $(HANDOFF_TOP)/10_eco.gds $(HANDOFF_ENGINE)/lb
 	  --report $(HANDOFF_WORK)/lbist_top_cells.txt 2>&1 | tee $(HANDOFF_LOGS)/gds_lbist_top.log
 	cp $< $@
 
-$(HANDOFF_WORK)/stamps/abstract_lbist_top: $(HANDOFF_DATABASE_lbist_top) $(FLOW_COMMON) $(HANDOFF_FLOW)/abstract.tcl FORCE
+$(HANDOFF_WORK)/stamps/abstract_lbist_top: $(HANDOFF_DATABASE_lbist_top) $(FLOW_COMMON) $(HANDOFF_FLOW)/abstract.tcl \
+    scripts/lef_feed_lanes.py FORCE
 	$(stamp)
 
+# TopMetal2 is left free at the supply pins and on the lanes from the outline to their ends, where the chip's feeds run
 $(HANDOFF_TOP_OUT)/lbist_top.lef: $(HANDOFF_WORK)/stamps/abstract_lbist_top
 	mkdir -p $(@D) $(HANDOFF_LOGS)
-	VIEW_DATABASE=$(HANDOFF_DATABASE_lbist_top) VIEW_LEF=$@ \
+	VIEW_DATABASE=$(HANDOFF_DATABASE_lbist_top) VIEW_LEF=$(HANDOFF_WORK)/lbist_top_blocked.lef \
 	  $(call layout,$(HANDOFF_FLOW)/abstract.tcl,$(HANDOFF_WORK),,) 2>&1 | tee $(HANDOFF_LOGS)/abstract_lbist_top.log
+	python3 scripts/lef_feed_lanes.py $(HANDOFF_WORK)/lbist_top_blocked.lef -o $@ | tee -a $(HANDOFF_LOGS)/abstract_lbist_top.log
 
 # each corner's model in a session of its own, with the SRAMs', engine's and monitor's Liberty of that corner
 HANDOFF_TOP_LIBERTY := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(KIT_DIR)/lib/sg13g2_stdcell_$(corner).lib) \
@@ -189,6 +192,7 @@ $(HANDOFF_TOP_OUT)/MANIFEST.txt: $(HANDOFF_TOP_FILES) scripts/handoff_manifest.p
 	  --note "parasitics: extracted with $(HANDOFF_RULES), capacitance scaled by $(HANDOFF_CAPACITANCE), resistance nominal" \
 	  --note "the engine instances are lbist_engine, whose own views stand in the lbist_engine folder beside this one" \
 	  --note "the SRAMs are the kit's $(TOP_SRAMS), whose views come with the kit" \
+	  --describe "lbist_top.lef=abstract with every layer blocked over the outline, but TopMetal2 at the supply pins and on the lanes from the outline's edge to their ends, where the chip's feeds run" \
 	  --describe "lbist_top.gds=holds the layout of the engines and of the kit's cells and SRAMs; vt_monitor holds only the pins of its abstract" \
 	  --describe "lbist_top_*.lib=timing model of the functional mode at the corner, from the routed database and the SPEF of that corner, without the port drivers of the constraints" \
 	  --describe "$(call handoff_signed_off,lbist_top)" --describe "$(HANDOFF_RESOLVED)" \
