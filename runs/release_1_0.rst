@@ -1,19 +1,18 @@
 Release 1.0
 ===========
 
-Release 1.0 is the design of commit 9488ea7. Commit e45b362 adds only
-records and documents to it and is the release commit.
+Release 1.0 is the design of commit 9488ea7. The release commit is cece02d,
+which adds to it only documents, run records and hand-off scripts.
 
 Sign-off
 --------
 
 Run clean-signoff-1 (``runs/clean_signoff.rst``) rebuilt both levels from a
-fresh clone of 9488ea7 and passed. Run release-signoff-1 is ``make signoff
-THREADS=8 SIGNOFF_FLAGS=--release`` in the same clone at the release commit,
-which rebuilt nothing, since no input of a stage had changed, and ran both
-whole sign-off runs under the release bars, with which no item may stay
-open, and every own check again. It took 1,022 s and ended with exit status
-0::
+fresh clone of 9488ea7 and passed. Run release-signoff-2 is ``make signoff
+THREADS=8 SIGNOFF_FLAGS=--release`` in the same clone at the release commit.
+It rebuilt nothing, since no input of a stage had changed, ran both whole
+sign-off runs under the release bars, with which no item may stay open, and
+every own check again. It took 1,142 s and ended with exit status 0::
 
   SIGNOFF PASS lbist_engine: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
   SIGNOFF PASS lbist_top: 31 passed; not applicable: frozen, rebuilt, faults
@@ -27,17 +26,18 @@ open, and every own check again. It took 1,022 s and ended with exit status
   reset four-state: PASS
   properties: PASS
 
-``signoff/pending`` lists no item.
+``signoff/pending`` lists no item. Run release-signoff-1, the same at commit
+e45b362, had passed alike before the top's abstract was changed.
 
 Hand-off views
 --------------
 
-``make handoff THREADS=8 HANDOFF_RUN=release-1.0`` in the clone at the release
-commit took 33 s and wrote the files below into ``build/handoff/``, each
-folder with a generated manifest that gives every file's size and SHA-256,
-the commit (e45b362, clean tree) and the run. The monitor's abstract,
-Liberty and model are the project's own, written from the monitor's
-datasheet figures, and the analog team's views replace them.
+``make handoff THREADS=8 HANDOFF_RUN=release-1.0`` in the clone at the
+release commit wrote the files below into ``build/handoff/``, each folder
+with a generated manifest that gives every file's size and SHA-256, the
+commit (cece02d, clean tree) and the run. The monitor's abstract, Liberty
+and model are the project's own, written from the monitor's datasheet
+figures, and the analog team's views replace them.
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +51,7 @@ datasheet figures, and the analog team's views replace them.
    * - ``lbist_top.gds``
      - 68,885,646
    * - ``lbist_top.lef``
-     - 1,638,744
+     - 1,640,615
    * - ``lbist_top.shift.resolved.sdc``
      - 1,943,312
    * - ``lbist_top.shift.sdc``
@@ -81,7 +81,7 @@ datasheet figures, and the analog team's views replace them.
    * - ``vt_monitor_typ.lib``
      - 4,764
    * - ``MANIFEST.txt``
-     - 3,815
+     - 4,000
 
 .. list-table::
    :header-rows: 1

@@ -53,6 +53,8 @@ signoff-top-7,2026-12-25,lbist_top,signoff,0.963,0.000,0.038,,0,,736640,"whole r
 own-checks-3,2026-12-25,both,own checks,,,,,,,,"flat timing, TopMetal2 spacing, floorplan measures, clock slew (worst 0.158 ns engine, 0.181 ns top, slow) and partition budgets on the layouts of signoff-engine-6 and signoff-top-7: all pass",clean-signoff-1
 clean-signoff-1,2026-12-25,both,make signoff,0.963,0.000,0.038,63,0,,,"make signoff THREADS=8 on a fresh clone of 9488ea7, 1,331 s: SIGNOFF PASS lbist_engine (setup +1.506, hold +0.061, 15,943 placed, 407,478 um2) and lbist_top (setup +0.963, hold +0.038, 34,806 placed, 736,641 um2); own checks, scan shift, reset and properties pass; overflow is gcell edges over the router's reserve after global route",
 engine-record-1,2026-12-25,lbist_engine,signoff,1.506,0.000,0.061,,0,15943,407478,"whole run with --record on the clean build of 9488ea7: SIGNOFF PASS, figures equal to clean-signoff-1 and recorded",
-release-signoff-1,2026-12-25,both,make signoff --release,0.963,0.000,0.038,,0,,,"make signoff THREADS=8 SIGNOFF_FLAGS=--release in the clean clone at the release commit e45b362, no stage rebuilt, 1,022 s: SIGNOFF PASS at both levels under the release bars; own checks, scan shift, reset and properties pass",
-handoff-release-1.0,2026-12-25,both,hand-off,,,,,,,,"make handoff at e45b362 (clean tree), 33 s: GDS, LEF, Liberty and SPEF at three corners, netlists, SDC of each mode as signed off and resolved, monitor views, manifests; runs/release_1_0.rst lists them",
+release-signoff-1,2026-12-25,both,make signoff --release,0.963,0.000,0.038,,0,,,"make signoff THREADS=8 SIGNOFF_FLAGS=--release in the clean clone at the release commit e45b362, no stage rebuilt, 1,022 s: SIGNOFF PASS at both levels under the release bars; own checks, scan shift, reset and properties pass",release-signoff-2
+handoff-release-1.0-a,2026-12-25,both,hand-off,,,,,,,,"make handoff at e45b362 (clean tree), 33 s: GDS, LEF, Liberty and SPEF at three corners, netlists, SDC of each mode as signed off and resolved, monitor views, manifests; before the top abstract left TopMetal2 free at the supply pins",handoff-release-1.0
 ci-release-1.0,2026-12-25,both,CI,,,,,,,,bash .ci/run on a fresh clone of e45b362 with an empty HOME: make ci passes in 327 s,
+release-signoff-2,2026-12-25,both,make signoff --release,0.963,0.000,0.038,,0,,,"make signoff THREADS=8 SIGNOFF_FLAGS=--release in the clean clone at the release commit cece02d, no stage rebuilt, 1,142 s: SIGNOFF PASS at both levels under the release bars; own checks, scan shift, reset and properties pass",
+handoff-release-1.0,2026-12-25,both,hand-off,,,,,,,,"make handoff at cece02d (clean tree): GDS, LEF with TopMetal2 feed lanes, Liberty and SPEF at three corners, netlists, SDC of each mode as signed off and resolved, monitor views, manifests; runs/release_1_0.rst lists them",
