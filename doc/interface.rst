@@ -365,8 +365,9 @@ Run settings can be written only while no run is active (``BUSY`` otherwise).
    * - 0x00
      - ``ID``
      - read
-     - 0x4C420001
-     - block identifier
+     - 0x4C420002
+     - block identifier: 0x4C420002 from release 1.1, 0x4C420001 in
+       release 1.0
    * - 0x01
      - ``STATUS``
      - read
@@ -374,7 +375,8 @@ Run settings can be written only while no run is active (``BUSY`` otherwise).
      - bit 0 run active, bit 1 run ended (cleared by ``START``), bit 2 run
        ended by ``STOP``, bit 3 alarm (captured monitor alarm), bits 7:4
        engine of domain d busy, bits 11:8 domain d aborted by the acknowledge
-       timeout in this run, bits 23:16 schedule entries finished in this run
+       timeout in this run, bit 12 failing result in this run (from release
+       1.1, see below), bits 23:16 schedule entries finished in this run
    * - 0x02
      - ``BUDGET``
      - run setting
@@ -412,6 +414,16 @@ Run settings can be written only while no run is active (``BUSY`` otherwise).
      - run setting
      - 0
      - bits 11:0 chain length of domain d in shifts (1 to 4095 at ``START``)
+
+``STATUS`` bit 12 is set when the result logger writes a result word whose
+fail field is not zero, which is a failing interval or an entry ended early
+by ``STOP`` or by the acknowledge timeout. It then holds until the next
+accepted ``START``, which clears it together with ``RESULT_COUNT`` and the run
+ended flags, or until reset. Software can then tell a failed run from a
+passing one with one ``STATUS`` read, without reading the result log. The bit
+is set at the same clock edge at which ``RESULT_COUNT`` counts the failing
+word. In release 1.0 the bit reads as zero, and software tells the releases
+apart by ``ID``.
 
 Records
 -------
@@ -682,6 +694,19 @@ Where requests meet
      - the result is logged; a timeout is taken only while no result is due
    * - ``STOP`` and a last result in one cycle
      - the result is logged with ``last``, and the entry gets no stopped word
+   * - a failing result word written in the cycle of ``STOP`` (release 1.1)
+     - ``STATUS`` bit 12 is set; ``STOP`` never clears it, and the stopped
+       entries' own words set it too
+   * - a failing result word written in the cycle of the acknowledge timeout
+       (release 1.1)
+     - ``STATUS`` bit 12 is set, by that word and by the timeout's own word
+   * - a failing result word written in the cycle of a ``STATUS`` read
+       (release 1.1)
+     - the read returns bit 12 as it was before the write, as it returns
+       ``RESULT_COUNT`` before the count steps; the next read returns 1
+   * - a failing result word due in the cycle of reset (release 1.1)
+     - reset takes precedence: bit 12 is 0 after reset, and stays 0 until a
+       failing word is written in a new run
    * - monitor alarm during a capture handshake
      - the handshake completes; no shift and no new request follow while the
        alarm is high
