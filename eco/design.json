@@ -61,7 +61,8 @@
       "+test=faults +seed=6",
       "+test=refusals +seed=7",
       "+test=timeout +seed=8",
-      "+test=shortest +seed=9"
+      "+test=shortest +seed=9",
+      "+test=failing +seed=10"
     ]
   },
   "spec": "doc/plan.rst",
