@@ -89,12 +89,14 @@ before the first sign-off run of the ECO.
 
 * Cells moved: 0. No start cell may move, which the first stage also
   checks.
-* Cells added: at most 126. The patch has 18 cells. Fill is 1, 2, 4 or 8
-  sites wide, so removing the fill under a new cell leaves a remainder of at
-  most 7 sites on each side of it, which takes at most three fill cells (4,
-  2 and 1 sites). That gives at most 108 fill cells. The draft run removed
-  37 fill cells and added 34. If sign-off counts without fill, the figure is
-  18.
+* Cells added: at most 126 in the first sign-off run. The patch has 18
+  cells. Fill is 1, 2, 4 or 8 sites wide, so removing the fill under a new
+  cell leaves a remainder of at most 7 sites on each side of it, which takes
+  at most three fill cells (4, 2 and 1 sites). That gives at most 108 fill
+  cells. The draft run removed 37 fill cells and added 34. Sign-off counts
+  no fill in this figure (run signoff-eco-1 gave 18, and it found no fill
+  among the changed cells of its placement item), so the bound is now the
+  patch's 18 cells.
 * Nets rerouted: at most 130. 51 nets have pins that change: the 18 new
   outputs and 33 existing nets that gain or lose a pin. The detailed router
   also rips up and routes again nets next to new wires where it clears a

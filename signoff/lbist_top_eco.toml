@@ -12,12 +12,11 @@ def = "build/lbist_top_eco/12_eco_final.def"
 gds = "build/lbist_top_eco/12_eco_final.gds"
 
 # The clock tree gains the new register as a sink on an existing leaf, so it is not kept. The netlist and logic change
-# by the ECO's own cells; fill is taken out around them and placed again.
+# by the ECO's own cells.
 [frozen]
 start = "build/lbist_top/10_eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "release 1.1 is an ECO on release 1.0's routed top: no pin, outline or placed cell may change; the fill under the new cells is removed and the gaps beside them are filled again"
+reason = "release 1.1 is an ECO on release 1.0's routed top: no pin, outline or placed cell may change"
 
 # bounds derived in the ECO's run record
 [[goal]]
@@ -26,7 +25,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 126
+max = 18
 
 [[goal]]
 figure = "nets_rerouted"
