@@ -72,3 +72,12 @@ $(ECO)/12_eco_final.gds: $(ECO)/stamps/gds
 cells-eco: $(ECO)/11_eco_cells.odb
 final-eco: $(ECO)/12_eco_final.odb
 gds-eco: $(ECO)/12_eco_final.gds $(ECO)/1_synth.v
+
+# where the new cells sit, and the cells that share their nets
+runs/pictures/lbist_top_eco_cells.png: $(ECO)/12_eco_final.odb $(ECO_FLOW)/eco_map.py $(TOP_FLOW)/congestion_map.py
+	mkdir -p $(@D)
+	python3 $(ECO_FLOW)/eco_map.py --def $(ECO)/12_eco_final.def $(foreach lef,$(filter %.lef,$(TOP_VIEWS)),--lef $(lef)) \
+	  --cells 'eco_.*|u_result_logger\.failed_q.*' --png $@
+
+.PHONY: picture-eco
+picture-eco: runs/pictures/lbist_top_eco_cells.png
