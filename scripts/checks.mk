@@ -6,12 +6,24 @@ OWN_JOBS ?= 4
 KIT_LIBS = $(KIT_DIR)/lib
 SRAM_MODELS = $(foreach name,$(TOP_SRAMS) RM_IHPSG13_1P_core_behavioral_bm_bist,$(SRAM_DIR)/verilog/$(name).v)
 
-# sign-off's parasitics of a level at each corner where a run has extracted them since its netlist, else the flow's
-level_spefs = '$(BUILD)/signoff/$(1)*/parasitics/{corner}.spef' $(2)
+# Sign-off's parasitics of a level at each corner where a run has extracted them since its netlist, else the flow's.
+# The runs of a level are its own folder and its dotted ones, so that lbist_top never takes lbist_top_eco's.
+level_spefs = '$(BUILD)/signoff/$(1)/parasitics/{corner}.spef|$(BUILD)/signoff/$(1).*/parasitics/{corner}.spef' $(2)
 FLAT_VIEWS = --lib-dir $(KIT_LIBS) --sram-dir $(SRAM_DIR)/lib --monitor-views views --jobs $(OWN_JOBS)
-FLAT_LEVELS = --top-netlist $(TOP)/10_eco.v --block-netlist $(ENGINE)/9_final.v \
-  $(foreach spef,$(call level_spefs,lbist_top,$(TOP)/10_eco.spef),--top-spef $(spef)) \
+
+# $(call flat_levels,TOP NETLIST,TOP SIGN-OFF NAME,TOP SPEF): the top over release 1.0's engine
+flat_levels = --top-netlist $(1) --block-netlist $(ENGINE)/9_final.v \
+  $(foreach spef,$(call level_spefs,$(2),$(3)),--top-spef $(spef)) \
   $(foreach spef,$(call level_spefs,lbist_engine,$(ENGINE)/9_final.spef),--block-spef $(spef))
+FLAT_LEVELS = $(call flat_levels,$(TOP)/10_eco.v,lbist_top,$(TOP)/10_eco.spef)
+
+# release 1.1: the ECO's top, checked with the same commands into its own folder
+ECO_OWN = $(BUILD)/own-checks-eco
+ECO_TOP_DEF ?= $(ECO)/12_eco_final.def
+ECO_TOP_GDS ?= $(ECO)/12_eco_final.gds
+ECO_TOP_SPEF ?= $(ECO)/12_eco_final.spef
+ECO_SIGNOFF ?= lbist_top_eco
+ECO_FLAT_LEVELS = $(call flat_levels,$(ECO_TOP_NETLIST),$(ECO_SIGNOFF),$(ECO_TOP_SPEF))
 
 # $(call expect_failure,COMMAND,RESULT,CHECK,EXPECTED): the check must fail and name every expected fault
 define expect_failure
@@ -22,9 +34,11 @@ echo "test-$(3): PASS, the check fails on the bad input with each expected fault
 endef
 
 # flat timing of both levels, each mode at the slow and fast corners, with the monitor's other view swapped in
-FLAT_TIMING = python3 scripts/flat_timing.py $(FLAT_LEVELS) \
+flat_timing = python3 scripts/flat_timing.py $(1) \
   --sdc func=constraints/lbist_top.func.sdc --sdc shift=constraints/lbist_top.shift.sdc \
-  --corner slow --corner fast $(FLAT_VIEWS) --out $(OWN)/flat_timing
+  --corner slow --corner fast $(FLAT_VIEWS) --out $(2)/flat_timing
+FLAT_TIMING = $(call flat_timing,$(FLAT_LEVELS),$(OWN))
+ECO_FLAT_TIMING = $(call flat_timing,$(ECO_FLAT_LEVELS),$(ECO_OWN))
 
 .PHONY: flat-timing test-flat-timing
 flat-timing:
@@ -40,6 +54,7 @@ test-flat-timing:
 
 # spacing beside TopMetal2 lines over 5 um wide in the top's GDS
 TOPMETAL2_SPACING = python3 scripts/topmetal2_spacing.py $(TOP)/10_eco.gds --top lbist_top
+ECO_TOPMETAL2_SPACING = python3 scripts/topmetal2_spacing.py $(ECO_TOP_GDS) --top lbist_top
 
 .PHONY: topmetal2-spacing test-topmetal2-spacing
 topmetal2-spacing:
@@ -53,11 +68,17 @@ test-topmetal2-spacing:
 # utilization, clock insertion and skew, channels between engines and the alarm latency, on the routed layout
 FLOORPLAN_LEFS = $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef \
   $(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/lef/$(sram).lef) views/vt_monitor.lef
-FLOORPLAN_MEASURES = python3 scripts/floorplan_measures.py --top-def $(TOP)/10_eco.def --engine-def $(ENGINE)/9_final.def \
+# $(call floorplan_measures,TOP DEF,LEVELS,SOURCES,OUT); SOURCES give the alarm run its RTL, bench and models
+floorplan_measures = python3 scripts/floorplan_measures.py --top-def $(1) --engine-def $(ENGINE)/9_final.def \
   $(foreach lef,$(FLOORPLAN_LEFS) $(ENGINE)/lbist_engine.lef,--lef $(lef)) \
-  $(FLAT_LEVELS) --sdc constraints/lbist_top.func.sdc --corner slow --corner fast $(FLAT_VIEWS) \
-  --stub rtl/vt_monitor.sv $(foreach model,tb/vt_monitor_model.sv tb/sg13g2_slgcp_1.sv $(SRAM_MODELS),--model $(model)) \
-  --out $(OWN)/floorplan_measures
+  $(2) --sdc constraints/lbist_top.func.sdc --corner slow --corner fast $(FLAT_VIEWS) \
+  $(3) \
+  --out $(4)/floorplan_measures
+FLOORPLAN_MEASURES = $(call floorplan_measures,$(TOP)/10_eco.def,$(FLAT_LEVELS),--stub rtl/vt_monitor.sv \
+  $(foreach model,tb/vt_monitor_model.sv tb/sg13g2_slgcp_1.sv $(SRAM_MODELS),--model $(model)),$(OWN))
+ECO_FLOORPLAN_MEASURES = $(call floorplan_measures,$(ECO_TOP_DEF),$(ECO_FLAT_LEVELS),--design $(ECO_JSON) \
+  --include $(ECO_SRC)/rtl --include $(ECO_TB) --stub $(filter %/vt_monitor.sv,$(ECO_RTL)) \
+  $(foreach model,$(ECO_TB)/vt_monitor_model.sv $(ECO_TB)/sg13g2_slgcp_1.sv $(SRAM_MODELS),--model $(model)),$(ECO_OWN))
 
 .PHONY: floorplan-measures test-floorplan-measures
 floorplan-measures:
@@ -79,13 +100,16 @@ test-floorplan-measures:
 
 # clock-path slew at every clock pin against each mode's limit
 CLOCK_SLEW_SDCS = $(foreach level,lbist_engine lbist_top,$(foreach mode,func shift,--sdc $(level):$(mode)=constraints/$(level).$(mode).sdc))
-CLOCK_SLEW_LEVELS = --netlist lbist_engine=$(ENGINE)/9_final.v --netlist lbist_top=$(TOP)/10_eco.v \
+clock_slew_levels = --netlist lbist_engine=$(ENGINE)/9_final.v --netlist lbist_top=$(1) \
   $(foreach spef,$(call level_spefs,lbist_engine,$(ENGINE)/9_final.spef),--spef lbist_engine=$(spef)) \
-  $(foreach spef,$(call level_spefs,lbist_top,$(TOP)/10_eco.spef),--spef lbist_top=$(spef)) \
+  $(foreach spef,$(call level_spefs,$(2),$(3)),--spef lbist_top=$(spef)) \
   $(foreach sram,$(TOP_SRAMS),--lib lbist_top=$(SRAM_DIR)/lib/$(sram)_{sram}.lib) \
   --lib lbist_top=$(ENGINE_VIEWS)/lbist_engine_{view}.lib --lib lbist_top=views/vt_monitor_{view}.lib \
   --lib-dir $(KIT_LIBS) --corner slow --corner typ --corner fast --jobs $(OWN_JOBS)
+CLOCK_SLEW_LEVELS = $(call clock_slew_levels,$(TOP)/10_eco.v,lbist_top,$(TOP)/10_eco.spef)
 CLOCK_SLEW = python3 scripts/clock_slew.py $(CLOCK_SLEW_SDCS) $(CLOCK_SLEW_LEVELS) --out $(OWN)/clock_slew
+ECO_CLOCK_SLEW = python3 scripts/clock_slew.py $(CLOCK_SLEW_SDCS) \
+  $(call clock_slew_levels,$(ECO_TOP_NETLIST),$(ECO_SIGNOFF),$(ECO_TOP_SPEF)) --out $(ECO_OWN)/clock_slew
 
 .PHONY: clock-slew test-clock-slew
 clock-slew:
@@ -100,30 +124,56 @@ test-clock-slew:
 	$(call expect_failure,python3 scripts/clock_slew.py --sdc lbist_engine:func=tests/cases/clock_slew/no_limit.sdc \
 	  $(CLOCK_SLEW_LEVELS) --out $(OWN)/test-clock-slew,$(OWN)/test-clock-slew/no_limit.txt,clock-slew,tests/cases/clock_slew/expected_no_limit.txt)
 
-# all of them, each run even when another fails, with the time each took
+# $(call own_checks,NAME,PREFIX): all of them, each run even when another fails, with the time each took
+define own_checks
+@failed=""; \
+for check in FLAT_TIMING TOPMETAL2_SPACING FLOORPLAN_MEASURES CLOCK_SLEW PARTITION_BUDGETS; do \
+  start=$$SECONDS; \
+  case $$check in \
+    FLAT_TIMING) $($(2)FLAT_TIMING) || failed="$$failed flat-timing" ;; \
+    TOPMETAL2_SPACING) $($(2)TOPMETAL2_SPACING) || failed="$$failed topmetal2-spacing" ;; \
+    FLOORPLAN_MEASURES) $($(2)FLOORPLAN_MEASURES) || failed="$$failed floorplan-measures" ;; \
+    CLOCK_SLEW) $($(2)CLOCK_SLEW) || failed="$$failed clock-slew" ;; \
+    PARTITION_BUDGETS) $($(2)PARTITION_BUDGETS) || failed="$$failed partition-budgets" ;; \
+  esac; \
+  echo "$(1): $$check took $$((SECONDS - start)) s"; \
+done; \
+if [ -n "$$failed" ]; then echo "$(1): FAIL:$$failed"; exit 1; fi; \
+echo "$(1): PASS"
+endef
+
 .PHONY: own-checks test-own-checks
 own-checks:
-	@failed=""; \
-	for check in FLAT_TIMING TOPMETAL2_SPACING FLOORPLAN_MEASURES CLOCK_SLEW PARTITION_BUDGETS; do \
-	  start=$$SECONDS; \
-	  case $$check in \
-	    FLAT_TIMING) $(FLAT_TIMING) || failed="$$failed flat-timing" ;; \
-	    TOPMETAL2_SPACING) $(TOPMETAL2_SPACING) || failed="$$failed topmetal2-spacing" ;; \
-	    FLOORPLAN_MEASURES) $(FLOORPLAN_MEASURES) || failed="$$failed floorplan-measures" ;; \
-	    CLOCK_SLEW) $(CLOCK_SLEW) || failed="$$failed clock-slew" ;; \
-	    PARTITION_BUDGETS) $(PARTITION_BUDGETS) || failed="$$failed partition-budgets" ;; \
-	  esac; \
-	  echo "own-checks: $$check took $$((SECONDS - start)) s"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \
-	echo "own-checks: PASS"
+	$(call own_checks,own-checks,)
 
 test-own-checks: test-flat-timing test-topmetal2-spacing test-floorplan-measures test-clock-slew test-partition-budgets
 
+# release 1.1's top over release 1.0's engine; the alarm run takes the patched RTL and bench
+.PHONY: own-checks-eco flat-timing-eco topmetal2-spacing-eco floorplan-measures-eco clock-slew-eco partition-budgets-eco
+own-checks-eco: $(ECO_SRC)/applied.txt
+	$(call own_checks,own-checks-eco,ECO_)
+
+flat-timing-eco:
+	$(ECO_FLAT_TIMING)
+
+topmetal2-spacing-eco:
+	$(ECO_TOPMETAL2_SPACING)
+
+floorplan-measures-eco: $(ECO_SRC)/applied.txt
+	$(ECO_FLOORPLAN_MEASURES)
+
+clock-slew-eco:
+	$(ECO_CLOCK_SLEW)
+
+partition-budgets-eco:
+	$(ECO_PARTITION_BUDGETS)
+
 # the engine's port budgets against the flat timing of both levels, setup at the slow corner and hold at the fast one
-PARTITION_BUDGETS = python3 scripts/partition_budgets.py $(FLAT_LEVELS) \
+partition_budgets = python3 scripts/partition_budgets.py $(1) \
   --sdc func=constraints/lbist_top.func.sdc --sdc shift=constraints/lbist_top.shift.sdc \
-  --budgets signoff/lbist_engine.toml $(FLAT_VIEWS) --out $(OWN)/partition_budgets
+  --budgets signoff/lbist_engine.toml $(FLAT_VIEWS) --out $(2)/partition_budgets
+PARTITION_BUDGETS = $(call partition_budgets,$(FLAT_LEVELS),$(OWN))
+ECO_PARTITION_BUDGETS = $(call partition_budgets,$(ECO_FLAT_LEVELS),$(ECO_OWN))
 
 .PHONY: partition-budgets test-partition-budgets
 partition-budgets:

@@ -300,7 +300,8 @@ def measure_alarm(args, faults):
         command = ["verilator", "--timing", "--timescale", design["bench"].get("timescale", "1ns/1ps"), "-Wno-fatal",
                    "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY",
                    "--cc", "--main", "--exe", "--build", "-j", str(args.jobs), "--Mdir", str(build / "obj"),
-                   "--top-module", design["bench"]["top"], "-o", "bench", "-Irtl", "-Itb",
+                   "--top-module", design["bench"]["top"], "-o", "bench",
+                   *[f"-I{folder}" for folder in args.include or ["rtl", "tb"]],
                    *bench_sources(design, args.stub, args.model)]
         build.mkdir(parents=True, exist_ok=True)
         with open(build / "build.log", "w") as handle:
@@ -357,6 +358,7 @@ def main():
     parser.add_argument("--monitor-views", type=Path)
     parser.add_argument("--alarm-log", type=Path, help="a testbench log to read instead of running the alarm test")
     parser.add_argument("--design", default="design.json")
+    parser.add_argument("--include", action="append", help="include folder of the alarm run; default rtl and tb")
     parser.add_argument("--stub", action="append", default=[], help="an RTL file that a model replaces")
     parser.add_argument("--model", action="append", default=[], help="simulation model of a macro or a kit cell")
     parser.add_argument("--alarm-test", default="+test=alarm", help="picks the run among the design's plusargs")

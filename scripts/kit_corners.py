@@ -15,11 +15,12 @@ CORNERS = {
 
 
 def pick_spef(candidates, corner, netlist):
-    """For the first candidate pattern ({corner} for the corner, a glob for several runs) that matches a SPEF not older
-    than the level's netlist, the newest such SPEF; None where none does."""
+    """For the first candidate pattern ({corner} for the corner, a glob for several runs, globs joined by | pooled) that
+    matches a SPEF not older than the level's netlist, the newest such SPEF; None where none does."""
     written = Path(netlist).stat().st_mtime
     for pattern in candidates:
-        found = [path for path in glob.glob(pattern.format(corner=CORNERS[corner]["spef"]))
+        found = [path for alternative in pattern.split("|")
+                 for path in glob.glob(alternative.format(corner=CORNERS[corner]["spef"]))
                  if Path(path).is_file() and Path(path).stat().st_mtime >= written]
         if found:
             return Path(max(found, key=lambda path: Path(path).stat().st_mtime))

@@ -417,6 +417,33 @@ def report(name, result, plain_patterns):
     return faults, lengths
 
 
+def compare_chains(chains, reference, added):
+    """Faults of a top whose chains must be the reference's but for one added flop, whose name matches added."""
+    grown = [index for index, (chain, before) in enumerate(zip(chains, reference))
+             if chain and before and chain["route"] != before["route"]]
+    faults = []
+    if not grown:
+        return ["no chain differs from the reference, so the added flop is on none"]
+    if len(grown) > 1:
+        faults.append(f"chains {', '.join(map(str, grown))} differ from the reference, where one chain should")
+    for index in grown:
+        route, before = chains[index]["route"], reference[index]["route"]
+        length, reference_length = chains[index]["flops"], reference[index]["flops"]
+        print(f"lbist_top: chain {index} holds {length} flops against {reference_length} in the reference")
+        if length != reference_length + 1:
+            faults.append(f"chain {index} holds {length} flops against {reference_length} in the reference, not one more")
+            continue
+        position = next((place for place, step in enumerate(before) if route[place] != step), len(before))
+        if route[position + 1:] != before[position:]:
+            faults.append(f"chain {index} differs from the reference beyond one added flop, from place {position} on")
+            continue
+        after = route[position - 1] if position else "dft_scan_in"
+        print(f"lbist_top: chain {index} adds {route[position]} after {after}")
+        if not re.fullmatch(added, route[position]):
+            faults.append(f"chain {index} adds {route[position]}, which does not match {added}")
+    return faults
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--engine", required=True, help="routed netlist of lbist_engine")
@@ -425,16 +452,21 @@ def main():
     parser.add_argument("--lengths", required=True, help="chain lengths in hex for the testbench")
     parser.add_argument("--plain", action="append", default=[],
                         help="pattern of the only registers of the top allowed off the chains")
+    parser.add_argument("--reference-top", help="routed netlist of the top that an ECO changed")
+    parser.add_argument("--added", help="pattern of the one scan flop that the ECO adds to the reference's chains")
     arguments = parser.parse_args()
+    if bool(arguments.reference_top) != bool(arguments.added) or (arguments.added and not arguments.top):
+        parser.error("--reference-top and --added go together, with --top")
 
     directions = liberty_directions(arguments.liberty)
     try:
         engine = parse_netlist(arguments.engine).get(ENGINE)
         top = parse_netlist(arguments.top).get("lbist_top") if arguments.top else None
+        reference = parse_netlist(arguments.reference_top).get("lbist_top") if arguments.reference_top else None
     except Fault as fault:
         print(f"FAIL {fault}")
         return 1
-    if engine is None or (arguments.top and top is None):
+    if engine is None or (arguments.top and top is None) or (arguments.reference_top and reference is None):
         print("FAIL the netlists do not hold lbist_engine and lbist_top")
         return 1
 
@@ -461,6 +493,17 @@ def main():
         more, lengths = report("lbist_top", result, arguments.plain)
         faults += more
         name = "lbist_top"
+
+    # the chains of the top before the ECO, traced the same way
+    if reference:
+        before, reference_faults = trace_module(reference, directions, 16, engines, arguments.plain)
+        faults += [f"reference lbist_top: {fault}" for fault in reference_faults]
+        reference_lengths = [chain["flops"] if chain else 0 for chain in before["chains"]]
+        print(f"reference lbist_top: {before['scan']} scan flops of its own, chains of "
+              f"{', '.join(map(str, reference_lengths))} flops")
+        if all(before["chains"]) and all(result["chains"]):
+            faults += [f"lbist_top: {fault}" for fault in compare_chains(result["chains"], before["chains"],
+                                                                         arguments.added)]
 
     with open(arguments.lengths, "w") as table:
         for length in lengths:
