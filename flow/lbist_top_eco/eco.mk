@@ -21,13 +21,17 @@ $(ECO_SRC)/applied.txt: $(ECO)/stamps/sources
 	find $(ECO_SRC) -name '*.orig' -o -name '*.rej' | grep . && { echo "eco: patch left .orig or .rej files"; exit 1; } || true
 	mv $@.new $@
 
-ECO_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_JSON))
+ECO_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_JSON))
 
 .PHONY: eco-sources
 eco-sources: $(ECO_SRC)/applied.txt
 
+# the patched RTL files come from the copy; a patch of the benches alone leaves their content and the synthesis as
+# they were
+$(ECO_RTL): $(ECO_SRC)/applied.txt ;
+
 # the patched RTL's synthesis, with release 1.0's script and settings: the reference for equivalence
-$(ECO)/stamps/synth: $(ECO_SRC)/applied.txt $(TOP_SDC) $(TOP_SLOW_LIBS) tools/synth.tcl FORCE
+$(ECO)/stamps/synth: $(ECO_RTL) $(TOP_SDC) $(TOP_SLOW_LIBS) tools/synth.tcl FORCE
 	$(stamp)
 
 $(ECO)/1_synth.v: $(ECO)/stamps/synth
