@@ -10,10 +10,11 @@ interface reference and its design in the specification. What the chip must
 provide around the block is given here.
 
 Figures name the run that made them (``runs/table.csv``). The layout is that
-of ``build/lbist_top/10_eco.def``, the top's ECO database, with the engine of
-``build/lbist_engine/9_final.def``. Run clean-signoff-1 built both from a
-fresh checkout and signed off both levels, and the figures here come from
-its layouts and reports.
+of release 1.0, ``build/lbist_top/10_eco.def``, the top's ECO database, with
+the engine of ``build/lbist_engine/9_final.def``. Run clean-signoff-1 built
+both from a fresh checkout and signed off both levels, and the figures here
+come from its layouts and reports. Release 1.1 changes two registers and
+keeps the pins, outline and power grid of release 1.0 (Release 1.1 below).
 
 .. image:: ../runs/pictures/lbist_top_routed.png
    :width: 600
@@ -403,12 +404,73 @@ the ends of the straps and the ``VDDA`` line to its pin. No signal of the
 block runs on TopMetal2 (run clean-signoff-1, routing check), and the routing
 blockage keeps the block's own signals off the monitor.
 
+Release 1.1
+-----------
+
+Release 1.1 is a functional ECO on the routed top of release 1.0. The engine
+is the same in both releases, and the top keeps the pins, outline and power
+grid of release 1.0, so the pin table, supplies, keep-outs and abstract in
+these notes hold for both. The hand-off checks that the abstracts of the two
+releases are equal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - item
+     - release 1.0
+     - release 1.1
+   * - pins, outline and power grid
+     - as given in these notes
+     - unchanged
+   * - ``ID`` (0x00)
+     - reads 0x4C420001
+     - reads 0x4C420002
+   * - ``STATUS`` bit 12
+     - reads 0
+     - failing result in this run, set when the result logger writes a
+       result word whose fail field is not zero, cleared by ``START`` and 0
+       after reset
+   * - top database
+     - ``build/lbist_top/10_eco``
+     - ``build/lbist_top_eco/12_eco_final``
+   * - hand-off folder
+     - ``build/handoff/lbist_top``
+     - ``build/handoff/lbist_top_1.1``
+
+Software tells the two releases apart by ``ID``. The full rule for bit 12,
+including the cases in which it meets a ``STATUS`` read or ``STOP``, is in
+the interface reference, section Registers. The register behind the bit is a
+scan flop on one of the top's chains, so that chain is one flop longer in
+release 1.1 than the scan table above gives. The figures in these notes are
+those of release 1.0.
+
 Hand-off views
 --------------
 
-``make handoff`` writes each level's views into ``build/handoff/<level>/``
-(``lbist_engine`` and ``lbist_top``), each folder with a ``MANIFEST.txt``
-that lists its files, the databases they come from and the run.
+``make handoff`` writes three folders into ``build/handoff/``, each with a
+``MANIFEST.txt`` that lists its files, the databases they come from and the
+run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 34
+
+   * - folder
+     - content
+     - made from
+   * - ``lbist_engine``
+     - the engine's views, for both releases
+     - ``build/lbist_engine/9_final``
+   * - ``lbist_top``
+     - the top of release 1.0, and the monitor's views
+     - ``build/lbist_top/10_eco``
+   * - ``lbist_top_1.1``
+     - the top of release 1.1, and the monitor's views
+     - ``build/lbist_top_eco/12_eco_final``
+
+The files of a folder are named after the level, so the two tops' folders
+hold files of the same names. Each folder holds these views.
 
 .. list-table::
    :header-rows: 1
@@ -425,8 +487,8 @@ that lists its files, the databases they come from and the run.
        supply pins and on the lanes from the outline's edge to their ends,
        where the chip's feeds run
    * - Liberty
-     - timing model of the functional mode at the slow, typical and fast
-       corners
+     - timing models of the functional and scan-shift modes at the slow,
+       typical and fast corners
    * - netlist
      - the routed Verilog netlist
    * - SPEF
@@ -436,9 +498,42 @@ that lists its files, the databases they come from and the run.
      - each mode's constraints as signed off, and a resolved copy of each
        that reads without the sign-off helper
 
-The top's folder also holds the monitor's views, ``vt_monitor.lef``, its
-slow, typical and fast Liberty and its simulation model. This project wrote
-them from the datasheet figures, and they stand in for the analog team's
-views, which replace them when they are delivered. The figures that the
-datasheet does not give, and their assumed values, are listed in the
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 26 28
+
+   * - Liberty file
+     - mode
+     - constraints
+     - library name
+   * - ``<level>_<corner>.lib``
+     - ``func``
+     - ``<level>.func.sdc``
+     - ``<level>_<corner>``
+   * - ``<level>_shift_<corner>.lib``
+     - ``shift``
+     - ``<level>.shift.sdc``
+     - ``<level>_shift_<corner>``
+
+Each timing model is written in a session of its own for its corner, from
+the routed database, the parasitics of that corner and its mode's
+constraints without their ``set_driving_cell`` lines, so that no port driver
+is counted into its arcs. The chip adds its own drivers. The engine's
+functional models are those of its own flow, and its shift models are
+written in the same way from the same parasitics. The top's shift models are
+written with the engine's shift models, and its functional models with the
+engine's functional ones.
+
+The chip's scan-shift timing must use the shift models. Each holds a setup
+and a hold arc from every ``dft_scan_in`` pin and clock-to-output arcs to
+every ``dft_scan_out`` pin, and the hand-off fails where a shift model lacks
+one of them at a scan pin that the functional model of its corner names. The
+functional models carry arcs at the scan ports too, but they are timed with
+``dft_scan_en`` held at 0.
+
+The folders of both tops also hold the monitor's views, ``vt_monitor.lef``,
+its slow, typical and fast Liberty and its simulation model. This project
+wrote them from the datasheet figures, and they stand in for the analog
+team's views, which replace them when they are delivered. The figures that
+the datasheet does not give, and their assumed values, are listed in the
 monitor's notes.

@@ -1,6 +1,8 @@
-# hand-off views of both levels from their final databases, each level in a folder of its own with a manifest
+# hand-off views of both levels from their final databases, each level in a folder of its own with a manifest, and the
+# top of release 1.1 in a third folder
 HANDOFF_ENGINE ?= $(ENGINE)
 HANDOFF_TOP ?= $(TOP)
+HANDOFF_ECO ?= $(BUILD)/lbist_top_eco
 HANDOFF_OUT ?= $(BUILD)/handoff
 HANDOFF_RUN ?= handoff-$(shell git describe --always --dirty)
 HANDOFF_FLOW := flow/handoff
@@ -9,6 +11,7 @@ HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 HANDOFF_ENGINE_OUT := $(HANDOFF_OUT)/lbist_engine
 HANDOFF_TOP_OUT := $(HANDOFF_OUT)/lbist_top
+HANDOFF_ECO_OUT := $(HANDOFF_OUT)/lbist_top_1.1
 
 # Wires are extracted with the rules that the flow and sign-off use, and each corner's SPEF has its capacitance scaled
 # as sign-off scales it, resistance left nominal. The kit's own rule files for the minimum, nominal and maximum corners
@@ -16,13 +19,18 @@ HANDOFF_TOP_OUT := $(HANDOFF_OUT)/lbist_top
 HANDOFF_RULES := $(KIT_DIR)/rcx_patterns.rules
 HANDOFF_CAPACITANCE := $(CAPACITANCE_SCALE)
 
+# each folder's design and final database
+HANDOFF_DESIGN_lbist_engine := lbist_engine
+HANDOFF_DESIGN_lbist_top := lbist_top
+HANDOFF_DESIGN_lbist_top_1.1 := lbist_top
 HANDOFF_DATABASE_lbist_engine := $(HANDOFF_ENGINE)/9_final.odb
 HANDOFF_DATABASE_lbist_top := $(HANDOFF_TOP)/10_eco.odb
+HANDOFF_DATABASE_lbist_top_1.1 := $(HANDOFF_ECO)/12_eco_final.odb
 
-# $(call handoff_spefs,LEVEL): the level's SPEF at each corner, and the command that writes them from its extraction
-handoff_spefs = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$(1)/$(1)_$(corner).spef)
+# $(call handoff_spefs,FOLDER): the folder's SPEF at each corner, and the command that writes them from its extraction
+handoff_spefs = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$(1)/$(HANDOFF_DESIGN_$(1))_$(corner).spef)
 handoff_scale = python3 scripts/spef_scale.py $(HANDOFF_WORK)/$(1).spef \
-  $(foreach pair,$(HANDOFF_CAPACITANCE),--corner $(lastword $(subst :, ,$(pair))):$(HANDOFF_OUT)/$(1)/$(1)_$(firstword $(subst :, ,$(pair))).spef)
+  $(foreach pair,$(HANDOFF_CAPACITANCE),--corner $(lastword $(subst :, ,$(pair))):$(HANDOFF_OUT)/$(1)/$(HANDOFF_DESIGN_$(1))_$(firstword $(subst :, ,$(pair))).spef)
 HANDOFF_LOGS := $(HANDOFF_WORK)/logs
 
 # extraction, once a level, and the SPEF of each corner
@@ -30,12 +38,8 @@ $(HANDOFF_WORK)/stamps/extract_lbist_engine: $(HANDOFF_DATABASE_lbist_engine) $(
     $(HANDOFF_FLOW)/extract.tcl FORCE
 	$(stamp)
 
-$(HANDOFF_WORK)/stamps/extract_lbist_top: $(HANDOFF_DATABASE_lbist_top) $(HANDOFF_RULES) $(FLOW_COMMON) \
-    $(HANDOFF_FLOW)/extract.tcl FORCE
-	$(stamp)
-
 # the extracted SPEFs are kept, or the scaling stamps would have them made again at every call
-.SECONDARY: $(HANDOFF_WORK)/lbist_engine.spef $(HANDOFF_WORK)/lbist_top.spef
+.SECONDARY: $(foreach folder,lbist_engine lbist_top lbist_top_1.1,$(HANDOFF_WORK)/$(folder).spef)
 $(HANDOFF_WORK)/%.spef: $(HANDOFF_WORK)/stamps/extract_%
 	mkdir -p $(HANDOFF_LOGS)
 	HANDOFF_DATABASE=$(HANDOFF_DATABASE_$*) HANDOFF_RULES=$(HANDOFF_RULES) HANDOFF_SPEF=$@ \
@@ -49,13 +53,23 @@ $(call handoff_spefs,lbist_engine) &: $(HANDOFF_WORK)/stamps/spef_lbist_engine
 	mkdir -p $(HANDOFF_ENGINE_OUT)
 	$(call handoff_scale,lbist_engine)
 
-$(call handoff_spefs,lbist_top) &: $(HANDOFF_WORK)/stamps/spef_lbist_top
-	mkdir -p $(HANDOFF_TOP_OUT)
-	$(call handoff_scale,lbist_top)
+# $(call handoff_timing_view,FOLDER,MODE,LIBRARY,SPEF,MACROS): the timing model of the corner $* in a session of its own,
+# from the mode's constraints, with the macros' Liberty of that corner
+define handoff_timing_view
+mkdir -p $(HANDOFF_LOGS)
+VIEW_CORNER=$* VIEW_DATABASE=$(HANDOFF_DATABASE_$(1)) VIEW_SPEF=$(4) VIEW_MACRO_LIBERTY="$(5)" \
+  VIEW_SDC=$(HANDOFF_WORK)/$(1)_$(2)_$*.sdc VIEW_LIBRARY=$(3) VIEW_LIBERTY=$@ \
+  $(call layout,$(HANDOFF_FLOW)/timing_view.tcl,$(HANDOFF_WORK),,constraints/$(HANDOFF_DESIGN_$(1)).$(2).sdc) \
+  2>&1 | tee $(HANDOFF_LOGS)/timing_view_$(1)_$(2)_$*.log
+endef
 
-# engine: the views of its own flow, its netlist and its constraints beside the SPEFs
+# $(call handoff_scan_arcs,FUNCTIONAL,LOG): the shift model $@ must time every scan port that the functional one names
+handoff_scan_arcs = python3 scripts/handoff_scan_arcs.py $@ --functional $(1) 2>&1 | tee $(HANDOFF_LOGS)/scan_arcs_$(2).log
+
+# engine: the views of its own flow, its netlist and its constraints beside the SPEFs, and a shift-mode model at each
+# corner written here in the same way as the flow writes the functional one
 HANDOFF_ENGINE_FILES := $(addprefix $(HANDOFF_ENGINE_OUT)/,lbist_engine.gds lbist_engine.lef lbist_engine.v \
-  $(foreach corner,$(HANDOFF_CORNERS),lbist_engine_$(corner).lib lbist_engine_$(corner).spef) \
+  $(foreach corner,$(HANDOFF_CORNERS),lbist_engine_$(corner).lib lbist_engine_shift_$(corner).lib lbist_engine_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),lbist_engine.$(mode).sdc lbist_engine.$(mode).resolved.sdc))
 HANDOFF_KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 
@@ -71,6 +85,18 @@ $(HANDOFF_ENGINE_OUT)/lbist_engine.lef: $(HANDOFF_ENGINE)/lbist_engine.lef
 $(HANDOFF_ENGINE_OUT)/lbist_engine_%.lib: $(HANDOFF_ENGINE)/lbist_engine_%.lib
 	mkdir -p $(@D) && cp $< $@
 
+# The shift models read the flow's corner SPEFs, from which its functional models were written, so that the two modes
+# rest on the same wires.
+$(HANDOFF_WORK)/stamps/timing_lbist_engine_shift: $(HANDOFF_DATABASE_lbist_engine) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ENGINE)/9_final_$(corner).spef) constraints/lbist_engine.shift.sdc \
+    $(FLOW_COMMON) $(HANDOFF_FLOW)/timing_view.tcl FORCE
+	$(stamp)
+
+$(HANDOFF_ENGINE_OUT)/lbist_engine_shift_%.lib: $(HANDOFF_WORK)/stamps/timing_lbist_engine_shift \
+    $(HANDOFF_ENGINE_OUT)/lbist_engine_%.lib scripts/handoff_scan_arcs.py
+	$(call handoff_timing_view,lbist_engine,shift,lbist_engine_shift_$*,$(HANDOFF_ENGINE)/9_final_$*.spef,)
+	$(call handoff_scan_arcs,$(HANDOFF_ENGINE_OUT)/lbist_engine_$*.lib,lbist_engine_$*)
+
 # the netlist is written by the session that writes the database
 $(HANDOFF_ENGINE_OUT)/lbist_engine.v: $(HANDOFF_DATABASE_lbist_engine)
 	mkdir -p $(@D) && cp $(<:.odb=.v) $@
@@ -83,23 +109,24 @@ $(HANDOFF_ENGINE_OUT)/%.sdc: constraints/%.sdc
 # pin, so that the chip team can read them without the helper. The copy must read in sta on the netlist without warnings.
 HANDOFF_READBACK = sta -no_splash -exit $(HANDOFF_FLOW)/sdc_readback.tcl
 HANDOFF_READBACK_LIBERTY_lbist_engine := $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-HANDOFF_READBACK_LIBERTY_lbist_top := $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) \
-  $(HANDOFF_ENGINE_OUT)/lbist_engine_slow.lib $(HANDOFF_TOP_OUT)/vt_monitor_slow.lib
+HANDOFF_READBACK_LIBERTY_TOP := $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) $(HANDOFF_ENGINE_OUT)/lbist_engine_slow.lib
+HANDOFF_READBACK_LIBERTY_lbist_top := $(HANDOFF_READBACK_LIBERTY_TOP) $(HANDOFF_TOP_OUT)/vt_monitor_slow.lib
+HANDOFF_READBACK_LIBERTY_lbist_top_1.1 := $(HANDOFF_READBACK_LIBERTY_TOP) $(HANDOFF_ECO_OUT)/vt_monitor_slow.lib
 
-# $(call handoff_resolve,LEVEL,MODE,SDC): the resolved constraints, then their reading on the level's netlist
+# $(call handoff_resolve,FOLDER,MODE,SDC): the resolved constraints, then their reading on the folder's netlist
 define handoff_resolve
 mkdir -p $(HANDOFF_LOGS)
-ENGINE_VIEWS=$(HANDOFF_ENGINE) HANDOFF_LEVEL=$(1) HANDOFF_DATABASE=$(HANDOFF_DATABASE_$(1)) \
+ENGINE_VIEWS=$(HANDOFF_ENGINE) HANDOFF_LEVEL=$(HANDOFF_DESIGN_$(1)) HANDOFF_DATABASE=$(HANDOFF_DATABASE_$(1)) \
   HANDOFF_LEVEL_OUT=$(HANDOFF_OUT)/$(1) RESOLVED_SDC=$(3) \
-  $(call layout,$(HANDOFF_FLOW)/resolved_sdc.tcl,$(HANDOFF_WORK),,constraints/$(1).$(2).sdc) \
+  $(call layout,$(HANDOFF_FLOW)/resolved_sdc.tcl,$(HANDOFF_WORK),,constraints/$(HANDOFF_DESIGN_$(1)).$(2).sdc) \
   2>&1 | tee $(HANDOFF_LOGS)/resolved_sdc_$(1)_$(2).log
-READBACK_LIBERTY="$(HANDOFF_READBACK_LIBERTY_$(1))" READBACK_NETLIST=$(HANDOFF_OUT)/$(1)/$(1).v READBACK_TOP=$(1) \
-  READBACK_SDC=$(3) $(HANDOFF_READBACK) 2>&1 | tee $(HANDOFF_LOGS)/sdc_readback_$(1)_$(2).log
+READBACK_LIBERTY="$(HANDOFF_READBACK_LIBERTY_$(1))" READBACK_NETLIST=$(HANDOFF_OUT)/$(1)/$(HANDOFF_DESIGN_$(1)).v \
+  READBACK_TOP=$(HANDOFF_DESIGN_$(1)) READBACK_SDC=$(3) $(HANDOFF_READBACK) 2>&1 | tee $(HANDOFF_LOGS)/sdc_readback_$(1)_$(2).log
 endef
 
 # the stamps are kept, or make would remove them as intermediate files and remake every copy at the next call
-.SECONDARY: $(foreach level,lbist_engine lbist_top,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/stamps/resolved_$(level)_$(mode)))
+.SECONDARY: $(foreach folder,lbist_engine lbist_top lbist_top_1.1,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/stamps/resolved_$(folder)_$(mode)))
 
 $(HANDOFF_WORK)/stamps/resolved_lbist_engine_%: $(HANDOFF_DATABASE_lbist_engine) $(call handoff_spefs,lbist_engine) \
     constraints/lbist_engine.%.sdc $(FLOW_COMMON) $(HANDOFF_FLOW)/resolved_sdc.tcl $(HANDOFF_FLOW)/sdc_readback.tcl FORCE
@@ -116,90 +143,134 @@ HANDOFF_RESOLVED = *.resolved.sdc=constraints of each mode as written from the f
   and propagated clocks, which read without the helper; the port delays count from the clock's arrival at one register \
   (-reference_pin) that the helper chose on the three corners together, where sign-off lets it choose at each corner, \
   so a port's delay can differ from sign-off's by the skew between the two registers
+handoff_functional = $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib)=timing model of the functional mode at \
+  the corner, from the routed database and the parasitics of that corner, without the port drivers of the \
+  constraints; the library inside has the file's name
+handoff_shift = $(1)_shift_*.lib=timing model of the scan-shift mode at the corner, written as the functional one from \
+  the shift constraints, with arcs from every dft_scan_in and to every dft_scan_out; the library inside has the file's name
 
 $(HANDOFF_ENGINE_OUT)/MANIFEST.txt: $(HANDOFF_ENGINE_FILES) scripts/handoff_manifest.py FORCE
 	python3 scripts/handoff_manifest.py $(HANDOFF_ENGINE_FILES) --level lbist_engine --run $(HANDOFF_RUN) \
 	  --source $(HANDOFF_DATABASE_lbist_engine) --source $(HANDOFF_ENGINE)/lbist_engine.gds \
 	  --note "parasitics: extracted with $(HANDOFF_RULES), capacitance scaled by $(HANDOFF_CAPACITANCE), resistance nominal" \
-	  --describe "lbist_engine_*.lib=timing model of the functional mode at the corner, from the routed database and the parasitics of that corner, without the port drivers of the constraints" \
+	  --note "the engine is the same in releases 1.0 and 1.1" \
+	  --describe "$(call handoff_functional,lbist_engine)" --describe "$(call handoff_shift,lbist_engine)" \
 	  --describe "$(call handoff_signed_off,lbist_engine)" --describe "$(HANDOFF_RESOLVED)"
 
-# top: its GDS with the engines merged, its abstract, its timing model at each corner, netlist, constraints, and the
+# top: its GDS with the engines merged, its abstract, its timing models at each corner, netlist, constraints, and the
 # monitor's views, which this project wrote from the datasheet
 HANDOFF_MONITOR := vt_monitor.lef $(foreach corner,$(HANDOFF_CORNERS),vt_monitor_$(corner).lib) vt_monitor_model.sv
-HANDOFF_TOP_FILES := $(addprefix $(HANDOFF_TOP_OUT)/,lbist_top.gds lbist_top.lef lbist_top.v \
-  $(foreach corner,$(HANDOFF_CORNERS),lbist_top_$(corner).lib lbist_top_$(corner).spef) \
+HANDOFF_SRAM_CORNER_slow := slow_1p08V_125C
+HANDOFF_SRAM_CORNER_typ := typ_1p20V_25C
+HANDOFF_SRAM_CORNER_fast := fast_1p32V_m55C
+
+# $(call handoff_top_macros,CORNER,ENGINE_LIBERTY): the Liberty of the top's macros at one corner
+handoff_top_macros = $(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/lib/$(sram)_$(HANDOFF_SRAM_CORNER_$(1)).lib) $(2) \
+  views/vt_monitor_$(1).lib
+HANDOFF_TOP_LIBERTY := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(KIT_DIR)/lib/sg13g2_stdcell_$(corner).lib) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_top_macros,$(corner),))
+HANDOFF_ENGINE_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ENGINE)/lbist_engine_$(corner).lib)
+HANDOFF_ENGINE_SHIFT_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ENGINE_OUT)/lbist_engine_shift_$(corner).lib)
+
+HANDOFF_NOTES_lbist_top := --note "release 1.0"
+HANDOFF_NOTES_lbist_top_1.1 := --note "release 1.1, the functional ECO of release 1.0's routed top; its abstract is \
+  checked equal to release 1.0's, so pins, outline and supply pins are unchanged"
+
+# Release 1.1 keeps release 1.0's pins, outline and supply pins, so its abstract must equal release 1.0's.
+handoff_same_abstract = if cmp -s $(1) $(2); then echo "handoff: PASS the abstract $(2) equals $(1)"; \
+  else diff $(1) $(2) | head -20 || true; echo "handoff: FAIL the abstract $(2) differs from $(1)"; exit 1; fi
+HANDOFF_ABSTRACT_CHECK_lbist_top_1.1 = $(call handoff_same_abstract,$(HANDOFF_TOP_OUT)/lbist_top.lef,$@)
+$(HANDOFF_ECO_OUT)/lbist_top.lef: $(HANDOFF_TOP_OUT)/lbist_top.lef
+
+# $(call handoff_top,FOLDER,STAGE): the top's views from the files STAGE.odb, STAGE.v and STAGE.gds of one release
+define handoff_top
+HANDOFF_FILES_$(1) := $(addprefix $(HANDOFF_OUT)/$(1)/,lbist_top.gds lbist_top.lef lbist_top.v \
+  $(foreach corner,$(HANDOFF_CORNERS),lbist_top_$(corner).lib lbist_top_shift_$(corner).lib lbist_top_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),lbist_top.$(mode).sdc lbist_top.$(mode).resolved.sdc) $(HANDOFF_MONITOR))
 
-$(HANDOFF_TOP_OUT)/lbist_top.gds: $(HANDOFF_TOP)/10_eco.gds $(HANDOFF_ENGINE)/lbist_engine.gds scripts/handoff_gds.py
-	mkdir -p $(@D) $(HANDOFF_LOGS)
-	python3 scripts/handoff_gds.py $< --top lbist_top --cells $(HANDOFF_KIT_CELLS) \
+$(HANDOFF_WORK)/stamps/extract_$(1): $(2).odb $(HANDOFF_RULES) $(FLOW_COMMON) $(HANDOFF_FLOW)/extract.tcl FORCE
+	$$(stamp)
+
+$(call handoff_spefs,$(1)) &: $(HANDOFF_WORK)/stamps/spef_$(1)
+	mkdir -p $(HANDOFF_OUT)/$(1)
+	$(call handoff_scale,$(1))
+
+$(HANDOFF_OUT)/$(1)/lbist_top.gds: $(2).gds $(HANDOFF_ENGINE)/lbist_engine.gds scripts/handoff_gds.py
+	mkdir -p $$(@D) $(HANDOFF_LOGS)
+	python3 scripts/handoff_gds.py $$< --top lbist_top --cells $(HANDOFF_KIT_CELLS) \
 	  $(foreach sram,$(TOP_SRAMS),--macro $(SRAM_DIR)/gds/$(sram).gds --reference $(sram)) \
 	  --block $(HANDOFF_ENGINE)/lbist_engine.gds --box vt_monitor \
-	  --report $(HANDOFF_WORK)/lbist_top_cells.txt 2>&1 | tee $(HANDOFF_LOGS)/gds_lbist_top.log
-	cp $< $@
+	  --report $(HANDOFF_WORK)/$(1)_cells.txt 2>&1 | tee $(HANDOFF_LOGS)/gds_$(1).log
+	cp $$< $$@
 
-$(HANDOFF_WORK)/stamps/abstract_lbist_top: $(HANDOFF_DATABASE_lbist_top) $(FLOW_COMMON) $(HANDOFF_FLOW)/abstract.tcl \
-    scripts/lef_feed_lanes.py FORCE
-	$(stamp)
+$(HANDOFF_WORK)/stamps/abstract_$(1): $(2).odb $(FLOW_COMMON) $(HANDOFF_FLOW)/abstract.tcl scripts/lef_feed_lanes.py FORCE
+	$$(stamp)
 
 # TopMetal2 is left free at the supply pins and on the lanes from the outline to their ends, where the chip's feeds run
-$(HANDOFF_TOP_OUT)/lbist_top.lef: $(HANDOFF_WORK)/stamps/abstract_lbist_top
-	mkdir -p $(@D) $(HANDOFF_LOGS)
-	VIEW_DATABASE=$(HANDOFF_DATABASE_lbist_top) VIEW_LEF=$(HANDOFF_WORK)/lbist_top_blocked.lef \
-	  $(call layout,$(HANDOFF_FLOW)/abstract.tcl,$(HANDOFF_WORK),,) 2>&1 | tee $(HANDOFF_LOGS)/abstract_lbist_top.log
-	python3 scripts/lef_feed_lanes.py $(HANDOFF_WORK)/lbist_top_blocked.lef -o $@ | tee -a $(HANDOFF_LOGS)/abstract_lbist_top.log
+$(HANDOFF_OUT)/$(1)/lbist_top.lef: $(HANDOFF_WORK)/stamps/abstract_$(1)
+	mkdir -p $$(@D) $(HANDOFF_LOGS)
+	VIEW_DATABASE=$(2).odb VIEW_LEF=$(HANDOFF_WORK)/$(1)_blocked.lef \
+	  $(call layout,$(HANDOFF_FLOW)/abstract.tcl,$(HANDOFF_WORK),,) 2>&1 | tee $(HANDOFF_LOGS)/abstract_$(1).log
+	python3 scripts/lef_feed_lanes.py $(HANDOFF_WORK)/$(1)_blocked.lef -o $$@ | tee -a $(HANDOFF_LOGS)/abstract_$(1).log
+	$$(HANDOFF_ABSTRACT_CHECK_$(1))
 
-# each corner's model in a session of its own, with the SRAMs', engine's and monitor's Liberty of that corner
-HANDOFF_TOP_LIBERTY := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(KIT_DIR)/lib/sg13g2_stdcell_$(corner).lib) \
-  $(foreach sram,$(TOP_SRAMS),$(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,$(SRAM_DIR)/lib/$(sram)_$(corner).lib)) \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ENGINE)/lbist_engine_$(corner).lib views/vt_monitor_$(corner).lib)
+$(HANDOFF_WORK)/stamps/timing_$(1)_func: $(2).odb $(call handoff_spefs,$(1)) $(TOP_SDC) $(HANDOFF_TOP_LIBERTY) \
+    $(HANDOFF_ENGINE_LIBERTY) $(FLOW_COMMON) $(HANDOFF_FLOW)/timing_view.tcl FORCE
+	$$(stamp)
 
-$(HANDOFF_WORK)/stamps/timing_lbist_top: $(HANDOFF_DATABASE_lbist_top) $(call handoff_spefs,lbist_top) $(TOP_SDC) \
-    $(HANDOFF_TOP_LIBERTY) $(FLOW_COMMON) $(TOP_FLOW)/setup.tcl $(HANDOFF_FLOW)/timing_view.tcl FORCE
-	$(stamp)
+$(HANDOFF_WORK)/stamps/timing_$(1)_shift: $(2).odb $(call handoff_spefs,$(1)) constraints/lbist_top.shift.sdc \
+    $(HANDOFF_TOP_LIBERTY) $(HANDOFF_ENGINE_SHIFT_LIBERTY) $(FLOW_COMMON) $(HANDOFF_FLOW)/timing_view.tcl FORCE
+	$$(stamp)
 
-$(HANDOFF_TOP_OUT)/lbist_top_%.lib: $(HANDOFF_WORK)/stamps/timing_lbist_top
-	mkdir -p $(HANDOFF_LOGS)
-	ENGINE_VIEWS=$(HANDOFF_ENGINE) VIEW_CORNER=$* VIEW_DATABASE=$(HANDOFF_DATABASE_lbist_top) \
-	  VIEW_SPEF=$(HANDOFF_TOP_OUT)/lbist_top_$*.spef VIEW_LIBERTY=$@ \
-	  $(call layout,$(HANDOFF_FLOW)/timing_view.tcl,$(HANDOFF_WORK),,$(TOP_SDC)) 2>&1 | tee $(HANDOFF_LOGS)/timing_view_lbist_top_$*.log
+$(HANDOFF_OUT)/$(1)/lbist_top_%.lib: $(HANDOFF_WORK)/stamps/timing_$(1)_func
+	$$(call handoff_timing_view,$(1),func,lbist_top_$$*,$(HANDOFF_OUT)/$(1)/lbist_top_$$*.spef,$$(call handoff_top_macros,$$*,$(HANDOFF_ENGINE)/lbist_engine_$$*.lib))
 
-$(HANDOFF_TOP_OUT)/lbist_top.v: $(HANDOFF_DATABASE_lbist_top)
-	mkdir -p $(@D) && cp $(<:.odb=.v) $@
+$(HANDOFF_OUT)/$(1)/lbist_top_shift_%.lib: $(HANDOFF_WORK)/stamps/timing_$(1)_shift $(HANDOFF_OUT)/$(1)/lbist_top_%.lib \
+    scripts/handoff_scan_arcs.py
+	$$(call handoff_timing_view,$(1),shift,lbist_top_shift_$$*,$(HANDOFF_OUT)/$(1)/lbist_top_$$*.spef,$$(call handoff_top_macros,$$*,$(HANDOFF_ENGINE_OUT)/lbist_engine_shift_$$*.lib))
+	$$(call handoff_scan_arcs,$(HANDOFF_OUT)/$(1)/lbist_top_$$*.lib,$(1)_$$*)
 
-$(HANDOFF_TOP_OUT)/%.sdc: constraints/%.sdc
-	mkdir -p $(@D) && cp $< $@
+$(HANDOFF_OUT)/$(1)/lbist_top.v: $(2).odb
+	mkdir -p $$(@D) && cp $(2).v $$@
 
-$(HANDOFF_WORK)/stamps/resolved_lbist_top_%: $(HANDOFF_DATABASE_lbist_top) $(call handoff_spefs,lbist_top) \
-    constraints/lbist_top.%.sdc $(HANDOFF_TOP_LIBERTY) $(FLOW_COMMON) $(TOP_FLOW)/setup.tcl $(HANDOFF_FLOW)/resolved_sdc.tcl \
+$(HANDOFF_OUT)/$(1)/%.sdc: constraints/%.sdc
+	mkdir -p $$(@D) && cp $$< $$@
+
+$(HANDOFF_WORK)/stamps/resolved_$(1)_%: $(2).odb $(call handoff_spefs,$(1)) constraints/lbist_top.%.sdc \
+    $(HANDOFF_TOP_LIBERTY) $(HANDOFF_ENGINE_LIBERTY) $(FLOW_COMMON) $(TOP_FLOW)/setup.tcl $(HANDOFF_FLOW)/resolved_sdc.tcl \
     $(HANDOFF_FLOW)/sdc_readback.tcl FORCE
-	$(stamp)
+	$$(stamp)
 
-$(HANDOFF_TOP_OUT)/lbist_top.%.resolved.sdc: $(HANDOFF_WORK)/stamps/resolved_lbist_top_% $(HANDOFF_TOP_OUT)/lbist_top.v \
-    $(HANDOFF_READBACK_LIBERTY_lbist_top)
-	$(call handoff_resolve,lbist_top,$*,$@)
+$(HANDOFF_OUT)/$(1)/lbist_top.%.resolved.sdc: $(HANDOFF_WORK)/stamps/resolved_$(1)_% $(HANDOFF_OUT)/$(1)/lbist_top.v \
+    $(HANDOFF_READBACK_LIBERTY_$(1))
+	$$(call handoff_resolve,$(1),$$*,$$@)
 
-$(HANDOFF_TOP_OUT)/vt_monitor%: views/vt_monitor%
-	mkdir -p $(@D) && cp $< $@
+$(HANDOFF_OUT)/$(1)/vt_monitor%: views/vt_monitor%
+	mkdir -p $$(@D) && cp $$< $$@
 
-$(HANDOFF_TOP_OUT)/vt_monitor_model.sv: tb/vt_monitor_model.sv
-	mkdir -p $(@D) && cp $< $@
+$(HANDOFF_OUT)/$(1)/vt_monitor_model.sv: tb/vt_monitor_model.sv
+	mkdir -p $$(@D) && cp $$< $$@
 
-$(HANDOFF_TOP_OUT)/MANIFEST.txt: $(HANDOFF_TOP_FILES) scripts/handoff_manifest.py FORCE
-	python3 scripts/handoff_manifest.py $(HANDOFF_TOP_FILES) --level lbist_top --run $(HANDOFF_RUN) \
-	  --source $(HANDOFF_DATABASE_lbist_top) --source $(HANDOFF_TOP)/10_eco.gds \
+$(HANDOFF_OUT)/$(1)/MANIFEST.txt: $$(HANDOFF_FILES_$(1)) scripts/handoff_manifest.py FORCE
+	python3 scripts/handoff_manifest.py $$(HANDOFF_FILES_$(1)) --level lbist_top --run $(HANDOFF_RUN) \
+	  --source $(2).odb --source $(2).gds $(HANDOFF_NOTES_$(1)) \
 	  --note "parasitics: extracted with $(HANDOFF_RULES), capacitance scaled by $(HANDOFF_CAPACITANCE), resistance nominal" \
 	  --note "the engine instances are lbist_engine, whose own views stand in the lbist_engine folder beside this one" \
 	  --note "the SRAMs are the kit's $(TOP_SRAMS), whose views come with the kit" \
 	  --describe "lbist_top.lef=abstract with every layer blocked over the outline, but TopMetal2 at the supply pins and on the lanes from the outline's edge to their ends, where the chip's feeds run" \
 	  --describe "lbist_top.gds=holds the layout of the engines and of the kit's cells and SRAMs; vt_monitor holds only the pins of its abstract" \
-	  --describe "lbist_top_*.lib=timing model of the functional mode at the corner, from the routed database and the SPEF of that corner, without the port drivers of the constraints" \
+	  --describe "$(call handoff_functional,lbist_top)" \
+	  --describe "$(call handoff_shift,lbist_top)" \
+	  --describe "lbist_top_shift_*.lib=written with the engines' shift models of the same corner" \
 	  --describe "$(call handoff_signed_off,lbist_top)" --describe "$(HANDOFF_RESOLVED)" \
 	  --describe "vt_monitor*=written by this project from the monitor's datasheet figures; the analog team's own views replace them"
+endef
+
+$(eval $(call handoff_top,lbist_top,$(HANDOFF_TOP)/10_eco))
+$(eval $(call handoff_top,lbist_top_1.1,$(HANDOFF_ECO)/12_eco_final))
 
 .PHONY: handoff
-handoff: $(HANDOFF_ENGINE_OUT)/MANIFEST.txt $(HANDOFF_TOP_OUT)/MANIFEST.txt
+handoff: $(HANDOFF_ENGINE_OUT)/MANIFEST.txt $(HANDOFF_TOP_OUT)/MANIFEST.txt $(HANDOFF_ECO_OUT)/MANIFEST.txt
 
 CLEAN += $(HANDOFF_OUT)
 
@@ -224,5 +295,8 @@ test-handoff:
 	  --corner 1.12:$(HANDOFF_TEST)/femtofarad_slow.spef,$(HANDOFF_TEST)/femtofarad.txt,spef-scale,$(HANDOFF_EXPECTED)/expected_femtofarad.txt)
 	$(call expect_failure,READBACK_LIBERTY=$(HANDOFF_READBACK_LIBERTY_lbist_engine) READBACK_NETLIST=$(HANDOFF_CASE)/readback.v \
 	  READBACK_TOP=readback READBACK_SDC=$(HANDOFF_CASE)/readback.sdc $(HANDOFF_READBACK),$(HANDOFF_TEST)/readback.txt,sdc-readback,$(HANDOFF_EXPECTED)/expected_readback.txt)
+	$(call expect_failure,python3 scripts/handoff_scan_arcs.py $(HANDOFF_CASE)/no_scan_arcs.lib \
+	  --functional $(HANDOFF_CASE)/functional.lib,$(HANDOFF_TEST)/no_scan_arcs.txt,handoff-scan-arcs,$(HANDOFF_EXPECTED)/expected_no_scan_arcs.txt)
+	$(call expect_failure,$(call handoff_same_abstract,$(HANDOFF_CASE)/release_1_0.lef,$(HANDOFF_CASE)/release_1_1.lef),$(HANDOFF_TEST)/moved_pin.txt,handoff-same-abstract,$(HANDOFF_EXPECTED)/expected_moved_pin.txt)
 
 CI_FLOW += test-handoff

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Writes the bad inputs of the hand-off checks into one folder: two top GDS files beside a tiny kit and engine, a
-level folder with a stray file and one that lacks a described file, a SPEF in femtofarads, and a netlist whose
-constraints name a port it lacks."""
+level folder with a stray file and one that lacks a described file, a SPEF in femtofarads, a netlist whose
+constraints name a port it lacks, a shift-mode model that lacks scan arcs, and two abstracts with a pin moved."""
 
 import sys
 from pathlib import Path
@@ -33,6 +33,25 @@ def draw_engine(layout):
     engine.shapes(layout.layer(*METAL4)).insert(db.DBox(0, 0, 20, 10))
     engine.insert(db.DCellInstArray(inverter.cell_index(), db.DTrans(2, 2)))
     return engine
+
+
+
+def timing(pin, kind):
+    return f"""      timing() {{
+        related_pin : "{pin}";
+        timing_type : {kind};
+      }}
+"""
+
+
+def model(name, pins):
+    text = f"library ({name}) {{\n  time_unit : \"1ns\";\n  cell (lbist_engine) {{\n"
+    text += '    pin("clk") {\n      direction : input;\n      clock : true;\n    }\n'
+    for pin, direction, arcs in pins:
+        text += f'    pin("{pin}") {{\n      direction : {direction};\n'
+        text += "".join(timing("clk", kind) for kind in arcs)
+        text += "    }\n"
+    return text + "  }\n}\n"
 
 
 # kit cells and the engine as hardened
@@ -111,3 +130,31 @@ set_propagated_clock [get_clocks clk]
 set_input_delay 3.5 -clock clk [get_ports {rst_n start}]
 set_output_delay 3.5 -clock clk [get_ports done]
 """)
+
+# functional model and a shift model under the same library name that lost arcs and a pin
+CHECKS = ["setup_rising", "hold_rising"]
+EDGES = ["rising_edge", "rising_edge"]
+(case / "functional.lib").write_text(model("lbist_engine_slow", [
+    ("dft_scan_in[0]", "input", CHECKS), ("dft_scan_in[1]", "input", CHECKS),
+    ("dft_scan_out[0]", "output", EDGES), ("dft_scan_out[1]", "output", EDGES)]))
+(case / "no_scan_arcs.lib").write_text(model("lbist_engine_slow", [
+    ("dft_scan_in[0]", "input", CHECKS), ("dft_scan_in[1]", "input", ["hold_rising"]),
+    ("dft_scan_out[0]", "output", [])]))
+
+# abstracts of two releases, with one pin moved in the second
+ABSTRACT = """VERSION 5.8 ;
+MACRO lbist_top
+  CLASS BLOCK ;
+  SIZE 2820 BY 2020 ;
+  PIN dft_scan_en
+    DIRECTION INPUT ;
+    PORT
+      LAYER Metal3 ;
+        RECT 0 {low} 0.72 {high} ;
+    END
+  END dft_scan_en
+END lbist_top
+END LIBRARY
+"""
+(case / "release_1_0.lef").write_text(ABSTRACT.format(low="787.29", high="787.71"))
+(case / "release_1_1.lef").write_text(ABSTRACT.format(low="791.49", high="791.91"))
