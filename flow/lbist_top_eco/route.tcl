@@ -25,6 +25,7 @@ set report [stage_file 12_eco_final rpt]
 report_design_area > $report
 report_cell_usage >> $report
 set violations 0
+file delete [stage_file 12_eco_final_new_paths rpt]
 foreach {mode sdc} [list func $::env(FLOW_SDC) shift $shift_sdc] {
   read_sdc $sdc
   set channel [open $report a]
@@ -45,7 +46,9 @@ foreach {mode sdc} [list func $::env(FLOW_SDC) shift $shift_sdc] {
   puts $channel $limits
   close $channel
   report_eco_paths [stage_file 12_eco_final_paths_$mode rpt] [eco_cell_names]
+  report_new_paths [stage_file 12_eco_final_new_paths rpt] $mode
 }
+puts [read [set channel [open [stage_file 12_eco_final_new_paths rpt]]]][close $channel]
 puts [read [set channel [open $report]]][close $channel]
 
 # the stage fails on a router violation, an antenna fault or a limit broken at any corner in either mode

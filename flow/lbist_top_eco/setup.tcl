@@ -435,3 +435,22 @@ proc eco_cell_names {} {
   }
   return $names
 }
+
+# the two new paths at each corner: into the new register from the logger, and from it to the STATUS read
+proc report_new_paths {file mode} {
+  set flop [get_cells $::failed_register]
+  set return [get_pins -hierarchical {u_host_bridge.return_data_q\[12\]$_DFF_P_/D}]
+  if {![llength $return]} { error "eco: no data pin of the return register's bit 12" }
+  set channel [open $file a]
+  foreach corner {slow typ fast} {
+    foreach side {max min} {
+      set into [lindex [find_timing_paths -to [get_pins -of_objects $flop -filter "name == D"] -path_delay $side \
+        -corner $corner -sort_by_slack] 0]
+      set out [lindex [find_timing_paths -from $flop -to $return -path_delay $side -corner $corner -sort_by_slack] 0]
+      puts $channel [format "%-5s %-4s %s  logger to register %8.3f from %-40s  register to STATUS read %8.3f" $mode \
+        $corner [dict get {max setup min hold} $side] [get_property $into slack] \
+        [get_full_name [get_property $into startpoint]] [get_property $out slack]]
+    }
+  }
+  close $channel
+}
