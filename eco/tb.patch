@@ -153,7 +153,15 @@
        read_reg(REG_STATUS, status);
        if (status[3]) bench_error($sformatf("STATUS %h: alarm flag after the alarm cleared", status));
  
-@@ -1575,7 +1645,13 @@
+@@ -1481,6 +1551,7 @@
+       check_reg(REG_SCHEDULE_COUNT, 32'(scenario_count));
+       check_reg(REG_ACK_TIMEOUT, 32'(scenario_ack_timeout));
+       for (int d = 0; d < DOMAINS; d++) check_reg(REG_CHAIN_LENGTH + 8'(d), 32'(scenario_lengths[d]));
++      register_walk();
+     endtask
+ 
+     static task automatic test_faults();
+@@ -1575,11 +1646,18 @@
        read_log_count(count);
        for (int e = 0; e < scenario_entries; e++) entry_expected[e] = -1;
        check_log_early(count);
@@ -167,7 +175,12 @@
        load_scenario("refusal_good");
        write_schedule();
        write_settings();
-@@ -1640,6 +1716,10 @@
+       run_scenario(6000, 1'b1, 0);
++      fill_log();
+     endtask
+ 
+     // only early ends and results whose content is not judged
+@@ -1640,6 +1718,10 @@
        read_log_count(count);
        check_log(count, 1'b0);
  
@@ -178,7 +191,7 @@
        // domain 0 acknowledge stuck high before its entry, domain 1 stuck high after three captures
        ack_mode[1] = ACK_NORMAL;
        load_scenario("timeout_stuck");
-@@ -1660,6 +1740,7 @@
+@@ -1660,6 +1742,7 @@
        for (int d = 0; d < 2; d++) drop_plans(d);
        read_log_count(count);
        check_log(count, 1'b0);
@@ -186,7 +199,7 @@
        for (int e = 0; e < scenario_entries; e++) begin
          if (entry_domain[e] == 1 && logged[e] != 1) bench_error($sformatf("entry %0d: %0d results before its timeout, expected 1", e, logged[e]));
          if (entry_domain[e] == 0 && logged[e] != 0) bench_error($sformatf("entry %0d: results with the acknowledge stuck", e));
-@@ -1677,6 +1758,8 @@
+@@ -1677,6 +1760,8 @@
        for (int d = 0; d < DOMAINS; d++) withdraw_allowed[d] = 1'b1;
        start_run(scenario_start_response);
        wait_cycles(250);
@@ -195,7 +208,7 @@
        stop_run();
        wait_cycles(8);
        for (int d = 0; d < DOMAINS; d++) begin
-@@ -1687,6 +1770,8 @@
+@@ -1687,6 +1772,8 @@
        if (!status[2] || !status[1]) bench_error($sformatf("STATUS %h: expected a run ended by STOP", status));
        read_log_count(count);
        check_log(count, 1'b0);
@@ -204,7 +217,7 @@
        if (first_shift[scenario_entries - 1] >= 0) bench_error("the waiting entry started");
        stop_run();
        check_reg(REG_STATUS, status);
-@@ -1790,6 +1875,446 @@
+@@ -1790,6 +1877,568 @@
                 scenario_entries, checked);
      endtask
  
@@ -271,7 +284,7 @@
 +      check_failing_flag(count);
 +    endtask
 +
-+    // a register read taken offset edges after the window's last shift at the domain's port
++    // a register read taken offset edges after the last windows' last shift at the domains' ports
 +    static task automatic read_near_close(logic [7:0] address, int offset, output logic [31:0] value);
 +      longint started;
 +      longint taken;
@@ -286,8 +299,11 @@
 +      end
 +      if (address == REG_STATUS) note_status(value);
 +      finish_first(3000);
-+      if (close_edge[0][0] != started + close_lead) begin
-+        bench_error($sformatf("window closed %0d edges after START, expected %0d", close_edge[0][0] - started, close_lead));
++      for (int e = 0; e < scenario_entries; e++) begin
++        if (close_edge[e][entry_intervals[e] - 1] != started + close_lead) begin
++          bench_error($sformatf("entry %0d: last window closed %0d edges after START, expected %0d", e,
++                                close_edge[e][entry_intervals[e] - 1] - started, close_lead));
++        end
 +      end
 +    endtask
 +
@@ -505,6 +521,7 @@
 +
 +      timeout_meeting();
 +      packets_failing();
++      last_words_together();
 +    endtask
 +
 +    static function automatic int record_number(int domain, int index);
@@ -648,10 +665,128 @@
 +      check_reset_values();
 +    endtask
 +
++    // Domain 0's only window and domain 2's last one close at one edge, so the logger holds two words
++    // and writes domain 2's failing word one cycle behind domain 0's passing one. A STATUS read that
++    // shows the run ended must already show bit 12.
++    static task automatic last_words_together();
++      logic [31:0] value;
++      longint started;
++      int final_step;
++      default_acknowledge();
++      load_scenario("refusal_good");
++      configure();
++
++      // both weights fill the budget exactly
++      scenario_budget = 6;
++      write_reg(REG_BUDGET, 32'(scenario_budget), ST_OK);
++
++      // a cycle more per acknowledge on domain 0 moves its window two edges against domain 2's
++      set_acknowledge(0, 5, 3, 0.3);
++      set_acknowledge(2, 1, 3, 0.5);
++      set_golden(1, 1, 8'h81);
++      start_now(started);
++      finish_first(3000);
++      close_lead = close_edge[1][1] - started;
++      if (close_edge[0][0] != close_edge[1][1]) begin
++        bench_error($sformatf("domain 0's window closed %0d edges from domain 2's last, expected together",
++                              close_edge[0][0] - close_edge[1][1]));
++      end
++
++      final_step = 1000;
++      for (int offset = 0; offset <= 10; offset++) begin
++        read_near_close(REG_RESULT_COUNT, offset, value);
++        if (value[8:0] == 9'(scenario_results) && final_step == 1000) final_step = offset;
++        if ((value[8:0] == 9'(scenario_results)) !== (offset >= final_step)) begin
++          bench_error($sformatf("RESULT_COUNT %0d read %0d edges after the windows closed", value[8:0], offset));
++        end
++        if (offset == final_step - 1 && value[8:0] != 9'(scenario_results - 1)) begin
++          bench_error($sformatf("RESULT_COUNT %0d one edge before the last word, expected %0d", value[8:0],
++                                scenario_results - 1));
++        end
++      end
++      if (final_step == 1000 || final_step < 2) begin
++        bench_error("RESULT_COUNT did not reach the run's last word inside the reads");
++        final_step = 6;
++      end
++      for (int offset = final_step - 2; offset <= final_step + 3; offset++) begin
++        read_near_close(REG_STATUS, offset, value);
++        if (value[12] !== (offset >= final_step)) begin
++          bench_error($sformatf("STATUS %h read %0d edges after the windows closed; the failing word counts from %0d",
++                                value, offset, final_step));
++        end
++        if (!value[0] && offset < final_step) begin
++          bench_error($sformatf("STATUS %h read %0d edges after the windows closed: run ended ahead of its last word",
++                                value, offset));
++        end
++      end
++      $display("the last two words count at %0d and %0d edges after the windows closed", final_step - 1, final_step);
++      default_acknowledge();
++    endtask
++
++    // The workload with its four short entries repeated and the first four intervals of entry 5 once
++    // more fills the result log to its last word.
++    static task automatic fill_log();
++      int source [5];
++      int e;
++      int base;
++      load_scenario("workload");
++      configure();
++      source = '{4, 5, 6, 7, 5};
++      base = scenario_results;
++      for (int k = 0; k < 5; k++) begin
++        e = scenario_entries + k;
++        entry_domain[e] = entry_domain[source[k]];
++        entry_first[e] = entry_first[source[k]];
++        entry_intervals[e] = (k == 4) ? 4 : entry_intervals[source[k]];
++        entry_weight[e] = entry_weight[source[k]];
++        entry_patterns[e] = entry_patterns[source[k]];
++        entry_end[e] = END_NORMAL;
++        entry_expected[e] = base;
++        for (int i = 0; i < entry_intervals[e]; i++) begin
++          expected_words[base + i] = expected_words[entry_expected[source[k]] + i];
++          expected_words[base + i][22:16] = 7'(e);
++          expected_words[base + i][23] = (i == entry_intervals[e] - 1);
++        end
++        schedule_words[2 * e] = {schedule_words[2 * source[k]][31:14], 6'(entry_intervals[e]),
++                                 schedule_words[2 * source[k]][7:0]};
++        schedule_words[2 * e + 1] = schedule_words[2 * source[k] + 1];
++        base += entry_intervals[e];
++      end
++      scenario_entries += 5;
++      scenario_count = scenario_entries;
++      scenario_results = base;
++      if (scenario_results != 256) bench_error($sformatf("the filled log holds %0d words, expected 256", scenario_results));
++      write_schedule();
++      write_reg(REG_SCHEDULE_COUNT, 32'(scenario_count), ST_OK);
++      run_scenario(40000, 1'b1, 0);
++    endtask
++
++    // every setting written alone against the complement in the others, and all read back
++    static task automatic register_walk();
++      logic [7:0] address [8];
++      logic [31:0] first [8];
++      logic [31:0] second [8];
++      logic [31:0] expected [8];
++      address = '{REG_BUDGET, REG_SCHEDULE_COUNT, REG_ACK_TIMEOUT, REG_MONITOR_CONTROL, REG_CHAIN_LENGTH,
++                  REG_CHAIN_LENGTH + 8'd1, REG_CHAIN_LENGTH + 8'd2, REG_CHAIN_LENGTH + 8'd3};
++      first = '{32'h15, 32'h55, 32'h5555, 32'h5, 32'h555, 32'h555, 32'h555, 32'h555};
++      second = '{32'h2A, 32'hAA, 32'hAAAA, 32'h2, 32'hAAA, 32'hAAA, 32'hAAA, 32'hAAA};
++      for (int r = 0; r < 8; r++) begin
++        write_reg(address[r], first[r], ST_OK);
++        expected[r] = first[r];
++      end
++      for (int w = 0; w < 8; w++) begin
++        write_reg(address[w], second[w], ST_OK);
++        expected[w] = second[w];
++        for (int r = 0; r < 8; r++) check_reg(address[r], expected[r]);
++      end
++      write_reg(REG_MONITOR_CONTROL, 32'd0, ST_OK);
++    endtask
++
    endclass
  
    // main
-@@ -1841,6 +2366,10 @@
+@@ -1841,6 +2490,10 @@
          watchdog_edges = 40000;
          bench::test_shortest();
        end
