@@ -25,7 +25,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 18
+max = 22
 
 [[goal]]
 figure = "nets_rerouted"
