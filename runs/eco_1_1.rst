@@ -29,16 +29,20 @@ synthesis's gate names.
    * - cells
      - kind
      - function
-   * - ``eco_fail_low``, ``eco_fail_high``
-     - or4
+   * - ``eco_fail_west``, ``eco_fail_centre``, ``eco_fail_east``
+     - or2, or3, or3
      - fail field of the word being written, taken at the data inputs of
-       ``u_table_port.result_write_data_q[7:0]``
+       ``u_table_port.result_write_data_q[7:0]`` in three groups by place
+   * - ``eco_fail_any``
+     - or3
+     - any bit of the fail field
    * - ``eco_logger_write``
      - or4
      - the logger writes (``count_q`` not zero)
-   * - ``eco_failed_keep_n``
-     - a221oi
-     - neither a failing write nor the bit already set
+   * - ``eco_failed_keep_n``, ``eco_failed_keep_drive``
+     - a21oi, buf_4
+     - neither a failing write nor the bit already set, driven to the new
+       register some 400 um away
    * - ``eco_run_clear_n``, ``eco_failed_next``
      - nor2b, nor2b
      - next state, cleared by ``run_start`` and by ``rst_n_central_q``
@@ -51,9 +55,10 @@ synthesis's gate names.
    * - ``eco_address_high``, ``eco_address_low``, ``eco_read_low``
      - nor4, nor3, and3
      - it reads address 0x00 or 0x01
-   * - ``eco_read_id``, ``eco_read_status``
-     - nor2b, and2
-     - it reads ``ID`` or ``STATUS``
+   * - ``eco_read_id``, ``eco_read_id_drive``, ``eco_read_status``
+     - nor2b, buf_4, and2
+     - it reads ``ID``, driven to return bits 0 and 1 some 1,000 um away,
+       or ``STATUS``
    * - ``eco_return_id_0``, ``eco_return_id_1``
      - nor2b, or2
      - return register bits 0 and 1 take 0 and 1 on an ``ID`` read
@@ -66,13 +71,16 @@ Layout steps
 
 ``make gds-eco`` runs two stages on the released database and saves each.
 
-1. ``11_eco_cells`` adds the 18 cells and their nets by name, and joins
-   them to the existing nets found by query. Each cell aims at the mean place
-   of its other pins. The new register is put beside the registers of the
-   nearest clock leaf that has room under the fanout limit of 8 and whose
-   path from ``clk`` runs through buffers only. Its scan enable comes from
-   the nearest scan-enable net with room, and it is put into the nearest
-   chain link, between a register and its successor. Each cell then takes
+1. ``11_eco_cells`` adds the 22 cells and their nets by name, and joins
+   them to the existing nets found by query. A cell on an existing net is
+   put at the registers whose pins it shares, so that the existing net grows
+   by little and the new nets take the distance. The new register is put
+   beside the registers of the nearest clock leaf, from the logger, that has
+   room under the fanout limit of 8 and whose path from ``clk`` runs through
+   buffers only. The cells between new nets aim at the mean place of their
+   other pins. The new register's scan enable comes from the nearest
+   scan-enable net with room, and it is put into the nearest chain link,
+   between a register and its successor. Each cell then takes
    the nearest span of free sites, where fill counts as free, and the fill
    under it is removed. The stage fails if any start cell has moved, or if a
    clock pin is over the slew limit on the estimated wires. Incremental
@@ -89,16 +97,126 @@ before the first sign-off run of the ECO.
 
 * Cells moved: 0. No start cell may move, which the first stage also
   checks.
-* Cells added: at most 126 in the first sign-off run. The patch has 18
+* Cells added: at most 126 in the first sign-off run. The first patch had 18
   cells. Fill is 1, 2, 4 or 8 sites wide, so removing the fill under a new
   cell leaves a remainder of at most 7 sites on each side of it, which takes
   at most three fill cells (4, 2 and 1 sites). That gives at most 108 fill
   cells. The draft run removed 37 fill cells and added 34. Sign-off counts
-  no fill in this figure (run signoff-eco-1 gave 18, and it found no fill
-  among the changed cells of its placement item), so the bound is now the
-  patch's 18 cells.
+  no fill in this figure (run signoff-eco-1 gave 18, and its placement item
+  found no change in fill), so the bound became the patch's cell count,
+  18, and 22 once the patch changed as below.
 * Nets rerouted: at most 130. 51 nets have pins that change: the 18 new
   outputs and 33 existing nets that gain or lose a pin. The detailed router
   also rips up and routes again nets next to new wires where it clears a
   violation, and eco-layout-1 counted 73 of those (two of them clock leaves).
   The bound is 51 + 73 with about 5% room.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - result
+   * - eco-layout-1
+     - draft of both stages: routed clean in 10 s, but the new register's
+       leaf was chosen before its cell was legalized, 300 um away, and the
+       leaf's slew reached 0.37 ns against the limit of 0.20 ns. The leaf is
+       now chosen first and the register put beside its registers.
+   * - signoff-eco-1
+     - FAIL on frozen alone: an except entry for fill matched no change.
+       18 cells added, none moved, 123 nets rerouted.
+   * - signoff-eco-2
+     - SIGNOFF PASS, figures recorded. Setup +0.959 ns, hold +0.038 ns.
+   * - eco-layout-2
+     - cells on existing nets at their registers, the fail field in three
+       groups, buffers on the two long new nets (22 cells)
+   * - signoff-eco-3
+     - all checks pass but goals, whose bound on added cells was still 18
+       for 22 cells; with the bound at 22, the release run passes it.
+       Setup +0.963 ns, hold +0.038 ns, 106 nets rerouted.
+
+signoff-eco-2 passed, but the endpoint-by-endpoint comparison with release
+1.0 (``scripts/eco_compare.py``) showed losses that were not noise. Return
+register bit 12 lost 1.157 ns of setup slack, bits 0 and 1 lost 0.648 and
+0.493 ns, and every path from the central reset lost about 0.24 ns. Each new
+cell had been placed at the mean of all its pins, so the data input of bit
+12 ran some 320 um to its new gate and back, and the reset register's net
+ran 150 um to the clear gate. The fix puts every cell that taps an existing
+net at the registers it shares pins with, so that the new nets take the
+distance. The read of ``ID`` then crossed 1,000 um from a nor2b_1, and
+eco-layout-2's first try broke the slew limit there (3.17 ns on 2.51), so a
+buf_4 drives it. The fail field's new path then ran 0.63 ns of slack in the
+flow's report, under release 1.0's worst, and a buf_4 after the logger
+brought it to 0.98 ns.
+
+Results
+-------
+
+The tables below are made by ``scripts/eco_compare.py`` from the folders of
+both sign-off runs; the first two compare the main figures, the third every
+timing endpoint of release 1.0 whose worst path still starts at the same
+point.
+
+.. include:: eco_1_1_figures.rst
+
+The worst setup and hold paths of release 1.0 keep their slack: setup
++0.963 ns at the slow corner and hold +0.038 ns at the fast corner, in both
+modes. The new paths have their own slack, from the final stage's report
+(``12_eco_final_new_paths.rpt``, with the flow's corner-scaled extraction)
+and sign-off's endpoint list:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - setup, slow
+     - hold, fast
+   * - logger to the new register (``failed_q`` D)
+     - +1.064 ns (sign-off)
+     - +0.459 ns (sign-off)
+   * - new register to the ``STATUS`` read (return bit 12)
+     - +5.956 ns (flow)
+     - +0.561 ns (flow)
+
+On paths of release 1.0 the slack changes are these. The return register's
+bits 0, 1 and 12 now pass one more gate, and their worst setup loss is 0.224
+ns (bit 12, slack 3.025 ns). Other endpoints near the new cells move by up
+to 0.147 ns either way where the router took their nets again beside the new
+wires (return bit 28's hold slack went from 1.281 to 1.134 ns). Endpoints
+at the ports move by 2 to 8 ps, because sign-off chose another register as
+the reference for the port delays. No endpoint of release 1.0 comes closer
+than its run's worst slack, so the change is noise for timing closure, but
+some 940 endpoints moved by more than 5 ps at the slow corner, and that is
+listed here rather than called noise.
+
+The engine and the top's pins, outline, placement and power grid are
+unchanged, which sign-off's frozen items show. Power and IR drop move in the
+fourth digit.
+
+Checks of the ECO layout
+------------------------
+
+``make own-checks-eco``, ``scan-shift-eco``, ``reset-four-state-eco`` and
+``properties-eco`` run every own check on the ECO top. Scan shift finds chain
+4 one flop longer than in release 1.0 (1,763 flops), with the new register
+in it and every other chain unchanged. The reset check reads ``STATUS`` and
+``ID`` in the first cycle after reset on the patched RTL and on the ECO
+netlist. The figures of the release run are in ``runs/release_1_1.rst``.
+
+Not done
+--------
+
+* The new register sits 400 um from the logger, because every clock leaf
+  nearer to it already has 8 sinks. The leaf was not split, since that would
+  change the clock tree beyond one added sink.
+* The router's antenna repair put one diode (``ANTENNA_1``) on
+  ``net14033``, a net of release 1.0 that it had routed again beside the new
+  wires, with a decap_4 (``FILLER_ANT_1``) in the rest of the gap. Sign-off
+  counts neither among the added cells; placed cells go from 34,806 to
+  34,829, the 22 cells of the patch and the diode.
+* The detailed router took again 106 nets in signoff-eco-3's layout: the 55
+  whose pins changed (22 new and 33 existing) and 51 beside them. No setting
+  of the router that keeps the neighbours was tried.

@@ -58,3 +58,11 @@ handoff-release-1.0-a,2026-12-25,both,hand-off,,,,,,,,"make handoff at e45b362 (
 ci-release-1.0,2026-12-25,both,CI,,,,,,,,bash .ci/run on a fresh clone of e45b362 with an empty HOME: make ci passes in 327 s,
 release-signoff-2,2026-12-25,both,make signoff --release,0.963,0.000,0.038,,0,,,"make signoff THREADS=8 SIGNOFF_FLAGS=--release in the clean clone at the release commit cece02d, no stage rebuilt, 1,142 s: SIGNOFF PASS at both levels under the release bars; own checks, scan shift, reset and properties pass",
 handoff-release-1.0,2026-12-25,both,hand-off,,,,,,,,"make handoff at cece02d (clean tree): GDS, LEF with TopMetal2 feed lanes, Liberty and SPEF at three corners, netlists, SDC of each mode as signed off and resolved, monitor views, manifests; runs/release_1_0.rst lists them",
+signoff-engine-7,2026-12-25,lbist_engine,signoff,1.506,0.000,0.061,,0,15943,,"whole engine sign-off on the working build, started by a dry run of make signoff that ran its recipe: SIGNOFF PASS; the same figures as clean-signoff-1",
+eco-layout-1,2026-12-25,lbist_top_eco,ECO route,0.786,0.000,0.040,,0,,,"draft of the 1.1 ECO stages on 10_eco.odb, 18 cells: routed clean in 10 s; the new register's leaf was chosen before legalization and its slew reached 0.37 ns",eco-layout-2
+signoff-eco-1,2026-12-25,lbist_top_eco,signoff,0.959,0.000,0.038,,0,34825,,"first ECO sign-off: FAIL on frozen alone (an except entry for fill matched no change); 18 cells added, 0 moved, 123 nets rerouted",signoff-eco-2
+signoff-eco-2,2026-12-25,lbist_top_eco,signoff --record,0.959,0.000,0.038,,0,34825,,"SIGNOFF PASS; endpoint comparison with signoff-top-8 showed losses up to 1.157 ns where data nets detoured to new cells",signoff-eco-3
+signoff-top-8,2026-12-25,lbist_top,signoff,0.963,0.000,0.038,,0,34806,,"release 1.0 top sign-off again on the working build, for the ECO's comparison: SIGNOFF PASS, record within 2%",
+eco-layout-2,2026-12-25,lbist_top_eco,ECO route,0.786,0.000,0.040,,0,,,"cells on existing nets at their registers, fail field in three groups, buffers on the two long new nets: 22 cells, routed clean, no limit broken",
+signoff-eco-3,2026-12-25,lbist_top_eco,signoff,0.963,0.000,0.038,,0,34829,,"every check passes but goals, whose bound on added cells was 18 for the 22 cells; 0 moved, 106 nets rerouted; largest loss on a 1.0 path 0.224 ns",
+eco-mutants-1,2026-12-25,lbist_top_eco,mutants,,,,,,,,"mutant draws limited to top_result_logger and top_registers, seeds 1 to 9: bench gaps closed, none of the new logic survives (runs/mutants_eco.rst)",
