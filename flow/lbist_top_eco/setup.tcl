@@ -215,6 +215,20 @@ proc load_center {net} {
   return [list [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]]
 }
 
+proc place_beside {inst registers} {
+  set sum_x 0
+  set sum_y 0
+  foreach register $registers {
+    lassign [inst_center $register] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set master [$inst getMaster]
+  $inst setLocation [expr {$sum_x / [llength $registers] - [$master getWidth] / 2}] \
+    [expr {$sum_y / [llength $registers] - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
 proc place_beside_loads {inst net} {
   lassign [load_center $net] x y
   set master [$inst getMaster]
