@@ -135,8 +135,11 @@ Runs
        groups, buffers on the two long new nets (22 cells)
    * - signoff-eco-3
      - all checks pass but goals, whose bound on added cells was still 18
-       for 22 cells; with the bound at 22, the release run passes it.
-       Setup +0.963 ns, hold +0.038 ns, 106 nets rerouted.
+       for 22 cells. Setup +0.963 ns, hold +0.038 ns, 106 nets rerouted.
+   * - release-signoff-1.1
+     - ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of 0c2855c:
+       SIGNOFF PASS for the ECO top under the release bars, with the bound
+       at 22, and the same layout byte for byte as eco-layout-2.
 
 signoff-eco-2 passed, but the endpoint-by-endpoint comparison with release
 1.0 (``scripts/eco_compare.py``) showed losses that were not noise. Return
@@ -156,9 +159,11 @@ Results
 -------
 
 The tables below are made by ``scripts/eco_compare.py`` from the folders of
-both sign-off runs; the first two compare the main figures, the third every
-timing endpoint of release 1.0 whose worst path still starts at the same
-point.
+the top's and the ECO's sign-off in run release-signoff-1.1
+(``runs/release_1_1.rst``), a fresh clone of 0c2855c; signoff-top-8 and
+signoff-eco-3 gave the same figures. The first two tables compare the main
+figures, the third every timing endpoint of release 1.0 whose worst path
+still starts at the same point.
 
 .. include:: eco_1_1_figures.rst
 
@@ -201,10 +206,14 @@ Checks of the ECO layout
 
 ``make own-checks-eco``, ``scan-shift-eco``, ``reset-four-state-eco`` and
 ``properties-eco`` run every own check on the ECO top. Scan shift finds chain
-4 one flop longer than in release 1.0 (1,763 flops), with the new register
-in it and every other chain unchanged. The reset check reads ``STATUS`` and
+5 one flop longer than in release 1.0 (1,762 flops against 1,761), with the
+new register in it and every other chain unchanged. The reset check reads ``STATUS`` and
 ``ID`` in the first cycle after reset on the patched RTL and on the ECO
-netlist. The figures of the release run are in ``runs/release_1_1.rst``.
+netlist. Clock-path slew stays within the limit of 0.20 ns, but its worst pin
+is now the new register's clock pin, at 0.190 ns at the slow corner against
+release 1.0's worst of 0.181 ns: the leaf's wire to the new sink takes half
+the margin that was left. The figures of the release run are in
+``runs/release_1_1.rst``.
 
 Not done
 --------
