@@ -42,7 +42,7 @@ synthesis's gate names.
    * - ``eco_failed_keep_n``, ``eco_failed_keep_drive``
      - a21oi, buf_4
      - neither a failing write nor the bit already set, driven to the new
-       register some 400 um away
+       register some 200 um away
    * - ``eco_run_clear_n``, ``eco_failed_next``
      - nor2b, nor2b
      - next state, cleared by ``run_start`` and by ``rst_n_central_q``
@@ -218,9 +218,12 @@ the margin that was left. The figures of the release run are in
 Not done
 --------
 
-* The new register sits 400 um from the logger, because every clock leaf
-  nearer to it already has 8 sinks. The leaf was not split, since that would
-  change the clock tree beyond one added sink.
+* The new register hangs on ``clknet_leaf_918_clock_trunk_6``, the leaf with
+  room nearest the logger, and sits some 60 um from that leaf's buffer. With
+  its eighth sink the leaf reaches 0.190 ns at the slow corner, against the
+  limit of 0.20 ns. A leaf with more slew margin (``clknet_leaf_823``, 0.121
+  ns, 450 um from the logger) was not tried, and no leaf was split, since
+  that would change the clock tree beyond one added sink.
 * The router's antenna repair put one diode (``ANTENNA_1``) on
   ``net14033``, a net of release 1.0 that it had routed again beside the new
   wires, with a decap_4 (``FILLER_ANT_1``) in the rest of the gap. Sign-off

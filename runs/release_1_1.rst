@@ -2,8 +2,11 @@ Release 1.1
 ===========
 
 Release 1.1 is the design of commit 0c2855c: release 1.0 with the ECO on its
-top (``runs/eco_1_1.rst``). The release commit adds to it only documents and
-run records.
+top (``runs/eco_1_1.rst``). The release commit adds to it documents and run
+records, and corrects one comment in ``flow/lbist_top_eco/cells.tcl`` (the
+distance to the new register's leaf); the cell stage run again on it wrote the
+same ``11_eco_cells.def`` content that the routed stage reads, so the routed
+ECO is unchanged.
 
 Sign-off
 --------

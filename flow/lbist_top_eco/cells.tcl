@@ -48,7 +48,7 @@ set logger_write [eco_cell sg13g2_or4_1 eco_logger_write {A B C D} $count X]
 set failed_q [odb::dbNet_create $block u_result_logger.failed_q]
 set keep_n [eco_cell sg13g2_a21oi_1 eco_failed_keep_n {A1 A2 B1} [list $logger_write $fail_any $failed_q] Y]
 
-# the new register's clock leaf lies some 400 um from the logger
+# the new register's clock leaf lies some 200 um from the logger
 set keep_n_drive [eco_cell sg13g2_buf_4 eco_failed_keep_drive {A} [list $keep_n] X]
 set run_clear_n [eco_cell sg13g2_nor2b_1 eco_run_clear_n {A B_N} [list $run_start $reset_n] Y]
 set failed_d [eco_cell sg13g2_nor2b_1 eco_failed_next {A B_N} [list $keep_n_drive $run_clear_n] Y]
