@@ -68,3 +68,4 @@ signoff-eco-3,2026-12-25,lbist_top_eco,signoff,0.963,0.000,0.038,,0,34829,,"ever
 eco-mutants-1,2026-12-25,lbist_top_eco,mutants,,,,,,,,"mutant draws limited to top_result_logger and top_registers, seeds 1 to 9: bench gaps closed, none of the new logic survives (runs/mutants_eco.rst)",
 release-signoff-1.1,2026-12-25,all,make signoff --release,0.963,0.000,0.038,,0,34829,,"make signoff THREADS=8 SIGNOFF_FLAGS=--release on a fresh clone of 0c2855c with an empty build folder, 1,856 s: SIGNOFF PASS for lbist_engine, lbist_top and lbist_top_eco under the release bars; own checks, scan shift, reset and properties pass on both tops; layouts byte for byte those of the working build",
 handoff-release-1.1,2026-12-25,all,hand-off,,,,,,,,"make handoff THREADS=8 HANDOFF_RUN=release-1.1 in the release run's clone, 85 s: engine, 1.0 top and 1.1 top folders with shift-mode models and manifests; runs/release_1_1.rst lists them",
+ci-release-1.1,2026-12-25,all,CI,,,,,,,,"bash .ci/run on a fresh clone of f20e949 with an empty HOME: make ci, with the ECO's patches, bench, coverage, mutants and properties, passes in 526 s",
