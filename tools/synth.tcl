@@ -30,6 +30,15 @@ if {[info exists ::env(SYNTH_BLACKBOXES)]} {
 read_rtl -top $::env(SYNTH_TOP) {*}$boxes {*}$::env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# cells that must reach the layout as instantiated, such as the revision's tie cells
+if {[info exists ::env(SYNTH_DONT_TOUCH)]} {
+  foreach pattern $::env(SYNTH_DONT_TOUCH) {
+    set cells [get_cells -hierarchical $pattern]
+    if {![llength $cells]} { error "no cell matches $pattern" }
+    set_dont_touch $cells
+  }
+}
+
 synthesize -stages $reports/stages
 write_netlist $::env(SYNTH_NETLIST)
 
