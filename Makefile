@@ -61,7 +61,20 @@ $(ENGINE)/stamps/place_global: $(ENGINE)/3_pdn.odb $(FLOW_COMMON) $(SCAN) $(ENGI
 $(ENGINE)/4_place_global.odb: $(ENGINE)/stamps/place_global
 	$(call layout,$(ENGINE_FLOW)/place.tcl,$(ENGINE),,$(ENGINE_SDC)) 2>&1 | tee $(ENGINE)/logs/4_place_global.log
 
-$(ENGINE)/stamps/place: $(ENGINE)/4_place_global.odb $(FLOW_COMMON) $(ENGINE_FLOW)/setup.tcl $(ENGINE_FLOW)/repair.tcl FORCE
+# spare groups over the free rows after the first placement, then legalized with the repairs
+SPARE_SCRIPTS := flow/common/spare_groups.py flow/common/spares.tcl
+
+$(ENGINE)/stamps/spares: $(ENGINE)/4_place_global.odb $(FLOW_COMMON) $(SPARE_SCRIPTS) $(ENGINE_FLOW)/spares.json \
+    $(ENGINE_FLOW)/setup.tcl $(ENGINE_FLOW)/place_spares.tcl FORCE
+	$(stamp)
+
+$(ENGINE)/4_spares.odb: $(ENGINE)/stamps/spares
+	python3 flow/common/spare_groups.py --def $(ENGINE)/4_place_global.def --lef $(KIT_DIR)/lef/sg13g2_stdcell.lef \
+	  --settings $(ENGINE_FLOW)/spares.json --out $(ENGINE)/4_spares.csv 2>&1 | tee $(ENGINE)/logs/4_spares.log
+	SPARE_TABLE=$(ENGINE)/4_spares.csv \
+	  $(call layout,$(ENGINE_FLOW)/place_spares.tcl,$(ENGINE),,$(ENGINE_SDC)) 2>&1 | tee -a $(ENGINE)/logs/4_spares.log
+
+$(ENGINE)/stamps/place: $(ENGINE)/4_spares.odb $(FLOW_COMMON) $(ENGINE_FLOW)/setup.tcl $(ENGINE_FLOW)/repair.tcl FORCE
 	$(stamp)
 
 $(ENGINE)/5_place.odb: $(ENGINE)/stamps/place
@@ -155,12 +168,13 @@ runs/pictures/lbist_engine_routed.png: $(ENGINE)/9_final.odb $(ENGINE_FLOW)/pict
 	FLOW_DIR=flow PICTURE_DEF=$(ENGINE)/9_final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit $(ENGINE_FLOW)/picture.tcl
 
-.PHONY: synth-engine floorplan-engine pdn-engine place-global-engine place-engine cts-engine global-route-engine \
+.PHONY: synth-engine floorplan-engine pdn-engine place-global-engine spares-engine place-engine cts-engine global-route-engine \
   route-engine finish-engine gds-engine views-engine views-engine-placed picture-engine picture-engine-routed
 synth-engine: $(ENGINE)/1_synth.v
 floorplan-engine: $(ENGINE)/2_floorplan.odb
 pdn-engine: $(ENGINE)/3_pdn.odb
 place-global-engine: $(ENGINE)/4_place_global.odb
+spares-engine: $(ENGINE)/4_spares.odb
 place-engine: $(ENGINE)/5_place.odb
 cts-engine: $(ENGINE)/6_cts.odb
 global-route-engine: $(ENGINE)/7_global_route.odb
@@ -220,7 +234,6 @@ CLEAN := $(ENGINE) $(BUILD)/signoff/lbist_engine.early $(BUILD)/signoff/lbist_en
 
 # The top level adds its own stages, and may append to CI_FLOW and CLEAN.
 include flow/lbist_top/top.mk
-include flow/lbist_top_eco/eco.mk
 include scripts/sim_checks.mk
 include scripts/checks.mk
 include flow/handoff/handoff.mk
@@ -244,43 +257,30 @@ function-engine:
 function-top:
 	signoff run signoff/lbist_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/lbist_top.function
 
-# release 1.1: the patches applied to a copy, then the patched bench, coverage and mutants
-.PHONY: function-eco
-function-eco: eco-sources
-	signoff run signoff/lbist_top_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
-	  --out $(BUILD)/signoff/lbist_top_eco.function
-
 # the test command of the README
 .PHONY: ci
 ci: test-model
 	$(MAKE) function-engine
 	$(MAKE) function-top
-	$(MAKE) function-eco
 	$(MAKE) properties
-	$(MAKE) properties-eco
 	$(MAKE) ci-flow
 	$(MAKE) ci-top
 	@echo "ci: every step passed"
 
-# every level from its sources to GDS, release 1.1's ECO included, the whole sign-off of each and the project's own
+# every level from its sources to GDS, the whole sign-off of each and the project's own
 # checks, outside CI; each step runs even when an earlier one fails, and the target fails if any did.
 # SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff:
-	$(MAKE) gds-engine views-engine gds-top gds-eco
+	$(MAKE) gds-engine views-engine gds-top
 	status=0; \
 	signoff run signoff/lbist_engine.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/lbist_engine || status=1; \
 	signoff run signoff/lbist_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/lbist_top || status=1; \
-	signoff run signoff/lbist_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/lbist_top_eco || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) reset-four-state || status=1; \
 	$(MAKE) properties || status=1; \
-	$(MAKE) own-checks-eco || status=1; \
-	$(MAKE) scan-shift-eco || status=1; \
-	$(MAKE) reset-four-state-eco || status=1; \
-	$(MAKE) properties-eco || status=1; \
 	exit $$status
 
 .PHONY: clean

@@ -19,6 +19,7 @@
     "rtl/top_registers.sv",
     "rtl/top_response_output.sv",
     "rtl/top_result_logger.sv",
+    "rtl/revision_ties.sv",
     "rtl/top_retiming_station.sv",
     "rtl/top_scheduler.sv",
     "rtl/top_start_check.sv",
@@ -61,7 +62,8 @@
       "+test=faults +seed=6",
       "+test=refusals +seed=7",
       "+test=timeout +seed=8",
-      "+test=shortest +seed=9"
+      "+test=shortest +seed=9",
+      "+test=failing +seed=10"
     ]
   },
   "spec": "doc/plan.rst",

@@ -365,9 +365,9 @@ Run settings can be written only while no run is active (``BUSY`` otherwise).
    * - 0x00
      - ``ID``
      - read
-     - 0x4C420002
-     - block identifier: 0x4C420002 from release 1.1, 0x4C420001 in
-       release 1.0
+     - 0x4C420200
+     - bits 31:16 block code 0x4C42, bits 15:8 base layout release, bits 7:0
+       revision (see below)
    * - 0x01
      - ``STATUS``
      - read
@@ -375,8 +375,8 @@ Run settings can be written only while no run is active (``BUSY`` otherwise).
      - bit 0 run active, bit 1 run ended (cleared by ``START``), bit 2 run
        ended by ``STOP``, bit 3 alarm (captured monitor alarm), bits 7:4
        engine of domain d busy, bits 11:8 domain d aborted by the acknowledge
-       timeout in this run, bit 12 failing result in this run (from release
-       1.1, see below), bits 23:16 schedule entries finished in this run
+       timeout in this run, bit 12 failing result in this run (see below),
+       bits 23:16 schedule entries finished in this run
    * - 0x02
      - ``BUDGET``
      - run setting
@@ -422,8 +422,17 @@ accepted ``START``, which clears it together with ``RESULT_COUNT`` and the run
 ended flags, or until reset. Software can then tell a failed run from a
 passing one with one ``STATUS`` read, without reading the result log. The bit
 is set at the same clock edge at which ``RESULT_COUNT`` counts the failing
-word. In release 1.0 the bit reads as zero, and software tells the releases
-apart by ``ID``.
+word. In release 1.0 the bit reads as zero.
+
+``ID`` tells the releases apart. Release 2.0 reads 0x4C420200, release 1.1
+0x4C420002 and release 1.0 0x4C420001. From release 2.0, bits 15:8 give the
+base layout release (2) and bits 7:0 the revision within it, which starts at
+0 and is raised by each later release that changes only the metal layers. Each
+revision bit is driven by its own pair of tie cells (a tie-high and a tie-low
+cell) that stand beside the host bridge's return data register, so that a
+metal-only change of the revision moves one connection for each changed bit.
+The revision reads known in the first cycle after reset, like the rest of
+``ID``.
 
 Records
 -------
@@ -694,17 +703,15 @@ Where requests meet
      - the result is logged; a timeout is taken only while no result is due
    * - ``STOP`` and a last result in one cycle
      - the result is logged with ``last``, and the entry gets no stopped word
-   * - a failing result word written in the cycle of ``STOP`` (release 1.1)
+   * - a failing result word written in the cycle of ``STOP``
      - ``STATUS`` bit 12 is set; ``STOP`` never clears it, and the stopped
        entries' own words set it too
    * - a failing result word written in the cycle of the acknowledge timeout
-       (release 1.1)
      - ``STATUS`` bit 12 is set, by that word and by the timeout's own word
    * - a failing result word written in the cycle of a ``STATUS`` read
-       (release 1.1)
      - the read returns bit 12 as it was before the write, as it returns
        ``RESULT_COUNT`` before the count steps; the next read returns 1
-   * - a failing result word due in the cycle of reset (release 1.1)
+   * - a failing result word due in the cycle of reset
      - reset takes precedence: bit 12 is 0 after reset, and stays 0 until a
        failing word is written in a new run
    * - monitor alarm during a capture handshake

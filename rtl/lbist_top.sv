@@ -176,6 +176,7 @@ module lbist_top (
   logic [3:0]       timeout_aborted;
   logic [7:0]       entries_finished;
   logic [8:0]       result_count;
+  logic             run_failed;
   logic [15:0]      monitor_status;
   logic [5:0]       budget;
   logic [7:0]       schedule_count;
@@ -199,6 +200,7 @@ module lbist_top (
     .timeout_aborted (timeout_aborted),
     .entries_finished(entries_finished),
     .result_count    (result_count),
+    .run_failed      (run_failed),
     .monitor_status  (monitor_status),
     .budget          (budget),
     .schedule_count  (schedule_count),
@@ -306,6 +308,7 @@ module lbist_top (
     .write_address(logger_address),
     .write_data   (logger_data),
     .result_count (result_count),
+    .failed       (run_failed),
     .idle         (logger_idle)
   );
 

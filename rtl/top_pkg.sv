@@ -42,7 +42,10 @@ package top_pkg;
   localparam logic [7:0] REG_CHAIN_LENGTH2   = 8'h12;
   localparam logic [7:0] REG_CHAIN_LENGTH3   = 8'h13;
 
-  localparam logic [31:0] ID_VALUE = 32'h4C42_0001;
+  // ID: block code, base layout release, then the revision that the metal layers set
+  localparam logic [15:0] ID_BLOCK    = 16'h4C42;
+  localparam logic [7:0]  ID_RELEASE  = 8'h02;
+  localparam logic [7:0]  ID_REVISION = 8'h00;
 
   // record layout: 24 records of 20 words in each record SRAM
   localparam int RECORD_WORDS     = 20;

@@ -19,6 +19,7 @@ module top_registers
   input  logic [3:0]       timeout_aborted,
   input  logic [7:0]       entries_finished,
   input  logic [8:0]       result_count,
+  input  logic             run_failed,
   input  logic [15:0]      monitor_status,
 
   // settings
@@ -89,14 +90,23 @@ module top_registers
     end
   end
 
+  // revision bits from tie cells
+  logic [7:0] revision;
+
+  revision_ties #(
+    .VALUE(ID_REVISION)
+  ) u_revision (
+    .revision(revision)
+  );
+
   // read
   logic [31:0] status_word;
-  assign status_word = {8'd0, entries_finished, 4'd0, timeout_aborted, engine_busy, alarm, run_stopped, run_ended, run_active};
+  assign status_word = {8'd0, entries_finished, 3'd0, run_failed, timeout_aborted, engine_busy, alarm, run_stopped, run_ended, run_active};
 
   always_comb begin
     case (address)
       REG_ID: begin
-        read_data = ID_VALUE;
+        read_data = {ID_BLOCK, ID_RELEASE, revision};
       end
       REG_STATUS: begin
         read_data = status_word;

@@ -14,6 +14,7 @@ module top_result_logger (
   output logic [31:0]      write_data,
 
   output logic [8:0]       result_count,
+  output logic             failed,
   output logic             idle
 );
 
@@ -69,10 +70,24 @@ module top_result_logger (
     end
   end
 
+  // a word with a fail field other than zero, since the run started
+  logic failed_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      failed_q <= 1'b0;
+    end else if (run_start) begin
+      failed_q <= 1'b0;
+    end else if (pop && queue_q[head_q][7:0] != 8'd0) begin
+      failed_q <= 1'b1;
+    end
+  end
+
   assign write         = pop;
   assign write_address = result_count_q[7:0];
   assign write_data    = {6'd0, queue_q[head_q]};
   assign result_count  = result_count_q;
+  assign failed        = failed_q;
   assign idle          = count_q == 4'd0;
 
 endmodule

@@ -7,7 +7,7 @@ KIT_LIBS = $(KIT_DIR)/lib
 SRAM_MODELS = $(foreach name,$(TOP_SRAMS) RM_IHPSG13_1P_core_behavioral_bm_bist,$(SRAM_DIR)/verilog/$(name).v)
 
 # Sign-off's parasitics of a level at each corner where a run has extracted them since its netlist, else the flow's.
-# The runs of a level are its own folder and its dotted ones, so that lbist_top never takes lbist_top_eco's.
+# The runs of a level are its own folder and its dotted ones.
 level_spefs = '$(BUILD)/signoff/$(1)/parasitics/{corner}.spef|$(BUILD)/signoff/$(1).*/parasitics/{corner}.spef' $(2)
 FLAT_VIEWS = --lib-dir $(KIT_LIBS) --sram-dir $(SRAM_DIR)/lib --monitor-views views --jobs $(OWN_JOBS)
 
@@ -16,14 +16,6 @@ flat_levels = --top-netlist $(1) --block-netlist $(ENGINE)/9_final.v \
   $(foreach spef,$(call level_spefs,$(2),$(3)),--top-spef $(spef)) \
   $(foreach spef,$(call level_spefs,lbist_engine,$(ENGINE)/9_final.spef),--block-spef $(spef))
 FLAT_LEVELS = $(call flat_levels,$(TOP)/10_eco.v,lbist_top,$(TOP)/10_eco.spef)
-
-# release 1.1: the ECO's top, checked with the same commands into its own folder
-ECO_OWN = $(BUILD)/own-checks-eco
-ECO_TOP_DEF ?= $(ECO)/12_eco_final.def
-ECO_TOP_GDS ?= $(ECO)/12_eco_final.gds
-ECO_TOP_SPEF ?= $(ECO)/12_eco_final.spef
-ECO_SIGNOFF ?= lbist_top_eco
-ECO_FLAT_LEVELS = $(call flat_levels,$(ECO_TOP_NETLIST),$(ECO_SIGNOFF),$(ECO_TOP_SPEF))
 
 # $(call expect_failure,COMMAND,RESULT,CHECK,EXPECTED): the check must fail and name every expected fault
 define expect_failure
@@ -38,7 +30,6 @@ flat_timing = python3 scripts/flat_timing.py $(1) \
   --sdc func=constraints/lbist_top.func.sdc --sdc shift=constraints/lbist_top.shift.sdc \
   --corner slow --corner fast $(FLAT_VIEWS) --out $(2)/flat_timing
 FLAT_TIMING = $(call flat_timing,$(FLAT_LEVELS),$(OWN))
-ECO_FLAT_TIMING = $(call flat_timing,$(ECO_FLAT_LEVELS),$(ECO_OWN))
 
 .PHONY: flat-timing test-flat-timing
 flat-timing:
@@ -54,7 +45,6 @@ test-flat-timing:
 
 # spacing beside TopMetal2 lines over 5 um wide in the top's GDS
 TOPMETAL2_SPACING = python3 scripts/topmetal2_spacing.py $(TOP)/10_eco.gds --top lbist_top
-ECO_TOPMETAL2_SPACING = python3 scripts/topmetal2_spacing.py $(ECO_TOP_GDS) --top lbist_top
 
 .PHONY: topmetal2-spacing test-topmetal2-spacing
 topmetal2-spacing:
@@ -75,10 +65,7 @@ floorplan_measures = python3 scripts/floorplan_measures.py --top-def $(1) --engi
   $(3) \
   --out $(4)/floorplan_measures
 FLOORPLAN_MEASURES = $(call floorplan_measures,$(TOP)/10_eco.def,$(FLAT_LEVELS),--stub rtl/vt_monitor.sv \
-  $(foreach model,tb/vt_monitor_model.sv tb/sg13g2_slgcp_1.sv $(SRAM_MODELS),--model $(model)),$(OWN))
-ECO_FLOORPLAN_MEASURES = $(call floorplan_measures,$(ECO_TOP_DEF),$(ECO_FLAT_LEVELS),--design $(ECO_JSON) \
-  --include $(ECO_SRC)/rtl --include $(ECO_TB) --stub $(filter %/vt_monitor.sv,$(ECO_RTL)) \
-  $(foreach model,$(ECO_TB)/vt_monitor_model.sv $(ECO_TB)/sg13g2_slgcp_1.sv $(SRAM_MODELS),--model $(model)),$(ECO_OWN))
+  $(foreach model,tb/vt_monitor_model.sv $(call rtl_cells,tb) $(SRAM_MODELS),--model $(model)),$(OWN))
 
 .PHONY: floorplan-measures test-floorplan-measures
 floorplan-measures:
@@ -108,8 +95,6 @@ clock_slew_levels = --netlist lbist_engine=$(ENGINE)/9_final.v --netlist lbist_t
   --lib-dir $(KIT_LIBS) --corner slow --corner typ --corner fast --jobs $(OWN_JOBS)
 CLOCK_SLEW_LEVELS = $(call clock_slew_levels,$(TOP)/10_eco.v,lbist_top,$(TOP)/10_eco.spef)
 CLOCK_SLEW = python3 scripts/clock_slew.py $(CLOCK_SLEW_SDCS) $(CLOCK_SLEW_LEVELS) --out $(OWN)/clock_slew
-ECO_CLOCK_SLEW = python3 scripts/clock_slew.py $(CLOCK_SLEW_SDCS) \
-  $(call clock_slew_levels,$(ECO_TOP_NETLIST),$(ECO_SIGNOFF),$(ECO_TOP_SPEF)) --out $(ECO_OWN)/clock_slew
 
 .PHONY: clock-slew test-clock-slew
 clock-slew:
@@ -148,32 +133,11 @@ own-checks:
 
 test-own-checks: test-flat-timing test-topmetal2-spacing test-floorplan-measures test-clock-slew test-partition-budgets
 
-# release 1.1's top over release 1.0's engine; the alarm run takes the patched RTL and bench
-.PHONY: own-checks-eco flat-timing-eco topmetal2-spacing-eco floorplan-measures-eco clock-slew-eco partition-budgets-eco
-own-checks-eco: $(ECO_SRC)/applied.txt
-	$(call own_checks,own-checks-eco,ECO_)
-
-flat-timing-eco:
-	$(ECO_FLAT_TIMING)
-
-topmetal2-spacing-eco:
-	$(ECO_TOPMETAL2_SPACING)
-
-floorplan-measures-eco: $(ECO_SRC)/applied.txt
-	$(ECO_FLOORPLAN_MEASURES)
-
-clock-slew-eco:
-	$(ECO_CLOCK_SLEW)
-
-partition-budgets-eco:
-	$(ECO_PARTITION_BUDGETS)
-
 # the engine's port budgets against the flat timing of both levels, setup at the slow corner and hold at the fast one
 partition_budgets = python3 scripts/partition_budgets.py $(1) \
   --sdc func=constraints/lbist_top.func.sdc --sdc shift=constraints/lbist_top.shift.sdc \
   --budgets signoff/lbist_engine.toml $(FLAT_VIEWS) --out $(2)/partition_budgets
 PARTITION_BUDGETS = $(call partition_budgets,$(FLAT_LEVELS),$(OWN))
-ECO_PARTITION_BUDGETS = $(call partition_budgets,$(ECO_FLAT_LEVELS),$(ECO_OWN))
 
 .PHONY: partition-budgets test-partition-budgets
 partition-budgets:

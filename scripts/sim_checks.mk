@@ -9,18 +9,12 @@ SIM_ENGINE_NETLIST ?= $(BUILD)/lbist_engine/9_final.v
 SIM_TOP_NETLIST ?= $(BUILD)/lbist_top/10_eco.v
 SIM_TOP_RTL := $(filter-out rtl/vt_monitor.sv,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 
-# release 1.1: the ECO's routed top and its patched sources, with release 1.0's engine
-ECO_SIM_CHECKS := $(BUILD)/scan-sim-eco
-ECO_TOP_NETLIST ?= $(ECO)/12_eco_final.v
-ECO_REFERENCE_NETLIST ?= $(SIM_TOP_NETLIST)
-ECO_SIM_RTL = $(filter-out %/vt_monitor.sv,$(ECO_RTL))
-ECO_TB := $(ECO_SRC)/tb
-
 # models: cells from the kit's Liberty, the clock gate that the Liberty reader leaves out, the SRAMs and the monitor
 SIM_CELL_LIBERTY := $(SIM_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 sim_cells = $(1)/cells/sg13g2_stdcell.v $(2)/sg13g2_slgcp_1.sv
+# the RTL instantiates these cells behind wrappers; the netlist runs take them from the Liberty models
+rtl_cells = $(foreach cell,sg13g2_slgcp_1 sg13g2_tiehi sg13g2_tielo,$(1)/$(cell).sv)
 SIM_CELLS := $(call sim_cells,$(SIM_CHECKS),tb)
-ECO_SIM_CELLS := $(call sim_cells,$(ECO_SIM_CHECKS),$(ECO_TB))
 SIM_SRAMS := $(foreach model,RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist \
   RM_IHPSG13_1P_256x32_c2_bm_bist,$(SIM_KIT)/sg13g2_sram/verilog/$(model).v)
 sim_monitor = $(1)/vt_monitor_stimulus_pkg.sv $(1)/vt_monitor_model.sv
@@ -28,7 +22,7 @@ SIM_MONITOR := $(call sim_monitor,tb)
 SIM_PIN_LIBERTY := $(SIM_CELL_LIBERTY) $(foreach sram,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist,\
   $(SIM_KIT)/sg13g2_sram/lib/$(sram)_typ_1p20V_25C.lib) views/vt_monitor_typ.lib
 
-$(SIM_CHECKS)/cells/sg13g2_stdcell.v $(ECO_SIM_CHECKS)/cells/sg13g2_stdcell.v: $(SIM_CELL_LIBERTY)
+$(SIM_CHECKS)/cells/sg13g2_stdcell.v: $(SIM_CELL_LIBERTY)
 	mkdir -p $(@D)
 	yosys -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@.new"
 	grep -q '^module sg13g2_sdfrbpq_1' $@.new
@@ -101,7 +95,7 @@ define reset_four_state_levels
 mkdir -p $(4)
 status=0; \
 echo "$(7): RTL"; \
-$(call reset_four_state,$(5)/sg13g2_slgcp_1.sv $(1),$(4)/rtl.log,$(5)) || status=1; \
+$(call reset_four_state,$(call rtl_cells,$(5)) $(1),$(4)/rtl.log,$(5)) || status=1; \
 echo "$(7): routed netlists"; \
 $(call reset_four_state,$(6) $(2) $(3),$(4)/netlist.log,$(5)) || status=1; \
 if [ $$status = 0 ]; then echo "$(7): PASS"; else echo "$(7): FAIL"; fi; \
@@ -116,7 +110,7 @@ for patch in $(3)/*.patch; do \
   out=$(4)/$$case; \
   mkdir -p $$out && cp --parents $(1) $$out; \
   patch -s -p1 -d $$out$(if $(2),/$(2)) < $$patch; \
-  if $(call reset_four_state,$(5)/sg13g2_slgcp_1.sv $(addprefix $$out/,$(1)),$$out.log,$(5)) > $$out.txt; then \
+  if $(call reset_four_state,$(call rtl_cells,$(5)) $(addprefix $$out/,$(1)),$$out.log,$(5)) > $$out.txt; then \
     echo "reset four-state passed the $$case RTL"; exit 1; fi; \
   grep -v '^#' $${patch%.patch}.expected | while read -r line; do \
     grep -qF "$$line" $$out.txt || { echo "reset four-state missed in the $$case RTL: $$line"; exit 1; }; \
@@ -139,12 +133,6 @@ PROPERTY_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open
   tb/vt_monitor_model.sv tb/top_properties.sv
 PROPERTY_CHECKERS := 12
 
-# the same checkers bound into the ECO's patched RTL, in every run of its patched bench
-ECO_PROPERTY_CHECKS ?= $(ECO_SIM_CHECKS)/properties
-ECO_PROPERTY_BENCH = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' \
-  $(ECO_JSON)) $(ECO_TB)/vt_monitor_model.sv $(ECO_TB)/top_properties.sv
-ECO_PROPERTY_CHECKERS ?= $(PROPERTY_CHECKERS)
-
 # $(call property_runs,RTL FILES,OUT[,DESIGN,BENCH FILES,BENCH DIR,CHECKERS]): each run fails on a failed property, a
 # failed bench, a simulator error, or a log that lacks the figures of a checker, which shows that one was not bound.
 define property_runs
@@ -162,7 +150,7 @@ define property_runs
       options="$(call random_start,$${seed:-1},lbist_top)"; \
     fi; \
     start=$$SECONDS; result=PASS; \
-    $(call simulate,lbist_top_tb,$(SIM_SRAMS) $(or $(5),tb)/sg13g2_slgcp_1.sv $(1) $(or $(4),$(PROPERTY_BENCH)),$$options $$plusargs,\
+    $(call simulate,lbist_top_tb,$(SIM_SRAMS) $(call rtl_cells,$(or $(5),tb)) $(1) $(or $(4),$(PROPERTY_BENCH)),$$options $$plusargs,\
       $(2)/$$name.log) || result=FAIL; \
     grep -q '^BENCH PASS' $(2)/$$name.log || result=FAIL; \
     failed=$$(grep -c 'property [a-z_]* failed' $(2)/$$name.log || true); \
@@ -209,53 +197,3 @@ endef
 
 test-properties: $(SIM_TOP_RTL)
 	$(call property_cases,$(SIM_TOP_RTL),,$(PROPERTY_CHECKS)/cases)
-
-# release 1.1: the same checks on the ECO's top and patched sources with release 1.0's engine
-ECO_ADDED_FLOP := u_result_logger\.failed_q(\$$.*)?
-ECO_CHAIN_OPTIONS = --reference-top $(ECO_REFERENCE_NETLIST) --added '$(ECO_ADDED_FLOP)'
-
-# every chain of the ECO's top, which must be release 1.0's with the one added flop
-.PHONY: scan-shift-eco test-scan-shift-eco
-scan-shift-eco: $(ECO_SIM_CHECKS)/cells/sg13g2_stdcell.v $(ECO_SRC)/applied.txt $(SIM_ENGINE_NETLIST) $(ECO_TOP_NETLIST) \
-    $(ECO_REFERENCE_NETLIST)
-	status=0; \
-	$(call scan_shift_top,$(SIM_ENGINE_NETLIST),$(ECO_TOP_NETLIST),$(ECO_SIM_CHECKS)/scan_shift/lbist_top,$(ECO_TB),$(ECO_SIM_CELLS),$(ECO_CHAIN_OPTIONS)) \
-	  || status=1; \
-	if [ $$status = 0 ]; then echo "scan shift eco: PASS"; else echo "scan shift eco: FAIL"; fi; \
-	exit $$status
-
-# copies of release 1.0's top with a flop planted in its chains: the right one must pass, the others must fail with the
-# lines that name their fault
-test-scan-shift-eco: $(ECO_SIM_CHECKS)/cells/sg13g2_stdcell.v $(ECO_SRC)/applied.txt $(SIM_ENGINE_NETLIST) \
-    $(ECO_REFERENCE_NETLIST)
-	rm -rf $(ECO_SIM_CHECKS)/scan_cases && mkdir -p $(ECO_SIM_CHECKS)/scan_cases
-	python3 tests/cases/scan_shift_eco/make_cases.py --netlist $(ECO_REFERENCE_NETLIST) --out $(ECO_SIM_CHECKS)/scan_cases
-	for case in $$(cut -f1 tests/cases/scan_shift_eco/expected.txt | sort -u); do \
-	  out=$(ECO_SIM_CHECKS)/scan_cases/$$case; \
-	  if $(call scan_shift_top,$(SIM_ENGINE_NETLIST),$$out.v,$$out,$(ECO_TB),$(ECO_SIM_CELLS),$(ECO_CHAIN_OPTIONS)) \
-	      > $$out.txt 2>&1; then passed=1; else passed=0; fi; \
-	  if [ $$case = grown ] && [ $$passed = 0 ]; then echo "scan shift eco failed the grown netlist"; exit 1; fi; \
-	  if [ $$case != grown ] && [ $$passed = 1 ]; then echo "scan shift eco passed the $$case netlist"; exit 1; fi; \
-	  grep -P "^$$case\t" tests/cases/scan_shift_eco/expected.txt | cut -f2 | while read -r line; do \
-	    grep -qE "$$line" $$out.txt || { echo "scan shift eco missed in the $$case netlist: $$line"; exit 1; }; \
-	  done; \
-	  if [ $$passed = 1 ]; then echo "scan shift eco passes the $$case netlist"; \
-	  else echo "scan shift eco fails the $$case netlist"; fi; \
-	done
-
-# the RTL after the patches and the ECO's netlist, with the patched reset bench, which also reads STATUS and ID
-.PHONY: reset-four-state-eco test-reset-four-state-eco
-reset-four-state-eco: $(ECO_SIM_CHECKS)/cells/sg13g2_stdcell.v $(ECO_SRC)/applied.txt $(SIM_ENGINE_NETLIST) $(ECO_TOP_NETLIST)
-	$(call reset_four_state_levels,$(ECO_SIM_RTL),$(SIM_ENGINE_NETLIST),$(ECO_TOP_NETLIST),$(ECO_SIM_CHECKS)/reset_four_state,$(ECO_TB),$(ECO_SIM_CELLS),reset four-state eco)
-
-# each patch breaks the reset of one register of a copy of the patched RTL
-test-reset-four-state-eco: $(ECO_SRC)/applied.txt
-	$(call reset_four_state_cases,$(ECO_SIM_RTL),$(ECO_SRC),tests/cases/reset_four_state_eco,$(ECO_SIM_CHECKS)/reset_cases,$(ECO_TB))
-
-.PHONY: properties-eco test-properties-eco
-properties-eco: $(ECO_SRC)/applied.txt
-	$(call property_check,$(ECO_PROPERTY_CHECKS)/runs,properties eco,$(call property_runs,$(ECO_SIM_RTL),$(ECO_PROPERTY_CHECKS)/runs,$(ECO_JSON),$(ECO_PROPERTY_BENCH),$(ECO_TB),$(ECO_PROPERTY_CHECKERS)))
-
-# release 1.0's broken properties, planted in copies of the patched RTL
-test-properties-eco: $(ECO_SRC)/applied.txt
-	$(call property_cases,$(ECO_SIM_RTL),$(ECO_SRC),$(ECO_PROPERTY_CHECKS)/cases,$(ECO_JSON),$(ECO_PROPERTY_BENCH),$(ECO_TB),$(ECO_PROPERTY_CHECKERS))

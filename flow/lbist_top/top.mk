@@ -15,6 +15,7 @@ TOP_VIEWS := $(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/lef/$(sram).lef $(foreach c
   $(ENGINE_VIEWS)/lbist_engine.lef $(foreach corner,slow typ fast,$(ENGINE_VIEWS)/lbist_engine_$(corner).lib) \
   views/vt_monitor.lef $(foreach corner,slow typ fast,views/vt_monitor_$(corner).lib)
 TOP_BOXES := lbist_engine vt_monitor
+TOP_DONT_TOUCH := *u_revision*
 
 export ENGINE_VIEWS
 
@@ -24,7 +25,7 @@ $(TOP)/stamps/synth: $(TOP_RTL) $(TOP_SDC) $(TOP_SLOW_LIBS) tools/synth.tcl FORC
 $(TOP)/1_synth.v: $(TOP)/stamps/synth
 	@test -n "$(TOP_RTL)" || { echo "$(TOP_JSON) lists no RTL files"; exit 1; }
 	rm -rf $(TOP)/synth && mkdir -p $(TOP)/logs
-	SYNTH_LIBS="$(TOP_SLOW_LIBS)" SYNTH_BLACKBOXES="$(TOP_BOXES)" \
+	SYNTH_LIBS="$(TOP_SLOW_LIBS)" SYNTH_BLACKBOXES="$(TOP_BOXES)" SYNTH_DONT_TOUCH="$(TOP_DONT_TOUCH)" \
 	  $(call synthesize,lbist_top,$(TOP_RTL),$(TOP_SDC),$@,$(TOP)/synth) 2>&1 | tee $(TOP)/logs/1_synth.log
 
 $(TOP)/stamps/floorplan: $(TOP)/1_synth.v $(TOP_SDC) $(TOP_VIEWS) $(FLOW_COMMON) $(SCAN) \
@@ -48,7 +49,18 @@ $(TOP)/stamps/place_global: $(TOP)/3_pdn.odb $(TOP_VIEWS) $(FLOW_COMMON) flow/sc
 $(TOP)/4_place_global.odb: $(TOP)/stamps/place_global
 	$(call layout,$(TOP_FLOW)/place.tcl,$(TOP),,$(TOP_SDC)) 2>&1 | tee $(TOP)/logs/4_place_global.log
 
-$(TOP)/stamps/place: $(TOP)/4_place_global.odb $(TOP_VIEWS) $(FLOW_COMMON) constraints/lbist_top.shift.sdc \
+$(TOP)/stamps/spares: $(TOP)/4_place_global.odb $(TOP_VIEWS) $(FLOW_COMMON) $(SPARE_SCRIPTS) $(TOP_FLOW)/spares.json \
+    $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/place_spares.tcl FORCE
+	$(stamp)
+
+$(TOP)/4_spares.odb: $(TOP)/stamps/spares
+	python3 flow/common/spare_groups.py --def $(TOP)/4_place_global.def \
+	  $(foreach lef,$(KIT_DIR)/lef/sg13g2_stdcell.lef $(filter %.lef,$(TOP_VIEWS)),--lef $(lef)) \
+	  --settings $(TOP_FLOW)/spares.json --out $(TOP)/4_spares.csv 2>&1 | tee $(TOP)/logs/4_spares.log
+	SPARE_TABLE=$(TOP)/4_spares.csv \
+	  $(call layout,$(TOP_FLOW)/place_spares.tcl,$(TOP),,$(TOP_SDC)) 2>&1 | tee -a $(TOP)/logs/4_spares.log
+
+$(TOP)/stamps/place: $(TOP)/4_spares.odb $(TOP_VIEWS) $(FLOW_COMMON) constraints/lbist_top.shift.sdc \
     $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/repair.tcl $(TOP_FLOW)/scan_enable.tcl FORCE
 	$(stamp)
 
@@ -115,11 +127,12 @@ runs/pictures/lbist_top_placed.png: $(TOP)/5_place.odb $(TOP_FLOW)/setup.tcl $(T
 	FLOW_DIR=flow PICTURE_DEF=$(TOP)/5_place.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit $(TOP_FLOW)/picture.tcl
 
-.PHONY: synth-top floorplan-top pdn-top place-global-top place-top cts-top global-route-top route-top finish-top eco-top gds-top picture-top picture-routed-top
+.PHONY: synth-top floorplan-top pdn-top place-global-top spares-top place-top cts-top global-route-top route-top finish-top eco-top gds-top picture-top picture-routed-top
 synth-top: $(TOP)/1_synth.v
 floorplan-top: $(TOP)/2_floorplan.odb
 pdn-top: $(TOP)/3_pdn.odb
 place-global-top: $(TOP)/4_place_global.odb
+spares-top: $(TOP)/4_spares.odb
 place-top: $(TOP)/5_place.odb
 cts-top: $(TOP)/6_cts.odb
 global-route-top: $(TOP)/7_groute.odb
