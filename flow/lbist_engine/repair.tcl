@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/common/stage.tcl
 source $::env(FLOW_DIR)/common/checks.tcl
 source $::env(FLOW_DIR)/lbist_engine/setup.tcl
-load_stage 4_place_global
+load_stage 4_spares
 estimate_parasitics -placement
 
 # a buffer at every port; dft_scan_en, held by case analysis, needs its own

@@ -106,9 +106,17 @@ proc place_in_rows {targets edge rows depth x0 x1} {
   return $farthest
 }
 
+# The revision's tie cells stay as synthesized, a pair for each bit of ID's revision field, so that a metal-only
+# change of the revision moves one connection.
+set revision_ties [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] u_registers.u_revision.*]
+if {[llength $revision_ties] != 16} { error "place: [llength $revision_ties] revision tie cells, not 16" }
+foreach name $revision_ties { [$block findInst $name] setDoNotTouch 1 }
+
 # one tie cell for each constant pin, which the placer then puts beside it, rather than buffer trees from shared ones
 repair_tie_fanout sg13g2_tiehi/L_HI
 repair_tie_fanout sg13g2_tielo/L_LO
+set kept [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] u_registers.u_revision.*]
+if {[llength $kept] != 16} { error "place: the tie repair left [llength $kept] of the 16 revision tie cells" }
 
 # SRAM capture registers in the rows next to each SRAM's pin edge, under their data pins
 set fixed {}

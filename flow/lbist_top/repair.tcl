@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/common/stage.tcl
 source $::env(FLOW_DIR)/common/checks.tcl
 source $::env(FLOW_DIR)/lbist_top/setup.tcl
-load_top_stage 4_place_global
+load_top_stage 4_spares
 estimate_parasitics -placement
 
 # a buffer at every port; dft_scan_en is held by case analysis, so its port buffer goes in by hand
