@@ -1,17 +1,14 @@
-# hand-off views of both levels from their final databases, each level in a folder of its own with a manifest, and the
-# top of release 1.1 in a third folder
+# hand-off views of both levels from their final databases, each level in a folder of its own with a manifest
 HANDOFF_ENGINE ?= $(ENGINE)
 HANDOFF_TOP ?= $(TOP)
-HANDOFF_ECO ?= $(BUILD)/lbist_top_eco
 HANDOFF_OUT ?= $(BUILD)/handoff
 HANDOFF_RUN ?= handoff-$(shell git describe --always --dirty)
 HANDOFF_FLOW := flow/handoff
-HANDOFF_WORK := $(HANDOFF_OUT)/work
+HANDOFF_WORK ?= $(HANDOFF_OUT)/work
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 HANDOFF_ENGINE_OUT := $(HANDOFF_OUT)/lbist_engine
 HANDOFF_TOP_OUT := $(HANDOFF_OUT)/lbist_top
-HANDOFF_ECO_OUT := $(HANDOFF_OUT)/lbist_top_1.1
 
 # Wires are extracted with the rules that the flow and sign-off use, and each corner's SPEF has its capacitance scaled
 # as sign-off scales it, resistance left nominal. The kit's own rule files for the minimum, nominal and maximum corners
@@ -22,10 +19,8 @@ HANDOFF_CAPACITANCE := $(CAPACITANCE_SCALE)
 # each folder's design and final database
 HANDOFF_DESIGN_lbist_engine := lbist_engine
 HANDOFF_DESIGN_lbist_top := lbist_top
-HANDOFF_DESIGN_lbist_top_1.1 := lbist_top
 HANDOFF_DATABASE_lbist_engine := $(HANDOFF_ENGINE)/9_final.odb
 HANDOFF_DATABASE_lbist_top := $(HANDOFF_TOP)/10_eco.odb
-HANDOFF_DATABASE_lbist_top_1.1 := $(HANDOFF_ECO)/12_eco_final.odb
 
 # $(call handoff_spefs,FOLDER): the folder's SPEF at each corner, and the command that writes them from its extraction
 handoff_spefs = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$(1)/$(HANDOFF_DESIGN_$(1))_$(corner).spef)
@@ -39,7 +34,7 @@ $(HANDOFF_WORK)/stamps/extract_lbist_engine: $(HANDOFF_DATABASE_lbist_engine) $(
 	$(stamp)
 
 # the extracted SPEFs are kept, or the scaling stamps would have them made again at every call
-.SECONDARY: $(foreach folder,lbist_engine lbist_top lbist_top_1.1,$(HANDOFF_WORK)/$(folder).spef)
+.SECONDARY: $(foreach folder,lbist_engine lbist_top,$(HANDOFF_WORK)/$(folder).spef)
 $(HANDOFF_WORK)/%.spef: $(HANDOFF_WORK)/stamps/extract_%
 	mkdir -p $(HANDOFF_LOGS)
 	HANDOFF_DATABASE=$(HANDOFF_DATABASE_$*) HANDOFF_RULES=$(HANDOFF_RULES) HANDOFF_SPEF=$@ \
@@ -66,11 +61,26 @@ endef
 # $(call handoff_scan_arcs,FUNCTIONAL,LOG): the shift model $@ must time every scan port that the functional one names
 handoff_scan_arcs = python3 scripts/handoff_scan_arcs.py $@ --functional $(1) 2>&1 | tee $(HANDOFF_LOGS)/scan_arcs_$(2).log
 
-# engine: the views of its own flow, its netlist and its constraints beside the SPEFs, and a shift-mode model at each
-# corner written here in the same way as the flow writes the functional one
+# Release 2.0 keeps the outline, pins and supply pins of releases 1.0 and 1.1 at both levels. The head no longer
+# builds 1.1, so each abstract is checked against a reference taken from 1.1's hand-off abstracts.
+HANDOFF_ABSTRACT_REFERENCE := views/reference/release_1_1_abstract.json
+handoff_abstract_check = python3 scripts/handoff_abstract.py check $(1) --reference $(HANDOFF_ABSTRACT_REFERENCE) \
+  --level $(2) 2>&1 | tee $(HANDOFF_LOGS)/abstract_check_$(2).log
+
+# $(call handoff_spares,DEF,DESIGN): the spare list $@ from the level's final DEF
+handoff_spares = mkdir -p $(@D) $(HANDOFF_LOGS) && python3 scripts/handoff_spares.py $(1) --design $(2) -o $@ 2>&1 \
+  | tee $(HANDOFF_LOGS)/spares_$(2).log
+handoff_spare_list = $(1)_spares.csv=spare cells of the final layout, one a line with instance, cell, group, the \
+  lower-left corner of the placed cell (x and y in um) and its orientation, written by scripts/handoff_spares.py from the \
+  final DEF
+HANDOFF_ABSTRACT_NOTE := --note "abstract: outline, signal pins and supply pins checked equal to release 1.1's \
+  ($(HANDOFF_ABSTRACT_REFERENCE)); obstructions are not compared"
+
+# engine: the views of its own flow, its netlist and its constraints beside the SPEFs, a shift-mode model at each
+# corner written here in the same way as the flow writes the functional one, and its spare list
 HANDOFF_ENGINE_FILES := $(addprefix $(HANDOFF_ENGINE_OUT)/,lbist_engine.gds lbist_engine.lef lbist_engine.v \
   $(foreach corner,$(HANDOFF_CORNERS),lbist_engine_$(corner).lib lbist_engine_shift_$(corner).lib lbist_engine_$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),lbist_engine.$(mode).sdc lbist_engine.$(mode).resolved.sdc))
+  $(foreach mode,$(HANDOFF_MODES),lbist_engine.$(mode).sdc lbist_engine.$(mode).resolved.sdc) lbist_engine_spares.csv)
 HANDOFF_KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 
 $(HANDOFF_ENGINE_OUT)/lbist_engine.gds: $(HANDOFF_ENGINE)/lbist_engine.gds scripts/handoff_gds.py
@@ -79,8 +89,11 @@ $(HANDOFF_ENGINE_OUT)/lbist_engine.gds: $(HANDOFF_ENGINE)/lbist_engine.gds scrip
 	  --report $(HANDOFF_WORK)/lbist_engine_cells.txt 2>&1 | tee $(HANDOFF_LOGS)/gds_lbist_engine.log
 	cp $< $@
 
-$(HANDOFF_ENGINE_OUT)/lbist_engine.lef: $(HANDOFF_ENGINE)/lbist_engine.lef
-	mkdir -p $(@D) && cp $< $@
+$(HANDOFF_ENGINE_OUT)/lbist_engine.lef: $(HANDOFF_ENGINE)/lbist_engine.lef $(HANDOFF_ABSTRACT_REFERENCE) \
+    scripts/handoff_abstract.py
+	mkdir -p $(@D) $(HANDOFF_LOGS)
+	$(call handoff_abstract_check,$<,lbist_engine)
+	cp $< $@
 
 $(HANDOFF_ENGINE_OUT)/lbist_engine_%.lib: $(HANDOFF_ENGINE)/lbist_engine_%.lib
 	mkdir -p $(@D) && cp $< $@
@@ -104,6 +117,10 @@ $(HANDOFF_ENGINE_OUT)/lbist_engine.v: $(HANDOFF_DATABASE_lbist_engine)
 $(HANDOFF_ENGINE_OUT)/%.sdc: constraints/%.sdc
 	mkdir -p $(@D) && cp $< $@
 
+# the DEF is written by the session that writes the database
+$(HANDOFF_ENGINE_OUT)/lbist_engine_spares.csv: $(HANDOFF_DATABASE_lbist_engine) scripts/handoff_spares.py
+	$(call handoff_spares,$(<:.odb=.def),lbist_engine)
+
 # Each mode's constraints are read on the final database with its parasitics and propagated clocks, where the sign-off
 # helper picks the register that the port delays count from, and written out with that register as their reference
 # pin, so that the chip team can read them without the helper. The copy must read in sta on the netlist without warnings.
@@ -112,7 +129,6 @@ HANDOFF_READBACK_LIBERTY_lbist_engine := $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08
 HANDOFF_READBACK_LIBERTY_TOP := $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) $(HANDOFF_ENGINE_OUT)/lbist_engine_slow.lib
 HANDOFF_READBACK_LIBERTY_lbist_top := $(HANDOFF_READBACK_LIBERTY_TOP) $(HANDOFF_TOP_OUT)/vt_monitor_slow.lib
-HANDOFF_READBACK_LIBERTY_lbist_top_1.1 := $(HANDOFF_READBACK_LIBERTY_TOP) $(HANDOFF_ECO_OUT)/vt_monitor_slow.lib
 
 # $(call handoff_resolve,FOLDER,MODE,SDC): the resolved constraints, then their reading on the folder's netlist
 define handoff_resolve
@@ -126,7 +142,7 @@ READBACK_LIBERTY="$(HANDOFF_READBACK_LIBERTY_$(1))" READBACK_NETLIST=$(HANDOFF_O
 endef
 
 # the stamps are kept, or make would remove them as intermediate files and remake every copy at the next call
-.SECONDARY: $(foreach folder,lbist_engine lbist_top lbist_top_1.1,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/stamps/resolved_$(folder)_$(mode)))
+.SECONDARY: $(foreach folder,lbist_engine lbist_top,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/stamps/resolved_$(folder)_$(mode)))
 
 $(HANDOFF_WORK)/stamps/resolved_lbist_engine_%: $(HANDOFF_DATABASE_lbist_engine) $(call handoff_spefs,lbist_engine) \
     constraints/lbist_engine.%.sdc $(FLOW_COMMON) $(HANDOFF_FLOW)/resolved_sdc.tcl $(HANDOFF_FLOW)/sdc_readback.tcl FORCE
@@ -149,13 +165,21 @@ handoff_functional = $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib)=tim
 handoff_shift = $(1)_shift_*.lib=timing model of the scan-shift mode at the corner, written as the functional one from \
   the shift constraints, with arcs from every dft_scan_in and to every dft_scan_out; the library inside has the file's name
 
-$(HANDOFF_ENGINE_OUT)/MANIFEST.txt: $(HANDOFF_ENGINE_FILES) scripts/handoff_manifest.py FORCE
+# $(call handoff_corner_order,MODEL): every clock-to-output delay of MODEL_<corner>.lib must grow from fast to typ to
+# slow. A model written with several corners loaded takes the slow corner's clock-to-output and would hide hold misses.
+handoff_corner_order = python3 scripts/handoff_corners.py $(foreach corner,$(HANDOFF_CORNERS),--$(corner) $(1)_$(corner).lib) \
+  2>&1 | tee $(HANDOFF_LOGS)/corners_$(notdir $(1)).log
+
+$(HANDOFF_ENGINE_OUT)/MANIFEST.txt: $(HANDOFF_ENGINE_FILES) scripts/handoff_manifest.py scripts/handoff_corners.py FORCE
+	$(call handoff_corner_order,$(HANDOFF_ENGINE_OUT)/lbist_engine)
+	$(call handoff_corner_order,$(HANDOFF_ENGINE_OUT)/lbist_engine_shift)
 	python3 scripts/handoff_manifest.py $(HANDOFF_ENGINE_FILES) --level lbist_engine --run $(HANDOFF_RUN) \
 	  --source $(HANDOFF_DATABASE_lbist_engine) --source $(HANDOFF_ENGINE)/lbist_engine.gds \
+	  --note "release 2.0" $(HANDOFF_ABSTRACT_NOTE) \
 	  --note "parasitics: extracted with $(HANDOFF_RULES), capacitance scaled by $(HANDOFF_CAPACITANCE), resistance nominal" \
-	  --note "the engine is the same in releases 1.0 and 1.1" \
 	  --describe "$(call handoff_functional,lbist_engine)" --describe "$(call handoff_shift,lbist_engine)" \
-	  --describe "$(call handoff_signed_off,lbist_engine)" --describe "$(HANDOFF_RESOLVED)"
+	  --describe "$(call handoff_signed_off,lbist_engine)" --describe "$(HANDOFF_RESOLVED)" \
+	  --describe "$(call handoff_spare_list,lbist_engine)"
 
 # top: its GDS with the engines merged, its abstract, its timing models at each corner, netlist, constraints, and the
 # monitor's views, which this project wrote from the datasheet
@@ -172,21 +196,14 @@ HANDOFF_TOP_LIBERTY := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V
 HANDOFF_ENGINE_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ENGINE)/lbist_engine_$(corner).lib)
 HANDOFF_ENGINE_SHIFT_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ENGINE_OUT)/lbist_engine_shift_$(corner).lib)
 
-HANDOFF_NOTES_lbist_top := --note "release 1.0"
-HANDOFF_NOTES_lbist_top_1.1 := --note "release 1.1, the functional ECO of release 1.0's routed top; its abstract is \
-  checked equal to release 1.0's, so pins, outline and supply pins are unchanged"
-
-# Release 1.1 keeps release 1.0's pins, outline and supply pins, so its abstract must equal release 1.0's.
-handoff_same_abstract = if cmp -s $(1) $(2); then echo "handoff: PASS the abstract $(2) equals $(1)"; \
-  else diff $(1) $(2) | head -20 || true; echo "handoff: FAIL the abstract $(2) differs from $(1)"; exit 1; fi
-HANDOFF_ABSTRACT_CHECK_lbist_top_1.1 = $(call handoff_same_abstract,$(HANDOFF_TOP_OUT)/lbist_top.lef,$@)
-$(HANDOFF_ECO_OUT)/lbist_top.lef: $(HANDOFF_TOP_OUT)/lbist_top.lef
+HANDOFF_NOTES_lbist_top := --note "release 2.0" $(HANDOFF_ABSTRACT_NOTE)
 
 # $(call handoff_top,FOLDER,STAGE): the top's views from the files STAGE.odb, STAGE.v and STAGE.gds of one release
 define handoff_top
 HANDOFF_FILES_$(1) := $(addprefix $(HANDOFF_OUT)/$(1)/,lbist_top.gds lbist_top.lef lbist_top.v \
   $(foreach corner,$(HANDOFF_CORNERS),lbist_top_$(corner).lib lbist_top_shift_$(corner).lib lbist_top_$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),lbist_top.$(mode).sdc lbist_top.$(mode).resolved.sdc) $(HANDOFF_MONITOR))
+  $(foreach mode,$(HANDOFF_MODES),lbist_top.$(mode).sdc lbist_top.$(mode).resolved.sdc) lbist_top_spares.csv \
+  $(HANDOFF_MONITOR))
 
 $(HANDOFF_WORK)/stamps/extract_$(1): $(2).odb $(HANDOFF_RULES) $(FLOW_COMMON) $(HANDOFF_FLOW)/extract.tcl FORCE
 	$$(stamp)
@@ -203,7 +220,8 @@ $(HANDOFF_OUT)/$(1)/lbist_top.gds: $(2).gds $(HANDOFF_ENGINE)/lbist_engine.gds s
 	  --report $(HANDOFF_WORK)/$(1)_cells.txt 2>&1 | tee $(HANDOFF_LOGS)/gds_$(1).log
 	cp $$< $$@
 
-$(HANDOFF_WORK)/stamps/abstract_$(1): $(2).odb $(FLOW_COMMON) $(HANDOFF_FLOW)/abstract.tcl scripts/lef_feed_lanes.py FORCE
+$(HANDOFF_WORK)/stamps/abstract_$(1): $(2).odb $(FLOW_COMMON) $(HANDOFF_FLOW)/abstract.tcl scripts/lef_feed_lanes.py \
+    $(HANDOFF_ABSTRACT_REFERENCE) scripts/handoff_abstract.py FORCE
 	$$(stamp)
 
 # TopMetal2 is left free at the supply pins and on the lanes from the outline to their ends, where the chip's feeds run
@@ -212,7 +230,7 @@ $(HANDOFF_OUT)/$(1)/lbist_top.lef: $(HANDOFF_WORK)/stamps/abstract_$(1)
 	VIEW_DATABASE=$(2).odb VIEW_LEF=$(HANDOFF_WORK)/$(1)_blocked.lef \
 	  $(call layout,$(HANDOFF_FLOW)/abstract.tcl,$(HANDOFF_WORK),,) 2>&1 | tee $(HANDOFF_LOGS)/abstract_$(1).log
 	python3 scripts/lef_feed_lanes.py $(HANDOFF_WORK)/$(1)_blocked.lef -o $$@ | tee -a $(HANDOFF_LOGS)/abstract_$(1).log
-	$$(HANDOFF_ABSTRACT_CHECK_$(1))
+	$(call handoff_abstract_check,$$@,lbist_top)
 
 $(HANDOFF_WORK)/stamps/timing_$(1)_func: $(2).odb $(call handoff_spefs,$(1)) $(TOP_SDC) $(HANDOFF_TOP_LIBERTY) \
     $(HANDOFF_ENGINE_LIBERTY) $(FLOW_COMMON) $(HANDOFF_FLOW)/timing_view.tcl FORCE
@@ -236,6 +254,9 @@ $(HANDOFF_OUT)/$(1)/lbist_top.v: $(2).odb
 $(HANDOFF_OUT)/$(1)/%.sdc: constraints/%.sdc
 	mkdir -p $$(@D) && cp $$< $$@
 
+$(HANDOFF_OUT)/$(1)/lbist_top_spares.csv: $(2).odb scripts/handoff_spares.py
+	$$(call handoff_spares,$(2).def,lbist_top)
+
 $(HANDOFF_WORK)/stamps/resolved_$(1)_%: $(2).odb $(call handoff_spefs,$(1)) constraints/lbist_top.%.sdc \
     $(HANDOFF_TOP_LIBERTY) $(HANDOFF_ENGINE_LIBERTY) $(FLOW_COMMON) $(TOP_FLOW)/setup.tcl $(HANDOFF_FLOW)/resolved_sdc.tcl \
     $(HANDOFF_FLOW)/sdc_readback.tcl FORCE
@@ -251,7 +272,9 @@ $(HANDOFF_OUT)/$(1)/vt_monitor%: views/vt_monitor%
 $(HANDOFF_OUT)/$(1)/vt_monitor_model.sv: tb/vt_monitor_model.sv
 	mkdir -p $$(@D) && cp $$< $$@
 
-$(HANDOFF_OUT)/$(1)/MANIFEST.txt: $$(HANDOFF_FILES_$(1)) scripts/handoff_manifest.py FORCE
+$(HANDOFF_OUT)/$(1)/MANIFEST.txt: $$(HANDOFF_FILES_$(1)) scripts/handoff_manifest.py scripts/handoff_corners.py FORCE
+	$(call handoff_corner_order,$(HANDOFF_OUT)/$(1)/lbist_top)
+	$(call handoff_corner_order,$(HANDOFF_OUT)/$(1)/lbist_top_shift)
 	python3 scripts/handoff_manifest.py $$(HANDOFF_FILES_$(1)) --level lbist_top --run $(HANDOFF_RUN) \
 	  --source $(2).odb --source $(2).gds $(HANDOFF_NOTES_$(1)) \
 	  --note "parasitics: extracted with $(HANDOFF_RULES), capacitance scaled by $(HANDOFF_CAPACITANCE), resistance nominal" \
@@ -263,14 +286,14 @@ $(HANDOFF_OUT)/$(1)/MANIFEST.txt: $$(HANDOFF_FILES_$(1)) scripts/handoff_manifes
 	  --describe "$(call handoff_shift,lbist_top)" \
 	  --describe "lbist_top_shift_*.lib=written with the engines' shift models of the same corner" \
 	  --describe "$(call handoff_signed_off,lbist_top)" --describe "$(HANDOFF_RESOLVED)" \
+	  --describe "$(call handoff_spare_list,lbist_top)" \
 	  --describe "vt_monitor*=written by this project from the monitor's datasheet figures; the analog team's own views replace them"
 endef
 
 $(eval $(call handoff_top,lbist_top,$(HANDOFF_TOP)/10_eco))
-$(eval $(call handoff_top,lbist_top_1.1,$(HANDOFF_ECO)/12_eco_final))
 
 .PHONY: handoff
-handoff: $(HANDOFF_ENGINE_OUT)/MANIFEST.txt $(HANDOFF_TOP_OUT)/MANIFEST.txt $(HANDOFF_ECO_OUT)/MANIFEST.txt
+handoff: $(HANDOFF_ENGINE_OUT)/MANIFEST.txt $(HANDOFF_TOP_OUT)/MANIFEST.txt
 
 CLEAN += $(HANDOFF_OUT)
 
@@ -297,6 +320,18 @@ test-handoff:
 	  READBACK_TOP=readback READBACK_SDC=$(HANDOFF_CASE)/readback.sdc $(HANDOFF_READBACK),$(HANDOFF_TEST)/readback.txt,sdc-readback,$(HANDOFF_EXPECTED)/expected_readback.txt)
 	$(call expect_failure,python3 scripts/handoff_scan_arcs.py $(HANDOFF_CASE)/no_scan_arcs.lib \
 	  --functional $(HANDOFF_CASE)/functional.lib,$(HANDOFF_TEST)/no_scan_arcs.txt,handoff-scan-arcs,$(HANDOFF_EXPECTED)/expected_no_scan_arcs.txt)
-	$(call expect_failure,$(call handoff_same_abstract,$(HANDOFF_CASE)/release_1_0.lef,$(HANDOFF_CASE)/release_1_1.lef),$(HANDOFF_TEST)/moved_pin.txt,handoff-same-abstract,$(HANDOFF_EXPECTED)/expected_moved_pin.txt)
+	python3 scripts/handoff_abstract.py reference --release 1.1 --handoff $(HANDOFF_CASE)/abstract --level lbist_top=lbist_top \
+	  -o $(HANDOFF_TEST)/reference.json
+	python3 scripts/handoff_abstract.py check $(HANDOFF_CASE)/other_obstructions.lef --reference $(HANDOFF_TEST)/reference.json \
+	  --level lbist_top
+	$(call expect_failure,python3 scripts/handoff_abstract.py check $(HANDOFF_CASE)/moved_pin.lef \
+	  --reference $(HANDOFF_TEST)/reference.json --level lbist_top,$(HANDOFF_TEST)/moved_pin.txt,handoff-abstract,$(HANDOFF_EXPECTED)/expected_moved_pin.txt)
+	$(call expect_failure,python3 scripts/handoff_corners.py --slow $(HANDOFF_CASE)/corner_slow.lib --typ $(HANDOFF_CASE)/corner_typ.lib \
+	  --fast $(HANDOFF_CASE)/corner_fast.lib,$(HANDOFF_TEST)/corner_order.txt,handoff-corners,$(HANDOFF_EXPECTED)/expected_corner_order.txt)
+	python3 scripts/handoff_spares.py $(HANDOFF_CASE)/spares.def --design lbist_engine -o $(HANDOFF_TEST)/spares.csv
+	$(call expect_failure,python3 scripts/handoff_spares.py $(HANDOFF_CASE)/no_spares.def --design lbist_engine \
+	  -o $(HANDOFF_TEST)/no_spares.csv,$(HANDOFF_TEST)/no_spares.txt,handoff-spares,$(HANDOFF_EXPECTED)/expected_no_spares.txt)
+	$(call expect_failure,python3 scripts/handoff_spares.py $(HANDOFF_CASE)/bad_spares.def --design lbist_engine \
+	  -o $(HANDOFF_TEST)/bad_spares.csv,$(HANDOFF_TEST)/bad_spares.txt,handoff-spares,$(HANDOFF_EXPECTED)/expected_bad_spares.txt)
 
 CI_FLOW += test-handoff

@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 """Writes the bad inputs of the hand-off checks into one folder: two top GDS files beside a tiny kit and engine, a
 level folder with a stray file and one that lacks a described file, a SPEF in femtofarads, a netlist whose
-constraints name a port it lacks, a shift-mode model that lacks scan arcs, and two abstracts with a pin moved."""
+constraints name a port it lacks, a shift-mode model that lacks scan arcs, models of three corners out of order, a
+released abstract with two later ones, and final DEFs with and without spare cells."""
 
+import hashlib
 import sys
 from pathlib import Path
 
@@ -141,20 +143,107 @@ EDGES = ["rising_edge", "rising_edge"]
     ("dft_scan_in[0]", "input", CHECKS), ("dft_scan_in[1]", "input", ["hold_rising"]),
     ("dft_scan_out[0]", "output", [])]))
 
-# abstracts of two releases, with one pin moved in the second
+# timing models of three corners, the fast one with the slow clock-to-output at one pin and without another pin
+def corner_model(name, delays):
+    text = f"library ({name}) {{\n  time_unit : \"1ns\";\n  cell (lbist_engine) {{\n"
+    for pin, delay in delays.items():
+        text += f'    pin("{pin}") {{\n      direction : output;\n      timing() {{\n        related_pin : "clk";\n'
+        text += "        timing_type : rising_edge;\n"
+        for table in ("cell_rise", "cell_fall"):
+            text += f'        {table}(template_1) {{\n values("{delay:.4f},{delay + 0.4:.4f}",\\\n'
+            text += f' "{delay + 0.1:.4f},{delay + 0.5:.4f}");\n        }}\n'
+        text += "      }\n    }\n"
+    return text + "  }\n}\n"
+
+
+(case / "corner_slow.lib").write_text(corner_model("lbist_engine_slow", {"ctl_busy": 1.8641, "ctl_done": 1.9}))
+(case / "corner_typ.lib").write_text(corner_model("lbist_engine_typ", {"ctl_busy": 1.15, "ctl_done": 1.2}))
+(case / "corner_fast.lib").write_text(corner_model("lbist_engine_fast", {"ctl_busy": 1.8641}))
+
+# an abstract of a release in its hand-off folder, a later one with other obstructions and antenna figures, and one
+# with a pin moved, a pin lost and a supply pin on another layer
 ABSTRACT = """VERSION 5.8 ;
+UNITS
+    DATABASE MICRONS 1000 ;
+END UNITS
+
 MACRO lbist_top
+  FOREIGN lbist_top 0 0 ;
   CLASS BLOCK ;
   SIZE 2820 BY 2020 ;
   PIN dft_scan_en
     DIRECTION INPUT ;
+    USE SIGNAL ;
+    ANTENNAGATEAREA {antenna} LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
-        RECT 0 {low} 0.72 {high} ;
+        RECT  0 {low} 0.72 {high} ;
     END
   END dft_scan_en
+{extra}  PIN VDDA
+    DIRECTION INOUT ;
+    USE POWER ;
+    PORT
+      LAYER {supply} ;
+        RECT  1408 0 1412 4 ;
+    END
+  END VDDA
+  OBS
+    LAYER Metal1 ;
+     RECT  0 0 2820 {obstruction} ;
+  END
 END lbist_top
+
 END LIBRARY
 """
-(case / "release_1_0.lef").write_text(ABSTRACT.format(low="787.29", high="787.71"))
-(case / "release_1_1.lef").write_text(ABSTRACT.format(low="791.49", high="791.91"))
+RESET_PIN = """  PIN rst_n
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  0 1005.8 0.72 1006 ;
+    END
+  END rst_n
+"""
+release = case / "abstract" / "lbist_top"
+release.mkdir(parents=True, exist_ok=True)
+lef = release / "lbist_top.lef"
+lef.write_text(ABSTRACT.format(antenna="0.1092", low="787.4", high="787.6", extra=RESET_PIN, supply="TopMetal2",
+                               obstruction="2020"))
+(release / "MANIFEST.txt").write_text(f"""Manifest of the hand-off of lbist_top
+
+run: test-handoff
+commit: {"0" * 40} (clean tree)
+
+files:
+  lbist_top.lef  {lef.stat().st_size:>11d}  {hashlib.sha256(lef.read_bytes()).hexdigest()}
+""")
+(case / "other_obstructions.lef").write_text(ABSTRACT.format(antenna="0.2184", low="787.4", high="787.6",
+                                                             extra=RESET_PIN, supply="TopMetal2", obstruction="1010"))
+(case / "moved_pin.lef").write_text(ABSTRACT.format(antenna="0.1092", low="791.6", high="791.8", extra="",
+                                                    supply="TopMetal1", obstruction="2020"))
+
+# final DEFs: one with a spare group, one with no spare cell, and one with spares that cannot be parsed
+DEF = """VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN lbist_engine ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 1260480 485000 ) ;
+COMPONENTS {count} ;
+    - _06356_ sg13g2_nand2_1 + PLACED ( 625440 98280 ) FS ;
+    - FILLER_0_0 sg13g2_fill_8 + SOURCE DIST + PLACED ( 4800 3780 ) N ;
+{spares}END COMPONENTS
+END DESIGN
+"""
+SPARES = """    - spare_g000_nand2_0 sg13g2_nand2_2 + PLACED ( 726720 49140 ) N ;
+    - spare_g000_sdfrbpq_0 sg13g2_sdfrbpq_1 + SOURCE DIST
+      + PLACED ( 709920 52920 ) FS ;
+    - spare_g000_tielow_0 sg13g2_tielo + FIXED ( 734880 49140 ) N ;
+"""
+BAD_SPARES = """    - spare_g001_nand2_0 sg13g2_nand2_2 + UNPLACED ;
+    - spare_7_inv_0 sg13g2_inv_2 + PLACED ( 720000 49140 ) N ;
+"""
+(case / "spares.def").write_text(DEF.format(count=5, spares=SPARES))
+(case / "no_spares.def").write_text(DEF.format(count=2, spares=""))
+(case / "bad_spares.def").write_text(DEF.format(count=7, spares=SPARES + BAD_SPARES))
