@@ -215,20 +215,20 @@ test-flow-checks: $(ENGINE)/4_place_global.odb
 
 # equivalence of the last netlist of the CI flow with the RTL, in functional mode
 .PHONY: equivalence-engine
-equivalence-engine: $(ENGINE)/4_place_global.odb
-	$(call equivalence,lbist_engine,$(ENGINE_RTL),$(ENGINE)/4_place_global.v,$(ENGINE)/synth/stages,$(ENGINE)/equivalence,dft_scan_out,dft_scan_en: 0)
+equivalence-engine: $(ENGINE)/4_spares.odb
+	$(call equivalence,lbist_engine,$(ENGINE_RTL),$(ENGINE)/4_spares.v,$(ENGINE)/synth/stages,$(ENGINE)/equivalence,dft_scan_out,dft_scan_en: 0)
 
 # constraints and taps of the placed engine against its limits
 .PHONY: early-engine
-early-engine: $(ENGINE)/4_place_global.odb
-	signoff run signoff/lbist_engine.toml --early $(ENGINE)/4_place_global.def --out $(BUILD)/signoff/lbist_engine.early
+early-engine: $(ENGINE)/4_spares.odb
+	signoff run signoff/lbist_engine.toml --early $(ENGINE)/4_spares.def --out $(BUILD)/signoff/lbist_engine.early
 
-# CI: synthesis and the flow through global placement with its checks, then equivalence and the early sign-off
-CI_FLOW := place-global-engine test-flow-checks test-check-floorplan equivalence-engine early-engine
+# CI: synthesis and the flow through the spare stage with its checks, then equivalence and the early sign-off
+CI_FLOW := place-global-engine spares-engine test-flow-checks test-check-floorplan equivalence-engine early-engine
 .PHONY: ci-flow
 ci-flow:
 	$(MAKE) $(CI_FLOW)
-	$(MAKE) check-floorplan-engine ENGINE_CHECK_DEF=$(ENGINE)/4_place_global.def
+	$(MAKE) check-floorplan-engine ENGINE_CHECK_DEF=$(ENGINE)/4_spares.def
 
 CLEAN := $(ENGINE) $(BUILD)/signoff/lbist_engine.early $(BUILD)/signoff/lbist_engine
 

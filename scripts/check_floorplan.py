@@ -15,8 +15,14 @@ CHAINS = 4
 CENTRE_REACH = 10.0
 STRAP_WIDTH = 2.0
 PHYSICAL = ("sg13g2_fill", "sg13g2_decap", "sg13g2_antenna")
+ANTENNAS = ("sg13g2_antennanp",)
 PLAIN_FLOPS = ("sg13g2_dfrbp",)
 SCAN_FLOPS = ("sg13g2_sdfrbp",)
+SPARE_FLOP = re.compile(r"spare_g(\d+)_sdfrbpq_\d+")
+# spare flop pins and the tie that each must sit on: (net kind, tie cell kind, tie master, tie pin)
+SPARE_TIES = {"CLK": ("low", "tielow", "sg13g2_tielo", "L_LO"), "D": ("low", "tielow", "sg13g2_tielo", "L_LO"),
+              "SCD": ("low", "tielow", "sg13g2_tielo", "L_LO"), "SCE": ("low", "tielow", "sg13g2_tielo", "L_LO"),
+              "RESET_B": ("high", "tiehigh", "sg13g2_tiehi", "L_HI")}
 BUFFERS = {"sg13g2_buf_": "X", "sg13g2_inv_": "Y"}
 CLOCK_GATES = ("sg13g2_slgcp",)
 
@@ -99,6 +105,14 @@ def macro_sizes(lef):
         if size:
             sizes[name] = float(size.group(1)) * float(size.group(2))
     return sizes
+
+
+def macro_outputs(lef):
+    outputs = {}
+    for name, body in re.findall(r"^MACRO (\S+)(.*?)^END \1", Path(lef).read_text(), re.M | re.S):
+        outputs[name] = {pin for pin, pin_body in re.findall(r"^\s*PIN (\S+)(.*?)^\s*END \1", body, re.M | re.S)
+                         if re.search(r"DIRECTION OUTPUT", pin_body)}
+    return outputs
 
 
 def settings(folder):
@@ -253,6 +267,8 @@ def check_chains(design, setting, faults):
             if pin in ("Q", "X", "Y"):
                 design.outputs[(inst, pin)] = net
     scan = {name for name, (master, _, _) in design.components.items() if master.startswith(SCAN_FLOPS)}
+    spares = {name for name in scan if SPARE_FLOP.fullmatch(name)}
+    scan -= spares
     plain = [name for name, (master, _, _) in design.components.items() if master.startswith(PLAIN_FLOPS)]
     for name in plain[:1]:
         faults.append(f"scan: {len(plain)} flops are no scan flops, such as {name}")
@@ -283,6 +299,8 @@ def check_chains(design, setting, faults):
                     faults.append(f"scan: chain {chain} ends on the synchronizer stage {last}")
                 break
             last = flops[0]
+            if last in spares:
+                faults.append(f"scan: spare flop {last} is on chain {chain}")
             if last in chained:
                 faults.append(f"scan: chain {chain} loops back to {last}")
                 break
@@ -295,7 +313,7 @@ def check_chains(design, setting, faults):
         lengths.append(length)
     missing = scan - chained
     if missing:
-        faults.append(f"scan: {len(missing)} scan flops are on no chain, such as {sorted(missing)[0]}")
+        faults.append(f"scan: {len(missing)} scan flops are on no chain, such as {', '.join(sorted(missing)[:3])}")
     if lengths and max(lengths) - min(lengths) > 1:
         faults.append(f"scan: chains are not balanced, {lengths} flops")
     enable = port_net.get("dft_scan_en")
@@ -306,10 +324,36 @@ def check_chains(design, setting, faults):
             if inst == "PIN" and pin == "dft_scan_en":
                 continue
             master = design.components.get(inst, ("",))[0]
+            if master.startswith(ANTENNAS) and pin == "A":
+                continue
             if not ((master.startswith(SCAN_FLOPS) and pin == "SCE") or (master.startswith(CLOCK_GATES) and pin == "SCE")):
                 faults.append(f"scan: dft_scan_en reaches {inst}/{pin}, not only scan and test enables")
                 break
-    return lengths
+    return lengths, spares
+
+
+def check_spares(design, spares, outputs, faults):
+    """Spare flops: each input on a tie net of the flop's own group, driven by that group's tie cell alone, and every
+    output open."""
+    pin_net = {(inst, pin): net for net, connections in design.nets.items() for inst, pin in connections}
+    for name in sorted(spares):
+        group = SPARE_FLOP.fullmatch(name).group(1)
+        master = design.components[name][0]
+        for pin, (kind, role, tie_master, tie_pin) in SPARE_TIES.items():
+            net = pin_net.get((name, pin))
+            found = re.fullmatch(rf"spare_g{group}_{kind}_(\d+)", net or "")
+            tie = f"spare_g{group}_{role}_{found.group(1)}" if found else None
+            drivers = [(inst, inst_pin) for inst, inst_pin in design.nets.get(net, [])
+                       if inst == "PIN" or inst_pin in outputs.get(design.components.get(inst, ("",))[0], ())]
+            tied = drivers == [(tie, tie_pin)] and design.components.get(tie, ("",))[0] == tie_master
+            if not found or not tied:
+                source = ", ".join(f"{inst}/{inst_pin}" for inst, inst_pin in drivers) or "no driver"
+                faults.append(f"spares: {name}/{pin} is on {net or 'no net'} from {source}, "
+                              f"not on a {kind} tie of group g{group}")
+        for pin in sorted(outputs.get(master, ())):
+            net = pin_net.get((name, pin))
+            if net is not None and len(design.nets[net]) > 1:
+                faults.append(f"spares: {name}/{pin} drives {net}, where it must be open")
 
 
 def main():
@@ -327,11 +371,13 @@ def main():
     check_pins(design, faults)
     check_layers(design, setting, faults)
     check_power(design, faults)
-    lengths = check_chains(design, setting, faults)
+    lengths, spares = check_chains(design, setting, faults)
+    check_spares(design, spares, macro_outputs(args.lef), faults)
 
     width = design.die[2] - design.die[0]
     height = design.die[3] - design.die[1]
-    print(f"outline {width:.2f} x {height:.2f} um, cells {share:.1%} of the core, chains {lengths}")
+    print(f"outline {width:.2f} x {height:.2f} um, cells {share:.1%} of the core, chains {lengths}, "
+          f"{len(spares)} spare flops")
     for fault in faults:
         print(f"FAIL {fault}")
     print("floorplan check: " + ("FAIL" if faults else "PASS"))

@@ -43,6 +43,11 @@ DOMAIN_EDGES = {0: ("north", "west"), 1: ("north", "east"), 2: ("south", "west")
 PHYSICAL = ("sg13g2_fill", "sg13g2_decap", "sg13g2_antenna")
 SCAN_FLOPS = ("sg13g2_sdfrbp",)
 PLAIN_FLOPS = ("sg13g2_dfrbp",)
+SPARE_FLOP = re.compile(r"spare_g(\d+)_sdfrbpq_\d+")
+# spare flop pins and the tie that each must sit on: (net kind, tie cell kind, tie master, tie pin)
+SPARE_TIES = {"CLK": ("low", "tielow", "sg13g2_tielo", "L_LO"), "D": ("low", "tielow", "sg13g2_tielo", "L_LO"),
+              "SCD": ("low", "tielow", "sg13g2_tielo", "L_LO"), "SCE": ("low", "tielow", "sg13g2_tielo", "L_LO"),
+              "RESET_B": ("high", "tiehigh", "sg13g2_tiehi", "L_HI")}
 # cells that pass a signal on unchanged or inverted, with their output pins; delay cells come with hold repair
 BUFFERS = ("sg13g2_buf_", "sg13g2_inv_", "sg13g2_dlygate")
 BUFFER_OUTPUTS = {"sg13g2_buf_": "X", "sg13g2_inv_": "Y", "sg13g2_dlygate": "X"}
@@ -620,6 +625,8 @@ class Checker:
     def chains(self):
         design = self.design
         scan = {name for name, comp in design.components.items() if comp["master"].startswith(SCAN_FLOPS)}
+        spares = {name for name in scan if SPARE_FLOP.fullmatch(name)}
+        scan -= spares
         plain = [name for name, comp in design.components.items() if comp["master"].startswith(PLAIN_FLOPS)]
         if len(plain) != DIVIDER_FLOPS:
             self.fault(f"scan: {len(plain)} flops are no scan flops, where only the {DIVIDER_FLOPS} divider flops may be")
@@ -646,6 +653,8 @@ class Checker:
                     if last and any(pattern.fullmatch(last) for pattern in first_stages):
                         self.fault(f"scan: chain {chain} leaves the top on the synchronizer stage {last}")
                     break
+                if inst in spares:
+                    self.fault(f"scan: spare flop {inst} is on chain {chain}")
                 if inst in chained:
                     self.fault(f"scan: chain {chain} loops back to {inst}")
                     net = None
@@ -666,7 +675,7 @@ class Checker:
                 self.fault(f"scan: u_engine{domain}/dft_scan_out[{engine_chain}] reaches {ends or 'no port'}, not dft_scan_out[{chain}]")
         missing = scan - chained
         if missing:
-            self.fault(f"scan: {len(missing)} scan flops are on no chain, such as {sorted(missing)[0]}")
+            self.fault(f"scan: {len(missing)} scan flops are on no chain, such as {', '.join(sorted(missing)[:3])}")
         enable = port_net.get("dft_scan_en")
         if enable is None:
             self.fault("scan: dft_scan_en drives nothing")
@@ -680,6 +689,31 @@ class Checker:
                     break
         if lengths:
             self.figures.append(f"chains: {min(lengths)} to {max(lengths)} top flops before each engine chain")
+        self.spares(spares)
+
+    def spares(self, spares):
+        """Spare flops: each input on a tie net of the flop's own group, driven by that group's tie cell alone, and
+        every output open."""
+        design, lef = self.design, self.lef
+        for name in sorted(spares):
+            group = SPARE_FLOP.fullmatch(name).group(1)
+            master = design.components[name]["master"]
+            for pin, (kind, role, tie_master, tie_pin) in SPARE_TIES.items():
+                net = design.pin_net.get((name, pin))
+                found = re.fullmatch(rf"spare_g{group}_{kind}_(\d+)", net or "")
+                tie = f"spare_g{group}_{role}_{found.group(1)}" if found else None
+                drivers = [(inst, inst_pin) for inst, inst_pin in design.nets.get(net, []) if inst == "PIN"
+                           or inst_pin in lef.outputs.get(design.components.get(inst, {}).get("master", ""), ())]
+                tied = drivers == [(tie, tie_pin)] and design.components.get(tie, {}).get("master") == tie_master
+                if not found or not tied:
+                    source = ", ".join(f"{inst}/{inst_pin}" for inst, inst_pin in drivers) or "no driver"
+                    self.fault(f"spares: {name}/{pin} is on {net or 'no net'} from {source}, "
+                               f"not on a {kind} tie of group g{group}")
+            for pin in sorted(lef.outputs.get(master, ())):
+                net = design.pin_net.get((name, pin))
+                if net is not None and len(design.nets[net]) > 1:
+                    self.fault(f"spares: {name}/{pin} drives {net}, where it must be open")
+        self.figures.append(f"{len(spares)} spare flops checked")
 
 
 def fnmatch_regex(pattern):

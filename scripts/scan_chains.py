@@ -12,6 +12,11 @@ INVERTERS = re.compile(r"sg13g2_inv_\d+$")
 SCAN_FLOPS = re.compile(r"sg13g2_sdf\w+$")
 CLOCK_GATES = re.compile(r"sg13g2_slgcp_\d+$")
 ANTENNAS = re.compile(r"sg13g2_antenna\w*$")
+SPARE_FLOP = re.compile(r"spare_g(\d+)_sdfrbpq_\d+")
+# spare flop pins and the tie that each must sit on: (net kind, tie cell kind, tie cell, tie pin)
+SPARE_TIES = {"CLK": ("low", "tielow", "sg13g2_tielo", "L_LO"), "D": ("low", "tielow", "sg13g2_tielo", "L_LO"),
+              "SCD": ("low", "tielow", "sg13g2_tielo", "L_LO"), "SCE": ("low", "tielow", "sg13g2_tielo", "L_LO"),
+              "RESET_B": ("high", "tiehigh", "sg13g2_tiehi", "L_HI")}
 ENGINE = "lbist_engine"
 
 
@@ -253,6 +258,7 @@ def trace_chain(nets, index, engines):
     inverters = 0
     buffers = 0
     route = []
+    spares = []
     visited = set()
     starts = [(start, 0)]
     while True:
@@ -267,13 +273,15 @@ def trace_chain(nets, index, engines):
         if kind == "port":
             if name != f"dft_scan_out[{index}]":
                 raise Fault(f"chain {index} ends at {name}")
-            return {"flops": flops, "inverters": inverters, "buffers": buffers, "route": route}
+            return {"flops": flops, "inverters": inverters, "buffers": buffers, "route": route, "spares": spares}
         if kind == "flop":
             if name in visited:
                 raise Fault(f"chain {index} loops back to {name}")
             visited.add(name)
             flops += 1
             route.append(name)
+            if SPARE_FLOP.fullmatch(name):
+                spares.append(name)
             starts = [(nets.pin_net(name, pin), inverting) for pin, inverting in (("Q", 0), ("Q_N", 1))
                       if nets.pin_net(name, pin) is not None]
             continue
@@ -352,6 +360,8 @@ def trace_scan_enable(nets, allowed=()):
                 faults.append(f"dft_scan_en reaches pin {pin} of {instance} ({cell})")
     flops = gates = 0
     for instance, (cell, pins) in nets.module.instances.items():
+        if SCAN_FLOPS.match(cell) and SPARE_FLOP.fullmatch(instance):
+            continue
         if SCAN_FLOPS.match(cell) or CLOCK_GATES.match(cell):
             if instance not in reached:
                 net = nets.pin_net(instance, "SCE")
@@ -368,6 +378,36 @@ def trace_scan_enable(nets, allowed=()):
             "antennas": antennas}, faults
 
 
+def check_spares(nets, spares):
+    """Faults of spare flops: each input on a tie net of the flop's own group, driven by that group's tie cell alone,
+    and every output open."""
+    faults = []
+    for name in spares:
+        group = SPARE_FLOP.fullmatch(name).group(1)
+        cell, pins = nets.module.instances[name]
+        for pin, (kind, role, tie_cell, tie_pin) in SPARE_TIES.items():
+            net = pins.get(pin)
+            found = re.fullmatch(rf"spare_g{group}_{kind}_(\d+)", net or "")
+            tie = f"spare_g{group}_{role}_{found.group(1)}" if found else None
+            drivers = []
+            if net is not None:
+                drivers = nets.drivers.get(nets.find(net), []) + [("port", bit) for direction, bit
+                                                                  in nets.port_of.get(nets.find(net), [])
+                                                                  if direction != "output"]
+            tied = drivers == [(tie, tie_pin)] and tie in nets.module.instances and nets.cell(tie) == tie_cell
+            if not found or not tied:
+                source = ", ".join(f"{instance}/{driver_pin}" for instance, driver_pin in drivers) or "no driver"
+                faults.append(f"spare flop {name}: {pin} is on {net or 'no net'} from {source}, "
+                              f"not on a {kind} tie of group g{group}")
+        for pin in sorted(pins):
+            if nets.direction(cell, pin) != "output":
+                continue
+            net = nets.find(pins[pin])
+            if nets.loads.get(net) or nets.port_of.get(net):
+                faults.append(f"spare flop {name}: {pin} drives {pins[pin]}, where it must be open")
+    return faults
+
+
 def trace_module(module, directions, chains, engines, allowed=()):
     nets = Connectivity(module, directions)
     faults = []
@@ -382,11 +422,20 @@ def trace_module(module, directions, chains, engines, allowed=()):
     faults += enable_faults
     plain = sorted(instance for instance, (cell, _) in module.instances.items()
                    if re.match(r"sg13g2_(dfrbp|dfrbpq|dllr|dlhq|dlhr)\w*$", cell))
-    scan = sum(1 for cell, _ in module.instances.values() if SCAN_FLOPS.match(cell))
-    chained = sum(len([step for step in result["route"] if " chain " not in step]) for result in results if result)
-    if chained != scan and not faults:
-        faults.append(f"{scan} scan flops, of which {chained} are on the chains")
-    return {"chains": results, "enable": enable, "plain": plain, "scan": scan}, faults
+    spares = sorted(instance for instance, (cell, _) in module.instances.items()
+                    if SCAN_FLOPS.match(cell) and SPARE_FLOP.fullmatch(instance))
+    for index, result in enumerate(results):
+        for name in result["spares"] if result else []:
+            faults.append(f"spare flop {name} is on chain {index}")
+    faults += check_spares(nets, spares)
+    scan = sum(1 for cell, _ in module.instances.values() if SCAN_FLOPS.match(cell)) - len(spares)
+    chained = {step for result in results if result for step in result["route"]}
+    unchained = sorted(instance for instance, (cell, _) in module.instances.items()
+                       if SCAN_FLOPS.match(cell) and instance not in chained and instance not in spares)
+    if unchained and not faults:
+        faults.append(f"{scan} scan flops, of which {len(unchained)} are on no chain, "
+                      f"such as {', '.join(unchained[:3])}")
+    return {"chains": results, "enable": enable, "plain": plain, "scan": scan, "spares": len(spares)}, faults
 
 
 def report(name, result, plain_patterns):
@@ -396,8 +445,8 @@ def report(name, result, plain_patterns):
         if not any(re.fullmatch(pattern, instance) for pattern in plain_patterns):
             faults.append(f"{name}: register {instance} is not a scan flop")
     enable = result["enable"]
-    print(f"{name}: {result['scan']} scan flops of its own, {len(result['plain'])} plain registers "
-          f"({', '.join(result['plain']) or 'none'})")
+    print(f"{name}: {result['scan']} scan flops of its own, {result['spares']} spare flops, "
+          f"{len(result['plain'])} plain registers ({', '.join(result['plain']) or 'none'})")
     print(f"{name}: dft_scan_en reaches {enable['flops']} scan flops, {enable['gates']} clock gates and "
           f"{enable['engines']} engines through {enable['buffers']} buffers and {enable['inverters']} inverters, "
           f"and {enable['antennas']} antenna diodes")

@@ -69,7 +69,12 @@ def read_def(path, masters):
         size = masters.get(master)
         if size and size["height"] > 10.0:
             blocked.append((x, y, x + size["width"], y + size["height"]))
-    return rows, blocked, cells
+    nets = {}
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
+    if section:
+        for match in re.finditer(r"^\s*- (\S+)((?:\s*\( \S+ \S+ \))*)", section.group(1), re.M):
+            nets[unescape(match.group(1))] = [(unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", match.group(2))]
+    return rows, blocked, cells, nets
 
 
 def free_spans(row, blocked):
@@ -105,7 +110,7 @@ def main():
 
     settings = json.load(open(args.settings))
     masters = read_lef(args.lef)
-    rows, blocked, cells = read_def(args.def_file, masters)
+    rows, blocked, cells, nets = read_def(args.def_file, masters)
     for master in settings["mix"]:
         if master not in masters:
             sys.exit(f"spares: {master} is in no LEF")
@@ -143,11 +148,13 @@ def main():
             offset = spread if count > 1 else 0.0
             anchors.append(nearest_allowed(cx + offset * math.cos(angle), cy + offset * math.sin(angle)))
 
-    # at both ends of a keep-out, so that its own sites are as near a group as they can be
+    # at both ends of a keep-out, and where the settings name a place inside one
     margin = settings["keepout_margin"]
     for x0, y0, x1, y1 in keepouts:
         for x in (x0 - margin, x1 + margin):
             anchors.append(nearest_allowed(x, (y0 + y1) / 2))
+    for x, y in settings.get("keepout_groups", []):
+        anchors.append(min(samples, key=lambda point: (point[0] - x) ** 2 + (point[1] - y) ** 2))
 
     # a grid of columns over the free rows: in each column, groups spread evenly along every free stretch
     pitch_x, pitch_y = settings["pitch"]
@@ -174,11 +181,11 @@ def main():
 
     # then, while a free site is out of reach, the free place that brings the most such sites within reach
     reach = settings["reach"]
-    points = numpy.array(allowed)
+    points = numpy.array(samples)
     near_anchor = numpy.full(len(points), numpy.inf)
     for a in anchors:
         near_anchor = numpy.minimum(near_anchor, numpy.hypot(points[:, 0] - a[0], points[:, 1] - a[1]))
-    candidates = points[::3]
+    candidates = numpy.array(allowed)[::3]
     while True:
         uncovered = points[near_anchor > reach]
         if not len(uncovered):
@@ -243,11 +250,31 @@ def main():
     # cells kept together beside the registers they feed, such as the revision's tie cells
     for cluster in settings.get("clusters", []):
         pattern = re.compile(cluster["cells"])
-        members = sorted((name, master) for name, (master, x, y) in cells.items() if pattern.match(name))
-        targets = [(x, y) for name, (master, x, y) in cells.items() if re.match(cluster["near"], name)]
-        if not members or not targets:
+        members = [(name, master) for name, (master, x, y) in cells.items() if pattern.match(name)]
+        registers = [(name, master) for name, (master, x, y) in cells.items() if re.match(cluster["near"], name)]
+        if not members or not registers:
             sys.exit(f"spares: the cluster {cluster['cells']} beside {cluster['near']} finds no cell")
-        cx, cy = nearest_allowed(sum(x for x, _ in targets) / len(targets), sum(y for _, y in targets) / len(targets))
+        cx = sum(cells[name][1] for name, _ in registers) / len(registers)
+        cy = sum(cells[name][2] for name, _ in registers) / len(registers)
+        cx, cy = nearest_allowed(cx, cy)
+
+        # the gates that read each bit come along, so that the tie cells stand beside their loads
+        bit = {name: int(re.search(r"\[(\d+)\]", name).group(1)) for name, _ in members + registers}
+        loads = []
+        for net, pins in nets.items():
+            found = re.fullmatch(cluster["loads_of"], net)
+            if not found:
+                continue
+            for inst, pin in pins:
+                if inst in cells and inst not in bit and not pattern.match(inst):
+                    bit[inst] = int(found.group(1))
+                    loads.append((inst, cells[inst][0]))
+        if not loads:
+            sys.exit(f"spares: no net matches {cluster['loads_of']} or none has a load")
+
+        # each bit's register, the gates that read it and its tie cells, in order of the bit
+        order = {name: 1 for name, _ in members} | {name: 0 for name, _ in loads} | {name: 2 for name, _ in registers}
+        members = sorted(members + registers + loads, key=lambda m: (bit[m[0]], order[m[0]], m[0]))
         stack = cluster["rows"]
         base = min(range(len(row_ys)), key=lambda k: abs(row_ys[k] + row_height / 2 - cy))
         per_row = (len(members) + stack - 1) // stack

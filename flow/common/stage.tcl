@@ -45,3 +45,15 @@ proc report_stage {stage} {
   report_checks -path_delay max -group_path_count 5 -format end >> $report
   report_checks -path_delay max -fields {slew capacitance fanout} >> $report
 }
+
+# Spares and the revision ties keep their legalized places from here on: later legalizations place around them, and
+# no repair moves a tie cell to its load.
+proc hold_spare_places {} {
+  set held 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_g* [$inst getName]] && ![string match u_registers.u_revision.* [$inst getName]]} continue
+    $inst setPlacementStatus FIRM
+    incr held
+  }
+  puts "spares: $held cells held in place"
+}

@@ -7,8 +7,11 @@ estimate_parasitics -placement
 
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters stop at 8 sinks. The skew is bounded so that
 # the edge registers stay at the mean arrival, which the port budgets count from.
+source $::env(FLOW_DIR)/common/spare_pins.tcl
+attach_spare_pins CLK [[[ord::get_db_block] findBTerm clk] getNet]
 build_clock_tree [list skew $clock_max_skew slew $clock_max_slew] -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_leaf_fanout
+detach_spare_pins CLK [stage_file 6_cts spare_clocks.rpt]
 set_propagated_clock [all_clocks]
 detailed_placement
 report_cts -out_file [stage_file 6_cts cts.rpt]

@@ -7,3 +7,4 @@ source $::env(FLOW_DIR)/common/spares.tcl
 
 check_supplies -floorplanning
 save_stage 4_spares
+write_verilog [stage_file 4_spares v]

@@ -8,6 +8,8 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set db [ord::get_db]
 set clock_net [$block findNet clk]
+source $::env(FLOW_DIR)/common/spare_pins.tcl
+attach_spare_pins CLK $clock_net
 
 # channel and row edges from the SRAMs as placed
 set row_west 1e9
@@ -95,6 +97,7 @@ detailed_placement
 estimate_parasitics -placement
 build_clock_tree [list skew $cts_max_skew slew $cts_max_slew] -clk_nets [list [$net getName]] -root_buf $trunk_buffer \
   -sink_clustering_size $cts_cluster_size -apply_ndr none
+detach_spare_pins CLK [stage_file 6_cts spare_clocks.rpt]
 
 # Each SRAM clock pin joins the nearest net of the tree whose slow-corner arrival leads the SRAM's own capture registers
 # by no more than the read path allows: an early SRAM clock gives that path time, and its inputs have setup to spare.

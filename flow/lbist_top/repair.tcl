@@ -13,7 +13,10 @@ insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects [get_ports df
 # and a tree of at most eight loads a net in each region. Left to the design repair, the one net became a chain of
 # buffers 21 levels deep.
 source $::env(FLOW_DIR)/lbist_top/scan_enable.tcl
+source $::env(FLOW_DIR)/common/spare_pins.tcl
+attach_spare_pins SCE [scan_enable_trunk]
 build_scan_enable
+detach_spare_pins SCE [stage_file 5_place spare_scan_enables.rpt]
 global_connect
 detailed_placement
 
@@ -30,6 +33,7 @@ repair_timing -setup
 detailed_placement
 global_connect
 
+hold_spare_places
 check_placement
 check_constrained
 check_supplies

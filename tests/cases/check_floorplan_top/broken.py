@@ -39,6 +39,18 @@ components = [
     ("keepout_buffer", "sg13g2_buf_2", "PLACED", 1310.4, 30.24, "N"),
     ("u_retime1.u_ack_sync.sync_q\\[0\\]", "sg13g2_sdfrbpq_1", "PLACED", 2780.16, 2007.18, "FS"),
     ("chain_flop", "sg13g2_sdfrbpq_1", "PLACED", 2760.0, 2007.18, "FS"),
+    ("spare_g000_sdfrbpq_0", "sg13g2_sdfrbpq_1", "PLACED", 2740.0, 2007.18, "FS"),
+    ("spare_g000_tielow_0", "sg13g2_tielo", "PLACED", 2735.2, 2007.18, "FS"),
+    ("spare_g000_tiehigh_0", "sg13g2_tiehi", "PLACED", 2730.4, 2007.18, "FS"),
+    ("spare_g001_sdfrbpq_0", "sg13g2_sdfrbpq_1", "PLACED", 400.32, 3.78, "N"),
+    ("spare_g001_sdfrbpq_1", "sg13g2_sdfrbpq_1", "PLACED", 420.48, 3.78, "N"),
+    ("spare_g001_tielow_0", "sg13g2_tielo", "PLACED", 440.64, 3.78, "N"),
+    ("spare_g001_tiehigh_0", "sg13g2_tiehi", "PLACED", 445.44, 3.78, "N"),
+    ("spare_g002_sdfrbpq_1", "sg13g2_sdfrbpq_1", "PLACED", 460.8, 3.78, "N"),
+    ("spare_g002_tielow_0", "sg13g2_tielo", "PLACED", 480.96, 3.78, "N"),
+    ("spare_g003_sdfrbpq", "sg13g2_sdfrbpq_1", "PLACED", 500.16, 3.78, "N"),
+    ("spare_g003_tielow_0", "sg13g2_tielo", "PLACED", 520.32, 3.78, "N"),
+    ("spare_g003_tiehigh_0", "sg13g2_tiehi", "PLACED", 525.12, 3.78, "N"),
 ]
 
 pins = []
@@ -54,16 +66,38 @@ for channel in range(8):
 pins.append(pin("clk", "INPUT", "Metal3", 0.36, 1010.1))
 pins.append(pin("dft_scan_in[4]", "INPUT", "Metal3", 0.36, 1018.5))
 pins.append(pin("rst_n", "INPUT", "Metal3", 0.36, 1005.9))
+pins.append(pin("dft_scan_en", "INPUT", "Metal3", 0.36, 1001.7))
 pins.append(pin("VDDA", "INOUT", "TopMetal2", 1410.0, 2.0, use="POWER"))
 
-# chain 4 leaves the synchronizer's first stage for another flop
+# chain 4 leaves the synchronizer's first stage for another flop, and then passes a spare flop
 nets = [
     "    - dft_scan_in[4] ( PIN dft_scan_in[4] ) ( u_retime1.u_ack_sync.sync_q\\[0\\] SCD ) + USE SIGNAL ;\n",
     "    - sync_first ( u_retime1.u_ack_sync.sync_q\\[0\\] Q ) ( chain_flop SCD ) + USE SIGNAL ;\n",
-    "    - chain_next ( chain_flop Q ) ( u_engine1 dft_scan_in[0] ) + USE SIGNAL ;\n",
+    "    - chain_spare ( chain_flop Q ) ( spare_g000_sdfrbpq_0 SCD ) + USE SIGNAL ;\n",
+    "    - chain_next ( spare_g000_sdfrbpq_0 Q ) ( u_engine1 dft_scan_in[0] ) + USE SIGNAL ;\n",
     "    - capture_net ( u_record_ram0.u_macro A_DOUT[0] ) ( capture_far D ) + USE SIGNAL ;\n",
     "    - top_route ( PIN dom1_chan_out[0] ) ( capture_far Q ) + USE SIGNAL\n"
     "      + ROUTED TopMetal2 ( 1439520 2019640 ) ( 1439520 1500000 ) ;\n",
+]
+
+# spare flops: one clocked, one on the scan enable, one reset from another group's tie, and a scan flop named like a
+# spare, which is no spare and so must be on a chain
+nets += [
+    "    - spare_g000_low_0 ( spare_g000_tielow_0 L_LO ) ( spare_g000_sdfrbpq_0 CLK ) ( spare_g000_sdfrbpq_0 D )"
+    " ( spare_g000_sdfrbpq_0 SCE ) + USE SIGNAL ;\n",
+    "    - spare_g000_high_0 ( spare_g000_tiehigh_0 L_HI ) ( spare_g000_sdfrbpq_0 RESET_B ) + USE SIGNAL ;\n",
+    "    - clk ( PIN clk ) ( spare_g001_sdfrbpq_0 CLK ) + USE CLOCK ;\n",
+    "    - dft_scan_en ( PIN dft_scan_en ) ( spare_g001_sdfrbpq_1 SCE ) + USE SIGNAL ;\n",
+    "    - spare_g001_low_0 ( spare_g001_tielow_0 L_LO ) ( spare_g001_sdfrbpq_0 D ) ( spare_g001_sdfrbpq_0 SCD )"
+    " ( spare_g001_sdfrbpq_0 SCE ) ( spare_g001_sdfrbpq_1 CLK ) ( spare_g001_sdfrbpq_1 D ) ( spare_g001_sdfrbpq_1 SCD )"
+    " + USE SIGNAL ;\n",
+    "    - spare_g001_high_0 ( spare_g001_tiehigh_0 L_HI ) ( spare_g001_sdfrbpq_0 RESET_B )"
+    " ( spare_g001_sdfrbpq_1 RESET_B ) ( spare_g002_sdfrbpq_1 RESET_B ) + USE SIGNAL ;\n",
+    "    - spare_g002_low_0 ( spare_g002_tielow_0 L_LO ) ( spare_g002_sdfrbpq_1 CLK ) ( spare_g002_sdfrbpq_1 D )"
+    " ( spare_g002_sdfrbpq_1 SCD ) ( spare_g002_sdfrbpq_1 SCE ) + USE SIGNAL ;\n",
+    "    - spare_g003_low_0 ( spare_g003_tielow_0 L_LO ) ( spare_g003_sdfrbpq CLK ) ( spare_g003_sdfrbpq D )"
+    " ( spare_g003_sdfrbpq SCD ) ( spare_g003_sdfrbpq SCE ) + USE SIGNAL ;\n",
+    "    - spare_g003_high_0 ( spare_g003_tiehigh_0 L_HI ) ( spare_g003_sdfrbpq RESET_B ) + USE SIGNAL ;\n",
 ]
 
 monitor = (1320.0, 3.78, 1500.0, 63.78)
