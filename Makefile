@@ -278,6 +278,8 @@ signoff:
 	signoff run signoff/lbist_engine.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/lbist_engine || status=1; \
 	signoff run signoff/lbist_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/lbist_top || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) check-floorplan-engine ENGINE_CHECK_DEF=$(ENGINE)/9_final.def || status=1; \
+	$(MAKE) check-floorplan-top TOP_CHECK_DEF=$(TOP)/10_eco.def || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) reset-four-state || status=1; \
 	$(MAKE) properties || status=1; \

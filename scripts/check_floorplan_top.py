@@ -684,12 +684,42 @@ class Checker:
                 if inst == "PIN":
                     continue
                 master = design.components.get(inst, {}).get("master", "")
-                if not (pin == "SCE" and master.startswith(SCAN_FLOPS + CLOCK_GATES) or master == "lbist_engine" and pin == "dft_scan_en"):
+                if not (pin == "SCE" and master.startswith(SCAN_FLOPS + CLOCK_GATES) or master == "lbist_engine" and pin == "dft_scan_en"
+                        or self.feeds_only_divider(inst)):
                     self.fault(f"scan: dft_scan_en reaches {inst}/{pin}, not only scan and test enables")
                     break
         if lengths:
             self.figures.append(f"chains: {min(lengths)} to {max(lengths)} top flops before each engine chain")
         self.spares(spares)
+
+    def feeds_only_divider(self, inst):
+        """The monitor divider's clear, which runs free in shift, is the one logic that the scan enable may load: a gate
+        whose every register load, through any logic, is a plain divider flop."""
+        design = self.design
+        master = design.components.get(inst, {}).get("master", "")
+        if master in MACROS or master.startswith(SCAN_FLOPS + PLAIN_FLOPS + CLOCK_GATES):
+            return False
+        todo = [design.pin_net.get((inst, output)) for output in design.lef.outputs.get(master, ())]
+        seen = set()
+        registers = 0
+        while todo:
+            net = todo.pop()
+            if net is None:
+                return False
+            if net in seen:
+                continue
+            seen.add(net)
+            for load, pin in design.nets.get(net, []):
+                load_master = design.components.get(load, {}).get("master", "")
+                if load == "PIN" or load_master in MACROS or load_master.startswith(SCAN_FLOPS + CLOCK_GATES):
+                    return False
+                if pin in design.lef.outputs.get(load_master, ()) or load_master.startswith(PHYSICAL):
+                    continue
+                if load_master.startswith(PLAIN_FLOPS):
+                    registers += 1
+                    continue
+                todo.extend(design.pin_net.get((load, output)) for output in design.lef.outputs.get(load_master, ()))
+        return registers > 0
 
     def spares(self, spares):
         """Spare flops: each input on a tie net of the flop's own group, driven by that group's tie cell alone, and

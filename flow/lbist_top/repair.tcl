@@ -34,6 +34,16 @@ detailed_placement
 global_connect
 
 hold_spare_places
+
+# the SRAM capture registers keep their legalized places as well, so that later legalizations leave them in reach of
+# the SRAM pins
+set held 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match u_*_capture*.data_q* [$inst getName]]} continue
+  $inst setPlacementStatus FIRM
+  incr held
+}
+puts "place: $held SRAM capture registers held in place"
 check_placement
 check_constrained
 check_supplies

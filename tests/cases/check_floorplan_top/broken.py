@@ -39,6 +39,7 @@ components = [
     ("keepout_buffer", "sg13g2_buf_2", "PLACED", 1310.4, 30.24, "N"),
     ("u_retime1.u_ack_sync.sync_q\\[0\\]", "sg13g2_sdfrbpq_1", "PLACED", 2780.16, 2007.18, "FS"),
     ("chain_flop", "sg13g2_sdfrbpq_1", "PLACED", 2760.0, 2007.18, "FS"),
+    ("enable_gate", "sg13g2_nor2_1", "PLACED", 2740.0, 2007.18, "FS"),
     ("spare_g000_sdfrbpq_0", "sg13g2_sdfrbpq_1", "PLACED", 2740.0, 2007.18, "FS"),
     ("spare_g000_tielow_0", "sg13g2_tielo", "PLACED", 2735.2, 2007.18, "FS"),
     ("spare_g000_tiehigh_0", "sg13g2_tiehi", "PLACED", 2730.4, 2007.18, "FS"),
@@ -87,7 +88,8 @@ nets += [
     " ( spare_g000_sdfrbpq_0 SCE ) + USE SIGNAL ;\n",
     "    - spare_g000_high_0 ( spare_g000_tiehigh_0 L_HI ) ( spare_g000_sdfrbpq_0 RESET_B ) + USE SIGNAL ;\n",
     "    - clk ( PIN clk ) ( spare_g001_sdfrbpq_0 CLK ) + USE CLOCK ;\n",
-    "    - dft_scan_en ( PIN dft_scan_en ) ( spare_g001_sdfrbpq_1 SCE ) + USE SIGNAL ;\n",
+    "    - dft_scan_en ( PIN dft_scan_en ) ( spare_g001_sdfrbpq_1 SCE ) ( enable_gate A ) + USE SIGNAL ;\n",
+    "    - enable_logic ( enable_gate Y ) ( chain_flop D ) + USE SIGNAL ;\n",
     "    - spare_g001_low_0 ( spare_g001_tielow_0 L_LO ) ( spare_g001_sdfrbpq_0 D ) ( spare_g001_sdfrbpq_0 SCD )"
     " ( spare_g001_sdfrbpq_0 SCE ) ( spare_g001_sdfrbpq_1 CLK ) ( spare_g001_sdfrbpq_1 D ) ( spare_g001_sdfrbpq_1 SCD )"
     " + USE SIGNAL ;\n",
