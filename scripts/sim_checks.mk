@@ -84,7 +84,7 @@ test-scan-shift: $(SIM_CHECKS)/cells/sg13g2_stdcell.v $(SIM_ENGINE_NETLIST)
 define reset_four_state
 ( status=0; \
   $(call simulate,reset_four_state_tb,$(SIM_SRAMS) $(call sim_monitor,$(or $(3),tb)) $(1) \
-    $(or $(3),tb)/reset_four_state_tb.sv,,$(2)) || status=1; \
+    $(or $(3),tb)/top_bench_pkg.sv $(or $(3),tb)/reset_four_state_tb.sv,,$(2)) || status=1; \
   grep '^reset four-state:' $(2) || true; \
   grep -q '^reset four-state: PASS' $(2) || status=1; \
   exit $$status )

@@ -115,7 +115,7 @@ module reset_four_state_tb;
     "response to the first packet", "STATUS response", "STATUS", "ID response", "ID"
   };
   localparam logic [32:0] RESPONSES [RESPONSE_WORDS] = '{
-    {1'b1, 32'h0008_0000}, {1'b0, 32'h2000_0001}, {1'b1, 32'h0000_0000}, {1'b0, 32'h2000_0001}, {1'b1, 32'h4C42_0200}
+    {1'b1, 32'h0008_0000}, {1'b0, 32'h2000_0001}, {1'b1, 32'h0000_0000}, {1'b0, 32'h2000_0001}, {1'b1, top_bench_pkg::ID_VALUE}
   };
 
   int          sent;
