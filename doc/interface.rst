@@ -422,7 +422,13 @@ accepted ``START``, which clears it together with ``RESULT_COUNT`` and the run
 ended flags, or until reset. Software can then tell a failed run from a
 passing one with one ``STATUS`` read, without reading the result log. The bit
 is set at the same clock edge at which ``RESULT_COUNT`` counts the failing
-word. In release 1.0 the bit reads as zero.
+word. A request meets that edge as follows. A ``READ_REG`` or ``STOP`` taken
+at edge t, with the decoder and the response stream idle, acts in the cycle
+that ends at edge t + 4, so the read returns the registers as they stand
+before that edge and ``STOP`` takes effect at it. The acknowledge timeout is
+taken at the edge at which it sets the domain's timeout bit, and reset
+reaches the units at the third edge after ``rst_n`` falls. In release 1.0 the
+bit reads as zero.
 
 ``ID`` tells the releases apart. Release 2.0 reads 0x4C420200, release 1.1
 0x4C420002 and release 1.0 0x4C420001. From release 2.0, bits 15:8 give the
@@ -703,17 +709,27 @@ Where requests meet
      - the result is logged; a timeout is taken only while no result is due
    * - ``STOP`` and a last result in one cycle
      - the result is logged with ``last``, and the entry gets no stopped word
-   * - a failing result word written in the cycle of ``STOP``
-     - ``STATUS`` bit 12 is set; ``STOP`` never clears it, and the stopped
-       entries' own words set it too
-   * - a failing result word written in the cycle of the acknowledge timeout
-     - ``STATUS`` bit 12 is set, by that word and by the timeout's own word
+   * - a failing result word written at the edge at which ``STOP`` takes
+       effect
+     - the word is logged and counted, and ``STATUS`` bit 12 is set at that
+       edge. The run ends as stopped (bit 2), also when the word was the
+       run's last. An entry that the word ended gets no stopped word.
+       ``STOP`` never clears bit 12, and the stopped entries' own words set
+       it too
+   * - a failing result word written at the edge at which the acknowledge
+       timeout is taken
+     - bit 12 and the domain's timeout bit are set at that edge, so a
+       ``STATUS`` read returns both or neither. The word is logged ahead of
+       the timeout's own word, which sets bit 12 too
    * - a failing result word written in the cycle of a ``STATUS`` read
      - the read returns bit 12 as it was before the write, as it returns
        ``RESULT_COUNT`` before the count steps; the next read returns 1
-   * - a failing result word due in the cycle of reset
-     - reset takes precedence: bit 12 is 0 after reset, and stays 0 until a
-       failing word is written in a new run
+   * - a failing result word due at the edge at which reset reaches the
+       units
+     - reset takes precedence: the word is not written to the log, and bit
+       12 and ``RESULT_COUNT`` are 0 after reset. Bit 12 stays 0 until a
+       failing word is written in a new run. A word written one edge earlier
+       stays in the log, but is not counted
    * - monitor alarm during a capture handshake
      - the handshake completes; no shift and no new request follow while the
        alarm is high

@@ -118,3 +118,36 @@ survivor left is ``release_seed[0]`` stuck at 1 with seed 1, for the reason
 above. The four other mutants that were not caught were proved to change no
 output. Every run passes without a mutant, and line coverage is 99.38% and
 branch coverage 99.27%, the same with either seed.
+
+Release 2.0
+-----------
+
+Release 2.0 leaves the engine's RTL and testbench as they were. Run
+function-engine-2.0 is ``--only lock,design,bench,coverage,mutants`` with
+``-j 4``. Every run passes without a mutant, and the figures match those of
+run mutants-engine-3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - function-engine-2.0
+   * - all modules
+     - 30 of 30
+   * - control logic
+     - 19 of 20
+   * - line coverage
+     - 99.38%
+   * - branch coverage
+     - 99.27%
+
+The one survivor is mutant 98, ``release_seed[0]`` stuck at 1 as the
+condition that frees slot 0's seed fields (``rtl/engine_record_buffer.sv``
+line 145), which holds ``seed_free[0]`` at 1. It has the answer of
+``release_seed[0]`` above: no port shows it, since a slot's seed fields are
+asked for only after the previous record's mask words, which come after the
+interval that held the slot has taken its seeds. The seed-order check of
+every run stands behind that argument, and the top's property
+``seed_field_free`` holds in all four engines in the top's runs (run
+properties-2.0). Run function-engine-2.0-seed2 (``--only bench,mutants
+--seed 2``) catches 30 of 30 and 20 of 20, as run mutants-engine-3 did.

@@ -150,3 +150,107 @@ property to a copy of the RTL and sees the named assertion fire; three of
 those patches pass the sign-off testbench itself. In run clean-signoff-1 the
 sign-off's draw caught 29 of 30 mutants over all modules and 20 of 20 in
 control logic.
+
+Release 2.0
+-----------
+
+Release 2.0 carries release 1.1's ``STATUS`` bit 12 in the RTL and its
+testbench run ``test=failing``, which bounded three meetings of a failing
+result word by sweeps: with ``STOP``, with the acknowledge timeout and with
+reset. The run now places each meeting at the edge of the word's write and
+checks the outcome that the interface reference states (Registers, and Where
+requests meet). The write's edge comes from the STATUS read meeting, which
+was already pinned: the first read to see the word is taken 5 edges after
+the window's last shift, so the word is written 8 edges after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 36 46
+
+   * - meeting
+     - placed
+     - checked
+   * - ``STOP``
+     - ``STOP`` taken 4 edges before the write, a ``STATUS`` read right
+       behind it, and the same one edge earlier
+     - both status words on ``rsp_valid`` from the edge at which their
+       packets act. The read behind shows bit 12 with ``STOP`` at the
+       write's edge and not with ``STOP`` one edge earlier. The run ends as
+       stopped, the word is logged and counted, and its entry has no stopped
+       word. With a second entry held in a handshake on domain 2, its
+       stopped word follows and sets bit 12 also behind a passing word
+   * - acknowledge timeout
+     - ``ACK_TIMEOUT`` set so that domain 1's timeout is taken at the edge
+       of domain 0's write
+     - a ``STATUS`` read in the cycle of the write shows neither the timeout
+       bit nor bit 12, one in the cycle after shows both. The word is logged
+       ahead of the timeout's word. Timeouts two and three edges earlier are
+       logged in the cycle of the result (lower domain first) and one cycle
+       ahead of it
+   * - reset
+     - ``rst_n`` lowered so that the units take reset at the write's edge,
+       one edge before and one edge after
+     - ``cfg_ready`` falls at that edge. The word reaches the log only when
+       reset comes one edge after the write. ``STATUS`` and
+       ``RESULT_COUNT`` read 0 after each reset, and bit 12 stays 0 until a
+       failing word is written in a new run
+
+Each check was seen to fail on a copy of the RTL outside the repository.
+With bit 12 set one cycle after the write, five checks failed, among them
+the ``STOP`` and timeout meetings. With the result log's write enable kept
+through reset, the word due at the reset's edge reached the log:
+
+.. code-block:: text
+
+   BENCH FAIL at edge 18975: STATUS 00010001 read behind a STOP 0 edges from the write of a word failing 24
+   BENCH FAIL at edge 27102: STATUS 00020221 read 1 cycles after the cycle in which the timeout meets the write
+   BENCH FAIL at edge 23283: a word due in the cycle of reset reached the log
+
+The run also showed a meeting that the interface reference does not list.
+``STOP`` that takes effect one edge after the run's last word is written
+meets the end of the run, and the run ends as not stopped (``STATUS``
+0x00011002). The testbench does not judge that case.
+
+Run function-top-2.0-base is ``--only lock,design,bench,coverage,mutants``
+with ``-j 4`` on the release 2.0 RTL with release 1.1's testbench, and run
+function-top-2.0 the same with the new one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - function-top-2.0-base
+     - function-top-2.0
+   * - all modules
+     - 29 of 30
+     - 29 of 30
+   * - control logic
+     - 20 of 20
+     - 20 of 20
+   * - line coverage
+     - 99.73%
+     - 99.73%
+   * - branch coverage
+     - 99.12%
+     - 99.12%
+   * - ``test=failing``
+     - 56,228 edges, 1.6 s
+     - 35,309 edges, 0.9 s
+
+Every run passes without a mutant. The one survivor in both is mutant 23,
+engine 3's ``seed_free`` held at 1 by the value after its clear branch
+(``rtl/engine_record_buffer.sv`` line 138). It acts as ``seed_free`` stuck
+at 1 in the draw with seed 1 above and has the same answer: no port shows
+it, because record k's seeds are asked for only after record k-1's masks,
+which wait for a window that closes after interval k-2 took the seeds in
+that slot. The engine testbench checks that order at its load port in every
+run, and the property ``seed_field_free`` holds in every engine in all ten
+top runs of run properties-2.0 (1,072 seed requests, 276 launches, 20,846
+word requests). The ``launch_domain[3]`` mutant of the control draw is now
+proved to change no output and was redrawn.
+
+Run function-top-2.0-seed2 is ``--only bench,mutants --seed 2`` with the new
+testbench. It catches 29 of 30 and 18 of 20, and its three survivors are
+those of the earlier draw with seed 2 (loader 3's read enable, engine 1's
+record count and engine 2's chain length setting), with the answers given
+above.

@@ -13,6 +13,15 @@ module lbist_top_tb;
   localparam int END_TIMEOUT = 1;
   localparam int END_MAY_STOP = 2;
 
+  // A one-word packet taken at edge t, with the decoder idle, acts in the cycle that ends at edge
+  // t + PACKET_EDGES: a register read returns the registers as they stand before that edge, and STOP
+  // takes effect at it. Its status word shows on rsp_valid from that edge.
+  localparam int PACKET_EDGES = 4;
+
+  // the acknowledge timeout is taken ACK_TIMEOUT + TIMEOUT_EDGES edges after the request is first seen
+  // at the domain's port
+  localparam int TIMEOUT_EDGES = 2;
+
   logic clk;
   logic rst_n;
   logic cfg_valid;
@@ -222,6 +231,8 @@ module lbist_top_tb;
   // response stream
   logic [31:0] rsp_words [$];
   bit rsp_ends [$];
+  longint rsp_edges [$];
+  longint response_edge;
   bit rsp_pending;
   logic [31:0] rsp_held_data;
   logic rsp_held_last;
@@ -235,6 +246,7 @@ module lbist_top_tb;
       if (rsp_valid && rsp_ready) begin
         rsp_words.push_back(rsp_data);
         rsp_ends.push_back(rsp_last);
+        rsp_edges.push_back(edge_count);
       end
       rsp_pending = rsp_valid && !rsp_ready;
       rsp_held_data = rsp_data;
@@ -282,10 +294,14 @@ module lbist_top_tb;
   int alarm_figure;
   longint alarm_edge;
 
+  // edge at which cfg_ready was first seen low in the last reset
+  longint ready_low_edge;
+
   // STATUS bit 12 as last read, and whether the run under way may set it
   bit failing_read;
   bit failing_allowed;
   longint close_lead;
+  int write_lead;
   initial begin
     failing_read = 1'b0;
     failing_allowed = 1'b1;
@@ -337,7 +353,9 @@ module lbist_top_tb;
             return;
           end
         end
+        if (words.size() == 0) response_edge = rsp_edges[0];
         words.push_back(rsp_words.pop_front());
+        void'(rsp_edges.pop_front());
         waited = 0;
         if (rsp_ends.pop_front()) begin
           return;
@@ -460,9 +478,11 @@ module lbist_top_tb;
     static task automatic apply_reset(int cycles);
       idle_stream();
       rst_n <= 1'b0;
+      ready_low_edge = -1;
       for (int i = 0; i < cycles; i++) begin
         @(posedge clk);
         if (i == 3) armed = 1'b1;
+        if (!cfg_ready && ready_low_edge < 0) ready_low_edge = edge_count;
       end
       rst_n <= 1'b1;
       reset_end_edge = edge_count;
@@ -472,6 +492,7 @@ module lbist_top_tb;
       if (verbose) $display("edge %0d: reset of %0d cycles ends", edge_count, cycles);
       rsp_words.delete();
       rsp_ends.delete();
+      rsp_edges.delete();
       failing_read = 1'b0;
       reset_total++;
     endtask
@@ -1928,6 +1949,10 @@ module lbist_top_tb;
       taken = edge_count;
       if (taken != target) bench_error($sformatf("packet due at edge %0d taken at %0d", target, taken));
       receive(response, 2000);
+      if (response_edge != taken + PACKET_EDGES + 1) begin
+        bench_error($sformatf("packet taken at edge %0d answered at %0d, expected %0d", taken, response_edge,
+                              taken + PACKET_EDGES + 1));
+      end
     endtask
 
     static task automatic finish_first(int limit);
@@ -2014,22 +2039,130 @@ module lbist_top_tb;
       if (verbose) $display("edge %0d: STATUS read taken %0d edges after reset", edge_count, taken - reset_end_edge);
     endtask
 
-    // reset first sampled offset edges after the window's expected last shift, and whether the run's
-    // word reached the log
-    static task automatic reset_near_close(int offset, logic [7:0] fails, output bit written);
+    // STOP that takes effect offset edges after the write of entry 0's only word, with a STATUS read
+    // taken at the next edge, which acts in the cycle after STOP's
+    static task automatic stop_at_write(int offset, logic [7:0] fails, int entries);
       longint started;
+      longint write_edge;
+      longint target;
+      longint taken;
+      logic [31:0] response [$];
+      logic [31:0] behind;
+      logic [31:0] status;
+      logic [31:0] stopped;
+      int count;
+      bit failing;
+      set_golden(0, 0, fails);
+      failing = (fails != 8'd0);
+      for (int d = 1; d < DOMAINS; d++) withdraw_allowed[d] = 1'b1;
+      start_now(started);
+      write_edge = started + close_lead + write_lead;
+      target = write_edge + offset - PACKET_EDGES;
+      if (edge_count >= target) bench_error($sformatf("STOP due at edge %0d, already at %0d", target, edge_count));
+      while (edge_count < target - 1) @(posedge clk);
+      send('{header(OP_STOP, 0, 0, 0)}, 0, -1, 1'b1);
+      taken = edge_count;
+      send('{header(OP_READ_REG, 0, 0, {1'b0, REG_STATUS})}, 0, -1, 1'b1);
+      if (taken != target || edge_count != target + 1) begin
+        bench_error($sformatf("STOP and STATUS read taken at edges %0d and %0d, due at %0d and %0d", taken, edge_count,
+                              target, target + 1));
+      end
+
+      // each status word shows on rsp_valid at the edge at which its packet acts
+      receive(response, 2000);
+      same_words("STOP", response, '{status_word(OP_STOP, ST_OK, 0)});
+      if (response_edge != taken + PACKET_EDGES + 1) begin
+        bench_error($sformatf("STOP taken at edge %0d answered at %0d, expected %0d", taken, response_edge,
+                              taken + PACKET_EDGES + 1));
+      end
+      receive(response, 2000);
+      behind = 32'hxxxxxxxx;
+      if (response.size() == 2 && response[0] == status_word(OP_READ_REG, ST_OK, 1)) begin
+        behind = response[1];
+      end else begin
+        same_words("STATUS read behind STOP", response, '{status_word(OP_READ_REG, ST_OK, 1), 32'd0});
+      end
+      if (response_edge != taken + PACKET_EDGES + 2) begin
+        bench_error($sformatf("STATUS read behind STOP answered at %0d, expected %0d", response_edge,
+                              taken + PACKET_EDGES + 2));
+      end
+      note_status(behind);
+
+      // the read sees the run as it stands at STOP's edge: the word counted from the write's edge on
+      if (behind[12] !== (failing && offset >= 0) || behind[0] !== 1'b1 || behind[2] !== 1'b0
+          || behind[23:16] !== 8'd1) begin
+        bench_error($sformatf("STATUS %h read behind a STOP %0d edges from the write of a word failing %h", behind,
+                              offset, fails));
+      end
+
+      wait_cycles(8);
+      for (int d = 1; d < DOMAINS; d++) begin
+        drop_plans(d);
+        quiet_required[d] = 1'b1;
+      end
+      wait_run_end(2000, status);
+      if (!status[2] || status[12] !== (failing || entries > 1) || status[23:16] != 8'(entries)
+          || status[11:8] != 4'd0) begin
+        bench_error($sformatf("STATUS %h after a STOP %0d edges from the write of a word failing %h", status, offset,
+                              fails));
+      end
+
+      // the word with last and no stopped word for its entry, then the stopped words of the others
+      read_log_count(count);
+      read_log(count);
+      if (count != entries) bench_error($sformatf("RESULT_COUNT %0d after STOP, expected %0d", count, entries));
+      if (count > 0 && log_words[0] !== expected_words[entry_expected[0]]) begin
+        bench_error($sformatf("log word 0 %h, expected %h", log_words[0], expected_words[entry_expected[0]]));
+      end
+      for (int e = 1; e < entries && e < count; e++) begin
+        stopped = result_word(8'hFF, 0, entry_domain[e], e, 1'b1, 1'b1, 1'b0);
+        if (log_words[e] !== stopped) bench_error($sformatf("log word %0d %h, expected the stopped word %h", e,
+                                                            log_words[e], stopped));
+      end
+      check_failing_flag(count);
+      check_reg(REG_RESULT_COUNT, 32'(count));
+      if (close_edge[0][0] != started + close_lead) begin
+        bench_error($sformatf("window closed %0d edges after START, expected %0d", close_edge[0][0] - started, close_lead));
+      end
+      $display("STOP %0d edges from the write of a word failing %h: STATUS %h behind it, %h after the run", offset, fails,
+               behind, status);
+
+      // a stopped engine waits out the acknowledge bound before it starts again
+      wait_cycles(300);
+      for (int d = 1; d < DOMAINS; d++) withdraw_allowed[d] = 1'b0;
+    endtask
+
+    // reset whose third edge, at which the units take it, comes offset edges after the write of the
+    // window's word, and whether that word reached the log
+    static task automatic reset_at_write(int offset, logic [7:0] fails, output bit written);
+      longint started;
+      longint reset_edge;
       logic [31:0] data [$];
+      logic [31:0] earlier;
       logic [31:0] expected;
+      read_mem(TARGET_LOG, 0, 1, data);
+      earlier = data[0];
       set_golden(0, 0, fails);
       expected = expected_words[entry_expected[0]];
+      if (expected === earlier) bench_error($sformatf("log word 0 already holds %h", expected));
       start_now(started);
-      if (edge_count >= started + close_lead + offset) bench_error("reset due before START was answered");
-      while (edge_count < started + close_lead + offset - 1) @(posedge clk);
+      reset_edge = started + close_lead + write_lead + offset;
+      if (edge_count >= reset_edge - 3) bench_error("reset due before START was answered");
+      while (edge_count < reset_edge - 3) @(posedge clk);
       apply_reset(8);
+
+      // cfg_ready shows the units taking reset: high up to that edge, low from the next
+      if (ready_low_edge != reset_edge + 1) begin
+        bench_error($sformatf("cfg_ready seen low from edge %0d, the units take reset at %0d", ready_low_edge, reset_edge));
+      end
       status_after_reset();
       check_reg(REG_RESULT_COUNT, 32'd0);
       read_mem(TARGET_LOG, 0, 1, data);
       written = (data[0] === expected);
+      if (!written && data[0] !== earlier) begin
+        bench_error($sformatf("log word 0 %h after the reset, either %h or %h expected", data[0], earlier, expected));
+      end
+      $display("reset %0d edges from the write of a word failing %h: log word 0 %h", offset, fails, data[0]);
       write_settings();
       wait_cycles(300);
     endtask
@@ -2068,7 +2201,7 @@ module lbist_top_tb;
       longint started;
       int count_step;
       int stop_step;
-      int write_step;
+      longint single_lead;
       bit logged;
       bit written;
       default_acknowledge();
@@ -2153,17 +2286,43 @@ module lbist_top_tb;
       if (!status[12]) bench_error($sformatf("STATUS %h: bit 12 lost to STOP or a refused START", status));
       write_reg(REG_SCHEDULE_COUNT, 32'd1, ST_OK);
 
-      // reset around the write of a failing word, with a passing word in log word 0 before
+      // the read taken one edge ahead of the step acts in the cycle of the word's write
+      write_lead = count_step - 1 + PACKET_EDGES;
+      $display("the window's word is written %0d edges after the window closed", write_lead);
+
+      // STOP at the edge of the write, and one edge before it
+      single_lead = close_lead;
+      stop_at_write(0, 8'h24, 1);
+      stop_at_write(-1, 8'h24, 1);
+
+      // the same with entry 1 held in its first handshake on domain 2, so that STOP also ends it
+      set_acknowledge(2, 150, 3, 0.5);
+      scenario_entries = 2;
+      scenario_count = 2;
+      scenario_results = entry_intervals[0] + entry_intervals[1];
+      write_reg(REG_SCHEDULE_COUNT, 32'd2, ST_OK);
+
+      // the START check reads both entries, so the window closes later after START
+      set_golden(0, 0, 8'h00);
+      start_now(started);
+      finish_first(4000);
+      close_lead = close_edge[0][0] - started;
+      stop_at_write(0, 8'h81, 2);
+      stop_at_write(0, 8'h00, 2);
+      default_acknowledge();
+      first_entry_only();
+      close_lead = single_lead;
+
+      // reset taken by the units at the edge of the write, one edge before and one after, with a
+      // passing word in log word 0 before
       set_golden(0, 0, 8'h00);
       run_scenario(3000, 1'b1, 0);
-      write_step = 1000;
-      for (int offset = count_step - 10; offset <= count_step + 6; offset++) begin
-        reset_near_close(offset, 8'(offset - count_step + 20), written);
-        if (written && write_step == 1000) write_step = offset;
-        if (written !== (offset >= write_step)) bench_error($sformatf("reset %0d edges after the window closed", offset));
-      end
-      if (write_step == 1000 || write_step == count_step - 10) bench_error("the resets did not meet the word's write");
-      $display("a reset sampled %0d edges after the window closed comes after the word's write", write_step);
+      reset_at_write(-1, 8'h3C, written);
+      if (written) bench_error("a word due after the units took reset reached the log");
+      reset_at_write(0, 8'hA5, written);
+      if (written) bench_error("a word due in the cycle of reset reached the log");
+      reset_at_write(1, 8'h5A, written);
+      if (!written) bench_error("a word written at the edge before the units took reset is missing from the log");
 
       // after the reset the bit stays 0 until a run logs a failing word
       for (int i = 0; i < 8; i++) begin
@@ -2187,12 +2346,26 @@ module lbist_top_tb;
       return -1;
     endfunction
 
-    static task automatic timeout_run(int timeout, output bit timeout_first);
+    // a run with domain 1's timeout setting, and a STATUS read taken read_at edges after START if that
+    // is not negative
+    static task automatic timeout_run(int timeout, longint read_at, output longint started, output bit timeout_first,
+                                      output logic [31:0] value);
       logic [31:0] status;
-      longint started;
+      logic [31:0] response [$];
+      longint taken;
       int count;
       write_reg(REG_ACK_TIMEOUT, 32'(timeout), ST_OK);
       start_now(started);
+      value = 32'hxxxxxxxx;
+      if (read_at >= 0) begin
+        packet_at(header(OP_READ_REG, 0, 0, {1'b0, REG_STATUS}), started + read_at, taken, response);
+        if (response.size() == 2 && response[0] == status_word(OP_READ_REG, ST_OK, 1)) begin
+          value = response[1];
+        end else begin
+          same_words("STATUS read before the timeout", response, '{status_word(OP_READ_REG, ST_OK, 1), 32'd0});
+        end
+        note_status(value);
+      end
       wait_run_end(4000, status);
       drop_plans(1);
       if (status[11:8] != 4'b0010) bench_error($sformatf("STATUS %h: expected the timeout of domain 1", status));
@@ -2209,16 +2382,17 @@ module lbist_top_tb;
       wait_cycles(300);
     endtask
 
-    // Domain 1 never acknowledges, and the timeout setting moves its timeout across the write of
-    // domain 0's failing word. The word is logged ahead of the timeout's word or behind it.
+    // Domain 1 never acknowledges, and the timeout setting places its timeout against the write of
+    // domain 0's failing word.
     static task automatic timeout_meeting();
       logic [31:0] data [$];
+      logic [31:0] value;
       int k;
-      int offset;
-      int base;
-      int order_step;
+      int rise_lead;
+      int write_at;
+      int meeting;
+      longint started;
       bit timeout_first;
-      longint rise;
 
       // domain 1 takes a copy of domain 0's record 0
       k = record_number(0, 0);
@@ -2256,30 +2430,37 @@ module lbist_top_tb;
       withdraw_allowed[1] = 1'b1;
       set_acknowledge(0, 150, 3, 0.35);
 
-      // the timeout's request fall, counted from the request, against domain 0's window
-      timeout_run(256, timeout_first);
-      rise = request_rise_edge[1];
-      if (request_fall_edge[1] <= rise) bench_error("domain 1's request did not fall at the timeout");
-      base = int'(close_edge[1][0] - request_fall_edge[1]) + 256;
-      $display("the timeout of 256 withdraws the request %0d edges after it rose; domain 0's window closes %0d edges after that",
-               request_fall_edge[1] - rise, close_edge[1][0] - request_fall_edge[1]);
-      if (base - 4 < 256) bench_error($sformatf("domain 0's window closes too early for a timeout of %0d", base - 4));
+      // request and window counted from START, with the timeout well after the window
+      timeout_run(256, -1, started, timeout_first, value);
+      rise_lead = int'(request_rise_edge[1] - started);
+      write_at = int'(close_edge[1][0] - started) + write_lead;
+      meeting = write_at - rise_lead - TIMEOUT_EDGES;
+      $display("the timeout of 256 withdraws the request %0d edges after it rose; domain 0's word is written %0d edges after it rose",
+               request_fall_edge[1] - request_rise_edge[1], write_at - rise_lead);
+      if (request_fall_edge[1] <= request_rise_edge[1]) bench_error("domain 1's request did not fall at the timeout");
+      if (meeting - 3 < 256) bench_error($sformatf("domain 0's word is written too early for a timeout of %0d", meeting - 3));
 
-      order_step = 1000;
-      for (offset = -4; offset <= 20; offset++) begin
-        timeout_run(base + offset, timeout_first);
-        if (request_fall_edge[1] - close_edge[1][0] != offset) begin
-          bench_error($sformatf("timeout of %0d withdrew the request %0d edges from the window's end, expected %0d",
-                                base + offset, request_fall_edge[1] - close_edge[1][0], offset));
+      // The timeout taken at the edge of the write: a STATUS read in the cycle of the write shows
+      // neither the timeout bit nor bit 12, the read in the cycle after shows both.
+      for (int behind = 0; behind <= 1; behind++) begin
+        timeout_run(meeting, write_at - PACKET_EDGES + behind, started, timeout_first, value);
+        if (value[9] !== 1'(behind) || value[12] !== 1'(behind) || value[23:16] !== 8'(1 + behind)) begin
+          bench_error($sformatf("STATUS %h read %0d cycles after the cycle in which the timeout meets the write",
+                                value, behind));
         end
-        if (!timeout_first && order_step == 1000) order_step = offset;
-        if (timeout_first !== (offset < order_step)) begin
-          bench_error($sformatf("timeout %0d edges after the window closed logged %s the result", offset,
-                                timeout_first ? "ahead of" : "behind"));
+        if (timeout_first) bench_error("the timeout's word logged ahead of the word written at its edge");
+        if (log_words.size() == 2 && (log_words[0][7:0] != 8'h42 || log_words[1][7:0] != 8'hFF)) begin
+          bench_error($sformatf("log %h %h: fail fields %h and FF expected", log_words[0], log_words[1], 8'h42));
         end
       end
-      if (order_step == 1000 || order_step == -4) bench_error("the timeouts did not meet the result's write");
-      $display("a timeout that withdraws the request %0d edges after the window closed is logged behind the result", order_step);
+      $display("a timeout of %0d is taken at the edge at which domain 0's failing word is written", meeting);
+
+      // Taken two edges before the write, the timeout is logged in the cycle of the result, the lower
+      // domain first; one edge earlier still, its word goes first.
+      timeout_run(meeting - 2, -1, started, timeout_first, value);
+      if (timeout_first) bench_error("a timeout logged with domain 0's result went ahead of it");
+      timeout_run(meeting - 3, -1, started, timeout_first, value);
+      if (!timeout_first) bench_error("a timeout logged a cycle before domain 0's result went behind it");
 
       ack_mode[1] = ACK_NORMAL;
       withdraw_allowed[1] = 1'b0;
