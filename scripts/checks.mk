@@ -55,12 +55,14 @@ test-topmetal2-spacing:
 	python3 tests/cases/topmetal2_spacing/make_layout.py $(OWN)/test-topmetal2-spacing/lines.gds
 	$(call expect_failure,python3 scripts/topmetal2_spacing.py $(OWN)/test-topmetal2-spacing/lines.gds,$(OWN)/test-topmetal2-spacing/result.txt,topmetal2-spacing,tests/cases/topmetal2_spacing/expected.txt)
 
-# utilization, clock insertion and skew, channels between engines and the alarm latency, on the routed layout
+# utilization, spare cells, clock insertion and skew, channels between engines and the alarm latency, on the routed layout
 FLOORPLAN_LEFS = $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef \
   $(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/lef/$(sram).lef) views/vt_monitor.lef
 # $(call floorplan_measures,TOP DEF,LEVELS,SOURCES,OUT); SOURCES give the alarm run its RTL, bench and models
 floorplan_measures = python3 scripts/floorplan_measures.py --top-def $(1) --engine-def $(ENGINE)/9_final.def \
   $(foreach lef,$(FLOORPLAN_LEFS) $(ENGINE)/lbist_engine.lef,--lef $(lef)) \
+  --engine-spares flow/lbist_engine/spares.json --top-spares flow/lbist_top/spares.json \
+  --engine-spare-table $(ENGINE)/4_spares.csv --top-spare-table $(TOP)/4_spares.csv \
   $(2) --sdc constraints/lbist_top.func.sdc --corner slow --corner fast $(FLAT_VIEWS) \
   $(3) \
   --out $(4)/floorplan_measures
@@ -78,6 +80,10 @@ test-floorplan-measures:
 	$(call expect_failure,python3 scripts/floorplan_measures.py --top-def $(OWN)/test-floorplan-measures/layout/lbist_top.def \
 	  --engine-def $(OWN)/test-floorplan-measures/layout/lbist_engine.def \
 	  $(foreach lef,$(FLOORPLAN_LEFS) $(OWN)/test-floorplan-measures/layout/lbist_engine.lef,--lef $(lef)) \
+	  --engine-spares $(OWN)/test-floorplan-measures/layout/engine_spares.json \
+	  --top-spares $(OWN)/test-floorplan-measures/layout/top_spares.json \
+	  --engine-spare-table $(OWN)/test-floorplan-measures/layout/engine_spares.csv \
+	  --top-spare-table $(OWN)/test-floorplan-measures/layout/top_spares.csv \
 	  --top-netlist $(OWN)/test-floorplan-measures/netlists/lbist_top.v \
 	  --block-netlist $(OWN)/test-floorplan-measures/netlists/lbist_engine.v \
 	  --top-spef $(OWN)/test-floorplan-measures/netlists/lbist_top.spef \

@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
 """Floorplan figures measured on the routed layout: utilization of the engine and of each placement area of the top,
-clock insertion delay and skew of both levels with extracted parasitics, the channel between neighbouring engines, and
-the alarm latency from the top testbench."""
+the spare cells of both levels and the revision's tie cells, clock insertion delay and skew of both levels with
+extracted parasitics, the channel between neighbouring engines, and the alarm latency from the top testbench."""
 
 import argparse
 import concurrent.futures
+import functools
 import json
+import math
 import os
 import re
 import statistics
@@ -14,6 +16,7 @@ import sys
 from pathlib import Path
 
 import klayout.db as db
+import numpy
 
 HERE = Path(__file__).resolve().parent
 sys.path.insert(0, str(HERE))
@@ -22,9 +25,29 @@ from kit_corners import corner_libs, pick_spef  # noqa: E402
 CHANNEL_WIDTH = 40.0
 EDGE_SKEW = 0.3
 ALARM_CYCLES = 6
-UNCOUNTED = ("sg13g2_fill", "sg13g2_decap", "lbist_engine", "vt_monitor", "RM_IHPSG13")
+FILLERS = ("sg13g2_fill", "sg13g2_decap")
+UNCOUNTED = FILLERS + ("lbist_engine", "vt_monitor", "RM_IHPSG13")
 SRAM_LIBS = ("RM_IHPSG13_1P_512x64_c2_bm_bist_{sram}.lib", "RM_IHPSG13_1P_256x32_c2_bm_bist_{sram}.lib")
 EDGE_PORTS = "chan_in* chan_out* dom_*"
+
+SPARE_REACH = 150.0
+SPARE_SHARE = (0.01, 0.03)
+TIE_LOADS = 8
+SAMPLED_SITE = 4
+TIES = {"sg13g2_tielo": "L_LO", "sg13g2_tiehi": "L_HI"}
+TIE_ROLES = {"tielow": "sg13g2_tielo", "tiehigh": "sg13g2_tiehi"}
+HIGH_PINS = ("RESET_B",)
+SPARE_NAME = re.compile(r"spare_(g\d{3})_([a-z0-9]+)_\d+")
+SPARE_CLASSES = {
+    "inverter": r"sg13g2_inv_\d+", "strong buffer": r"sg13g2_buf_(8|16)", "nand2": r"sg13g2_nand2_\d+",
+    "nor2": r"sg13g2_nor2_\d+", "and2": r"sg13g2_and2_\d+", "or2": r"sg13g2_or2_\d+",
+    "a21oi or o21ai": r"sg13g2_(a21oi|o21ai)_\d+", "xor2": r"sg13g2_xor2_\d+", "mux2": r"sg13g2_mux2_\d+",
+    "scan flip-flop with reset": r"sg13g2_sdfrbpq?_\d+"}
+KEEPOUT_GROUP_REACH = 15.0
+REVISION = "u_registers.u_revision"
+REVISION_REACH = 30.0
+LOAD_REACH = 10.0
+RETURN_DATA = r"u_host_bridge\.return_data_q\[([0-7])\]"
 
 
 class Faults(list):
@@ -33,19 +56,28 @@ class Faults(list):
         print(f"FAIL {text}")
 
 
-def read_lefs(paths):
-    sizes, sites = {}, {}
-    for path in paths:
-        text = Path(path).read_text()
-        for name, body in re.findall(r"^MACRO\s+(\S+)(.*?)^END\s+\1\s*$", text, re.M | re.S):
-            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
-            if size:
-                sizes[name] = (float(size.group(1)), float(size.group(2)))
-        for name, body in re.findall(r"^SITE\s+(\S+)(.*?)^END\s+\1\s*$", text, re.M | re.S):
-            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
-            if size:
-                sites[name] = (float(size.group(1)), float(size.group(2)))
-    return sizes, sites
+class Library:
+    """Sizes, classes and signal pins of the LEF masters, and the sizes of the sites."""
+
+    def __init__(self, paths):
+        self.sizes, self.sites, self.pins, self.blocks = {}, {}, {}, set()
+        for path in paths:
+            text = Path(path).read_text()
+            for name, body in re.findall(r"^MACRO\s+(\S+)(.*?)^END\s+\1\s*$", text, re.M | re.S):
+                size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+                if size:
+                    self.sizes[name] = (float(size.group(1)), float(size.group(2)))
+                if not re.search(r"^\s*CLASS\s+CORE\b", body, re.M):
+                    self.blocks.add(name)
+                self.pins[name] = {}
+                for pin, pin_body in re.findall(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$", body, re.M | re.S):
+                    direction = re.search(r"DIRECTION\s+(\w+)", pin_body)
+                    if not re.search(r"USE\s+(POWER|GROUND)", pin_body):
+                        self.pins[name][pin] = direction.group(1) if direction else None
+            for name, body in re.findall(r"^SITE\s+(\S+)(.*?)^END\s+\1\s*$", text, re.M | re.S):
+                size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+                if size:
+                    self.sites[name] = (float(size.group(1)), float(size.group(2)))
 
 
 def section(text, name):
@@ -53,29 +85,52 @@ def section(text, name):
     return match.group(1) if match else ""
 
 
-class Layout:
-    """Rows, placement blockages and placed instances of a DEF, as boxes in um."""
+def declared(text, name):
+    match = re.search(rf"^{name} (\d+) ;", text, re.M)
+    return int(match.group(1)) if match else None
 
-    def __init__(self, path, sizes, sites):
+
+class Layout:
+    """Rows, placement blockages and placed instances of a DEF, as boxes in um, and its nets if asked for."""
+
+    def __init__(self, path, library, nets=False):
         text = Path(path).read_text()
         units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-        self.rows = []
-        for site, x, y, count, step in re.findall(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0", text, re.M):
-            if site not in sites:
+        self.unparsed = []
+        self.rows, self.row_sites = [], []
+        for site, x, y, count, step in re.findall(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0",
+                                                  text, re.M):
+            if site not in library.sites:
                 raise SystemExit(f"floorplan_measures: FAIL the LEFs give no size of site {site}")
-            x0, y0 = float(x) / units, float(y) / units
-            self.rows.append((x0, y0, x0 + int(count) * float(step) / units, y0 + sites[site][1]))
-        self.blockages = [tuple(float(value) / units for value in box) for box in re.findall(
-            r"- PLACEMENT[^;]*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", section(text, "BLOCKAGES"))]
+            x0, y0, step = float(x) / units, float(y) / units, float(step) / units
+            self.rows.append((x0, y0, x0 + int(count) * step, y0 + library.sites[site][1]))
+            self.row_sites.append((x0, y0, step, int(count), library.sites[site][1]))
+        self.count("ROW", len(re.findall(r"^ROW ", text, re.M)), len(self.rows))
+
+        # soft and partial blockages only bound the density
+        self.blockages, self.hard_blockages = [], []
+        for body in re.findall(r"^\s*- PLACEMENT([^;]*);", section(text, "BLOCKAGES"), re.M):
+            boxes = [tuple(float(value) / units for value in box)
+                     for box in re.findall(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", body)]
+            if not boxes or "POLYGON" in body:
+                self.unparsed.append(f"placement blockage{body}")
+            self.blockages += boxes
+            if not re.search(r"\+ (SOFT|PARTIAL)", body):
+                self.hard_blockages += boxes
+
         self.instances = {}
         self.unsized = set()
-        for name, master, x, y, orient in re.findall(
-                r"^\s*- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", section(text, "COMPONENTS"),
-                re.M | re.S):
-            if master not in sizes:
+        components = re.findall(r"^\s*- (\S+) (\S+)([^;]*);", section(text, "COMPONENTS"), re.M)
+        self.count("COMPONENTS", declared(text, "COMPONENTS"), len(components))
+        for name, master, body in components:
+            placed = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", body)
+            if not placed:
+                continue
+            if master not in library.sizes:
                 self.unsized.add(master)
                 continue
-            width, height = sizes[master]
+            x, y, orient = placed.groups()
+            width, height = library.sizes[master]
             if orient in ("E", "W", "FE", "FW"):
                 width, height = height, width
             x0, y0 = float(x) / units, float(y) / units
@@ -83,8 +138,34 @@ class Layout:
         if not self.rows or not self.instances:
             raise SystemExit(f"floorplan_measures: FAIL {path} has no rows or no placed instances")
 
+        # connections of each net, routing left out
+        self.scan_chains = section(text, "SCANCHAINS")
+        self.nets, self.on_net = {}, {}
+        if nets:
+            statements = re.findall(r"^\s*- (\S+)([^;]*);", section(text, "NETS"), re.M)
+            self.count("NETS", declared(text, "NETS"), len(statements))
+            for name, body in statements:
+                connections = re.findall(r"\( (\S+) (\S+) \)", re.split(r"\s\+\s", body, 1)[0])
+                self.nets[name.replace("\\", "")] = [(instance.replace("\\", ""), pin)
+                                                     for instance, pin in connections]
+            self.on_net = {connection: net for net, connections in self.nets.items() for connection in connections}
+            twice = sum(map(len, self.nets.values())) - len(self.on_net)
+            if twice:
+                self.unparsed.append(f"{twice} pins on more than one net")
+
+    def count(self, name, declared, parsed):
+        if declared is None:
+            self.unparsed.append(f"no {name} section")
+        elif declared != parsed:
+            self.unparsed.append(f"{parsed} of {declared} {name} statements read")
+
     def of_master(self, pattern):
         return {name: box for name, (master, box) in self.instances.items() if re.fullmatch(pattern, master)}
+
+    def drivers(self, library, net):
+        """Connections of a net that are no input of a placed cell: outputs, ties and ports."""
+        return [instance for instance, pin in self.nets.get(net, ())
+                if library.pins.get(self.instances.get(instance, ("",))[0], {}).get(pin) != "INPUT"]
 
 
 def region(boxes, scale=1000):
@@ -108,11 +189,11 @@ def utilization(layout, areas, macros):
 
 
 def measure_layout(args, faults):
-    sizes, sites = read_lefs(args.lef)
+    library = Library(args.lef)
     lines = []
 
     # engine
-    engine = Layout(args.engine_def, sizes, sites)
+    engine = Layout(args.engine_def, library)
     if engine.unsized:
         faults.add(f"utilization: no LEF size for {', '.join(sorted(engine.unsized))} in {args.engine_def}")
     x0 = min(row[0] for row in engine.rows)
@@ -122,7 +203,7 @@ def measure_layout(args, faults):
     measured = utilization(engine, {"lbist_engine": (x0, y0, x1, y1)}, [])
 
     # top: bands between the blocks, measured from where the blocks stand
-    top = Layout(args.top_def, sizes, sites)
+    top = Layout(args.top_def, library)
     if top.unsized:
         faults.add(f"utilization: no LEF size for {', '.join(sorted(top.unsized))} in {args.top_def}")
     engines = top.of_master("lbist_engine")
@@ -184,6 +265,326 @@ def measure_layout(args, faults):
         if not 0 < width <= CHANNEL_WIDTH:
             faults.add(f"channel: {' and '.join(sorted(names))} stand {width:.2f} um apart, "
                        f"the limit is 0 to {CHANNEL_WIDTH} um")
+    return lines
+
+
+def area(box):
+    return (box[2] - box[0]) * (box[3] - box[1])
+
+
+def overlaps(box, other):
+    return box[0] < other[2] and box[2] > other[0] and box[1] < other[3] and box[3] > other[1]
+
+
+def spare_role(master):
+    return re.sub(r"_\d+$", "", master.removeprefix("sg13g2_"))
+
+
+def spare_groups(layout, fault):
+    groups = {}
+    for name, (master, box) in layout.instances.items():
+        if name.startswith("spare_"):
+            match = SPARE_NAME.fullmatch(name)
+            if not match:
+                fault(f"mix: {name} is named after no group")
+                continue
+            groups.setdefault(match.group(1), {})[name] = (master, box)
+    return groups
+
+
+def centre(box):
+    return (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+
+
+def spare_distance(layout, library, groups, settings, fault):
+    cells = [(group, box) for group, members in sorted(groups.items()) for master, box in members.values()]
+    if not cells:
+        fault("distance: no spare cell is placed")
+        return []
+    boxes = numpy.array([box for group, box in cells])
+    keepouts = [tuple(box) for box in settings["keepout"]]
+    covers = layout.hard_blockages + [box for master, box in layout.instances.values() if master in library.blocks]
+    farthest = {False: (-1.0, None, None), True: (-1.0, None, None)}
+    free_sites = {False: 0, True: 0}
+    for x0, y0, step, count, height in layout.row_sites:
+        left = x0 + step * numpy.arange(count)
+        free = numpy.ones(count, bool)
+        for bx0, by0, bx1, by1 in covers:
+            if by0 < y0 + height - 1e-6 and by1 > y0 + 1e-6:
+                free &= (left + step <= bx0 + 1e-6) | (left >= bx1 - 1e-6)
+        x, y = left + step / 2, y0 + height / 2
+        kept = numpy.zeros(count, bool)
+        for kx0, ky0, kx1, ky1 in keepouts:
+            kept |= (kx0 <= x) & (x <= kx1) & (ky0 <= y <= ky1)
+        for inside in (False, True):
+            free_sites[inside] += int((free & (kept == inside)).sum())
+
+        # every few sites and both ends of each free stretch, so that no free site is more than two sites from one
+        ends = free & ~(numpy.r_[False, free[:-1]] & numpy.r_[free[1:], False])
+        picked = numpy.flatnonzero(free & ((numpy.arange(count) % SAMPLED_SITE == 0) | ends))
+        if not len(picked):
+            continue
+        sites = x[picked, None]
+        gap_x = numpy.maximum(numpy.maximum(boxes[:, 0] - sites, sites - boxes[:, 2]), 0)
+        gap_y = numpy.maximum(numpy.maximum(boxes[:, 1] - y, y - boxes[:, 3]), 0)
+        squared = gap_x ** 2 + gap_y ** 2
+        nearest = squared.argmin(axis=1)
+        distance = numpy.sqrt(squared[numpy.arange(len(picked)), nearest])
+        for inside in (False, True):
+            among = numpy.flatnonzero(kept[picked] == inside)
+            if len(among):
+                k = among[distance[among].argmax()]
+                if distance[k] > farthest[inside][0]:
+                    farthest[inside] = (distance[k], (x[picked[k]], y), cells[nearest[k]][0])
+
+    if not free_sites[False]:
+        fault("distance: no free standard-cell site found")
+        return []
+    if keepouts and not free_sites[True]:
+        fault("distance in the keep-out: it holds no free site, so it does not match the layout")
+    lines = []
+    for inside, label in ((False, "distance"), (True, "distance in the keep-out")):
+        if not free_sites[inside]:
+            continue
+        distance, (x, y), group = farthest[inside]
+        if distance > SPARE_REACH:
+            fault(f"{label}: free site ({x:.2f}, {y:.2f}) is {distance:.1f} um from the nearest spare group "
+                  f"({group}), over {SPARE_REACH:.0f} um")
+        lines.append(f"{label}: farthest free site ({x:.2f}, {y:.2f}) is {distance:.1f} um from group {group} (limit "
+                     f"{SPARE_REACH:.0f} um), over {free_sites[inside]} free sites, every {SAMPLED_SITE}th site and "
+                     f"both ends of each free stretch measured, so to within 1 um")
+    if not keepouts:
+        return lines
+
+    # a group may stand in the keep-out only at a place that the settings list
+    segments = " and ".join(f"x {x0:g} to {x1:g} um, y {y0:g} to {y1:g} um" for x0, y0, x1, y1 in keepouts)
+    centres = {group: numpy.mean([centre(box) for master, box in members.values()], axis=0)
+               for group, members in groups.items()}
+    listed = {}
+    for place in settings.get("keepout_groups", []):
+        at = [group for group, point in sorted(centres.items()) if math.dist(point, place) <= KEEPOUT_GROUP_REACH]
+        if not at:
+            fault(f"keep-out: no spare group has its centre within {KEEPOUT_GROUP_REACH:.0f} um of the listed place "
+                  f"({place[0]:g}, {place[1]:g})")
+        listed.update((group, place) for group in at)
+    intruders = sorted(name for group, members in groups.items() for name, (master, box) in members.items()
+                       if group not in listed and any(overlaps(box, keepout) for keepout in keepouts))
+    for name in intruders:
+        fault(f"keep-out: {name} stands in the keep-out, and its group is at no listed place")
+    allowed = ", ".join(f"{group} (centre {centres[group][0]:.1f}, {centres[group][1]:.1f}) at its listed place "
+                        f"({place[0]:g}, {place[1]:g})" for group, place in sorted(listed.items()))
+    lines.append(f"keep-out: spare cells to stand outside {segments} but for groups centred within "
+                 f"{KEEPOUT_GROUP_REACH:.0f} um of a listed place, {allowed or 'none'}; {len(intruders)} other spare "
+                 f"cells inside")
+    return lines
+
+
+def spare_mix(layout, library, groups, settings, fault):
+    mix = settings["mix"]
+    for kind, pattern in SPARE_CLASSES.items():
+        if not any(re.fullmatch(pattern, master) for master in mix):
+            fault(f"mix: the level's mix holds no {kind}")
+    numbers = sorted(int(group[1:]) for group in groups)
+    for number in sorted(set(range(numbers[-1] + 1 if numbers else 0)) - set(numbers)):
+        fault(f"mix: group g{number:03d} is missing")
+    for group, members in sorted(groups.items()):
+        wanted = {f"spare_{group}_{spare_role(master)}_{index}": master
+                  for master, count in mix.items() for index in range(count)}
+        for name, master in wanted.items():
+            if name not in members:
+                fault(f"mix: {name} ({master}) is missing")
+            elif members[name][0] != master:
+                fault(f"mix: {name} is {members[name][0]}, not {master}")
+        for name, (master, box) in sorted(members.items()):
+            if name not in wanted and TIE_ROLES.get(SPARE_NAME.fullmatch(name).group(2)) != master:
+                fault(f"mix: {name} ({master}) is neither in the level's mix nor a tie cell")
+        for tie in TIES:
+            if tie not in [master for master, box in members.values()]:
+                fault(f"mix: group {group} holds no {tie}")
+    if not groups:
+        fault("mix: no cell is named spare_gNNN_*")
+    cells = ", ".join(f"{count} {master.removeprefix('sg13g2_')}" for master, count in mix.items())
+    return [f"mix: {len(groups)} groups against the level's mix of {cells} and tie cells of both kinds, and the mix "
+            f"against the classes ({', '.join(SPARE_CLASSES)})"]
+
+
+def spare_connections(layout, library, groups, settings, fault):
+    inputs, outputs, flops, loads = 0, 0, 0, {}
+    for group, members in sorted(groups.items()):
+        for name, (master, box) in sorted(members.items()):
+            if master in TIES:
+                net = layout.on_net.get((name, TIES[master]))
+                loads[name] = len(layout.nets[net]) - 1 if net else 0
+                if loads[name] > TIE_LOADS:
+                    fault(f"connections: {net} of {name} has {loads[name]} loads, over {TIE_LOADS}")
+                continue
+            wrong = []
+            for pin, direction in library.pins.get(master, {}).items():
+                net = layout.on_net.get((name, pin))
+                if direction != "INPUT":
+                    outputs += 1
+                    if net:
+                        fault(f"connections: {name}/{pin} drives {net}, not open")
+                        wrong.append(pin)
+                    continue
+                inputs += 1
+                tie = "sg13g2_tiehi" if pin in HIGH_PINS else "sg13g2_tielo"
+                sources = layout.drivers(library, net)
+                if len(sources) != 1 or members.get(sources[0], ("",))[0] != tie:
+                    fault(f"connections: {name}/{pin} is on {net or 'no net'}, not on a {tie} net of group {group}")
+                    wrong.append(pin)
+            if "SCE" in library.pins.get(master, {}):
+                flops += 1
+                chained = [pin for pin in wrong if pin in ("SCD", "SCE") or library.pins[master][pin] != "INPUT"]
+                if chained or re.search(rf"\b{name}\b", layout.scan_chains):
+                    fault(f"scan: spare flop {name} is on a scan chain ({', '.join(chained) or 'SCANCHAINS'})")
+    return [f"connections: {inputs} spare inputs to be on tie nets of their own groups (RESET_B high, every other "
+            f"input low), {len(loads)} tie cells with at most {max(loads.values(), default=0)} loads (limit "
+            f"{TIE_LOADS}), {outputs} spare outputs to be open",
+            f"scan: {flops} spare flops to be on no scan chain (scan data and enable tied low, output open, none in "
+            f"the SCANCHAINS section)"]
+
+
+def spare_area(layout, library, groups, settings, fault):
+    spare = sum(area(box) for members in groups.values() for master, box in members.values())
+    placed = sum(area(box) for master, box in layout.instances.values()
+                 if master not in library.blocks and not master.startswith(FILLERS))
+    share = spare / placed if placed else 0.0
+    if not SPARE_SHARE[0] <= share <= SPARE_SHARE[1]:
+        fault(f"area: spare cells take {share:.2%} of the placed standard-cell area, outside "
+              f"{SPARE_SHARE[0]:.0%} to {SPARE_SHARE[1]:.0%}")
+    return [f"area: spare cells, tie cells included, {spare:.0f} um2 in {placed:.0f} um2 of placed standard cells "
+            f"(every placed core cell but fill and decap, spares included): {share:.2%} (limit {SPARE_SHARE[0]:.0%} to "
+            f"{SPARE_SHARE[1]:.0%})"]
+
+
+def read_spare_table(path, fault):
+    cells = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        fields = line.split(",")
+        if fields[0] == "cell" and len(fields) == 6:
+            cells[fields[1]] = fields[2]
+        elif fields[0] not in ("net", "load", "move") or len(fields) < 4:
+            fault(f"table: {path} line {number} is not read: {line}")
+    if not cells:
+        fault(f"table: {path} lists no spare cell")
+    return cells
+
+
+def spare_table(table, layout, library, groups, settings, fault):
+    missing = {}
+    for name, master in table.items():
+        if name not in layout.instances:
+            missing.setdefault(name.split("_")[1], []).append(name)
+        elif layout.instances[name][0] != master:
+            fault(f"table: {name} is {layout.instances[name][0]}, not the table's {master}")
+    for group, names in sorted(missing.items()):
+        if len(names) == sum(name.split("_")[1] == group for name in table):
+            fault(f"table: group {group} of the table is missing from the layout")
+        else:
+            fault(f"table: {', '.join(sorted(names))} of the table missing from the layout")
+    extra = sorted(name for name in layout.instances if name.startswith("spare_g") and name not in table)
+    if extra:
+        fault(f"table: {len(extra)} spare cells that the table lacks ({', '.join(extra[:5])})")
+    return [f"table: the {len(table)} cells of the spare stage's table to stand in the layout with their masters, and "
+            f"no spare_g* cell beyond them"]
+
+
+def revision_ties(layout, library, groups, settings, fault):
+    register = {}
+    for name, (master, box) in layout.instances.items():
+        match = re.match(RETURN_DATA, name)
+        if match and "CLK" in library.pins.get(master, {}):
+            register.setdefault(int(match.group(1)), []).append(box)
+    if sorted(register) != list(range(8)) or any(len(boxes) != 1 for boxes in register.values()):
+        found = sum(map(len, register.values()))
+        fault(f"revision: the layout holds {found} flops of u_host_bridge.return_data_q[7:0], not one for each bit")
+        return []
+    centre_x, centre_y = numpy.mean([centre(boxes[0]) for boxes in register.values()], axis=0)
+
+    value, farthest, farthest_load = 0, (-1.0, "none"), (-1.0, "none")
+    for bit in range(8):
+        net = f"{REVISION}.revision[{bit}]"
+        sources = layout.drivers(library, net)
+        loads = [instance for instance, pin in layout.nets.get(net, ()) if instance not in sources]
+        if len(sources) != 1 or not sources[0].startswith(f"{REVISION}.g_bit[{bit}].") or not loads:
+            fault(f"revision: {net} is driven by {', '.join(sources) or 'nothing'} with {len(loads)} loads, not by "
+                  f"one tie of bit {bit} with loads")
+            sources = None
+        for side, master in (("high", "sg13g2_tiehi"), ("low", "sg13g2_tielo")):
+            name = f"{REVISION}.g_bit[{bit}].u_{side}"
+            if layout.instances.get(name, ("",))[0] != master:
+                fault(f"revision: {name} ({master}) is missing")
+                continue
+            place = centre(layout.instances[name][1])
+            distance = math.dist(place, (centre_x, centre_y))
+            farthest = max(farthest, (distance, name))
+            if distance > REVISION_REACH:
+                fault(f"revision: {name} stands {distance:.1f} um from the centroid of "
+                      f"u_host_bridge.return_data_q[7:0], over {REVISION_REACH:.0f} um")
+
+            # the used tie beside every load of its bit, the other one with none
+            if sources is None:
+                continue
+            if name in sources:
+                value |= (side == "high") << bit
+                for load in loads:
+                    box = layout.instances.get(load, ("", None))[1]
+                    distance = math.dist(place, centre(box)) if box else math.inf
+                    farthest_load = max(farthest_load, (distance, f"{name} to {load}"))
+                    if distance > LOAD_REACH:
+                        fault(f"revision: {name} stands {distance:.1f} um from {load}, a load of {net}, over "
+                              f"{LOAD_REACH:.0f} um")
+                continue
+            other = layout.on_net.get((name, TIES[master]))
+            loaded = [instance for instance, pin in layout.nets.get(other, ())
+                      if instance not in layout.drivers(library, other)]
+            if loaded:
+                fault(f"revision: {name} is bit {bit}'s unused tie, yet {other} has loads ({', '.join(loaded[:3])})")
+    return [f"revision: 16 tie cells within {REVISION_REACH:.0f} um of the centroid of "
+            f"u_host_bridge.return_data_q[7:0] at ({centre_x:.2f}, {centre_y:.2f}), the farthest {farthest[1]} at "
+            f"{farthest[0]:.1f} um",
+            f"revision: each bit's used tie to drive its loaded net alone and stand within {LOAD_REACH:.0f} um of each "
+            f"load, the farthest {farthest_load[1]} at {farthest_load[0]:.1f} um, the other tie to drive no load; "
+            f"revision 0x{value:02X} from the ties"]
+
+
+def measure_spares(args, faults):
+    library = Library(args.lef)
+    lines = []
+    for level, option in (("lbist_engine", "engine"), ("lbist_top", "top")):
+        def fault(text):
+            faults.add(f"spares {level}: {text}")
+
+        files = [getattr(args, f"{option}_{kind}") for kind in ("def", "spares", "spare_table")]
+        if not all(files):
+            fault(f"one of --{option}-def, --{option}-spares and --{option}-spare-table is not given")
+            continue
+        unread = [path for path in files if not path.is_file()]
+        if unread:
+            fault(f"cannot read {unread[0]}")
+            continue
+        path, settings, table = files
+        settings = json.loads(settings.read_text())
+        if "mix" not in settings or "keepout" not in settings:
+            fault("the settings give no mix or no keepout")
+            continue
+        layout = Layout(path, library, nets=True)
+        unread = layout.unparsed + [f"no LEF for {master}" for master in sorted(layout.unsized)]
+        for problem in unread:
+            fault(f"{path}: {problem}")
+        if unread:
+            continue
+
+        groups = spare_groups(layout, fault)
+        checks = [functools.partial(spare_table, read_spare_table(table, fault)), spare_distance, spare_mix,
+                  spare_connections, spare_area]
+        if level == "lbist_top":
+            checks.append(revision_ties)
+        lines.append(f"spares of {level} ({path})")
+        for line in [line for check in checks for line in check(layout, library, groups, settings, fault)]:
+            failed = any(text.startswith(f"spares {level}: {line.split(':')[0]}:") for text in faults)
+            lines.append(f"  {'FAIL' if failed else 'PASS'} {line}")
     return lines
 
 
@@ -342,11 +743,15 @@ def measure_alarm(args, faults):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--part", action="append", choices=["layout", "clock", "alarm"],
+    parser.add_argument("--part", action="append", choices=["layout", "spares", "clock", "alarm"],
                         help="measure only these parts; default all")
     parser.add_argument("--top-def", type=Path)
     parser.add_argument("--engine-def", type=Path)
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--engine-spares", type=Path, help="the engine's spare settings (mix and keep-outs)")
+    parser.add_argument("--top-spares", type=Path, help="the top's spare settings (mix and keep-outs)")
+    parser.add_argument("--engine-spare-table", type=Path, help="the engine's table from the spare stage")
+    parser.add_argument("--top-spare-table", type=Path, help="the top's table from the spare stage")
     parser.add_argument("--top-netlist", type=Path)
     parser.add_argument("--block-netlist", type=Path)
     parser.add_argument("--top-spef", action="append", default=[])
@@ -366,7 +771,7 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
-    parts = args.part or ["layout", "clock", "alarm"]
+    parts = args.part or ["layout", "spares", "clock", "alarm"]
     args.out.mkdir(parents=True, exist_ok=True)
 
     faults = Faults()
@@ -383,7 +788,8 @@ def main():
         if unread:
             faults.add(f"{part}: cannot read {unread[0]}")
             continue
-        report += {"layout": measure_layout, "clock": measure_clocks, "alarm": measure_alarm}[part](args, faults)
+        report += {"layout": measure_layout, "spares": measure_spares, "clock": measure_clocks,
+                   "alarm": measure_alarm}[part](args, faults)
 
     print("\n".join(report))
     (args.out / "summary.txt").write_text("\n".join(report) + "\n" + "".join(f"FAIL {fault}\n" for fault in faults))
