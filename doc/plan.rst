@@ -601,6 +601,123 @@ The monitor (180 um by 60 um) stands against the south edge at the center,
 with a 20 um placement keep-out and a routing blockage over it on every signal
 layer. ``VDDA`` enters on a TopMetal2 pin at the south edge below it.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 2.0 both levels carry spare cells in their base layout, so that a
+later late change can be made in the metal layers alone. Spares are placed in
+groups by a stage of the flow after the first global placement, on release
+1.0's floorplan, pins and power grid. Every group holds at least one cell of
+each kind that a small fix of control logic needs, and the groups stand close
+enough that every free standard-cell site has one within 150 um.
+
+The make-up follows from release 1.1's change, which took 22 cells at the top:
+one scan flop with reset, 18 gates of two to four inputs (and, or, nor and
+and-or-invert forms), two drive buffers and one tie cell, and the router added
+one antenna diode. In two-input gates that is about 30 gates, two strong
+buffers and one flop. A spare cannot be resized in metal, so its buffer is
+the strong ``sg13g2_buf_8``, and each kind of gate has one strength that
+serves short local nets. A metal-only change cannot add a cell either, so
+every group holds an antenna diode. The engine's generators and signature
+registers are built from exclusive-or gates, and its control holds most of its
+state in flops, so an engine group has two of each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - top group
+     - engine group
+   * - ``sg13g2_inv_2``
+     - 2
+     - 2
+   * - ``sg13g2_buf_8``
+     - 1
+     - 1
+   * - ``sg13g2_nand2_2``
+     - 1
+     - 2
+   * - ``sg13g2_nor2_2``
+     - 1
+     - 2
+   * - ``sg13g2_and2_2``
+     - 1
+     - 1
+   * - ``sg13g2_or2_2``
+     - 1
+     - 1
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - 1
+   * - ``sg13g2_o21ai_1``
+     - 0
+     - 1
+   * - ``sg13g2_xor2_1``
+     - 1
+     - 2
+   * - ``sg13g2_mux2_2``
+     - 1
+     - 1
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - 2
+   * - ``sg13g2_antennanp``
+     - 1
+     - 1
+   * - ``sg13g2_tielo`` and ``sg13g2_tiehi``
+     - 3 and 1
+     - 5 and 1
+   * - area (um2)
+     - 223.2
+     - 346.6
+
+Every input of a spare is tied, the flops' ``RESET_B`` high and every other
+input low, through the group's own tie cells, each of which drives at most
+eight inputs (the kit's fanout limit). Outputs are left open. Because no input
+ever changes, spares draw no dynamic power. The gates, the tie cells and the
+tie nets are held dont_touch, so no repair removes, sizes or buffers them. The
+flops are not held, since the tree builder stops on a held flop. After the
+placement repair every spare cell is held in place, so later legalizations
+place around it.
+
+A spare flop is no sink of the clock tree and stands on no scan chain. Its
+clock pin and scan enable are tied low in the base layout, and the chains are
+stitched before the spare stage. To leave room for it, the flop's clock pin
+joins the clock net while the tree is built and its scan enable joins the scan
+enable net while that tree is built, and both return to the tie net
+afterwards. Each spare flop therefore has a clock leaf and a scan enable leaf
+beside it with one load fewer than the eight that the fanout limit allows, and
+a metal change that takes the flop into use joins it to those two nets and
+splices it into the nearest chain link. The flow reports the two nets of every
+spare flop.
+
+Groups stand in columns over the free rows, 180 um apart in the engine and
+230 um apart at the top, with groups spread evenly along each free stretch of a
+column. Two more groups stand beside each of the units likeliest to change,
+which are the top's host bridge, registers, scheduler and result logger and
+the engine's control. Further groups go where they bring the most
+out-of-reach sites within reach, until every free site lies within 140 um of a
+group's centre. The 10 um left to the 150 um target allows for
+legalization. At the top, the engine margins and the 40 um gap between the
+engines get columns of their own.
+
+The north channel's segment from x 1,080 to 1,400 um, where the top's global
+route is tightest (see the congestion record of release 1.0), holds no group
+of the grid. Its middle is about 160 um from both of its ends, so one group
+stands there against the engines' edge, away from row N's SRAM pins where the
+route is tightest, and one group stands at each end. The top's global route
+decides whether the segment can take that group.
+
+The share of spare cell area must lie between 1% and 3% of the level's placed
+standard-cell area. SPARE_FIGURES
+
+The revision bits of ``ID`` come from a tie-high and a tie-low cell each (see
+the interface reference, Registers). The spare stage moves the 16 tie cells,
+the read multiplexer gates that their nets load and the host bridge's return
+data register bits 7:0, which returns ``ID``, into one cluster, each bit's
+gate beside its two tie cells. Changing a bit then moves one connection of a
+few micrometres, from one tie cell's pin to the other's.
+
 Clocking
 --------
 

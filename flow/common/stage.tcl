@@ -46,14 +46,22 @@ proc report_stage {stage} {
   report_checks -path_delay max -fields {slew capacitance fanout} >> $report
 }
 
-# Spares and the revision ties keep their legalized places from here on: later legalizations place around them, and
-# no repair moves a tie cell to its load.
+# Spares and the revision cluster (tie cells, the gates they drive and the return data register bits 7:0) keep their
+# legalized places from here on: later legalizations place around them, and no repair moves a tie cell to its load.
 proc hold_spare_places {} {
-  set held 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match spare_g* [$inst getName]] && ![string match u_registers.u_revision.* [$inst getName]]} continue
-    $inst setPlacementStatus FIRM
-    incr held
+  set block [ord::get_db_block]
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match spare_g* $name] || [string match u_registers.u_revision.* $name]
+        || [regexp {^u_host_bridge\.return_data_q\[[0-7]\]} $name]} {
+      lappend held $inst
+    }
   }
-  puts "spares: $held cells held in place"
+  foreach net [$block getNets] {
+    if {![string match u_registers.u_revision.revision* [$net getName]]} continue
+    foreach iterm [$net getITerms] { lappend held [$iterm getInst] }
+  }
+  foreach inst [lsort -unique $held] { $inst setPlacementStatus FIRM }
+  puts "spares: [llength [lsort -unique $held]] cells held in place"
 }
