@@ -150,7 +150,7 @@ def main():
 
     # at both ends of a keep-out, and where the settings name a place inside one
     margin = settings["keepout_margin"]
-    for x0, y0, x1, y1 in keepouts:
+    for x0, y0, x1, y1 in keepouts if settings.get("keepout_ends", True) else []:
         for x in (x0 - margin, x1 + margin):
             anchors.append(nearest_allowed(x, (y0 + y1) / 2))
     for x, y in settings.get("keepout_groups", []):
@@ -181,7 +181,7 @@ def main():
 
     # then, while a free site is out of reach, the free place that brings the most such sites within reach
     reach = settings["reach"]
-    points = numpy.array(samples)
+    points = numpy.array(samples if settings.get("keepout_covered", True) else allowed)
     near_anchor = numpy.full(len(points), numpy.inf)
     for a in anchors:
         near_anchor = numpy.minimum(near_anchor, numpy.hypot(points[:, 0] - a[0], points[:, 1] - a[1]))
@@ -198,6 +198,9 @@ def main():
             k = int(counts.argmax())
             if best is None or counts[k] > best[0]:
                 best = (counts[k], tuple(chunk[k]))
+        if best[0] == 0:
+            sys.exit(f"spares: {len(uncovered)} free sites, such as {tuple(uncovered[0])}, are out of reach of every "
+                     f"allowed place")
         anchors.append(best[1])
         near_anchor = numpy.minimum(near_anchor, numpy.hypot(points[:, 0] - best[1][0], points[:, 1] - best[1][1]))
 
@@ -275,11 +278,13 @@ def main():
         # each bit's register, the gates that read it and its tie cells, in order of the bit
         order = {name: 1 for name, _ in members} | {name: 0 for name, _ in loads} | {name: 2 for name, _ in registers}
         members = sorted(members + registers + loads, key=lambda m: (bit[m[0]], order[m[0]], m[0]))
+
+        # a bit's cells stay side by side in one row, the bits dealt over the rows in turn
         stack = cluster["rows"]
         base = min(range(len(row_ys)), key=lambda k: abs(row_ys[k] + row_height / 2 - cy))
-        per_row = (len(members) + stack - 1) // stack
+        bits = sorted(set(bit[name] for name, _ in members))
         for k in range(stack):
-            row = members[k * per_row:(k + 1) * per_row]
+            row = [m for m in members if bits.index(bit[m[0]]) % stack == k]
             x = math.floor((cx - sum(masters[m]["width"] for _, m in row) / 2) / site) * site
             for name, master in row:
                 lines_out.append(f"move,{name},{master},{x:.2f},{row_ys[base + k]:.2f},cluster")

@@ -27,6 +27,7 @@ proc attach_spare_pins {pin net} {
 
 # back to the tie nets, with the net each pin was given written to a report
 proc detach_spare_pins {pin report} {
+  set left {}
   set channel [open $report w]
   puts $channel "# spare flop pin, the net that the tree build gave it, that net's driver and its other loads"
   foreach pair $::spare_ties($pin) {
@@ -40,9 +41,32 @@ proc detach_spare_pins {pin report} {
     $iterm disconnect
     $iterm connect $tie
     $tie setDoNotTouch 1
+    lappend left [$net getName]
   }
   close $channel
-  puts "spares: [llength $::spare_ties($pin)] spare $pin pins back on their tie nets, their nets in $report"
+
+  # A branch that the tree build made for spare flops alone is taken out again, buffer by buffer towards the root.
+  set removed 0
+  set block [ord::get_db_block]
+  while {[llength $left]} {
+    set left [lassign $left name]
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isDoNotTouch]} continue
+    set loads {}
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { lappend loads $iterm }
+    }
+    if {[llength $loads] || [llength [$net getBTerms]] || $driver eq ""} continue
+    if {![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} continue
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+    if {$input ne "NULL"} { lappend left [$input getName] }
+  }
+  puts "spares: [llength $::spare_ties($pin)] spare $pin pins back on their tie nets, their nets in $report,\
+    $removed buffers that drove spare flops alone removed"
 }
 
 # the net behind the scan enable's port buffer

@@ -1,4 +1,6 @@
-# spare cells and their tie nets from the group table, placed beside their anchors for the legalization that follows
+# Spare cells and their tie nets from the group table, placed beside their anchors for the legalization that follows.
+# Cells that the table moves into a cluster stand legally side by side and are held there, so that the legalization
+# places the others around them.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -40,6 +42,7 @@ foreach line $lines {
       set inst [$block findInst $name]
       if {$inst eq "NULL"} { error "spares: no cell $name to move" }
       spare_place $inst $x $y
+      $inst setPlacementStatus FIRM
       incr moved
     }
     net {

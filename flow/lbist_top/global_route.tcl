@@ -57,6 +57,15 @@ global_connect
 detailed_placement
 check_placement
 
+# gcell edges over the router's reserve in the last report of a global route, 0 where it reports none
+proc overflow_edges {text} {
+  set edges 0
+  foreach {line count} [regexp -all -inline -line {(\d+) gcell edges exceed the adjusted capacity} $text] {
+    set edges $count
+  }
+  return $edges
+}
+
 # Metal2 and Metal3 carry most pin access, so they keep a larger share free for the detailed router
 set_routing_layers -signal $signal_layers -clock $signal_layers
 foreach {layer share} $route_adjustments {
@@ -80,7 +89,25 @@ repair_timing -hold -hold_margin $hold_margin
 # nets are held to 70% of their capacitance limit, which also covers detours of the detailed routes.
 repair_nets_with_held_ports -cap_margin 30
 detailed_placement
+utl::teeStringBegin
 global_route -end_incremental -congestion_report_file [stage_file 7_groute_congestion rpt]
+set edges [overflow_edges [utl::teeStringEnd]]
+
+# The incremental route leaves its overflow where the repair buffers stand, in the north channel's congested segment,
+# and how much varies widely with small changes of placement. Over the budget, every net is routed again by congestion
+# alone, which brought four such layouts to 17 to 32 edges where a timing-driven route left one at 240. The stage stops
+# if the overflow is still over the budget, since detailed routing should start only from a route that meets it.
+if {$edges > $overflow_budget} {
+  puts "route: $edges gcell edges over after the incremental route, over the budget of $overflow_budget; routing again"
+  utl::teeStringBegin
+  global_route -congestion_report_file [stage_file 7_groute_congestion rpt] -congestion_iterations 100 \
+    -critical_nets_percentage 0 -verbose
+  set edges [overflow_edges [utl::teeStringEnd]]
+}
+if {$edges > $overflow_budget} {
+  error "route: $edges gcell edges over the router's reserve, over the budget of $overflow_budget"
+}
+puts "route: $edges gcell edges over the router's reserve (budget $overflow_budget)"
 global_connect
 
 estimate_parasitics -global_routing

@@ -35,6 +35,8 @@ set pin_margin 9.60
 
 # routing: global routing keeps part of the lower layers free for pin access
 set signal_layers Metal2-TopMetal1
+# release 1.0's global route ended 63 gcell edges over the router's reserve (congestion record), the most allowed
+set overflow_budget 63
 set route_adjustments {Metal2 0.4 Metal3 0.2 Metal4 0.05 Metal5 0.05 TopMetal1 0.0}
 set antenna_cell sg13g2_antennanp
 
