@@ -171,3 +171,193 @@ of the engine's own testbench likewise with the prefix ``engine``.
      - ``START`` refuses such a schedule with ``OVER_BUDGET``, and the budget
        cannot change during a run.
      - ``test=refusals``
+
+Release 2.0
+-----------
+
+The release 2.0 changes (the rolled-in ``STATUS`` bit 12, the revision field
+of ``ID`` on tie cells, and the spare cells of both levels) were reviewed
+before their layout work by working concrete cases through them: a late fix
+at each level made in the metal layers alone, the revision ties through
+synthesis, layout, scan, equivalence and a one-bit change, the spares under
+each sign-off group and the project's own checks, and the rolled-in
+testbenches. The top's cases use release 1.0's routed top and release 1.1's
+change as they stand in run release-signoff-1.1, with the top's spare groups
+computed by the spare stage's own script on release 1.0's global placement.
+The engine's cases use its first layout with spares.
+
+Several cases passed and need no change. Release 1.1's change, mapped to the
+spare mix (about 37 two-input gates, inverters, buffers and one flop), finds
+enough cells in the groups within 150 um of its own cells, nine groups around
+the result logger and seven around the read logic, where a multiplexer or a
+nor2 and an inverter stand in for the tenth or2 of the fail field's OR. At the
+engine, the groups within 150 um of the centre of the control's registers and
+of a bank's generator or signature register hold at least four flops, four
+exclusive-or gates and two of every other kind. Legalization moved the
+engine's spares by 3.4 um at the median and 12.5 um at most, no repair removed
+or resized one, and no sampled placed cell lies farther than 129 um from a
+spare of any kind. The
+synthesized top keeps each revision bit as a net from its tie-low cell to one
+read multiplexer input, and the tie repair leaves held tie cells and their
+loads as they are. The engine's final netlist with its 484 spares is proved
+equal to the RTL by the project's equivalence job.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - V1
+     - A spare flop cannot be clocked by a metal change. Of the 598 nets of
+       the engine's tree that end at clock pins, 587 carry eight sinks, the
+       fanout limit, and only two leaves that drive flops have room. The
+       median spare flop lies 394 um from them and the farthest 912 um. At
+       the top 878 of 1,010 leaves are full, and the nearest leaf with room
+       lies 142 um from the median spare flop and up to 588 um away, before
+       any check that the leaf's clock is ungated. Release
+       1.1's new register, 60 um from its leaf, took that leaf to 0.190 ns of
+       the 0.20 ns clock-path slew limit, and at 300 um it had reached
+       0.37 ns. The top's scan enable has room on 4 of its 990 leaf nets, so
+       a spare flop cannot join a chain there either, and no group holds a
+       delay cell for the hold repair of a late-clocked register.
+     - serious
+     - Each spare flop's clock pin joins the clock net while the tree is built,
+       and its scan enable joins the scan enable net while that tree is built;
+       both then return to the flop's tie net, so the leaf beside it keeps a
+       free load. A branch that the build made for spare flops alone is removed
+       again. The flow reports each spare flop's two nets, and the
+       specification states how a metal change takes a spare flop into use. No
+       delay cell was added, since the top's spare area is 2.6% of its 3%
+       ceiling; a hold repair uses the groups' buffers and inverters in series.
+     - the flow's reports 6_cts.spare_clocks.rpt and
+       5_place.spare_scan_enables.rpt of both levels; the floorplan measures'
+       distances from each spare flop to the nearest clock and scan enable net
+       with room, in the run record of release 2.0
+   * - V2
+     - The project's scan checks fail on every spare flop. On the engine's
+       layout with spares the floorplan and scan check reports "44 scan flops
+       are on no chain, such as spare_g000_sdfrbpq_0", and the scan shift
+       simulation's chain tracer reports for each spare flop that its scan
+       enable comes from a tie-low cell and not from ``dft_scan_en``. The top,
+       with about 90 spare flops, fails both in the same way, so
+       ``make signoff`` fails on its own checks.
+     - serious
+     - Both checks and the scan shift tracer take the spare flops, by their
+       names, as a class of their own that must stand on no chain, with clock,
+       data, scan data and scan enable on a tie-low net and reset on a tie-high
+       net of their own group, and output open. Any other scan flop off the
+       chains still fails.
+     - test cases of both floorplan and scan checks and of the scan shift
+       simulation (a spare flop stitched into a chain, one clocked, one on the
+       scan enable, one reset from another group's tie), each of which fails;
+       both checks and the scan shift on the final layouts in make signoff
+   * - V3
+     - The 150 um reach is not met in the top's north channel. With the top's
+       settings on release 1.0's global placement, the middle of the kept-out
+       segment (1,240 um, 1,387 um) is 162 um from the nearest spare cell, and
+       no free site outside the keep-out lies within 150 um of it (the nearest
+       is 155 um away). The spare stage leaves the keep-out's own sites out of
+       its coverage and reports every free site within 177 um. The segment
+       held 41 scheduler cells and 28 of loader 0 in the congestion record's
+       census, so a fix of the
+       scheduler's path to engine 0, one of the units likeliest to change,
+       finds no spare within reach.
+     - serious
+     - One full group stands in the middle of the segment against the engines'
+       inner edge, away from row N's SRAM pins, and no group stands at the
+       segment's ends. The spare stage and the floorplan measures count the
+       segment's sites like any other, with no exception. The top's global
+       route stage holds the overflow to release 1.0's 63 edges and routes all
+       nets again by congestion alone where the incremental route leaves more.
+     - spare stage and floorplan measures of the final top (every free site
+       within 150 um, the keep-out free of spares but for its listed group);
+       the top's global route stage, which fails over 63 edges
+   * - V4
+     - The rolled-in testbench finds the meetings of a failing word with
+       ``STOP``, with the acknowledge timeout and with reset by sweeping the
+       request's cycle and taking the first cycle at which the outcome
+       changes, and then checks only that the outcome does not change back.
+       The interface reference gives no cycle for any of the three meetings,
+       so a design whose write of the word, or whose response to ``STOP``,
+       comes one cycle later passes.
+     - serious
+     - The interface reference states the edges of the three meetings, counted
+       from the edge that takes STOP or the READ_REG and from the edges at
+       which the timeout and reset take effect. The testbench places the
+       failing word's write at exactly those edges and at the edge before and
+       after each, and checks STATUS, RESULT_COUNT, the log and the responses
+       there.
+     - test=failing, which fails in five checks on an RTL copy whose bit 12 is
+       set one cycle late; sign-off's function groups of the top (run function-
+       top-2.0)
+   * - V5
+     - The revision ties are placed at the centre of the host bridge's return
+       data register bits 7:0, but their load is the read multiplexer's gate
+       input, not the register. In release 1.0's layout those register bits
+       span 377 to 728 um in x, so the centre is 247 um from bit 0's flop,
+       and the register block's own registers lie at 1,089 to 1,415 um. A
+       one-bit
+       change then routes a new net from the far tie to the gate through the
+       central channel, not the short connection that the specification
+       describes.
+     - minor
+     - The spare stage moves each bit's tie pair beside the gate that its
+       revision net loads, found by connectivity on the placed database, with
+       the gates and the return data register bits 7:0 in one cluster, and all
+       of them are held after the placement repair. The floorplan measures
+       check that each used tie lies within 10 um of its loads, that the other
+       tie drives nothing and that all 16 ties lie within 30 um of the
+       register.
+     - floorplan measures of the final top (revision ties, their loads and the
+       register)
+   * - V6
+     - At release 2.0 every revision bit is 0, so the testbench, the reset
+       check, equivalence and gate-level runs use only the tie-low cells, and
+       the tie-high cells and the change itself are first exercised by the
+       next release. A metal change of bit 0 must also change the RTL's
+       revision value, the testbench's ``ID`` value and the reset check's
+       expected ``ID`` response, which are typed in three places.
+     - minor
+     - The reset check takes the ``ID`` value from the testbench package. A
+       rehearsal on a copy of the routed top moves bit 0's gate input to its
+       tie-high cell (clearing dont_touch on the touched cells and nets first),
+       routes the net, and is judged as the next release will be.
+     - rehearsal run recorded with LVS, the reset check on its netlist
+       expecting 0x4C420201, and sign-off's ``frozen`` check with
+       ``base_layers``
+   * - V7
+     - CI and the project's equivalence stop before the spare stage. The CI
+       flow ends at the engine's global placement, the equivalence job reads
+       that stage's netlist, and the floorplan check reads its DEF, so the
+       spare stage and the failure of V2 are first seen in ``make signoff``.
+     - minor
+     - CI runs the engine's spare stage, the floorplan and scan check on its
+       DEF, equivalence on its netlist and the early sign-off on its DEF.
+     - CI (make ci-flow) with the spare stage; equivalence of the engine with
+       its spares
+   * - V8
+     - A metal-only change cannot add an antenna diode. Release 1.1's change
+       needed one (on a net of release 1.0 that the router took up again
+       beside the new wires), and under ``base_layers`` any added cell fails.
+       The groups hold no diode and the specification does not say how the
+       metal-only change repairs antennas.
+     - minor
+     - Add an antenna diode cell to each group, and let the metal-only change
+       repair antennas by layer changes and those diodes alone.
+     - antenna check and ``frozen`` check of the rehearsal of V6
+   * - V9
+     - On the engine's layout with spares, the floorplan and scan check also
+       fails with "dft_scan_en reaches ANTENNA_1/A, not only scan and test
+       enables", which release 1.0's engine passes. The scan shift
+       simulation's tracer accepts antenna diodes on the enable.
+     - minor
+     - The floorplan and scan check accepts antenna diodes on the scan enable
+       nets, as the tracer does. The top's check also accepts the monitor
+       divider's clear, the one logic that the scan enable loads by design, and
+       fails any other gate.
+     - floorplan and scan checks of both final layouts in make signoff; the top
+       check's test case with a gate on the scan enable that feeds a scan flop

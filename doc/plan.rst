@@ -703,10 +703,11 @@ engines get columns of their own.
 
 The north channel's segment from x 1,080 to 1,400 um, where the top's global
 route is tightest (see the congestion record of release 1.0), holds no group
-of the grid. Its middle is about 160 um from both of its ends, so one group
-stands there against the engines' edge, away from row N's SRAM pins where the
-route is tightest, and one group stands at each end. The top's global route
-decides whether the segment can take that group.
+of the grid. Its middle is about 160 um from both of its ends, which no group
+outside the segment can reach within 150 um, so exactly one group stands in it,
+at its middle against the engines' edge, away from row N's SRAM pins. No other
+group stands at the segment's ends. The top's global route judges the segment
+with that group in it (see the congestion record).
 
 The share of spare cell area must lie between 1% and 3% of the level's placed
 standard-cell area. SPARE_FIGURES
@@ -714,9 +715,11 @@ standard-cell area. SPARE_FIGURES
 The revision bits of ``ID`` come from a tie-high and a tie-low cell each (see
 the interface reference, Registers). The spare stage moves the 16 tie cells,
 the read multiplexer gates that their nets load and the host bridge's return
-data register bits 7:0, which returns ``ID``, into one cluster, each bit's
-gate beside its two tie cells. Changing a bit then moves one connection of a
-few micrometres, from one tie cell's pin to the other's.
+data register bits 7:0, which returns ``ID``, into one cluster of four rows.
+Each bit's gate, its two tie cells and its register bit stand side by side in
+one row, and the cluster is held from the spare stage on. Changing a bit then
+moves one connection of a few micrometres, from one tie cell's pin to the
+other's.
 
 Clocking
 --------

@@ -77,3 +77,58 @@ In clean-signoff-1 the detailed router closes it in 15 iterations, from
   [INFO DRT-0199]   Number of violations = 2418.
   [INFO DRT-0199]   Number of violations = 0.
   [INFO ANT-0002] Found 0 net violations.
+
+Release 2.0
+-----------
+
+Release 2.0 adds the spare groups and the revision cluster to the same
+floorplan. Its segment holds 558 cells in the layout of run top-2.0-route-7
+against 484 in release 1.0's at the same stage: 16 spare cells of the one
+group that the specification places there, 16 more hold buffers at SRAM 1's
+data inputs, 33 more gates and 10 more of loader 0's cells.
+
+The overflow after the incremental global route that follows the repairs
+varied widely between layouts that differ only in small placement changes
+(top runs at eight threads, each from the same global placement):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change against the run before
+     - edges over after the incremental route
+   * - top-2.0-route-4
+     - spare flops in the tree builds, spares held after the repair, one
+       group in the segment and one at each of its ends
+     - 31
+   * - top-2.0-route-5
+     - revision cluster held from the spare stage
+     - 91
+   * - top-2.0-route-6
+     - no groups at the segment's ends
+     - 20
+   * - top-2.0-route-7
+     - revision cluster laid out bit by bit
+     - 123
+
+The spare cells are not the cause. A layout of top-2.0-route-6's kind without
+the segment's group and with groups at its ends (trial route-e) ended 161
+edges over. The overflow falls in the segment in every case, 46 of 109 edges
+between x 1,200 and 1,300 um in top-2.0-route-7, on the nets of SRAM 1's data
+to loader 0 and of loader 0's write data to SRAM 1, with their repair buffers.
+
+A full global route of every net, started from a saved layout, settled most
+of it. Routed with timing, as the flow's first route is, it brought
+top-2.0-route-7 from 123 to 35 edges and route-e from 161 to 27, but it
+raised trial route-d (at four threads, the segment's group 50 um further east)
+from 42 to 240. Routed by congestion alone, the same three ended at 21, 32 and
+17 edges, and trial route-a (the group further east, with groups at the ends)
+went from 74 to 27. The top's global route stage therefore routes all nets
+again by congestion alone when the incremental route ends over release 1.0's
+63 edges, and it fails if the overflow is still over that budget.
+The layout of run top-2.0-route-9 (the released one) ends so::
+
+  route: 123 gcell edges over after the incremental route, over the budget of 63; routing again
+  route: 21 gcell edges over the router's reserve (budget 63)
+
+Its detailed route and the repair stage after it end with no violation.
