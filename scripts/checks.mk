@@ -171,3 +171,27 @@ tree-figures:
 	TREE_LEVEL=lbist_top TREE_STAGE=10_eco TREE_SPEF=$(abspath $(OWN)/tree_figures)/lbist_top.@.spef \
 	  TREE_REPORT=$(OWN)/tree_figures/scan_enable.rpt \
 	  $(call layout,scripts/tree_figures.tcl,$(TOP),,$(TOP_SDC)) 2>&1 | grep '^tree:\|^dft_scan_en:'
+
+# release 1.0 against 2.0 at each level, with the cause of each change, for the run record of release 2.0
+RELEASE_CLOCK_SLEW ?= $(OWN)/clock_slew
+release_inputs = --engine $(1)/signoff/lbist_engine --top $(1)/signoff/lbist_top --groute $(1)/lbist_top/logs/7_groute.log
+RELEASE_CASE = $(OWN)/test-release-compare
+
+.PHONY: release-compare test-release-compare
+release-compare:
+	$(if $(RELEASE_RUN),,$(error release-compare: set RELEASE_RUN to the run that wrote the sign-off reports))
+	python3 scripts/release_compare.py table --reference runs/release_1_0_figures.json $(call release_inputs,$(BUILD)) \
+	  $(if $(RELEASE_CLOCK_SLEW),--clock-slew $(RELEASE_CLOCK_SLEW)) --run "$(RELEASE_RUN)" \
+	  --notes runs/release_2_0_notes.json $(RELEASE_COMPARE_FLAGS) --out runs/release_2_0_figures.rst
+
+test-release-compare:
+	rm -rf $(RELEASE_CASE)
+	python3 tests/cases/release_compare/make_case.py runs/release_1_0_figures.json runs/release_2_0_notes.json $(RELEASE_CASE)
+	python3 scripts/release_compare.py table --reference runs/release_1_0_figures.json $(call release_inputs,$(RELEASE_CASE)/good/build) \
+	  --clock-slew $(RELEASE_CASE)/good/build/own-checks/clock_slew --run case --notes $(RELEASE_CASE)/good/notes.json \
+	  --out $(RELEASE_CASE)/good.rst
+	[ "$$(grep -A2 -F '* - global-route overflow' $(RELEASE_CASE)/good.rst | tail -1)" = "     - 0" ] || { echo "release-compare misread the route log"; exit 1; }
+	[ "$$(grep -A2 -F '* - spare cells' $(RELEASE_CASE)/good.rst | tail -1)" = "     - 3" ] || { echo "release-compare miscounted the spares"; exit 1; }
+	$(call expect_failure,python3 scripts/release_compare.py table --reference runs/release_1_0_figures.json \
+	  $(call release_inputs,$(RELEASE_CASE)/bad/build) --clock-slew $(RELEASE_CASE)/bad/build/own-checks/clock_slew \
+	  --run case --notes $(RELEASE_CASE)/bad/notes.json --out $(RELEASE_CASE)/bad.rst,$(RELEASE_CASE)/result.txt,release-compare,tests/cases/release_compare/expected.txt)

@@ -445,6 +445,33 @@ def spare_connections(layout, library, groups, settings, fault):
             f"the SCANCHAINS section)"]
 
 
+def spare_room(layout, library, groups, settings, fault):
+    """Distance from each spare flop to the nearest net with room for one more load that drives the clock pins or the
+    scan enables of other flops, given as figures: a spare flop far from any logic has no leaf near it."""
+    def centre(box):
+        return (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+
+    flops = [centre(box) for members in groups.values() for master, box in members.values() if "SCE" in library.pins.get(master, {})]
+    lines = []
+    for pin in ("CLK", "SCE"):
+        drivers = []
+        for net, connections in layout.nets.items():
+            loads = [(name, load_pin) for name, load_pin in connections
+                     if library.pins.get(layout.instances.get(name, ("",))[0], {}).get(load_pin) == "INPUT"]
+            if len(loads) >= TIE_LOADS or not any(load_pin == pin and not name.startswith("spare_") for name, load_pin in loads):
+                continue
+            placed = [name for name in layout.drivers(library, net) if name in layout.instances]
+            if placed:
+                drivers.append(centre(layout.instances[placed[0]][1]))
+        if not flops or not drivers:
+            fault(f"room: no spare flop or no {pin} net with room found")
+            continue
+        distances = sorted(min(math.hypot(x - dx, y - dy) for dx, dy in drivers) for x, y in flops)
+        lines.append(f"room: {len(drivers)} {pin} nets with room for a load; from a spare flop to the nearest one's driver "
+                     f"{distances[len(distances) // 2]:.1f} um at the median and {distances[-1]:.1f} um at most")
+    return lines
+
+
 def spare_area(layout, library, groups, settings, fault):
     spare = sum(area(box) for members in groups.values() for master, box in members.values())
     placed = sum(area(box) for master, box in layout.instances.values()
@@ -578,7 +605,7 @@ def measure_spares(args, faults):
 
         groups = spare_groups(layout, fault)
         checks = [functools.partial(spare_table, read_spare_table(table, fault)), spare_distance, spare_mix,
-                  spare_connections, spare_area]
+                  spare_connections, spare_room, spare_area]
         if level == "lbist_top":
             checks.append(revision_ties)
         lines.append(f"spares of {level} ({path})")
