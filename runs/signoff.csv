@@ -6,51 +6,33 @@ lbist_engine,bench_short_interval_idle_cycles,6
 lbist_engine,bench_shortest_interval_cycles,16
 lbist_engine,bench_shortest_interval_idle_cycles,4
 lbist_engine,bench_switch_idle_cycles,0
-lbist_engine,cell_area_um2,407478
+lbist_engine,cell_area_um2,416031
 lbist_engine,core_area_um2,595769
 lbist_engine,die_area_um2,611333
 lbist_engine,excepted_endpoints,0
 lbist_engine,exceptions,2
-lbist_engine,hold_slack_ns,0.060817
+lbist_engine,hold_slack_ns,0.069771
 lbist_engine,period_ns,8.695
-lbist_engine,power_mw,18.046
-lbist_engine,setup_slack_ns,1.50572
+lbist_engine,power_mw,18.0744
+lbist_engine,setup_slack_ns,1.49252
 lbist_engine,synth_cells,11068
 lbist_engine,timed_endpoints,20004
-lbist_engine,wire_length_um,909045
+lbist_engine,wire_length_um,939900
 lbist_top,bench_alarm_halt_cycles,4
 lbist_top,bench_below_shortest_switch_idle_cycles,6
 lbist_top,bench_cycles,7713
 lbist_top,bench_shortest_switch_idle_cycles,4
 lbist_top,bench_switch_idle_cycles,0
-lbist_top,cell_area_um2,736641
+lbist_top,cell_area_um2,772194
 lbist_top,core_area_um2,5.6323e+06
 lbist_top,die_area_um2,5.6964e+06
 lbist_top,excepted_endpoints,16
 lbist_top,exceptions,6
-lbist_top,hold_slack_ns,0.038405
+lbist_top,hold_slack_ns,0.042941
 lbist_top,max_delays_ns,2
 lbist_top,period_ns,8.695
-lbist_top,power_mw,129.755
-lbist_top,setup_slack_ns,0.963447
-lbist_top,synth_cells,15728
-lbist_top,timed_endpoints,42208
-lbist_top,wire_length_um,3.42824e+06
-lbist_top_eco,bench_alarm_halt_cycles,4
-lbist_top_eco,bench_below_shortest_switch_idle_cycles,6
-lbist_top_eco,bench_cycles,7713
-lbist_top_eco,bench_shortest_switch_idle_cycles,4
-lbist_top_eco,bench_switch_idle_cycles,0
-lbist_top_eco,cell_area_um2,736897
-lbist_top_eco,core_area_um2,5.6323e+06
-lbist_top_eco,die_area_um2,5.6964e+06
-lbist_top_eco,excepted_endpoints,16
-lbist_top_eco,exceptions,6
-lbist_top_eco,hold_slack_ns,0.038405
-lbist_top_eco,max_delays_ns,2
-lbist_top_eco,period_ns,8.695
-lbist_top_eco,power_mw,129.762
-lbist_top_eco,setup_slack_ns,0.958726
-lbist_top_eco,synth_cells,15730
-lbist_top_eco,timed_endpoints,42212
-lbist_top_eco,wire_length_um,3.43527e+06
+lbist_top,power_mw,130.514
+lbist_top,setup_slack_ns,0.586705
+lbist_top,synth_cells,15784
+lbist_top,timed_endpoints,42212
+lbist_top,wire_length_um,3.51197e+06
