@@ -34,6 +34,23 @@ foreach name $flat_blocks { read_spef -path $name [flat_env FLAT_BLOCK_SPEF] }
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set unannotated 0
 if {[regexp {Found (\d+) unannotated drivers} $annotation all count]} { set unannotated $count }
+
+# An output that drives no load, such as a spare cell's, has no wire to annotate and is not counted.
+set block ""
+regexp {Found \d+ unannotated drivers\.(.*?)(Found |$)} $annotation all block
+set listed [regexp -all -inline -line {^ (\S+)$} $block]
+set open 0
+foreach {line pin} $listed {
+  set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+  if {![llength $net] || $net eq "NULL" || ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    incr open
+  }
+}
+if {$unannotated && [llength $listed] / 2 != $unannotated} {
+  flat_fail "the unannotated drivers are $unannotated, but [expr {[llength $listed] / 2}] are listed"
+}
+puts "flat: parasitics: $open unannotated drivers drive no load and are not counted"
+set unannotated [expr {$unannotated - $open}]
 set partial 0
 if {[regexp {Found (\d+) partially unannotated drivers} $annotation all count]} { set partial $count }
 puts "flat: parasitics: $unannotated unannotated and $partial partially annotated drivers"
