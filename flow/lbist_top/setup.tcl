@@ -80,7 +80,9 @@ set sram_clock_reach 200.0
 # repair after the tree; the SRAMs' data inputs need the hold margin
 set setup_margin 0.0
 set hold_margin 0.1
-set eco_clock_slew 0.19
+# The repair on the routed top aims 0.03 ns under the 0.20 ns clock-path limit: its extraction read 0.19 ns on a
+# trunk buffer's input where sign-off's parasitics give 0.208 ns.
+set eco_clock_slew 0.17
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
 
 # views of the macros
