@@ -168,6 +168,11 @@ runs/pictures/lbist_engine_routed.png: $(ENGINE)/9_final.odb $(ENGINE_FLOW)/pict
 	FLOW_DIR=flow PICTURE_DEF=$(ENGINE)/9_final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit $(ENGINE_FLOW)/picture.tcl
 
+# the final engine with its spare groups marked
+runs/pictures/lbist_engine_spares.png: $(ENGINE)/9_final.odb flow/common/spare_picture.py
+	mkdir -p $(@D)
+	python3 flow/common/spare_picture.py --def $(ENGINE)/9_final.def --lef $(KIT_DIR)/lef/sg13g2_stdcell.lef --png $@
+
 .PHONY: synth-engine floorplan-engine pdn-engine place-global-engine spares-engine place-engine cts-engine global-route-engine \
   route-engine finish-engine gds-engine views-engine views-engine-placed picture-engine picture-engine-routed
 synth-engine: $(ENGINE)/1_synth.v
@@ -183,7 +188,7 @@ finish-engine: $(ENGINE)/9_final.odb
 gds-engine: $(ENGINE)/lbist_engine.gds
 views-engine: $(ENGINE_VIEWS_OUT)
 views-engine-placed: $(ENGINE_PLACED_VIEWS_OUT)
-picture-engine: runs/pictures/lbist_engine_placed.png
+picture-engine: runs/pictures/lbist_engine_placed.png runs/pictures/lbist_engine_spares.png
 picture-engine-routed: runs/pictures/lbist_engine_routed.png
 
 # the whole sign-off of the routed engine, which takes long and runs outside CI

@@ -141,6 +141,12 @@ runs/pictures/lbist_top_routed.png: $(TOP)/10_eco.odb $(TOP_FLOW)/setup.tcl $(TO
 	FLOW_DIR=flow PICTURE_DEF=$(TOP)/10_eco.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit $(TOP_FLOW)/picture.tcl
 
+# the final top with its spare groups, the revision cluster and the congested segment marked
+runs/pictures/lbist_top_spares.png: $(TOP)/10_eco.odb flow/common/spare_picture.py
+	mkdir -p $(@D)
+	python3 flow/common/spare_picture.py --def $(TOP)/10_eco.def --keepout 1080,1357.86,1400,1417.92 \
+	  $(foreach lef,$(KIT_DIR)/lef/sg13g2_stdcell.lef $(filter %.lef,$(TOP_VIEWS)),--lef $(lef)) --png $@
+
 runs/pictures/lbist_top_placed.png: $(TOP)/5_place.odb $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/picture.tcl
 	mkdir -p $(@D)
 	FLOW_DIR=flow PICTURE_DEF=$(TOP)/5_place.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
@@ -159,7 +165,7 @@ route-top: $(TOP)/8_route.odb
 finish-top: $(TOP)/9_final.odb
 eco-top: $(TOP)/10_eco.odb
 gds-top: $(TOP)/10_eco.gds
-picture-top: runs/pictures/lbist_top_placed.png
+picture-top: runs/pictures/lbist_top_placed.png runs/pictures/lbist_top_spares.png
 picture-routed-top: runs/pictures/lbist_top_routed.png
 
 # floorplan and scan targets, on the detailed placement by default and on the global one in CI
