@@ -116,3 +116,87 @@ figures, and the analog team's views replace them.
      - 24,829,314
    * - ``MANIFEST.txt``
      - 2,852
+
+Targets as released
+-------------------
+
+This table stood in the README while release 1.0 was the current release.
+
+Figures are from run clean-signoff-1 unless another run is named. Run
+records are in ``runs/``, the run table in ``runs/table.csv`` and sign-off
+figures in ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - target
+     - specification
+     - measured
+   * - setup at the slow corner, 8.695 ns
+     - slack >= 0
+     - engine +1.506 ns, top +0.963 ns, flat across both levels +0.963 ns
+   * - hold at the fast corner
+     - slack >= 0
+     - engine +0.061 ns, top +0.038 ns, flat +0.038 ns
+   * - monitor pins against its whole datasheet range
+     - slack >= 0 at both corners
+     - worst +0.197 ns (hold, fast corner, ``start``); ``runs/flat_timing.rst``
+   * - clocks: 115 MHz core, 28.75 MHz monitor, 50 MHz shift
+     - ``mon_clk`` = ``clk`` / 4
+     - timed in both modes at every corner; ``mon_clk`` a quarter of the
+       shift clock in the scan shift simulation
+   * - clock-pin slew at the typical corner
+     - <= 150 ps
+     - engine 103 ps, top 107 ps
+   * - clock-path slew, every pin, every corner and mode
+     - <= 0.20 ns (specification, chapter Clocking)
+     - engine 0.163 ns, top 0.181 ns, both at the slow corner
+   * - channel I/O 4.4 ns, packets 3.5 ns
+     - port budgets
+     - port skew 0.123 ns (top), 0.083 ns (engine)
+   * - engine port budgets, each side's share
+     - specification, chapter Partition budgets
+     - partition budget check passes on 18,576 port paths
+   * - full scan, clock gating, synchronous reset
+     - every register but the divider on a chain
+     - 4 engine chains of 1,177 to 1,178 flops and 16 top chains of 1,580
+       to 1,764, each shifted exactly; ``dft_scan_en`` through 1,175
+       buffers, 11 stages, no register
+   * - no control output unknown after reset
+     - four-state simulation
+     - every control output known from edge 4 of an 8-cycle reset
+   * - outline about 1.4:1
+     - die area <= 5,700,000 um2
+     - 2,820 um x 2,020 um, 5,696,400 um2 (1.396:1)
+   * - engine outline
+     - die area <= 612,000 um2
+     - 1,260.48 um x 485 um, 611,333 um2; 68.4% of its core routed
+   * - channels between partitions
+     - <= 40 um
+     - 39.84 um
+   * - static IR drop per rail
+     - 3%, shared 1% engine and 2% top
+     - engine 0.28%, top 0.45% (``VDD``, ``VSS`` and ``VDDA``)
+   * - TopMetal2 lines over 5 um wide keep 5 um over 50 um
+     - kit rule TM2.bR
+     - widest TopMetal2 line 4.00 um, so no pair to check
+   * - DRC and LVS
+     - no marker, no waiver
+     - both pass at both levels; ``VDDA`` a net of its own in LVS
+   * - interval switch
+     - <= 4 idle cycles
+     - 0 in the workload, 4 at the shortest interval (top testbench)
+   * - alarm to last shift
+     - <= 6 cycles
+     - 4 (top testbench, ``+test=alarm``)
+   * - engine cells (estimate 18,000)
+     - at most 36,000 synthesized
+     - 11,068 synthesized, 15,943 placed
+   * - top cells of its own (estimate 15,000)
+     - at most 30,000 synthesized
+     - 15,728 synthesized, 34,806 placed
+   * - mutants and coverage
+     - sign-off's bars
+     - engine 100% and 95% caught, top 96.7% and 100%; line coverage
+       99.38% and 99.73%

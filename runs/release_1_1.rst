@@ -115,3 +115,74 @@ stat -c '%s %n'`` in ``build/handoff``::
   1129 ./lbist_top_1.1/vt_monitor_model.sv
   4741 ./lbist_top_1.1/vt_monitor_slow.lib
   4764 ./lbist_top_1.1/vt_monitor_typ.lib
+
+Targets as released
+-------------------
+
+This table and the list after it stood in the README while release 1.1 was
+the current release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 22 46
+
+   * - target of release 1.1
+     - bound
+     - measured (release-signoff-1.1, 0c2855c)
+   * - setup at the slow corner, 8.695 ns
+     - slack >= 0
+     - top +0.963 ns, as in release 1.0; flat across both levels +0.963 ns
+   * - hold at the fast corner
+     - slack >= 0, and release 1.0's +0.038 ns kept
+     - top +0.038 ns, flat +0.038 ns
+   * - new paths
+     - slack >= 0
+     - logger to the new register +1.064 ns setup (slow), +0.459 ns hold
+       (fast); register to the ``STATUS`` read +5.956 ns and +0.561 ns
+       (flow's extraction)
+   * - paths of release 1.0
+     - slack kept within noise
+     - largest loss 0.224 ns (return bit 12, through its new gate, slack
+       3.025 ns); no endpoint below release 1.0's worst
+   * - cells moved, added, nets rerouted
+     - 0, <= 22, <= 130 (ECO record)
+     - 0, 22, 106
+   * - pins, pin order, outline, placement
+     - unchanged
+     - sign-off's frozen items pass
+   * - clock-path slew, every pin, every corner and mode
+     - <= 0.20 ns
+     - 0.190 ns at the new register's clock pin (slow corner)
+   * - scan
+     - every register on a chain
+     - chain 5 one flop longer (1,762), every other chain as in release 1.0
+   * - ``STATUS`` and ``ID`` after reset
+     - known, 0 and 0x4C420002
+     - read as such in the first cycle after reset, RTL and netlist
+   * - static IR drop, power
+     - 2% for the top
+     - 0.45%, 129.76 mW (release 1.0: 129.75 mW)
+   * - DRC and LVS
+     - no marker, no waiver
+     - both pass
+   * - mutants and coverage of the patched top
+     - sign-off's bars
+     - 96.7% and 100% caught, line coverage 99.73%; targeted draws on the
+       changed modules in ``runs/mutants_eco.rst``
+
+Still open for release 1.1, none of them a sign-off item:
+
+* The clock-path slew margin at the new register is 10 ps, against 19 ps in
+  release 1.0: its leaf, the nearest to the logger with room, gained an
+  eighth sink.
+* 940 endpoints of release 1.0 moved by more than 5 ps at the slow corner,
+  most at the ports through sign-off's new choice of reference register, and
+  up to 0.224 ns near the new cells (``runs/eco_1_1.rst``).
+* The router took again 51 nets beside the new wires and put one antenna
+  diode on one of them.
+* Only the ``STATUS`` read meeting a failing write is pinned to its exact
+  cycle in the bench; the meetings with ``STOP``, the timeout and reset are
+  bounded by sweeps on both sides of the cycle.
+* The shift-mode timing models carry the same scan-port arcs as the
+  functional ones, which already had them; they are timed with the shift
+  constraints.
