@@ -76,6 +76,11 @@ repair_nets_with_held_ports -slew_margin 5 -cap_margin 5
 source $::env(FLOW_DIR)/common/clock_slew.tcl
 repair_clock_slew clk $eco_clock_slew
 
+# the strips' branches and the engines' clock pins evened out on the extracted wires
+source $::env(FLOW_DIR)/lbist_top/clock_report.tcl
+source $::env(FLOW_DIR)/lbist_top/strip_balance.tcl
+balance_strips $strip_tolerance sg13g2_buf_2
+
 # Routing the new wires shifts the couplings of their neighbours, so the worst setup paths are given some room.
 repair_timing -setup -setup_margin 0.3
 

@@ -83,6 +83,8 @@ set hold_margin 0.1
 # The repair on the routed top aims 0.03 ns under the 0.20 ns clock-path limit: its extraction read 0.19 ns on a
 # trunk buffer's input where sign-off's parasitics give 0.208 ns.
 set eco_clock_slew 0.17
+# a strip's branches within this of its latest branch at the slow corner are left as they are
+set strip_tolerance 0.12
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
 
 # views of the macros
