@@ -79,7 +79,7 @@ repair_clock_slew clk $eco_clock_slew
 # the strips' branches and the engines' clock pins evened out on the extracted wires
 source $::env(FLOW_DIR)/lbist_top/clock_report.tcl
 source $::env(FLOW_DIR)/lbist_top/strip_balance.tcl
-balance_strips $strip_tolerance sg13g2_buf_2
+balance_strips $strip_tolerance $strip_engine_lead sg13g2_buf_2
 
 # Routing the new wires shifts the couplings of their neighbours, so the worst setup paths are given some room.
 repair_timing -setup -setup_margin 0.3

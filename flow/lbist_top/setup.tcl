@@ -85,6 +85,9 @@ set hold_margin 0.1
 set eco_clock_slew 0.17
 # a strip's branches within this of its latest branch at the slow corner are left as they are
 set strip_tolerance 0.12
+# An engine's edge registers may lead its strip's latest branch by this much, about half the delay of the buffer that
+# moves them, since the engine's own tree spreads them over 0.15 ns and strip and engine together must stay in 0.3 ns.
+set strip_engine_lead 0.06
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
 
 # views of the macros

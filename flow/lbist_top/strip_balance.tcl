@@ -2,8 +2,8 @@
 # after the others (a repeater that the slew repair put on its trunk adds a stage), which spreads the strip's
 # retiming registers against the engine's edge registers. In each domain, every branch of the retiming registers that
 # arrives more than the tolerance before the domain's latest branch gets a buffer ahead of it, and the engine's clock
-# pin gets one when its edge registers then lead the latest branch by more than the tolerance.
-proc balance_strips {tolerance buffer} {
+# pin gets one when its edge registers lead the latest branch by more than the engine lead.
+proc balance_strips {tolerance engine_lead buffer} {
   set block [ord::get_db_block]
   foreach domain {0 1 2 3} {
     set groups [dict create]
@@ -40,7 +40,7 @@ proc balance_strips {tolerance buffer} {
     set edge [expr {[clock_arrival slow [get_pins u_engine$domain/clk]] + [engine_insertion slow]}]
     puts [format "clock: domain %d, %d branches, the latest at %.3f ns, %d delayed; engine edges at %.3f ns" \
       $domain [dict size $means] $latest $delayed $edge]
-    if {$latest - $edge > $tolerance} {
+    if {$latest - $edge > $engine_lead} {
       insert_buffer -buffer_cell $buffer -load_pins [get_pins u_engine$domain/clk] -buffer_name engine_clock_delay_$domain \
         -net_name engine_clock_delay_${domain}_net
       puts "clock: u_engine$domain's clock pin delayed"
