@@ -322,13 +322,14 @@ equal to the RTL by the project's equivalence job.
        revision value, the testbench's ``ID`` value and the reset check's
        expected ``ID`` response, which are typed in three places.
      - minor
-     - The reset check takes the ``ID`` value from the testbench package. A
-       rehearsal on a copy of the routed top moves bit 0's gate input to its
-       tie-high cell (clearing dont_touch on the touched cells and nets first),
-       routes the net, and is judged as the next release will be.
-     - rehearsal run recorded with LVS, the reset check on its netlist
-       expecting 0x4C420201, and sign-off's ``frozen`` check with
-       ``base_layers``
+     - The reset check takes the ID value from the testbench package, so a
+       revision change is typed in the RTL package and the bench package only.
+       A scripted rehearsal on release 2.0's routed top moves bit 0's gate
+       input to its tie-high cell and routes the two nets again, and sign-off's
+       layout groups judge it with the base layers frozen.
+     - runs revision-rehearsal-1 and -2 (make revision-rehearsal): frozen with base
+       layers, routing, antenna, DRC and LVS pass, no cell changed, two nets
+       rerouted; the reset check reads 0x4C420201 on its netlist
    * - V7
      - CI and the project's equivalence stop before the spare stage. The CI
        flow ends at the engine's global placement, the equivalence job reads
@@ -346,9 +347,11 @@ equal to the RTL by the project's equivalence job.
        The groups hold no diode and the specification does not say how the
        metal-only change repairs antennas.
      - minor
-     - Add an antenna diode cell to each group, and let the metal-only change
-       repair antennas by layer changes and those diodes alone.
-     - antenna check and ``frozen`` check of the rehearsal of V6
+     - Each group holds an antenna diode, tied low like every other spare
+       input, so that a metal-only change can take a diode on a rerouted net by
+       moving its connection.
+     - floorplan measures (every group's mix, the diode included); antenna
+       check of runs revision-rehearsal-1 and -2, which needed no diode
    * - V9
      - On the engine's layout with spares, the floorplan and scan check also
        fails with "dft_scan_en reaches ANTENNA_1/A, not only scan and test

@@ -9,12 +9,14 @@ STUMPS channels at key-off. The behaviour at its ports is specified in the
 interface reference and its design in the specification. What the chip must
 provide around the block is given here.
 
-Figures name the run that made them (``runs/table.csv``). The layout is that
-of release 1.0, ``build/lbist_top/10_eco.def``, the top's ECO database, with
-the engine of ``build/lbist_engine/9_final.def``. Run clean-signoff-1 built
-both from a fresh checkout and signed off both levels, and the figures here
-come from its layouts and reports. Release 1.1 changes two registers and
-keeps the pins, outline and power grid of release 1.0 (Release 1.1 below).
+Figures name the run that made them (``runs/table.csv``). Release 2.0 is a
+new layout of both levels that keeps the outline, pins and supply pins of
+releases 1.0 and 1.1, and what it changes for the chip is given under
+Release 2.0 below. The figures in the other sections are those of release
+1.0, from run clean-signoff-1, which built its top (``10_eco``, the top's ECO
+database) and engine (``9_final``) from a fresh checkout and signed off both
+levels. Release 1.1 changed two registers in release 1.0's layout (Release
+1.1 below).
 
 .. image:: ../runs/pictures/lbist_top_routed.png
    :width: 600
@@ -404,14 +406,127 @@ the ends of the straps and the ``VDDA`` line to its pin. No signal of the
 block runs on TopMetal2 (run clean-signoff-1, routing check), and the routing
 blockage keeps the block's own signals off the monitor.
 
+Release 2.0
+-----------
+
+Release 2.0 is the next base layout of both levels. The engine and the top
+are placed and routed anew from the RTL of release 1.1, on release 1.0's
+floorplan, pins, outline and power grid, with spare cells at both levels and
+a revision field in ``ID`` that a change of the metal layers alone can set.
+The pin table and supply pins above hold for release 2.0 unchanged, and the
+engines and the monitor stand at the places given under Outline and
+orientation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - item
+     - release 1.1
+     - release 2.0
+   * - outline, signal pins and supply pins
+     - as given in these notes, at both levels
+     - unchanged at both levels, checked by the hand-off
+   * - ``ID`` (0x00)
+     - reads 0x4C420002
+     - reads 0x4C420200: block code 0x4C42 in bits 31:16, base layout
+       release 2 in bits 15:8, revision 0 in bits 7:0
+   * - ``STATUS`` bit 12
+     - failing result in this run, added by the ECO
+     - the same bit and behaviour, now in the base layout
+   * - spare cells
+     - none
+     - 22 groups in each engine and 90 in the top, listed
+       in the hand-off
+   * - constraints of both modes
+     - as signed off for release 1.0
+     - unchanged
+   * - timing models, SPEFs and resolved constraints
+     - from release 1.0's engine and release 1.1's top
+     - new at both levels, from the layouts of release 2.0
+   * - databases
+     - ``build/lbist_engine/9_final`` and ``build/lbist_top_eco/12_eco_final``
+     - ``build/lbist_engine/9_final`` and ``build/lbist_top/10_eco``
+
+The hand-off compares the abstract of each level with release 1.1's and fails
+on any difference in the outline, in a signal pin's name, direction, layer,
+shape or location, or in a supply pin. Release 1.1's abstracts are kept for
+this in ``views/reference/release_1_1_abstract.json``, generated from the
+LEF files of its hand-off, because the present tree no longer builds release
+1.1. Obstructions are not compared, since a new layout can use the layers
+differently, and the top's abstract is written as in release 1.0. In run
+handoff-release-2.0 the check passed at both levels.
+
+Bits 7:0 of ``ID`` hold the revision within the base layout. It is 0 in
+release 2.0, and each later release that changes only the metal layers raises
+it. Each revision bit is driven by a tie-high and a tie-low cell of its own,
+so such a release changes a bit by moving one connection. The spare stage
+places the 16 cells beside the host bridge's return data register, and in
+the final layout the farthest of them stands 24.7 um from its centre. Software
+tells the base layout by bits 15:8 and the revision by bits 7:0 (interface
+reference, Registers).
+
+``STATUS`` bit 12 behaves as in release 1.1 (Release 1.1 below, and the
+interface reference, Registers). Its register is now placed and routed with
+the rest of the top rather than added by an ECO.
+
+Both levels carry spare cells for later changes in the metal layers alone.
+They stand in groups over each level's standard-cell area, with more groups
+beside the logic that is likeliest to change. Each group holds inverters, a
+buffer, NAND, NOR, AND and OR gates, an AND-OR-invert gate (and an
+OR-AND-invert gate in the engine), XOR gates, a multiplexer, scan flip-flops
+with reset, an antenna diode and tie cells. Every spare input is tied to a tie
+cell of its group, every output is open, and the flip-flops stand on no scan
+chain and receive no clock, though the clock and scan enable trees keep a
+load free beside most of them for a later change. The spares take no part in the function and need nothing
+from the chip. The hand-off lists them for each level in
+``<level>_spares.csv``.
+
+Both levels were placed and routed anew, so every timing and power figure
+changes even where the RTL did not. The chip must read the timing models,
+SPEFs and resolved constraints of the 2.0 hand-off and must not reuse those of
+an earlier release. The port budgets and both modes' constraints are those of
+release 1.1. The figures that the chip uses from the sections above are
+these in release 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 24 30
+
+   * - figure
+     - release 1.0 in
+     - release 2.0 (run release-signoff-2.0)
+   * - mean ``clk`` arrival at the port registers, slow, typical and fast
+       corners
+     - Clocks
+     - 2.712, 1.714 and 1.157 ns
+   * - largest distance of a port register from that mean, slow corner
+     - Clocks
+     - 0.161 ns
+   * - clock skew over the whole tree
+     - Clocks
+     - 0.365 ns
+   * - latest ``dft_scan_en`` arrival at the top's scan enables, slow corner
+     - Clocks
+     - 12.136 ns
+   * - static drop of each rail and level
+     - Supplies
+     - engine 0.24% (``VDD``) and 0.27% (``VSS``), top 0.46%, 0.45% and 0.01% (``VDDA``)
+   * - power of the top at the typical corner
+     - Supplies
+     - 130.70 mW
+   * - scan chain lengths
+     - Scan
+     - engine 4 chains of 1,177 to 1,178 flops; top 16 chains of 1,583 to 1,761 flops, each through one engine chain
+
 Release 1.1
 -----------
 
-Release 1.1 is a functional ECO on the routed top of release 1.0. The engine
-is the same in both releases, and the top keeps the pins, outline and power
-grid of release 1.0, so the pin table, supplies, keep-outs and abstract in
-these notes hold for both. The hand-off checks that the abstracts of the two
-releases are equal.
+Release 1.1 is a functional ECO on the routed top of release 1.0 (release
+commit 82beda2, design commit 0c2855c). The engine is the same in both
+releases, and the top keeps the pins, outline and power grid of release 1.0,
+so the pin table, supplies, keep-outs and abstract in these notes hold for
+both. Its hand-off checked that the abstracts of the two releases are equal.
 
 .. list-table::
    :header-rows: 1
@@ -448,9 +563,10 @@ those of release 1.0.
 Hand-off views
 --------------
 
-``make handoff`` writes three folders into ``build/handoff/``, each with a
-``MANIFEST.txt`` that lists its files, the databases they come from and the
-run.
+``make handoff`` writes the views of release 2.0 into two folders of
+``build/handoff/``, each with a ``MANIFEST.txt`` that lists its files, the
+databases they come from and the run. The views of release 1.1 come from the
+hand-off of its own release commit.
 
 .. list-table::
    :header-rows: 1
@@ -460,17 +576,14 @@ run.
      - content
      - made from
    * - ``lbist_engine``
-     - the engine's views, for both releases
+     - the engine's views
      - ``build/lbist_engine/9_final``
    * - ``lbist_top``
-     - the top of release 1.0, and the monitor's views
+     - the top's views, and the monitor's views
      - ``build/lbist_top/10_eco``
-   * - ``lbist_top_1.1``
-     - the top of release 1.1, and the monitor's views
-     - ``build/lbist_top_eco/12_eco_final``
 
-The files of a folder are named after the level, so the two tops' folders
-hold files of the same names. Each folder holds these views.
+The files of a folder are named after the level. Each folder holds these
+views.
 
 .. list-table::
    :header-rows: 1
@@ -497,6 +610,11 @@ hold files of the same names. Each folder holds these views.
    * - SDC
      - each mode's constraints as signed off, and a resolved copy of each
        that reads without the sign-off helper
+   * - spare list
+     - ``<level>_spares.csv``, the level's spare cells from its final DEF,
+       one a line with instance, cell, group, the lower-left corner of the
+       placed cell (x and y in um) and its orientation; its first line names
+       the script that generated it
 
 .. list-table::
    :header-rows: 1
@@ -524,6 +642,12 @@ written in the same way from the same parasitics. The top's shift models are
 written with the engine's shift models, and its functional models with the
 engine's functional ones.
 
+A model written with several corners loaded takes the slow corner's
+clock-to-output delays, which at the fast corner would hide hold misses in
+the chip. The hand-off therefore fails where a clock-to-output delay of a
+mode's fast model is not shorter than that of its typical model, or the
+typical one not shorter than the slow one.
+
 The chip's scan-shift timing must use the shift models. Each holds a setup
 and a hold arc from every ``dft_scan_in`` pin and clock-to-output arcs to
 every ``dft_scan_out`` pin, and the hand-off fails where a shift model lacks
@@ -531,8 +655,11 @@ one of them at a scan pin that the functional model of its corner names. The
 functional models carry arcs at the scan ports too, but they are timed with
 ``dft_scan_en`` held at 0.
 
-The folders of both tops also hold the monitor's views, ``vt_monitor.lef``,
-its slow, typical and fast Liberty and its simulation model. This project
+The hand-off also checks each level's abstract against release 1.1's, as
+given under Release 2.0, and writes no abstract that differs.
+
+The top's folder also holds the monitor's views, ``vt_monitor.lef``, its
+slow, typical and fast Liberty and its simulation model. This project
 wrote them from the datasheet figures, and they stand in for the analog
 team's views, which replace them when they are delivered. The figures that
 the datasheet does not give, and their assumed values, are listed in the

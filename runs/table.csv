@@ -69,3 +69,17 @@ eco-mutants-1,2026-12-25,lbist_top_eco,mutants,,,,,,,,"mutant draws limited to t
 release-signoff-1.1,2026-12-25,all,make signoff --release,0.963,0.000,0.038,,0,34829,,"make signoff THREADS=8 SIGNOFF_FLAGS=--release on a fresh clone of 0c2855c with an empty build folder, 1,856 s: SIGNOFF PASS for lbist_engine, lbist_top and lbist_top_eco under the release bars; own checks, scan shift, reset and properties pass on both tops; layouts byte for byte those of the working build",
 handoff-release-1.1,2026-12-25,all,hand-off,,,,,,,,"make handoff THREADS=8 HANDOFF_RUN=release-1.1 in the release run's clone, 85 s: engine, 1.0 top and 1.1 top folders with shift-mode models and manifests; runs/release_1_1.rst lists them",
 ci-release-1.1,2026-12-25,all,CI,,,,,,,,"bash .ci/run on a fresh clone of f20e949 with an empty HOME: make ci, with the ECO's patches, bench, coverage, mutants and properties, passes in 526 s",
+function-engine-2.0,2026-12-26,lbist_engine,function,,,,,,,,"signoff --only lock,design,bench,coverage,mutants: mutants 30 of 30 and 19 of 20 (control), line coverage 99.38% (runs/mutants_engine.rst)",
+function-top-2.0,2026-12-26,lbist_top,function,,,,,,,,"signoff --only lock,design,bench,coverage,mutants with the rolled-in bench and the exact meetings of a failing write: mutants 29 of 30 and 20 of 20, line coverage 99.73% (runs/mutants_top.rst)",
+top-2.0-route-5,2026-12-26,lbist_top,global route,,,,91,,,,revision cluster held from the spare stage; the incremental route after the repairs ends 91 edges over (congestion record),top-2.0-route-9
+top-2.0-route-6,2026-12-26,lbist_top,global route,,,,20,,,,no spare groups at the congested segment's ends,top-2.0-route-9
+top-2.0-route-7,2026-12-26,lbist_top,global route,,,,123,,,,revision cluster laid out bit by bit: 123 edges over after the incremental route; a full route by congestion alone from it ends at 21,top-2.0-route-9
+top-2.0-route-9,2026-12-26,lbist_top,global route,,,,21,0,,,the global route stage routes every net again by congestion alone when the incremental route ends over 63 edges: 123 then 21; detailed route clean,
+signoff-top-2.0-3,2026-12-26,lbist_top,signoff,0.587,0.000,0.043,21,0,37676,772194,"SIGNOFF PASS, but the project's clock slew check read 0.208 ns on a trunk buffer's input and the floorplan measures put engines 0 and 2 0.338 and 0.312 ns from their strips",signoff-top-2.0-6
+revision-rehearsal-1,2026-12-26,lbist_top,metal-only change,,,,,0,,,"revision bit 0 moved to its tie-high cell on release 2.0's routed top: frozen (base layers, clock tree, ports, pins, pin order, outline), routing, antenna, DRC and LVS pass; 0 cells changed, 2 nets rerouted; the reset check reads ID 0x4C420201 (runs/revision_rehearsal.rst)",
+revision-rehearsal-2,2026-12-26,lbist_top,metal-only change,,,,,0,,,"the same rehearsal on release 2.0's final routed top (the layout of release-signoff-2.0): frozen, routing, antenna, DRC and LVS pass; 0 cells changed, 2 nets rerouted; the reset check reads ID 0x4C420201 on its netlist",
+signoff-engine-2.0,2026-12-26,lbist_engine,signoff --record,1.493,0.000,0.070,,0,16578,416031,SIGNOFF PASS with 22 spare groups; figures recorded in runs/signoff.csv,
+signoff-top-2.0-6,2026-12-26,lbist_top,signoff --record,0.686,0.000,0.056,21,0,38531,772626,SIGNOFF PASS after the routed repair's slew aim of 0.17 ns and the strip balancing; figures recorded,
+release-signoff-2.0,2026-12-26,all,make signoff --release,0.686,0.000,0.056,21,0,38531,772626,"make signoff THREADS=8 SIGNOFF_FLAGS=--release on a fresh clone of df1427b, 1,641 s: SIGNOFF PASS for lbist_engine and lbist_top under the release bars; own checks pass but partition budgets (top's share of u_engine1/dft_scan_out[0] in shift, 8.040 of 8.000 ns); scan shift, reset and properties pass; layouts byte for byte those of the working build",
+handoff-release-2.0,2026-12-26,all,hand-off,,,,,,,,"make handoff THREADS=8 HANDOFF_RUN=handoff-release-2.0 in the release run's clone, 84 s: both levels' views with spare lists and manifests; abstracts equal release 1.1's (runs/release_2_0.rst)",
+ci-release-2.0,2026-12-26,all,CI,,,,,,,,"bash .ci/run on a fresh clone of df1427b with an empty HOME: make ci with the spare stage, passes in 420 s",
