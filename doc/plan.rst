@@ -710,7 +710,10 @@ group stands at the segment's ends. The top's global route judges the segment
 with that group in it (see the congestion record).
 
 The share of spare cell area must lie between 1% and 3% of the level's placed
-standard-cell area. SPARE_FIGURES
+standard-cell area. In release 2.0's layout (run release-signoff-2.0) the
+engine's 22 groups take 7,624 um2, 1.83% of its placed cells, and the top's 90
+groups 20,085 um2, 2.60%. Every free site of the engine lies within 106.3 um
+of a group, and every free site of the top within 133.6 um.
 
 The revision bits of ``ID`` come from a tie-high and a tie-low cell each (see
 the interface reference, Registers). The spare stage moves the 16 tie cells,
