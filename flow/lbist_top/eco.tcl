@@ -81,6 +81,12 @@ source $::env(FLOW_DIR)/lbist_top/clock_report.tcl
 source $::env(FLOW_DIR)/lbist_top/strip_balance.tcl
 balance_strips $strip_tolerance $strip_engine_lead sg13g2_buf_2
 
+# The engines' scan outputs against the top's share of their shift budget, once the engines' clock pins are settled.
+# The engine's port budget leaves 40% of the 20 ns shift period outside its scan outputs, and the shift constraints
+# give the top's output ports 6 ns outside.
+source $::env(FLOW_DIR)/lbist_top/scan_out_budget.tcl
+repair_scan_out_budgets 8.0 6.0
+
 # Routing the new wires shifts the couplings of their neighbours, so the worst setup paths are given some room.
 repair_timing -setup -setup_margin 0.3
 
