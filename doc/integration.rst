@@ -495,20 +495,20 @@ these in release 2.0.
 
    * - figure
      - release 1.0 in
-     - release 2.0 (run release-signoff-2.0)
+     - release 2.0 (run release-signoff-2.0-2)
    * - mean ``clk`` arrival at the port registers, slow, typical and fast
        corners
      - Clocks
-     - 2.712, 1.714 and 1.157 ns
+     - 2.710, 1.712 and 1.155 ns
    * - largest distance of a port register from that mean, slow corner
      - Clocks
-     - 0.161 ns
+     - 0.160 ns
    * - clock skew over the whole tree
      - Clocks
      - 0.365 ns
    * - latest ``dft_scan_en`` arrival at the top's scan enables, slow corner
      - Clocks
-     - 12.136 ns
+     - 12.137 ns
    * - static drop of each rail and level
      - Supplies
      - engine 0.24% (``VDD``) and 0.27% (``VSS``), top 0.46%, 0.45% and 0.01% (``VDDA``)

@@ -477,6 +477,22 @@ top's side of ``dft_scan_out`` at up to 5.371 ns in ``func`` and 7.871 ns in
 ``shift``, over the engine's former budgets of 5.0 ns and 6.0 ns, and led to
 the present 6.0 ns and 40% of the shift period.
 
+In release 2.0 the first release run (release-signoff-2.0) found the top's
+side of ``u_engine1/dft_scan_out[0]`` at 8.040 ns in ``shift``, 40 ps over
+its share. The routed repair had delayed engine 1's clock pin by one buffer
+(Release 2.0 respin, Clock tree after routing), and two small inverters drove
+the more than 2,000 um from the east engine's pin to the west edge.
+Sign-off's slack on these paths is over 10 ns, so no repair had seen them.
+The routed repair now holds each scan output to the top's share
+(``flow/lbist_top/scan_out_budget.tcl``). In shift mode it raises the delay
+of each ``dft_scan_out`` port by the period less the 8 ns share and less the
+engine's part of the path, so that the path's slack is the top's slack
+against its share less the clock uncertainty. It repairs the paths that fall
+short, which took 13 resized cells, and fails if any stays short. The top's
+side of ``dft_scan_out`` then takes at most 7.377 ns of 8.0 in ``shift``
+(``u_engine2`` to ``dft_scan_out[10]``), and engine 1's path takes 7.116 ns
+(run release-signoff-2.0-2).
+
 Floorplan
 ---------
 
@@ -710,7 +726,7 @@ group stands at the segment's ends. The top's global route judges the segment
 with that group in it (see the congestion record).
 
 The share of spare cell area must lie between 1% and 3% of the level's placed
-standard-cell area. In release 2.0's layout (run release-signoff-2.0) the
+standard-cell area. In release 2.0's layout (run release-signoff-2.0-2) the
 engine's 22 groups take 7,624 um2, 1.83% of its placed cells, and the top's 90
 groups 20,085 um2, 2.60%. Every free site of the engine lies within 106.3 um
 of a group, and every free site of the top within 133.6 um.

@@ -3,13 +3,14 @@ Rehearsal of a metal-only release
 
 The release after 2.0 is to be a change of the metal layers alone on 2.0's
 routed database, judged by sign-off's ``[frozen]`` table with its base layers
-kept. Run revision-rehearsal-2 made the smallest such change on release 2.0's
-routed top, as run release-signoff-2.0 rebuilds it, to see that the base
+kept. Run revision-rehearsal-3 made the smallest such change on release 2.0's
+routed top, as run release-signoff-2.0-2 rebuilds it, to see that the base
 layout allows it: revision bit 0 of ``ID``
 moves from its tie-low cell to its tie-high cell, which would make ``ID``
-read 0x4C420201. It is ``make revision-rehearsal`` (16 minutes on four threads), and it is
-not part of the release. Run revision-rehearsal-1, the same on an earlier
-layout of the respin, had passed alike.
+read 0x4C420201. It is ``make revision-rehearsal`` (16 minutes on four
+threads), and it is not part of the release. Runs revision-rehearsal-1 and
+revision-rehearsal-2, the same on two earlier layouts of the respin, had
+passed alike.
 
 ``flow/lbist_top/revision_change.tcl`` moves the one gate input that reads
 the bit to the net of the bit's tie-high cell, removes the wires of the two
