@@ -83,7 +83,10 @@ slack against its share less the clock uncertainty. Nine of the sixteen
 paths fell short, by up to 0.516 ns on that measure; the repair resized 13
 cells and left the worst at +0.067 ns, and its own hold pass put two buffers
 ahead of an SRAM data input. The stage fails if any path stays short. The partition budget check then passed on the working build (run
-scan-out-budget-1) and in run release-signoff-2.0-2: the top's side of
+scan-out-budget-1, which read the engine's flow extraction, since the working
+build's engine sign-off parasitics were older than its netlist file) and in
+run release-signoff-2.0-2, on sign-off's parasitics of both levels: the top's
+side of
 ``u_engine1/dft_scan_out[0]`` takes 7.116 ns, and the most that any scan
 output takes is 7.377 ns (``u_engine2/dft_scan_out[2]``).
 

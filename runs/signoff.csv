@@ -23,16 +23,16 @@ lbist_top,bench_below_shortest_switch_idle_cycles,6
 lbist_top,bench_cycles,7713
 lbist_top,bench_shortest_switch_idle_cycles,4
 lbist_top,bench_switch_idle_cycles,0
-lbist_top,cell_area_um2,772626
+lbist_top,cell_area_um2,772528
 lbist_top,core_area_um2,5.6323e+06
 lbist_top,die_area_um2,5.6964e+06
 lbist_top,excepted_endpoints,16
 lbist_top,exceptions,6
-lbist_top,hold_slack_ns,0.056347
+lbist_top,hold_slack_ns,0.054896
 lbist_top,max_delays_ns,2
 lbist_top,period_ns,8.695
-lbist_top,power_mw,130.703
-lbist_top,setup_slack_ns,0.68616
+lbist_top,power_mw,130.698
+lbist_top,setup_slack_ns,0.690333
 lbist_top,synth_cells,15784
 lbist_top,timed_endpoints,42212
-lbist_top,wire_length_um,3.51366e+06
+lbist_top,wire_length_um,3.51192e+06

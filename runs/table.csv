@@ -83,7 +83,9 @@ signoff-top-2.0-6,2026-12-26,lbist_top,signoff --record,0.686,0.000,0.056,21,0,3
 release-signoff-2.0,2026-12-26,all,make signoff --release,0.686,0.000,0.056,21,0,38531,772626,"make signoff THREADS=8 SIGNOFF_FLAGS=--release on a fresh clone of df1427b, 1,641 s: SIGNOFF PASS for lbist_engine and lbist_top under the release bars; own checks pass but partition budgets (top's share of u_engine1/dft_scan_out[0] in shift, 8.040 of 8.000 ns); scan shift, reset and properties pass; layouts byte for byte those of the working build",release-signoff-2.0-2
 handoff-release-2.0,2026-12-26,all,hand-off,,,,,,,,"make handoff THREADS=8 HANDOFF_RUN=handoff-release-2.0 in the release run's clone, 84 s: both levels' views with spare lists and manifests; abstracts equal release 1.1's (runs/release_2_0.rst)",handoff-release-2.0-2
 ci-release-2.0,2026-12-26,all,CI,,,,,,,,"bash .ci/run on a fresh clone of df1427b with an empty HOME: make ci with the spare stage, passes in 420 s",
-scan-out-budget-1,2026-12-26,lbist_top,routed repair + signoff + own checks,0.690,0.000,0.055,21,0,38511,772528,"working build, routed repair with the scan output budget repair (13 cells resized, worst +0.067 ns in the repair's measure): SIGNOFF PASS for lbist_top (31 passed), own checks pass, partition budgets on 18,576 port paths",
+scan-out-budget-1,2026-12-26,lbist_top,routed repair + signoff + own checks,0.690,0.000,0.055,21,0,38511,772528,"working build, routed repair with the scan output budget repair (13 cells resized, worst +0.067 ns in the repair's measure): SIGNOFF PASS for lbist_top (31 passed), own checks pass, partition budgets on 18,576 port paths (engine parasitics from the flow's extraction, the working build's engine sign-off parasitics being older than its netlist file)",
 revision-rehearsal-3,2026-12-26,lbist_top,metal-only change,,,,,0,,,"the rehearsal on the final routed top of release-signoff-2.0-2: frozen (base layers, clock tree, ports, pins, pin order, outline), routing, antenna, DRC and LVS pass; 0 cells changed, 2 nets rerouted; the reset check reads ID 0x4C420201 on its netlist (runs/revision_rehearsal.rst)",
 release-signoff-2.0-2,2026-12-26,all,make signoff --release,0.690,0.000,0.055,21,0,38511,772528,"make signoff THREADS=8 SIGNOFF_FLAGS=--release on a fresh clone of 6d4ae31, 1,585 s, exit 0: SIGNOFF PASS for lbist_engine and lbist_top under the release bars; every own check passes (partition budgets: scan outputs' top side at most 7.377 of 8.0 ns); floorplan and scan checks, scan shift, reset and properties pass; layouts byte for byte those of the working build (runs/release_2_0.rst)",
 handoff-release-2.0-2,2026-12-26,all,hand-off,,,,,,,,"make handoff THREADS=8 HANDOFF_RUN=handoff-release-2.0-2 in the release run's clone, 70 s: both levels' views with spare lists and manifests; abstracts equal release 1.1's (runs/release_2_0.rst)",
+ci-release-2.0-2,2026-12-26,all,CI,,,,,,,,"bash .ci/run on a fresh clone of 6d2cc3b with an empty HOME: make ci, passes in 377 s",
+signoff-top-2.0-7,2026-12-26,lbist_top,signoff --record,0.690,0.000,0.055,21,0,38511,772528,"SIGNOFF PASS on the working build after the scan output repair (the layout of release-signoff-2.0-2); figures recorded in runs/signoff.csv",
