@@ -365,7 +365,7 @@ Run settings can be written only while no run is active (``BUSY`` otherwise).
    * - 0x00
      - ``ID``
      - read
-     - 0x4C420200
+     - 0x4C420201
      - bits 31:16 block code 0x4C42, bits 15:8 base layout release, bits 7:0
        revision (see below)
    * - 0x01
@@ -376,7 +376,8 @@ Run settings can be written only while no run is active (``BUSY`` otherwise).
        ended by ``STOP``, bit 3 alarm (captured monitor alarm), bits 7:4
        engine of domain d busy, bits 11:8 domain d aborted by the acknowledge
        timeout in this run, bit 12 failing result in this run (see below),
-       bits 23:16 schedule entries finished in this run
+       bit 13 alarm seen in this run (see below, from release 2.1), bits 23:16
+       schedule entries finished in this run
    * - 0x02
      - ``BUDGET``
      - run setting
@@ -430,14 +431,51 @@ taken at the edge at which it sets the domain's timeout bit, and reset
 reaches the units at the third edge after ``rst_n`` falls. In release 1.0 the
 bit reads as zero.
 
-``ID`` tells the releases apart. Release 2.0 reads 0x4C420200, release 1.1
-0x4C420002 and release 1.0 0x4C420001. From release 2.0, bits 15:8 give the
+``STATUS`` bit 13 is set at each clock edge at which the captured monitor
+alarm (the register behind bit 3) and the run active flag (bit 0) are both 1
+before the edge. It then holds until the next accepted ``START``, which clears
+it together with bits 12, 2 and 1 and ``RESULT_COUNT``, or until reset. The
+safety software can so tell that an alarm paused a run, also when the alarm
+has fallen again before ``STATUS`` is read. An alarm while no run is active
+does not set the bit, and a refused ``START`` leaves it as it is. Release 2.0
+and earlier read the bit as zero. The bit meets other events as follows, with
+edge t the edge at which the alarm sets it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - event
+     - outcome for bit 13
+   * - ``STATUS`` read that acts in the cycle ending at edge t (a
+       ``READ_REG`` taken at edge t - 4)
+     - the read returns the bit as it was before edge t (0 in a run in which
+       no alarm was seen yet); a read that acts one cycle later returns 1
+   * - accepted ``START``
+     - the run starts and the bit is cleared at the edge at which bit 0
+       rises. Bit 0 is 0 before that edge, so the alarm cannot set the bit at
+       it, and the clear takes precedence in any case. A ``START`` is accepted
+       only while no run is active
+   * - last edge of a run, ended by ``STOP``, by the acknowledge timeout of
+       its last running entry, or normally
+     - bit 0 is still 1 before the edge at which it falls, so if bit 3 is
+       already 1 before that edge, bit 13 is set at it together with bit 1
+       (and bit 2 after ``STOP``). An alarm that reaches bit 3 at that edge or
+       later does not set bit 13, since bit 0 is 0 from then on
+   * - reset reaching the units at the edge at which the alarm would set the
+       bit (reset reaches the units at the third edge after ``rst_n`` falls)
+     - reset takes precedence: the bit is 0 after that edge and stays 0 until
+       an alarm is captured during a new run
+
+``ID`` tells the releases apart. Release 2.1 reads 0x4C420201, release 2.0
+0x4C420200, release 1.1 0x4C420002 and release 1.0 0x4C420001. From release 2.0, bits 15:8 give the
 base layout release (2) and bits 7:0 the revision within it, which starts at
 0 and is raised by each later release that changes only the metal layers. Each
 revision bit is driven by its own pair of tie cells (a tie-high and a tie-low
 cell) that stand beside the host bridge's return data register, so that a
 metal-only change of the revision moves one connection for each changed bit.
-The revision reads known in the first cycle after reset, like the rest of
+Release 2.1 is such a change: bit 0 moves from its tie-low to its tie-high
+cell, so the revision reads 1. The revision reads known in the first cycle after reset, like the rest of
 ``ID``.
 
 Records

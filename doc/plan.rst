@@ -740,6 +740,85 @@ one row, and the cluster is held from the spare stage on. Changing a bit then
 moves one connection of a few micrometres, from one tie cell's pin to the
 other's.
 
+Release 2.1 change
+~~~~~~~~~~~~~~~~~~
+
+Release 2.1 adds ``STATUS`` bit 13, alarm seen in this run, and raises the
+revision to 1 (``ID`` 0x4C420201), as a metal-only change of release 2.0's
+routed top. The engine does not change. The RTL change adds one register to
+the registers unit::
+
+   alarm_seen_q <= !rst_n ? 0 : run_start ? 0 : alarm_seen_q | (alarm && run_active)
+
+where ``alarm`` is the scheduler's halt register, the captured monitor alarm
+behind ``STATUS`` bit 3, and ``run_active`` is the scheduler's run flag behind
+bit 0. The reset is synchronous, as for every other register of the top, so
+the spare flop's ``RESET_B`` stays on its tie-high net.
+
+The patch is derived from the patched RTL's synthesis by the ECO stage's
+derivation step, which evaluates release 2.0's final netlist and the patched
+synthesis on the same register values and takes every net of the new logic
+that release 2.0 already carries from release 2.0. What is left is the new
+register's fan-in cone, two gates, and one change of the read path:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - spare cell
+     - function
+   * - ``sg13g2_a21oi_1``
+     - not (run active and halt, or the new register)
+   * - ``sg13g2_nor2_2``
+     - next state: the gate above nor'ed with release 2.0's existing net
+       (run start or not reset), which the scheduler's own clear uses
+   * - ``sg13g2_sdfrbpq_1``
+     - the new register
+   * - ``sg13g2_mux2_2``
+     - next state of the host bridge's return data register bit 13: release
+       2.0's next state, or the new register where release 2.0's existing net
+       for a ``STATUS`` read of the returning access is high. Release 2.0's
+       next state of that bit is 0 wherever that net is high, so the
+       multiplexer equals the patched synthesis's or-term
+
+The four cells come from one group, the free spare group whose centre lies
+nearest the pins that the patch joins (the return register counted twice).
+With release 2.0's layout that is group ``spare_g045`` at (1,129, 1,110) um,
+about 100 um from the return register, and the stage uses its
+``a21oi_0``, ``nor2_0``, ``mux2_0`` and ``sdfrbpq_0``. For each input with
+several release 2.0 nets of its function (buffered copies), the stage takes
+the one whose nearest pin lies closest to the spare cell. The register is
+clocked from the nearest leaf of the clock tree that carries ``clk`` through
+buffers alone and drives fewer than eight loads, as the RTL register's clock
+does, takes its scan enable from the nearest leaf of the scan enable tree with
+room, and is spliced into the nearest chain link of the top's chains, between
+a register and its successor. The revision's bit 0 input moves from the
+tie-low cell's net of bit 0 to the tie-high cell's.
+
+The change touches 17 nets, which is every net whose pins change:
+
+* four new nets: the register's output, the two cone gates' outputs and the
+  multiplexer's output;
+* seven release 2.0 nets that gain a load or lose one: run active, halt, the
+  clear net, the ``STATUS`` read net, the return register bit's old next
+  state, the clock leaf and the scan enable leaf;
+* the chain link's net, whose successor moves to the new register;
+* the three tie nets of the group whose loads the used cells leave;
+* the two revision nets of bit 0.
+
+No cell is added, removed, moved or resized, fill and antenna cells included.
+The touched nets alone lose their wiring and are routed again, and every other
+net keeps its wiring. No diode can be added, so an antenna fault on a touched
+net is repaired by routing it on other layers or by joining the group's own
+spare diode to it in metal, and a hold miss only by the spare groups' buffers
+and inverters. The release 2.1 sign-off configuration holds
+the layout to release 2.0's with these goals, derived here before the first
+run: ``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized``
+at most 0, and ``nets_rerouted`` at most 17. Its frozen table keeps base
+layers, ports, pins, pin order, outline and the clock tree, with the new
+register listed as the one clock tree sink added. The scan checks read the
+register's chain one flop longer and count the register as a chain flop.
+
 Clocking
 --------
 
