@@ -239,6 +239,7 @@ CLEAN := $(ENGINE) $(BUILD)/signoff/lbist_engine.early $(BUILD)/signoff/lbist_en
 
 # The top level adds its own stages, and may append to CI_FLOW and CLEAN.
 include flow/lbist_top/top.mk
+include flow/lbist_top_eco/eco.mk
 include scripts/sim_checks.mk
 include scripts/checks.mk
 include flow/handoff/handoff.mk

@@ -118,25 +118,6 @@ $(TOP)/10_eco.gds: $(TOP)/stamps/gds
 	  -rd boxes=vt_monitor -rd top=lbist_top -rd out=$@ 2>&1 | grep -v '^Warning: No mapping for' | tee $(TOP)/logs/10_gds.log
 	test -s $@
 
-# Rehearsal of a metal-only release: revision bit 0 moves to its tie-high cell on the routed top, and sign-off's layout
-# groups judge the result with the base layers frozen.
-$(TOP)/stamps/revision: $(TOP)/10_eco.odb $(TOP_VIEWS) $(FLOW_COMMON) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/revision_change.tcl FORCE
-	$(stamp)
-
-$(TOP)/11_revision.odb: $(TOP)/stamps/revision
-	REVISION_BIT=0 $(call layout,$(TOP_FLOW)/revision_change.tcl,$(TOP),,$(TOP_SDC)) 2>&1 | tee $(TOP)/logs/11_revision.log
-
-$(TOP)/11_revision.gds: $(TOP)/11_revision.odb $(TOP_GDS_LEFS) $(TOP_GDS_CELLS) $(TOP_GDS_MACROS) $(TOP_FLOW)/gds.py
-	klayout -zz -r $(TOP_FLOW)/gds.py -rd tech=$(KIT_DIR)/sg13g2.lyt -rd def=$(TOP)/11_revision.def \
-	  -rd lefs="$(abspath $(TOP_GDS_LEFS))" -rd cells="$(abspath $(TOP_GDS_CELLS))" -rd macros="$(abspath $(TOP_GDS_MACROS))" \
-	  -rd boxes=vt_monitor -rd top=lbist_top -rd out=$@ 2>&1 | grep -v '^Warning: No mapping for' | tee $(TOP)/logs/11_revision_gds.log
-	test -s $@
-
-.PHONY: revision-rehearsal
-revision-rehearsal: $(TOP)/11_revision.gds
-	signoff run signoff/lbist_top_revision.toml --only frozen,routing,antenna,drc,lvs -j $(THREADS) \
-	  --out $(BUILD)/signoff/lbist_top_revision
-
 runs/pictures/lbist_top_routed.png: $(TOP)/10_eco.odb $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/picture.tcl
 	mkdir -p $(@D)
 	FLOW_DIR=flow PICTURE_DEF=$(TOP)/10_eco.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
