@@ -12,6 +12,8 @@ synthesize = SYNTH_TOP=$(1) SYNTH_FILES="$(2)" SYNTH_SDC=$(3) SYNTH_NETLIST=$(4)
 # $(call layout,SCRIPT,OUT,NETLIST,SDC); the script reads and writes the stage files in OUT, and each stage
 # sources the hooks, which hold the steps that only the layout tool has
 LAYOUT_HOOKS = tools/layout.tcl
+# the ECO stage's own checks, which only that stage sources
+LAYOUT_ECO_HOOKS = tools/layout_eco.tcl
 layout = FLOW_DIR=flow FLOW_HOOKS=$(LAYOUT_HOOKS) FLOW_OUT=$(2) FLOW_NETLIST=$(3) FLOW_SDC=$(4) \
   $(LAYOUT) -threads $(THREADS) -no_splash -exit $(1)
 
