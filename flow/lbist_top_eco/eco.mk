@@ -65,11 +65,11 @@ $(ECO)/patch.tcl: $(ECO)/stamps/patch
 # wire as release 2.0 left them, which the comparison of the two DEFs then shows.
 $(ECO)/stamps/eco: $(TOP)/10_eco.odb $(TOP)/10_eco.def $(ECO)/patch.tcl $(TOP_VIEWS) $(FLOW_COMMON) \
     constraints/lbist_top.shift.sdc $(TOP_FLOW)/setup.tcl $(ECO_FLOW)/setup.tcl $(ECO_FLOW)/eco.tcl \
-    $(ECO_FLOW)/compare_def.py FORCE
+    $(ECO_FLOW)/compare_def.py $(LAYOUT_ECO_HOOKS) FORCE
 	$(stamp)
 
 $(ECO)/10_eco.odb: $(ECO)/stamps/eco
-	ECO_START=$(TOP)/10_eco.odb ECO_PATCH=$(ECO)/patch.tcl \
+	ECO_START=$(TOP)/10_eco.odb ECO_PATCH=$(ECO)/patch.tcl ECO_HOOKS=$(LAYOUT_ECO_HOOKS) \
 	  $(call layout,$(ECO_FLOW)/eco.tcl,$(ECO),,$(TOP_SDC)) 2>&1 | tee $(ECO)/logs/10_eco.log
 	python3 $(ECO_FLOW)/compare_def.py --start $(TOP)/10_eco.def --final $(ECO)/10_eco.def \
 	  --touched $(ECO)/10_eco_touched.txt --out $(ECO)/10_eco_compare.txt 2>&1 | tee -a $(ECO)/logs/10_eco.log

@@ -2,6 +2,7 @@ source $::env(FLOW_DIR)/common/stage.tcl
 source $::env(FLOW_DIR)/common/checks.tcl
 source $::env(FLOW_DIR)/lbist_top/setup.tcl
 source $::env(FLOW_DIR)/lbist_top_eco/setup.tcl
+source $::env(ECO_HOOKS)
 set ::clock_tree_built 1
 
 # release 2.0's final top
@@ -240,8 +241,8 @@ if {[file size [stage_file 10_eco_drc rpt]] > 0 || $antennas > 0} {
 
 # the whole layout is checked again: wiring, spacing, antennas, placement and supplies
 set_routing_layers -signal $signal_layers -clock $signal_layers
-detailed_route -check_only -output_drc [stage_file 10_eco_drc rpt] -top_routing_layer TopMetal1
-set opens [check_wiring]
+check_routed_layout [stage_file 10_eco_drc rpt] TopMetal1
+set opens [count_wiring_faults]
 set antennas [check_antennas -report_file [stage_file 10_eco_antenna rpt]]
 check_start_cells $start_places
 check_placement
