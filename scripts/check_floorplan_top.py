@@ -282,10 +282,11 @@ def facing(component, lef):
 
 
 class Checker:
-    def __init__(self, design, lef, setting):
+    def __init__(self, design, lef, setting, used_spares=False):
         self.design = design
         self.lef = lef
         self.setting = setting
+        self.used_spares = used_spares
         self.faults = []
         self.figures = []
         self.boxes = {}
@@ -626,6 +627,10 @@ class Checker:
         design = self.design
         scan = {name for name, comp in design.components.items() if comp["master"].startswith(SCAN_FLOPS)}
         spares = {name for name in scan if SPARE_FLOP.fullmatch(name)}
+        if self.used_spares:
+            used = sorted(name for name in spares if self.in_use(name))
+            spares -= set(used)
+            self.figures.append(f"spares in use as chain flops: {', '.join(used) or 'none'}")
         scan -= spares
         plain = [name for name, comp in design.components.items() if comp["master"].startswith(PLAIN_FLOPS)]
         if len(plain) != DIVIDER_FLOPS:
@@ -720,6 +725,17 @@ class Checker:
                     continue
                 todo.extend(design.pin_net.get((load, output)) for output in design.lef.outputs.get(load_master, ()))
         return registers > 0
+
+    def in_use(self, name):
+        """A spare flop that a change has taken into use: an input off its group's tie nets, or an output on a net."""
+        design = self.design
+        group = SPARE_FLOP.fullmatch(name).group(1)
+        for pin, (kind, _, _, _) in SPARE_TIES.items():
+            if not re.fullmatch(rf"spare_g{group}_{kind}_\d+", design.pin_net.get((name, pin)) or ""):
+                return True
+        master = design.components[name]["master"]
+        return any(len(design.nets.get(design.pin_net.get((name, pin)), [])) > 1
+                   for pin in self.lef.outputs.get(master, ()))
 
     def spares(self, spares):
         """Spare flops: each input on a tie net of the flop's own group, driven by that group's tie cell alone, and
@@ -816,6 +832,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True, help="cell and block LEFs, one for each --lef")
     parser.add_argument("--settings", required=True, help="folder of the top's setup.tcl")
+    parser.add_argument("--used-spares", action="store_true",
+                        help="spare flops that a change took into use count as chain flops")
     args = parser.parse_args()
 
     design = Def(args.def_file)
@@ -825,7 +843,7 @@ def main():
         raise SystemExit(f"check_floorplan_top: no LEF gives the size of {', '.join(missing[:5])}")
     design.lef = lef
     design.pin_net = {(inst, pin): net for net, connections in design.nets.items() for inst, pin in connections}
-    check = Checker(design, lef, settings(args.settings))
+    check = Checker(design, lef, settings(args.settings), args.used_spares)
     check.outline()
     bands = check.macros()
     monitor = check.monitor()

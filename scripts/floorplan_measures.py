@@ -296,16 +296,14 @@ def centre(box):
     return (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
 
 
-def spare_distance(layout, library, groups, settings, fault):
-    cells = [(group, box) for group, members in sorted(groups.items()) for master, box in members.values()]
-    if not cells:
-        fault("distance: no spare cell is placed")
-        return []
+def site_reach(layout, library, cells, keepouts, limit=None):
+    """The farthest free site from the nearest of the cells, (group, box), outside and inside the keep-outs, the count of
+    free sites, and where a limit is given the measured sites beyond it."""
     boxes = numpy.array([box for group, box in cells])
-    keepouts = [tuple(box) for box in settings["keepout"]]
     covers = layout.hard_blockages + [box for master, box in layout.instances.values() if master in library.blocks]
     farthest = {False: (-1.0, None, None), True: (-1.0, None, None)}
     free_sites = {False: 0, True: 0}
+    beyond = []
     for x0, y0, step, count, height in layout.row_sites:
         left = x0 + step * numpy.arange(count)
         free = numpy.ones(count, bool)
@@ -336,6 +334,18 @@ def spare_distance(layout, library, groups, settings, fault):
                 k = among[distance[among].argmax()]
                 if distance[k] > farthest[inside][0]:
                     farthest[inside] = (distance[k], (x[picked[k]], y), cells[nearest[k]][0])
+        if limit is not None:
+            beyond += [(x[picked[k]], y, distance[k], bool(kept[picked[k]])) for k in numpy.flatnonzero(distance > limit)]
+    return farthest, free_sites, beyond
+
+
+def spare_distance(layout, library, groups, settings, fault):
+    cells = [(group, box) for group, members in sorted(groups.items()) for master, box in members.values()]
+    if not cells:
+        fault("distance: no spare cell is placed")
+        return []
+    keepouts = [tuple(box) for box in settings["keepout"]]
+    farthest, free_sites, _ = site_reach(layout, library, cells, keepouts)
 
     if not free_sites[False]:
         fault("distance: no free standard-cell site found")
@@ -376,6 +386,59 @@ def spare_distance(layout, library, groups, settings, fault):
     lines.append(f"keep-out: spare cells to stand outside {segments} but for groups centred within "
                  f"{KEEPOUT_GROUP_REACH:.0f} um of a listed place, {allowed or 'none'}; {len(intruders)} other spare "
                  f"cells inside")
+    return lines
+
+
+def spares_in_use(layout, library, groups):
+    """Spare cells that a change has taken into use: an input off its group's tie nets, or an output on a net."""
+    used = {}
+    for group, members in groups.items():
+        ties = {layout.on_net.get((name, TIES[master])) for name, (master, box) in members.items() if master in TIES}
+        for name, (master, box) in members.items():
+            if master in TIES:
+                continue
+            pins = library.pins.get(master, {})
+            moved = [pin for pin, direction in pins.items() if direction == "INPUT" and layout.on_net.get((name, pin)) not in ties]
+            driving = [pin for pin, direction in pins.items() if direction != "INPUT" and layout.on_net.get((name, pin))]
+            if moved or driving:
+                used[name] = (group, master, moved, driving)
+    return used
+
+
+def spare_use(used, layout, library, groups, settings, fault):
+    """The cells in use, each of which must drive a load, and the reach that is left of each kind among them."""
+    lines = []
+    for name, (group, master, moved, driving) in sorted(used.items()):
+        loads = [connection for pin in driving for connection in layout.nets.get(layout.on_net[(name, pin)], ())
+                 if connection != (name, pin)]
+        if not loads:
+            fault(f"in use: {name} has {', '.join(moved) or 'no input'} off its group's ties, yet drives no load")
+    names = ", ".join(f"{name} ({master.removeprefix('sg13g2_')})" for name, (group, master, _, _) in sorted(used.items()))
+    lines.append(f"in use: {len(used)} spare cells taken into use, each to drive a load, and left out of the reach, "
+                 f"connection, room and area figures of the spares that are left: {names or 'none'}")
+
+    # a kind of which a cell is in use may leave sites beyond the reach of the next cell of that kind
+    keepouts = [tuple(box) for box in settings["keepout"]]
+    for master in sorted({master for group, master, _, _ in used.values()}):
+        cells = [(group, box) for group, members in sorted(groups.items()) for name, (kind, box) in members.items()
+                 if kind == master and name not in used]
+        if not cells:
+            fault(f"in use: no {master} is left unused")
+            continue
+        farthest, free_sites, beyond = site_reach(layout, library, cells, keepouts, SPARE_REACH)
+        distance, (x, y), group = farthest[False]
+        text = (f"note: {master} left unused, farthest free site ({x:.2f}, {y:.2f}) at {distance:.1f} um from group "
+                f"{group}")
+        if beyond:
+            box = (min(site[0] for site in beyond), min(site[1] for site in beyond),
+                   max(site[0] for site in beyond), max(site[1] for site in beyond))
+            text += (f", {len(beyond)} measured sites beyond {SPARE_REACH:.0f} um within x {box[0]:.0f} to {box[2]:.0f} "
+                     f"um, y {box[1]:.0f} to {box[3]:.0f} um, such as "
+                     + ", ".join(f"({sx:.0f}, {sy:.0f}) at {sd:.0f} um" for sx, sy, sd, _ in
+                                 sorted(beyond, key=lambda site: -site[2])[:3]))
+        else:
+            text += f", every free site within {SPARE_REACH:.0f} um"
+        lines.append(text)
     return lines
 
 
@@ -517,7 +580,7 @@ def spare_table(table, layout, library, groups, settings, fault):
             f"no spare_g* cell beyond them"]
 
 
-def revision_ties(layout, library, groups, settings, fault):
+def revision_ties(expected, layout, library, groups, settings, fault):
     register = {}
     for name, (master, box) in layout.instances.items():
         match = re.match(RETURN_DATA, name)
@@ -529,11 +592,23 @@ def revision_ties(layout, library, groups, settings, fault):
         return []
     centre_x, centre_y = numpy.mean([centre(boxes[0]) for boxes in register.values()], axis=0)
 
-    value, farthest, farthest_load = 0, (-1.0, "none"), (-1.0, "none")
+    # A bit's loads stand on its net, which one of its ties drives. A metal-only change moves them onto the other tie's
+    # net, and the bit's net keeps its first tie with no load.
+    value, farthest, farthest_load, moved = 0, (-1.0, "none"), (-1.0, "none"), []
     for bit in range(8):
         net = f"{REVISION}.revision[{bit}]"
         sources = layout.drivers(library, net)
         loads = [instance for instance, pin in layout.nets.get(net, ()) if instance not in sources]
+        if not loads and len(sources) == 1 and sources[0].startswith(f"{REVISION}.g_bit[{bit}]."):
+            other = [f"{REVISION}.g_bit[{bit}].u_{side}" for side in ("high", "low")
+                     if not sources[0].endswith(f".u_{side}")]
+            tie_master = layout.instances.get(other[0], ("",))[0]
+            moved_net = layout.on_net.get((other[0], TIES.get(tie_master, "")))
+            moved_loads = [instance for instance, pin in layout.nets.get(moved_net, ())
+                           if instance not in layout.drivers(library, moved_net)]
+            if moved_net and moved_loads and layout.drivers(library, moved_net) == other:
+                net, sources, loads = moved_net, other, moved_loads
+                moved.append(f"bit {bit} on {net}")
         if len(sources) != 1 or not sources[0].startswith(f"{REVISION}.g_bit[{bit}].") or not loads:
             fault(f"revision: {net} is driven by {', '.join(sources) or 'nothing'} with {len(loads)} loads, not by "
                   f"one tie of bit {bit} with loads")
@@ -568,12 +643,16 @@ def revision_ties(layout, library, groups, settings, fault):
                       if instance not in layout.drivers(library, other)]
             if loaded:
                 fault(f"revision: {name} is bit {bit}'s unused tie, yet {other} has loads ({', '.join(loaded[:3])})")
+    if expected is not None and value != expected:
+        fault(f"revision: the ties give revision 0x{value:02X}, not 0x{expected:02X}")
     return [f"revision: 16 tie cells within {REVISION_REACH:.0f} um of the centroid of "
             f"u_host_bridge.return_data_q[7:0] at ({centre_x:.2f}, {centre_y:.2f}), the farthest {farthest[1]} at "
             f"{farthest[0]:.1f} um",
             f"revision: each bit's used tie to drive its loaded net alone and stand within {LOAD_REACH:.0f} um of each "
             f"load, the farthest {farthest_load[1]} at {farthest_load[0]:.1f} um, the other tie to drive no load; "
-            f"revision 0x{value:02X} from the ties"]
+            f"revision 0x{value:02X} from the ties"
+            + (f" (0x{expected:02X} expected)" if expected is not None else "")
+            + (f", {', '.join(moved)} moved to its other tie" if moved else "")]
 
 
 def measure_spares(args, faults):
@@ -603,13 +682,22 @@ def measure_spares(args, faults):
         if unread:
             continue
 
+        # where a change may have taken spares into use, those count as logic and the rest as spares
         groups = spare_groups(layout, fault)
-        checks = [functools.partial(spare_table, read_spare_table(table, fault)), spare_distance, spare_mix,
-                  spare_connections, spare_room, spare_area]
+        used = spares_in_use(layout, library, groups) if level in args.used_spares else {}
+        left = {group: {name: cell for name, cell in members.items() if name not in used}
+                for group, members in groups.items()}
+        checks = [(functools.partial(spare_table, read_spare_table(table, fault)), groups), (spare_distance, left),
+                  (spare_mix, groups), (spare_connections, left), (spare_room, left), (spare_area, left)]
+        if level in args.used_spares:
+            checks.append((functools.partial(spare_use, used), groups))
         if level == "lbist_top":
-            checks.append(revision_ties)
+            checks.append((functools.partial(revision_ties, args.revision), groups))
         lines.append(f"spares of {level} ({path})")
-        for line in [line for check in checks for line in check(layout, library, groups, settings, fault)]:
+        for line in [line for check, cells in checks for line in check(layout, library, cells, settings, fault)]:
+            if line.startswith("note: "):
+                lines.append(f"  NOTE {line.removeprefix('note: ')}")
+                continue
             failed = any(text.startswith(f"spares {level}: {line.split(':')[0]}:") for text in faults)
             lines.append(f"  {'FAIL' if failed else 'PASS'} {line}")
     return lines
@@ -788,6 +876,9 @@ def main():
     parser.add_argument("--lib-dir", type=Path)
     parser.add_argument("--sram-dir", type=Path)
     parser.add_argument("--monitor-views", type=Path)
+    parser.add_argument("--used-spares", action="append", default=[], choices=["lbist_engine", "lbist_top"],
+                        help="a level whose spare cells a change may have taken into use")
+    parser.add_argument("--revision", type=lambda text: int(text, 0), help="the value that the top's revision ties give")
     parser.add_argument("--alarm-log", type=Path, help="a testbench log to read instead of running the alarm test")
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--include", action="append", help="include folder of the alarm run; default rtl and tb")

@@ -250,7 +250,7 @@ def follow(nets, starts, engine_ports):
     return endpoints
 
 
-def trace_chain(nets, index, engines):
+def trace_chain(nets, index, engines, spares):
     """Trace chain index of a module, through the engines' own chains where it enters one."""
     start = nets.port_net(f"dft_scan_in[{index}]")
     engine_ports = {f"dft_scan_in[{chain}]" for chain in range(4)}
@@ -258,7 +258,7 @@ def trace_chain(nets, index, engines):
     inverters = 0
     buffers = 0
     route = []
-    spares = []
+    found_spares = []
     visited = set()
     starts = [(start, 0)]
     while True:
@@ -273,15 +273,15 @@ def trace_chain(nets, index, engines):
         if kind == "port":
             if name != f"dft_scan_out[{index}]":
                 raise Fault(f"chain {index} ends at {name}")
-            return {"flops": flops, "inverters": inverters, "buffers": buffers, "route": route, "spares": spares}
+            return {"flops": flops, "inverters": inverters, "buffers": buffers, "route": route, "spares": found_spares}
         if kind == "flop":
             if name in visited:
                 raise Fault(f"chain {index} loops back to {name}")
             visited.add(name)
             flops += 1
             route.append(name)
-            if SPARE_FLOP.fullmatch(name):
-                spares.append(name)
+            if name in spares:
+                found_spares.append(name)
             starts = [(nets.pin_net(name, pin), inverting) for pin, inverting in (("Q", 0), ("Q_N", 1))
                       if nets.pin_net(name, pin) is not None]
             continue
@@ -323,7 +323,7 @@ def reaches_only(nets, instance, allowed):
     return True
 
 
-def trace_scan_enable(nets, allowed=()):
+def trace_scan_enable(nets, spares, allowed=()):
     """Loads of dft_scan_en through buffers and inverter pairs: counts by kind, and the faults found.
     Logic whose every register is one of the allowed plain registers (the divider's clear) may load it too."""
     faults = []
@@ -360,7 +360,7 @@ def trace_scan_enable(nets, allowed=()):
                 faults.append(f"dft_scan_en reaches pin {pin} of {instance} ({cell})")
     flops = gates = 0
     for instance, (cell, pins) in nets.module.instances.items():
-        if SCAN_FLOPS.match(cell) and SPARE_FLOP.fullmatch(instance):
+        if instance in spares:
             continue
         if SCAN_FLOPS.match(cell) or CLOCK_GATES.match(cell):
             if instance not in reached:
@@ -376,6 +376,19 @@ def trace_scan_enable(nets, allowed=()):
             faults.append(f"dft_scan_en does not reach {instance} through buffers")
     return {"flops": flops, "gates": gates, "engines": len(engines), "buffers": buffers, "inverters": inverters,
             "antennas": antennas}, faults
+
+
+def spare_in_use(nets, name):
+    """Whether a spare flop has been taken into use: an input off its group's tie nets, or an output with a load."""
+    group = SPARE_FLOP.fullmatch(name).group(1)
+    cell, pins = nets.module.instances[name]
+    for pin, (kind, _, _, _) in SPARE_TIES.items():
+        if not re.fullmatch(rf"spare_g{group}_{kind}_\d+", pins.get(pin) or ""):
+            return True
+    for pin, net in pins.items():
+        if nets.direction(cell, pin) == "output" and (nets.loads.get(nets.find(net)) or nets.port_of.get(nets.find(net))):
+            return True
+    return False
 
 
 def check_spares(nets, spares):
@@ -408,22 +421,26 @@ def check_spares(nets, spares):
     return faults
 
 
-def trace_module(module, directions, chains, engines, allowed=()):
+def trace_module(module, directions, chains, engines, allowed=(), used_spares=False):
+    """Chains and scan enable of a module. With used_spares, a spare flop that a change has taken into use is an
+    ordinary chain flop, and only the others are held to their ties."""
     nets = Connectivity(module, directions)
     faults = []
     results = []
+    spares = sorted(instance for instance, (cell, _) in module.instances.items()
+                    if SCAN_FLOPS.match(cell) and SPARE_FLOP.fullmatch(instance))
+    used = [name for name in spares if spare_in_use(nets, name)] if used_spares else []
+    spares = [name for name in spares if name not in used]
     for index in range(chains):
         try:
-            results.append(trace_chain(nets, index, engines))
+            results.append(trace_chain(nets, index, engines, set(spares)))
         except Fault as fault:
             faults.append(str(fault))
             results.append(None)
-    enable, enable_faults = trace_scan_enable(nets, allowed)
+    enable, enable_faults = trace_scan_enable(nets, set(spares), allowed)
     faults += enable_faults
     plain = sorted(instance for instance, (cell, _) in module.instances.items()
                    if re.match(r"sg13g2_(dfrbp|dfrbpq|dllr|dlhq|dlhr)\w*$", cell))
-    spares = sorted(instance for instance, (cell, _) in module.instances.items()
-                    if SCAN_FLOPS.match(cell) and SPARE_FLOP.fullmatch(instance))
     for index, result in enumerate(results):
         for name in result["spares"] if result else []:
             faults.append(f"spare flop {name} is on chain {index}")
@@ -435,7 +452,7 @@ def trace_module(module, directions, chains, engines, allowed=()):
     if unchained and not faults:
         faults.append(f"{scan} scan flops, of which {len(unchained)} are on no chain, "
                       f"such as {', '.join(unchained[:3])}")
-    return {"chains": results, "enable": enable, "plain": plain, "scan": scan, "spares": len(spares)}, faults
+    return {"chains": results, "enable": enable, "plain": plain, "scan": scan, "spares": len(spares), "used": used}, faults
 
 
 def report(name, result, plain_patterns):
@@ -447,6 +464,9 @@ def report(name, result, plain_patterns):
     enable = result["enable"]
     print(f"{name}: {result['scan']} scan flops of its own, {result['spares']} spare flops, "
           f"{len(result['plain'])} plain registers ({', '.join(result['plain']) or 'none'})")
+    if result["used"]:
+        print(f"{name}: {len(result['used'])} spare flops in use, counted as chain flops "
+              f"({', '.join(result['used'])})")
     print(f"{name}: dft_scan_en reaches {enable['flops']} scan flops, {enable['gates']} clock gates and "
           f"{enable['engines']} engines through {enable['buffers']} buffers and {enable['inverters']} inverters, "
           f"and {enable['antennas']} antenna diodes")
@@ -503,6 +523,8 @@ def main():
                         help="pattern of the only registers of the top allowed off the chains")
     parser.add_argument("--reference-top", help="routed netlist of the top that an ECO changed")
     parser.add_argument("--added", help="pattern of the one scan flop that the ECO adds to the reference's chains")
+    parser.add_argument("--used-spares", action="store_true",
+                        help="spare flops that the ECO took into use count as chain flops at the top")
     arguments = parser.parse_args()
     if bool(arguments.reference_top) != bool(arguments.added) or (arguments.added and not arguments.top):
         parser.error("--reference-top and --added go together, with --top")
@@ -532,7 +554,7 @@ def main():
         engines = {}
         if all(engine_result["chains"]):
             engines = {instance: engine_result for instance, (cell, _) in top.instances.items() if cell == ENGINE}
-        result, top_faults = trace_module(top, directions, 16, engines, arguments.plain)
+        result, top_faults = trace_module(top, directions, 16, engines, arguments.plain, arguments.used_spares)
         faults += [f"lbist_top: {fault}" for fault in top_faults]
         for index, chain in enumerate(result["chains"]):
             entered = [step for step in chain["route"] if " chain " in step] if chain else None

@@ -197,3 +197,74 @@ endef
 
 test-properties: $(SIM_TOP_RTL)
 	$(call property_cases,$(SIM_TOP_RTL),,$(PROPERTY_CHECKS)/cases)
+
+# release 2.1: the ECO's routed top and its patched sources, with release 2.0's engine
+ECO_SIM_CHECKS := $(BUILD)/scan-sim-eco
+ECO_TOP_NETLIST ?= $(ECO)/10_eco.v
+ECO_REFERENCE_NETLIST ?= $(SIM_TOP_NETLIST)
+ECO_SIM_RTL = $(filter-out %/vt_monitor.sv,$(ECO_RTL))
+ECO_TB := $(ECO_SRC)/tb
+ECO_SIM_CELLS := $(call sim_cells,$(ECO_SIM_CHECKS),$(ECO_TB))
+
+$(ECO_SIM_CHECKS)/cells/sg13g2_stdcell.v: $(SIM_CELL_LIBERTY)
+	mkdir -p $(@D)
+	yosys -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@.new"
+	grep -q '^module sg13g2_sdfrbpq_1' $@.new
+	mv $@.new $@
+
+# The ECO takes a spare flop into use in place of adding one, so the added flop is any spare flop, and a spare flop in
+# use counts as a chain flop.
+ECO_ADDED_FLOP := spare_g[0-9]+_sdfrbpq_[0-9]+
+ECO_CHAIN_OPTIONS = --used-spares --reference-top $(ECO_REFERENCE_NETLIST) --added '$(ECO_ADDED_FLOP)'
+
+# every chain of the ECO's top, which must be release 2.0's with the one added flop
+.PHONY: scan-shift-eco test-scan-shift-eco
+scan-shift-eco: $(ECO_SIM_CHECKS)/cells/sg13g2_stdcell.v $(ECO_SRC)/applied.txt $(SIM_ENGINE_NETLIST) $(ECO_TOP_NETLIST) \
+    $(ECO_REFERENCE_NETLIST)
+	status=0; \
+	$(call scan_shift_top,$(SIM_ENGINE_NETLIST),$(ECO_TOP_NETLIST),$(ECO_SIM_CHECKS)/scan_shift/lbist_top,$(ECO_TB),$(ECO_SIM_CELLS),$(ECO_CHAIN_OPTIONS)) \
+	  || status=1; \
+	if [ $$status = 0 ]; then echo "scan shift eco: PASS"; else echo "scan shift eco: FAIL"; fi; \
+	exit $$status
+
+# copies of release 2.0's top with spare flops taken into use: the right one must pass, the others must fail with the
+# lines that name their fault
+test-scan-shift-eco: $(ECO_SIM_CHECKS)/cells/sg13g2_stdcell.v $(ECO_SRC)/applied.txt $(SIM_ENGINE_NETLIST) \
+    $(ECO_REFERENCE_NETLIST)
+	rm -rf $(ECO_SIM_CHECKS)/scan_cases && mkdir -p $(ECO_SIM_CHECKS)/scan_cases
+	python3 tests/cases/scan_shift_eco/make_cases.py --netlist $(ECO_REFERENCE_NETLIST) --out $(ECO_SIM_CHECKS)/scan_cases
+	for case in $$(cut -f1 tests/cases/scan_shift_eco/expected.txt | sort -u); do \
+	  out=$(ECO_SIM_CHECKS)/scan_cases/$$case; \
+	  if $(call scan_shift_top,$(SIM_ENGINE_NETLIST),$$out.v,$$out,$(ECO_TB),$(ECO_SIM_CELLS),$(ECO_CHAIN_OPTIONS)) \
+	      > $$out.txt 2>&1; then passed=1; else passed=0; fi; \
+	  if [ $$case = grown ] && [ $$passed = 0 ]; then echo "scan shift eco failed the grown netlist"; exit 1; fi; \
+	  if [ $$case != grown ] && [ $$passed = 1 ]; then echo "scan shift eco passed the $$case netlist"; exit 1; fi; \
+	  grep -P "^$$case\t" tests/cases/scan_shift_eco/expected.txt | cut -f2 | while read -r line; do \
+	    grep -qE "$$line" $$out.txt || { echo "scan shift eco missed in the $$case netlist: $$line"; exit 1; }; \
+	  done; \
+	  if [ $$passed = 1 ]; then echo "scan shift eco passes the $$case netlist"; \
+	  else echo "scan shift eco fails the $$case netlist"; fi; \
+	done
+
+# the patched RTL and the ECO's netlist with release 2.0's engine, on the patched bench, whose package gives the ID
+.PHONY: reset-four-state-eco test-reset-four-state-eco
+reset-four-state-eco: $(ECO_SIM_CHECKS)/cells/sg13g2_stdcell.v $(ECO_SRC)/applied.txt $(SIM_ENGINE_NETLIST) $(ECO_TOP_NETLIST)
+	$(call reset_four_state_levels,$(ECO_SIM_RTL),$(SIM_ENGINE_NETLIST),$(ECO_TOP_NETLIST),$(ECO_SIM_CHECKS)/reset_four_state,$(ECO_TB),$(ECO_SIM_CELLS),reset four-state eco)
+
+# each patch breaks one register of a copy of the patched RTL
+test-reset-four-state-eco: $(ECO_SRC)/applied.txt
+	$(call reset_four_state_cases,$(ECO_SIM_RTL),$(ECO_SRC),tests/cases/reset_four_state_eco,$(ECO_SIM_CHECKS)/reset_cases,$(ECO_TB))
+
+# the same checkers bound into the patched RTL, in every run of the patched bench
+ECO_PROPERTY_CHECKS ?= $(ECO_SIM_CHECKS)/properties
+ECO_PROPERTY_BENCH = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' \
+  $(ECO_JSON)) $(ECO_TB)/vt_monitor_model.sv $(ECO_TB)/top_properties.sv
+ECO_PROPERTY_CHECKERS ?= $(PROPERTY_CHECKERS)
+
+.PHONY: properties-eco test-properties-eco
+properties-eco: $(ECO_SRC)/applied.txt
+	$(call property_check,$(ECO_PROPERTY_CHECKS)/runs,properties eco,$(call property_runs,$(ECO_SIM_RTL),$(ECO_PROPERTY_CHECKS)/runs,$(ECO_JSON),$(ECO_PROPERTY_BENCH),$(ECO_TB),$(ECO_PROPERTY_CHECKERS)))
+
+# release 2.0's broken properties, planted in copies of the patched RTL
+test-properties-eco: $(ECO_SRC)/applied.txt
+	$(call property_cases,$(ECO_SIM_RTL),$(ECO_SRC),$(ECO_PROPERTY_CHECKS)/cases,$(ECO_JSON),$(ECO_PROPERTY_BENCH),$(ECO_TB),$(ECO_PROPERTY_CHECKERS))
