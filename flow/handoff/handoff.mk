@@ -1,6 +1,8 @@
-# hand-off views of both levels from their final databases, each level in a folder of its own with a manifest
+# hand-off views of both levels from their final databases, each level in a folder of its own with a manifest, and the
+# top of release 2.1 in a third folder
 HANDOFF_ENGINE ?= $(ENGINE)
 HANDOFF_TOP ?= $(TOP)
+HANDOFF_ECO ?= $(BUILD)/lbist_top_eco
 HANDOFF_OUT ?= $(BUILD)/handoff
 HANDOFF_RUN ?= handoff-$(shell git describe --always --dirty)
 HANDOFF_FLOW := flow/handoff
@@ -9,6 +11,7 @@ HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 HANDOFF_ENGINE_OUT := $(HANDOFF_OUT)/lbist_engine
 HANDOFF_TOP_OUT := $(HANDOFF_OUT)/lbist_top
+HANDOFF_ECO_OUT := $(HANDOFF_OUT)/lbist_top_2.1
 
 # Wires are extracted with the rules that the flow and sign-off use, and each corner's SPEF has its capacitance scaled
 # as sign-off scales it, resistance left nominal. The kit's own rule files for the minimum, nominal and maximum corners
@@ -19,8 +22,10 @@ HANDOFF_CAPACITANCE := $(CAPACITANCE_SCALE)
 # each folder's design and final database
 HANDOFF_DESIGN_lbist_engine := lbist_engine
 HANDOFF_DESIGN_lbist_top := lbist_top
+HANDOFF_DESIGN_lbist_top_2.1 := lbist_top
 HANDOFF_DATABASE_lbist_engine := $(HANDOFF_ENGINE)/9_final.odb
 HANDOFF_DATABASE_lbist_top := $(HANDOFF_TOP)/10_eco.odb
+HANDOFF_DATABASE_lbist_top_2.1 := $(HANDOFF_ECO)/10_eco.odb
 
 # $(call handoff_spefs,FOLDER): the folder's SPEF at each corner, and the command that writes them from its extraction
 handoff_spefs = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$(1)/$(HANDOFF_DESIGN_$(1))_$(corner).spef)
@@ -34,7 +39,7 @@ $(HANDOFF_WORK)/stamps/extract_lbist_engine: $(HANDOFF_DATABASE_lbist_engine) $(
 	$(stamp)
 
 # the extracted SPEFs are kept, or the scaling stamps would have them made again at every call
-.SECONDARY: $(foreach folder,lbist_engine lbist_top,$(HANDOFF_WORK)/$(folder).spef)
+.SECONDARY: $(foreach folder,lbist_engine lbist_top lbist_top_2.1,$(HANDOFF_WORK)/$(folder).spef)
 $(HANDOFF_WORK)/%.spef: $(HANDOFF_WORK)/stamps/extract_%
 	mkdir -p $(HANDOFF_LOGS)
 	HANDOFF_DATABASE=$(HANDOFF_DATABASE_$*) HANDOFF_RULES=$(HANDOFF_RULES) HANDOFF_SPEF=$@ \
@@ -65,14 +70,15 @@ handoff_scan_arcs = python3 scripts/handoff_scan_arcs.py $@ --functional $(1) 2>
 # builds 1.1, so each abstract is checked against a reference taken from 1.1's hand-off abstracts.
 HANDOFF_ABSTRACT_REFERENCE := views/reference/release_1_1_abstract.json
 handoff_abstract_check = python3 scripts/handoff_abstract.py check $(1) --reference $(HANDOFF_ABSTRACT_REFERENCE) \
-  --level $(2) 2>&1 | tee $(HANDOFF_LOGS)/abstract_check_$(2).log
+  --level $(2) 2>&1 | tee $(HANDOFF_LOGS)/abstract_check_$(3).log
 
-# $(call handoff_spares,DEF,DESIGN): the spare list $@ from the level's final DEF
-handoff_spares = mkdir -p $(@D) $(HANDOFF_LOGS) && python3 scripts/handoff_spares.py $(1) --design $(2) -o $@ 2>&1 \
-  | tee $(HANDOFF_LOGS)/spares_$(2).log
+# $(call handoff_spares,DEF,DESIGN,FOLDER): the spare list $@ from the level's final DEF
+handoff_spares = mkdir -p $(@D) $(HANDOFF_LOGS) && python3 scripts/handoff_spares.py $(1) --design $(2) \
+  --lef $(KIT_DIR)/lef/sg13g2_stdcell.lef -o $@ 2>&1 | tee $(HANDOFF_LOGS)/spares_$(3).log
 handoff_spare_list = $(1)_spares.csv=spare cells of the final layout, one a line with instance, cell, group, the \
-  lower-left corner of the placed cell (x and y in um) and its orientation, written by scripts/handoff_spares.py from the \
-  final DEF
+  lower-left corner of the placed cell (x and y in um), its orientation, whether it is used and the pins that make it \
+  so, written by scripts/handoff_spares.py from the final DEF; a spare is used when an input has left its group's tie \
+  nets or an output drives a net, and a tie cell when its net reaches a cell outside its group
 HANDOFF_ABSTRACT_NOTE := --note "abstract: outline, signal pins and supply pins checked equal to release 1.1's \
   ($(HANDOFF_ABSTRACT_REFERENCE)); obstructions are not compared"
 
@@ -92,7 +98,7 @@ $(HANDOFF_ENGINE_OUT)/lbist_engine.gds: $(HANDOFF_ENGINE)/lbist_engine.gds scrip
 $(HANDOFF_ENGINE_OUT)/lbist_engine.lef: $(HANDOFF_ENGINE)/lbist_engine.lef $(HANDOFF_ABSTRACT_REFERENCE) \
     scripts/handoff_abstract.py
 	mkdir -p $(@D) $(HANDOFF_LOGS)
-	$(call handoff_abstract_check,$<,lbist_engine)
+	$(call handoff_abstract_check,$<,lbist_engine,lbist_engine)
 	cp $< $@
 
 $(HANDOFF_ENGINE_OUT)/lbist_engine_%.lib: $(HANDOFF_ENGINE)/lbist_engine_%.lib
@@ -119,7 +125,7 @@ $(HANDOFF_ENGINE_OUT)/%.sdc: constraints/%.sdc
 
 # the DEF is written by the session that writes the database
 $(HANDOFF_ENGINE_OUT)/lbist_engine_spares.csv: $(HANDOFF_DATABASE_lbist_engine) scripts/handoff_spares.py
-	$(call handoff_spares,$(<:.odb=.def),lbist_engine)
+	$(call handoff_spares,$(<:.odb=.def),lbist_engine,lbist_engine)
 
 # Each mode's constraints are read on the final database with its parasitics and propagated clocks, where the sign-off
 # helper picks the register that the port delays count from, and written out with that register as their reference
@@ -129,6 +135,7 @@ HANDOFF_READBACK_LIBERTY_lbist_engine := $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08
 HANDOFF_READBACK_LIBERTY_TOP := $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) $(HANDOFF_ENGINE_OUT)/lbist_engine_slow.lib
 HANDOFF_READBACK_LIBERTY_lbist_top := $(HANDOFF_READBACK_LIBERTY_TOP) $(HANDOFF_TOP_OUT)/vt_monitor_slow.lib
+HANDOFF_READBACK_LIBERTY_lbist_top_2.1 := $(HANDOFF_READBACK_LIBERTY_TOP) $(HANDOFF_ECO_OUT)/vt_monitor_slow.lib
 
 # $(call handoff_resolve,FOLDER,MODE,SDC): the resolved constraints, then their reading on the folder's netlist
 define handoff_resolve
@@ -142,7 +149,7 @@ READBACK_LIBERTY="$(HANDOFF_READBACK_LIBERTY_$(1))" READBACK_NETLIST=$(HANDOFF_O
 endef
 
 # the stamps are kept, or make would remove them as intermediate files and remake every copy at the next call
-.SECONDARY: $(foreach folder,lbist_engine lbist_top,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/stamps/resolved_$(folder)_$(mode)))
+.SECONDARY: $(foreach folder,lbist_engine lbist_top lbist_top_2.1,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/stamps/resolved_$(folder)_$(mode)))
 
 $(HANDOFF_WORK)/stamps/resolved_lbist_engine_%: $(HANDOFF_DATABASE_lbist_engine) $(call handoff_spefs,lbist_engine) \
     constraints/lbist_engine.%.sdc $(FLOW_COMMON) $(HANDOFF_FLOW)/resolved_sdc.tcl $(HANDOFF_FLOW)/sdc_readback.tcl FORCE
@@ -198,12 +205,35 @@ HANDOFF_ENGINE_SHIFT_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_EN
 
 HANDOFF_NOTES_lbist_top := --note "release 2.0" $(HANDOFF_ABSTRACT_NOTE)
 
+# Release 2.1 is a metal-only change of release 2.0's routed top. Its abstract must also equal release 2.0's as handed
+# off, and its GDS may differ from 2.0's in metal and via layers alone.
+HANDOFF_NOTES_lbist_top_2.1 := --note "release 2.1, the metal-only change of release 2.0's routed top" \
+  $(HANDOFF_ABSTRACT_NOTE) --note "abstract: outline, signal pins and supply pins checked equal to release 2.0's \
+  ($(HANDOFF_TOP_OUT)/lbist_top.lef)"
+
+# $(call handoff_same_abstract,HANDOFF,REFERENCE,LEF): the abstract LEF against release 2.0's top in the hand-off
+# folder HANDOFF, whose outline and pins are kept in REFERENCE with that folder's run and commit
+handoff_same_abstract = python3 scripts/handoff_abstract.py reference --release 2.0 --handoff $(1) \
+  --level lbist_top=lbist_top -o $(2) && python3 scripts/handoff_abstract.py check $(3) --reference $(2) --level lbist_top
+HANDOFF_ABSTRACT_CHECK_lbist_top_2.1 = { $(call handoff_same_abstract,$(HANDOFF_OUT),$(HANDOFF_WORK)/release_2_0_abstract.json,$@); } \
+  2>&1 | tee $(HANDOFF_LOGS)/abstract_check_lbist_top_2.1_against_2.0.log
+
+# $(call handoff_gds_layers,BEFORE,AFTER,TABLE): every layer of two top GDS files compared, and a failure where one
+# other than a metal or via layer differs
+handoff_gds_layers = python3 scripts/gds_layers.py $(1) $(2) --top lbist_top --layer-names $(KIT_DIR)/sg13g2.lyp \
+  --threads $(THREADS) --table $(3)
+HANDOFF_EXTRA_lbist_top_2.1 := lbist_top_gds_layers.txt
+HANDOFF_DESCRIBE_lbist_top_2.1 := --describe "lbist_top_gds_layers.txt=each layer and datatype of this folder's GDS \
+  against release 2.0's (lbist_top/lbist_top.gds), hashed cell by cell over the whole hierarchy and compared flat by XOR \
+  where the hashes differ, written by scripts/gds_layers.py; the hand-off fails where a layer other than a metal or via \
+  layer's drawing, pin or text datatype differs"
+
 # $(call handoff_top,FOLDER,STAGE): the top's views from the files STAGE.odb, STAGE.v and STAGE.gds of one release
 define handoff_top
 HANDOFF_FILES_$(1) := $(addprefix $(HANDOFF_OUT)/$(1)/,lbist_top.gds lbist_top.lef lbist_top.v \
   $(foreach corner,$(HANDOFF_CORNERS),lbist_top_$(corner).lib lbist_top_shift_$(corner).lib lbist_top_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),lbist_top.$(mode).sdc lbist_top.$(mode).resolved.sdc) lbist_top_spares.csv \
-  $(HANDOFF_MONITOR))
+  $(HANDOFF_MONITOR) $(HANDOFF_EXTRA_$(1)))
 
 $(HANDOFF_WORK)/stamps/extract_$(1): $(2).odb $(HANDOFF_RULES) $(FLOW_COMMON) $(HANDOFF_FLOW)/extract.tcl FORCE
 	$$(stamp)
@@ -230,7 +260,8 @@ $(HANDOFF_OUT)/$(1)/lbist_top.lef: $(HANDOFF_WORK)/stamps/abstract_$(1)
 	VIEW_DATABASE=$(2).odb VIEW_LEF=$(HANDOFF_WORK)/$(1)_blocked.lef \
 	  $(call layout,$(HANDOFF_FLOW)/abstract.tcl,$(HANDOFF_WORK),,) 2>&1 | tee $(HANDOFF_LOGS)/abstract_$(1).log
 	python3 scripts/lef_feed_lanes.py $(HANDOFF_WORK)/$(1)_blocked.lef -o $$@ | tee -a $(HANDOFF_LOGS)/abstract_$(1).log
-	$(call handoff_abstract_check,$$@,lbist_top)
+	$(call handoff_abstract_check,$$@,lbist_top,$(1))
+	$$(HANDOFF_ABSTRACT_CHECK_$(1))
 
 $(HANDOFF_WORK)/stamps/timing_$(1)_func: $(2).odb $(call handoff_spefs,$(1)) $(TOP_SDC) $(HANDOFF_TOP_LIBERTY) \
     $(HANDOFF_ENGINE_LIBERTY) $(FLOW_COMMON) $(HANDOFF_FLOW)/timing_view.tcl FORCE
@@ -255,7 +286,7 @@ $(HANDOFF_OUT)/$(1)/%.sdc: constraints/%.sdc
 	mkdir -p $$(@D) && cp $$< $$@
 
 $(HANDOFF_OUT)/$(1)/lbist_top_spares.csv: $(2).odb scripts/handoff_spares.py
-	$$(call handoff_spares,$(2).def,lbist_top)
+	$$(call handoff_spares,$(2).def,lbist_top,$(1))
 
 $(HANDOFF_WORK)/stamps/resolved_$(1)_%: $(2).odb $(call handoff_spefs,$(1)) constraints/lbist_top.%.sdc \
     $(HANDOFF_TOP_LIBERTY) $(HANDOFF_ENGINE_LIBERTY) $(FLOW_COMMON) $(TOP_FLOW)/setup.tcl $(HANDOFF_FLOW)/resolved_sdc.tcl \
@@ -287,13 +318,24 @@ $(HANDOFF_OUT)/$(1)/MANIFEST.txt: $$(HANDOFF_FILES_$(1)) scripts/handoff_manifes
 	  --describe "lbist_top_shift_*.lib=written with the engines' shift models of the same corner" \
 	  --describe "$(call handoff_signed_off,lbist_top)" --describe "$(HANDOFF_RESOLVED)" \
 	  --describe "$(call handoff_spare_list,lbist_top)" \
-	  --describe "vt_monitor*=written by this project from the monitor's datasheet figures; the analog team's own views replace them"
+	  --describe "vt_monitor*=written by this project from the monitor's datasheet figures; the analog team's own views replace them" \
+	  $(HANDOFF_DESCRIBE_$(1))
 endef
 
 $(eval $(call handoff_top,lbist_top,$(HANDOFF_TOP)/10_eco))
+$(eval $(call handoff_top,lbist_top_2.1,$(HANDOFF_ECO)/10_eco))
+
+# 2.0's manifest lists the abstract that 2.1's is checked against, so it is written first
+$(HANDOFF_ECO_OUT)/lbist_top.lef: $(HANDOFF_TOP_OUT)/lbist_top.lef | $(HANDOFF_TOP_OUT)/MANIFEST.txt
+
+$(HANDOFF_ECO_OUT)/lbist_top_gds_layers.txt: $(HANDOFF_TOP_OUT)/lbist_top.gds $(HANDOFF_ECO_OUT)/lbist_top.gds \
+    scripts/gds_layers.py $(KIT_DIR)/sg13g2.lyp
+	mkdir -p $(HANDOFF_LOGS)
+	$(call handoff_gds_layers,$(HANDOFF_TOP_OUT)/lbist_top.gds,$(HANDOFF_ECO_OUT)/lbist_top.gds,$@) \
+	  --title "layers of release 2.1's top GDS against release 2.0's, run $(HANDOFF_RUN)" 2>&1 | tee $(HANDOFF_LOGS)/gds_layers.log
 
 .PHONY: handoff
-handoff: $(HANDOFF_ENGINE_OUT)/MANIFEST.txt $(HANDOFF_TOP_OUT)/MANIFEST.txt
+handoff: $(HANDOFF_ENGINE_OUT)/MANIFEST.txt $(HANDOFF_TOP_OUT)/MANIFEST.txt $(HANDOFF_ECO_OUT)/MANIFEST.txt
 
 CLEAN += $(HANDOFF_OUT)
 
@@ -301,6 +343,7 @@ CLEAN += $(HANDOFF_OUT)
 HANDOFF_TEST := $(HANDOFF_WORK)/test-handoff
 HANDOFF_CASE := $(HANDOFF_TEST)/case
 HANDOFF_EXPECTED := tests/cases/handoff
+HANDOFF_CELL_LEF := $(KIT_DIR)/lef/sg13g2_stdcell.lef
 
 .PHONY: test-handoff
 test-handoff:
@@ -328,10 +371,25 @@ test-handoff:
 	  --reference $(HANDOFF_TEST)/reference.json --level lbist_top,$(HANDOFF_TEST)/moved_pin.txt,handoff-abstract,$(HANDOFF_EXPECTED)/expected_moved_pin.txt)
 	$(call expect_failure,python3 scripts/handoff_corners.py --slow $(HANDOFF_CASE)/corner_slow.lib --typ $(HANDOFF_CASE)/corner_typ.lib \
 	  --fast $(HANDOFF_CASE)/corner_fast.lib,$(HANDOFF_TEST)/corner_order.txt,handoff-corners,$(HANDOFF_EXPECTED)/expected_corner_order.txt)
-	python3 scripts/handoff_spares.py $(HANDOFF_CASE)/spares.def --design lbist_engine -o $(HANDOFF_TEST)/spares.csv
+	python3 scripts/handoff_spares.py $(HANDOFF_CASE)/spares.def --design lbist_engine --lef $(HANDOFF_CELL_LEF) \
+	  -o $(HANDOFF_TEST)/spares.csv
+	while read -r row; do grep -qxF "$$row" $(HANDOFF_TEST)/spares.csv || { echo "handoff-spares: no row $$row"; exit 1; }; \
+	  done < $(HANDOFF_EXPECTED)/expected_spares.csv
 	$(call expect_failure,python3 scripts/handoff_spares.py $(HANDOFF_CASE)/no_spares.def --design lbist_engine \
-	  -o $(HANDOFF_TEST)/no_spares.csv,$(HANDOFF_TEST)/no_spares.txt,handoff-spares,$(HANDOFF_EXPECTED)/expected_no_spares.txt)
+	  --lef $(HANDOFF_CELL_LEF) -o $(HANDOFF_TEST)/no_spares.csv,$(HANDOFF_TEST)/no_spares.txt,handoff-spares,$(HANDOFF_EXPECTED)/expected_no_spares.txt)
 	$(call expect_failure,python3 scripts/handoff_spares.py $(HANDOFF_CASE)/bad_spares.def --design lbist_engine \
-	  -o $(HANDOFF_TEST)/bad_spares.csv,$(HANDOFF_TEST)/bad_spares.txt,handoff-spares,$(HANDOFF_EXPECTED)/expected_bad_spares.txt)
+	  --lef $(HANDOFF_CELL_LEF) -o $(HANDOFF_TEST)/bad_spares.csv,$(HANDOFF_TEST)/bad_spares.txt,handoff-spares,$(HANDOFF_EXPECTED)/expected_bad_spares.txt)
+	$(call expect_failure,python3 scripts/handoff_spares.py $(HANDOFF_CASE)/floating_spare.def --design lbist_engine \
+	  --lef $(HANDOFF_CELL_LEF) -o $(HANDOFF_TEST)/floating_spare.csv,$(HANDOFF_TEST)/floating_spare.txt,handoff-spares,$(HANDOFF_EXPECTED)/expected_floating_spare.txt)
+	$(call expect_failure,python3 scripts/handoff_spares.py $(HANDOFF_CASE)/no_nets.def --design lbist_engine \
+	  --lef $(HANDOFF_CELL_LEF) -o $(HANDOFF_TEST)/no_nets.csv,$(HANDOFF_TEST)/no_nets.txt,handoff-spares,$(HANDOFF_EXPECTED)/expected_no_nets.txt)
+	$(call handoff_same_abstract,$(HANDOFF_CASE)/abstract,$(HANDOFF_TEST)/release_2_0.json,$(HANDOFF_CASE)/other_obstructions.lef)
+	$(call expect_failure,$(call handoff_same_abstract,$(HANDOFF_CASE)/abstract,$(HANDOFF_TEST)/release_2_0.json,$(HANDOFF_CASE)/moved_pin.lef),$(HANDOFF_TEST)/moved_pin_2_0.txt,handoff-same-abstract,$(HANDOFF_EXPECTED)/expected_moved_pin_2_0.txt)
+	$(call handoff_gds_layers,$(HANDOFF_CASE)/layers_before.gds,$(HANDOFF_CASE)/layers_metal.gds,$(HANDOFF_TEST)/layers_metal.txt)
+	while read -r line; do grep -qF "$$line" $(HANDOFF_TEST)/layers_metal.txt || { echo "gds-layers: no line $$line"; exit 1; }; \
+	  done < $(HANDOFF_EXPECTED)/expected_layers_metal.txt
+	$(call handoff_gds_layers,$(HANDOFF_CASE)/layers_before.gds,$(HANDOFF_CASE)/layers_flat.gds,$(HANDOFF_TEST)/layers_flat.txt)
+	grep -qx "0 of 5 layers differ: none" $(HANDOFF_TEST)/layers_flat.txt || { echo "gds-layers: hierarchy alone taken for a change"; exit 1; }
+	$(call expect_failure,$(call handoff_gds_layers,$(HANDOFF_CASE)/layers_before.gds,$(HANDOFF_CASE)/layers_base.gds,$(HANDOFF_TEST)/layers_base.txt),$(HANDOFF_TEST)/layers_base.log,gds-layers,$(HANDOFF_EXPECTED)/expected_layers_base.txt)
 
 CI_FLOW += test-handoff

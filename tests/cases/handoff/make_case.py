@@ -2,7 +2,8 @@
 """Writes the bad inputs of the hand-off checks into one folder: two top GDS files beside a tiny kit and engine, a
 level folder with a stray file and one that lacks a described file, a SPEF in femtofarads, a netlist whose
 constraints name a port it lacks, a shift-mode model that lacks scan arcs, models of three corners out of order, a
-released abstract with two later ones, and final DEFs with and without spare cells."""
+released abstract with two later ones, final DEFs with and without spare cells, and a small top GDS with three later
+ones that change metal alone, hierarchy alone and base layers."""
 
 import hashlib
 import sys
@@ -13,7 +14,12 @@ import klayout.db as db
 case = Path(sys.argv[1])
 case.mkdir(parents=True, exist_ok=True)
 
+ACTIV = (1, 0)
+GATPOLY = (5, 0)
 METAL1 = (8, 0)
+METAL2 = (10, 0)
+METAL2_TEXT = (10, 25)
+VIA1 = (19, 0)
 METAL4 = (50, 0)
 
 
@@ -223,7 +229,8 @@ files:
 (case / "moved_pin.lef").write_text(ABSTRACT.format(antenna="0.1092", low="791.6", high="791.8", extra="",
                                                     supply="TopMetal1", obstruction="2020"))
 
-# final DEFs: one with a spare group, one with no spare cell, and one with spares that cannot be parsed
+# Final DEFs: one with a free spare group and a group of which a change has used a gate and a tie, one with no spare
+# cell, one with spares that cannot be parsed, one with a spare input on no net and one without nets.
 DEF = """VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
@@ -234,16 +241,68 @@ COMPONENTS {count} ;
     - _06356_ sg13g2_nand2_1 + PLACED ( 625440 98280 ) FS ;
     - FILLER_0_0 sg13g2_fill_8 + SOURCE DIST + PLACED ( 4800 3780 ) N ;
 {spares}END COMPONENTS
-END DESIGN
+{nets}END DESIGN
 """
 SPARES = """    - spare_g000_nand2_0 sg13g2_nand2_2 + PLACED ( 726720 49140 ) N ;
     - spare_g000_sdfrbpq_0 sg13g2_sdfrbpq_1 + SOURCE DIST
       + PLACED ( 709920 52920 ) FS ;
     - spare_g000_tielow_0 sg13g2_tielo + FIXED ( 734880 49140 ) N ;
+    - spare_g000_tiehigh_0 sg13g2_tiehi + FIXED ( 736800 49140 ) N ;
+    - spare_g002_nand2_0 sg13g2_nand2_2 + FIXED ( 826720 49140 ) N ;
+    - spare_g002_inv_0 sg13g2_inv_2 + FIXED ( 829600 49140 ) FS ;
+    - spare_g002_tielow_0 sg13g2_tielo + FIXED ( 834880 49140 ) N ;
+"""
+NETS = """NETS 6 ;
+    - spare_g000_low_0 ( spare_g000_tielow_0 L_LO ) ( spare_g000_nand2_0 A ) ( spare_g000_nand2_0 B )
+      ( spare_g000_sdfrbpq_0 D ) ( spare_g000_sdfrbpq_0 SCD ) ( spare_g000_sdfrbpq_0 SCE ){clock} + USE SIGNAL
+      + ROUTED Metal1 ( 734880 49140 ) ( 726720 * ) ;
+    - spare_g000_high_0 ( spare_g000_tiehigh_0 L_HI ) ( spare_g000_sdfrbpq_0 RESET_B ) + USE SIGNAL ;
+    - spare_g002_low_0 ( spare_g002_tielow_0 L_LO ) ( spare_g002_inv_0 A ) ( spare_g002_nand2_0 B )
+      ( _06356_ B ) + USE SIGNAL ;
+    - done_n ( _06356_ Y ) ( spare_g002_nand2_0 A ) + USE SIGNAL ;
+    - done ( spare_g002_nand2_0 Y ) ( PIN done ) + USE SIGNAL
+      + ROUTED Metal2 ( 826720 49140 ) ( * 0 ) ;
+    - start ( PIN start ) ( _06356_ A ) + USE SIGNAL ;
+END NETS
 """
 BAD_SPARES = """    - spare_g001_nand2_0 sg13g2_nand2_2 + UNPLACED ;
     - spare_7_inv_0 sg13g2_inv_2 + PLACED ( 720000 49140 ) N ;
 """
-(case / "spares.def").write_text(DEF.format(count=5, spares=SPARES))
-(case / "no_spares.def").write_text(DEF.format(count=2, spares=""))
-(case / "bad_spares.def").write_text(DEF.format(count=7, spares=SPARES + BAD_SPARES))
+CLOCK = " ( spare_g000_sdfrbpq_0 CLK )"
+(case / "spares.def").write_text(DEF.format(count=9, spares=SPARES, nets=NETS.format(clock=CLOCK)))
+(case / "no_spares.def").write_text(DEF.format(count=2, spares="", nets="NETS 0 ;\nEND NETS\n"))
+(case / "bad_spares.def").write_text(DEF.format(count=11, spares=SPARES + BAD_SPARES, nets=NETS.format(clock=CLOCK)))
+(case / "floating_spare.def").write_text(DEF.format(count=9, spares=SPARES, nets=NETS.format(clock="")))
+(case / "no_nets.def").write_text(DEF.format(count=9, spares=SPARES, nets=""))
+
+# A top GDS of release 2.0 and three of 2.1: one with a wire moved, a via and a pin label added, which only metal and
+# via layers see, one with an instance drawn flat, whose shapes stay as they were, and one with shapes added on Activ
+# in the top cell and on GatPoly inside the inverter.
+def draw_top(variant):
+    layout = new_layout()
+    inverter = draw_inverter(layout)
+    inverter.shapes(layout.layer(*ACTIV)).insert(db.DBox(0.2, 0.4, 0.76, 1.2))
+    inverter.shapes(layout.layer(*GATPOLY)).insert(db.DBox(0.38, 0.2, 0.52, 3.4))
+    top = layout.create_cell("lbist_top")
+    top.insert(db.DCellInstArray(inverter.cell_index(), db.DTrans(db.DVector(2, 2))))
+    if variant == "flat":
+        for index in layout.layer_indexes():
+            for shape in inverter.shapes(index).each():
+                top.shapes(index).insert(shape.dbox.moved(6, 2))
+    else:
+        top.insert(db.DCellInstArray(inverter.cell_index(), db.DTrans(db.DVector(6, 2))))
+    metal2 = top.shapes(layout.layer(*METAL2))
+    via1 = top.shapes(layout.layer(*VIA1))
+    metal2.insert(db.DBox(2, 4.5, 12, 4.8) if variant == "metal" else db.DBox(2, 5.0, 12, 5.3))
+    via1.insert(db.DBox(2.3, 4.5, 2.49, 4.69) if variant == "metal" else db.DBox(2.3, 5.0, 2.49, 5.19))
+    if variant == "metal":
+        via1.insert(db.DBox(6.3, 4.5, 6.49, 4.69))
+        top.shapes(layout.layer(*METAL2_TEXT)).insert(db.DText("done", db.DTrans(db.DVector(12, 4.6))))
+    if variant == "base":
+        top.shapes(layout.layer(*ACTIV)).insert(db.DBox(20, 0, 21, 1))
+        inverter.shapes(layout.layer(*GATPOLY)).insert(db.DBox(0.6, 0.2, 0.74, 3.4))
+    layout.write(str(case / f"layers_{variant}.gds"))
+
+
+for variant in ("before", "metal", "flat", "base"):
+    draw_top(variant)
