@@ -67,6 +67,9 @@ def main():
     parser.add_argument("--noise", type=float, default=0.005, help="slack change in ns taken as noise")
     parser.add_argument("--before-run", required=True)
     parser.add_argument("--after-run", required=True)
+    parser.add_argument("--leaf-before", help="clock pins of the leaf that took the new register, before the ECO")
+    parser.add_argument("--leaf-after", help="the same leaf's clock pins after the ECO")
+    parser.add_argument("--new-paths", help="the ECO stage's report of the new register's paths")
     args = parser.parse_args()
     before_folder, after_folder = args.before, args.after
     args.before = str(Path(before_folder) / "report.json")
@@ -91,6 +94,9 @@ def main():
                                 ("ir_drop_pct", "IR drop (%)", 3), ("router_violations", "router violations", 0),
                                 ("drc_violations", "DRC markers", 0)]:
         layout.append([label, figure(before, name, args.before, digits), figure(after, name, args.after, digits)])
+    for name, label in [("port_skew_ns", "skew at the port registers (ns)"), ("clock_skew_ns", "clock skew (ns)"),
+                        ("clock_slew_ps", "clock slew (ps)")]:
+        layout.append([label, figure(before, name, args.before, 3), figure(after, name, args.after, 3)])
     for check in ("drc", "lvs", "equiv", "slack", "electrical", "clocks", "antenna"):
         layout.append([f"{check} check", status(before, check, args.before), status(after, check, args.after)])
     layout.append(["verdict", before["verdict"], after["verdict"]])
@@ -128,6 +134,35 @@ def main():
                             f"changed over {args.noise * 1000:.0f} ps", "worst start changed", "endpoints gone",
                             "new endpoints (slack, ns)"]))
     print()
+    if args.leaf_before and args.leaf_after:
+        leaf = []
+        pins = {}
+        for column, path in enumerate((args.leaf_before, args.leaf_after)):
+            for line in Path(path).read_text().splitlines():
+                fields = line.split()
+                if len(fields) != 4:
+                    sys.exit(f"eco_compare: {path}: a leaf line has {len(fields)} fields")
+                pins.setdefault(fields[0], [None, None])[column] = fields[1:]
+        if not pins:
+            sys.exit("eco_compare: the leaf reports hold no pin")
+        for pin, (old, new) in sorted(pins.items()):
+            cells = []
+            for values in (old, new):
+                cells.append("none" if values is None else f"{values[0]} / {values[1]} ns, arrival {values[2]} ns")
+            leaf.append([f"``{pin}``"] + cells)
+        print(table(leaf, ["clock pin of the leaf (slew fast / slow)", args.before_run, args.after_run]))
+        print()
+    if args.new_paths:
+        paths = []
+        for line in Path(args.new_paths).read_text().splitlines():
+            fields = line.split()
+            if len(fields) != 12:
+                sys.exit(f"eco_compare: {args.new_paths}: a path line has {len(fields)} fields")
+            mode, corner, side = fields[:3]
+            paths.append([f"{mode}, {corner}, {side}"] + [f"{fields[i + 1]} (``{fields[i + 2]}``)" for i in (3, 6, 9)])
+        print(table(paths, ["new register, " + args.after_run, "into its data input (ns, from)",
+                            "into its scan input (ns, from)", "from it (ns, to)"]))
+        print()
     print(table(frozen, ["ECO figure", args.after_run]))
     print()
     print(table(verdicts, ["frozen item", args.after_run]))

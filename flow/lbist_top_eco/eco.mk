@@ -97,3 +97,22 @@ runs/pictures/lbist_top_eco_area.png: $(ECO)/10_eco.odb $(ECO_FLOW)/eco_picture.
 
 .PHONY: picture-eco
 picture-eco: runs/pictures/lbist_top_eco_area.png
+
+# Release 2.0 against 2.1 from two sign-off folders, for the ECO's run record: slack per mode and corner, endpoints,
+# the leaf that took the new register and the new register's paths (the stage's own extraction).
+ECO_BEFORE_SIGNOFF ?= $(BUILD)/signoff/lbist_top
+ECO_AFTER_SIGNOFF ?= $(BUILD)/signoff/lbist_top_eco
+ECO_LEAF = $(shell sed -n 's/^spare_g[0-9]*_sdfrbpq_[0-9]*\/CLK on \([^,]*\),.*/\1/p' $(ECO)/10_eco_choices.txt)
+eco_leaf = LEAF_DATABASE=$(1) LEAF_PARASITICS=$(2)/parasitics LEAF_NET=$(ECO_LEAF) LEAF_REPORT=$(3) \
+  $(call layout,$(ECO_FLOW)/leaf_slew.tcl,$(ECO),,$(TOP_SDC)) > $(3).log 2>&1 || { cat $(3).log; exit 1; }
+
+.PHONY: eco-compare
+eco-compare: $(ECO)/10_eco.odb
+	$(if $(BEFORE_RUN),,$(error eco-compare: set BEFORE_RUN and AFTER_RUN to the runs that wrote the sign-off reports))
+	test -n "$(ECO_LEAF)"
+	$(call eco_leaf,$(TOP)/10_eco.odb,$(ECO_BEFORE_SIGNOFF),$(ECO)/leaf_before.txt)
+	$(call eco_leaf,$(ECO)/10_eco.odb,$(ECO_AFTER_SIGNOFF),$(ECO)/leaf_after.txt)
+	python3 scripts/eco_compare.py --before $(ECO_BEFORE_SIGNOFF) --after $(ECO_AFTER_SIGNOFF) \
+	  --before-run "$(BEFORE_RUN)" --after-run "$(AFTER_RUN)" --leaf-before $(ECO)/leaf_before.txt \
+	  --leaf-after $(ECO)/leaf_after.txt --new-paths $(ECO)/10_eco_paths.rpt > runs/eco_2_1_figures.rst.new
+	mv runs/eco_2_1_figures.rst.new runs/eco_2_1_figures.rst
