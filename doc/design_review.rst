@@ -364,3 +364,93 @@ equal to the RTL by the project's equivalence job.
        fails any other gate.
      - floorplan and scan checks of both final layouts in make signoff; the top
        check's test case with a gate on the scan enable that feeds a scan flop
+
+Release 2.1
+-----------
+
+The release 2.1 change (``STATUS`` bit 13 from spare cells and revision 1, as
+a metal-only change of release 2.0's routed top) was reviewed before its
+layout work by working concrete cases through the interface reference, the
+specification's chapter on the change, the RTL patch, the patch derivation
+and the ECO stage's dry run. The cases were each meeting of bit 13 traced
+cycle by cycle through the RTL, the spare flop's clock, reset, next state and
+read path against the RTL register's, the scan link and the scan enable leaf,
+the list of touched nets, and the edit and routing method, tried on a small
+routed block of the same kit.
+
+Several cases passed and need no change. A ``START`` is accepted only with no
+run active, and its clear takes precedence. The derived clear net carries
+exactly run start or not reset, the read select exactly a ``READ_REG`` of
+``STATUS`` with the host bridge's valid register, and release 2.0's next state
+of return data bit 13 is 0 under that select, so the multiplexer equals the
+RTL in every state, schedule, result and check returns included. The clock
+leaf reaches ``clk`` through buffers alone and is the leaf that release 2.0
+reserved for this flop, and the scan link is a plain link between two
+rising-edge ``clk`` registers. The 17 touched nets are exactly the nets whose
+pins change, and no touched net exceeds eight loads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - W1
+     - The ECO stage made its edits before starting the incremental global
+       route, which takes only connections changed after its start. On a small
+       routed block the new net then got no global route, and the edited nets
+       kept their old guides.
+     - serious
+     - The stage starts the incremental global route before any edit and
+       fails if a touched net with two or more pins has no global route.
+     - the ECO stage's guide check, in every run of it
+   * - W2
+     - The detailed router's repair can take up wires of nets that the change
+       does not touch. On the small block, moving one pin rerouted two to five
+       untouched nets, and at the top the clock leaf is a touched net.
+     - serious
+     - The ECO stage compares the wiring of every net and every component of
+       its final DEF with release 2.0's, and fails on any untouched net whose
+       wiring differs.
+     - the ECO stage's DEF comparison; sign-off's frozen check and its
+       ``nets_rerouted`` goal
+   * - W3
+     - The interface reference said that an alarm captured at the last edge
+       of a run sets bit 13. The alarm reaches the register behind bit 3 at
+       that edge, so bit 3 is still 0 before it, and the RTL rightly leaves
+       bit 13 at 0.
+     - minor
+     - The row states that bit 13 is set at the last edge only if bit 3 is
+       already 1 before it.
+     - the patched testbench's last-edge cases for ``STOP``, the timeout and a
+       normal end
+   * - W4
+     - The specification said that no diode can be repaired onto an antenna
+       fault, though every spare group holds an antenna diode for this case.
+     - minor
+     - The specification names both repairs, routing on other layers and the
+       group's spare diode joined in metal.
+     - the ECO stage's antenna check; sign-off's antenna check
+   * - W5
+     - The patch derivation drew host addresses from a short list without
+       ``ACK_TIMEOUT`` (0x04), so a net that selects both ``STATUS`` and
+       ``ACK_TIMEOUT`` reads would have passed as the read select.
+     - minor
+     - The derivation draws every register address and a quarter of the
+       addresses at random. Its choice is a candidate only, and sign-off's
+       equivalence proves the result.
+     - sign-off's equivalence of the ECO top against the patched RTL's
+       synthesis
+   * - W6
+     - Release 2.0's rehearsal stage, its sign-off configuration and its make
+       target leave the head, although release 2.0's flow scripts must stay.
+     - minor
+     - The rehearsal acted on a copy of release 2.0's final database and
+       wrote no file that release 2.0's stages read, so release 2.0's database
+       is still built byte for byte without it. The ECO replaces it, and the
+       rehearsal's record stays as history.
+     - release 2.0's final database compared with the working build in the
+       release run

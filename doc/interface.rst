@@ -433,7 +433,9 @@ bit reads as zero.
 
 ``STATUS`` bit 13 is set at each clock edge at which the captured monitor
 alarm (the register behind bit 3) and the run active flag (bit 0) are both 1
-before the edge. It then holds until the next accepted ``START``, which clears
+before the edge, so a read shows bit 13 at the earliest one cycle after it
+first shows bit 3. Bit 3 is the scheduler's halt register, which follows the
+monitor interface's capture of the alarm by one edge. It then holds until the next accepted ``START``, which clears
 it together with bits 12, 2 and 1 and ``RESULT_COUNT``, or until reset. The
 safety software can so tell that an alarm paused a run, also when the alarm
 has fallen again before ``STATUS`` is read. An alarm while no run is active
@@ -453,7 +455,8 @@ edge t the edge at which the alarm sets it.
        no alarm was seen yet); a read that acts one cycle later returns 1
    * - accepted ``START``
      - the run starts and the bit is cleared at the edge at which bit 0
-       rises. Bit 0 is 0 before that edge, so the alarm cannot set the bit at
+       rises, four edges before the ``START`` response's status word is on
+       the response port. Bit 0 is 0 before that edge, so the alarm cannot set the bit at
        it, and the clear takes precedence in any case. A ``START`` is accepted
        only while no run is active
    * - last edge of a run, ended by ``STOP``, by the acknowledge timeout of
