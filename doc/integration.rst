@@ -15,8 +15,9 @@ releases 1.0 and 1.1, and what it changes for the chip is given under
 Release 2.0 below. The figures in the other sections are those of release
 1.0, from run clean-signoff-1, which built its top (``10_eco``, the top's ECO
 database) and engine (``9_final``) from a fresh checkout and signed off both
-levels. Release 1.1 changed two registers in release 1.0's layout (Release
-1.1 below).
+levels. Release 2.1 changes release 2.0's top in its metal and via layers
+alone (Release 2.1 below), and release 1.1 changed two registers in release
+1.0's layout (Release 1.1 below).
 
 .. image:: ../runs/pictures/lbist_top_routed.png
    :width: 600
@@ -406,6 +407,135 @@ the ends of the straps and the ``VDDA`` line to its pin. No signal of the
 block runs on TopMetal2 (run clean-signoff-1, routing check), and the routing
 blockage keeps the block's own signals off the monitor.
 
+Release 2.1
+-----------
+
+Release 2.1 is a change of release 2.0's routed top in the metal and via
+layers alone. It adds ``STATUS`` bit 13, alarm seen in this run, and raises
+the revision in ``ID`` to 1. Every cell of the top stays where release 2.0
+placed it, and the engine is release 2.0's. The outline, pins, supply pins,
+keep-outs, power grid, port budgets and both modes' constraints are those of
+release 2.0, so the sections above hold for release 2.1 as they stand for
+release 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - item
+     - release 2.0
+     - release 2.1
+   * - ``ID`` (0x00)
+     - reads 0x4C420200
+     - reads 0x4C420201, revision 1 in bits 7:0
+   * - ``STATUS`` bit 13
+     - reads 0
+     - alarm seen in this run: set while a run is active and the captured
+       monitor alarm is 1, cleared by an accepted ``START`` and by reset
+   * - outline, signal pins and supply pins
+     - as given in these notes
+     - unchanged, checked by the hand-off against release 2.0's abstract
+   * - cells of the top
+     - every spare cell free
+     - none added, removed, moved or resized; the spare cells ``a21oi_0``,
+       ``nor2_0``, ``mux2_0`` and ``sdfrbpq_0`` of group ``spare_g045`` taken
+       into use, as the spare list of run handoff-release-2.1 marks them
+   * - scan chains
+     - Scan, and the figures under Release 2.0
+     - the new register is a scan flop, so one top chain is one flop longer
+   * - engine
+     - ``build/lbist_engine/9_final``
+     - the same engine and views
+   * - top database
+     - ``build/lbist_top/10_eco``
+     - ``build/lbist_top_eco/10_eco``
+   * - hand-off folder
+     - ``build/handoff/lbist_top``
+     - ``build/handoff/lbist_top_2.1``
+
+Software tells release 2.1 from 2.0 by ``ID``. The full rule for bit 13,
+including the cases in which it meets a ``STATUS`` read, ``START``, the end
+of a run or reset, is in the interface reference, section Registers.
+
+The nets that the change touches are routed anew, so the chip must read the
+netlist, timing models, SPEFs and resolved constraints of the 2.1 top's
+hand-off folder. The engine's views are those of the ``lbist_engine`` folder,
+the same for both releases.
+
+The hand-off compares the two releases' top GDS layer by layer (Hand-off
+views below). In run handoff-release-2.1 (commit 67b3920 with the release
+2.1 flow not yet committed, as its manifest records) these layers differ,
+each drawing layer alone, and the XOR gives the area and polygons that
+differ:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 20 20 20
+
+   * - layer
+     - GDS layer
+     - XOR area (um2)
+     - XOR polygons
+     - shapes in 2.0, 2.1
+   * - Metal2
+     - 10/0
+     - 50.080
+     - 74
+     - 1,302,254, 1,302,270
+   * - Via1
+     - 19/0
+     - 0.420
+     - 12
+     - 477,764, 477,768
+   * - Via2
+     - 29/0
+     - 3.321
+     - 92
+     - 452,773, 452,785
+   * - Metal3
+     - 30/0
+     - 232.421
+     - 67
+     - 791,022, 791,087
+   * - Via3
+     - 49/0
+     - 1.805
+     - 50
+     - 179,920, 179,952
+   * - Metal4
+     - 50/0
+     - 87.404
+     - 51
+     - 221,196, 221,283
+   * - Via4
+     - 66/0
+     - 1.923
+     - 54
+     - 364,646, 364,670
+   * - Metal5
+     - 67/0
+     - 255.197
+     - 32
+     - 91,225, 91,273
+   * - TopVia1
+     - 125/0
+     - 2.117
+     - 12
+     - 53,617, 53,625
+   * - TopMetal1
+     - 126/0
+     - 1,180.898
+     - 6
+     - 20,049, 20,061
+
+The other 28 layers of the file are equal, among them every base layer
+(Activ, GatPoly, Cont, pSD, NWell and the others), Metal1, TopVia2,
+TopMetal2 and every pin and text layer. Metal1 changes only by the Via1
+cells of rerouted connections (four removed, eight added), whose Metal1 lies
+within Metal1 that both releases have, so its flat shapes are unchanged. The differences lie between
+(608.5, 624.2) and (1,835.8, 1,152.2) um. Only the masks of the ten layers
+above change for the block.
+
 Release 2.0
 -----------
 
@@ -563,8 +693,8 @@ those of release 1.0.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of release 2.0 into two folders of
-``build/handoff/``, each with a ``MANIFEST.txt`` that lists its files, the
+``make handoff`` writes the views of releases 2.0 and 2.1 into three folders
+of ``build/handoff/``, each with a ``MANIFEST.txt`` that lists its files, the
 databases they come from and the run. The views of release 1.1 come from the
 hand-off of its own release commit.
 
@@ -579,8 +709,12 @@ hand-off of its own release commit.
      - the engine's views
      - ``build/lbist_engine/9_final``
    * - ``lbist_top``
-     - the top's views, and the monitor's views
+     - the top's views of release 2.0, and the monitor's views
      - ``build/lbist_top/10_eco``
+   * - ``lbist_top_2.1``
+     - the top's views of release 2.1, the monitor's views and the
+       comparison of its GDS with release 2.0's
+     - ``build/lbist_top_eco/10_eco``
 
 The files of a folder are named after the level. Each folder holds these
 views.
@@ -613,8 +747,9 @@ views.
    * - spare list
      - ``<level>_spares.csv``, the level's spare cells from its final DEF,
        one a line with instance, cell, group, the lower-left corner of the
-       placed cell (x and y in um) and its orientation; its first line names
-       the script that generated it
+       placed cell (x and y in um), its orientation, whether a change has
+       used it and the pins that make it so; its first line names the script
+       that generated it
 
 .. list-table::
    :header-rows: 1
@@ -656,7 +791,21 @@ functional models carry arcs at the scan ports too, but they are timed with
 ``dft_scan_en`` held at 0.
 
 The hand-off also checks each level's abstract against release 1.1's, as
-given under Release 2.0, and writes no abstract that differs.
+given under Release 2.0, and the 2.1 top's against the abstract in the 2.0
+top's folder, and writes no abstract that differs.
+
+A spare cell counts as used when one of its inputs is on a net other than
+its group's tie nets or one of its outputs drives a net. A tie cell counts
+as used when its net reaches a cell outside its group. The hand-off fails
+where a spare input is on no net.
+
+The 2.1 folder holds ``lbist_top_gds_layers.txt``, which compares every
+layer and datatype of its GDS with the 2.0 top's. Each layer is hashed cell by
+cell over the whole hierarchy, and a layer whose hashes differ is compared
+flat by XOR, so a layer counts as changed only where its flat shapes differ.
+The hand-off fails where a layer other than the drawing, pin or text layer
+of Metal1 to Metal5, TopMetal1, TopMetal2, Via1 to Via4, TopVia1 or TopVia2
+differs.
 
 The top's folder also holds the monitor's views, ``vt_monitor.lef``, its
 slow, typical and fast Liberty and its simulation model. This project

@@ -771,7 +771,7 @@ register's fan-in cone, two gates, and one change of the read path:
      - not (run active and halt, or the new register)
    * - ``sg13g2_nor2_2``
      - next state: the gate above nor'ed with release 2.0's existing net
-       (run start or not reset), which the scheduler's own clear uses
+       for run start or not reset
    * - ``sg13g2_sdfrbpq_1``
      - the new register
    * - ``sg13g2_mux2_2``

@@ -1,6 +1,10 @@
 Rehearsal of a metal-only release
 =================================
 
+Release 2.1's ECO (``runs/eco_2_1.rst``) replaced the rehearsal: its stage,
+its sign-off configuration and ``make revision-rehearsal`` are no longer in
+the repository, and this record stays as history.
+
 The release after 2.0 is to be a change of the metal layers alone on 2.0's
 routed database, judged by sign-off's ``[frozen]`` table with its base layers
 kept. Run revision-rehearsal-3 made the smallest such change on release 2.0's
