@@ -146,7 +146,7 @@ for check in FLAT_TIMING TOPMETAL2_SPACING FLOORPLAN_MEASURES CLOCK_SLEW PARTITI
     FLOORPLAN_MEASURES) $($(2)FLOORPLAN_MEASURES) || failed="$$failed floorplan-measures" ;; \
     CLOCK_SLEW) $($(2)CLOCK_SLEW) || failed="$$failed clock-slew" ;; \
     PARTITION_BUDGETS) $($(2)PARTITION_BUDGETS) || failed="$$failed partition-budgets" ;; \
-    CHECK_FLOORPLAN) $($(2)CHECK_FLOORPLAN) || failed="$$failed check-floorplan" ;; \
+    CHECK_FLOORPLAN) $(or $($(2)CHECK_FLOORPLAN),false) || failed="$$failed check-floorplan" ;; \
   esac; \
   echo "$(1): $$check took $$((SECONDS - start)) s"; \
 done; \
