@@ -442,7 +442,8 @@ release 2.0.
        into use, as the spare list of run handoff-release-2.1 marks them
    * - scan chains
      - Scan, and the figures under Release 2.0
-     - the new register is a scan flop, so one top chain is one flop longer
+     - the new register is a scan flop on top chain 3, which holds 1,761
+       flops against 1,760 (scan shift check of run release-signoff-2.1-2)
    * - engine
      - ``build/lbist_engine/9_final``
      - the same engine and views
@@ -463,8 +464,8 @@ hand-off folder. The engine's views are those of the ``lbist_engine`` folder,
 the same for both releases.
 
 The hand-off compares the two releases' top GDS layer by layer (Hand-off
-views below). In run handoff-release-2.1 (commit 67b3920 with the release
-2.1 flow not yet committed, as its manifest records) these layers differ,
+views below). In run handoff-release-2.1, in the clone of release run
+release-signoff-2.1-2 (commit 93ed691), these layers differ,
 each drawing layer alone, and the XOR gives the area and polygons that
 differ:
 

@@ -89,3 +89,17 @@ release-signoff-2.0-2,2026-12-26,all,make signoff --release,0.690,0.000,0.055,21
 handoff-release-2.0-2,2026-12-26,all,hand-off,,,,,,,,"make handoff THREADS=8 HANDOFF_RUN=handoff-release-2.0-2 in the release run's clone, 70 s: both levels' views with spare lists and manifests; abstracts equal release 1.1's (runs/release_2_0.rst)",
 ci-release-2.0-2,2026-12-26,all,CI,,,,,,,,"bash .ci/run on a fresh clone of 6d2cc3b with an empty HOME: make ci, passes in 377 s",
 signoff-top-2.0-7,2026-12-26,lbist_top,signoff --record,0.690,0.000,0.055,21,0,38511,772528,"SIGNOFF PASS on the working build after the scan output repair (the layout of release-signoff-2.0-2); figures recorded in runs/signoff.csv",
+eco-derive-1,2026-12-26,lbist_top_eco,ECO dry run,,,,,,,,"patch derived from the patched synthesis (2 cone gates and a read multiplexer), spare group spare_g045 chosen by query, 17 touched nets; the count written into the specification before the first routed run",
+eco-layout-1,2026-12-26,lbist_top_eco,ECO route,,,,,0,,,"incremental global route and detailed route of the touched nets: 18 nets rerouted, net17389 among them though untouched; DEF comparison fails (runs/eco_2_1.rst)",eco-layout-5
+eco-layout-2,2026-12-26,lbist_top_eco,ECO route,,,,,0,,,"the same with every other net held dont_touch: net17389 still moved",eco-layout-5
+eco-layout-3,2026-12-26,lbist_top_eco,ECO route,,,,,0,,,"the same with every other net routed first and giving way last: net17389 still moved",eco-layout-5
+eco-layout-4,2026-12-26,lbist_top_eco,ECO route,,,,,0,,,"other nets held as special wiring, touched nets spliced into release 2.0's DEF and read anew: 17 nets rerouted but the VDDA pin comes back marked special",eco-layout-5
+eco-layout-5,2026-12-26,lbist_top_eco,ECO route,0.594,,0.050,,0,38511,,"other nets held as special wiring with their own wires detached and given back: 17 nets rerouted, the touched ones; components, pins and special nets equal; flow extraction figures",
+eco-trial-1,2026-12-26,lbist_top_eco,signoff --only,0.685,0.000,0.055,,,38511,772528,"logic, layout and timing groups of the ECO top: all pass; goals wait for the bench figures",signoff-eco-2.1-1
+eco-trial-2,2026-12-26,lbist_top_eco,signoff --only drc lvs,,,,,0,,,"DRC and LVS of the ECO top pass",signoff-eco-2.1-1
+function-eco-2.1,2026-12-26,lbist_top_eco,signoff --only function,,,,,,,,"patched bench 11 of 11 runs, coverage 99.73% lines and 99.13% branches, mutants 29 of 30 and 20 of 20; the patched bench fails 7 of 11 runs on release 2.0's RTL (runs/mutants_eco.rst)",
+signoff-eco-2.1-1,2026-12-26,lbist_top_eco,signoff --record,0.685,0.000,0.055,,0,38511,772528,"SIGNOFF PASS (31 checks) on the working build, nets_rerouted 17, cells added, removed, moved and resized 0; figures recorded in runs/signoff.csv",
+ci-2.1-1,2026-12-26,all,CI,,,,,,,,"bash .ci/run on a fresh clone of 3795b1c with an empty HOME: make ci with the patched bench, coverage and mutants, passes in 577 s",
+release-signoff-2.1,2026-12-26,all,make signoff --release,0.685,0.000,0.055,,0,38511,772528,"fresh clone of 1aa937e: SIGNOFF PASS for lbist_engine, lbist_top and lbist_top_eco, every release 2.1 check passes, but release 2.0's own checks stop on a shell syntax error (runs/release_2_1.rst)",release-signoff-2.1-2
+release-signoff-2.1-2,2026-12-26,all,make signoff --release,0.685,0.000,0.055,,0,38511,772528,"fresh clone of 93ed691, empty build folder, 2,476 s, exit 0: SIGNOFF PASS at lbist_engine (28), lbist_top (30) and lbist_top_eco (31), every own check of both tops passes; figures of release 2.1's top; all three layouts byte for byte the working build's (runs/release_2_1.rst)",
+handoff-release-2.1,2026-12-26,all,hand-off,,,,,,,,"make handoff THREADS=8 HANDOFF_RUN=handoff-release-2.1 in the release run's clone, 174 s: engine, release 2.0 and release 2.1 top views; 2.1 abstract equal to 2.0's, 4 spares marked used, 10 of 38 GDS layers changed, all metal or via (runs/release_2_1.rst)",
