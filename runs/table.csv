@@ -103,3 +103,4 @@ ci-2.1-1,2026-12-26,all,CI,,,,,,,,"bash .ci/run on a fresh clone of 3795b1c with
 release-signoff-2.1,2026-12-26,all,make signoff --release,0.685,0.000,0.055,,0,38511,772528,"fresh clone of 1aa937e: SIGNOFF PASS for lbist_engine, lbist_top and lbist_top_eco, every release 2.1 check passes, but release 2.0's own checks stop on a shell syntax error (runs/release_2_1.rst)",release-signoff-2.1-2
 release-signoff-2.1-2,2026-12-26,all,make signoff --release,0.685,0.000,0.055,,0,38511,772528,"fresh clone of 93ed691, empty build folder, 2,476 s, exit 0: SIGNOFF PASS at lbist_engine (28), lbist_top (30) and lbist_top_eco (31), every own check of both tops passes; figures of release 2.1's top; all three layouts byte for byte the working build's (runs/release_2_1.rst)",
 handoff-release-2.1,2026-12-26,all,hand-off,,,,,,,,"make handoff THREADS=8 HANDOFF_RUN=handoff-release-2.1 in the release run's clone, 174 s: engine, release 2.0 and release 2.1 top views; 2.1 abstract equal to 2.0's, 4 spares marked used, 10 of 38 GDS layers changed, all metal or via (runs/release_2_1.rst)",
+ci-release-2.1,2026-12-26,all,CI,,,,,,,,"bash .ci/run on a fresh clone of 44c4d8c with an empty HOME: make ci with the patched bench, coverage and mutants and the ECO checks' tests, passes in 636 s",
