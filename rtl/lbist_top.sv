@@ -168,6 +168,7 @@ module lbist_top (
     .stop               (stop)
   );
 
+  logic             run_start;
   logic             run_ended;
   logic             run_stopped;
   logic             alarm;
@@ -192,6 +193,7 @@ module lbist_top (
     .address         (register_address),
     .write_data      (register_write_data),
     .read_data       (register_read_data),
+    .run_start       (run_start),
     .run_active      (run_active),
     .run_ended       (run_ended),
     .run_stopped     (run_stopped),
@@ -212,7 +214,6 @@ module lbist_top (
 
   logic             check_read;
   logic [7:0]       check_address;
-  logic             run_start;
 
   top_start_check u_start_check (
     .clk           (clk),

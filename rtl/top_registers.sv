@@ -11,6 +11,7 @@ module top_registers
   output logic [31:0]      read_data,
 
   // status
+  input  logic             run_start,
   input  logic             run_active,
   input  logic             run_ended,
   input  logic             run_stopped,
@@ -90,6 +91,19 @@ module top_registers
     end
   end
 
+  // alarm seen while a run is active, since the run started
+  logic alarm_seen_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alarm_seen_q <= 1'b0;
+    end else if (run_start) begin
+      alarm_seen_q <= 1'b0;
+    end else if (alarm && run_active) begin
+      alarm_seen_q <= 1'b1;
+    end
+  end
+
   // revision bits from tie cells
   logic [7:0] revision;
 
@@ -101,7 +115,7 @@ module top_registers
 
   // read
   logic [31:0] status_word;
-  assign status_word = {8'd0, entries_finished, 3'd0, run_failed, timeout_aborted, engine_busy, alarm, run_stopped, run_ended, run_active};
+  assign status_word = {8'd0, entries_finished, 2'd0, alarm_seen_q, run_failed, timeout_aborted, engine_busy, alarm, run_stopped, run_ended, run_active};
 
   always_comb begin
     case (address)
