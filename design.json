@@ -63,7 +63,8 @@
       "+test=refusals +seed=7",
       "+test=timeout +seed=8",
       "+test=shortest +seed=9",
-      "+test=failing +seed=10"
+      "+test=failing +seed=10",
+      "+test=alarm_seen +seed=11"
     ]
   },
   "spec": "doc/plan.rst",

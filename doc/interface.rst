@@ -365,7 +365,7 @@ Run settings can be written only while no run is active (``BUSY`` otherwise).
    * - 0x00
      - ``ID``
      - read
-     - 0x4C420201
+     - 0x4C420300
      - bits 31:16 block code 0x4C42, bits 15:8 base layout release, bits 7:0
        revision (see below)
    * - 0x01
@@ -455,8 +455,9 @@ edge t the edge at which the alarm sets it.
        no alarm was seen yet); a read that acts one cycle later returns 1
    * - accepted ``START``
      - the run starts and the bit is cleared at the edge at which bit 0
-       rises, four edges before the ``START`` response's status word is on
-       the response port. Bit 0 is 0 before that edge, so the alarm cannot set the bit at
+       rises. With no earlier response word waiting, that is four edges
+       before the edge from which the ``START`` response's status word is on
+       the response port with ``rsp_valid`` high. Bit 0 is 0 before that edge, so the alarm cannot set the bit at
        it, and the clear takes precedence in any case. A ``START`` is accepted
        only while no run is active
    * - last edge of a run, ended by ``STOP``, by the acknowledge timeout of
@@ -470,9 +471,9 @@ edge t the edge at which the alarm sets it.
      - reset takes precedence: the bit is 0 after that edge and stays 0 until
        an alarm is captured during a new run
 
-``ID`` tells the releases apart. Release 2.1 reads 0x4C420201, release 2.0
-0x4C420200, release 1.1 0x4C420002 and release 1.0 0x4C420001. From release 2.0, bits 15:8 give the
-base layout release (2) and bits 7:0 the revision within it, which starts at
+``ID`` tells the releases apart. Release 3.0 reads 0x4C420300, release 2.1
+0x4C420201, release 2.0 0x4C420200, release 1.1 0x4C420002 and release 1.0 0x4C420001. From release 2.0, bits 15:8 give the
+base layout release (2, and 3 from release 3.0) and bits 7:0 the revision within it, which starts at
 0 and is raised by each later release that changes only the metal layers. Each
 revision bit is driven by its own pair of tie cells (a tie-high and a tie-low
 cell) that stand beside the host bridge's return data register, so that a
