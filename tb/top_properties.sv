@@ -231,6 +231,87 @@ module launch_properties (
 
 endmodule
 
+module alarm_seen_properties (
+  input logic        clk,
+  input logic        reset_port,
+  input logic [31:0] status
+);
+
+  logic checking;
+
+  properties_armed u_armed (
+    .clk       (clk),
+    .reset_port(reset_port),
+    .rst_n     (1'b1),
+    .checking  (checking)
+  );
+
+  // STATUS bits before the edge
+  logic [2:0] port_before;
+  logic       active_before;
+  logic       alarm_before;
+  logic       seen_before;
+
+  always @(posedge clk) begin
+    port_before   <= {port_before[1:0], reset_port};
+    active_before <= status[0];
+    alarm_before  <= status[3];
+    seen_before   <= status[13];
+  end
+
+  // what the edge did, with reset reaching the units at the third edge after rst_n falls
+  logic reset_edge;
+  logic start_edge;
+  logic alarm_edge;
+
+  assign reset_edge = port_before[2] === 1'b0;
+  assign start_edge = active_before === 1'b0 && status[0] === 1'b1;
+  assign alarm_edge = alarm_before === 1'b1 && active_before === 1'b1;
+
+  alarm_seen_reset: assert property (@(posedge clk)
+    checking && reset_edge |-> status[13] === 1'b0)
+  else $error("property alarm_seen_reset failed in %m: bit 13 %b after an edge that reset the units",
+              $sampled(status[13]));
+
+  alarm_seen_start: assert property (@(posedge clk)
+    checking && !reset_edge && start_edge |-> status[13] === 1'b0)
+  else $error("property alarm_seen_start failed in %m: bit 13 %b after the edge at which bit 0 rose, %b before",
+              $sampled(status[13]), $sampled(seen_before));
+
+  alarm_seen_set: assert property (@(posedge clk)
+    checking && !reset_edge && !start_edge && alarm_edge |-> status[13] === 1'b1)
+  else $error("property alarm_seen_set failed in %m: bit 13 %b after an edge with bits 3 and 0 set before it",
+              $sampled(status[13]));
+
+  alarm_seen_hold: assert property (@(posedge clk)
+    checking && !reset_edge && !start_edge && !alarm_edge |-> status[13] === seen_before)
+  else $error("property alarm_seen_hold failed in %m: bit 13 from %b to %b with bits 3 and 0 at %b and %b before",
+              $sampled(seen_before), $sampled(status[13]), $sampled(alarm_before), $sampled(active_before));
+
+  // figures
+  int unsigned sets         = 0;
+  int unsigned start_clears = 0;
+  int unsigned reset_clears = 0;
+  int unsigned reset_alarms = 0;
+  int unsigned idle_alarms  = 0;
+
+  always @(posedge clk) begin
+    if (checking) begin
+      sets         <= sets + (!reset_edge && alarm_edge && seen_before !== 1'b1 ? 1 : 0);
+      start_clears <= start_clears + (!reset_edge && start_edge && seen_before === 1'b1 ? 1 : 0);
+      reset_clears <= reset_clears + (reset_edge && seen_before === 1'b1 ? 1 : 0);
+      reset_alarms <= reset_alarms + (reset_edge && alarm_edge ? 1 : 0);
+      idle_alarms  <= idle_alarms + (alarm_before === 1'b1 && active_before === 1'b0 ? 1 : 0);
+    end
+  end
+
+  final begin
+    $display("properties: %m: %0d sets, %0d start and %0d reset clears from 1, ", sets, start_clears, reset_clears,
+             "%0d resets at a setting edge, %0d alarm edges with no run", reset_alarms, idle_alarms);
+  end
+
+endmodule
+
 // armed four edges after a port reset
 module properties_armed (
   input  logic clk,
@@ -323,4 +404,11 @@ bind lbist_top launch_properties u_launch_properties3 (
   .launch      (u_scheduler.launch_domain[3]),
   .entry_write (u_scheduler.fetch_q == u_scheduler.FETCH_WAIT && u_scheduler.schedule_read_valid),
   .loader_start(u_loader3.start_q)
+);
+
+// STATUS bit 13
+bind lbist_top alarm_seen_properties u_alarm_seen_properties (
+  .clk       (clk),
+  .reset_port(rst_n),
+  .status    (u_registers.status_word)
 );
