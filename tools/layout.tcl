@@ -16,3 +16,17 @@ proc build_clock_tree {limits args} {
   }
   clock_tree_synthesis {*}$args {*}$options
 }
+
+# Nets routed ahead of all others within a layer range and a length bound: nets is a list of {name length} pairs, in
+# um. The router routes such nets first and moves them last, and holds each to its length where it can.
+proc route_ahead {nets layers} {
+  foreach item $nets {
+    lassign $item name length
+    set_net_routing -layers $layers -max_length [format %.1f $length] $name
+  }
+}
+
+# Estimates from here on foretell the extraction with these rules, rather than following set_layer_rc and set_wire_rc.
+proc estimate_as_extraction {rules} {
+  set_extraction_rules_file $rules
+}

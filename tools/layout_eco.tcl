@@ -1,5 +1,5 @@
-# laypnr's own commands that the ECO stage of the top uses, behind procs named by what they do; only that stage
-# sources this file, so the stages of release 2.0 keep their inputs
+# laypnr's own commands that the ECO stage of the top uses, behind procs named by what they do. Only that stage
+# sources this file, so the base flow's stages keep their inputs.
 
 # The rules checked on the whole routed layout, with nothing routed, into a report of the violations.
 proc check_routed_layout {report top_layer} {
