@@ -263,46 +263,32 @@ function-engine:
 function-top:
 	signoff run signoff/lbist_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/lbist_top.function
 
-# release 2.1: the patches applied to a copy, then the patched bench, coverage and mutants
-.PHONY: function-eco
-function-eco: eco-sources
-	signoff run signoff/lbist_top_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
-	  --out $(BUILD)/signoff/lbist_top_eco.function
-
 # the test command of the README
 .PHONY: ci
 ci: test-model
 	$(MAKE) function-engine
 	$(MAKE) function-top
-	$(MAKE) function-eco
 	$(MAKE) properties
-	$(MAKE) properties-eco
-	$(MAKE) test-own-checks-eco test-reset-four-state-eco test-properties-eco
+	$(MAKE) test-level-spefs test-reset-four-state test-properties
 	$(MAKE) ci-flow
 	$(MAKE) ci-top
 	@echo "ci: every step passed"
 
-# every level from its sources to GDS, release 2.1's ECO included, the whole sign-off of each and the project's own
-# checks, outside CI; each step runs even when an earlier one fails, and the target fails if any did.
-# SIGNOFF_FLAGS=--release applies the release bars.
+# both levels from their sources to GDS, the whole sign-off of each and the project's own checks, outside CI; each step
+# runs even when an earlier one fails, and the target fails if any did. SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff:
-	$(MAKE) gds-engine views-engine gds-top gds-eco
+	$(MAKE) gds-engine views-engine gds-top
 	status=0; \
 	signoff run signoff/lbist_engine.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/lbist_engine || status=1; \
 	signoff run signoff/lbist_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/lbist_top || status=1; \
-	signoff run signoff/lbist_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/lbist_top_eco || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) check-floorplan-engine ENGINE_CHECK_DEF=$(ENGINE)/9_final.def || status=1; \
 	$(MAKE) check-floorplan-top TOP_CHECK_DEF=$(TOP)/10_eco.def || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) reset-four-state || status=1; \
 	$(MAKE) properties || status=1; \
-	$(MAKE) own-checks-eco || status=1; \
-	$(MAKE) scan-shift-eco || status=1; \
-	$(MAKE) reset-four-state-eco || status=1; \
-	$(MAKE) properties-eco || status=1; \
 	exit $$status
 
 .PHONY: clean

@@ -1,8 +1,7 @@
-# hand-off views of both levels from their final databases, each level in a folder of its own with a manifest, and the
-# top of release 2.1 in a third folder
+# hand-off views of both levels from their final databases, each level in a folder of its own with a manifest
+HANDOFF_RELEASE := 3.0
 HANDOFF_ENGINE ?= $(ENGINE)
 HANDOFF_TOP ?= $(TOP)
-HANDOFF_ECO ?= $(BUILD)/lbist_top_eco
 HANDOFF_OUT ?= $(BUILD)/handoff
 HANDOFF_RUN ?= handoff-$(shell git describe --always --dirty)
 HANDOFF_FLOW := flow/handoff
@@ -11,7 +10,6 @@ HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 HANDOFF_ENGINE_OUT := $(HANDOFF_OUT)/lbist_engine
 HANDOFF_TOP_OUT := $(HANDOFF_OUT)/lbist_top
-HANDOFF_ECO_OUT := $(HANDOFF_OUT)/lbist_top_2.1
 
 # Wires are extracted with the rules that the flow and sign-off use, and each corner's SPEF has its capacitance scaled
 # as sign-off scales it, resistance left nominal. The kit's own rule files for the minimum, nominal and maximum corners
@@ -22,10 +20,8 @@ HANDOFF_CAPACITANCE := $(CAPACITANCE_SCALE)
 # each folder's design and final database
 HANDOFF_DESIGN_lbist_engine := lbist_engine
 HANDOFF_DESIGN_lbist_top := lbist_top
-HANDOFF_DESIGN_lbist_top_2.1 := lbist_top
 HANDOFF_DATABASE_lbist_engine := $(HANDOFF_ENGINE)/9_final.odb
 HANDOFF_DATABASE_lbist_top := $(HANDOFF_TOP)/10_eco.odb
-HANDOFF_DATABASE_lbist_top_2.1 := $(HANDOFF_ECO)/10_eco.odb
 
 # $(call handoff_spefs,FOLDER): the folder's SPEF at each corner, and the command that writes them from its extraction
 handoff_spefs = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$(1)/$(HANDOFF_DESIGN_$(1))_$(corner).spef)
@@ -39,7 +35,7 @@ $(HANDOFF_WORK)/stamps/extract_lbist_engine: $(HANDOFF_DATABASE_lbist_engine) $(
 	$(stamp)
 
 # the extracted SPEFs are kept, or the scaling stamps would have them made again at every call
-.SECONDARY: $(foreach folder,lbist_engine lbist_top lbist_top_2.1,$(HANDOFF_WORK)/$(folder).spef)
+.SECONDARY: $(foreach folder,lbist_engine lbist_top,$(HANDOFF_WORK)/$(folder).spef)
 $(HANDOFF_WORK)/%.spef: $(HANDOFF_WORK)/stamps/extract_%
 	mkdir -p $(HANDOFF_LOGS)
 	HANDOFF_DATABASE=$(HANDOFF_DATABASE_$*) HANDOFF_RULES=$(HANDOFF_RULES) HANDOFF_SPEF=$@ \
@@ -66,9 +62,9 @@ endef
 # $(call handoff_scan_arcs,FUNCTIONAL,LOG): the shift model $@ must time every scan port that the functional one names
 handoff_scan_arcs = python3 scripts/handoff_scan_arcs.py $@ --functional $(1) 2>&1 | tee $(HANDOFF_LOGS)/scan_arcs_$(2).log
 
-# Release 2.0 keeps the outline, pins and supply pins of releases 1.0 and 1.1 at both levels. The head no longer
-# builds 1.1, so each abstract is checked against a reference taken from 1.1's hand-off abstracts.
-HANDOFF_ABSTRACT_REFERENCE := views/reference/release_1_1_abstract.json
+# Release 3.0 keeps the outline, pins and supply pins of the earlier releases at both levels. The head no longer builds
+# 2.1, so each abstract is checked against a reference taken from 2.1's hand-off abstracts.
+HANDOFF_ABSTRACT_REFERENCE := views/reference/release_2_1_abstract.json
 handoff_abstract_check = python3 scripts/handoff_abstract.py check $(1) --reference $(HANDOFF_ABSTRACT_REFERENCE) \
   --level $(2) 2>&1 | tee $(HANDOFF_LOGS)/abstract_check_$(3).log
 
@@ -79,7 +75,7 @@ handoff_spare_list = $(1)_spares.csv=spare cells of the final layout, one a line
   lower-left corner of the placed cell (x and y in um), its orientation, whether it is used and the pins that make it \
   so, written by scripts/handoff_spares.py from the final DEF; a spare is used when an input has left its group's tie \
   nets or an output drives a net, and a tie cell when its net reaches a cell outside its group
-HANDOFF_ABSTRACT_NOTE := --note "abstract: outline, signal pins and supply pins checked equal to release 1.1's \
+HANDOFF_ABSTRACT_NOTE := --note "abstract: outline, signal pins and supply pins checked equal to release 2.1's \
   ($(HANDOFF_ABSTRACT_REFERENCE)); obstructions are not compared"
 
 # engine: the views of its own flow, its netlist and its constraints beside the SPEFs, a shift-mode model at each
@@ -135,7 +131,6 @@ HANDOFF_READBACK_LIBERTY_lbist_engine := $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08
 HANDOFF_READBACK_LIBERTY_TOP := $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) $(HANDOFF_ENGINE_OUT)/lbist_engine_slow.lib
 HANDOFF_READBACK_LIBERTY_lbist_top := $(HANDOFF_READBACK_LIBERTY_TOP) $(HANDOFF_TOP_OUT)/vt_monitor_slow.lib
-HANDOFF_READBACK_LIBERTY_lbist_top_2.1 := $(HANDOFF_READBACK_LIBERTY_TOP) $(HANDOFF_ECO_OUT)/vt_monitor_slow.lib
 
 # $(call handoff_resolve,FOLDER,MODE,SDC): the resolved constraints, then their reading on the folder's netlist
 define handoff_resolve
@@ -149,7 +144,7 @@ READBACK_LIBERTY="$(HANDOFF_READBACK_LIBERTY_$(1))" READBACK_NETLIST=$(HANDOFF_O
 endef
 
 # the stamps are kept, or make would remove them as intermediate files and remake every copy at the next call
-.SECONDARY: $(foreach folder,lbist_engine lbist_top lbist_top_2.1,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/stamps/resolved_$(folder)_$(mode)))
+.SECONDARY: $(foreach folder,lbist_engine lbist_top,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/stamps/resolved_$(folder)_$(mode)))
 
 $(HANDOFF_WORK)/stamps/resolved_lbist_engine_%: $(HANDOFF_DATABASE_lbist_engine) $(call handoff_spefs,lbist_engine) \
     constraints/lbist_engine.%.sdc $(FLOW_COMMON) $(HANDOFF_FLOW)/resolved_sdc.tcl $(HANDOFF_FLOW)/sdc_readback.tcl FORCE
@@ -182,7 +177,7 @@ $(HANDOFF_ENGINE_OUT)/MANIFEST.txt: $(HANDOFF_ENGINE_FILES) scripts/handoff_mani
 	$(call handoff_corner_order,$(HANDOFF_ENGINE_OUT)/lbist_engine_shift)
 	python3 scripts/handoff_manifest.py $(HANDOFF_ENGINE_FILES) --level lbist_engine --run $(HANDOFF_RUN) \
 	  --source $(HANDOFF_DATABASE_lbist_engine) --source $(HANDOFF_ENGINE)/lbist_engine.gds \
-	  --note "release 2.0" $(HANDOFF_ABSTRACT_NOTE) \
+	  --note "release $(HANDOFF_RELEASE)" $(HANDOFF_ABSTRACT_NOTE) \
 	  --note "parasitics: extracted with $(HANDOFF_RULES), capacitance scaled by $(HANDOFF_CAPACITANCE), resistance nominal" \
 	  --describe "$(call handoff_functional,lbist_engine)" --describe "$(call handoff_shift,lbist_engine)" \
 	  --describe "$(call handoff_signed_off,lbist_engine)" --describe "$(HANDOFF_RESOLVED)" \
@@ -203,37 +198,14 @@ HANDOFF_TOP_LIBERTY := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V
 HANDOFF_ENGINE_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ENGINE)/lbist_engine_$(corner).lib)
 HANDOFF_ENGINE_SHIFT_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ENGINE_OUT)/lbist_engine_shift_$(corner).lib)
 
-HANDOFF_NOTES_lbist_top := --note "release 2.0" $(HANDOFF_ABSTRACT_NOTE)
-
-# Release 2.1 is a metal-only change of release 2.0's routed top. Its abstract must also equal release 2.0's as handed
-# off, and its GDS may differ from 2.0's in metal and via layers alone.
-HANDOFF_NOTES_lbist_top_2.1 := --note "release 2.1, the metal-only change of release 2.0's routed top" \
-  $(HANDOFF_ABSTRACT_NOTE) --note "abstract: outline, signal pins and supply pins checked equal to release 2.0's \
-  ($(HANDOFF_TOP_OUT)/lbist_top.lef)"
-
-# $(call handoff_same_abstract,HANDOFF,REFERENCE,LEF): the abstract LEF against release 2.0's top in the hand-off
-# folder HANDOFF, whose outline and pins are kept in REFERENCE with that folder's run and commit
-handoff_same_abstract = python3 scripts/handoff_abstract.py reference --release 2.0 --handoff $(1) \
-  --level lbist_top=lbist_top -o $(2) && python3 scripts/handoff_abstract.py check $(3) --reference $(2) --level lbist_top
-HANDOFF_ABSTRACT_CHECK_lbist_top_2.1 = { $(call handoff_same_abstract,$(HANDOFF_OUT),$(HANDOFF_WORK)/release_2_0_abstract.json,$@); } \
-  2>&1 | tee $(HANDOFF_LOGS)/abstract_check_lbist_top_2.1_against_2.0.log
-
-# $(call handoff_gds_layers,BEFORE,AFTER,TABLE): every layer of two top GDS files compared, and a failure where one
-# other than a metal or via layer differs
-handoff_gds_layers = python3 scripts/gds_layers.py $(1) $(2) --top lbist_top --layer-names $(KIT_DIR)/sg13g2.lyp \
-  --threads $(THREADS) --table $(3)
-HANDOFF_EXTRA_lbist_top_2.1 := lbist_top_gds_layers.txt
-HANDOFF_DESCRIBE_lbist_top_2.1 := --describe "lbist_top_gds_layers.txt=each layer and datatype of this folder's GDS \
-  against release 2.0's (lbist_top/lbist_top.gds), hashed cell by cell over the whole hierarchy and compared flat by XOR \
-  where the hashes differ, written by scripts/gds_layers.py; the hand-off fails where a layer other than a metal or via \
-  layer's drawing, pin or text datatype differs"
+HANDOFF_NOTES_lbist_top := --note "release $(HANDOFF_RELEASE)" $(HANDOFF_ABSTRACT_NOTE)
 
 # $(call handoff_top,FOLDER,STAGE): the top's views from the files STAGE.odb, STAGE.v and STAGE.gds of one release
 define handoff_top
 HANDOFF_FILES_$(1) := $(addprefix $(HANDOFF_OUT)/$(1)/,lbist_top.gds lbist_top.lef lbist_top.v \
   $(foreach corner,$(HANDOFF_CORNERS),lbist_top_$(corner).lib lbist_top_shift_$(corner).lib lbist_top_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),lbist_top.$(mode).sdc lbist_top.$(mode).resolved.sdc) lbist_top_spares.csv \
-  $(HANDOFF_MONITOR) $(HANDOFF_EXTRA_$(1)))
+  $(HANDOFF_MONITOR))
 
 $(HANDOFF_WORK)/stamps/extract_$(1): $(2).odb $(HANDOFF_RULES) $(FLOW_COMMON) $(HANDOFF_FLOW)/extract.tcl FORCE
 	$$(stamp)
@@ -261,7 +233,6 @@ $(HANDOFF_OUT)/$(1)/lbist_top.lef: $(HANDOFF_WORK)/stamps/abstract_$(1)
 	  $(call layout,$(HANDOFF_FLOW)/abstract.tcl,$(HANDOFF_WORK),,) 2>&1 | tee $(HANDOFF_LOGS)/abstract_$(1).log
 	python3 scripts/lef_feed_lanes.py $(HANDOFF_WORK)/$(1)_blocked.lef -o $$@ | tee -a $(HANDOFF_LOGS)/abstract_$(1).log
 	$(call handoff_abstract_check,$$@,lbist_top,$(1))
-	$$(HANDOFF_ABSTRACT_CHECK_$(1))
 
 $(HANDOFF_WORK)/stamps/timing_$(1)_func: $(2).odb $(call handoff_spefs,$(1)) $(TOP_SDC) $(HANDOFF_TOP_LIBERTY) \
     $(HANDOFF_ENGINE_LIBERTY) $(FLOW_COMMON) $(HANDOFF_FLOW)/timing_view.tcl FORCE
@@ -318,24 +289,13 @@ $(HANDOFF_OUT)/$(1)/MANIFEST.txt: $$(HANDOFF_FILES_$(1)) scripts/handoff_manifes
 	  --describe "lbist_top_shift_*.lib=written with the engines' shift models of the same corner" \
 	  --describe "$(call handoff_signed_off,lbist_top)" --describe "$(HANDOFF_RESOLVED)" \
 	  --describe "$(call handoff_spare_list,lbist_top)" \
-	  --describe "vt_monitor*=written by this project from the monitor's datasheet figures; the analog team's own views replace them" \
-	  $(HANDOFF_DESCRIBE_$(1))
+	  --describe "vt_monitor*=written by this project from the monitor's datasheet figures; the analog team's own views replace them"
 endef
 
 $(eval $(call handoff_top,lbist_top,$(HANDOFF_TOP)/10_eco))
-$(eval $(call handoff_top,lbist_top_2.1,$(HANDOFF_ECO)/10_eco))
-
-# 2.0's manifest lists the abstract that 2.1's is checked against, so it is written first
-$(HANDOFF_ECO_OUT)/lbist_top.lef: $(HANDOFF_TOP_OUT)/lbist_top.lef | $(HANDOFF_TOP_OUT)/MANIFEST.txt
-
-$(HANDOFF_ECO_OUT)/lbist_top_gds_layers.txt: $(HANDOFF_TOP_OUT)/lbist_top.gds $(HANDOFF_ECO_OUT)/lbist_top.gds \
-    scripts/gds_layers.py $(KIT_DIR)/sg13g2.lyp
-	mkdir -p $(HANDOFF_LOGS)
-	$(call handoff_gds_layers,$(HANDOFF_TOP_OUT)/lbist_top.gds,$(HANDOFF_ECO_OUT)/lbist_top.gds,$@) \
-	  --title "layers of release 2.1's top GDS against release 2.0's, run $(HANDOFF_RUN)" 2>&1 | tee $(HANDOFF_LOGS)/gds_layers.log
 
 .PHONY: handoff
-handoff: $(HANDOFF_ENGINE_OUT)/MANIFEST.txt $(HANDOFF_TOP_OUT)/MANIFEST.txt $(HANDOFF_ECO_OUT)/MANIFEST.txt
+handoff: $(HANDOFF_ENGINE_OUT)/MANIFEST.txt $(HANDOFF_TOP_OUT)/MANIFEST.txt
 
 CLEAN += $(HANDOFF_OUT)
 
@@ -363,7 +323,7 @@ test-handoff:
 	  READBACK_TOP=readback READBACK_SDC=$(HANDOFF_CASE)/readback.sdc $(HANDOFF_READBACK),$(HANDOFF_TEST)/readback.txt,sdc-readback,$(HANDOFF_EXPECTED)/expected_readback.txt)
 	$(call expect_failure,python3 scripts/handoff_scan_arcs.py $(HANDOFF_CASE)/no_scan_arcs.lib \
 	  --functional $(HANDOFF_CASE)/functional.lib,$(HANDOFF_TEST)/no_scan_arcs.txt,handoff-scan-arcs,$(HANDOFF_EXPECTED)/expected_no_scan_arcs.txt)
-	python3 scripts/handoff_abstract.py reference --release 1.1 --handoff $(HANDOFF_CASE)/abstract --level lbist_top=lbist_top \
+	python3 scripts/handoff_abstract.py reference --release 2.1 --handoff $(HANDOFF_CASE)/abstract --level lbist_top=lbist_top \
 	  -o $(HANDOFF_TEST)/reference.json
 	python3 scripts/handoff_abstract.py check $(HANDOFF_CASE)/other_obstructions.lef --reference $(HANDOFF_TEST)/reference.json \
 	  --level lbist_top
@@ -383,13 +343,11 @@ test-handoff:
 	  --lef $(HANDOFF_CELL_LEF) -o $(HANDOFF_TEST)/floating_spare.csv,$(HANDOFF_TEST)/floating_spare.txt,handoff-spares,$(HANDOFF_EXPECTED)/expected_floating_spare.txt)
 	$(call expect_failure,python3 scripts/handoff_spares.py $(HANDOFF_CASE)/no_nets.def --design lbist_engine \
 	  --lef $(HANDOFF_CELL_LEF) -o $(HANDOFF_TEST)/no_nets.csv,$(HANDOFF_TEST)/no_nets.txt,handoff-spares,$(HANDOFF_EXPECTED)/expected_no_nets.txt)
-	$(call handoff_same_abstract,$(HANDOFF_CASE)/abstract,$(HANDOFF_TEST)/release_2_0.json,$(HANDOFF_CASE)/other_obstructions.lef)
-	$(call expect_failure,$(call handoff_same_abstract,$(HANDOFF_CASE)/abstract,$(HANDOFF_TEST)/release_2_0.json,$(HANDOFF_CASE)/moved_pin.lef),$(HANDOFF_TEST)/moved_pin_2_0.txt,handoff-same-abstract,$(HANDOFF_EXPECTED)/expected_moved_pin_2_0.txt)
-	$(call handoff_gds_layers,$(HANDOFF_CASE)/layers_before.gds,$(HANDOFF_CASE)/layers_metal.gds,$(HANDOFF_TEST)/layers_metal.txt)
+	$(call gds_layers,$(HANDOFF_CASE)/layers_before.gds,$(HANDOFF_CASE)/layers_metal.gds,$(HANDOFF_TEST)/layers_metal.txt)
 	while read -r line; do grep -qF "$$line" $(HANDOFF_TEST)/layers_metal.txt || { echo "gds-layers: no line $$line"; exit 1; }; \
 	  done < $(HANDOFF_EXPECTED)/expected_layers_metal.txt
-	$(call handoff_gds_layers,$(HANDOFF_CASE)/layers_before.gds,$(HANDOFF_CASE)/layers_flat.gds,$(HANDOFF_TEST)/layers_flat.txt)
+	$(call gds_layers,$(HANDOFF_CASE)/layers_before.gds,$(HANDOFF_CASE)/layers_flat.gds,$(HANDOFF_TEST)/layers_flat.txt)
 	grep -qx "0 of 5 layers differ: none" $(HANDOFF_TEST)/layers_flat.txt || { echo "gds-layers: hierarchy alone taken for a change"; exit 1; }
-	$(call expect_failure,$(call handoff_gds_layers,$(HANDOFF_CASE)/layers_before.gds,$(HANDOFF_CASE)/layers_base.gds,$(HANDOFF_TEST)/layers_base.txt),$(HANDOFF_TEST)/layers_base.log,gds-layers,$(HANDOFF_EXPECTED)/expected_layers_base.txt)
+	$(call expect_failure,$(call gds_layers,$(HANDOFF_CASE)/layers_before.gds,$(HANDOFF_CASE)/layers_base.gds,$(HANDOFF_TEST)/layers_base.txt),$(HANDOFF_TEST)/layers_base.log,gds-layers,$(HANDOFF_EXPECTED)/expected_layers_base.txt)
 
 CI_FLOW += test-handoff

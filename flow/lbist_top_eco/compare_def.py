@@ -1,4 +1,4 @@
-"""Compare the ECO's final DEF with release 2.0's: cells, special wiring and the wiring of every net.
+"""Compare the ECO's final DEF with the base's: cells, special wiring and the wiring of every net.
 
 Every component must stand as it stood (master, place, orientation), the special nets must be equal, and only the
 touched nets may differ. The report lists each net whose wiring changed.

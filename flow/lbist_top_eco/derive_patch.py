@@ -1,11 +1,12 @@
-"""Derive release 2.1's patch from the patched RTL's synthesis and release 2.0's final netlist.
+"""Derive a metal-only patch from the patched RTL's synthesis and the routed top's final netlist.
 
-Both netlists are evaluated bit-parallel on the same random register states, with the host bridge's address, command
-and valid registers drawn from the register reads that the patch concerns, so that every net has a value signature.
-A net of the patched synthesis whose signature release 2.0 already has (or its inverse) is taken from release 2.0;
-what remains is the new register's fan-in cone and the change at the return data register, which are written as gates
-for the spare cells, each input with every release 2.0 net that carries its function. The layout stage picks among
-those nets by distance. Sign-off's equivalence proves the result; this script only finds the candidates.
+Revision bits whose tie cell differs between the two netlists are moved first. Both netlists are then evaluated
+bit-parallel on the same random register states, with the host bridge's address, command and valid registers drawn
+from register reads, so that every net has a value signature. A net of the patched synthesis whose signature the base
+already has is taken from the base. What remains is the new register's fan-in cone and the change at the return data
+register, which are written as gates for the spare cells, each input with every base net that carries its function.
+The layout stage picks among those nets by distance. Sign-off's equivalence proves the result, and this script only
+finds the candidates.
 """
 
 import argparse
@@ -124,10 +125,9 @@ class Sources:
         self.cache = {}
         rng = np.random.default_rng(seed)
         lanes = WORDS * 64
-        # every register address, the STATUS address often, and any address at all
+        # mostly the defined register addresses, and any address at all
         defined = list(range(0x08)) + list(range(0x10, 0x14))
-        address = np.where(rng.integers(0, 4, lanes) == 0, rng.integers(0, 256, lanes),
-                           rng.choice(defined + [0x01] * len(defined), lanes))
+        address = np.where(rng.integers(0, 4, lanes) == 0, rng.integers(0, 256, lanes), rng.choice(defined, lanes))
         command = rng.integers(0, 16, lanes)
         valid = rng.integers(0, 2, lanes)
         for bit in range(8):
@@ -169,16 +169,36 @@ def signature(value):
     return value.tobytes()
 
 
+REVISION_BITS = 8
+
+
+def loaded_nets(cells):
+    """Nets that reach an input pin of a cell other than a tie cell."""
+    return {net for master, pins in cells.values() if not master.startswith("sg13g2_tie")
+            for pin, net in pins.items() if pin not in OUTPUT_PINS}
+
+
+def revision_tie(cells, loaded, bit):
+    """The tie cell of a revision bit whose net has loads ("low" or "high"), and both cells' nets."""
+    low = cells.get(f"u_registers.u_revision.g_bit[{bit}].u_low")
+    high = cells.get(f"u_registers.u_revision.g_bit[{bit}].u_high")
+    if low is None or high is None:
+        sys.exit(f"derive: no tie cells for revision bit {bit}")
+    nets = {"low": low[1].get("L_LO", ""), "high": high[1].get("L_HI", "")}
+    sides = [side for side, net in nets.items() if net and net in loaded]
+    if len(sides) != 1:
+        sys.exit(f"derive: revision bit {bit} has loads on {len(sides)} of its two tie cells")
+    return sides[0], nets
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--base", required=True, help="release 2.0's final netlist")
+    parser.add_argument("--base", required=True, help="the routed top's final netlist")
     parser.add_argument("--patched", required=True, help="the patched RTL's synthesis")
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--spare-kinds", required=True, help="spare masters by kind, as JSON")
     parser.add_argument("--out", required=True, help="the patch as JSON; a Tcl dict goes beside it as .tcl")
     parser.add_argument("--seeds", type=int, default=3)
-    parser.add_argument("--revision-bits", type=int, nargs="*", default=[],
-                        help="revision bits that move from their tie-low to their tie-high cell")
     args = parser.parse_args()
 
     functions = liberty_functions(args.liberty)
@@ -186,34 +206,41 @@ def main():
     patched = read_netlist(args.patched)
     spare_kinds = json.loads(args.spare_kinds)
 
-    # the revision change is made on release 2.0's netlist first, so that only the new function differs
-    for bit in args.revision_bits:
-        low = base.get(f"u_registers.u_revision.g_bit[{bit}].u_low")
-        high = base.get(f"u_registers.u_revision.g_bit[{bit}].u_high")
-        if low is None or high is None:
-            sys.exit(f"derive: no tie cells for revision bit {bit}")
-        low_net, high_net = low[1]["L_LO"], high[1].get("L_HI")
-        if not high_net:
-            high_net = high[1]["L_HI"] = f"revision_high_{bit}"
+    # Revision bits whose loads sit on the other tie cell in the patched synthesis are moved on the base first, so
+    # that only the new function differs.
+    revisions = []
+    base_loaded = loaded_nets(base)
+    patched_loaded = loaded_nets(patched)
+    for bit in range(REVISION_BITS):
+        side, nets = revision_tie(base, base_loaded, bit)
+        patched_side, _ = revision_tie(patched, patched_loaded, bit)
+        if side == patched_side:
+            continue
+        other = "high" if side == "low" else "low"
+        target = nets[other]
+        if not target:
+            target = f"revision_{other}_{bit}"
+            cell = base[f"u_registers.u_revision.g_bit[{bit}].u_{other}"]
+            cell[1]["L_HI" if other == "high" else "L_LO"] = target
         moved = 0
         for name, (master, pins) in base.items():
             if master.startswith("sg13g2_tie"):
                 continue
             for pin, net in pins.items():
-                if net == low_net and pin not in OUTPUT_PINS:
-                    pins[pin] = high_net
+                if net == nets[side] and pin not in OUTPUT_PINS:
+                    pins[pin] = target
                     moved += 1
-        if not moved:
-            sys.exit(f"derive: revision bit {bit}'s tie-low net has no load")
-        print(f"derive: revision bit {bit}: {moved} loads from {low_net} to {high_net}")
+        revisions.append(bit)
+        print(f"derive: revision bit {bit}: {moved} loads from its tie-{side} to its tie-{other} cell")
     kind_of = {master.rsplit("_", 1)[0]: kind for kind, master in spare_kinds.items()}
 
     base_registers = {register_name(n) for n, (m, p) in base.items() if is_register(m, p)}
     new_registers = [n for n, (m, p) in patched.items() if is_register(m, p) and register_name(n) not in base_registers]
-    if len(new_registers) != 1:
-        sys.exit(f"derive: the patched synthesis adds {len(new_registers)} registers, not one: {new_registers}")
-    register = new_registers[0]
-    register_q = patched[register][1]["Q"]
+    if len(new_registers) > 1:
+        sys.exit(f"derive: the patched synthesis adds {len(new_registers)} registers, and the stage joins at most one: "
+                 f"{new_registers}")
+    register = new_registers[0] if new_registers else ""
+    register_q = patched[register][1]["Q"] if register else None
 
     evaluations = []
     for seed in range(1, args.seeds + 1):
@@ -232,7 +259,7 @@ def main():
         key = b"".join(signature(v) for v in values)
         return sorted(net_name(n) for n in base_by_signature.get(key, []) if not n.startswith("spare_"))
 
-    # the new register's fan-in cone, down to nets that release 2.0 has or to the register itself
+    # the new register's fan-in cone, down to nets that the base has or to the register itself
     drivers = {}
     for name, (master, pins) in patched.items():
         for pin, net in pins.items():
@@ -259,10 +286,10 @@ def main():
         named[net] = label
         return {"net": label}
 
-    register_d = take(patched[register][1]["D"])
+    register_d = take(patched[register][1]["D"]) if register else {}
 
-    # the return data register bits whose next state differs, each as release 2.0's value or the new register
-    q_values = [e[1].value(register_q) for e in evaluations]
+    # the return data register bits whose next state differs, each as the base's value or the new register
+    q_values = [e[1].value(register_q) for e in evaluations] if register else []
     read_changes = []
     for name, (master, pins) in sorted(patched.items()):
         if not is_register(master, pins) or name == register:
@@ -274,6 +301,8 @@ def main():
         old_d = [e[0].value(base_cell[1]["D"]) for e in evaluations]
         if all((n == o).all() for n, o in zip(new_d, old_d)):
             continue
+        if not register:
+            sys.exit(f"derive: the next state of {name} changes, and the patch adds no register to select")
         difference = [n ^ o for n, o in zip(new_d, old_d)]
         selects = []
         for net in list(evaluations[0][0].values):
@@ -285,20 +314,23 @@ def main():
                all(((n & s) ^ (q & s)).tobytes() == bytes(len(n.tobytes())) for n, s, q in zip(new_d, select, q_values)):
                 selects.append(net)
         if not selects:
-            sys.exit(f"derive: no release 2.0 net selects the new register at {name}")
+            sys.exit(f"derive: no base net selects the new register at {name}")
         read_changes.append({"register": name, "pin": "D", "old": net_name(base_cell[1]["D"]),
                              "select": sorted(net_name(n) for n in selects),
-                             "kind": "mux2", "note": "select low keeps release 2.0's next state, high takes the new "
-                             "register, and release 2.0's next state is 0 wherever the select is high"})
+                             "kind": "mux2", "note": "select low keeps the base's next state, high takes the new "
+                             "register, and the base's next state is 0 wherever the select is high"})
 
+    if not register and not revisions:
+        sys.exit("derive: the patched synthesis differs from the base in no register and no revision bit")
     patch = {"register": register, "register_d": register_d, "gates": gates, "reads": read_changes,
-             "seeds": args.seeds, "lanes": WORDS * 64}
+             "revisions": revisions, "seeds": args.seeds, "lanes": WORDS * 64}
     with open(args.out, "w") as out:
         json.dump(patch, out, indent=2)
         out.write("\n")
     with open(args.out.rsplit(".", 1)[0] + ".tcl", "w") as out:
         out.write(f"set patch {tcl(patch)}\n")
-    print(f"derive: new register {register}, {len(gates)} cone gates, {len(read_changes)} read path changes")
+    print(f"derive: new register {register or 'none'}, {len(gates)} cone gates, {len(read_changes)} read path changes, "
+          f"revision bits {revisions or 'none'}")
     for gate in gates:
         print(f"derive: {gate['name']} ({gate['kind']}, from {gate['from']}) inputs "
               + ", ".join(f"{pin}={value.get('net') or value['nets'][0] + ' +' + str(len(value['nets']) - 1)}"

@@ -1,6 +1,3 @@
-# the revision bits that release 2.1 moves from their tie-low to their tie-high cell
-set eco_revision_bits {0}
-
 # spare cells by the kind that the patch asks for
 set spare_masters {
   a21oi sg13g2_a21oi_1 nor2 sg13g2_nor2_2 nand2 sg13g2_nand2_2 and2 sg13g2_and2_2 or2 sg13g2_or2_2
@@ -61,7 +58,7 @@ proc nearest_of {names point} {
   set best_distance 1e30
   foreach name $names {
     set net [$block findNet $name]
-    if {$net eq "NULL"} { error "eco: release 2.0 has no net $name" }
+    if {$net eq "NULL"} { error "eco: the base has no net $name" }
     set reach [net_reach $net $point]
     if {$reach < $best_distance} {
       set best $net

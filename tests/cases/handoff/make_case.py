@@ -275,7 +275,7 @@ CLOCK = " ( spare_g000_sdfrbpq_0 CLK )"
 (case / "floating_spare.def").write_text(DEF.format(count=9, spares=SPARES, nets=NETS.format(clock="")))
 (case / "no_nets.def").write_text(DEF.format(count=9, spares=SPARES, nets=""))
 
-# A top GDS of release 2.0 and three of 2.1: one with a wire moved, a via and a pin label added, which only metal and
+# A base top GDS and three changed ones: one with a wire moved, a via and a pin label added, which only metal and
 # via layers see, one with an instance drawn flat, whose shapes stay as they were, and one with shapes added on Activ
 # in the top cell and on GatPoly inside the inverter.
 def draw_top(variant):

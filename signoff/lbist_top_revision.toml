@@ -1,15 +1,18 @@
-# Release 2.1: STATUS bit 13 and revision 1 as a metal-only ECO on release 2.0's routed top (make gds-eco)
+# Rehearsal of a metal-only change on the routed top: one revision bit moved to its other tie cell by the ECO stage
+# (make revision-rehearsal). The RTL and bench keep their revision, so only [frozen] and the layout and deck checks
+# apply, and the goals below bound the frozen check's figures.
 include = "signoff/lbist_top.limits.toml"
-name = "lbist_top_eco"
-design = "eco/design.json"
+name = "lbist_top_revision"
+design = "design.json"
 
 [vars]
-engine_views = "build/lbist_engine"
+build = "build"
+engine_views = "$build/lbist_engine"
 
 [files]
-synth = "build/lbist_top_eco/1_synth.v"
-def = "build/lbist_top_eco/10_eco.def"
-gds = "build/lbist_top_eco/10_eco.gds"
+synth = "$build/lbist_top/1_synth.v"
+def = "$build/lbist_top_revision/10_eco.def"
+gds = "$build/lbist_top_revision/10_eco.gds"
 
 [[mode]]
 name = "func"
@@ -36,7 +39,7 @@ name = "lbist_engine"
 lef = "$engine_views/lbist_engine.lef"
 gds = "$engine_views/lbist_engine.gds"
 lib = { slow = "$engine_views/lbist_engine_slow.lib", typical = "$engine_views/lbist_engine_typ.lib", fast = "$engine_views/lbist_engine_fast.lib" }
-report = "build/signoff/lbist_engine/report.json"
+report = "$build/signoff/lbist_engine/report.json"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -112,15 +115,14 @@ sources.VDDA = [["TopMetal2", 1410.0, 2.0]]
 [decks]
 extra_rules = false
 
-# Every cell, fill and antenna cells included, stays where release 2.0 placed it, and only metal and via layers change.
-# The spare register that the change takes into use joins a clock leaf, and is the one sink that the tree gains.
+# Every cell, fill and antenna cells included, stays where the base placed it, and only metal and via layers change.
 [frozen]
-start = "build/lbist_top/10_eco.def"
-keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
-except = ["spare_g045_sdfrbpq_0"]
-reason = "a metal-only release keeps the base layers of release 2.0; the spare register spare_g045_sdfrbpq_0 becomes the STATUS bit 13 register and is clocked from a leaf of the tree"
+start = "$build/lbist_top/10_eco.def"
+keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline", "placement"]
+reason = "a metal-only change keeps the base layers of the routed top"
 
-# bounds derived in the specification's chapter on release 2.1 before the first run
+# The change moves one gate input from the bit's tie-low net to its tie-high net, so those two nets alone are routed
+# again and no cell changes.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -139,4 +141,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 17
+max = 2
