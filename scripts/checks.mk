@@ -18,14 +18,6 @@ flat_levels = --top-netlist $(1) --block-netlist $(ENGINE)/9_final.v \
   $(foreach spef,$(call level_spefs,lbist_engine,$(ENGINE)/9_final.spef),--block-spef $(spef))
 FLAT_LEVELS = $(call flat_levels,$(TOP)/10_eco.v,lbist_top,$(TOP)/10_eco.spef)
 
-# release 2.1: the ECO's top over release 2.0's engine, checked with the same commands into its own folder
-ECO_OWN = $(BUILD)/own-checks-eco
-ECO_TOP_DEF ?= $(ECO)/10_eco.def
-ECO_TOP_GDS ?= $(ECO)/10_eco.gds
-ECO_TOP_SPEF ?= $(ECO)/10_eco.spef
-ECO_SIGNOFF ?= lbist_top_eco
-ECO_FLAT_LEVELS = $(call flat_levels,$(ECO_TOP_NETLIST),$(ECO_SIGNOFF),$(ECO_TOP_SPEF))
-
 # $(call expect_failure,COMMAND,RESULT,CHECK,EXPECTED): the check must fail and name every expected fault
 define expect_failure
 mkdir -p $(dir $(2))
@@ -39,7 +31,6 @@ flat_timing = python3 scripts/flat_timing.py $(1) \
   --sdc func=constraints/lbist_top.func.sdc --sdc shift=constraints/lbist_top.shift.sdc \
   --corner slow --corner fast $(FLAT_VIEWS) --out $(2)/flat_timing
 FLAT_TIMING = $(call flat_timing,$(FLAT_LEVELS),$(OWN))
-ECO_FLAT_TIMING = $(call flat_timing,$(ECO_FLAT_LEVELS),$(ECO_OWN))
 
 .PHONY: flat-timing test-flat-timing
 flat-timing:
@@ -55,7 +46,6 @@ test-flat-timing:
 
 # spacing beside TopMetal2 lines over 5 um wide in the top's GDS
 TOPMETAL2_SPACING = python3 scripts/topmetal2_spacing.py $(TOP)/10_eco.gds --top lbist_top
-ECO_TOPMETAL2_SPACING = python3 scripts/topmetal2_spacing.py $(ECO_TOP_GDS) --top lbist_top
 
 .PHONY: topmetal2-spacing test-topmetal2-spacing
 topmetal2-spacing:
@@ -74,18 +64,12 @@ floorplan_measures = python3 scripts/floorplan_measures.py --top-def $(1) --engi
   $(foreach lef,$(FLOORPLAN_LEFS) $(ENGINE)/lbist_engine.lef,--lef $(lef)) \
   --engine-spares flow/lbist_engine/spares.json --top-spares flow/lbist_top/spares.json \
   --engine-spare-table $(ENGINE)/4_spares.csv --top-spare-table $(TOP)/4_spares.csv \
+  --top-congestion $(TOP)/7_groute_congestion.rpt --tree-report $(TOP)/6_cts_clock.rpt \
   $(2) --sdc constraints/lbist_top.func.sdc --corner slow --corner fast $(FLAT_VIEWS) \
   $(3) \
   --out $(4)/floorplan_measures
 FLOORPLAN_MEASURES = $(call floorplan_measures,$(TOP)/10_eco.def,$(FLAT_LEVELS),--stub rtl/vt_monitor.sv \
   $(foreach model,tb/vt_monitor_model.sv $(call rtl_cells,tb) $(SRAM_MODELS),--model $(model)),$(OWN))
-# The ECO's alarm run takes the patched RTL and bench. Its spares in use count as logic, and its revision ties must give
-# release 2.1's revision (ID 0x4C420201).
-ECO_REVISION := 0x01
-ECO_FLOORPLAN_MEASURES = $(call floorplan_measures,$(ECO_TOP_DEF),$(ECO_FLAT_LEVELS),--design $(ECO_JSON) \
-  --include $(ECO_SRC)/rtl --include $(ECO_TB) --stub $(filter %/vt_monitor.sv,$(ECO_RTL)) \
-  $(foreach model,$(ECO_TB)/vt_monitor_model.sv $(call rtl_cells,$(ECO_TB)) $(SRAM_MODELS),--model $(model)) \
-  --used-spares lbist_top --revision $(ECO_REVISION),$(ECO_OWN))
 
 .PHONY: floorplan-measures test-floorplan-measures
 floorplan-measures:
@@ -102,12 +86,27 @@ test-floorplan-measures:
 	  --top-spares $(OWN)/test-floorplan-measures/layout/top_spares.json \
 	  --engine-spare-table $(OWN)/test-floorplan-measures/layout/engine_spares.csv \
 	  --top-spare-table $(OWN)/test-floorplan-measures/layout/top_spares.csv \
+	  --top-congestion $(OWN)/test-floorplan-measures/layout/top_congestion.rpt \
+	  --tree-report tests/cases/floorplan_measures/tree_clock.rpt \
 	  --top-netlist $(OWN)/test-floorplan-measures/netlists/lbist_top.v \
 	  --block-netlist $(OWN)/test-floorplan-measures/netlists/lbist_engine.v \
 	  --top-spef $(OWN)/test-floorplan-measures/netlists/lbist_top.spef \
 	  --block-spef $(OWN)/test-floorplan-measures/netlists/lbist_engine.spef \
 	  --sdc tests/cases/flat_timing/func.sdc --corner slow --corner fast $(FLAT_VIEWS) \
 	  --alarm-log tests/cases/floorplan_measures/alarm_late.log --out $(OWN)/test-floorplan-measures,$(OWN)/test-floorplan-measures/result.txt,floorplan-measures,tests/cases/floorplan_measures/expected.txt)
+
+# Sign-off's DRC with the kit's extra rules, one level at a time (make drc-full DRC_LEVEL=lbist_top). The rules run from
+# a copy of the level's configuration without its extra_rules = false, because an included file cannot override a key,
+# and into a folder of their own, so that the level's full sign-off run stays as it is.
+DRC_LEVEL ?= lbist_engine
+DRC_FULL ?= $(BUILD)/drc-full
+
+.PHONY: drc-full
+drc-full:
+	mkdir -p $(DRC_FULL)
+	grep -v '^extra_rules *= *false *$$' signoff/$(DRC_LEVEL).toml > $(DRC_FULL)/$(DRC_LEVEL).toml
+	! grep -n 'extra_rules' $(DRC_FULL)/$(DRC_LEVEL).toml || { echo "drc-full: the copy still sets extra_rules"; exit 1; }
+	signoff run $(DRC_FULL)/$(DRC_LEVEL).toml --only drc -j $(THREADS) --out $(DRC_FULL)/$(DRC_LEVEL)
 
 # clock-path slew at every clock pin against each mode's limit
 CLOCK_SLEW_SDCS = $(foreach level,lbist_engine lbist_top,$(foreach mode,func shift,--sdc $(level):$(mode)=constraints/$(level).$(mode).sdc))
@@ -119,8 +118,6 @@ clock_slew_levels = --netlist lbist_engine=$(ENGINE)/9_final.v --netlist lbist_t
   --lib-dir $(KIT_LIBS) --corner slow --corner typ --corner fast --jobs $(OWN_JOBS)
 CLOCK_SLEW_LEVELS = $(call clock_slew_levels,$(TOP)/10_eco.v,lbist_top,$(TOP)/10_eco.spef)
 CLOCK_SLEW = python3 scripts/clock_slew.py $(CLOCK_SLEW_SDCS) $(CLOCK_SLEW_LEVELS) --out $(OWN)/clock_slew
-ECO_CLOCK_SLEW = python3 scripts/clock_slew.py $(CLOCK_SLEW_SDCS) \
-  $(call clock_slew_levels,$(ECO_TOP_NETLIST),$(ECO_SIGNOFF),$(ECO_TOP_SPEF)) --out $(ECO_OWN)/clock_slew
 
 .PHONY: clock-slew test-clock-slew
 clock-slew:
@@ -165,7 +162,6 @@ partition_budgets = python3 scripts/partition_budgets.py $(1) \
   --sdc func=constraints/lbist_top.func.sdc --sdc shift=constraints/lbist_top.shift.sdc \
   --budgets signoff/lbist_engine.toml $(FLAT_VIEWS) --out $(2)/partition_budgets
 PARTITION_BUDGETS = $(call partition_budgets,$(FLAT_LEVELS),$(OWN))
-ECO_PARTITION_BUDGETS = $(call partition_budgets,$(ECO_FLAT_LEVELS),$(ECO_OWN))
 
 .PHONY: partition-budgets test-partition-budgets
 partition-budgets:
@@ -218,69 +214,12 @@ test-release-compare:
 	  $(call release_inputs,$(RELEASE_CASE)/bad/build) --clock-slew $(RELEASE_CASE)/bad/build/own-checks/clock_slew \
 	  --run case --notes $(RELEASE_CASE)/bad/notes.json --out $(RELEASE_CASE)/bad.rst,$(RELEASE_CASE)/result.txt,release-compare,tests/cases/release_compare/expected.txt)
 
-# the floorplan and scan targets on the ECO's layout, with its spare flop in use counted as a chain flop
-ECO_CHECK_FLOORPLAN = python3 scripts/check_floorplan_top.py --def $(ECO_TOP_DEF) --settings $(TOP_FLOW) --used-spares \
-  $(foreach lef,$(TOP_CHECK_LEFS) $(ENGINE_VIEWS)/lbist_engine.lef,--lef $(lef))
-
-# release 2.1's top over release 2.0's engine; the alarm run takes the patched RTL and bench
-.PHONY: own-checks-eco flat-timing-eco topmetal2-spacing-eco floorplan-measures-eco clock-slew-eco partition-budgets-eco \
-  check-floorplan-eco
-own-checks-eco: $(ECO_SRC)/applied.txt
-	$(call own_checks,own-checks-eco,ECO_,CHECK_FLOORPLAN)
-
-flat-timing-eco:
-	$(ECO_FLAT_TIMING)
-
-topmetal2-spacing-eco:
-	$(ECO_TOPMETAL2_SPACING)
-
-floorplan-measures-eco: $(ECO_SRC)/applied.txt
-	$(ECO_FLOORPLAN_MEASURES)
-
-clock-slew-eco:
-	$(ECO_CLOCK_SLEW)
-
-partition-budgets-eco:
-	$(ECO_PARTITION_BUDGETS)
-
-check-floorplan-eco:
-	$(ECO_CHECK_FLOORPLAN)
-
-# Spares in use at the top: the case's own top with four spares taken into use and revision bit 4 moved. It must fail on
-# a spare in use that drives nothing, on the revision and on the engine's spares, and must not fault the spares that
-# are used as they should be.
-ECO_FLOORPLAN_CASE = $(ECO_OWN)/test-floorplan-measures-eco
-
-.PHONY: test-own-checks-eco test-floorplan-measures-eco test-check-floorplan-eco test-level-spefs
-test-own-checks-eco: test-floorplan-measures-eco test-check-floorplan-eco test-level-spefs
-
-test-floorplan-measures-eco:
-	rm -rf $(ECO_FLOORPLAN_CASE)
-	python3 tests/cases/floorplan_measures_eco/make_layout.py $(ECO_FLOORPLAN_CASE)/layout
-	$(call expect_failure,python3 scripts/floorplan_measures.py --part spares --top-def $(ECO_FLOORPLAN_CASE)/layout/lbist_top.def \
-	  --engine-def $(ECO_FLOORPLAN_CASE)/layout/lbist_engine.def \
-	  $(foreach lef,$(FLOORPLAN_LEFS) $(ECO_FLOORPLAN_CASE)/layout/lbist_engine.lef,--lef $(lef)) \
-	  --engine-spares $(ECO_FLOORPLAN_CASE)/layout/engine_spares.json --top-spares $(ECO_FLOORPLAN_CASE)/layout/top_spares.json \
-	  --engine-spare-table $(ECO_FLOORPLAN_CASE)/layout/engine_spares.csv \
-	  --top-spare-table $(ECO_FLOORPLAN_CASE)/layout/top_spares.csv --used-spares lbist_top --revision 0x13 \
-	  --out $(ECO_FLOORPLAN_CASE),$(ECO_FLOORPLAN_CASE)/result.txt,floorplan-measures-eco,tests/cases/floorplan_measures_eco/expected.txt)
-	! grep -F -f tests/cases/floorplan_measures_eco/absent.txt $(ECO_FLOORPLAN_CASE)/result.txt \
-	  || { echo "floorplan-measures-eco faulted a spare in use"; exit 1; }
-
-# the top's own broken case read with spares in use: the flop on a chain is a chain flop, the others are on no chain
-test-check-floorplan-eco:
-	mkdir -p $(ECO_OWN)/test-check-floorplan-eco
-	python3 tests/cases/check_floorplan_top/broken.py > $(ECO_OWN)/test-check-floorplan-eco/broken.def
-	$(call expect_failure,python3 scripts/check_floorplan_top.py --def $(ECO_OWN)/test-check-floorplan-eco/broken.def \
-	  --settings tests/cases/check_floorplan_top --used-spares \
-	  $(foreach lef,$(TOP_CHECK_LEFS) tests/cases/check_floorplan_top/lbist_engine.lef,--lef $(lef)),$(ECO_OWN)/test-check-floorplan-eco/result.txt,check-floorplan-eco,tests/cases/check_floorplan_top_eco/expected.txt)
-	! grep -F -f tests/cases/check_floorplan_top_eco/absent.txt $(ECO_OWN)/test-check-floorplan-eco/result.txt \
-	  || { echo "check-floorplan-eco faulted a spare flop in use on a chain"; exit 1; }
-
-# each level's parasitics from its own runs alone; the pattern that release 1.1 first had must fail
+# each level's parasitics from its own runs alone, the metal-only change's and the rehearsal's apart from the top's; the
+# pattern that release 1.1 first had must fail
+.PHONY: test-level-spefs
 test-level-spefs:
-	rm -rf $(ECO_OWN)/test-level-spefs
-	python3 tests/cases/level_spefs/check.py --root $(ECO_OWN)/test-level-spefs/good \
-	  $(foreach level,lbist_engine lbist_top $(ECO_SIGNOFF),--level '$(level)=$(call run_spefs,$(ECO_OWN)/test-level-spefs/good,$(level))')
-	$(call expect_failure,python3 tests/cases/level_spefs/check.py --root $(ECO_OWN)/test-level-spefs/bad \
-	  --level 'lbist_top=$(ECO_OWN)/test-level-spefs/bad/signoff/lbist_top*/parasitics/{corner}.spef',$(ECO_OWN)/test-level-spefs/result.txt,level-spefs,tests/cases/level_spefs/expected.txt)
+	rm -rf $(OWN)/test-level-spefs
+	python3 tests/cases/level_spefs/check.py --root $(OWN)/test-level-spefs/good \
+	  $(foreach level,lbist_engine lbist_top lbist_top_eco lbist_top_revision,--level '$(level)=$(call run_spefs,$(OWN)/test-level-spefs/good,$(level))')
+	$(call expect_failure,python3 tests/cases/level_spefs/check.py --root $(OWN)/test-level-spefs/bad \
+	  --level 'lbist_top=$(OWN)/test-level-spefs/bad/signoff/lbist_top*/parasitics/{corner}.spef',$(OWN)/test-level-spefs/result.txt,level-spefs,tests/cases/level_spefs/expected.txt)

@@ -24,6 +24,8 @@ from kit_corners import corner_libs, pick_spef  # noqa: E402
 
 CHANNEL_WIDTH = 40.0
 EDGE_SKEW = 0.3
+TOP_SPREAD = 0.20
+TOP_SPREAD_GROWTH = 0.05
 ALARM_CYCLES = 6
 FILLERS = ("sg13g2_fill", "sg13g2_decap")
 UNCOUNTED = FILLERS + ("lbist_engine", "vt_monitor", "RM_IHPSG13")
@@ -32,7 +34,7 @@ EDGE_PORTS = "chan_in* chan_out* dom_*"
 
 SPARE_REACH = 150.0
 SPARE_SHARE = (0.01, 0.03)
-TIE_LOADS = 8
+FANOUT = 8
 SAMPLED_SITE = 4
 TIES = {"sg13g2_tielo": "L_LO", "sg13g2_tiehi": "L_HI"}
 TIE_ROLES = {"tielow": "sg13g2_tielo", "tiehigh": "sg13g2_tiehi"}
@@ -48,6 +50,8 @@ REVISION = "u_registers.u_revision"
 REVISION_REACH = 30.0
 LOAD_REACH = 10.0
 RETURN_DATA = r"u_host_bridge\.return_data_q\[([0-7])\]"
+CLOCK_PORT = "clk"
+LEAF_REACH = 150.0
 
 
 class Faults(list):
@@ -478,8 +482,8 @@ def spare_connections(layout, library, groups, settings, fault):
             if master in TIES:
                 net = layout.on_net.get((name, TIES[master]))
                 loads[name] = len(layout.nets[net]) - 1 if net else 0
-                if loads[name] > TIE_LOADS:
-                    fault(f"connections: {net} of {name} has {loads[name]} loads, over {TIE_LOADS}")
+                if loads[name] > FANOUT:
+                    fault(f"connections: {net} of {name} has {loads[name]} loads, over {FANOUT}")
                 continue
             wrong = []
             for pin, direction in library.pins.get(master, {}).items():
@@ -503,36 +507,133 @@ def spare_connections(layout, library, groups, settings, fault):
                     fault(f"scan: spare flop {name} is on a scan chain ({', '.join(chained) or 'SCANCHAINS'})")
     return [f"connections: {inputs} spare inputs to be on tie nets of their own groups (RESET_B high, every other "
             f"input low), {len(loads)} tie cells with at most {max(loads.values(), default=0)} loads (limit "
-            f"{TIE_LOADS}), {outputs} spare outputs to be open",
+            f"{FANOUT}), {outputs} spare outputs to be open",
             f"scan: {flops} spare flops to be on no scan chain (scan data and enable tied low, output open, none in "
             f"the SCANCHAINS section)"]
 
 
 def spare_room(layout, library, groups, settings, fault):
-    """Distance from each spare flop to the nearest net with room for one more load that drives the clock pins or the
-    scan enables of other flops, given as figures: a spare flop far from any logic has no leaf near it."""
-    def centre(box):
-        return (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
-
+    """Distance from each spare flop to the nearest net with room for one more load that drives the scan enables of
+    other flops, given as figures."""
     flops = [centre(box) for members in groups.values() for master, box in members.values() if "SCE" in library.pins.get(master, {})]
-    lines = []
-    for pin in ("CLK", "SCE"):
-        drivers = []
-        for net, connections in layout.nets.items():
-            loads = [(name, load_pin) for name, load_pin in connections
-                     if library.pins.get(layout.instances.get(name, ("",))[0], {}).get(load_pin) == "INPUT"]
-            if len(loads) >= TIE_LOADS or not any(load_pin == pin and not name.startswith("spare_") for name, load_pin in loads):
-                continue
-            placed = [name for name in layout.drivers(library, net) if name in layout.instances]
-            if placed:
-                drivers.append(centre(layout.instances[placed[0]][1]))
-        if not flops or not drivers:
-            fault(f"room: no spare flop or no {pin} net with room found")
+    drivers = []
+    for net, connections in layout.nets.items():
+        loads = [(name, pin) for name, pin in connections
+                 if library.pins.get(layout.instances.get(name, ("",))[0], {}).get(pin) == "INPUT"]
+        if len(loads) >= FANOUT or not any(pin == "SCE" and not name.startswith("spare_") for name, pin in loads):
             continue
-        distances = sorted(min(math.hypot(x - dx, y - dy) for dx, dy in drivers) for x, y in flops)
-        lines.append(f"room: {len(drivers)} {pin} nets with room for a load; from a spare flop to the nearest one's driver "
-                     f"{distances[len(distances) // 2]:.1f} um at the median and {distances[-1]:.1f} um at most")
+        placed = [name for name in layout.drivers(library, net) if name in layout.instances]
+        if placed:
+            drivers.append(centre(layout.instances[placed[0]][1]))
+    if not flops or not drivers:
+        fault("room: no spare flop or no SCE net with room found")
+        return []
+    distances = sorted(min(math.hypot(x - dx, y - dy) for dx, dy in drivers) for x, y in flops)
+    return [f"room: {len(drivers)} SCE nets with room for a load; from a spare flop to the nearest one's driver "
+            f"{distances[len(distances) // 2]:.1f} um at the median and {distances[-1]:.1f} um at most"]
+
+
+def placed_drivers(layout, library, net):
+    return [name for name, pin in layout.nets.get(net, ()) if name in layout.instances
+            and library.pins.get(layout.instances[name][0], {}).get(pin) == "OUTPUT"]
+
+
+def carries_clock(layout, library, net):
+    """Whether a net carries the clock port through buffers and an even number of inverters alone."""
+    inversions = 0
+    for depth in range(64):
+        if ("PIN", CLOCK_PORT) in layout.nets.get(net, ()):
+            return inversions % 2 == 0
+        drivers = placed_drivers(layout, library, net)
+        if len(drivers) != 1:
+            return False
+        master = layout.instances[drivers[0]][0]
+        if re.fullmatch(r"sg13g2_inv_\d+", master):
+            inversions += 1
+        elif not re.fullmatch(r"sg13g2_buf_\d+", master):
+            return False
+        net = layout.on_net.get((drivers[0], "A"))
+    return False
+
+
+def spare_clock_leaves(layout, library, groups, settings, fault):
+    """Distance from each spare flop to the driver of the nearest clock leaf that can take one more load. A leaf carries
+    the clock port through buffers alone and drives register clock pins, so a gated or inverted clock does not count."""
+    flops = sorted((name, centre(box)) for members in groups.values() for name, (master, box) in members.items()
+                   if "SCE" in library.pins.get(master, {}))
+    leaves, full = [], 0
+    for net, connections in layout.nets.items():
+        loads = [(name, pin) for name, pin in connections
+                 if library.pins.get(layout.instances.get(name, ("",))[0], {}).get(pin) == "INPUT"]
+        clocked = [name for name, pin in loads
+                   if pin == "CLK" and "Q" in library.pins.get(layout.instances[name][0], {})]
+        if not clocked or not carries_clock(layout, library, net):
+            continue
+        if len(loads) >= FANOUT:
+            full += 1
+            continue
+        drivers = placed_drivers(layout, library, net)
+        if len(drivers) != 1:
+            fault(f"leaf: {net} drives register clock pins straight from the port, with no cell to measure from")
+            continue
+        leaves.append((net, centre(layout.instances[drivers[0]][1])))
+    if not flops or not leaves:
+        fault(f"leaf: {len(flops)} spare flops and {len(leaves)} clock leaves with room for a load found")
+        return []
+
+    nearest = []
+    for name, (x, y) in flops:
+        distance, net = min((math.hypot(x - lx, y - ly), net) for net, (lx, ly) in leaves)
+        nearest.append((distance, name, net))
+        if distance > LEAF_REACH:
+            fault(f"leaf: {name} stands {distance:.1f} um from the driver of {net}, the nearest clock leaf with room, "
+                  f"over {LEAF_REACH:.0f} um")
+    worst = max(nearest)
+    over = sum(distance > LEAF_REACH for distance, name, net in nearest)
+    lines = [f"leaf: {len(flops)} spare flops against {len(leaves)} clock leaves with fewer than {FANOUT} loads (of "
+             f"{len(leaves) + full}), each flop's centre to the centre of the leaf's driver, worst {worst[1]} at "
+             f"{worst[0]:.1f} um from {worst[2]}, {over} flops over {LEAF_REACH:.0f} um"]
+    lines += [f"detail: {name} {distance:6.1f} um to {net}" for distance, name, net in sorted(nearest, key=lambda item: item[1])]
     return lines
+
+
+def read_congestion(path, fault):
+    """The gcells that the global router's congestion report marks, as boxes in um."""
+    entries = re.split(r"^violation type: ", path.read_text(), flags=re.M)
+    if entries[0].strip():
+        fault(f"congestion: {path} does not begin with a violation")
+    gcells = []
+    for number, entry in enumerate(entries[1:], 1):
+        box = re.search(r"^\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)", entry, re.M)
+        if not re.match(r"(Horizontal|Vertical) congestion\s", entry) or not box:
+            fault(f"congestion: violation {number} of {path} is not read")
+            continue
+        gcells.append(tuple(float(value) for value in box.groups()))
+    return gcells
+
+
+def spare_congestion(path, layout, library, groups, settings, fault):
+    if path is None:
+        fault("congestion: no congestion report of the top's global route given")
+        return []
+    if not path.is_file():
+        fault(f"congestion: cannot read {path}")
+        return []
+    gcells = read_congestion(path, fault)
+    met = 0
+    for group, members in sorted(groups.items()):
+        boxes = [box for master, box in members.values()]
+        box = (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
+        marked = [gcell for gcell in gcells if overlaps(box, gcell)]
+        if marked:
+            met += 1
+            fault(f"congestion: group {group} (x {box[0]:.1f} to {box[2]:.1f} um, y {box[1]:.1f} to {box[3]:.1f} um) "
+                  f"overlaps {len(marked)} marked gcells, such as x {marked[0][0]:.1f} to {marked[0][2]:.1f} um, "
+                  f"y {marked[0][1]:.1f} to {marked[0][3]:.1f} um")
+    if gcells:
+        fault(f"congestion: {len(gcells)} gcell edges over the router's reserve after the repairs, where none may be")
+    return [f"congestion: {met} of {len(groups)} spare groups overlap one of the {len(gcells)} gcells that {path} marks",
+            f"congestion: {len(gcells)} gcell edges over the router's reserve after the repairs (none allowed)"]
 
 
 def spare_area(layout, library, groups, settings, fault):
@@ -688,15 +789,20 @@ def measure_spares(args, faults):
         left = {group: {name: cell for name, cell in members.items() if name not in used}
                 for group, members in groups.items()}
         checks = [(functools.partial(spare_table, read_spare_table(table, fault)), groups), (spare_distance, left),
-                  (spare_mix, groups), (spare_connections, left), (spare_room, left), (spare_area, left)]
+                  (spare_mix, groups), (spare_connections, left), (spare_clock_leaves, left), (spare_room, left),
+                  (spare_area, left)]
         if level in args.used_spares:
             checks.append((functools.partial(spare_use, used), groups))
         if level == "lbist_top":
             checks.append((functools.partial(revision_ties, args.revision), groups))
+            checks.append((functools.partial(spare_congestion, args.top_congestion), groups))
         lines.append(f"spares of {level} ({path})")
         for line in [line for check, cells in checks for line in check(layout, library, cells, settings, fault)]:
             if line.startswith("note: "):
                 lines.append(f"  NOTE {line.removeprefix('note: ')}")
+                continue
+            if line.startswith("detail: "):
+                lines.append(f"       {line.removeprefix('detail: ')}")
                 continue
             failed = any(text.startswith(f"spares {level}: {line.split(':')[0]}:") for text in faults)
             lines.append(f"  {'FAIL' if failed else 'PASS'} {line}")
@@ -727,6 +833,19 @@ def run_arrivals(job, timeout):
 
 def spread(values):
     return min(values), max(values), statistics.mean(values), max(values) - min(values)
+
+
+def tree_spread(path, faults):
+    """The slow-corner register spread that the top's tree stage reports."""
+    if path is None or not path.is_file():
+        faults.add(f"clock slow: cannot read the tree stage's report {path}")
+        return None
+    found = re.search(r"^slow: \d+ registers, clock arrival \S+ to \S+ ns, mean \S+, spread ([\d.]+)$",
+                      path.read_text(), re.M)
+    if not found:
+        faults.add(f"clock slow: {path} gives no register spread at the slow corner")
+        return None
+    return float(found.group(1))
 
 
 def measure_clocks(args, faults):
@@ -774,6 +893,14 @@ def measure_clocks(args, faults):
         low, high, mean, skew = spread(own)
         lines.append(f"  lbist_top    {len(own):5} registers  insertion {low:.3f} to {high:.3f}, mean {mean:.3f}, "
                      f"skew {skew:.3f}")
+        if corner == "slow":
+            tree = tree_spread(args.tree_report, faults)
+            if tree is not None:
+                lines.append(f"  {'':12} the tree stage's own figure {tree:.3f} ({args.tree_report}), growth "
+                             f"{skew - tree:+.3f}")
+                if skew > TOP_SPREAD or skew - tree > TOP_SPREAD_GROWTH:
+                    faults.add(f"clock slow: the top's registers spread over {skew:.3f} ns, against at most "
+                               f"{TOP_SPREAD} ns and {TOP_SPREAD_GROWTH} ns over the tree stage's {tree:.3f} ns")
         for block in blocks:
             inside = [float(row[3]) for row in registers if row[1] == block]
             if block not in roots or not inside:
@@ -867,6 +994,8 @@ def main():
     parser.add_argument("--top-spares", type=Path, help="the top's spare settings (mix and keep-outs)")
     parser.add_argument("--engine-spare-table", type=Path, help="the engine's table from the spare stage")
     parser.add_argument("--top-spare-table", type=Path, help="the top's table from the spare stage")
+    parser.add_argument("--top-congestion", type=Path, help="the congestion report of the top's global route")
+    parser.add_argument("--tree-report", type=Path, help="the top's clock report after its tree stage")
     parser.add_argument("--top-netlist", type=Path)
     parser.add_argument("--block-netlist", type=Path)
     parser.add_argument("--top-spef", action="append", default=[])

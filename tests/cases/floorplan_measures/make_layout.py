@@ -5,9 +5,12 @@ Planted faults: the north engines stand 60 um apart. At the top the north channe
 spare group, so sites on both sides of its west end are out of reach, no group stands at the keep-out's listed place, a
 spare of another group stands in the keep-out, an unused revision tie stands far from the register, a used one stands
 apart from its load, an unused one has a load, both ties of a revision bit drive its net and the spare area is far over
-its share. In the engine the mix has a weak buffer, a spare is missing, one is sized, the ties of one group drive nine
-inputs, a spare input is on another group's tie net, a spare flop is stitched into logic, a group has lost its tie-high
-cell and the table's last group is not in the layout."""
+its share. The top's congestion report marks a gcell under one group and holds an entry without a box, and the top has
+no clock tree. In the engine the mix has a weak buffer, a spare is missing, one is sized, the ties of one group drive
+nine inputs, a spare input is on another group's tie net, a spare flop is stitched into logic, a group has lost its
+tie-high cell and the table's last group is not in the layout. Every engine group but one has a clock leaf with room
+beside it. The last group of the third row has only a full leaf, a gated one and an inverted one nearby, so its
+flops are over 150 um from a leaf with room."""
 
 import json
 import math
@@ -28,7 +31,7 @@ WIDTHS = {"sg13g2_inv_2": 1.92, "sg13g2_buf_8": 6.24, "sg13g2_buf_4": 3.84, "sg1
           "sg13g2_nand2_1": 1.92, "sg13g2_nor2_2": 2.88, "sg13g2_and2_2": 2.88, "sg13g2_or2_2": 2.88,
           "sg13g2_a21oi_1": 2.4, "sg13g2_o21ai_1": 2.4, "sg13g2_xor2_1": 3.84, "sg13g2_mux2_2": 5.28,
           "sg13g2_sdfrbpq_1": 16.8, "sg13g2_sdfrbp_2": 19.2, "sg13g2_fill_8": 3.84, "sg13g2_tielo": 1.92,
-          "sg13g2_tiehi": 1.92}
+          "sg13g2_tiehi": 1.92, "sg13g2_dfrbp_1": 13.92, "sg13g2_slgcp_1": 8.16}
 INPUTS = {"sg13g2_inv_2": "A", "sg13g2_buf_8": "A", "sg13g2_buf_4": "A", "sg13g2_nand2_2": "A B",
           "sg13g2_nand2_1": "A B", "sg13g2_nor2_2": "A B", "sg13g2_and2_2": "A B", "sg13g2_or2_2": "A B",
           "sg13g2_a21oi_1": "A1 A2 B1", "sg13g2_o21ai_1": "A1 A2 B1", "sg13g2_xor2_1": "A B", "sg13g2_mux2_2": "A0 A1 S",
@@ -136,6 +139,48 @@ def revision(components, nets, value, centre):
                 nets[f"u_registers.u_revision.unused_{side}_{bit}"] = [(tie, output)]
 
 
+def clock_tree(origins):
+    """A root buffer on the clock port and a leaf of three registers below each group origin, then, beside the last
+    group, a full leaf, a gated one and an inverted one. The leaf of the group above the last sits lower, so that the
+    last group's flops are out of its reach."""
+    components = [("clkbuf_root", "sg13g2_buf_4", 630.0, on_row(240.0), "N", "PLACED")]
+    nets = {"clk": [("PIN", "clk"), ("clkbuf_root", "A")], "clknet_root": [("clkbuf_root", "X")]}
+
+    def leaf(name, driver, master, x, y, count, pin="X"):
+        components.append((driver, master, x, on_row(y), "N", "PLACED"))
+        nets["clknet_root"].append((driver, "CLK" if master == "sg13g2_slgcp_1" else "A"))
+        loads = []
+        for index in range(count):
+            register = f"{name}_reg_{index}"
+            components.append((register, "sg13g2_dfrbp_1", x + 14.4 * (index % 4), on_row(y) - ROW_HEIGHT * (1 + index // 4),
+                               "N", "PLACED"))
+            loads.append((register, "CLK"))
+        nets[name] = [(driver, pin)] + loads
+
+    for number, (x, y) in enumerate(origins[:-1]):
+        lowered = 6 if number == len(origins) - 6 else 0
+        leaf(f"clknet_leaf_{number:03d}", f"clkbuf_leaf_{number:03d}", "sg13g2_buf_4", x, y - ROW_HEIGHT * (1 + lowered), 3)
+    x, y = origins[-1]
+    leaf("clknet_leaf_full", "clkbuf_leaf_full", "sg13g2_buf_4", x, y - ROW_HEIGHT, 8)
+    leaf("gated_clock", "clock_gate", "sg13g2_slgcp_1", x + 60.0, y, 2, "GCLK")
+    leaf("inverted_clock", "clkinv_leaf", "sg13g2_inv_2", x + 60.0, y + 4 * ROW_HEIGHT, 2, "Y")
+    return components, nets
+
+
+def write_congestion(path, components):
+    """A marked gcell over the first spare group's corner, one over an SRAM and a violation without its box."""
+    first = [(x, y) for name, master, x, y, orient, status in components if name.startswith("spare_g000_")]
+    x0, y0 = min(x for x, y in first), min(y for x, y in first)
+    entries = [("Horizontal", (x0 - 2.0, y0 - 2.0, x0 + 5.2, y0 + 5.2)), ("Vertical", (500.0, 700.0, 507.2, 707.2))]
+    lines = []
+    for kind, box in entries:
+        lines += [f"violation type: {kind} congestion", "\tsrcs: net:net1 net:net2",
+                  "\tcomment: capacity:3 usage:4 congestion:1",
+                  f"\tbbox = ({box[0]:.4f}, {box[1]:.4f}) - ({box[2]:.4f}, {box[3]:.4f}) on Layer -"]
+    lines += ["violation type: Horizontal congestion", "\tsrcs: net:net3", "\tcomment: capacity:3 usage:4 congestion:1"]
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
 def write_table(path, components, nets):
     """The spare stage's table: its cells, then its tie nets and their loads."""
     lines = [f"cell,{name},{master},{x:.2f},{y:.2f},{name.split('_')[1]}"
@@ -196,17 +241,21 @@ def main():
     del nets["u_registers.u_revision.unused_high_6"]
     nets["u_registers.u_revision.revision[6]"].append(("u_registers.u_revision.g_bit[6].u_high", "L_HI"))
     write_def(folder / "lbist_top.def", "lbist_top", (2820.0, 2020.0), core, top, nets)
+    write_congestion(folder / "top_congestion.rpt", top)
 
     # engine spares: five columns of three groups, with 38 rows of flops and 75 of fill, so that the spare share is in
     # range only without the fill
     engine = cells("engine", 100, 4.8, 200.34)
     nets = {}
     group_rows = (20, 62, 104)
-    for number, (column, row) in enumerate((column, row) for row in group_rows for column in range(5)):
-        components, group_nets = spare_group(f"g{number:03d}", 110.4 + 250.08 * column, 3.78 * (row + 1), ENGINE_MIX,
-                                             fanout=9 if number == 6 else 8)
+    origins = [(110.4 + 250.08 * column, 3.78 * (row + 1)) for row in group_rows for column in range(5)]
+    for number, (x, y) in enumerate(origins):
+        components, group_nets = spare_group(f"g{number:03d}", x, y, ENGINE_MIX, fanout=9 if number == 6 else 8)
         engine += components
         nets.update(group_nets)
+    tree, tree_nets = clock_tree(origins)
+    engine += tree
+    nets.update(tree_nets)
     last, _ = spare_group("g015", 1110.48, 3.78 * 83, ENGINE_MIX)
     write_table(folder / "engine_spares.csv", engine + last, nets)
     taken = {row + offset for row in group_rows for offset in range(3)} | {52}
