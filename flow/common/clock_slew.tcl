@@ -57,12 +57,14 @@ proc repair_clock_slew {port limit {reach 300.0}} {
       set next [dict get {1 2 2 4 4 8 8 16 16 16} $size]
       if {$next == $size} {
         if {$family eq "sg13g2_buf"} {
+          puts [format "clock slew: %s split, %.3f ns on %s" [$driver getName] $worst [$net getName]]
           split_clock_net $net $driver $reach sg13g2_buf_16
           incr resized
         }
         continue
       }
       replace_cell [get_cells [$driver getName]] ${family}_$next
+      puts [format "clock slew: %s to %s_%s, %.3f ns on %s" [$driver getName] $family $next $worst [$net getName]]
       incr resized
     }
     puts "clock slew: round $round, $resized cells upsized or nets split for slews over $limit ns"

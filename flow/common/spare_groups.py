@@ -279,10 +279,19 @@ def main():
         order = {name: 1 for name, _ in members} | {name: 0 for name, _ in loads} | {name: 2 for name, _ in registers}
         members = sorted(members + registers + loads, key=lambda m: (bit[m[0]], order[m[0]], m[0]))
 
-        # a bit's cells stay side by side in one row, the bits dealt over the rows in turn
+        # a bit's cells stay side by side in one row, the bits dealt over the rows in turn, in rows that span them all
         stack = cluster["rows"]
-        base = min(range(len(row_ys)), key=lambda k: abs(row_ys[k] + row_height / 2 - cy))
         bits = sorted(set(bit[name] for name, _ in members))
+        widest = max(sum(masters[m]["width"] for name, m in members if bits.index(bit[name]) % stack == k)
+                     for k in range(stack))
+
+        def spans(k):
+            return any(row[2] == row_ys[k] and row[0] <= cx - widest / 2 - site and row[1] >= cx + widest / 2 + site
+                       for row in rows)
+        bases = [k for k in range(len(row_ys) - stack + 1) if all(spans(k + j) for j in range(stack))]
+        if not bases:
+            sys.exit(f"spares: no {stack} rows span the cluster {cluster['cells']} at x {cx:.1f}")
+        base = min(bases, key=lambda k: abs(row_ys[k] + stack * row_height / 2 - cy))
         for k in range(stack):
             row = [m for m in members if bits.index(bit[m[0]]) % stack == k]
             x = math.floor((cx - sum(masters[m]["width"] for _, m in row) / 2) / site) * site

@@ -94,13 +94,18 @@ global_connect
 detailed_placement
 
 # balanced tree from the trunk's end; engines come in with the insertion delay of their models
+# The tree is priced as the kit's extraction rules foretell it, on the layers that its upper nets are routed on.
+# Priced by the kit's wire figures on the signal layers, branches came out up to 0.12 ns off once routed.
+set_routing_layers -signal $signal_layers -clock $clock_route_layers
+estimate_as_extraction $::env(KIT_DIR)/rcx_patterns.rules
 estimate_parasitics -placement
 build_clock_tree [list skew $cts_max_skew slew $cts_max_slew] -clk_nets [list [$net getName]] -root_buf $trunk_buffer \
   -sink_clustering_size $cts_cluster_size -apply_ndr none
 detach_spare_pins CLK [stage_file 6_cts spare_clocks.rpt]
 
-# Each SRAM clock pin joins the nearest net of the tree whose slow-corner arrival leads the SRAM's own capture registers
-# by no more than the read path allows: an early SRAM clock gives that path time, and its inputs have setup to spare.
+# Each SRAM clock pin joins the nearest leaf of the tree whose slow-corner arrival leads the SRAM's own capture
+# registers by no more than the read path allows: an early SRAM clock gives that path time, and its inputs have setup
+# to spare. Only leaves qualify, since an SRAM's clock pin on a net above them would delay every register below.
 proc tree_nets {net} {
   set found [list $net]
   foreach iterm [$net getITerms] {
@@ -114,6 +119,13 @@ proc tree_nets {net} {
   return $found
 }
 
+proc is_leaf {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} { return 0 }
+  }
+  return 1
+}
+
 proc load_count {net} {
   llength [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
 }
@@ -121,6 +133,7 @@ proc load_count {net} {
 estimate_parasitics -placement
 set drivers {}
 foreach tree_net [lrange [tree_nets $net] 1 end] {
+  if {![is_leaf $tree_net]} continue
   foreach iterm [$tree_net getITerms] {
     if {![$iterm isOutputSignal]} continue
     lassign [$iterm getAvgXY] found x y
@@ -165,13 +178,33 @@ estimate_parasitics -placement
 report_clock_arrivals [stage_file 6_cts_tree rpt]
 
 source $::env(FLOW_DIR)/common/clock_slew.tcl
-repair_clock_slew clk $cts_max_slew
+repair_clock_slew clk $cts_slew_repair
 
+# the repairs leave the tree as built: resizing its cells or buffering its nets spread the registers by 0.03 ns
+set tree_cells {}
+foreach tree_net [clock_network_nets clk] {
+  $tree_net setDoNotTouch 1
+  foreach iterm [$tree_net getITerms] {
+    if {[$iterm isOutputSignal]} { lappend tree_cells [$iterm getInst] }
+  }
+}
+foreach cell $tree_cells { $cell setDoNotTouch 1 }
 repair_nets_with_held_ports
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+foreach cell $tree_cells { $cell setDoNotTouch 0 }
+foreach tree_net [clock_network_nets clk] { $tree_net setDoNotTouch 0 }
 detailed_placement
 global_connect
+
+# the tree's cells keep their places through the diodes and repairs of later stages
+foreach tree_net [clock_network_nets clk] {
+  foreach iterm [$tree_net getITerms] {
+    if {[$iterm isOutputSignal] && [[$iterm getInst] getPlacementStatus] eq "PLACED"} {
+      [$iterm getInst] setPlacementStatus FIRM
+    }
+  }
+}
 
 estimate_parasitics -placement
 check_placement

@@ -7,6 +7,11 @@ set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
 
+# the tree's cells, fixed since the tree stage, may move again where a repair resizes them
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
+}
+
 # Sign-off extracts with the kit's rules and scales the capacitance by corner (1.12 at the slow one). The flow's
 # estimate at global route is too far from that to repair against, so the routed wires are extracted and scaled
 # alike here, for the repair and for the check at the end.
@@ -76,14 +81,10 @@ repair_nets_with_held_ports -slew_margin 5 -cap_margin 5
 source $::env(FLOW_DIR)/common/clock_slew.tcl
 repair_clock_slew clk $eco_clock_slew
 
-# the strips' branches and the engines' clock pins evened out on the extracted wires
-source $::env(FLOW_DIR)/lbist_top/clock_report.tcl
-source $::env(FLOW_DIR)/lbist_top/strip_balance.tcl
-balance_strips $strip_tolerance $strip_engine_lead sg13g2_buf_2
-
-# The engines' scan outputs against the top's share of their shift budget, once the engines' clock pins are settled.
+# The engines' scan outputs against the top's share of their shift budget.
 # The engine's port budget leaves 40% of the 20 ns shift period outside its scan outputs, and the shift constraints
 # give the top's output ports 6 ns outside.
+source $::env(FLOW_DIR)/lbist_top/clock_report.tcl
 source $::env(FLOW_DIR)/lbist_top/scan_out_budget.tcl
 repair_scan_out_budgets 8.0 6.0
 

@@ -3,6 +3,7 @@ source $::env(FLOW_DIR)/common/checks.tcl
 source $::env(FLOW_DIR)/lbist_top/setup.tcl
 set ::clock_tree_built 1
 load_top_stage 6_cts
+estimate_as_extraction $::env(KIT_DIR)/rcx_patterns.rules
 set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
@@ -72,6 +73,37 @@ foreach {layer share} $route_adjustments {
   set_global_routing_layer_adjustment $layer $share
 }
 
+# Nets of the clock tree above its leaves go first, on the layers the tree was priced on, each held near its shortest
+# length. Routed with the rest, the long ones detoured round the SRAM rows by up to 60% and put 0.08 to 0.12 ns on the
+# west half.
+source $::env(FLOW_DIR)/common/clock_slew.tcl
+set clock_nets {}
+set clock_leaves {}
+foreach net [clock_network_nets clk] {
+  set driver_box {}
+  set upper 0
+  set x0 1e12; set y0 1e12; set x1 -1e12; set y1 -1e12
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} { set upper 1 }
+    lassign [$iterm getAvgXY] found x y
+    set x0 [expr {min($x0, $x)}]; set y0 [expr {min($y0, $y)}]
+    set x1 [expr {max($x1, $x)}]; set y1 [expr {max($y1, $y)}]
+  }
+  # a net of many loads needs more than its box, up to about half as much again for eight
+  set loads [expr {[llength [$net getITerms]] - 1}]
+  set span [ord::dbu_to_microns [expr {$x1 - $x0 + $y1 - $y0}]]
+  set stretch [expr {$loads <= 3 ? $clock_route_stretch : $clock_route_stretch * (1.0 + 0.1 * ($loads - 3))}]
+  if {$upper} {
+    lappend clock_nets [list [$net getName] [expr {$stretch * $span + $clock_route_slack}]]
+  } else {
+    lappend clock_leaves [list [$net getName] [expr {$stretch * $span + $clock_route_slack}]]
+  }
+}
+route_ahead $clock_nets $clock_route_layers
+route_ahead $clock_leaves $signal_layers
+puts "route: [llength $clock_nets] clock nets above the leaves routed ahead on $clock_route_layers,\
+  [llength $clock_leaves] leaves on $signal_layers"
+
 # The overflow still falls where the router stops by default, so it is given more rounds.
 global_route -congestion_report_file [stage_file 7_groute_congestion rpt] -congestion_iterations 100 -verbose
 
@@ -93,17 +125,6 @@ utl::teeStringBegin
 global_route -end_incremental -congestion_report_file [stage_file 7_groute_congestion rpt]
 set edges [overflow_edges [utl::teeStringEnd]]
 
-# The incremental route leaves its overflow where the repair buffers stand, in the north channel's congested segment,
-# and how much varies widely with small changes of placement. Over the budget, every net is routed again by congestion
-# alone, which brought four such layouts to 17 to 32 edges where a timing-driven route left one at 240. The stage stops
-# if the overflow is still over the budget, since detailed routing should start only from a route that meets it.
-if {$edges > $overflow_budget} {
-  puts "route: $edges gcell edges over after the incremental route, over the budget of $overflow_budget; routing again"
-  utl::teeStringBegin
-  global_route -congestion_report_file [stage_file 7_groute_congestion rpt] -congestion_iterations 100 \
-    -critical_nets_percentage 0 -verbose
-  set edges [overflow_edges [utl::teeStringEnd]]
-}
 if {$edges > $overflow_budget} {
   error "route: $edges gcell edges over the router's reserve, over the budget of $overflow_budget"
 }
@@ -115,6 +136,8 @@ check_placement
 check_constrained
 check_supplies
 report_wire_length -summary -global_route
+source $::env(FLOW_DIR)/lbist_top/clock_report.tcl
+report_clock_arrivals [stage_file 7_groute_clock rpt]
 report_stage 7_groute
 save_stage 7_groute
 write_guides [stage_file 7_groute guide]

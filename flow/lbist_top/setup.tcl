@@ -77,17 +77,21 @@ set sram_clock_lead_min -0.03
 set sram_clock_lead_max 0.25
 set sram_clock_reach 200.0
 
+# The upper nets' slew is repaired above 0.18 ns only: each upsized cell moves its branch, and at 0.165 ns nine of
+# them spread the registers by another 0.035 ns.
+set cts_slew_repair 0.18
+
+# nets of the tree above its leaves: routing layers and the length they are held to, against their bounding box
+set clock_route_layers Metal5-TopMetal1
+set clock_route_stretch 1.15
+set clock_route_slack 20.0
+
 # repair after the tree; the SRAMs' data inputs need the hold margin
 set setup_margin 0.0
 set hold_margin 0.1
 # The repair on the routed top aims 0.03 ns under the 0.20 ns clock-path limit: its extraction read 0.19 ns on a
 # trunk buffer's input where sign-off's parasitics give 0.208 ns.
 set eco_clock_slew 0.17
-# a strip's branches within this of its latest branch at the slow corner are left as they are
-set strip_tolerance 0.12
-# An engine's edge registers may lead its strip's latest branch by this much, about half the delay of the buffer that
-# moves them, since the engine's own tree spreads them over 0.15 ns and strip and engine together must stay in 0.3 ns.
-set strip_engine_lead 0.06
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
 
 # views of the macros

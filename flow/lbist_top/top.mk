@@ -74,7 +74,7 @@ $(TOP)/stamps/cts: $(TOP)/5_place.odb $(TOP_VIEWS) $(FLOW_COMMON) $(TOP_FLOW)/se
 $(TOP)/6_cts.odb: $(TOP)/stamps/cts
 	$(call layout,$(TOP_FLOW)/cts.tcl,$(TOP),,$(TOP_SDC)) 2>&1 | tee $(TOP)/logs/6_cts.log
 
-$(TOP)/stamps/global_route: $(TOP)/6_cts.odb $(TOP_VIEWS) $(FLOW_COMMON) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/global_route.tcl FORCE
+$(TOP)/stamps/global_route: $(TOP)/6_cts.odb $(TOP_VIEWS) $(FLOW_COMMON) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/clock_report.tcl $(TOP_FLOW)/global_route.tcl FORCE
 	$(stamp)
 
 $(TOP)/7_groute.odb: $(TOP)/stamps/global_route
@@ -97,7 +97,7 @@ $(TOP)/9_final.odb: $(TOP)/stamps/finish
 
 # repair on the routed database against the extracted, corner-scaled wires, then routed again
 $(TOP)/stamps/eco: $(TOP)/9_final.odb $(TOP_VIEWS) $(FLOW_COMMON) constraints/lbist_top.shift.sdc \
-    $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/scan_enable.tcl $(TOP_FLOW)/clock_report.tcl $(TOP_FLOW)/strip_balance.tcl \
+    $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/scan_enable.tcl $(TOP_FLOW)/clock_report.tcl \
     $(TOP_FLOW)/scan_out_budget.tcl $(TOP_FLOW)/eco.tcl FORCE
 	$(stamp)
 
@@ -133,6 +133,19 @@ runs/pictures/lbist_top_placed.png: $(TOP)/5_place.odb $(TOP_FLOW)/setup.tcl $(T
 	mkdir -p $(@D)
 	FLOW_DIR=flow PICTURE_DEF=$(TOP)/5_place.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit $(TOP_FLOW)/picture.tcl
+
+# the tree's branches at the tree stage against the routed top with sign-off's slow parasitics
+CLOCK_BRANCHES_SPEF ?= $(wildcard $(BUILD)/signoff/lbist_top/parasitics/slow_*.spef)
+CLOCK_BRANCHES_PRICING ?=
+.PHONY: clock-branches
+clock-branches: $(TOP)/6_cts.odb $(TOP)/10_eco.odb
+	@test -n "$(CLOCK_BRANCHES_SPEF)" || { echo "clock branches: no sign-off parasitics of the top"; exit 1; }
+	BRANCH_STAGE=6_cts BRANCH_PRICING=$(CLOCK_BRANCHES_PRICING) BRANCH_OUT=$(TOP)/clock_branches_tree.csv \
+	  $(call layout,$(TOP_FLOW)/clock_branches.tcl,$(TOP),,$(TOP_SDC)) 2>&1 | grep '^clock branches:'
+	BRANCH_STAGE=10_eco BRANCH_SPEF=$(CLOCK_BRANCHES_SPEF) BRANCH_OUT=$(TOP)/clock_branches_routed.csv \
+	  $(call layout,$(TOP_FLOW)/clock_branches.tcl,$(TOP),,$(TOP_SDC)) 2>&1 | grep '^clock branches:'
+	python3 scripts/clock_branches.py --tree $(TOP)/clock_branches_tree.csv --routed $(TOP)/clock_branches_routed.csv \
+	  --def $(TOP)/10_eco.def --depth 12 --out $(TOP)/clock_branches.csv --rst $(TOP)/clock_branches.rst
 
 .PHONY: synth-top floorplan-top pdn-top place-global-top spares-top place-top cts-top global-route-top route-top finish-top eco-top gds-top picture-top picture-routed-top
 synth-top: $(TOP)/1_synth.v
