@@ -476,7 +476,7 @@ def spare_mix(layout, library, groups, settings, fault):
 
 
 def spare_connections(layout, library, groups, settings, fault):
-    inputs, outputs, flops, loads = 0, 0, 0, {}
+    inputs, outputs, flops, loads, clocked = 0, 0, 0, {}, 0
     for group, members in sorted(groups.items()):
         for name, (master, box) in sorted(members.items()):
             if master in TIES:
@@ -495,6 +495,9 @@ def spare_connections(layout, library, groups, settings, fault):
                         wrong.append(pin)
                     continue
                 inputs += 1
+                if pin == "CLK" and net and carries_clock(layout, library, net):
+                    clocked += 1
+                    continue
                 tie = "sg13g2_tiehi" if pin in HIGH_PINS else "sg13g2_tielo"
                 sources = layout.drivers(library, net)
                 if len(sources) != 1 or members.get(sources[0], ("",))[0] != tie:
@@ -506,7 +509,7 @@ def spare_connections(layout, library, groups, settings, fault):
                 if chained or re.search(rf"\b{name}\b", layout.scan_chains):
                     fault(f"scan: spare flop {name} is on a scan chain ({', '.join(chained) or 'SCANCHAINS'})")
     return [f"connections: {inputs} spare inputs to be on tie nets of their own groups (RESET_B high, every other "
-            f"input low), {len(loads)} tie cells with at most {max(loads.values(), default=0)} loads (limit "
+            f"input low, a flop's clock pin on its tie or on a clock leaf; {clocked} on a leaf), {len(loads)} tie cells with at most {max(loads.values(), default=0)} loads (limit "
             f"{FANOUT}), {outputs} spare outputs to be open",
             f"scan: {flops} spare flops to be on no scan chain (scan data and enable tied low, output open, none in "
             f"the SCANCHAINS section)"]
@@ -583,6 +586,10 @@ def spare_clock_leaves(layout, library, groups, settings, fault):
 
     nearest = []
     for name, (x, y) in flops:
+        own = layout.on_net.get((name, "CLK"))
+        if own and carries_clock(layout, library, own):
+            nearest.append((0.0, name, f"{own}, its own leaf"))
+            continue
         distance, net = min((math.hypot(x - lx, y - ly), net) for net, (lx, ly) in leaves)
         nearest.append((distance, name, net))
         if distance > LEAF_REACH:

@@ -4,13 +4,14 @@ proc check_constrained {} {
   check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock -multiple_clock -loops
   set text [utl::teeStringEnd]
 
-  # Spare flops have their clock pin tied low, so they are the only unclocked registers allowed.
+  # Spare flops have their clock pin tied low, so they are the only unclocked registers allowed; some of the top's may
+  # stand on the tree.
   set spare_clocks [regexp -all -inline -line {^  spare_g\d+_sdfrbpq_\d+/CLK$} $text]
   set spare_flops [llength [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] { $inst getName }] spare_g*_sdfrbpq_*]]
   set warnings {}
   foreach warning [regexp -all -inline -line {^(?:\[WARNING |Warning: )[^\n]*} $text] {
     if {[regexp {There are (\d+) unclocked register/latch pins} $warning -> count] && $count == [llength $spare_clocks]
-        && $count == $spare_flops} {
+        && $count <= $spare_flops} {
       puts "constraints: the $count unclocked registers are the spare flops"
       continue
     }

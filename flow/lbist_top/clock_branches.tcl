@@ -16,7 +16,8 @@ if {[info exists ::env(BRANCH_SPEF)] && $::env(BRANCH_SPEF) ne ""} {
   # as the tree stage and the global route price the tree; release 2.0's priced it with the kit's wire figures
   if {![info exists ::env(BRANCH_PRICING)] || $::env(BRANCH_PRICING) ne "kit"} {
     set_routing_layers -signal $signal_layers -clock $clock_route_layers
-    estimate_as_extraction $::env(KIT_DIR)/rcx_patterns.rules
+    price_as_signoff
+    estimate_as_extraction $extraction_rules
   }
   if {[info exists ::env(BRANCH_ESTIMATE)] && $::env(BRANCH_ESTIMATE) eq "global_routing"} {
     estimate_parasitics -global_routing

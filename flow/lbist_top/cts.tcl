@@ -9,6 +9,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set clock_net [$block findNet clk]
 source $::env(FLOW_DIR)/common/spare_pins.tcl
+source $::env(FLOW_DIR)/common/clock_slew.tcl
 attach_spare_pins CLK $clock_net
 
 # channel and row edges from the SRAMs as placed
@@ -94,18 +95,20 @@ global_connect
 detailed_placement
 
 # balanced tree from the trunk's end; engines come in with the insertion delay of their models
-# The tree is priced as the kit's extraction rules foretell it, on the layers that its upper nets are routed on.
-# Priced by the kit's wire figures on the signal layers, branches came out up to 0.12 ns off once routed.
+# The tree is priced as sign-off's extraction foretells it, on the layers that its upper nets are routed on. Priced
+# by the platform's wire figures on the signal layers, branches came out up to 0.12 ns off once routed.
 set_routing_layers -signal $signal_layers -clock $clock_route_layers
-estimate_as_extraction $::env(KIT_DIR)/rcx_patterns.rules
+price_as_signoff
+estimate_as_extraction $extraction_rules
 estimate_parasitics -placement
 build_clock_tree [list skew $cts_max_skew slew $cts_max_slew] -clk_nets [list [$net getName]] -root_buf $trunk_buffer \
   -sink_clustering_size $cts_cluster_size -apply_ndr none
-detach_spare_pins CLK [stage_file 6_cts spare_clocks.rpt]
+detach_spare_pins CLK [stage_file 6_cts spare_clocks.rpt] $spare_leaf_reach $max_fanout
 
 # Each SRAM clock pin joins the nearest leaf of the tree whose slow-corner arrival leads the SRAM's own capture
 # registers by no more than the read path allows: an early SRAM clock gives that path time, and its inputs have setup
-# to spare. Only leaves qualify, since an SRAM's clock pin on a net above them would delay every register below.
+# to spare. A leaf is taken where one qualifies, since an SRAM's clock pin on a net above the leaves delays every
+# register below it.
 proc tree_nets {net} {
   set found [list $net]
   foreach iterm [$net getITerms] {
@@ -119,11 +122,17 @@ proc tree_nets {net} {
   return $found
 }
 
+# 1 for a leaf of registers alone, 0 for a net above the leaves, -1 for a net that carries a spare flop, which stays
+# free for the change that takes the flop into use
 proc is_leaf {net} {
+  set leaf 1
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} { return 0 }
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match spare_g* [$inst getName]]} { return -1 }
+    if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} { set leaf 0 }
   }
-  return 1
+  return $leaf
 }
 
 proc load_count {net} {
@@ -133,13 +142,14 @@ proc load_count {net} {
 estimate_parasitics -placement
 set drivers {}
 foreach tree_net [lrange [tree_nets $net] 1 end] {
-  if {![is_leaf $tree_net]} continue
   foreach iterm [$tree_net getITerms] {
     if {![$iterm isOutputSignal]} continue
     lassign [$iterm getAvgXY] found x y
-    lappend drivers [list $tree_net $x $y [get_property [get_pins [$iterm getName /]] arrival_max_rise]]
+    lappend drivers [list $tree_net $x $y [get_property [get_pins [$iterm getName /]] arrival_max_rise] \
+      [is_leaf $tree_net]]
   }
 }
+set sram_leaves 0
 foreach iterm $sram_clocks {
   set sram [[$iterm getInst] getName]
   set times {}
@@ -149,27 +159,56 @@ foreach iterm $sram_clocks {
   }
   set capture_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   lassign [$iterm getAvgXY] found x y
-  set best {}
+  # a leaf if one qualifies, else the nearest qualifying net above the leaves
   set near {}
-  foreach driver $drivers {
-    lassign $driver tree_net driver_x driver_y time
-    set lead [expr {$capture_mean - $time}]
-    set distance [ord::dbu_to_microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
-    if {$distance <= $sram_clock_reach} {
-      lappend near [format "%s (%.0f um, lead %.3f ns, %d loads)" [$tree_net getName] $distance $lead [load_count $tree_net]]
+  foreach wanted {1 0} {
+    set best {}
+    foreach driver $drivers {
+      lassign $driver tree_net driver_x driver_y time leaf
+      if {$leaf != $wanted} continue
+      set lead [expr {$capture_mean - $time}]
+      set distance [ord::dbu_to_microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
+      if {$distance <= $sram_clock_reach} {
+        lappend near [format "%s (%.0f um, lead %.3f ns, %d loads)" [$tree_net getName] $distance $lead [load_count $tree_net]]
+      }
+      # A leaf keeps room for one more load, which a spare flop near it may count on. Above the leaves the SRAM's own
+      # leaf buffer takes about a leaf's delay off its lead.
+      set window [expr {$leaf ? 0.0 : $sram_leaf_delay}]
+      if {$lead < $sram_clock_lead_min + $window || $lead > $sram_clock_lead_max + $window
+          || [load_count $tree_net] >= $max_fanout - $leaf} continue
+      if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $tree_net $lead] }
     }
-    if {$lead < $sram_clock_lead_min || $lead > $sram_clock_lead_max || [load_count $tree_net] >= $max_fanout} continue
-    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $tree_net $lead] }
+    if {$best ne "" && [lindex $best 0] <= $sram_clock_reach} break
   }
   if {$best eq "" || [lindex $best 0] > $sram_clock_reach} {
     error "cts: no tree net within $sram_clock_reach um of $sram leads its capture registers as its clock may;\
       nearby: [join [lrange [lsort $near] 0 11] {; }]"
   }
   lassign $best distance tree_net lead
-  $iterm connect $tree_net
-  puts [format "cts: %s/A_CLK on %s, %.0f um from its driver, %.3f ns ahead of its %d capture registers" $sram \
-    [$tree_net getName] $distance $lead [llength $times]]
+  if {$wanted} {
+    $iterm connect $tree_net
+    puts [format "cts: %s/A_CLK on %s, %.0f um from its driver, %.3f ns ahead of its %d capture registers" $sram \
+      [$tree_net getName] $distance $lead [llength $times]]
+    continue
+  }
+
+  # Above the leaves, the SRAM gets a leaf of its own beside its pin, which keeps its pin's load off the registers
+  # below that net and brings its lead back by about one leaf's delay.
+  set name clock_sram_buffer_[incr sram_leaves]
+  set buffer [odb::dbInst_create $block [$db findMaster $sram_leaf_buffer] $name]
+  set leaf_net [odb::dbNet_create $block clock_sram_leaf_$sram_leaves]
+  $leaf_net setSigType CLOCK
+  [$buffer findITerm A] connect $tree_net
+  [$buffer findITerm X] connect $leaf_net
+  $iterm connect $leaf_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s/A_CLK on a leaf of its own from %s, %.0f um from its driver, %.3f ns ahead of its %d\
+    capture registers before the leaf's buffer" $sram [$tree_net getName] $distance $lead [llength $times]]
 }
+
+# a spare flop whose nearest room an SRAM took goes back to its own leaf
+reattach_far_spares CLK $spare_leaf_reach $max_fanout
 
 # port budgets follow the tree
 set ::clock_tree_built 1
@@ -177,7 +216,6 @@ read_constraints $::env(FLOW_SDC)
 estimate_parasitics -placement
 report_clock_arrivals [stage_file 6_cts_tree rpt]
 
-source $::env(FLOW_DIR)/common/clock_slew.tcl
 repair_clock_slew clk $cts_slew_repair
 
 # the repairs leave the tree as built: resizing its cells or buffering its nets spread the registers by 0.03 ns

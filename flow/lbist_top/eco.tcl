@@ -17,7 +17,8 @@ foreach inst [$block getInsts] {
 # alike here, for the repair and for the check at the end.
 set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 proc read_scaled_parasitics {stage} {
-  extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
+  price_as_signoff
+  extract_parasitics -ext_model_file $::extraction_rules
   write_spef [stage_file $stage spef]
   set channel [open [stage_file $stage spef]]
   set text [read $channel]
@@ -51,11 +52,17 @@ set limits [limit_report]
 puts $limits
 puts "eco: [count_violations $limits] pins over a limit before the repair"
 
-# cells, places and net pins ahead of the repair
-remove_fillers
-set placed {}
-foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+# cells, places and net pins ahead of a repair
+proc remember_layout {} {
+  set ::placed {}
+  foreach inst [$::block getInsts] {
+    dict set ::placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  set ::pins_before {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} continue
+    dict set ::pins_before [$net getName] [net_pins $net]
+  }
 }
 proc net_pins {net} {
   set pins {}
@@ -67,24 +74,28 @@ proc net_pins {net} {
   }
   return [lsort $pins]
 }
-set pins_before {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  dict set pins_before [$net getName] [net_pins $net]
-}
+remove_fillers
+remember_layout
 
 # The margins cover the detours of the new routes against their global estimate.
 global_route -start_incremental
-repair_nets_with_held_ports -slew_margin 5 -cap_margin 5
+repair_nets_with_held_ports -slew_margin 30 -cap_margin 30
 
 # the clock-path limit of the constraints, with room for the new routes
 source $::env(FLOW_DIR)/common/clock_slew.tcl
 repair_clock_slew clk $eco_clock_slew
 
+# The strips' branches and the engines' clock pins evened out on the extracted wires. The tree stage prices the upper
+# nets on Metal5 and TopMetal1 at about two thirds of the capacitance they extract at, and the slew repair above then
+# speeds up whole branches; without this the engines' edge registers and their retiming registers spread over 0.41 to
+# 0.44 ns.
+source $::env(FLOW_DIR)/lbist_top/clock_report.tcl
+source $::env(FLOW_DIR)/lbist_top/strip_balance.tcl
+balance_strips $strip_tolerance $strip_engine_lead sg13g2_buf_2
+
 # The engines' scan outputs against the top's share of their shift budget.
 # The engine's port budget leaves 40% of the 20 ns shift period outside its scan outputs, and the shift constraints
 # give the top's output ports 6 ns outside.
-source $::env(FLOW_DIR)/lbist_top/clock_report.tcl
 source $::env(FLOW_DIR)/lbist_top/scan_out_budget.tcl
 repair_scan_out_budgets 8.0 6.0
 
@@ -92,55 +103,114 @@ repair_scan_out_budgets 8.0 6.0
 repair_timing -setup -setup_margin 0.3
 
 # Hold is repaired only where it fails: padding every end to the flow's margin took some 1,300 buffers.
-repair_timing -hold -hold_margin 0.0
+repair_timing -hold -hold_margin $eco_hold_margin
 
-# only new and resized cells move
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $placed $name]} continue
-  if {[lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName]} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# the wires of nets whose pins changed or moved are routed again
-set touched {}
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {[dict exists $placed $name] && [dict get $placed $name] eq $now} continue
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+# The engine's model passes hold at its inputs with less than its partition budget leaves the top: the earliest data at
+# an input must come no sooner than the engine's registers are clocked, which the strip balancing delays with the
+# engine's clock pin. An input short of that by the margin gets a buffer in front of it, for a few rounds.
+proc repair_engine_input_hold {margin cell} {
+  set inside [engine_insertion fast]
+  for {set round 1} {$round <= 3} {incr round} {
+    set short {}
+    foreach engine {0 1 2 3} {
+      set reference [expr {[clock_arrival fast [get_pins u_engine$engine/clk]] + $inside}]
+      foreach iterm [[$::block findInst u_engine$engine] getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk" || [$iterm getNet] eq "NULL"} continue
+        set pin [get_pins [$iterm getName /]]
+        set path [find_timing_paths -to $pin -path_delay min -scene fast -group_path_count 1]
+        if {![llength $path]} continue
+        set arrival [get_property [lindex [get_property $path points] end] arrival]
+        if {$arrival - $reference < $margin} { lappend short [list $iterm [expr {$arrival - $reference}]] }
+      }
+    }
+    if {![llength $short]} break
+    foreach item $short {
+      lassign $item iterm lead
+      set name engine_hold_[incr ::engine_hold_buffers]
+      insert_buffer -buffer_cell $cell -load_pins [get_pins [$iterm getName /]] -buffer_name $name -net_name ${name}_net
+      lassign [$iterm getAvgXY] found x y
+      foreach inst [$::block getInsts] {
+        if {[string match ${name}* [$inst getName]] && [[$inst getMaster] getName] eq $cell} {
+          $inst setLocation $x $y
+          $inst setPlacementStatus PLACED
+        }
+      }
+      puts [format "eco: %s in front of %s, whose data came %+.3f ns from the engine's registers" $name \
+        [$iterm getName /] $lead]
+    }
+    estimate_parasitics -placement
   }
 }
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-    dict set touched $name $net
-  }
-}
-set destroyed 0
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-puts "eco: $changed cells new, resized or moved, [dict size $touched] nets touched, $destroyed wires removed"
-global_route -end_incremental -congestion_report_file [stage_file 10_eco_congestion rpt]
+set ::engine_hold_buffers 0
+repair_engine_input_hold $engine_input_hold_margin sg13g2_buf_1
 
-set_routing_layers -signal $signal_layers -clock $signal_layers
-detailed_route -output_drc [stage_file 10_eco_drc rpt] -top_routing_layer TopMetal1 -verbose 1
+# the cells that the timing repairs upsized or added load their drivers' nets again
+repair_nets_with_held_ports -slew_margin 30 -cap_margin 30
+
+# Only new and resized cells move, and the wires of nets whose pins changed or moved are routed again.
+proc route_changes {round} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $::placed $name]} continue
+    if {[lindex [dict get $::placed $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  set touched {}
+  set changed 0
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $::placed $name] && [dict get $::placed $name] eq $now} continue
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+  }
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $::pins_before $name] || [dict get $::pins_before $name] ne [net_pins $net]} {
+      dict set touched $name $net
+    }
+  }
+  set destroyed 0
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "eco: round $round, $changed cells new, resized or moved, [dict size $touched] nets touched, $destroyed wires removed"
+  global_route -end_incremental -congestion_report_file [stage_file 10_eco_congestion rpt]
+
+  set_routing_layers -signal $::signal_layers -clock $::signal_layers
+  detailed_route -output_drc [stage_file 10_eco_drc rpt] -top_routing_layer TopMetal1 -verbose 1
+}
+
+route_changes 1
+
+# The rerouted nets can come out longer than their global routes, so a net that the repair left near its limit may pass
+# it once extracted. A second round repairs the limits on the extracted wires and routes those changes.
+read_scaled_parasitics 10_eco_round
+set limits [limit_report]
+if {[count_violations $limits]} {
+  puts $limits
+  puts "eco: [count_violations $limits] pins over a limit after the first round"
+  remember_layout
+  global_route -start_incremental
+  repair_nets_with_held_ports -slew_margin 30 -cap_margin 30
+  repair_timing -hold -hold_margin $eco_hold_margin
+  route_changes 2
+}
 set antennas [check_antennas -report_file [stage_file 10_eco_antenna rpt]]
 
 filler_placement $fill_cells

@@ -18,7 +18,8 @@ save_stage 9_final
 write_verilog [stage_file 9_final v]
 
 # timing on extracted wires, each corner and then the shift mode
-extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
+price_as_signoff
+extract_parasitics -ext_model_file $extraction_rules
 write_spef [stage_file 9_final spef]
 read_spef [stage_file 9_final spef]
 

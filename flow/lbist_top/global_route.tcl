@@ -3,7 +3,8 @@ source $::env(FLOW_DIR)/common/checks.tcl
 source $::env(FLOW_DIR)/lbist_top/setup.tcl
 set ::clock_tree_built 1
 load_top_stage 6_cts
-estimate_as_extraction $::env(KIT_DIR)/rcx_patterns.rules
+price_as_signoff
+estimate_as_extraction $extraction_rules
 set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
@@ -92,7 +93,7 @@ foreach net [clock_network_nets clk] {
   # a net of many loads needs more than its box, up to about half as much again for eight
   set loads [expr {[llength [$net getITerms]] - 1}]
   set span [ord::dbu_to_microns [expr {$x1 - $x0 + $y1 - $y0}]]
-  set stretch [expr {$loads <= 3 ? $clock_route_stretch : $clock_route_stretch * (1.0 + 0.1 * ($loads - 3))}]
+  set stretch [expr {$loads <= 3 ? $clock_route_stretch : $clock_route_stretch * (1.0 + $clock_route_stretch_per_load * ($loads - 3))}]
   if {$upper} {
     lappend clock_nets [list [$net getName] [expr {$stretch * $span + $clock_route_slack}]]
   } else {
@@ -117,9 +118,9 @@ repair_nets_with_held_ports
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
-# Sign-off extracts the slow corner with 1.12 times the nominal capacitance that the flow estimates, so the
-# nets are held to 70% of their capacitance limit, which also covers detours of the detailed routes.
-repair_nets_with_held_ports -cap_margin 30
+# Sign-off extracts the slow corner with 1.12 times the nominal capacitance, and the global route's estimate gives long
+# nets about three quarters of what they extract at, so the nets are held to 60% of their capacitance limit.
+repair_nets_with_held_ports -cap_margin 40
 detailed_placement
 utl::teeStringBegin
 global_route -end_incremental -congestion_report_file [stage_file 7_groute_congestion rpt]

@@ -76,6 +76,9 @@ set cts_max_slew 0.165
 set sram_clock_lead_min -0.03
 set sram_clock_lead_max 0.25
 set sram_clock_reach 200.0
+# where no leaf qualifies, an SRAM gets a leaf buffer of its own, whose delay this is at the slow corner
+set sram_leaf_buffer sg13g2_buf_4
+set sram_leaf_delay 0.15
 
 # The upper nets' slew is repaired above 0.18 ns only: each upsized cell moves its branch, and at 0.165 ns nine of
 # them spread the registers by another 0.035 ns.
@@ -84,15 +87,40 @@ set cts_slew_repair 0.18
 # nets of the tree above its leaves: routing layers and the length they are held to, against their bounding box
 set clock_route_layers Metal5-TopMetal1
 set clock_route_stretch 1.15
+set clock_route_stretch_per_load 0.1
 set clock_route_slack 20.0
+
+# a spare flop keeps its clock pin on the tree where no leaf with room stands within this, 10 um inside the 150 um
+# that the floorplan measures allow between the flop and the leaf's driver
+set spare_leaf_reach 140.0
 
 # repair after the tree; the SRAMs' data inputs need the hold margin
 set setup_margin 0.0
 set hold_margin 0.1
-# The repair on the routed top aims 0.03 ns under the 0.20 ns clock-path limit: its extraction read 0.19 ns on a
-# trunk buffer's input where sign-off's parasitics give 0.208 ns.
-set eco_clock_slew 0.17
+# The repair on the routed top aims 0.01 ns under the 0.20 ns clock-path limit, now that its extraction is sign-off's:
+# each cell it resizes moves a whole branch.
+set eco_clock_slew 0.19
+set eco_hold_margin 0.0
+set engine_input_hold_margin 0.03
+# a strip's branches within this of its latest branch at the slow corner are left as they are
+set strip_tolerance 0.12
+# An engine's edge registers may lead its strip's latest branch by this much, about half the delay of the buffer that
+# moves them, since the engine's own tree spreads them over 0.15 ns and strip and engine together must stay in 0.3 ns.
+set strip_engine_lead 0.12
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
+
+# Wires are priced and extracted as sign-off extracts them: with the kit's OpenRCX rules and 20 ohm for each cut of
+# Via1 to Via4. The platform's rules and its 2 ohm cuts put the routed register clock spread at 0.197 ns where
+# sign-off's parasitics gave 0.354 ns on the same layout.
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set cut_resistances {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+
+proc price_as_signoff {} {
+  foreach {layer ohms} $::cut_resistances {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    if {$layer ne "Cont"} { set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}] }
+  }
+}
 
 # views of the macros
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram

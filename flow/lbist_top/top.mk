@@ -97,7 +97,7 @@ $(TOP)/9_final.odb: $(TOP)/stamps/finish
 
 # repair on the routed database against the extracted, corner-scaled wires, then routed again
 $(TOP)/stamps/eco: $(TOP)/9_final.odb $(TOP_VIEWS) $(FLOW_COMMON) constraints/lbist_top.shift.sdc \
-    $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/scan_enable.tcl $(TOP_FLOW)/clock_report.tcl \
+    $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/scan_enable.tcl $(TOP_FLOW)/clock_report.tcl $(TOP_FLOW)/strip_balance.tcl \
     $(TOP_FLOW)/scan_out_budget.tcl $(TOP_FLOW)/eco.tcl FORCE
 	$(stamp)
 

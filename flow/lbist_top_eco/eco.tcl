@@ -145,13 +145,19 @@ if {[dict get $patch register] ne ""} {
     [microns [distance [inst_center $mux] $return_point]] um away"
 
   # clock from the nearest leaf with a free load that carries clk through buffers alone, as the RTL register's clock
+  # a spare flop in an empty margin already stands on the leaf that the tree stage kept for it
   set flop_point [inst_center $flop]
-  set leaves [nets_with_room [clock_leaves] $flop_point $max_fanout 3]
-  if {![llength $leaves]} { error "eco: no ungated clock leaf with room" }
-  lassign [lindex $leaves 0] reach leaf
-  lappend left_ties [move_pin $flop CLK $leaf]
-  note "[$flop getName]/CLK on [$leaf getName], [expr {[load_count $leaf] - 1}] loads before, nearest load\
-    [microns $reach] um; next: [join [lmap entry [lrange $leaves 1 end] { format {%s %s um} [[lindex $entry 1] getName] [microns [lindex $entry 0]] }] {, }]"
+  set clock_now [[$flop findITerm CLK] getNet]
+  if {$clock_now ne "NULL" && [lsearch -exact [lmap net [clock_leaves] { $net getName }] [$clock_now getName]] >= 0} {
+    note "[$flop getName]/CLK stays on [$clock_now getName], the leaf that the tree stage kept for it"
+  } else {
+    set leaves [nets_with_room [clock_leaves] $flop_point $max_fanout 3]
+    if {![llength $leaves]} { error "eco: no ungated clock leaf with room" }
+    lassign [lindex $leaves 0] reach leaf
+    lappend left_ties [move_pin $flop CLK $leaf]
+    note "[$flop getName]/CLK on [$leaf getName], [expr {[load_count $leaf] - 1}] loads before, nearest load\
+      [microns $reach] um; next: [join [lmap entry [lrange $leaves 1 end] { format {%s %s um} [[lindex $entry 1] getName] [microns [lindex $entry 0]] }] {, }]"
+  }
 
   # scan enable from the nearest leaf of its tree with room
   set enables [nets_with_room [scan_enable_leaves] $flop_point $max_fanout 3]
