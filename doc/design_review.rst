@@ -454,3 +454,134 @@ pins change, and no touched net exceeds eight loads.
        rehearsal's record stays as history.
      - release 2.0's final database compared with the working build in the
        release run
+
+Release 3.0
+-----------
+
+Release 3.0's planned clock structure and channel change were reviewed before
+the layout work by working concrete cases through the specification, the
+release 2.0 respin record, the top's flow scripts and release 3.0's first
+builds: latency from the clock pin to the farthest sink of each band, the
+trunk's slew, the track cost of a clock wiring rule in the north channel, hold
+at the fast corner on the shortest branches, the strips against the engines,
+the scan enable tree beside the clock, and what moving an SRAM row does to
+the channels. The plan at that point priced the tree with per-layer wire
+figures fitted on release 2.1's routed clock nets, routed the tree's upper
+nets ahead within a length bound, dropped the strip balancing after routing
+and took 11.34 um from the central channel for the north channel.
+
+The trunk passed: each 250 um ``sg13g2_buf_16`` stage drives about 0.047 pF
+and reaches about 0.05 ns of slew at the next buffer's input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - V1
+     - The per-layer fit did not reach the tree builder as intended. The
+       estimator chooses each net's layers itself, and on the same placement
+       the fitted figures moved the upper nets' capacitance by -31% to +14%
+       (0.293 to 0.267 pF in all). The fit put 1.69 ohm/um on Metal4, likely
+       via resistance taken into the wire, and divided the slow corner's
+       scaling out.
+     - serious
+     - The fit was dropped. The top now prices and extracts its wires as
+       sign-off does, with the kit's OpenRCX rules and sign-off's cut
+       resistances, so that the tree stage, the global route and the routed
+       extraction use one model (respin record, Diagnosis).
+     - the tree stage against the routed layout in the respin record's
+       branch table; the floorplan measures' spread against the tree stage
+   * - V2
+     - A length bound of 1.15 times the half-perimeter cannot be met by 54 of
+       the 240 nets above the leaves, whose rectilinear Steiner length runs up
+       to 18% over it.
+     - serious
+     - The bound grows with the net's loads, by a tenth of the stretch for
+       each load over three.
+     - the routed length against the estimated spanning-tree length in the
+       branch table
+   * - V3
+     - The builder's own forecast (113 ps of skew and 95 ps more from
+       routing) and release 3.0's first route (0.307 ns against 0.149 ns at
+       the tree stage, engine 0's edge registers about 0.38 ns from its
+       retiming registers) already miss the spread and edge targets.
+     - serious
+     - The strip balancing stays in the routed repair until a route shows
+       the growth within 0.05 ns; each buffer it adds is reported.
+     - the floorplan measures at the slow and fast corners
+   * - V4
+     - A routed slew repair only above 0.20 ns leaves sign-off misses while
+       the flow's extraction reads 0.19 ns where sign-off reads 0.208 ns; in
+       the first route four pins were over 0.20 ns and 29 over 0.17 ns.
+     - serious
+     - The routed repair aims at 0.19 ns once the flow extracts as sign-off
+       does; the tree stage repairs above 0.18 ns.
+     - the project's clock slew check at every pin, corner and mode
+   * - V5
+     - The engines' offset to the registers swings by about 0.09 ns between
+       the slow and fast corners, and delaying the engines' clock pins moves
+       their input hold at the fast corner, where the chan_out paths had
+       0.042 ns of engine-side slack in release 1.0.
+     - medium
+     - The routed repair puts a buffer in front of each engine input whose
+       earliest data at the fast corner comes less than 0.03 ns after the
+       engine's registers are clocked.
+     - the partition budget check for hold at the fast corner
+   * - V6
+     - The SRAM clock join takes the nearest leaf in its lead window, and
+       nothing keeps it off a leaf that holds a spare flop.
+     - medium
+     - Leaves with a spare flop are not offered, a leaf must keep room for one
+       more load after the SRAM, and where none qualifies the SRAM gets a leaf
+       buffer of its own from a net above the leaves.
+     - the tree stage's report of each SRAM's clock net
+   * - V7
+     - Taking 20 um from the central channel raises its cell density from
+       0.57 to 0.71 at the 0.62 target, and moves horizontal track use at
+       x 1,300 um from 63% to 78%.
+     - medium
+     - Not taken: the central channel keeps its 100 um (respin record,
+       North channel, for the run that tried 11.34 um).
+     - the congestion report after the repairs
+   * - V8
+     - A double-width, double-spacing rule blocks three Metal5 tracks a wire,
+       and one to three upper clock wires cross each column of the north
+       channel's segment, whose gcell edges already use 25 to 27 of 25.
+     - medium
+     - No wiring rule on the clock nets; a spacing rule on Metal5 and
+       TopMetal1 was tried and left 159 edges over the reserve.
+     - the global route with the rule (respin record)
+   * - V9
+     - No spare group in a marked segment conflicts with the 150 um reach,
+       whose middle the segment holds; the marks come after the spare stage.
+     - medium
+     - The measure reports a group on a marked gcell and fails; the stage
+       still places the segment's group (respin record, Spares).
+     - the floorplan measures' congestion item
+   * - V10
+     - 481 of 1,369 clock buffers moved by up to 19.6 um between the tree
+       stage and the route, legalized round the engines' antenna diodes and
+       the repair cells.
+     - low
+     - The tree's cells are fixed from the end of the tree stage and freed
+       only in the routed repair, where resized cells may move.
+     - the tree stage against the routed layout in the branch table
+   * - V11
+     - The spread target compares two measurements: the tree stage's report
+       with estimated wires against flat timing with sign-off's parasitics.
+     - low
+     - Both count the top's registers alone; the measure names the tree
+       report it reads.
+     - the floorplan measures' spread line
+   * - V12
+     - The scan enable trunks to engines 1 and 3 run along y 1,418 um and
+       602 um, through both congested channel segments.
+     - low
+     - Tried horizontal first through the central channel: 70 edges over the
+       reserve, so the trunks stay as they were (respin record).
+     - the congestion report's list of nets

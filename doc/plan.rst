@@ -553,6 +553,18 @@ south through the free west end; domain 1's second SRAM stands at its east
 end and its bus runs north through the 40 um gap between row N's center and
 east SRAMs.
 
+The channels carry the horizontal wiring between the SRAM rows and the
+engines, on Metal3 and Metal5, since the engines block every layer below
+TopMetal1 and TopMetal1 runs upright. With the global route's layer
+adjustments a gcell edge of 7.2 um holds 25 horizontal tracks, so the 60 um
+north channel holds about 200. At the mouth of row N's west gap (x 1,080 to
+1,400 um) it carries the upright nets of the central units turning to engine
+0's control pins and loader 0, SRAM 1's pin access and SRAM 1's 64 read data
+bits running west to loader 0. The top's global route must end with no gcell
+edge over the router's reserve once its repairs are routed, without routing
+every net again. The global route stage stops over release 1.0's 63 edges,
+and the floorplan measures judge the target on the final layout.
+
 Engine outline
 ~~~~~~~~~~~~~~
 
@@ -707,6 +719,16 @@ a metal change that takes the flop into use joins it to those two nets and
 splices it into the nearest chain link. The flow reports the two nets of every
 spare flop.
 
+Every spare flop must stand within 150 um of a clock leaf that has room for
+one more load, measured on the final layout from the flop's centre to the
+leaf driver's centre. Where the tree build gives a spare flop a leaf that
+drives spare flops alone, or where no other leaf with room stands within
+140 um once the flops are back on their ties, the flop's clock pin stays on
+its leaf. Such a flop toggles with the clock but its other inputs stay tied,
+and a metal change that takes it into use needs no clock connection. The
+floorplan measures count a flop on a clock leaf as within reach, and every
+other spare input must still be on a tie net of its group.
+
 Groups stand in columns over the free rows, 180 um apart in the engine and
 230 um apart at the top, with groups spread evenly along each free stretch of a
 column. Two more groups stand beside each of the units likeliest to change,
@@ -717,9 +739,10 @@ group's centre. The 10 um left to the 150 um target allows for
 legalization. At the top, the engine margins and the 40 um gap between the
 engines get columns of their own.
 
-The north channel's segment from x 1,080 to 1,400 um, where the top's global
-route is tightest (see the congestion record of release 1.0), holds no group
-of the grid. Its middle is about 160 um from both of its ends, which no group
+No spare group may stand on a gcell that the congestion report of the top's
+global route marks after its repairs. The north channel's segment from x
+1,080 to 1,400 um, where the top's global route is tightest (see the
+congestion record of release 1.0), holds no group of the grid. Its middle is about 160 um from both of its ends, which no group
 outside the segment can reach within 150 um, so exactly one group stands in it,
 at its middle against the engines' edge, away from row N's SRAM pins. No other
 group stands at the segment's ends. The top's global route judges the segment
@@ -824,7 +847,8 @@ Clocking
 
 ``clk`` enters on the west edge at mid-height and runs on a trunk to the
 center of the central channel, from where a balanced tree feeds the engines,
-the SRAMs, the channel logic and both strips. The top's tree allows for each
+the SRAMs, the channel logic and both strips. The trunk has a
+``sg13g2_buf_16`` every 250 um. The top's tree allows for each
 engine's insertion delay, as its timing views give it, so that the retiming
 registers and the engines' edge registers are clocked together. ``mon_clk``
 is the divider's high bit and drives only the monitor. It is defined at the
@@ -849,13 +873,41 @@ level's constraints. The limit is set from three figures:
   is left for insertion delay.
 
 Both trees aim at 0.165 ns at the slow corner, since a built tree came out
-about 10% over its aim. Leaves take up to eight sinks, the kit's fanout limit,
+about 10% over its aim. At the top the nets above the leaves are repaired
+above 0.18 ns after the tree is built, and the routed top above 0.19 ns. Leaves take up to eight sinks, the kit's fanout limit,
 which the slew limit does not make smaller. About a third of the engine's
 clock buffers sit above the leaves, most of them delaying the free branches
 against the branches behind the clock gates. The top's tree has a buffer at
 least every 300 um on the branches from the central channel to the engine
 bands. The project's clock slew check measures every clock pin against the
 limit on the final layout, and ``make signoff`` fails on any pin over it.
+
+The top's tree is built, routed and extracted with one wire model, sign-off's:
+the kit's OpenRCX rules with 20 ohm for each cut of Via1 to Via4, 4 ohm for
+TopVia1 and 2.2 ohm for TopVia2. The tree is priced on the layers that its
+nets above the leaves are routed on, Metal5 and TopMetal1, and those nets are
+routed ahead of all other nets, each held to its estimated length. An SRAM's
+clock pin joins a leaf of registers that keeps room for one more load after
+it, or else a leaf buffer of its own (``sg13g2_buf_4``) beside its pin, fed
+from the nearest net above the leaves that leads its capture registers by
+0.12 to 0.40 ns. A leaf that holds a spare flop is left free for the flop.
+The tree's cells keep their places from the tree stage to the routed
+repair.
+
+The top's register clock spread at the slow corner, measured by the
+project's floorplan measures on the final layout with sign-off's parasitics,
+must be at most 0.20 ns and at most 0.05 ns over the tree stage's own figure.
+Each engine's edge registers and the retiming registers of its strip must lie
+within 0.3 ns of each other at the slow and fast corners. The routed repair
+evens out each strip's branches against its latest branch and delays an
+engine's clock pin where its edge registers lead that branch by more than
+0.12 ns. The engine's timing model passes hold at its inputs with less than
+the engine's partition budget leaves the top, and a delayed engine clock
+takes from that share, so the routed repair puts a buffer in front of every
+engine input whose earliest data comes less than 0.03 ns after the engine's
+registers are clocked at the fast corner. Where the rerouted nets leave a pin
+over a slew or capacitance limit, a second round repairs it on the extracted
+wires.
 
 Power
 -----
