@@ -726,11 +726,36 @@ class Checker:
                 todo.extend(design.pin_net.get((load, output)) for output in design.lef.outputs.get(load_master, ()))
         return registers > 0
 
+    def on_clock(self, net, port="clk"):
+        """Whether a net carries the clock port behind at least one buffer and an even number of inverters, as a leaf
+        of the tree does. A spare flop in an empty margin keeps its clock pin on such a leaf."""
+        design, lef = self.design, self.lef
+        inversions = 0
+        for depth in range(64):
+            if net is None:
+                return False
+            connections = design.nets.get(net, [])
+            if ("PIN", port) in connections:
+                return depth > 0 and inversions % 2 == 0
+            drivers = [inst for inst, pin in connections if inst != "PIN"
+                       and pin in lef.outputs.get(design.components.get(inst, {}).get("master", ""), ())]
+            if len(drivers) != 1:
+                return False
+            master = design.components[drivers[0]]["master"]
+            if re.fullmatch(r"sg13g2_inv_\d+", master):
+                inversions += 1
+            elif not re.fullmatch(r"sg13g2_buf_\d+", master):
+                return False
+            net = design.pin_net.get((drivers[0], "A"))
+        return False
+
     def in_use(self, name):
         """A spare flop that a change has taken into use: an input off its group's tie nets, or an output on a net."""
         design = self.design
         group = SPARE_FLOP.fullmatch(name).group(1)
         for pin, (kind, _, _, _) in SPARE_TIES.items():
+            if pin == "CLK" and self.on_clock(design.pin_net.get((name, pin))):
+                continue
             if not re.fullmatch(rf"spare_g{group}_{kind}_\d+", design.pin_net.get((name, pin)) or ""):
                 return True
         master = design.components[name]["master"]
@@ -746,6 +771,8 @@ class Checker:
             master = design.components[name]["master"]
             for pin, (kind, role, tie_master, tie_pin) in SPARE_TIES.items():
                 net = design.pin_net.get((name, pin))
+                if pin == "CLK" and self.on_clock(net):
+                    continue
                 found = re.fullmatch(rf"spare_g{group}_{kind}_(\d+)", net or "")
                 tie = f"spare_g{group}_{role}_{found.group(1)}" if found else None
                 drivers = [(inst, inst_pin) for inst, inst_pin in design.nets.get(net, []) if inst == "PIN"

@@ -378,11 +378,35 @@ def trace_scan_enable(nets, spares, allowed=()):
             "antennas": antennas}, faults
 
 
+def on_clock(nets, net, port="clk"):
+    """Whether a net carries the clock port behind at least one buffer and an even number of inverters, as a leaf of
+    the tree does. A spare flop in an empty margin keeps its clock pin on such a leaf."""
+    inversions = 0
+    for depth in range(64):
+        if net is None:
+            return False
+        root = nets.find(net)
+        if any(direction != "output" and bit == port for direction, bit in nets.port_of.get(root, [])):
+            return depth > 0 and inversions % 2 == 0
+        drivers = nets.drivers.get(root, [])
+        if len(drivers) != 1 or drivers[0][0] not in nets.module.instances:
+            return False
+        cell = nets.cell(drivers[0][0])
+        if re.fullmatch(r"sg13g2_inv_\d+", cell):
+            inversions += 1
+        elif not re.fullmatch(r"sg13g2_buf_\d+", cell):
+            return False
+        net = nets.module.instances[drivers[0][0]][1].get("A")
+    return False
+
+
 def spare_in_use(nets, name):
     """Whether a spare flop has been taken into use: an input off its group's tie nets, or an output with a load."""
     group = SPARE_FLOP.fullmatch(name).group(1)
     cell, pins = nets.module.instances[name]
     for pin, (kind, _, _, _) in SPARE_TIES.items():
+        if pin == "CLK" and on_clock(nets, pins.get(pin)):
+            continue
         if not re.fullmatch(rf"spare_g{group}_{kind}_\d+", pins.get(pin) or ""):
             return True
     for pin, net in pins.items():
@@ -400,6 +424,8 @@ def check_spares(nets, spares):
         cell, pins = nets.module.instances[name]
         for pin, (kind, role, tie_cell, tie_pin) in SPARE_TIES.items():
             net = pins.get(pin)
+            if pin == "CLK" and on_clock(nets, net):
+                continue
             found = re.fullmatch(rf"spare_g{group}_{kind}_(\d+)", net or "")
             tie = f"spare_g{group}_{role}_{found.group(1)}" if found else None
             drivers = []
