@@ -280,14 +280,9 @@ def main():
         members = sorted(members + registers + loads, key=lambda m: (bit[m[0]], order[m[0]], m[0]))
 
         # a bit's cells stay side by side in one row, the bits dealt over the rows in turn, in rows that span them all
-        # A tie cell keeps a free site on either side: the unused one of each pair has no route in the base, and
-        # with neighbours abutting its pin had no way in for the metal change that takes it into use.
         stack = cluster["rows"]
         bits = sorted(set(bit[name] for name, _ in members))
-
-        def footprint(name, master):
-            return masters[master]["width"] + (2 * site if pattern.match(name) else 0.0)
-        widest = max(sum(footprint(name, m) for name, m in members if bits.index(bit[name]) % stack == k)
+        widest = max(sum(masters[m]["width"] for name, m in members if bits.index(bit[name]) % stack == k)
                      for k in range(stack))
 
         def spans(k):
@@ -299,11 +294,10 @@ def main():
         base = min(bases, key=lambda k: abs(row_ys[k] + stack * row_height / 2 - cy))
         for k in range(stack):
             row = [m for m in members if bits.index(bit[m[0]]) % stack == k]
-            x = math.floor((cx - sum(footprint(name, m) for name, m in row) / 2) / site) * site
+            x = math.floor((cx - sum(masters[m]["width"] for _, m in row) / 2) / site) * site
             for name, master in row:
-                pad = site if pattern.match(name) else 0.0
-                lines_out.append(f"move,{name},{master},{x + pad:.2f},{row_ys[base + k]:.2f},cluster")
-                x += footprint(name, master)
+                lines_out.append(f"move,{name},{master},{x:.2f},{row_ys[base + k]:.2f},cluster")
+                x += masters[master]["width"]
 
     with open(args.out, "w") as out:
         out.write("\n".join(lines_out) + "\n")

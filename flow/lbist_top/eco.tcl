@@ -208,7 +208,6 @@ if {[count_violations $limits]} {
   remember_layout
   global_route -start_incremental
   repair_nets_with_held_ports -slew_margin 30 -cap_margin 30
-  repair_clock_slew clk $eco_clock_slew
   repair_timing -hold -hold_margin $eco_hold_margin
   route_changes 2
 }
