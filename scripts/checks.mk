@@ -196,11 +196,16 @@ release_inputs = --engine $(1)/signoff/lbist_engine --top $(1)/signoff/lbist_top
 RELEASE_CASE = $(OWN)/test-release-compare
 
 .PHONY: release-compare test-release-compare
+# release 2.1's figures against the build's, with a cause for each row
+RELEASE_NAMES ?= 2.1 3.0
+RELEASE_REFERENCE ?= runs/release_2_1_figures.json
+RELEASE_NOTES ?= runs/release_3_0_notes.json
+RELEASE_TABLE ?= runs/release_3_0_figures.rst
 release-compare:
 	$(if $(RELEASE_RUN),,$(error release-compare: set RELEASE_RUN to the run that wrote the sign-off reports))
-	python3 scripts/release_compare.py table --reference runs/release_1_0_figures.json $(call release_inputs,$(BUILD)) \
-	  $(if $(RELEASE_CLOCK_SLEW),--clock-slew $(RELEASE_CLOCK_SLEW)) --run "$(RELEASE_RUN)" \
-	  --notes runs/release_2_0_notes.json $(RELEASE_COMPARE_FLAGS) --out runs/release_2_0_figures.rst
+	python3 scripts/release_compare.py table --releases $(RELEASE_NAMES) --reference $(RELEASE_REFERENCE) \
+	  $(call release_inputs,$(BUILD)) $(if $(RELEASE_CLOCK_SLEW),--clock-slew $(RELEASE_CLOCK_SLEW)) --run "$(RELEASE_RUN)" \
+	  --notes $(RELEASE_NOTES) $(RELEASE_COMPARE_FLAGS) --out $(RELEASE_TABLE)
 
 test-release-compare:
 	rm -rf $(RELEASE_CASE)
