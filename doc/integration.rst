@@ -9,7 +9,9 @@ STUMPS channels at key-off. The behaviour at its ports is specified in the
 interface reference and its design in the specification. What the chip must
 provide around the block is given here.
 
-Figures name the run that made them (``runs/table.csv``). Release 2.0 is a
+Figures name the run that made them (``runs/table.csv``). Release 3.0 is a
+new layout of the top from an RTL with release 2.1's change (Release 3.0
+below), and the picture is drawn from its release run. Release 2.0 is a
 new layout of both levels that keeps the outline, pins and supply pins of
 releases 1.0 and 1.1, and what it changes for the chip is given under
 Release 2.0 below. The figures in the other sections are those of release
@@ -23,7 +25,7 @@ alone (Release 2.1 below), and release 1.1 changed two registers in release
    :width: 600
 
 The picture of the routed top is drawn from the layout of run
-clean-signoff-1, north up. The engines of domains 0 and 1 stand along the
+release-signoff-3.0, north up. The engines of domains 0 and 1 stand along the
 north edge and those of domains 2 and 3 along the south edge, the SRAM rows
 lie between them, and the monitor sits at the centre of the south edge.
 
@@ -57,7 +59,7 @@ and (1,429.44, 117.18) um in orientation FS (``u_engine2`` and
 .. image:: ../runs/pictures/lbist_engine_routed.png
    :width: 600
 
-The routed engine, drawn from the layout of run clean-signoff-1, has its
+The routed engine, drawn from the layout of run release-signoff-3.0, has its
 1,024 channel pins and the domain control pins on its outer edge and every
 other port on its inner edge.
 
@@ -406,6 +408,49 @@ TopMetal2. The only chip wires inside the outline are the TopMetal2 feeds to
 the ends of the straps and the ``VDDA`` line to its pin. No signal of the
 block runs on TopMetal2 (run clean-signoff-1, routing check), and the routing
 blockage keeps the block's own signals off the monitor.
+
+Release 3.0
+-----------
+
+Release 3.0 is a new base layout of the top. Its RTL holds release 2.1's
+``STATUS`` bit 13, and its clock tree, routing and repairs are built anew
+(run record ``runs/respin_3_0.rst``). The engine is release 2.0's, rebuilt
+byte for byte. The outline, signal pins, supply pins, keep-outs, power grid,
+port budgets and both modes' constraints are those of release 2.0, so the
+sections above hold for release 3.0 as they stand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - item
+     - release 2.1
+     - release 3.0
+   * - ``ID`` (0x00)
+     - reads 0x4C420201
+     - reads 0x4C420300: base layout release 3, revision 0 on the tie pairs
+   * - ``STATUS`` bit 13
+     - from four spare cells of release 2.0's layout
+     - in the base RTL, with the same rule (interface reference, Registers)
+   * - outline, signal pins and supply pins
+     - as release 2.0
+     - unchanged, checked by the hand-off against release 2.1's abstract
+   * - cells of the top
+     - release 2.0's layout and four spare cells in use
+     - a new layout; every spare cell free, nine spare flops with their clock
+       pin on a leaf of the tree and every other input tied
+   * - engine
+     - ``build/lbist_engine/9_final``
+     - the same engine and views, the same GDS and DEF
+   * - top database
+     - ``build/lbist_top_eco/10_eco``
+     - ``build/lbist_top/10_eco``
+   * - hand-off folder
+     - ``build/handoff/lbist_top_2.1``
+     - ``build/handoff/lbist_top``
+
+Software tells release 3.0 from 2.1 by ``ID``; both behave alike at every
+port. Release 2.1 is built from its release commit (README, Release 2.1).
 
 Release 2.1
 -----------

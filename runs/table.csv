@@ -104,3 +104,20 @@ release-signoff-2.1,2026-12-26,all,make signoff --release,0.685,0.000,0.055,,0,3
 release-signoff-2.1-2,2026-12-26,all,make signoff --release,0.685,0.000,0.055,,0,38511,772528,"fresh clone of 93ed691, empty build folder, 2,476 s, exit 0: SIGNOFF PASS at lbist_engine (28), lbist_top (30) and lbist_top_eco (31), every own check of both tops passes; figures of release 2.1's top; all three layouts byte for byte the working build's (runs/release_2_1.rst)",
 handoff-release-2.1,2026-12-26,all,hand-off,,,,,,,,"make handoff THREADS=8 HANDOFF_RUN=handoff-release-2.1 in the release run's clone, 174 s: engine, release 2.0 and release 2.1 top views; 2.1 abstract equal to 2.0's, 4 spares marked used, 10 of 38 GDS layers changed, all metal or via (runs/release_2_1.rst)",
 ci-release-2.1,2026-12-26,all,CI,,,,,,,,"bash .ci/run on a fresh clone of 44c4d8c with an empty HOME: make ci with the patched bench, coverage and mutants and the ECO checks' tests, passes in 636 s",
+top-3.0-baseline,2026-12-26,lbist_top,route,,,,27,,,,"release 3.0 RTL on release 2.0's flow: tree stage spread 0.362 ns (SRAM clocks on upper nets, stage repairs), global route 38 then 27 edges over the reserve",top-3.0-a1
+top-3.0-a1,2026-12-26,lbist_top,route,,,,26,,,,"wire figures fitted on release 2.1's routed clock nets, SRAMs on leaves, tree held through the stage's repairs, upper tree nets routed ahead on Metal4-TopMetal1: spread 0.149 ns at the tree stage, 0.280 ns routed (flow's extraction)",top-3.0-a2
+top-3.0-a2,2026-12-26,lbist_top,route,,,,22,,,,"estimates from the platform's extraction rules: spread 0.142 ns at the tree stage, 0.255 ns routed (flow)",top-3.0-a3
+top-3.0-c1,2026-12-26,lbist_top,global route,,,,411,,,,"central channel 11.34 um to the north channel: 368 edges over at the first route, 411 after the repairs, in row N's gaps; the spare cluster first stood in a row cut short by row N",top-3.0-c3
+top-3.0-a3,2026-12-26,lbist_top,route,,,,34,,,,"tree priced and routed on Metal5-TopMetal1, leaves routed ahead, tree cells fixed, spare flops kept on leaves in the margins: spread 0.139 ns at the tree stage, 0.197 ns routed in the flow's extraction, 0.354 ns with sign-off's parasitics; the same flow on a fresh clone (release-trial-3.0, eb30f80) read 0.351 ns",top-3.0-a4
+release-trial-3.0,2026-12-26,all,make signoff --release,0.9995,0.000,0.060,5,,,,"fresh clone of eb30f80 (layout of top-3.0-a3 without the spare change): SIGNOFF PASS at the engine, the top fails only the record of its figures; own checks miss the spread (0.351 ns), 11 spare flops over 150 um from a leaf with room and 5 edges over the reserve",record-signoff-3.0
+top-3.0-c2,2026-12-26,lbist_top,global route,,,,331,,,,"placement density at most 40% over the north channel's segment: 158 edges over at the first route, 331 after the repairs",top-3.0-c3
+top-3.0-c3,2026-12-26,lbist_top,global route,,,,29,,,,"north strip 10 um to the north channel: 29 edges over after the repairs, still in the segment",top-3.0-c5
+top-3.0-c4,2026-12-26,lbist_top,global route,,,,70,,,,"scan enable trunks to the engines along the central channel first: 214 edges over at the first route, 70 after the repairs",top-3.0-c5
+top-3.0-a4,2026-12-26,lbist_top,route,0.366,,0.025,18,,,,"sign-off's extraction rules and cut resistances for the top's estimates and extraction: spread 0.115 ns at the tree stage, 0.231 ns routed, 0.364 ns after the routed repair (sign-off's parasitics); engines' edge registers 0.41 to 0.44 ns from their retiming registers without strip balancing",top-3.0-a7
+top-3.0-a5,2026-12-26,lbist_top,route,,,,17,,,,"wire figures fitted on top-3.0-a4's routed clock nets with plain estimates: 0.096 ns at the tree stage, 0.405 ns routed",top-3.0-a7
+top-3.0-a6,2026-12-26,lbist_top,route,,,,34,,,,"double spacing on TopMetal1 for the upper clock nets: 0.528 ns routed (on Metal5 too: 159 edges over, the stage stopped)",top-3.0-a7
+top-3.0-c5,2026-12-26,lbist_top,global route,,,,15,,,,"row N's west SRAM 20.16 um further west: 15 edges over, the spot moved to x 900 um",top-3.0-final
+top-3.0-a7,2026-12-26,lbist_top,route,0.499,,0.032,18,,,,"strip balancing kept, routed slew aim 0.19 ns, design repair margins 30%, second routed round: spread 0.305 ns (sign-off's parasitics); engines within 0.3 ns; partition budget hold at u_engine0/chan_in[6] -0.009 to -0.014 ns",top-3.0-final
+top-3.0-final,2026-12-26,lbist_top,route,1.039,,0.056,41,,,,"SRAM clocks on a leaf of their own where no leaf keeps room, engine inputs buffered against their hold budget (344 buffers): spread 0.134 ns at the tree stage, 0.287 ns with sign-off's parasitics, partition budgets pass, spare flops within 139.7 um of a leaf with room",record-signoff-3.0
+record-signoff-3.0,2026-12-26,all,make signoff --record,1.039,0.000,0.056,46,0,,791429,"fresh clone of 5f5772d: SIGNOFF PASS at both levels, figures recorded; own checks fail the scan trace and the top's floorplan check on the spare flops kept on leaves (fixed in 873c234), and the floorplan measures on the spread (0.287 ns) and 46 edges over the reserve; the revision rehearsal then stopped on DRT-0073 at the unused tie's pin",record-signoff-3.0-2
+top-3.0-density,2026-12-26,lbist_top,route,,,,11,,,,"second layout, placement density 0.63 with the final flow (9d771b7): 12 edges over at the first route, 11 after the repairs; spread 0.154 ns at the tree stage, 0.294 ns routed",

@@ -1,0 +1,218 @@
+Release 3.0 respin
+==================
+
+Release 3.0 is a new base layout of the top from an RTL that holds release
+2.1's ``STATUS`` bit 13 and reads ``ID`` 0x4C420300. The engine's RTL, the
+outline, the pins, the power grid, the period, the modes, the corners and the
+constraints are release 2.0's. The work was aimed at three weaknesses of the
+released top: the register clock spread doubled between the tree stage and
+the routed layout and was evened out afterwards at the strips, the global
+route ended over the router's reserve in the north channel, and spare flops
+stood up to 318 um from a clock leaf with room.
+
+Figures below are at the slow corner. "Flow" figures come from the top's own
+stage reports, "sign-off" figures from the project's floorplan measures with
+sign-off's parasitics. Working runs were built at eight threads in the build
+folder of this session and are named ``top-3.0-*``.
+
+Diagnosis
+---------
+
+``flow/lbist_top/clock_branches.tcl`` writes the tree net by net from a stage's
+database, with the latency at the sinks below each net, its driver, its loads
+and its wire capacitance, and ``scripts/clock_branches.py`` joins the tree
+stage's table with the routed one and the routed wires of the DEF (``make
+clock-branches``). Run on release 2.0's tree stage (priced as it was built,
+with the kit's wire figures) and on its final layout with sign-off's
+parasitics of run release-signoff-2.1-2, it gives the table in
+``runs/clock_branches_2_0.rst`` (generated, nets down to depth 11). Its lines
+show three causes:
+
+* The long upper branches detour once routed. The west root branch
+  ``clknet_1_0__f`` runs 1,329 um against an 839 um box, partly on TopMetal1,
+  with jogs on Metal5 where it crosses rows S and M towards engine 2's clock;
+  ``clknet_2_0_0`` runs 1,100 um against 840 um and an east branch 2,152 um
+  against 1,418 um. The west half's registers come 0.07 to 0.13 ns later than
+  the tree stage put them, the east half's -0.03 to +0.05 ns.
+* The flow's extraction is not sign-off's. Sign-off extracts with the kit's
+  OpenRCX rules and 20 ohm for each cut of Via1 to Via4, the flow did with
+  the platform's rules and 2 ohm cuts. On one routed layout of this release
+  (top-3.0-a3) the flow's extraction read 0.197 ns of register spread where
+  sign-off's parasitics read 0.354 ns, so every routed repair was aimed at a
+  tree that sign-off does not see.
+* The tree stage prices its upper wires too light. Fitted over the routed
+  clock nets of top-3.0-a4, TopMetal1 extracts at about 0.155 fF/um and
+  Metal5 at 0.127 fF/um, while the tree stage's estimate gives the upper nets
+  0.09 to 0.12 fF/um for the same lengths (for example ``clknet_leaf_0``,
+  799 um of TopMetal1, 0.090 pF estimated and 0.174 pF extracted). The
+  routed slews of the upper nets then reach 0.26 ns, and the routed slew
+  repair that follows resizes whole branches.
+
+Two steps of the tree stage itself also spread the registers: an SRAM's clock
+pin hung on a net above the leaves (0.18 to 0.28 ns in the first 3.0 build,
+0.36 ns after the stage's repairs) and the stage's repairs resizing tree cells
+(+0.07 ns from the slew repair at 0.165 ns, +0.03 ns from the design repair).
+
+Fix
+---
+
+* The top prices and extracts its wires as sign-off does (``price_as_signoff``
+  and ``$extraction_rules`` in ``flow/lbist_top/setup.tcl``), from the tree
+  stage to the routed repair. The flow's routed spread then reads within
+  0.01 ns of sign-off's on the same layout (0.362 against 0.354 ns).
+* The tree is priced on Metal5 and TopMetal1, and its nets above the leaves
+  are routed ahead of all other nets on those layers, each held to its
+  estimated length (``route_ahead`` in ``flow/lbist_top/global_route.tcl``).
+  The upper nets' routed lengths now lie within a few percent of their
+  estimate.
+* SRAM clocks join a leaf that keeps room for one more load, or else a leaf
+  buffer of their own. The tree's cells and nets are held through the tree
+  stage's repairs and fixed in place until the routed repair, and the tree
+  stage repairs slew above 0.18 ns only.
+* The routed repair extracts as sign-off does, so it aims clock slew at
+  0.19 ns (0.17 ns before). It still evens out each strip against its latest
+  branch and delays an engine's clock pin where its edge registers lead by
+  more than 0.12 ns: without it the engines' edge registers and their
+  retiming registers spread over 0.41 to 0.44 ns (top-3.0-a4). The tree
+  stage cannot take this, because its estimate gives the upper nets about
+  two thirds of the capacitance they extract at. The buffers it adds are
+  listed in the final top's ECO log (``clock:`` and ``clock slew:`` lines).
+
+Attempts on the clock spread:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - tree stage
+     - routed, flow
+     - final, sign-off
+   * - top-3.0-a1
+     - wire figures fitted on release 2.1's routed clock nets, upper nets
+       routed ahead on Metal4 to TopMetal1
+     - 0.149
+     - 0.280
+     - not run
+   * - top-3.0-a2
+     - estimates from the platform's extraction rules
+     - 0.142
+     - 0.255
+     - not run
+   * - top-3.0-a3
+     - tree priced and routed on Metal5 and TopMetal1, SRAMs on leaves, tree
+       held and fixed, no strip balancing
+     - 0.139
+     - 0.197
+     - 0.354
+   * - top-3.0-a4
+     - sign-off's extraction rules and cut resistances
+     - 0.115
+     - 0.231
+     - 0.364
+   * - top-3.0-a5
+     - wire figures fitted on a4's routed clock nets, plain estimates
+     - 0.096
+     - 0.405
+     - not run
+   * - top-3.0-a6
+     - double spacing on TopMetal1 for the upper nets
+     - 0.115
+     - 0.528
+     - not run
+   * - top-3.0-a7
+     - a4 with the strip balancing and a 0.19 ns routed slew aim
+     - 0.115
+     - 0.231
+     - 0.305
+   * - top-3.0-final
+     - a7 with SRAM leaves of their own and engine input hold buffers
+     - 0.134
+     - 0.215
+     - 0.287
+
+The tree builder's own even-out at the global route changed no cell, a
+cluster diameter of 100 um raised the routed spread to 0.267 ns, and a tree
+without ``sg13g2_buf_1`` and ``sg13g2_buf_2`` left the global route 94 edges
+over the reserve. The targets of 0.20 ns and of 0.05 ns over the tree stage
+stay in ``signoff/pending``.
+
+North channel
+-------------
+
+The top's global route ends a few dozen gcell edges over the router's reserve
+after its repairs, by one or two tracks each, and most of them lie in the
+north channel at the mouth of row N's west gap. Attempts, each a whole layout
+from the floorplan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - edges over after the repairs
+   * - top-3.0-c1
+     - the central channel gives 11.34 um to the north channel (row N lowered)
+     - 411 (first route 368), in row N's gaps
+   * - top-3.0-c2
+     - placement density at most 40% over the segment x 1,080 to 1,400 um
+     - 331 (first route 158)
+   * - top-3.0-c3
+     - the north strip gives 10 um to the north channel
+     - 29
+   * - top-3.0-c4
+     - the scan enable trunks to the engines run along the central channel
+       first
+     - 70 (first route 214)
+   * - top-3.0-c5
+     - row N's west SRAM 20.16 um further west, widening the west gap
+     - 15, the spot moved west to x 900 um
+
+None ended with no edge over the reserve, and over the layouts of this
+release the count after the repairs ranged from 5 to 46 with small changes of
+the tree and the repairs. The central channel cannot give height without
+spilling its units into the gaps (c1), and a sparser segment only moves its
+cells to the gap mouths (c2). The floorplan stays as released, the global
+route stage routes no net again and stops only over release 1.0's 63 edges,
+and the target stays in ``signoff/pending``.
+
+Second layout
+-------------
+
+The final flow (9d771b7) with the placement density at 0.63 rather than 0.62
+(run top-3.0-density) ends its first global route 12 edges over the reserve
+and 11 after the repairs, with a tree stage spread of 0.154 ns and a routed
+spread of 0.294 ns in the flow's extraction. Both figures are of the same
+order as the release layout's, so neither miss is one placement's luck.
+
+Spares
+------
+
+The spare stage is release 2.0's: the same make-up, area and reach. A spare
+flop whose leaf in the tree build drives spare flops alone, or that has no
+other leaf with room within 140 um once the flops are back on their ties,
+keeps its clock pin on its leaf (nine flops at the top, in the empty margins).
+SRAM clocks do not take the room that a spare flop counts on. The floorplan
+measures give every spare flop within 150 um of a leaf with room (139.7 um at
+most in the working layout of 31aec97, 317.6 um in release 2.0). Two spare
+groups stand on gcells that the final congestion report marks, and the
+measure fails on them with the overflow.
+
+Metal-only path
+---------------
+
+The ECO stage of release 2.1 stays as the stage for the next metal-only change
+(``flow/lbist_top_eco``): a change folder given by ``ECO_DIR`` with its
+patches, the patch derived from the patched synthesis, spares chosen by query,
+every untouched net held as special wiring during the detailed route, and a
+DEF comparison that fails on any change outside the touched nets. A spare flop
+that already stands on a clock leaf keeps it.
+
+Its rehearsal (``make revision-rehearsal``) moves revision bit 0 to its other
+tie cell on the routed top. On the first release 3.0 layouts it stopped in the
+detailed route: the unused tie-high cell's pin had no access point
+(``DRT-0073``), since the revision cluster abutted every tie cell to its
+neighbours and the unused tie's pin, with no route in the base, was shut in.
+Routing the 23 nets whose global routes crossed the cell again did not open
+it. The spare stage now leaves a free site on either side of each tie cell of
+the cluster, and the stage then routes the two touched nets with no violation.
