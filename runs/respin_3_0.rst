@@ -137,6 +137,49 @@ without ``sg13g2_buf_1`` and ``sg13g2_buf_2`` left the global route 94 edges
 over the reserve. The targets of 0.20 ns and of 0.05 ns over the tree stage
 stay in ``signoff/pending``.
 
+Correlation
+-----------
+
+The release layout (release-signoff-3.0) at each stage, slow corner, the
+top's registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - wires
+     - spread (ns)
+     - arrival (ns)
+   * - tree built
+     - estimated, sign-off's rules
+     - 0.131
+     - 2.524 to 2.654
+   * - tree stage
+     - the same, after the stage's repairs
+     - 0.134
+     - 2.519 to 2.653
+   * - global route
+     - estimated on the global routes
+     - 0.229
+     - 2.635 to 2.864
+   * - routed
+     - the flow's extraction, as sign-off's
+     - 0.215
+     - 2.645 to 2.861
+   * - final, after the routed repair
+     - sign-off's parasitics (floorplan measures)
+     - 0.287
+     - 2.613 to 2.900
+
+Most of the growth comes at the global route, where the upper nets first get
+their real capacitance, and after routing, where the slew repair resizes
+seven tree cells and the strip balancing adds 50 branch buffers and three
+engine clock buffers. The branch table of the release layout is
+``runs/clock_branches_3_0.rst`` (generated, nets down to depth 12): the
+upper nets' routed lengths lie within 0.94 to 1.12 times their estimated
+spanning-tree lengths, and their capacitance 1.5 to 2 times the tree stage's.
+Release 2.1 against 3.0 at both levels is ``runs/release_3_0_figures.rst``.
+
 North channel
 -------------
 
