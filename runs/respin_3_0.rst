@@ -176,8 +176,8 @@ their real capacitance, and after routing, where the slew repair resizes
 seven tree cells and the strip balancing adds 50 branch buffers and three
 engine clock buffers. The branch table of the release layout is
 ``runs/clock_branches_3_0.rst`` (generated, nets down to depth 12): the
-upper nets' routed lengths lie within 0.94 to 1.12 times their estimated
-spanning-tree lengths, and their capacitance 1.5 to 2 times the tree stage's.
+upper nets' routed lengths lie within 0.90 to 1.09 times their estimated
+spanning-tree lengths, and their capacitance 1.2 to 2.0 times the tree stage's.
 Release 2.1 against 3.0 at both levels is ``runs/release_3_0_figures.rst``.
 
 North channel
