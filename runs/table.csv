@@ -121,3 +121,9 @@ top-3.0-a7,2026-12-26,lbist_top,route,0.499,,0.032,18,,,,"strip balancing kept, 
 top-3.0-final,2026-12-26,lbist_top,route,1.039,,0.056,41,,,,"SRAM clocks on a leaf of their own where no leaf keeps room, engine inputs buffered against their hold budget (344 buffers): spread 0.134 ns at the tree stage, 0.287 ns with sign-off's parasitics, partition budgets pass, spare flops within 139.7 um of a leaf with room",record-signoff-3.0
 record-signoff-3.0,2026-12-26,all,make signoff --record,1.039,0.000,0.056,46,0,,791429,"fresh clone of 5f5772d: SIGNOFF PASS at both levels, figures recorded; own checks fail the scan trace and the top's floorplan check on the spare flops kept on leaves (fixed in 873c234), and the floorplan measures on the spread (0.287 ns) and 46 edges over the reserve; the revision rehearsal then stopped on DRT-0073 at the unused tie's pin",record-signoff-3.0-2
 top-3.0-density,2026-12-26,lbist_top,route,,,,11,,,,"second layout, placement density 0.63 with the final flow (9d771b7): 12 edges over at the first route, 11 after the repairs; spread 0.154 ns at the tree stage, 0.294 ns routed",
+record-signoff-3.0-2,2026-12-26,all,make signoff --record,,,,46,,,,"fresh clone of 9d771b7 (a free site beside each revision tie cell, second-round clock slew repair): SIGNOFF PASS at both levels and the rehearsal's tie pin routed, but the spread rose to 0.571 ns, engine 1's edge registers to 0.301 ns and a domain 0 retiming register left its strip; taken back in 1b3ab8d",
+release-signoff-3.0,2026-12-26,all,make signoff --release,1.039,0.000,0.056,46,0,38829,791429,"fresh clone of 6867120, empty build folder, 1,793 s, exit 2: SIGNOFF PASS at lbist_engine (28) and lbist_top (30); own checks pass but the floorplan measures (spread 0.287 ns, 41 edges over the reserve, 2 groups on marked gcells); engine DEF and GDS byte for byte release 2.0's (runs/release_3_0.rst)",
+handoff-release-3.0,2026-12-26,all,hand-off,,,,,,,,"make handoff THREADS=8 HANDOFF_RUN=handoff-release-3.0 in the release run's clone, 83 s: engine and top views, both abstracts equal to release 2.1's, corner order checked",
+revision-rehearsal-3.0,2026-12-26,lbist_top,ECO route,,,,,,,,make revision-rehearsal on the release layout (clone of record-signoff-3.0): the detailed route stops with DRT-0073 at u_registers.u_revision.g_bit[0].u_high/L_HI; bit 1 alike; removing the fill or rerouting 23 crossing nets does not open it,
+drc-full-engine,2026-12-26,lbist_engine,signoff --only drc,,,,,0,,,"make drc-full on the engine GDS that release 3.0 rebuilds byte for byte: 862 rules with the kit's extra decks, 0 markers, 441 s",
+ci-3.0,2026-12-26,all,CI,,,,,,,,"bash .ci/run on a fresh clone of dd2acc9 with an empty HOME: make ci with the bench, coverage, mutants, properties and the own checks' tests, passes in 468 s",
