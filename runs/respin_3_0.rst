@@ -172,8 +172,8 @@ top's registers:
      - 2.613 to 2.900
 
 Most of the growth comes at the global route, where the upper nets first get
-their real capacitance, and after routing, where the slew repair resizes
-seven tree cells and the strip balancing adds 50 branch buffers and three
+their real capacitance, and after routing, where the slew repair resizes or
+splits eight tree cells and the strip balancing adds 50 branch buffers and three
 engine clock buffers. The branch table of the release layout is
 ``runs/clock_branches_3_0.rst`` (generated, nets down to depth 12): the
 upper nets' routed lengths lie within 0.90 to 1.09 times their estimated
