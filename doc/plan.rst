@@ -768,7 +768,9 @@ Release 2.1 change
 
 Release 2.1 adds ``STATUS`` bit 13, alarm seen in this run, and raises the
 revision to 1 (``ID`` 0x4C420201), as a metal-only change of release 2.0's
-routed top. The engine does not change. The RTL change adds one register to
+routed top. From release 3.0 the register is part of the base RTL, ``ID``
+reads 0x4C420300, and this chapter describes the change as release 2.1 made
+it. The engine does not change. The RTL change adds one register to
 the registers unit::
 
    alarm_seen_q <= !rst_n ? 0 : run_start ? 0 : alarm_seen_q | (alarm && run_active)
