@@ -94,4 +94,10 @@ its own.
 
 * Engine: 441 s, 862 rules including the six extra decks, 0 markers, on
   release 2.0's engine GDS, which release 3.0 rebuilds byte for byte.
-* Top: on the release layout's GDS, see the last section.
+* Top: run drc-full-top, on the release run's own GDS after the release run,
+  2,280 s for the check (38 min in all), 862 rules including the six extra
+  decks, sign-off's drc check passes with its three items (wires and cells
+  of the GDS against the database, and the deck). Sign-off's marker files of
+  this run list 774 ``NW.b1`` entries of the wells deck, as those of the
+  release run's own DRC do, and 3 ``M3.d`` entries of an extra deck, none of
+  which sign-off counts against the check.
