@@ -128,3 +128,4 @@ revision-rehearsal-3.0,2026-12-26,lbist_top,ECO route,,,,,,,,make revision-rehea
 drc-full-engine,2026-12-26,lbist_engine,signoff --only drc,,,,,0,,,"make drc-full on the engine GDS that release 3.0 rebuilds byte for byte: 862 rules with the kit's extra decks, 0 markers, 441 s",
 ci-3.0,2026-12-26,all,CI,,,,,,,,"bash .ci/run on a fresh clone of dd2acc9 with an empty HOME: make ci with the bench, coverage, mutants, properties and the own checks' tests, passes in 468 s",
 drc-full-top,2026-12-26,lbist_top,signoff --only drc,,,,,0,,,"make drc-full DRC_LEVEL=lbist_top in the release run's clone, on its GDS: 862 rules with the kit's extra decks, sign-off's drc check passes, 2,280 s",
+ci-3.0-2,2026-12-26,all,CI,,,,,,,,bash .ci/run on a fresh clone of 5c23312 with an empty HOME: make ci passes in 500 s,
