@@ -26,6 +26,19 @@ proc route_ahead {nets layers} {
   }
 }
 
+# Gcell edges over the router's reserve in the messages of a global route, 0 where it reports none. An incremental
+# route that ends with overflow it could not place back gives tracks alone (GRT-1288), which is no count, so it stops.
+proc route_overflow_edges {text} {
+  if {[regexp {Incremental routing left (\d+) tracks of overflow} $text line tracks]} {
+    error "route: the incremental route ends $tracks tracks over without a count of gcell edges (GRT-1288)"
+  }
+  set edges 0
+  foreach {line count} [regexp -all -inline -line {(\d+) gcell edges exceed the adjusted capacity} $text] {
+    set edges $count
+  }
+  return $edges
+}
+
 # Estimates from here on foretell the extraction with these rules, rather than following set_layer_rc and set_wire_rc.
 proc estimate_as_extraction {rules} {
   set_extraction_rules_file $rules
