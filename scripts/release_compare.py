@@ -22,7 +22,6 @@ POWER_SPLIT = ["internal_power_mw", "switching_power_mw", "leakage_power_mw"]
 
 # the flow's own figure first, since it reads 0 where the last route reports no overflow line
 FLOW_OVERFLOW = re.compile(r"^route: (\d+) gcell edges over the router's reserve \(budget", re.M)
-ROUTER_OVERFLOW = re.compile(r"(\d+) gcell edges exceed the adjusted capacity")
 SPARE = re.compile(r"^\s*sg13g2_\w+\s+(spare_g\d+_\w+)\s*\(", re.M)
 SLEW_RESULT = re.compile(r"^slew: RESULT \d+ (\S+) (\S+) \d+$", re.M)
 
@@ -54,7 +53,7 @@ def overflow_edges(log, layout):
     elif log.stat().st_mtime > layout.stat().st_mtime:
         fault(f"{log} is newer than {layout}, so it comes from another layout")
     text = log.read_text(errors="replace")
-    counts = FLOW_OVERFLOW.findall(text) or ROUTER_OVERFLOW.findall(text)
+    counts = FLOW_OVERFLOW.findall(text)
     if not counts:
         return fault(f"{log}: no line gives the gcell edges over the router's reserve")
     return int(counts[-1])

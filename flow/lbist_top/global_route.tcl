@@ -59,15 +59,6 @@ global_connect
 detailed_placement
 check_placement
 
-# gcell edges over the router's reserve in the last report of a global route, 0 where it reports none
-proc overflow_edges {text} {
-  set edges 0
-  foreach {line count} [regexp -all -inline -line {(\d+) gcell edges exceed the adjusted capacity} $text] {
-    set edges $count
-  }
-  return $edges
-}
-
 # Metal2 and Metal3 carry most pin access, so they keep a larger share free for the detailed router
 set_routing_layers -signal $signal_layers -clock $signal_layers
 foreach {layer share} $route_adjustments {
@@ -124,7 +115,7 @@ repair_nets_with_held_ports -cap_margin 40
 detailed_placement
 utl::teeStringBegin
 global_route -end_incremental -congestion_report_file [stage_file 7_groute_congestion rpt]
-set edges [overflow_edges [utl::teeStringEnd]]
+set edges [route_overflow_edges [utl::teeStringEnd]]
 
 if {$edges > $overflow_budget} {
   error "route: $edges gcell edges over the router's reserve, over the budget of $overflow_budget"
