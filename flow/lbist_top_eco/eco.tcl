@@ -196,6 +196,26 @@ foreach bit [dict get $patch revisions] {
   set to_side [expr {$from_side eq "low" ? "high" : "low"}]
   lassign [dict get $sides $from_side] from_inst from_pin from loads
   lassign [dict get $sides $to_side] to_inst to_pin to
+
+  # An unused tie cell has no route in the base, and where its neighbours abut it its pin can have no way in for the
+  # router (DRT-0073 on release 3.0). The bit then takes the nearest tie cell of the same kind that the base routes.
+  if {$to eq "NULL" || [$to getWire] eq "NULL"} {
+    set master [[$to_inst getMaster] getName]
+    lassign [$to_inst getLocation] x y
+    set best {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne $master || $inst eq $to_inst} continue
+      set net [[$inst findITerm $to_pin] getNet]
+      if {$net eq "NULL" || [$net getWire] eq "NULL" || [$net isDoNotTouch]} continue
+      lassign [$inst getLocation] other_x other_y
+      set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+      if {![llength $best] || $distance < [lindex $best 0]} { set best [list $distance $inst $net] }
+    }
+    if {![llength $best]} { error "eco: revision bit $bit finds no routed $master" }
+    note "revision bit $bit: its tie-$to_side cell has no route in the base, so the nearest routed one,\
+      [[lindex $best 1] getName], [microns [lindex $best 0]] um away, takes its loads"
+    lassign $best distance to_inst to
+  }
   if {$to eq "NULL"} {
     set to [odb::dbNet_create $block "u_registers.u_revision.revision_$to_side\[$bit\]"]
     [$to_inst findITerm $to_pin] connect $to
