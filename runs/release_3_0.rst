@@ -68,22 +68,57 @@ Revision rehearsal
 
 ``make revision-rehearsal`` on the release layout (run
 revision-rehearsal-3.0, in the clone of run record-signoff-3.0, whose top DEF
-is the release's) stops in the stage's detailed route::
+is the release's) first stopped in the stage's detailed route::
 
   eco: revision bit 0: 1 gate inputs from the tie-low net u_registers.u_revision.revision\[0\] to the tie-high net _10634_
-  eco: 2 nets touched: _10634_ u_registers.u_revision.revision\[0\]
-  eco: 39355 untouched nets held as special wiring for the detailed route
   [ERROR DRT-0073] No access point for u_registers.u_revision.g_bit\[0\].u_high/L_HI (sg13g2_tiehi).
 
-Bit 1 stops alike. Removing the fill before the route, or routing again the
+Bit 1 stopped alike. Removing the fill before the route, or routing again the
 23 nets whose global routes cross the tie cell, did not open the pin. In the
 revision cluster the tie cells abut the gate and register of their bit, and
-the unused tie's pin has no route in the base, so the base's wires close over
-it. A free site on either side of each tie cell (commit 9d771b7) let the
-stage route bit 0 with no violation, but that layout (run
-record-signoff-3.0-2) spread its registers over 0.571 ns and moved a
-retiming register out of its strip, and the change was taken back. Sign-off's
-layout groups, frozen check and the GDS layer comparison were not reached.
+the unused tie's pin has no route in the base. A free site on either side of
+each tie cell (commit 9d771b7) let the stage route bit 0, but that layout (run
+record-signoff-3.0-2) spread its registers over 0.571 ns and was taken back.
+
+The ECO stage now gives a revision bit whose other tie cell has no route in
+the base the nearest tie cell of the same kind that the base routes (commit
+d00f305). Run revision-rehearsal-3.0-2 ran ``make revision-rehearsal
+THREADS=8`` with that stage on a copy of the release run's build folder
+(12 min)::
+
+  eco: revision bit 0: its tie-high cell has no route in the base, so the nearest routed one, u_loader2.ram_write_data_q\[29\]$_DFF_P__23299, 15.6 um away, takes its loads
+  eco: 2 nets touched: net23299 u_registers.u_revision.revision\[0\]
+  eco: detailed route of the touched nets: no violation, 0 antenna faults
+  gds_layers: PASS 4 of 38 layers differ, none of them outside the metal and via layers
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - frozen: base layers, clock tree, ports, pins, pin order, outline
+     - pass, 7 of 7 items
+   * - placement, macros, grid, routing, antenna
+     - pass
+   * - DRC, LVS
+     - pass
+   * - GDS layers against the base's
+     - Metal2, Via1, Via2 and Metal3 differ, within a box of 17 by 38 um
+       round the bit's gate; every base layer is equal
+
+Sign-off reports SIGNOFF PARTIAL with these 8 groups passed, as for release
+2.0's rehearsals. The four-state reset check on the rehearsal's netlist
+(``make reset-four-state SIM_TOP_NETLIST=build/lbist_top_revision/10_eco.v``)
+reads ``ID`` as 4c420301 with every bit known, and so fails against the
+bench's 0x4C420300, as it must until a release changes the revision in the RTL
+and bench together. Not run: the RTL, bench, equivalence, timing and power
+groups, which need the RTL of such a release. The revision cluster's own
+tie-high cells stay shut in on release 3.0.
+
+A rebuild of commit d00f305 from a fresh clone with an empty build folder
+(run rebuild-3.0-2, ``make eco-top gds-top THREADS=8``) gives the engine's and
+the top's final DEFs byte for byte as the release run's (sha256 a876c594 and
+5352c551), so the changes after the design commit leave the layout as it is.
 
 Kit's extra DRC rules
 ---------------------

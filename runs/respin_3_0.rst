@@ -134,8 +134,48 @@ Attempts on the clock spread:
 The tree builder's own even-out at the global route changed no cell, a
 cluster diameter of 100 um raised the routed spread to 0.267 ns, and a tree
 without ``sg13g2_buf_1`` and ``sg13g2_buf_2`` left the global route 94 edges
-over the reserve. The targets of 0.20 ns and of 0.05 ns over the tree stage
-stay in ``signoff/pending``.
+over the reserve.
+
+Two later attempts evened out the built tree itself, from the top down: each
+cell whose sinks leave a window of 0.12 ns below the latest sink takes the
+size, or a ``sg13g2_buf_2`` in front and a size, that brings them back, and
+the sinks are remeasured after each round. Neither went into the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - evened out on
+     - tree stage
+     - global route
+     - routed, flow
+     - after the routed repair
+   * - top-3.0-a8
+     - the tree's global routes, priced with sign-off's rules (20 cells in
+       3 rounds)
+     - 0.143
+     - 0.150
+     - 0.234
+     - stage stopped on 4 slew limits
+   * - top-3.0-a9
+     - trial routes of the whole design, global and detailed, extracted as
+       sign-off extracts (4 rounds, 30 s of routing each)
+     - 0.233
+     - 0.249
+     - 0.207
+     - 0.267
+
+On a8's layout the upper clock nets routed within 7% of their global-route
+lengths on the same layers, yet extracted at 0.78 to 1.19 times the global
+route's estimate (a fit over the tree's nets gives 0.162 fF/um on TopMetal1
+and 0.129 on Metal5 extracted, 0.136 and 0.113 estimated), so a tree evened
+out on global routes spreads again once routed. Evening out on trial routes
+removes that error, but each trial route of the changed tree moved whole
+branches by 0.03 to 0.06 ns, a window centred on the median rather than on
+the latest sink did not converge (0.377 ns), and the routed repair that
+follows added 0.06 ns. With the revision cluster's free sites (below) added,
+a9's flow ended its global route 148 edges over the reserve. The targets of
+0.20 ns and of 0.05 ns over the tree stage stay in ``signoff/pending``.
 
 Correlation
 -----------
@@ -219,6 +259,16 @@ cells to the gap mouths (c2). The floorplan stays as released, the global
 route stage routes no net again and stops only over release 1.0's 63 edges,
 and the target stays in ``signoff/pending``.
 
+A later census of the overflowing edges (``runs/top_congestion.rst``,
+section Release 3.0) found them carried by through-traffic rather than by the
+segment's own cells: at x 1,227 um 205 nets cross the channel, 65 of them
+loader 0's write data and address to SRAMs 0 and 1 and 44 SRAM 1's read data.
+Routing those buses ahead on Metal5 and TopMetal1 (runs top-3.0-g1 to g7)
+ended 23 to 186 edges over, a global placement without its own buffering
+612, and blocking the gaps between the engine pairs during global placement
+(top-3.0-g9) 12, but 2 to 86 over six placements, one of them far worse than
+the release flow's. None went into the flow.
+
 Second layout
 -------------
 
@@ -252,10 +302,18 @@ DEF comparison that fails on any change outside the touched nets. A spare flop
 that already stands on a clock leaf keeps it.
 
 Its rehearsal (``make revision-rehearsal``) moves revision bit 0 to its other
-tie cell on the routed top. On the first release 3.0 layouts it stopped in the
-detailed route: the unused tie-high cell's pin had no access point
-(``DRT-0073``), since the revision cluster abutted every tie cell to its
-neighbours and the unused tie's pin, with no route in the base, was shut in.
-Routing the 23 nets whose global routes crossed the cell again did not open
-it. The spare stage now leaves a free site on either side of each tie cell of
-the cluster, and the stage then routes the two touched nets with no violation.
+tie cell on the routed top. On the release layout it stopped in the detailed
+route: the unused tie-high cell's pin had no access point (``DRT-0073``),
+since the revision cluster abuts every tie cell to its neighbours and the
+unused tie's pin has no route in the base. Routing again the 23 nets whose
+global routes crossed the cell did not open it. A free site on either side of
+each tie cell opened it, but changed the placement, and that layout missed the
+spread by far more (0.571 ns, run record-signoff-3.0-2), so it was taken back.
+
+The stage now gives a revision bit whose other tie cell has no route in the
+base the nearest tie cell of the same kind that the base routes. On the
+release layout (run revision-rehearsal-3.0-2) bit 0 takes a tie-high cell
+15.6 um away, two nets are routed again with no violation, and sign-off's
+layout groups, its frozen check and the GDS layer comparison pass
+(``runs/release_3_0.rst``). The revision cluster's own tie-high cells remain
+shut in on release 3.0; the next base layout should leave them a free site.

@@ -129,3 +129,16 @@ drc-full-engine,2026-12-26,lbist_engine,signoff --only drc,,,,,0,,,"make drc-ful
 ci-3.0,2026-12-26,all,CI,,,,,,,,"bash .ci/run on a fresh clone of dd2acc9 with an empty HOME: make ci with the bench, coverage, mutants, properties and the own checks' tests, passes in 468 s",
 drc-full-top,2026-12-26,lbist_top,signoff --only drc,,,,,0,,,"make drc-full DRC_LEVEL=lbist_top in the release run's clone, on its GDS: 862 rules with the kit's extra decks, sign-off's drc check passes, 2,280 s",
 ci-3.0-2,2026-12-26,all,CI,,,,,,,,bash .ci/run on a fresh clone of 5c23312 with an empty HOME: make ci passes in 500 s,
+top-3.0-a8,2026-12-26,lbist_top,route,,,,25,,,,"the built tree evened out on its own global routes priced with sign-off's rules (20 cells in 3 rounds): spread 0.143 ns at the tree stage, 0.150 ns at the global route, 0.234 ns routed (flow's extraction); upper clock nets extract at 0.78 to 1.19 times the global route's estimate; the routed repair stopped on 4 clock slew limits; not taken",top-3.0-a9
+top-3.0-a9,2026-12-26,lbist_top,route,,,,24,,,,"the built tree evened out on trial routes of the whole design extracted as sign-off extracts (4 rounds): spread 0.233 ns on the last trial route, 0.249 ns at the global route, 0.207 ns routed, 0.267 ns after the routed repair; a window round the median did not converge (0.377 ns); with a free site beside each revision tie cell the global route ended 148 edges over; not taken",
+top-3.0-g1,2026-12-26,lbist_top,global route,,,0.021,186,,,,"SRAM 1's read data and the central nets through the north channel (110) routed ahead on Metal5 to TopMetal1: 150 edges over at the first route, 186 after the repairs",top-3.0-g9
+top-3.0-g2,2026-12-26,lbist_top,global route,,,0.016,121,,,,the central nets alone (47) routed ahead on Metal5 to TopMetal1: 158 then 121 edges over,top-3.0-g9
+top-3.0-g3,2026-12-26,lbist_top,global route,,,0.017,78,,,,SRAM 1's read data alone (63) routed ahead: 30 then 78 edges over,top-3.0-g9
+top-3.0-g4,2026-12-26,lbist_top,global route,,,0.007,31,,,,loader 0's nets to SRAMs 0 and 1 alone (58) routed ahead: 23 then 31 edges over,top-3.0-g9
+top-3.0-g5,2026-12-26,lbist_top,global route,,,0.029,23,,,,loader 0's nets and SRAM 1's read data over 200 um (184) routed ahead: 27 then 23 edges over,top-3.0-g9
+top-3.0-g6,2026-12-26,lbist_top,global route,,,0.014,,,,,"as g5 with half of Metal5 taken over the north channel: 790 edges over at the first route, the incremental route ended 1,422 tracks over (GRT-1288)",top-3.0-g9
+top-3.0-g7,2026-12-26,lbist_top,global route,,,0.021,74,,,,the 490 nets between the central and north channels routed ahead: 17 then 74 edges over,top-3.0-g9
+top-3.0-g8,2026-12-26,lbist_top,global route,,,0.045,,,,,"global placement without its own buffering: 612 edges over at the first route, 155 tracks after the repairs (GRT-1288), which the stage's old count read as 0 edges; the count now stops there",top-3.0-g9
+top-3.0-g9,2026-12-26,lbist_top,global route,1.055,,0.100,12,,39095,,"gaps between the engine pairs blocked for global placement and hold repaired again after the capacitance repair: 12 then 12 edges over, spread 0.107 ns at the tree stage and 0.183 ns at the global route; over six placements 2 to 86 edges after the repairs (release flow 7 to 140), one far worse; not taken",
+revision-rehearsal-3.0-2,2026-12-26,lbist_top,metal-only change,,,,,0,,,"make revision-rehearsal with the ECO stage of d00f305 on a copy of the release run's build, 12 min: bit 0 takes the nearest routed tie-high cell (15.6 um away) since its own has no access point; 2 nets rerouted with no violation; frozen, placement, macros, grid, routing, antenna, DRC and LVS pass; the GDS differs in Metal2, Via1, Via2 and Metal3 only; the reset check reads ID 4c420301 on its netlist",
+rebuild-3.0-2,2026-12-26,all,layout,,,,46,,,,"make eco-top gds-top THREADS=8 on a fresh clone of d00f305 with an empty build folder: the engine's 9_final.def and the top's 10_eco.def equal the release run's byte for byte (sha256 a876c594 and 5352c551), so the changed overflow count and ECO stage leave release 3.0's layout as it is",

@@ -132,3 +132,151 @@ The layout of run top-2.0-route-9 (the released one) ends so::
   route: 21 gcell edges over the router's reserve (budget 63)
 
 Its detailed route and the repair stage after it end with no violation.
+
+Release 3.0
+-----------
+
+The release 3.0 layout, routed again from its tree stage at four threads (run
+top-3.0-g0), ends its first global route 13 gcell edges over the reserve,
+upright ones in row N's west gap, and 46 after the repairs, crosswise in the
+north channel from x 828 to 1,353 um::
+
+  [INFO GRT-9010] 13 gcell edges exceed the adjusted capacity by 15 tracks; all have free tracks.
+  [INFO GRT-9010] 46 gcell edges exceed the adjusted capacity by 46 tracks; all have free tracks.
+
+Each of these edges carries about 26 nets. Of their 887 crossings, 524 are of
+nets longer than 300 um and 45 of nets with a pin in the gcell, so the cells
+of the segment are not the cause. At x 1,227 um 205 nets cross the channel:
+65 of loader 0's write data and address to SRAMs 0 and 1, 44 of SRAM 1's read
+data to loader 0 and 35 of the scheduler's. Metal5 over SRAM 1 carries 1 to 8
+of its about 10 tracks a gcell there. The first route fills the channel to its
+last track, and the incremental route of the repaired nets pushes it over:
+leaving out one of the four repairs gave 13 to 81 edges, and 100 passes of the
+incremental route in place of 50 changed nothing.
+
+The gap between the north engines held 563 cells at the tree stage (the start
+check and the gates that feed it, the scheduler's entry registers and their
+buffers), and the gap between the south engines 556, 89 of them the scheduler's.
+Run top-3.0-g9 placed globally with both gaps blocked and then removed the
+blockages, so that the spare columns of the specification, the repairs and the
+tree still used them (45 cells in the north gap at the tree stage, 35 of them
+spares). The capacitance repair that closes the stage's repairs left hold
+0.283 ns short at ``u_record_ram3``'s ``A_DIN[12]`` in that layout, and 0.06
+and 0.13 ns short in two release layouts, so g9 repaired hold once more after
+it; the release flow's stage does not fail on hold at its end, which its later
+stages repair. Runs, each from the release 3.0 tree stage or from its power grid at four
+threads, with the worst setup and hold slack at the end of the stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - edges over, first route
+     - edges over, after the repairs
+     - setup, hold (ns)
+   * - top-3.0-g0
+     - none
+     - 13
+     - 46
+     - 1.153, 0.024
+   * - top-3.0-g1
+     - SRAM 1's read data and the central nets through the segment (110)
+       routed ahead on Metal5 to TopMetal1
+     - 150
+     - 186
+     - 1.185, 0.021
+   * - top-3.0-g2
+     - the central nets alone (47)
+     - 158
+     - 121
+     - 1.187, 0.016
+   * - top-3.0-g3
+     - SRAM 1's read data alone (63)
+     - 30
+     - 78
+     - 1.089, 0.017
+   * - top-3.0-g4
+     - loader 0's nets to SRAMs 0 and 1 alone (58)
+     - 23
+     - 31
+     - 1.169, 0.007
+   * - top-3.0-g5
+     - loader 0's nets and SRAM 1's read data, longer than 200 um (184)
+     - 27
+     - 23
+     - 1.186, 0.029
+   * - top-3.0-g6
+     - as g5, with half of Metal5 taken over the north channel
+     - 790
+     - 1,422 tracks (GRT-1288)
+     - 1.050, 0.014
+   * - top-3.0-g7
+     - the 490 nets between the central and north channels only, routed ahead
+     - 17
+     - 74
+     - 1.160, 0.021
+   * - top-3.0-g8
+     - global placement without its own buffering
+     - 612
+     - 155 tracks (GRT-1288)
+     - 0.842, 0.045
+   * - top-3.0-g9
+     - gaps between the engines blocked for global placement, hold repaired
+       after the capacitance repair
+     - 12
+     - 12
+     - 1.055, 0.100
+
+Nets routed ahead on Metal5 and TopMetal1 stay in the channel, which is still
+empty when they are routed, and Metal5 over the SRAMs can be reached only
+through a TopMetal1 step at the SRAM edge. The central nets also go to the
+south engines, and TopMetal1 alone cannot carry their upright runs through the
+rows. All of g1 to g8 were dropped. A placement with the north gap blocked for
+good ended at 15 edges and with both gaps at 12, but it puts no spare column
+in the gaps.
+
+The count still swings with small changes of the placement, so g9 was set
+against the release flow on six global placements (both with the second hold
+repair, first route and after the repairs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - global placement
+     - release flow
+     - top-3.0-g9
+   * - seed 1 (the flow's)
+     - 13, 91
+     - 12, 12
+   * - seed 2
+     - 43, 38
+     - 9, 9
+   * - seed 3
+     - 79, 140
+     - 32, 27
+   * - seed 4
+     - 55, 46
+     - 18, 2
+   * - seed 5
+     - 7, 7
+     - 159, 86
+   * - density 0.63
+     - 51, 42
+     - 24, 16
+
+Without the second hold repair the release flow ended 46, 29, 171, 28, 4 and
+49 edges over. In g9's seed 5 placement the start check moved into the north
+channel between x 1,000 and 1,400 um, and the first route overflowed upright in
+row N's east gap. No layout reached zero and g9 made one placement far worse, so
+neither g9 nor any other of these changes went into the flow, and the target
+stays in ``signoff/pending``. The register clock spread of g9 is 0.107 ns at the tree
+stage and 0.183 ns after the global route at the slow corner, against 0.134 and
+0.229 ns in the release layout. The detailed route, the later stages and sign-off
+were not run on g9, and the trial placements with other seeds are not in the
+flow.
+
+The stage read an incremental route that ends with GRT-1288, which gives
+tracks and no edge count, as zero edges over (g8 printed ``route: 0 gcell
+edges over the router's reserve``). It now stops there (commits 7489408 and
+57985be).
