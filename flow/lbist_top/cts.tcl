@@ -235,6 +235,12 @@ foreach tree_net [clock_network_nets clk] { $tree_net setDoNotTouch 0 }
 detailed_placement
 global_connect
 
+# The tree is evened out on trial routes of the whole design, extracted as sign-off extracts them. On placement
+# estimates the upper nets on Metal5 and TopMetal1 came out at about two thirds of their extracted capacitance, and
+# the registers spread from 0.13 ns at this stage to 0.29 ns once routed.
+source $::env(FLOW_DIR)/lbist_top/clock_balance.tcl
+balance_clock_tree clk $balance_rounds $balance_width $eco_clock_slew $balance_threshold
+
 # the tree's cells keep their places through the diodes and repairs of later stages
 foreach tree_net [clock_network_nets clk] {
   foreach iterm [$tree_net getITerms] {
@@ -244,10 +250,12 @@ foreach tree_net [clock_network_nets clk] {
   }
 }
 
-estimate_parasitics -placement
+# the stage's figures on a last trial route, whose wires then leave
+route_trial
 check_placement
 check_constrained
 check_supplies
 report_clock_arrivals [stage_file 6_cts_clock rpt]
 report_stage 6_cts
+remove_routes
 save_stage 6_cts

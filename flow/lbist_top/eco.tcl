@@ -12,29 +12,6 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
 }
 
-# Sign-off extracts with the kit's rules and scales the capacitance by corner (1.12 at the slow one). The flow's
-# estimate at global route is too far from that to repair against, so the routed wires are extracted and scaled
-# alike here, for the repair and for the check at the end.
-set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
-proc read_scaled_parasitics {stage} {
-  price_as_signoff
-  extract_parasitics -ext_model_file $::extraction_rules
-  write_spef [stage_file $stage spef]
-  set channel [open [stage_file $stage spef]]
-  set text [read $channel]
-  close $channel
-  dict for {corner scale} $::capacitance_scale {
-    set scaled $text
-    if {![regsub -line {^\*C_UNIT 1 PF$} $scaled "*C_UNIT $scale PF" scaled]} {
-      error "[stage_file $stage spef] has no capacitance unit of 1 PF"
-    }
-    set channel [open [stage_file ${stage}_$corner spef] w]
-    puts -nonewline $channel $scaled
-    close $channel
-    read_spef -corner $corner [stage_file ${stage}_$corner spef]
-  }
-}
-
 # the pins over a slew, capacitance or fanout limit at any corner, as report_check_types lists them
 proc limit_report {} {
   utl::redirectStringBegin
@@ -83,15 +60,8 @@ repair_nets_with_held_ports -slew_margin 30 -cap_margin 30
 
 # the clock-path limit of the constraints, with room for the new routes
 source $::env(FLOW_DIR)/common/clock_slew.tcl
-repair_clock_slew clk $eco_clock_slew
-
-# The strips' branches and the engines' clock pins evened out on the extracted wires. The tree stage prices the upper
-# nets on Metal5 and TopMetal1 at about two thirds of the capacitance they extract at, and the slew repair above then
-# speeds up whole branches; without this the engines' edge registers and their retiming registers spread over 0.41 to
-# 0.44 ns.
 source $::env(FLOW_DIR)/lbist_top/clock_report.tcl
-source $::env(FLOW_DIR)/lbist_top/strip_balance.tcl
-balance_strips $strip_tolerance $strip_engine_lead sg13g2_buf_2
+repair_clock_slew clk $eco_clock_slew
 
 # The engines' scan outputs against the top's share of their shift budget.
 # The engine's port budget leaves 40% of the 20 ns shift period outside its scan outputs, and the shift constraints
@@ -106,8 +76,8 @@ repair_timing -setup -setup_margin 0.3
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # The engine's model passes hold at its inputs with less than its partition budget leaves the top: the earliest data at
-# an input must come no sooner than the engine's registers are clocked, which the strip balancing delays with the
-# engine's clock pin. An input short of that by the margin gets a buffer in front of it, for a few rounds.
+# an input must come no sooner than the engine's registers are clocked. An input short of that by the margin gets a
+# buffer in front of it, for a few rounds.
 proc repair_engine_input_hold {margin cell} {
   set inside [engine_insertion fast]
   for {set round 1} {$round <= 3} {incr round} {
@@ -208,6 +178,7 @@ if {[count_violations $limits]} {
   remember_layout
   global_route -start_incremental
   repair_nets_with_held_ports -slew_margin 30 -cap_margin 30
+  repair_clock_slew clk $eco_clock_slew
   repair_timing -hold -hold_margin $eco_hold_margin
   route_changes 2
 }
@@ -222,6 +193,7 @@ save_stage 10_eco
 write_verilog [stage_file 10_eco v]
 
 read_scaled_parasitics 10_eco
+report_clock_arrivals [stage_file 10_eco_clock rpt]
 set report [stage_file 10_eco rpt]
 report_design_area > $report
 report_cell_usage >> $report

@@ -59,45 +59,12 @@ global_connect
 detailed_placement
 check_placement
 
-# Metal2 and Metal3 carry most pin access, so they keep a larger share free for the detailed router
-set_routing_layers -signal $signal_layers -clock $signal_layers
-foreach {layer share} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $share
-}
-
-# Nets of the clock tree above its leaves go first, on the layers the tree was priced on, each held near its shortest
-# length. Routed with the rest, the long ones detoured round the SRAM rows by up to 60% and put 0.08 to 0.12 ns on the
-# west half.
+# Metal2 and Metal3 carry most pin access, so they keep a larger share free for the detailed router. Nets of the
+# clock tree go first, as in the tree stage's trial routes. The overflow still falls where the router stops by
+# default, so it is given more rounds.
 source $::env(FLOW_DIR)/common/clock_slew.tcl
-set clock_nets {}
-set clock_leaves {}
-foreach net [clock_network_nets clk] {
-  set driver_box {}
-  set upper 0
-  set x0 1e12; set y0 1e12; set x1 -1e12; set y1 -1e12
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} { set upper 1 }
-    lassign [$iterm getAvgXY] found x y
-    set x0 [expr {min($x0, $x)}]; set y0 [expr {min($y0, $y)}]
-    set x1 [expr {max($x1, $x)}]; set y1 [expr {max($y1, $y)}]
-  }
-  # a net of many loads needs more than its box, up to about half as much again for eight
-  set loads [expr {[llength [$net getITerms]] - 1}]
-  set span [ord::dbu_to_microns [expr {$x1 - $x0 + $y1 - $y0}]]
-  set stretch [expr {$loads <= 3 ? $clock_route_stretch : $clock_route_stretch * (1.0 + $clock_route_stretch_per_load * ($loads - 3))}]
-  if {$upper} {
-    lappend clock_nets [list [$net getName] [expr {$stretch * $span + $clock_route_slack}]]
-  } else {
-    lappend clock_leaves [list [$net getName] [expr {$stretch * $span + $clock_route_slack}]]
-  }
-}
-route_ahead $clock_nets $clock_route_layers
-route_ahead $clock_leaves $signal_layers
-puts "route: [llength $clock_nets] clock nets above the leaves routed ahead on $clock_route_layers,\
-  [llength $clock_leaves] leaves on $signal_layers"
-
-# The overflow still falls where the router stops by default, so it is given more rounds.
-global_route -congestion_report_file [stage_file 7_groute_congestion rpt] -congestion_iterations 100 -verbose
+source $::env(FLOW_DIR)/lbist_top/clock_balance.tcl
+route_globally -congestion_report_file [stage_file 7_groute_congestion rpt] -verbose
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3

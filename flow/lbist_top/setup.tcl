@@ -84,6 +84,15 @@ set sram_leaf_delay 0.15
 # them spread the registers by another 0.035 ns.
 set cts_slew_repair 0.18
 
+# evening out the tree on trial routes: rounds, the window below the latest register, the least move, and a buffer in
+# front of a cell whose registers come more than insert_least early and that a resize leaves insert_above early
+set balance_rounds 4
+set balance_width 0.12
+set balance_threshold 0.015
+set balance_insert_above 0.06
+set balance_insert_least 0.1
+set balance_delay_cell sg13g2_buf_2
+
 # nets of the tree above its leaves: routing layers and the length they are held to, against their bounding box
 set clock_route_layers Metal5-TopMetal1
 set clock_route_stretch 1.15
@@ -102,11 +111,6 @@ set hold_margin 0.1
 set eco_clock_slew 0.19
 set eco_hold_margin 0.0
 set engine_input_hold_margin 0.03
-# a strip's branches within this of its latest branch at the slow corner are left as they are
-set strip_tolerance 0.12
-# An engine's edge registers may lead its strip's latest branch by this much, about half the delay of the buffer that
-# moves them, since the engine's own tree spreads them over 0.15 ns and strip and engine together must stay in 0.3 ns.
-set strip_engine_lead 0.12
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
 
 # Wires are priced and extracted as sign-off extracts them: with the kit's OpenRCX rules and 20 ohm for each cut of
@@ -119,6 +123,28 @@ proc price_as_signoff {} {
   foreach {layer ohms} $::cut_resistances {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
     if {$layer ne "Cont"} { set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}] }
+  }
+}
+
+# Sign-off extracts with the kit's rules and scales the capacitance by corner (1.12 at the slow one); routed wires are
+# extracted and scaled alike for the repairs and checks on them.
+set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
+proc read_scaled_parasitics {stage} {
+  price_as_signoff
+  extract_parasitics -ext_model_file $::extraction_rules
+  write_spef [stage_file $stage spef]
+  set channel [open [stage_file $stage spef]]
+  set text [read $channel]
+  close $channel
+  dict for {corner scale} $::capacitance_scale {
+    set scaled $text
+    if {![regsub -line {^\*C_UNIT 1 PF$} $scaled "*C_UNIT $scale PF" scaled]} {
+      error "[stage_file $stage spef] has no capacitance unit of 1 PF"
+    }
+    set channel [open [stage_file ${stage}_$corner spef] w]
+    puts -nonewline $channel $scaled
+    close $channel
+    read_spef -corner $corner [stage_file ${stage}_$corner spef]
   }
 }
 

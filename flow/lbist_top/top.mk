@@ -68,13 +68,14 @@ $(TOP)/5_place.odb: $(TOP)/stamps/place
 	$(call layout,$(TOP_FLOW)/repair.tcl,$(TOP),,$(TOP_SDC)) 2>&1 | tee $(TOP)/logs/5_place.log
 
 $(TOP)/stamps/cts: $(TOP)/5_place.odb $(TOP_VIEWS) $(FLOW_COMMON) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/clock_report.tcl \
-    $(TOP_FLOW)/cts.tcl FORCE
+    $(TOP_FLOW)/clock_balance.tcl $(TOP_FLOW)/cts.tcl FORCE
 	$(stamp)
 
 $(TOP)/6_cts.odb: $(TOP)/stamps/cts
 	$(call layout,$(TOP_FLOW)/cts.tcl,$(TOP),,$(TOP_SDC)) 2>&1 | tee $(TOP)/logs/6_cts.log
 
-$(TOP)/stamps/global_route: $(TOP)/6_cts.odb $(TOP_VIEWS) $(FLOW_COMMON) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/clock_report.tcl $(TOP_FLOW)/global_route.tcl FORCE
+$(TOP)/stamps/global_route: $(TOP)/6_cts.odb $(TOP_VIEWS) $(FLOW_COMMON) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/clock_report.tcl \
+    $(TOP_FLOW)/clock_balance.tcl $(TOP_FLOW)/global_route.tcl FORCE
 	$(stamp)
 
 $(TOP)/7_groute.odb: $(TOP)/stamps/global_route
@@ -97,8 +98,7 @@ $(TOP)/9_final.odb: $(TOP)/stamps/finish
 
 # repair on the routed database against the extracted, corner-scaled wires, then routed again
 $(TOP)/stamps/eco: $(TOP)/9_final.odb $(TOP_VIEWS) $(FLOW_COMMON) constraints/lbist_top.shift.sdc \
-    $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/scan_enable.tcl $(TOP_FLOW)/clock_report.tcl $(TOP_FLOW)/strip_balance.tcl \
-    $(TOP_FLOW)/scan_out_budget.tcl $(TOP_FLOW)/eco.tcl FORCE
+    $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/scan_enable.tcl $(TOP_FLOW)/clock_report.tcl $(TOP_FLOW)/scan_out_budget.tcl $(TOP_FLOW)/eco.tcl FORCE
 	$(stamp)
 
 $(TOP)/10_eco.odb: $(TOP)/stamps/eco
