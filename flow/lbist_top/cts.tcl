@@ -239,7 +239,7 @@ global_connect
 # estimates the upper nets on Metal5 and TopMetal1 came out at about two thirds of their extracted capacitance, and
 # the registers spread from 0.13 ns at this stage to 0.29 ns once routed.
 source $::env(FLOW_DIR)/lbist_top/clock_balance.tcl
-balance_clock_tree clk $balance_rounds $balance_width $eco_clock_slew $balance_threshold
+balance_clock_tree clk $balance_rounds $balance_width $cts_slew_repair $balance_threshold
 
 # the tree's cells keep their places through the diodes and repairs of later stages
 foreach tree_net [clock_network_nets clk] {
