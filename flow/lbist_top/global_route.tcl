@@ -56,7 +56,19 @@ foreach engine [$block getInsts] {
 }
 puts "route: $count antenna diodes at the engines"
 global_connect
+
+# The retiming registers stay where they are while the diodes are legalized: one was pushed across the die's centre
+# line, out of its domain's half of the strip.
+set stations {}
+foreach inst [$block getInsts] {
+  if {[string match u_retime* [$inst getName]] && [[$inst getMaster] isSequential]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend stations $inst
+  }
+}
 detailed_placement
+foreach inst $stations { $inst setPlacementStatus PLACED }
 check_placement
 
 # Metal2 and Metal3 carry most pin access, so they keep a larger share free for the detailed router. Nets of the
