@@ -511,8 +511,11 @@ and reaches about 0.05 ns of slew at the next buffer's input.
        the tree stage, engine 0's edge registers about 0.38 ns from its
        retiming registers) already miss the spread and edge targets.
      - serious
-     - The strip balancing stays in the routed repair until a route shows
-       the growth within 0.05 ns; each buffer it adds is reported.
+     - The strip balancing stayed in the routed repair until a route showed
+       the growth within 0.05 ns. The tree stage now evens out the tree on
+       trial routes, and the strip balancing is gone: release-signoff-3.0-2
+       reads +0.034 ns of growth and every engine within 0.3 ns, with no
+       clock cell changed after routing.
      - the floorplan measures at the slow and fast corners
    * - V4
      - A routed slew repair only above 0.20 ns leaves sign-off misses while

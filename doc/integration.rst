@@ -25,7 +25,7 @@ alone (Release 2.1 below), and release 1.1 changed two registers in release
    :width: 600
 
 The picture of the routed top is drawn from the layout of run
-release-signoff-3.0, north up. The engines of domains 0 and 1 stand along the
+release-signoff-3.0-2, north up. The engines of domains 0 and 1 stand along the
 north edge and those of domains 2 and 3 along the south edge, the SRAM rows
 lie between them, and the monitor sits at the centre of the south edge.
 
@@ -59,7 +59,7 @@ and (1,429.44, 117.18) um in orientation FS (``u_engine2`` and
 .. image:: ../runs/pictures/lbist_engine_routed.png
    :width: 600
 
-The routed engine, drawn from the layout of run release-signoff-3.0, has its
+The routed engine, drawn from the layout of run release-signoff-3.0-2, has its
 1,024 channel pins and the domain control pins on its outer edge and every
 other port on its inner edge.
 

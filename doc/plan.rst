@@ -584,7 +584,9 @@ scan flops of 63.5 um2 they take 130,300 um2, which at 62% fills 75 um of the
 north strip's 2,800 um and 81.5 um of the 2,580 um that the south strip keeps
 beside the monitor and its keep-out. Port buffers, antenna cells and clock
 leaves add about 20 um, so 95 and 101 um of the 115 um are needed. The flow
-places each port's register under its pin before global placement.
+places each port's register under its pin before global placement, and holds
+the retiming registers while the engines' antenna diodes are legalized, so
+that none is pushed across the die's centre line out of its domain's half.
 
 Pins
 ~~~~
@@ -896,18 +898,27 @@ from the nearest net above the leaves that leads its capture registers by
 The tree's cells keep their places from the tree stage to the routed
 repair.
 
+The tree stage evens out the built tree on trial routes of the whole design.
+Each round routes globally and in detail, extracts as sign-off does, repairs
+clock slew above 0.18 ns and then, from the root down, resizes each tree
+cell whose registers leave a window of 0.12 ns below the latest register, or
+puts a ``sg13g2_buf_2`` in front of it where they come more than 0.1 ns early
+and a resize leaves them 0.06 ns early. Sizes that would put a slew over
+0.18 ns are not taken, and an engine counts with its clock pin's arrival plus
+its model's insertion delay. Four rounds run, and the trial wires are taken
+out after each. The stage's own figures are read on a last trial route.
+
 The top's register clock spread at the slow corner, measured by the
 project's floorplan measures on the final layout with sign-off's parasitics,
 must be at most 0.20 ns and at most 0.05 ns over the tree stage's own figure.
 Each engine's edge registers and the retiming registers of its strip must lie
-within 0.3 ns of each other at the slow and fast corners. The routed repair
-evens out each strip's branches against its latest branch and delays an
-engine's clock pin where its edge registers lead that branch by more than
-0.12 ns. The engine's timing model passes hold at its inputs with less than
-the engine's partition budget leaves the top, and a delayed engine clock
-takes from that share, so the routed repair puts a buffer in front of every
-engine input whose earliest data comes less than 0.03 ns after the engine's
-registers are clocked at the fast corner. Where the rerouted nets leave a pin
+within 0.3 ns of each other at the slow and fast corners, with no clock
+balancing after routing. The routed repair changes the tree only where a
+clock pin is over 0.19 ns of slew. The engine's timing model passes hold at
+its inputs with less than the engine's partition budget leaves the top, so
+the routed repair puts a buffer in front of every engine input whose earliest
+data comes less than 0.03 ns after the engine's registers are clocked at the
+fast corner. Where the rerouted nets leave a pin
 over a slew or capacitance limit, a second round repairs it on the extracted
 wires.
 

@@ -69,14 +69,20 @@ Fix
   buffer of their own. The tree's cells and nets are held through the tree
   stage's repairs and fixed in place until the routed repair, and the tree
   stage repairs slew above 0.18 ns only.
-* The routed repair extracts as sign-off does, so it aims clock slew at
-  0.19 ns (0.17 ns before). It still evens out each strip against its latest
-  branch and delays an engine's clock pin where its edge registers lead by
-  more than 0.12 ns: without it the engines' edge registers and their
-  retiming registers spread over 0.41 to 0.44 ns (top-3.0-a4). The tree
-  stage cannot take this, because its estimate gives the upper nets about
-  two thirds of the capacitance they extract at. The buffers it adds are
-  listed in the final top's ECO log (``clock:`` and ``clock slew:`` lines).
+* The tree stage evens out the built tree on trial routes of the whole
+  design (``flow/lbist_top/clock_balance.tcl``): each of four rounds routes
+  globally and in detail, extracts as sign-off does, repairs clock slew above
+  0.18 ns and resizes, from the root down, each tree cell whose registers
+  leave a window of 0.12 ns below the latest register, or puts a
+  ``sg13g2_buf_2`` in front of it. The trial wires are taken out after each
+  round, and the stage's own figures come from a last trial route. On the
+  release layout this resized 53 cells and added 7 buffers.
+* The routed repair extracts as sign-off does and repairs clock slew above
+  0.19 ns only; on the release layout it changed no clock cell. The strip
+  balancing after routing of the first 3.0 layouts is gone.
+* The retiming registers are held while the engines' antenna diodes are
+  legalized: in one layout a register had been pushed across the die's
+  centre line, out of its domain's half of the strip.
 
 Attempts on the clock spread:
 
@@ -136,10 +142,11 @@ cluster diameter of 100 um raised the routed spread to 0.267 ns, and a tree
 without ``sg13g2_buf_1`` and ``sg13g2_buf_2`` left the global route 94 edges
 over the reserve.
 
-Two later attempts evened out the built tree itself, from the top down: each
-cell whose sinks leave a window of 0.12 ns below the latest sink takes the
-size, or a ``sg13g2_buf_2`` in front and a size, that brings them back, and
-the sinks are remeasured after each round. Neither went into the flow.
+Three later attempts evened out the built tree itself, from the top down:
+each cell whose registers leave a window of 0.12 ns below the latest register
+takes the size, or a ``sg13g2_buf_2`` in front and a size, that brings them
+back, and the registers are remeasured after each round. The third is the
+release flow.
 
 .. list-table::
    :header-rows: 1
@@ -149,7 +156,7 @@ the sinks are remeasured after each round. Neither went into the flow.
      - tree stage
      - global route
      - routed, flow
-     - after the routed repair
+     - final
    * - top-3.0-a8
      - the tree's global routes, priced with sign-off's rules (20 cells in
        3 rounds)
@@ -159,28 +166,46 @@ the sinks are remeasured after each round. Neither went into the flow.
      - stage stopped on 4 slew limits
    * - top-3.0-a9
      - trial routes of the whole design, global and detailed, extracted as
-       sign-off extracts (4 rounds, 30 s of routing each)
+       sign-off extracts, sizes up to 0.19 ns of slew (4 rounds, 30 s of
+       routing each)
      - 0.233
      - 0.249
      - 0.207
-     - 0.267
+     - 0.261 (sign-off's parasitics, run trial-signoff-3.0-a9); the routed
+       repair resized three tree cells for slew
+   * - top-3.0-final-2
+     - as a9, with sizes and the rounds' slew repair held to the tree
+       stage's 0.18 ns, and the retiming registers held while the engines'
+       diodes are legalized
+     - 0.192
+     - 0.162
+     - 0.218
+     - **0.226** (sign-off's parasitics, release-signoff-3.0-2); the routed
+       repair changed no clock cell
 
 On a8's layout the upper clock nets routed within 7% of their global-route
 lengths on the same layers, yet extracted at 0.78 to 1.19 times the global
 route's estimate (a fit over the tree's nets gives 0.162 fF/um on TopMetal1
 and 0.129 on Metal5 extracted, 0.136 and 0.113 estimated), so a tree evened
 out on global routes spreads again once routed. Evening out on trial routes
-removes that error, but each trial route of the changed tree moved whole
-branches by 0.03 to 0.06 ns, a window centred on the median rather than on
-the latest sink did not converge (0.377 ns), and the routed repair that
-follows added 0.06 ns. With the revision cluster's free sites (below) added,
-a9's flow ended its global route 148 edges over the reserve. The targets of
-0.20 ns and of 0.05 ns over the tree stage stay in ``signoff/pending``.
+removes that error. In a9 the evened-out sizes ran the upper nets close to
+0.19 ns of slew, so the final routes put three of them over and the routed
+repair's resizing moved their branches by about 0.06 ns; held to 0.18 ns,
+the routed repair found nothing to resize. A window centred on the median
+rather than on the latest register did not converge (0.377 ns), and a leaf
+trim on the routed top after a9 (226 and 536 leaves) ended at 0.221 and
+0.271 ns in the flow's extraction, so it was dropped. The remaining growth
+comes from the new routes of the changed tree, which move whole branches by
+0.03 to 0.06 ns against the last trial route. In a9's layout and in
+the first build of final-2's flow one retiming register was pushed across the
+die's centre line by the legalization of the engines' antenna diodes, which
+the floorplan check failed (commit edb0a2f holds them there). The 0.20 ns target stays in
+``signoff/pending``; the 0.05 ns growth is met.
 
 Correlation
 -----------
 
-The release layout (release-signoff-3.0) at each stage, slow corner, the
+The release layout (release-signoff-3.0-2) at each stage, slow corner, the
 top's registers:
 
 .. list-table::
@@ -194,30 +219,32 @@ top's registers:
      - estimated, sign-off's rules
      - 0.131
      - 2.524 to 2.654
-   * - tree stage
-     - the same, after the stage's repairs
-     - 0.134
-     - 2.519 to 2.653
+   * - tree stage, evened out
+     - last trial route, extracted and scaled as sign-off's
+     - 0.192
+     - 2.865 to 3.057
    * - global route
      - estimated on the global routes
-     - 0.229
-     - 2.635 to 2.864
+     - 0.162
+     - 2.736 to 2.899
    * - routed
-     - the flow's extraction, as sign-off's
-     - 0.215
-     - 2.645 to 2.861
+     - the flow's extraction, unscaled
+     - 0.218
+     - 2.764 to 2.982
    * - final, after the routed repair
+     - the flow's extraction, scaled as sign-off's
+     - 0.232
+     - 2.867 to 3.099
+   * - final
      - sign-off's parasitics (floorplan measures)
-     - 0.287
-     - 2.613 to 2.900
+     - 0.226
+     - 2.783 to 3.009
 
-Most of the growth comes at the global route, where the upper nets first get
-their real capacitance, and after routing, where the slew repair resizes or
-splits eight tree cells and the strip balancing adds 50 branch buffers and three
-engine clock buffers. The branch table of the release layout is
-``runs/clock_branches_3_0.rst`` (generated, nets down to depth 12): the
-upper nets' routed lengths lie within 0.90 to 1.09 times their estimated
-spanning-tree lengths, and their capacitance 1.2 to 2.0 times the tree stage's.
+The global route's estimate reads the upper nets light, as in the
+diagnosis, and its spread is no guide. The first 3.0 layout's figures were
+0.134 at the tree stage and 0.287 ns at the end, most of the growth at the
+global route and in the routed repair's slew repair and strip balancing.
+The branch table of the first 3.0 layout is ``runs/clock_branches_3_0.rst``.
 Release 2.1 against 3.0 at both levels is ``runs/release_3_0_figures.rst``.
 
 North channel

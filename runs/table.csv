@@ -142,3 +142,13 @@ top-3.0-g8,2026-12-26,lbist_top,global route,,,0.045,,,,,"global placement witho
 top-3.0-g9,2026-12-26,lbist_top,global route,1.055,,0.100,12,,39095,,"gaps between the engine pairs blocked for global placement and hold repaired again after the capacitance repair: 12 then 12 edges over, spread 0.107 ns at the tree stage and 0.183 ns at the global route; over six placements 2 to 86 edges after the repairs (release flow 7 to 140), one far worse; not taken",
 revision-rehearsal-3.0-2,2026-12-26,lbist_top,metal-only change,,,,,0,,,"make revision-rehearsal with the ECO stage of d00f305 on a copy of the release run's build, 12 min: bit 0 takes the nearest routed tie-high cell (15.6 um away) since its own has no access point; 2 nets rerouted with no violation; frozen, placement, macros, grid, routing, antenna, DRC and LVS pass; the GDS differs in Metal2, Via1, Via2 and Metal3 only; the reset check reads ID 4c420301 on its netlist",
 rebuild-3.0-2,2026-12-26,all,layout,,,,46,,,,"make eco-top gds-top THREADS=8 on a fresh clone of d00f305 with an empty build folder: the engine's 9_final.def and the top's 10_eco.def equal the release run's byte for byte (sha256 a876c594 and 5352c551), so the changed overflow count and ECO stage leave release 3.0's layout as it is",
+top-3.0-a9-trim,2026-12-26,lbist_top,ECO,,,,24,,,,"a9's layout with its leaves trimmed on the routed top's extraction (a buffer in front or a resize): 226 leaves gave 0.221 ns, 536 leaves 0.271 ns in the flow's extraction after the repair's second round; dropped",top-3.0-final-2
+trial-signoff-3.0-a9,2026-12-26,all,make signoff --record,1.133,0.000,0.036,22,0,38347,781272,"fresh clone of d3f9d0d (a9's flow: tree evened out on trial routes, no strip balancing), 1,960 s: SIGNOFF PASS at both levels; spread 0.261 ns against 0.233 ns at the tree stage, engines within 0.3 ns; the floorplan check fails on a retiming register pushed across the die's centre line; not kept",top-3.0-final-2
+top-3.0-a10,2026-12-26,lbist_top,ECO,1.080,,0.055,16,,,,"a9 with sizes and the rounds' slew repair held to 0.18 ns: 0.192 ns at the tree stage, 0.231 ns final in the flow's extraction, the routed repair changed no clock cell, no engine input buffer; the floorplan check fails on a retiming register outside its half",top-3.0-final-2
+top-3.0-a10-held,2026-12-26,lbist_top,ECO,,,,11,,,,"a10 with the retiming registers held from the placement on: 0.169 ns at the tree stage, 0.172 ns routed, but the routed repair's detailed route stopped with 611 violations (shorts on Metal5 and TopMetal1 after an incremental route that moved 66 untouched nets)",top-3.0-final-2
+top-3.0-final-2,2026-12-26,lbist_top,ECO,0.820,,0.059,29,,,,"a10 with the retiming registers held only while the engines' diodes are legalized (edb0a2f): 0.192 ns at the tree stage, 0.218 ns routed, 0.232 ns final in the flow's extraction; floorplan check passes",
+record-signoff-3.0-3,2026-12-26,all,make signoff --record,1.036,0.000,0.040,26,0,38274,785791,"fresh clone of edb0a2f, 2,050 s: SIGNOFF PASS at both levels, figures recorded (be47695); own checks pass but the floorplan measures: spread 0.226 ns against 0.192 ns at the tree stage (growth met), 26 gcell edges over, 3 spare groups on marked gcells; engines 0.174 to 0.223 ns",
+revision-rehearsal-3.0-3,2026-12-26,lbist_top,metal-only change,,,,,0,,,"make revision-rehearsal THREADS=3 in the clone of record-signoff-3.0-3 (the release layout), 17.5 min beside other runs: bit 0 takes the nearest routed tie-high cell (20.6 um away); 2 nets rerouted with no violation; frozen, placement, macros, grid, routing, antenna, DRC and LVS pass; the GDS differs in Metal2, Via1, Via2 and Metal3 only; the reset check reads ID 4c420301 on its netlist",
+release-signoff-3.0-2,2026-12-26,all,make signoff --release,1.036,0.000,0.040,26,0,38274,785791,"fresh clone of be47695, empty build folder, 2,013 s, exit 2: SIGNOFF PASS at lbist_engine (28) and lbist_top (30); own checks pass but the floorplan measures: spread 0.226 ns against 0.192 ns at the tree stage (growth met, 0.20 ns missed), 26 gcell edges over, 3 spare groups on marked gcells; engines 0.174 to 0.223 ns slow with no clock cell changed after routing; top DEF equal to record-signoff-3.0-3's, engine DEF and GDS to release 2.0's",
+handoff-release-3.0-2,2026-12-26,all,hand-off,,,,,,,,"make handoff THREADS=8 HANDOFF_RUN=handoff-release-3.0-2 in the release run's clone, 84 s: engine and top views, both abstracts equal to release 2.1's, corner order checked, clean tree",
+drc-full-top-2,2026-12-26,lbist_top,signoff --only drc,,,,,0,,,"make drc-full DRC_LEVEL=lbist_top THREADS=4 in the clone of record-signoff-3.0-3 (the release layout), beside the release run: 862 rules with the kit's extra decks, sign-off's drc check passes, 2,323 s",
