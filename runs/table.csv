@@ -152,3 +152,4 @@ revision-rehearsal-3.0-3,2026-12-26,lbist_top,metal-only change,,,,,0,,,"make re
 release-signoff-3.0-2,2026-12-26,all,make signoff --release,1.036,0.000,0.040,26,0,38274,785791,"fresh clone of be47695, empty build folder, 2,013 s, exit 2: SIGNOFF PASS at lbist_engine (28) and lbist_top (30); own checks pass but the floorplan measures: spread 0.226 ns against 0.192 ns at the tree stage (growth met, 0.20 ns missed), 26 gcell edges over, 3 spare groups on marked gcells; engines 0.174 to 0.223 ns slow with no clock cell changed after routing; top DEF equal to record-signoff-3.0-3's, engine DEF and GDS to release 2.0's",
 handoff-release-3.0-2,2026-12-26,all,hand-off,,,,,,,,"make handoff THREADS=8 HANDOFF_RUN=handoff-release-3.0-2 in the release run's clone, 84 s: engine and top views, both abstracts equal to release 2.1's, corner order checked, clean tree",
 drc-full-top-2,2026-12-26,lbist_top,signoff --only drc,,,,,0,,,"make drc-full DRC_LEVEL=lbist_top THREADS=4 in the clone of record-signoff-3.0-3 (the release layout), beside the release run: 862 rules with the kit's extra decks, sign-off's drc check passes, 2,323 s",
+ci-3.0-3,2026-12-26,all,CI,,,,,,,,bash .ci/run on a fresh clone of 4c56a7f with an empty HOME: make ci passes in 442 s,
