@@ -111,7 +111,32 @@ Channel c of domain d (c = 0 to 511) belongs to bank c / 64 and is bit c of
 ``dom<d>_scan_en`` is high the domain shifts every chain by one place: chain
 c takes ``dom<d>_chan_out[c]`` into its first flop, and its last flop, whose
 value the domain drives on ``dom<d>_chan_in[c]`` at all times, is unloaded.
-The value on ``dom<d>_chan_in[c]`` is sampled by the block at every edge.
+The value on ``dom<d>_chan_in[c]`` is sampled by the block at every edge at
+which the domain's clock runs.
+
+The domain's engine and retiming station are clocked through a gate that is
+open from the launch of one of the domain's entries until 264 edges after its
+end, during a reset and 264 edges after it, and during scan shift
+(specification, Domain clocks). While the gate is closed the domain's ports
+are as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - port
+     - while the domain's gate is closed
+   * - ``dom<d>_scan_en``
+     - low
+   * - ``dom<d>_capture_req``
+     - low
+   * - ``dom<d>_chan_out[511:0]``
+     - the value of the last edge at which the gate was open
+   * - ``dom<d>_chan_in[511:0]``
+     - not sampled
+   * - ``dom<d>_capture_ack``
+     - not sampled; the synchronizer holds low, and a change is seen at the
+       second edge after the gate opens
 
 A capture uses a four-phase handshake. The block raises
 ``dom<d>_capture_req`` at least one cycle after the last shift of a pattern,

@@ -178,6 +178,73 @@ synchronized acknowledge has been low for 256 consecutive cycles, so that a
 late acknowledge of the abandoned handshake is never taken for a new one. A
 start during that wait is held until it ends.
 
+Domain clocks
+~~~~~~~~~~~~~
+
+Each domain's engine and retiming station are clocked through a clock gate
+of their own, which is open while the domain has a test to do. The block
+tests only at key-off and is idle for most of its life, and with the clock
+running an idle engine and station spend about 15 mW for each domain (the
+power census in the release 4.0 record). The gate is a ``sg13g2_slgcp_1``
+behind the clock gate wrapper in ``top_domain_clock``, one instance for each
+domain (``g_domain_clock[d].u_domain_clock``). The gated clock drives the
+engine's ``clk`` pin and every register of the domain's station, the
+acknowledge synchronizer included. The control units, the loaders, the SRAMs
+and the monitor interface stay on the free clock.
+
+The gate's enable register is set at every edge at which the domain is
+active and stays set for 264 edges after the last one. The domain is active
+while the unit's reset is asserted (the port reset register, so that the
+gate opens one stage ahead of the reset that reaches the engine and the
+station), while the scheduler's ``loader_start`` or ``ctl_abort`` of the
+domain is high, and while the engine's ``ctl_busy`` or the synchronized
+acknowledge, each registered beside the gate, is high. The test enable
+``dft_scan_en`` opens every gate whatever its enable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - event
+     - gate
+   * - reset, port register low after edge 0
+     - enable set at edge 1, so the engine's reset register and the station's
+       reset register take the reset at edge 2, as with a free clock. The
+       count is held full while the reset lasts
+   * - launch of an entry at cycle t
+     - ``loader_start`` high after edge t+1, enable set at t+2, first gated
+       edge t+3, at which the engine's start register takes ``ctl_start``
+   * - test of the entry
+     - busy from the engine's start until its last result, so every shift,
+       capture request, acknowledge, halt and result lies inside the open gate
+   * - end of the entry
+     - the last result's valid falls at the edge after ``ctl_busy``; the gate
+       closes 265 edges after the busy register beside it was last high
+   * - ``STOP`` or an acknowledge timeout
+     - the ``ctl_abort`` pulse reloads the count, so the engine's 256-cycle
+       acknowledge wait ends with the gate open
+   * - acknowledge high
+     - reloads the count, so the wait after it also ends with the gate open
+   * - scan shift
+     - open through the test enable
+
+The hold count covers the engine's acknowledge wait, which counts 256 edges
+of the synchronized acknowledge low and starts one edge after the gate's
+count after an abort and two after a reset. At least 257 edges are needed
+after the last edge at which the domain was active, and 264 leaves seven.
+Because the gate closes only with the engine idle, its acknowledge wait
+ended and every port of the engine and station settled, and opens in time
+for every input that the engine or station would act on, each port of the
+block takes the same value at every edge as with the domain's clock free,
+as long as the domain's acknowledge keeps to the controller bounds of the
+interface reference. While a gate is closed the domain's registers hold
+their values and the synchronizer holds a low acknowledge. An acknowledge
+that changes while the gate is closed reaches the engine and the scheduler
+two edges after the gate opens, two edges later than with a free clock. The
+engine reads it only after the first pattern's shifts, so only the
+acknowledge watchdog of an entry that starts with its acknowledge already
+high can count differently.
+
 Result logger
 ~~~~~~~~~~~~~
 
