@@ -12,6 +12,7 @@
     "rtl/sram_capture.sv",
     "rtl/sync_2ff.sv",
     "rtl/table_ram.sv",
+    "rtl/top_domain_clock.sv",
     "rtl/top_host_bridge.sv",
     "rtl/top_monitor_if.sv",
     "rtl/top_packet_decoder.sv",

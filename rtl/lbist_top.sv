@@ -690,6 +690,22 @@ module lbist_top (
     .alarm (monitor_alarm)
   );
 
+  // domain clocks: each engine and its retiming station are clocked only while the domain has a test to do
+  logic [3:0] domain_clk;
+
+  for (genvar d = 0; d < 4; d++) begin : g_domain_clock
+    top_domain_clock u_domain_clock (
+      .clk        (clk),
+      .rst_n      (rst_n_port_q),
+      .scan_enable(dft_scan_en),
+      .start      (loader_start[d]),
+      .abort      (ctl_abort[d]),
+      .engine_busy(engine_busy[d]),
+      .capture_ack(engine_capture_ack[d]),
+      .domain_clk (domain_clk[d])
+    );
+  end
+
   // retiming stations in the north and south strips
   logic [3:0][511:0] engine_chan_out;
   logic [3:0][511:0] engine_chan_in;
@@ -697,7 +713,7 @@ module lbist_top (
   logic [3:0]        engine_capture_req;
 
   top_retiming_station u_retime0 (
-    .clk               (clk),
+    .clk               (domain_clk[0]),
     .rst_n             (rst_n_station_q[0]),
     .engine_chan_out   (engine_chan_out[0]),
     .engine_chan_in    (engine_chan_in[0]),
@@ -712,7 +728,7 @@ module lbist_top (
   );
 
   top_retiming_station u_retime1 (
-    .clk               (clk),
+    .clk               (domain_clk[1]),
     .rst_n             (rst_n_station_q[1]),
     .engine_chan_out   (engine_chan_out[1]),
     .engine_chan_in    (engine_chan_in[1]),
@@ -727,7 +743,7 @@ module lbist_top (
   );
 
   top_retiming_station u_retime2 (
-    .clk               (clk),
+    .clk               (domain_clk[2]),
     .rst_n             (rst_n_station_q[2]),
     .engine_chan_out   (engine_chan_out[2]),
     .engine_chan_in    (engine_chan_in[2]),
@@ -742,7 +758,7 @@ module lbist_top (
   );
 
   top_retiming_station u_retime3 (
-    .clk               (clk),
+    .clk               (domain_clk[3]),
     .rst_n             (rst_n_station_q[3]),
     .engine_chan_out   (engine_chan_out[3]),
     .engine_chan_in    (engine_chan_in[3]),
@@ -758,7 +774,7 @@ module lbist_top (
 
   // engines; chain 4d + k of the block runs through engine d's chain k
   lbist_engine u_engine0 (
-    .clk             (clk),
+    .clk             (domain_clk[0]),
     .rst_n           (rst_n_engine_q[0]),
     .chan_out        (engine_chan_out[0]),
     .chan_in         (engine_chan_in[0]),
@@ -786,7 +802,7 @@ module lbist_top (
   );
 
   lbist_engine u_engine1 (
-    .clk             (clk),
+    .clk             (domain_clk[1]),
     .rst_n           (rst_n_engine_q[1]),
     .chan_out        (engine_chan_out[1]),
     .chan_in         (engine_chan_in[1]),
@@ -814,7 +830,7 @@ module lbist_top (
   );
 
   lbist_engine u_engine2 (
-    .clk             (clk),
+    .clk             (domain_clk[2]),
     .rst_n           (rst_n_engine_q[2]),
     .chan_out        (engine_chan_out[2]),
     .chan_in         (engine_chan_in[2]),
@@ -842,7 +858,7 @@ module lbist_top (
   );
 
   lbist_engine u_engine3 (
-    .clk             (clk),
+    .clk             (domain_clk[3]),
     .rst_n           (rst_n_engine_q[3]),
     .chan_out        (engine_chan_out[3]),
     .chan_in         (engine_chan_in[3]),
