@@ -785,8 +785,8 @@ views.
    * - netlist
      - the routed Verilog netlist
    * - SPEF
-     - one for each corner, extracted with the flow's rules, capacitance
-       scaled as sign-off scales it, resistance nominal
+     - one for each corner, sign-off's extraction of the final layout with
+       the capacitance scaled by corner, resistance nominal
    * - SDC
      - each mode's constraints as signed off, and a resolved copy of each
        that reads without the sign-off helper
@@ -796,6 +796,21 @@ views.
        placed cell (x and y in um), its orientation, whether a change has
        used it and the pins that make it so; its first line names the script
        that generated it
+
+Each level's SPEFs are extracted from its final DEF in OpenROAD as sign-off
+extracts them, with the kit's OpenRCX rules
+(``libs.tech/librelane/openrcx/IHP_rcx_patterns.rules``) and the cut
+resistances of the kit's technology LEF: 22 ohm for Cont, 20 ohm for Via1 to
+Via4, 4.0 ohm for TopVia1 and 2.2 ohm for TopVia2. The capacitance is then
+scaled by 1.12 at the slow corner, 1.0 at the typical and 0.88 at the fast
+one. In run handoff-parasitics-3.0, on the databases of release run
+release-signoff-3.0-2, the typical SPEF of each level was equal to sign-off's
+line for line but for the date. At the slow and fast corners every net had
+sign-off's resistances, and its capacitances differed only by their rounding
+to six figures after the scaling. The layout tool's own extraction of that top
+with the same rules and cuts, on which the top's flow times its repairs, gives
+about 4% more capacitance in all (about 6% on the median net, and up to 2.5
+times on single nets) and 0.5% less resistance, so it is not handed over.
 
 .. list-table::
    :header-rows: 1
@@ -818,8 +833,13 @@ Each timing model is written in a session of its own for its corner, from
 the routed database, the parasitics of that corner and its mode's
 constraints without their ``set_driving_cell`` lines, so that no port driver
 is counted into its arcs. The chip adds its own drivers. The engine's
-functional models are those of its own flow, and its shift models are
-written in the same way from the same parasitics. The top's shift models are
+functional models are those of its own flow, with which the top was signed
+off, and its shift models are written in the same way from the same
+parasitics. These are the engine flow's extraction, not the SPEFs of its
+folder, and carry 3.0% more capacitance and about a fifth of their resistance
+(run handoff-parasitics-3.0), so flat timing on the engine's SPEFs does not
+reproduce the arcs of its models. The top's models are written from the SPEFs
+of its folder. The top's shift models are
 written with the engine's shift models, and its functional models with the
 engine's functional ones.
 

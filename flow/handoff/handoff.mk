@@ -11,10 +11,12 @@ HANDOFF_MODES := func shift
 HANDOFF_ENGINE_OUT := $(HANDOFF_OUT)/lbist_engine
 HANDOFF_TOP_OUT := $(HANDOFF_OUT)/lbist_top
 
-# Wires are extracted with the rules that the flow and sign-off use, and each corner's SPEF has its capacitance scaled
-# as sign-off scales it, resistance left nominal. The kit's own rule files for the minimum, nominal and maximum corners
-# give about 2.7 times this capacitance, so they would hand over other wires than those that were signed off.
-HANDOFF_RULES := $(KIT_DIR)/rcx_patterns.rules
+# Each level's wires are extracted in OpenROAD from its final DEF, with the rules and cut resistances that the top's
+# flow and sign-off share (flow/common/extraction.tcl), so that the SPEFs are the parasitics that were signed off. The
+# layout tool's own extraction of the release 3.0 top with the same rules and cuts gives 4% more capacitance in all and
+# up to 2.5 times as much on single nets. The kit's rule files for the minimum, nominal and maximum corners give about
+# 2.7 times this capacitance. Each corner's SPEF has its capacitance scaled as sign-off scales it, resistance nominal.
+HANDOFF_EXTRACT = FLOW_DIR=flow openroad -no_splash -no_init -threads $(THREADS) -exit $(HANDOFF_FLOW)/extract.tcl
 HANDOFF_CAPACITANCE := $(CAPACITANCE_SCALE)
 
 # each folder's design and final database
@@ -22,24 +24,29 @@ HANDOFF_DESIGN_lbist_engine := lbist_engine
 HANDOFF_DESIGN_lbist_top := lbist_top
 HANDOFF_DATABASE_lbist_engine := $(HANDOFF_ENGINE)/9_final.odb
 HANDOFF_DATABASE_lbist_top := $(HANDOFF_TOP)/10_eco.odb
+HANDOFF_DEF_lbist_engine := $(HANDOFF_DATABASE_lbist_engine:.odb=.def)
+HANDOFF_DEF_lbist_top := $(HANDOFF_DATABASE_lbist_top:.odb=.def)
 
 # $(call handoff_spefs,FOLDER): the folder's SPEF at each corner, and the command that writes them from its extraction
 handoff_spefs = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$(1)/$(HANDOFF_DESIGN_$(1))_$(corner).spef)
+handoff_parasitics = --note "parasitics: extracted in OpenROAD from the final DEF as sign-off extracts them, with \
+  $$(cat $(HANDOFF_WORK)/$(1)_extraction.txt); capacitance scaled by $(HANDOFF_CAPACITANCE), resistance nominal"
 handoff_scale = python3 scripts/spef_scale.py $(HANDOFF_WORK)/$(1).spef \
   $(foreach pair,$(HANDOFF_CAPACITANCE),--corner $(lastword $(subst :, ,$(pair))):$(HANDOFF_OUT)/$(1)/$(HANDOFF_DESIGN_$(1))_$(firstword $(subst :, ,$(pair))).spef)
 HANDOFF_LOGS := $(HANDOFF_WORK)/logs
 
-# extraction, once a level, and the SPEF of each corner
-$(HANDOFF_WORK)/stamps/extract_lbist_engine: $(HANDOFF_DATABASE_lbist_engine) $(HANDOFF_RULES) $(FLOW_COMMON) \
-    $(HANDOFF_FLOW)/extract.tcl FORCE
+# extraction, once a level, and the SPEF of each corner; the DEF is written by the session that writes the database
+$(HANDOFF_WORK)/stamps/extract_lbist_engine: $(HANDOFF_DATABASE_lbist_engine) $(FLOW_COMMON) $(HANDOFF_FLOW)/extract.tcl FORCE
 	$(stamp)
 
-# the extracted SPEFs are kept, or the scaling stamps would have them made again at every call
-.SECONDARY: $(foreach folder,lbist_engine lbist_top,$(HANDOFF_WORK)/$(folder).spef)
-$(HANDOFF_WORK)/%.spef: $(HANDOFF_WORK)/stamps/extract_%
+# The extracted SPEFs are kept, or the scaling stamps would have them made again at every call. Each extraction also
+# states the rules and cuts it used, for the manifest.
+.SECONDARY: $(foreach folder,lbist_engine lbist_top,$(HANDOFF_WORK)/$(folder).spef $(HANDOFF_WORK)/$(folder)_extraction.txt)
+$(HANDOFF_WORK)/%.spef $(HANDOFF_WORK)/%_extraction.txt: $(HANDOFF_WORK)/stamps/extract_%
 	mkdir -p $(HANDOFF_LOGS)
-	HANDOFF_DATABASE=$(HANDOFF_DATABASE_$*) HANDOFF_RULES=$(HANDOFF_RULES) HANDOFF_SPEF=$@ \
-	  $(call layout,$(HANDOFF_FLOW)/extract.tcl,$(HANDOFF_WORK),,) 2>&1 | tee $(HANDOFF_LOGS)/extract_$*.log
+	ENGINE_VIEWS=$(HANDOFF_ENGINE) HANDOFF_LEVEL=$(HANDOFF_DESIGN_$*) HANDOFF_DEF=$(HANDOFF_DEF_$*) \
+	  HANDOFF_SPEF=$(HANDOFF_WORK)/$*.spef HANDOFF_EXTRACTION=$(HANDOFF_WORK)/$*_extraction.txt $(HANDOFF_EXTRACT) 2>&1 \
+	  | tee $(HANDOFF_LOGS)/extract_$*.log
 
 # the capacitance factors are set in this file, so it is an input of the scaling
 $(HANDOFF_WORK)/stamps/spef_%: $(HANDOFF_WORK)/%.spef scripts/spef_scale.py $(HANDOFF_FLOW)/handoff.mk FORCE
@@ -77,6 +84,11 @@ handoff_spare_list = $(1)_spares.csv=spare cells of the final layout, one a line
   nets or an output drives a net, and a tie cell when its net reaches a cell outside its group
 HANDOFF_ABSTRACT_NOTE := --note "abstract: outline, signal pins and supply pins checked equal to release 2.1's \
   ($(HANDOFF_ABSTRACT_REFERENCE)); obstructions are not compared"
+
+# The engine's timing models are those that the top was signed off with, so they stay on the engine flow's extraction.
+HANDOFF_ENGINE_MODELS := timing models: the functional ones are the engine flow's, with which the top was signed off, \
+  and the shift ones are written on the same parasitics, the layout tool's extraction of the final layout in that flow, \
+  not this folder's SPEFs
 
 # engine: the views of its own flow, its netlist and its constraints beside the SPEFs, a shift-mode model at each
 # corner written here in the same way as the flow writes the functional one, and its spare list
@@ -172,13 +184,14 @@ handoff_shift = $(1)_shift_*.lib=timing model of the scan-shift mode at the corn
 handoff_corner_order = python3 scripts/handoff_corners.py $(foreach corner,$(HANDOFF_CORNERS),--$(corner) $(1)_$(corner).lib) \
   2>&1 | tee $(HANDOFF_LOGS)/corners_$(notdir $(1)).log
 
-$(HANDOFF_ENGINE_OUT)/MANIFEST.txt: $(HANDOFF_ENGINE_FILES) scripts/handoff_manifest.py scripts/handoff_corners.py FORCE
+$(HANDOFF_ENGINE_OUT)/MANIFEST.txt: $(HANDOFF_ENGINE_FILES) $(HANDOFF_WORK)/lbist_engine_extraction.txt \
+    scripts/handoff_manifest.py scripts/handoff_corners.py FORCE
 	$(call handoff_corner_order,$(HANDOFF_ENGINE_OUT)/lbist_engine)
 	$(call handoff_corner_order,$(HANDOFF_ENGINE_OUT)/lbist_engine_shift)
 	python3 scripts/handoff_manifest.py $(HANDOFF_ENGINE_FILES) --level lbist_engine --run $(HANDOFF_RUN) \
-	  --source $(HANDOFF_DATABASE_lbist_engine) --source $(HANDOFF_ENGINE)/lbist_engine.gds \
-	  --note "release $(HANDOFF_RELEASE)" $(HANDOFF_ABSTRACT_NOTE) \
-	  --note "parasitics: extracted with $(HANDOFF_RULES), capacitance scaled by $(HANDOFF_CAPACITANCE), resistance nominal" \
+	  --source $(HANDOFF_DATABASE_lbist_engine) --source $(HANDOFF_DEF_lbist_engine) --source $(HANDOFF_ENGINE)/lbist_engine.gds \
+	  --note "release $(HANDOFF_RELEASE)" $(HANDOFF_ABSTRACT_NOTE) $(call handoff_parasitics,lbist_engine) \
+	  --note "$(HANDOFF_ENGINE_MODELS)" \
 	  --describe "$(call handoff_functional,lbist_engine)" --describe "$(call handoff_shift,lbist_engine)" \
 	  --describe "$(call handoff_signed_off,lbist_engine)" --describe "$(HANDOFF_RESOLVED)" \
 	  --describe "$(call handoff_spare_list,lbist_engine)"
@@ -207,7 +220,8 @@ HANDOFF_FILES_$(1) := $(addprefix $(HANDOFF_OUT)/$(1)/,lbist_top.gds lbist_top.l
   $(foreach mode,$(HANDOFF_MODES),lbist_top.$(mode).sdc lbist_top.$(mode).resolved.sdc) lbist_top_spares.csv \
   $(HANDOFF_MONITOR))
 
-$(HANDOFF_WORK)/stamps/extract_$(1): $(2).odb $(HANDOFF_RULES) $(FLOW_COMMON) $(HANDOFF_FLOW)/extract.tcl FORCE
+$(HANDOFF_WORK)/stamps/extract_$(1): $(2).odb $(HANDOFF_ENGINE)/lbist_engine.lef views/vt_monitor.lef $(FLOW_COMMON) \
+    $(TOP_FLOW)/setup.tcl $(HANDOFF_FLOW)/extract.tcl FORCE
 	$$(stamp)
 
 $(call handoff_spefs,$(1)) &: $(HANDOFF_WORK)/stamps/spef_$(1)
@@ -274,12 +288,12 @@ $(HANDOFF_OUT)/$(1)/vt_monitor%: views/vt_monitor%
 $(HANDOFF_OUT)/$(1)/vt_monitor_model.sv: tb/vt_monitor_model.sv
 	mkdir -p $$(@D) && cp $$< $$@
 
-$(HANDOFF_OUT)/$(1)/MANIFEST.txt: $$(HANDOFF_FILES_$(1)) scripts/handoff_manifest.py scripts/handoff_corners.py FORCE
+$(HANDOFF_OUT)/$(1)/MANIFEST.txt: $$(HANDOFF_FILES_$(1)) $(HANDOFF_WORK)/$(1)_extraction.txt scripts/handoff_manifest.py \
+    scripts/handoff_corners.py FORCE
 	$(call handoff_corner_order,$(HANDOFF_OUT)/$(1)/lbist_top)
 	$(call handoff_corner_order,$(HANDOFF_OUT)/$(1)/lbist_top_shift)
 	python3 scripts/handoff_manifest.py $$(HANDOFF_FILES_$(1)) --level lbist_top --run $(HANDOFF_RUN) \
-	  --source $(2).odb --source $(2).gds $(HANDOFF_NOTES_$(1)) \
-	  --note "parasitics: extracted with $(HANDOFF_RULES), capacitance scaled by $(HANDOFF_CAPACITANCE), resistance nominal" \
+	  --source $(2).odb --source $(2).def --source $(2).gds $(HANDOFF_NOTES_$(1)) $$(call handoff_parasitics,$(1)) \
 	  --note "the engine instances are lbist_engine, whose own views stand in the lbist_engine folder beside this one" \
 	  --note "the SRAMs are the kit's $(TOP_SRAMS), whose views come with the kit" \
 	  --describe "lbist_top.lef=abstract with every layer blocked over the outline, but TopMetal2 at the supply pins and on the lanes from the outline's edge to their ends, where the chip's feeds run" \

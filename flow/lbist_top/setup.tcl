@@ -113,18 +113,8 @@ set eco_hold_margin 0.0
 set engine_input_hold_margin 0.03
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
 
-# Wires are priced and extracted as sign-off extracts them: with the kit's OpenRCX rules and 20 ohm for each cut of
-# Via1 to Via4. The platform's rules and its 2 ohm cuts put the routed register clock spread at 0.197 ns where
-# sign-off's parasitics gave 0.354 ns on the same layout.
-set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-set cut_resistances {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
-
-proc price_as_signoff {} {
-  foreach {layer ohms} $::cut_resistances {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-    if {$layer ne "Cont"} { set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}] }
-  }
-}
+# wire pricing and extraction as sign-off's
+source $::env(FLOW_DIR)/common/extraction.tcl
 
 # Sign-off extracts with the kit's rules and scales the capacitance by corner (1.12 at the slow one); routed wires are
 # extracted and scaled alike for the repairs and checks on them.
