@@ -54,3 +54,8 @@ endef
 # the equivalence target under the checker's name
 .PHONY: eqcheck-engine
 eqcheck-engine: equivalence-engine
+
+# The power census runs in OpenROAD on a level's final DEF. OpenROAD adds a flop's unconditional clock-pin power to the
+# conditional one, as sign-off's power figure does, where laypnr's report_power takes one of them (about 14 mW less
+# at release 3.0's top in the workload).
+POWER_ANALYSIS = openroad -no_splash -no_init
