@@ -50,9 +50,15 @@ module top_domain_clock #(
     end
   end
 
+  // The start opens the gate one edge ahead of the enable register, so that the engine's setting registers hold
+  // the entry's settings for one edge before its start register takes ctl_start, as with a free clock.
+  logic enable;
+
+  assign enable = enable_q || start;
+
   clock_gate u_gate (
     .clk        (clk),
-    .enable     (enable_q),
+    .enable     (enable),
     .test_enable(scan_enable),
     .gated_clk  (domain_clk)
   );
