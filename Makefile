@@ -269,7 +269,8 @@ ci: test-model
 	$(MAKE) function-engine
 	$(MAKE) function-top
 	$(MAKE) properties
-	$(MAKE) test-level-spefs test-reset-four-state test-properties
+	$(MAKE) domain-clocks
+	$(MAKE) test-level-spefs test-reset-four-state test-properties test-domain-clocks test-power-census
 	$(MAKE) ci-flow
 	$(MAKE) ci-top
 	@echo "ci: every step passed"
@@ -289,6 +290,8 @@ signoff:
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) reset-four-state || status=1; \
 	$(MAKE) properties || status=1; \
+	$(MAKE) domain-clocks || status=1; \
+	$(MAKE) power-census || status=1; \
 	exit $$status
 
 .PHONY: clean

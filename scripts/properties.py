@@ -13,21 +13,39 @@ import sim_support
 FAILED_PROPERTY = re.compile(r"property [a-z_]* failed")
 
 
+def benches(arguments, design):
+    # the design file's testbench, or a wrapper of it, then another testbench of the top
+    listed = []
+    if not arguments.no_design_runs:
+        top = arguments.bench_top or design["bench"]["top"]
+        listed.append((top, design["bench"]["files"], design["bench"]["plusargs"], ""))
+    if arguments.extra_top:
+        listed.append((arguments.extra_top, arguments.extra_files, arguments.extra_runs, f"{arguments.extra_top}-"))
+    return listed
+
+
 def runs(arguments, rtl, out):
-    # A run also fails on a log that lacks the figures of a checker, which shows that one was not bound.
     design = json.loads(Path(arguments.design).read_text())
-    plusargs = design["bench"]["plusargs"]
-    files = arguments.models + rtl + design["bench"]["files"] + arguments.bench_files
     out.mkdir(parents=True, exist_ok=True)
-    if not plusargs:
-        print(f"properties: {arguments.design} lists no run of the top testbench")
+    listed = benches(arguments, design)
+    if not listed or not all(plusargs for _, _, plusargs, _ in listed):
+        print("properties: no testbench, or one without runs")
         return False
 
     passed = True
+    for top, sources, plusargs, prefix in listed:
+        passed = bench_runs(arguments, design, rtl, out, top, sources, plusargs, prefix) and passed
+    return passed
+
+
+def bench_runs(arguments, design, rtl, out, top, sources, plusargs, prefix):
+    # A run also fails on a log that lacks the figures of a checker, which shows that one was not bound.
+    files = arguments.models + rtl + sources + arguments.bench_files
+    passed = True
     for index, line in enumerate(plusargs, 1):
         words = line.split()
-        test = re.search(r"\+test=([a-z_]+)", line)
-        name = f"{index}-{test.group(1) if test else ''}"
+        test = re.search(r"\+(?:test|case)=([a-z_]+)", line)
+        name = f"{prefix}{index}-{test.group(1) if test else ''}"
 
         # the bench's runs from a random start name it in the plusargs that the sign-off simulator reads
         random_start = None
@@ -37,7 +55,7 @@ def runs(arguments, rtl, out):
 
         start = time.monotonic()
         log = out / f"{name}.log"
-        result = sim_support.simulate(arguments.simulator, design["bench"]["top"], log, files, words, random_start)
+        result = sim_support.simulate(arguments.simulator, top, log, files, words, random_start)
         text = sim_support.read_log(log)
         failed = len(FAILED_PROPERTY.findall(text))
         figures = len(re.findall(r"^properties: ", text, re.M))
@@ -103,6 +121,11 @@ def main():
     parser.add_argument("--models", nargs="+", default=[], help="SRAM models and the cells that the RTL instantiates")
     parser.add_argument("--bench-files", nargs="+", default=[], help="the monitor model and the checkers")
     parser.add_argument("--checkers", type=int, required=True, help="checkers bound into the design")
+    parser.add_argument("--bench-top", help="top module of the design file's runs, a wrapper of its testbench")
+    parser.add_argument("--extra-top", help="another testbench of the top, run after the design file's")
+    parser.add_argument("--extra-files", nargs="+", default=[], help="that testbench's own files")
+    parser.add_argument("--extra-runs", nargs="+", default=[], help="its runs, one line of plusargs each")
+    parser.add_argument("--no-design-runs", action="store_true", help="only the other testbench's runs")
     parser.add_argument("--cases", help="folder of patches, which turns the check into its own test")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()

@@ -51,9 +51,10 @@ test-reset-four-state: $(SIM_TOP_RTL)
 
 # properties, checked in every run of the top testbench
 PROPERTY_CHECKS ?= $(SIM_CHECKS)/properties
-PROPERTY_CHECKERS := 13
+PROPERTY_CHECKERS := 17
 PROPERTIES = python3 scripts/properties.py --simulator $(SIMULATE) --design design.json --rtl $(SIM_TOP_RTL) \
-  --models $(SIM_SRAMS) $(call rtl_cells,tb) --bench-files tb/vt_monitor_model.sv tb/top_properties.sv \
+  --models $(SIM_SRAMS) $(call rtl_cells,tb) \
+  --bench-files tb/vt_monitor_model.sv tb/top_properties.sv tb/domain_clock_properties.sv \
   --checkers $(PROPERTY_CHECKERS)
 
 .PHONY: properties test-properties
@@ -62,3 +63,24 @@ properties: $(SIM_TOP_RTL)
 
 test-properties: $(SIM_TOP_RTL)
 	$(PROPERTIES) --cases tests/cases/properties --out $(PROPERTY_CHECKS)/cases
+
+# domain clocks: the top testbench's runs beside a copy of the top with free domain clocks, then the directed cases
+FREE_CLOCK_TOP := $(SIM_CHECKS)/free_clock/lbist_top_free_clock.sv
+DOMAIN_CLOCK_CASES := reset_closed start_at_closing stop_alarm late_acknowledge acknowledge_at_closing \
+  budget_handover scan_shift
+DOMAIN_CLOCKS = python3 scripts/properties.py --simulator $(SIMULATE) --design design.json --rtl $(SIM_TOP_RTL) \
+  --models $(SIM_SRAMS) $(call rtl_cells,tb) \
+  --bench-files tb/vt_monitor_model.sv tb/domain_clock_properties.sv $(FREE_CLOCK_TOP) tb/free_clock_compare.sv \
+  --checkers 5 --bench-top lbist_top_free_clock_tb --extra-top domain_clock_tb \
+  --extra-files tb/vt_monitor_stimulus_pkg.sv tb/top_bench_pkg.sv tb/top_domain.sv tb/domain_clock_tb.sv \
+  --extra-runs $(addprefix +case=,$(DOMAIN_CLOCK_CASES))
+
+$(FREE_CLOCK_TOP): rtl/lbist_top.sv scripts/free_clock_top.py
+	python3 scripts/free_clock_top.py --rtl $< --out $@
+
+.PHONY: domain-clocks test-domain-clocks
+domain-clocks: $(SIM_TOP_RTL) $(FREE_CLOCK_TOP)
+	$(DOMAIN_CLOCKS) --out $(PROPERTY_CHECKS)/domain_clocks
+
+test-domain-clocks: $(SIM_TOP_RTL) $(FREE_CLOCK_TOP)
+	$(DOMAIN_CLOCKS) --cases tests/cases/domain_clocks --out $(PROPERTY_CHECKS)/domain_clock_cases
