@@ -28,6 +28,7 @@ TOP_SPREAD = 0.20
 TOP_SPREAD_GROWTH = 0.05
 ALARM_CYCLES = 6
 FILLERS = ("sg13g2_fill", "sg13g2_decap")
+CLOCK_GATES = ("sg13g2_slgcp",)
 UNCOUNTED = FILLERS + ("lbist_engine", "vt_monitor", "RM_IHPSG13")
 SRAM_LIBS = ("RM_IHPSG13_1P_512x64_c2_bm_bist_{sram}.lib", "RM_IHPSG13_1P_256x32_c2_bm_bist_{sram}.lib")
 EDGE_PORTS = "chan_in* chan_out* dom_*"
@@ -893,7 +894,8 @@ def measure_clocks(args, faults):
                 roots.setdefault(row[1], []).append(float(row[3]))
         registers = [row for row in rows if row[0] == "register"]
         lines.append(f"clock at {corner}, register clock pins, ns (parasitics {job['spefs'][0]} and {job['spefs'][1]})")
-        own = [float(row[3]) for row in registers if row[1] == "top"]
+        # the domain clock gates' latches are cells of the top's tree, not registers
+        own = [float(row[3]) for row in registers if row[1] == "top" and not row[5].startswith(CLOCK_GATES)]
         if not own:
             faults.add(f"clock {corner}: no register of the top has a clock arrival")
             continue

@@ -19,6 +19,25 @@ proc clock_network_nets {port} {
   return $found
 }
 
+# nets of the clock network from a clock port through buffers and inverters alone, short of any clock gate
+proc clock_free_nets {port} {
+  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  set found {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+      }
+    }
+  }
+  return $found
+}
+
 # A largest driver still over the limit gets a repeater halfway to each load farther than the reach.
 proc split_clock_net {net driver reach master} {
   lassign [[$driver findITerm X] getAvgXY] found driver_x driver_y

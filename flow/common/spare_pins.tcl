@@ -37,10 +37,12 @@ proc clock_loads {net} {
   return [list $loads $spares]
 }
 
-# leaves of the tree that drive register clock pins and have room for one more, as {net x y}
+# Leaves of the tree that drive register clock pins and have room for one more, as {net x y}. Where
+# spare_free_leaves is set, only leaves short of any clock gate count, so that a spare flop never takes a gated clock.
 proc leaves_with_room {port fanout} {
   set found {}
-  foreach net [clock_network_nets $port] {
+  set free [expr {[info exists ::spare_free_leaves] && $::spare_free_leaves}]
+  foreach net [expr {$free ? [clock_free_nets $port] : [clock_network_nets $port]}] {
     set driver ""
     set registers 0
     foreach iterm [$net getITerms] {

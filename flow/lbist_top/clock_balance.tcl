@@ -35,6 +35,13 @@ proc route_globally {args} {
   global_route -congestion_iterations 100 {*}$args
 }
 
+# input and output pin of a tree cell: a buffer, inverter or delay cell, or a clock gate
+proc tree_cell_pins {cell} {
+  set master [[[ord::get_db_block] findInst $cell] getMaster]
+  if {[string match sg13g2_slgcp_* [$master getName]]} { return {CLK GCLK} }
+  return {A X}
+}
+
 # The tree below the trunk as cells: for each buffer, the buffers it drives and the clock pins of registers and
 # engines on its net.
 proc clock_tree_cells {port} {
@@ -52,7 +59,7 @@ proc clock_tree_cells {port} {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       set master [$inst getMaster]
-      if {[regexp {^sg13g2_(buf|inv|dly)} [$master getName]]} {
+      if {[regexp {^sg13g2_(buf|inv|dly|slgcp)} [$master getName]]} {
         dict lappend ::tree_children $driver [$inst getName]
       } elseif {[$master getName] eq "lbist_engine" || ([$master isSequential] && ![$master isBlock])} {
         dict lappend ::tree_sinks $driver [$iterm getName /]
@@ -61,8 +68,8 @@ proc clock_tree_cells {port} {
   }
 }
 
-# slow-corner arrival at each sink, an engine's taken with its own insertion delay, and each cell's earliest and
-# latest sink below it
+# slow-corner arrival at each sink, an engine's taken with the insertion of its edge registers, and each cell's
+# earliest and latest sink below it
 proc tree_sink_window {cell} {
   set low 1e9
   set high -1e9
@@ -82,7 +89,7 @@ proc tree_sink_window {cell} {
 
 proc measure_tree_sinks {root} {
   set ::sink_times [dict create]
-  set inside [engine_insertion slow]
+  set inside [engine_edge_insertion slow]
   set all {}
   dict for {cell pins} $::tree_sinks {
     foreach pin $pins {
@@ -104,7 +111,7 @@ proc measure_tree_sinks {root} {
 # worst slew at the pins of a cell's output net, at any corner
 proc output_slew {cell} {
   set worst 0.0
-  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $cell/X]]] {
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $cell/[lindex [tree_cell_pins $cell] 1]]]] {
     set worst [expr {max($worst, [get_property $pin slew_max])}]
   }
   return $worst
@@ -112,8 +119,9 @@ proc output_slew {cell} {
 
 # Each cell below the root, from the top down, moves the sinks below it only where they leave the window that ends at
 # latest and is width wide, by the least shift that brings them into it, allowing for what its ancestors have moved
-# them already: a resize, or a buffer in front where no size delays them enough. Sizes that would put a slew over the
-# limit are not taken. Moves under the threshold are left.
+# them already: a resize, or a buffer in front where no size delays them enough. Each move aims at the share
+# balance_gain of that shift. Sizes that would put a slew over the limit are not taken. Moves under the threshold are
+# left.
 proc even_out_tree {root latest width slew_limit threshold sizes delay_cell} {
   set moves 0
   set shifts [dict create $root 0.0]
@@ -138,6 +146,7 @@ proc even_out_tree {root latest width slew_limit threshold sizes delay_cell} {
       } else {
         continue
       }
+      set wanted [expr {$wanted * $::balance_gain}]
       if {abs($wanted) < $threshold} continue
       set original [[[[ord::get_db_block] findInst $child] getMaster] getName]
       set moved [size_for_shift $child $wanted $slew_limit $sizes]
@@ -161,7 +170,7 @@ proc output_arrival {cell} {
   }
   set pins [dict get $::tree_sinks $probe]
   if {[llength $pins]} { return [clock_arrival slow [get_pins [lindex $pins 0]]] }
-  return [clock_arrival slow [get_pins $cell/X]]
+  return [clock_arrival slow [get_pins $cell/[lindex [tree_cell_pins $cell] 1]]]
 }
 
 proc size_for_shift {cell wanted slew_limit sizes} {
@@ -197,10 +206,11 @@ set ::clock_balance_buffers 0
 proc delay_in_front {cell master} {
   set before [output_arrival $cell]
   set name clock_balance_[incr ::clock_balance_buffers]
-  insert_buffer -buffer_cell $master -load_pins [get_pins $cell/A] -buffer_name $name -net_name ${name}_net
+  set input [lindex [tree_cell_pins $cell] 0]
+  insert_buffer -buffer_cell $master -load_pins [get_pins $cell/$input] -buffer_name $name -net_name ${name}_net
   set inst [[ord::get_db_block] findInst $cell]
   lassign [$inst getLocation] x y
-  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+  foreach iterm [[[$inst findITerm $input] getNet] getITerms] {
     if {[$iterm isOutputSignal]} {
       [$iterm getInst] setLocation $x $y
       [$iterm getInst] setPlacementStatus PLACED
@@ -225,16 +235,61 @@ proc remove_routes {} {
   }
 }
 
-# the first cell below the trunk
+# the trunk's last buffer, which drives the free part's root and the domain clock gates
 proc tree_root {port} {
   foreach net [clock_network_nets $port] {
+    set driver ""
+    set below 0
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && ![string match clock_trunk_buffer_* [[$iterm getInst] getName]]} {
-        return [[$iterm getInst] getName]
+      set name [[$iterm getInst] getName]
+      if {[$iterm isOutputSignal]} {
+        set driver $name
+      } elseif {![string match clock_trunk_buffer_* $name]} {
+        set below 1
       }
     }
+    if {$below && [string match clock_trunk_buffer_* $driver]} { return $driver }
   }
   error "clock: no tree below the trunk of $port"
+}
+
+# The free part of the tree, the root's one child that is no clock gate, is delayed by buffers in front of it until
+# its registers' mean arrival reaches that of the gated parts' registers, or the most buffers stand. Built alone, the
+# gated parts, each from a gate of the weakest drive and reaching its strip over its engine, came out about 1 ns later.
+proc delay_free_tree {port master most} {
+  set root [tree_root $port]
+  clock_tree_cells $port
+  set free [lmap child [dict get $::tree_children $root] {
+    if {[string match sg13g2_slgcp_* [[[[ord::get_db_block] findInst $child] getMaster] getName]]} continue
+    set child
+  }]
+  if {[llength $free] != 1} { error "clock: [llength $free] free cells below the trunk's end, not 1" }
+  set free [lindex $free 0]
+  estimate_parasitics -placement
+  for {set added 0} {$added <= $most} {incr added} {
+    clock_tree_cells $port
+    measure_tree_sinks $root
+    set gated {}
+    set ungated {}
+    dict for {cell pins} $::tree_sinks {
+      foreach pin $pins {
+        if {[regexp {^u_(engine|retime)\d[./]} $pin]} {
+          lappend gated [dict get $::sink_times $pin]
+        } else {
+          lappend ungated [dict get $::sink_times $pin]
+        }
+      }
+    }
+    set gap [expr {[tcl::mathop::+ {*}$gated] / [llength $gated] - [tcl::mathop::+ {*}$ungated] / [llength $ungated]}]
+    puts [format "clock delay: free part %.3f ns ahead of the gated parts' mean after %d buffers" $gap $added]
+    if {$gap < 0.1 || $added == $most} break
+    delay_in_front $free $master
+    foreach iterm [[[[[ord::get_db_block] findInst $free] findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set front [[$iterm getInst] getName] }
+    }
+    set free $front
+  }
+  detailed_placement
 }
 
 # Rounds of evening out on a trial route, each followed by legalizing the new and resized cells. The window ends at the

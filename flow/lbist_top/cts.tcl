@@ -40,6 +40,15 @@ foreach iterm [$clock_net getITerms] {
 }
 foreach iterm $sram_clocks { $iterm disconnect }
 
+# The domain clock gates leave the tree too while it is built, so that the tree builder does not take their clock
+# pins for registers to be balanced with the leaves. Each domain's part of the tree is built from its gate's output.
+set domain_gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $domain_gate_cell} { lappend domain_gates $inst }
+}
+if {[llength $domain_gates] != 4} { error "cts: [llength $domain_gates] domain clock gates, not 4" }
+foreach gate $domain_gates { [$gate findITerm CLK] disconnect }
+
 # trunk from the west pin along the free west end and the central channel to the channel's centre
 lassign [[$block findBTerm clk] getFirstPinLocation] found pin_x pin_y
 set pin_x [ord::dbu_to_microns $pin_x]
@@ -101,8 +110,12 @@ set_routing_layers -signal $signal_layers -clock $clock_route_layers
 price_as_signoff
 estimate_as_extraction $extraction_rules
 estimate_parasitics -placement
+build_clock_tree [list skew $cts_max_skew slew $cts_max_slew] \
+  -clk_nets [lmap gate $domain_gates { [[$gate findITerm GCLK] getNet] getName }] \
+  -sink_clustering_size $cts_cluster_size -apply_ndr none
 build_clock_tree [list skew $cts_max_skew slew $cts_max_slew] -clk_nets [list [$net getName]] -root_buf $trunk_buffer \
   -sink_clustering_size $cts_cluster_size -apply_ndr none
+foreach gate $domain_gates { [$gate findITerm CLK] connect $net }
 detach_spare_pins CLK [stage_file 6_cts spare_clocks.rpt] $spare_leaf_reach $max_fanout
 
 # Each SRAM clock pin joins the nearest leaf of the tree whose slow-corner arrival leads the SRAM's own capture
@@ -114,7 +127,8 @@ proc tree_nets {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} continue
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]
+        || [[$inst getMaster] getName] eq $::domain_gate_cell} continue
     foreach out [$inst getITerms] {
       if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend found {*}[tree_nets [$out getNet]] }
     }
@@ -216,6 +230,11 @@ read_constraints $::env(FLOW_SDC)
 estimate_parasitics -placement
 report_clock_arrivals [stage_file 6_cts_tree rpt]
 
+# The free part of the tree is delayed towards the gated parts before any repair, which would otherwise buffer for
+# hold every path from a free register to a gated one.
+source $::env(FLOW_DIR)/lbist_top/clock_balance.tcl
+delay_free_tree clk $free_delay_cell $free_delay_most
+
 repair_clock_slew clk $cts_slew_repair
 
 # the repairs leave the tree as built: resizing its cells or buffering its nets spread the registers by 0.03 ns
@@ -229,7 +248,7 @@ foreach tree_net [clock_network_nets clk] {
 foreach cell $tree_cells { $cell setDoNotTouch 1 }
 repair_nets_with_held_ports
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin $sram_hold_margin
 foreach cell $tree_cells { $cell setDoNotTouch 0 }
 foreach tree_net [clock_network_nets clk] { $tree_net setDoNotTouch 0 }
 detailed_placement
@@ -238,7 +257,6 @@ global_connect
 # The tree is evened out on trial routes of the whole design, extracted as sign-off extracts them. On placement
 # estimates the upper nets on Metal5 and TopMetal1 came out at about two thirds of their extracted capacitance, and
 # the registers spread from 0.13 ns at this stage to 0.29 ns once routed.
-source $::env(FLOW_DIR)/lbist_top/clock_balance.tcl
 balance_clock_tree clk $balance_rounds $balance_width $cts_slew_repair $balance_threshold
 
 # the tree's cells keep their places through the diodes and repairs of later stages

@@ -169,18 +169,20 @@ proc route_changes {round} {
 route_changes 1
 
 # The rerouted nets can come out longer than their global routes, so a net that the repair left near its limit may pass
-# it once extracted. A second round repairs the limits on the extracted wires and routes those changes.
-read_scaled_parasitics 10_eco_round
-set limits [limit_report]
-if {[count_violations $limits]} {
+# it once extracted. Up to two more rounds repair the limits on the extracted wires and route those changes: in one
+# layout the second round's reroute left an SRAM data input at 0.45 ns of slew against its 0.38 ns.
+for {set round 2} {$round <= 3} {incr round} {
+  read_scaled_parasitics 10_eco_round
+  set limits [limit_report]
+  if {![count_violations $limits]} break
   puts $limits
-  puts "eco: [count_violations $limits] pins over a limit after the first round"
+  puts "eco: [count_violations $limits] pins over a limit after round [expr {$round - 1}]"
   remember_layout
   global_route -start_incremental
   repair_nets_with_held_ports -slew_margin 30 -cap_margin 30
   repair_clock_slew clk $eco_clock_slew
   repair_timing -hold -hold_margin $eco_hold_margin
-  route_changes 2
+  route_changes $round
 }
 set antennas [check_antennas -report_file [stage_file 10_eco_antenna rpt]]
 

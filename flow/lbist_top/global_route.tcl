@@ -86,7 +86,7 @@ report_worst_slack -min -digits 3
 global_route -start_incremental
 repair_nets_with_held_ports
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin $sram_hold_margin
 
 # Sign-off extracts the slow corner with 1.12 times the nominal capacitance, and the global route's estimate gives long
 # nets about three quarters of what they extract at, so the nets are held to 60% of their capacitance limit.

@@ -174,6 +174,36 @@ foreach {domain edge rows x0 x1} [list \
   lappend fixed {*}[lmap target $targets { lindex $target 1 }]
 }
 
+# domain clock gates at the trunk's end in the central channel, domains 0 and 1 in the row above it and 2 and 3 in the
+# row below, so that the placer draws each gate's enable logic to it
+set row_m_top 0.0
+set row_n_bottom 1e9
+foreach sram [$block getInsts] {
+  if {[[$sram getMaster] getName] ni [list $record_sram $table_sram]} continue
+  set box [$sram getBBox]
+  if {[regexp {u_record_ram[0-2]\M} [$sram getName]]} {
+    set row_n_bottom [expr {min($row_n_bottom, [ord::dbu_to_microns [$box yMin]])}]
+  } elseif {[regexp {u_record_ram[35]\M|u_schedule_ram|u_result_ram} [$sram getName]]} {
+    set row_m_top [expr {max($row_m_top, [ord::dbu_to_microns [$box yMax]])}]
+  }
+}
+set trunk_row [expr {int(floor((($row_m_top + $row_n_bottom) / 2 - $core_y0) / $row_height))}]
+set trunk_x [expr {[ord::dbu_to_microns [[$block getDieArea] xMax]] / 2}]
+set gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $domain_gate_cell
+      || ![regexp {^g_domain_clock\\?\[(\d)\\?\]\.} [$inst getName] all domain]} continue
+  set row_y [expr {$core_y0 + ($trunk_row + ($domain < 2 ? 1 : -1)) * $row_height}]
+  set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+  set x [expr {$domain % 2 ? $trunk_x + $domain_gate_offset : $trunk_x - $domain_gate_offset - $width}]
+  set x [expr {round(($x - $core_x0) / $site_width) * $site_width + $core_x0}]
+  $inst setOrient $row_orient([ord::microns_to_dbu $row_y])
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $row_y]
+  $inst setPlacementStatus FIRM
+  incr gates
+}
+if {$gates != 4} { error "place: $gates domain clock gates, not 4" }
+
 global_placement -timing_driven -density $place_density
 
 # the registers placed by hand are free again for legalizing around the repairs

@@ -67,6 +67,18 @@ set max_fanout 8
 set cts_cluster_size 8
 set cts_max_skew 0.15
 
+# Each domain's clock gate stands at the trunk's end, one row above or below it and this far west or east of it, the
+# root of the domain's part of the tree. The free part of the tree is delayed at its root towards the gated parts'
+# mean before the tree is evened out, by at most this many buffers.
+set domain_gate_cell sg13g2_slgcp_1
+set domain_gate_offset 12.0
+set free_delay_cell sg13g2_buf_2
+set free_delay_most 16
+
+# Spare flops keep to leaves of the free clock. In the strips every other leaf is behind a domain's gate, so a spare
+# flop there keeps the leaf that the tree build gives it.
+set spare_free_leaves 1
+
 # The aim sits under the constraints' clock-path limit of 0.20 ns, as in the engine. The root's two branches run 500 to
 # 700 um from the channel's centre, and a repeater on each, placed after the tree, keeps their slew under the limit.
 # A buffer every 300 um built into the tree made it 1.4 ns later and some 200 buffers larger.
@@ -86,7 +98,11 @@ set cts_slew_repair 0.18
 
 # evening out the tree on trial routes: rounds, the window below the latest register, the least move, and a buffer in
 # front of a cell whose registers come more than insert_least early and that a resize leaves insert_above early
-set balance_rounds 4
+set balance_rounds 6
+# Each trial route moves whole branches by 0.03 to 0.06 ns, so a round takes half of each shift that it measures.
+# Taken whole, the sizes that one round raised the next put back, and the gated tree's spread went from 0.19 ns to
+# 0.40 ns and back (6_cts.log of the first release 4.0 layout); at half it settled at 0.18 ns.
+set balance_gain 0.5
 set balance_width 0.12
 set balance_threshold 0.015
 set balance_insert_above 0.06
@@ -103,9 +119,10 @@ set clock_route_slack 20.0
 # that the floorplan measures allow between the flop and the leaf's driver
 set spare_leaf_reach 140.0
 
-# repair after the tree; the SRAMs' data inputs need the hold margin
+# repair after the tree; the SRAMs' data inputs need a larger hold margin than the rest
 set setup_margin 0.0
-set hold_margin 0.1
+set hold_margin 0.03
+set sram_hold_margin 0.1
 # The repair on the routed top aims 0.01 ns under the 0.20 ns clock-path limit, now that its extraction is sign-off's:
 # each cell it resizes moves a whole branch.
 set eco_clock_slew 0.19
@@ -115,6 +132,18 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 s
 
 # wire pricing and extraction as sign-off's
 source $::env(FLOW_DIR)/common/extraction.tcl
+
+# Hold is repaired to the SRAMs' margin at their inputs and to a smaller one elsewhere: for the repair alone the SRAM
+# clock pins take the difference as more hold uncertainty. With the SRAMs' 0.1 ns everywhere, the global route of the
+# first gated tree added some 3,200 hold buffers, most at channel outputs whose stations came 0.04 to 0.16 ns before
+# the reference register of the port budgets at the fast corner, and 83 gcell edges went over the reserve.
+proc repair_hold {margin sram_margin} {
+  set sram_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "name == A_CLK"]
+  if {![llength $sram_clocks]} { error "hold: no SRAM clock pins" }
+  set_clock_uncertainty -hold [expr {0.05 + $sram_margin - $margin}] $sram_clocks
+  repair_timing -hold -hold_margin $margin
+  unset_clock_uncertainty -hold $sram_clocks
+}
 
 # Sign-off extracts with the kit's rules and scales the capacitance by corner (1.12 at the slow one); routed wires are
 # extracted and scaled alike for the repairs and checks on them.
