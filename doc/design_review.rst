@@ -588,3 +588,195 @@ and reaches about 0.05 ns of slew at the next buffer's input.
      - Tried horizontal first through the central channel: 70 edges over the
        reserve, so the trunks stay as they were (respin record).
      - the congestion report's list of nets
+
+Release 4.0
+-----------
+
+Release 4.0's domain clock gates were reviewed before their layout work
+against the specification's chapter Domain clocks and the chapters that it
+touches (commit 6c170c0), the interface reference, the RTL of commit 6846dc3
+and the layout plan for the gates in the top's tree stage. Cases were worked
+cycle by cycle through the RTL. The review's own runs used the simulator on
+the RTL and the timer on release 3.0's final top with sign-off's parasitics,
+and their names begin with review-4.0. The released testbench passes all
+eleven runs on the release 4.0 RTL, and a probe bound into ``lbist_top`` found
+every port equal at every edge to release 3.0's RTL in the ten runs that start
+from a reset, apart from the ``ID`` reads (review-4.0-ports). The four-state
+reset check passes on the RTL. No layout, netlist simulation or sign-off of
+release 4.0 was run.
+
+These cases passed. A reset at a closed gate sets the enable one edge after
+the port register falls, so the stations and engines take the reset at the
+same edges as with a free clock, and a ``READ_REG`` offered in the first cycle
+after the reset is answered. A launch at cycle t gives the first gated edge at
+t+3 whether the gate was open, closing or closed, and at that edge the
+engine's start register takes ``ctl_start`` and its setting registers the
+values set at t+1. ``STOP`` and the alarm in mid-interval act while
+``ctl_busy`` holds the gate open, and ``alarm_halt_cycles`` stays 4. The hold
+count is sound. A count of 257 is the least at which no engine's acknowledge
+wait is left open at a closed gate in the resets, timeout, workload and
+packets runs, and 264 leaves seven edges after a reset, nine after an
+acknowledge and eight to ten after an abort (review-4.0-quiet). An acknowledge
+stuck high before an entry is read by the engine only after the first
+pattern's shifts. A domain that starts as another ends sees the same weights,
+and the workload run holds back the same two entries as release 3.0. In scan
+shift the test enable opens every gate, and each gate's twelve registers on
+the free clock are ordinary chain flops whose shifted values a busy engine or
+the following reset overrides. On release 3.0's final layout the enable path
+has about 5.5 ns of clock gating setup at the slow corner (launched at up to
+3.03 ns into a gate clocked from 0.82 ns) and about 0.8 ns of hold at the fast
+corner (1.16 ns against 0.41 ns), with the gate's own setup at most about 0.3
+ns at the tree's slews (review-4.0-sta). From early to late at the slow corner
+that tree gives the trunk's end at 0.82 to 0.91 ns, the engine pins at 1.49 to
+1.67 ns and a register beside the trunk's end at 2.75 to 3.03 ns. A gate
+loaded by one ``sg13g2_buf_16`` takes about 0.26 ns of the 0.75 ns that
+release 3.0's tree spends from the trunk's end to each engine pin, and its
+delay scales between the corners as the buffers' does (2.44 against 2.48 to
+2.55 from slow to fast). While a gate is closed every port holds its
+free-clock value. The engine outputs left high at the close are ``res_done``
+and the held result fields, which are read only with ``res_valid``. The
+loader's bus is idle once the engine's request has fallen, and the gates' own
+48 flops stay on the free clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - W1
+     - The tree stage evens out only what it finds below its root, and release
+       3.0's scripts stop at a gate. ``clock_tree_cells`` takes a load as a
+       child only when it is a buffer, inverter or delay cell, and as a sink
+       when its master is sequential, which ``sg13g2_slgcp_1`` is in the
+       database. In a small netlist of a trunk buffer that drives a free root
+       and a gate, the gate comes out as a sink of the trunk buffer and the
+       buffer behind it as a tree that is never visited (review-4.0-balance).
+       In the top that leaves the four engine pins and 4,112 of release 3.0's
+       7,919 registers out of the evening out, and puts the gates' clock pins,
+       at 0.82 to 0.91 ns, among the sinks. ``repair_clock_slew`` also passes
+       over a net whose driver is no buffer or inverter, while the gate's
+       output reaches 0.20 ns of slew at about 0.029 pF, one ``sg13g2_buf_16``
+       and some 85 um of wire. Release 3.0's layouts that were not evened out
+       on trial routes ended at 0.287 to 0.364 ns of spread, against 0.226 ns
+       with it.
+     - serious
+     - The tree scripts take a gate as a tree cell with ``CLK`` in and
+       ``GCLK`` out, never resized, with delay buffers allowed in front of it,
+       and the root at the trunk's last buffer. A gate's clock pin counts
+       neither as a sink nor as a register, in the tree stage's report and in
+       the floorplan measures. The tree builder puts each gated part's first
+       buffer beside its gate, and the clock slew check measures the gate's
+       output pin with every other clock pin.
+     - the tree stage's rounds in the release 4.0 layout runs
+       (``runs/respin_4_0.rst``); the floorplan measures' spread and edge
+       items and the clock slew check on the release layout
+   * - W2
+     - Spare flops in the strips lose their clock leaves. On release 3.0's
+       final layout 18 of the top's 91 spare flops stand in the strips, where
+       every leaf with room within 150 um drives retiming registers, and the
+       nearest leaf on buffers alone lies 203 to 599 um away
+       (``spare_g000_sdfrbpq_0``, 599 um) (review-4.0-spares). The flow's
+       ``leaves_with_room`` follows the clock through the gates and counts the
+       gated leaves, so the tree stage leaves such a flop on its tie unless
+       its own leaf from the tree build drives spare flops alone, while the
+       floorplan measures count only leaves on buffers and inverters and fail
+       it. A metal change that took such a flop onto a near gated leaf would
+       clock a top register from a domain's gate.
+     - minor
+     - ``leaves_with_room`` counts only leaves that carry ``clk`` through
+       buffers and inverters at the top (``spare_free_leaves``), so that a
+       strip spare flop keeps the free leaf that the tree build gives it. In
+       the first release 4.0 layout, built before this fix, one strip spare
+       flop stood 303 um from a free leaf.
+     - the floorplan measures' leaf item on the release layout
+   * - W3
+     - The released testbench cannot see three of the gate's five reasons to
+       open, or a short hold. RTL copies without the acknowledge or the abort
+       term of the activity, or without the reload in reset, pass all eleven
+       runs, and with ``HOLD_CYCLES`` at 256 the resets, timeout, workload and
+       packets runs pass while an engine's acknowledge wait stands open at a
+       closed gate on 9,316, 3,455, 41,938 and 12,762 edges. The random start
+       reaches a closed gate at reset only when a domain's 9-bit count and its
+       enable both start at 0, about once in 1,024 starts for each domain.
+       From a random start with every gate then closed, the copy without the
+       reload in reset leaves station 0's request flop high, so that
+       ``dom0_capture_req`` is high in reset from edge 9, where the design
+       passes (review-4.0-mutants). Without the abort term the busy term still
+       holds the gate at least seven edges past the end of every wait after an
+       abort, so that term has no case that needs it.
+     - serious
+     - New checks beside the released bench (``make domain-clocks``):
+       properties of each gate in every run, a comparison of every output at
+       every edge with a copy of the top whose domain clocks run free, and
+       directed cases of a reset at closed gates, a start around a closing,
+       late and closing acknowledges, ``STOP`` and the alarm, a budget
+       hand-over and scan shift. Ten planted faults, among them a hold of 256,
+       a gate closing one edge early, no acknowledge term, no abort term and
+       no reload in reset, are each caught (``make test-domain-clocks``). The
+       abort term is kept as the specification states it, since the busy term
+       covers the wait only through the engine's own timing.
+     - ``make domain-clocks`` and ``make test-domain-clocks``; sign-off's
+       mutants of ``top_domain_clock``, one of which (bit 5 of the hold count
+       inverted) only the directed case ``reset_closed`` catches
+   * - W4
+     - Release 4.0 edits ``tb/top_bench_pkg.sv`` (``ID_VALUE`` 0x4C420300 to
+       0x4C420400), a file of the testbench as released in 3.0. With the
+       released file the workload run fails its first ``ID`` read on the
+       release 4.0 RTL (register 00 reads 4c420400, expected 4c420300), so the
+       released bench does not pass unchanged.
+     - minor
+     - None. ``ID_VALUE`` is the release's own identity, which the bench reads
+       back, and it moves with the release field of ``ID``. It is the one
+       line of the testbench that release 4.0 changes. Every other file of
+       ``tb/`` is kept as released, and the lock comparison shows it.
+     - ``signoff lock``; ``test=workload`` reads 0x4C420400
+   * - W5
+     - The Clocking chapter still describes one balanced tree from the
+       channel's centre to the engines, SRAMs and strips. It gives no place
+       for the gates, no root for the gated parts, no latency budget from the
+       trunk's end through a gate to each engine pin and strip, and no rule
+       for evening out the gated parts against the free part, and it says
+       nothing of the gate's slew reach or of the gates' latches in the spread
+       target. The layout plan for the gates stands only in the flow scripts.
+       The Scan chapter counts the engines' test enables but not the gates'.
+     - minor
+     - The Clocking chapter places the gates, derives the gated parts' latency
+       from the figures above (gate about 0.26 ns, engine pins 1.5 to 1.7 ns,
+       registers 2.8 to 3.0 ns at the slow corner), states how the free and
+       gated parts are brought together and what that costs in latency, and
+       states that the gates' latches are tree cells in the spread measure.
+     - the chapter against the release 4.0 tree stage's clock report
+   * - W6
+     - The chapter Domain clocks gives about 15 mW for an idle engine and
+       station of each domain from a power census in the release 4.0 record.
+       The runs hold no such record or census. Release 3.0's sign-off gives
+       only figures at workload activity (the engine 18.07 mW, of which 3.10
+       mW in its clock tree).
+     - minor
+     - The power census was run on release 3.0's layouts (run census-3.0):
+       10.58 mW for an idle engine and 5.04 mW for an idle station at the
+       typical corner, and the chapter cites it.
+     - run census-3.0 and ``runs/power_4_0.rst``
+   * - W7
+     - Two statements on the acknowledge at a closed gate are inexact. The
+       synchronizer does not hold low. Its first stage keeps the acknowledge
+       of the last open edge, so a stray acknowledge that rises in the cycle
+       before that edge closes the gate with the stage high, and after the
+       first gated edge of the next opening the synchronized acknowledge is
+       high for one cycle though the port has been low. The engine, just
+       started, does not read it, and the scheduler's busy register is still
+       low. The watchdog of an entry that starts with its acknowledge high
+       does not count differently either. The synchronized acknowledge is high
+       from t+4 and the scheduler's copy from t+5, the edge at which its busy
+       register rises, as with a free clock, and the timeout run's launches
+       and aborts fall on release 3.0's edges (review-4.0-bench).
+     - minor
+     - The interface table says that the first stage keeps the last sampled
+       acknowledge, which can show for one cycle after the gate opens, and the
+       chapter Domain clocks drops the remark on the watchdog.
+     - a case of acknowledge pulses around the closing edge in the domain
+       clock tests

@@ -135,8 +135,10 @@ are as follows.
    * - ``dom<d>_chan_in[511:0]``
      - not sampled
    * - ``dom<d>_capture_ack``
-     - not sampled; the synchronizer holds low, and a change is seen at the
-       second edge after the gate opens
+     - not sampled; the synchronizer's first stage keeps the value of the
+       last open edge, which can show at its output for one cycle after the
+       gate opens, and a change is seen at the second edge after the gate
+       opens
 
 A capture uses a four-phase handshake. The block raises
 ``dom<d>_capture_req`` at least one cycle after the last shift of a pattern,

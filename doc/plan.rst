@@ -184,8 +184,9 @@ Domain clocks
 Each domain's engine and retiming station are clocked through a clock gate
 of their own, which is open while the domain has a test to do. The block
 tests only at key-off and is idle for most of its life, and with the clock
-running an idle engine and station spend about 15 mW for each domain (the
-power census in the release 4.0 record). The gate is a ``sg13g2_slgcp_1``
+running an idle engine and station spend 15.6 mW for each domain at the
+typical corner (10.58 mW and 5.04 mW in run census-3.0 on release 3.0's
+layouts, power census in ``runs/power_4_0.rst``). The gate is a ``sg13g2_slgcp_1``
 behind the clock gate wrapper in ``top_domain_clock``, one instance for each
 domain (``g_domain_clock[d].u_domain_clock``). The gated clock drives the
 engine's ``clk`` pin and every register of the domain's station, the
@@ -193,7 +194,8 @@ acknowledge synchronizer included. The control units, the loaders, the SRAMs
 and the monitor interface stay on the free clock.
 
 The gate's enable register is set at every edge at which the domain is
-active and stays set for 264 edges after the last one. The domain is active
+active and stays set for 264 edges after the last one, and the scheduler's
+``loader_start`` of the domain also opens the gate directly. The domain is active
 while the unit's reset is asserted (the port reset register, so that the
 gate opens one stage ahead of the reset that reaches the engine and the
 station), while the scheduler's ``loader_start`` or ``ctl_abort`` of the
@@ -212,8 +214,11 @@ acknowledge, each registered beside the gate, is high. The test enable
        reset register take the reset at edge 2, as with a free clock. The
        count is held full while the reset lasts
    * - launch of an entry at cycle t
-     - ``loader_start`` high after edge t+1, enable set at t+2, first gated
-       edge t+3, at which the engine's start register takes ``ctl_start``
+     - ``loader_start`` high after edge t+1 opens the gate at once, so the
+       first gated edge is t+2, at which the engine's setting registers take
+       the entry's settings; the enable register is set at t+2, and at t+3
+       the engine's start register takes ``ctl_start``, with the settings
+       held for one edge before it as with a free clock
    * - test of the entry
      - busy from the engine's start until its last result, so every shift,
        capture request, acknowledge, halt and result lies inside the open gate
@@ -238,12 +243,14 @@ for every input that the engine or station would act on, each port of the
 block takes the same value at every edge as with the domain's clock free,
 as long as the domain's acknowledge keeps to the controller bounds of the
 interface reference. While a gate is closed the domain's registers hold
-their values and the synchronizer holds a low acknowledge. An acknowledge
-that changes while the gate is closed reaches the engine and the scheduler
-two edges after the gate opens, two edges later than with a free clock. The
-engine reads it only after the first pattern's shifts, so only the
-acknowledge watchdog of an entry that starts with its acknowledge already
-high can count differently.
+their values. The synchronizer's second stage holds low, and its first stage
+keeps the acknowledge of the last open edge. An acknowledge that changes
+while the gate is closed reaches the synchronizer's output at the second
+gated edge, two edges later than with a free clock, and a stray acknowledge
+kept in the first stage shows there for one cycle after the first gated
+edge. The engine reads the acknowledge only after the first pattern's
+shifts, and the scheduler's watchdog counts only from its busy register,
+which rises at the same edge as with a free clock, so neither acts on it.
 
 Result logger
 ~~~~~~~~~~~~~
@@ -975,6 +982,32 @@ and a resize leaves them 0.06 ns early. Sizes that would put a slew over
 its model's insertion delay. Four rounds run, and the trial wires are taken
 out after each. The stage's own figures are read on a last trial route.
 
+Release 4.0 puts the four domain clock gates (Domain clocks) at the root
+of the tree. They are placed with the clock structure, by query, before the
+global placement: at the trunk's end in the central channel, domains 0 and 1
+in the row above it and domains 2 and 3 in the row below, 12 um west or east
+of its centre, so that the placer draws each gate's enable logic beside it.
+The tree stage takes the gates off the trunk while it builds the tree. Each
+domain's part, its engine's clock pin with the model's insertion delay and
+its station's 1,028 registers, is built from its gate's output, and the free
+part (control units, loaders, SRAM capture registers and the spare flops)
+from the trunk's end, after which the gates join the trunk's end again. A
+gate of the weakest drive starts each gated part, which reaches its strip
+over its engine, so built alone the gated parts come out about 1.2 ns later
+than the free part at the slow corner. Before any repair, ``sg13g2_buf_2``
+cells in front of the free part's root delay it until its registers' mean
+lies within 0.1 ns of the gated registers' mean, at most 16 of them (11 in
+the first release 4.0 layout, about 0.1 ns each). The evening out on trial
+routes then works across gated and free branches with the root at the
+trunk's last buffer. A gate is a tree cell with ``CLK`` in and ``GCLK`` out,
+never resized, and it can take a ``sg13g2_buf_2`` in front where its
+domain's registers come early. The gates' latches are tree cells, not
+registers, in the spread below. Spare flops keep to leaves of the free
+part, so a spare flop in a strip keeps the free leaf that the tree build
+gives it. The enable path runs from a register on a free leaf beside the
+gate, clocked about 2.5 ns after the gate at the slow corner, so the gate's
+enable has about 5.5 ns of setup and its hold is met by the same 2.5 ns.
+
 The top's register clock spread at the slow corner, measured by the
 project's floorplan measures on the final layout with sign-off's parasitics,
 must be at most 0.20 ns and at most 0.05 ns over the tree stage's own figure.
@@ -1059,6 +1092,10 @@ seen reset by the fourth edge after the port falls. A reset:
 * clears the scheduler, the loaders, the logger and the registers (to the
   reset values in the interface reference), and ends any run; the SRAMs keep
   their contents;
+* opens every domain clock gate from the edge after the port register falls
+  until 264 edges after the reset ends, so that each engine and station takes
+  the reset at the same edges as with a free clock and ends its acknowledge
+  wait before its clock stops;
 * clears every engine, so scan enable and capture request go low, and starts
   each engine's 256-cycle acknowledge wait;
 * clears the retiming stations' scan enable and capture request flops; the
@@ -1082,8 +1119,9 @@ synchronous, so shift needs no reset bypass. ``dft_scan_en`` is buffered from
 its port to every scan enable and clock gate test enable, with no register on
 the way.
 
-At the top, ``dft_scan_en`` drives about 7,900 scan enables and the four
-engines' ``dft_scan_en`` pins. Its port buffer at the west pin drives one
+At the top, ``dft_scan_en`` drives about 7,900 scan enables, the four
+engines' ``dft_scan_en`` pins and the test enables of the four domain clock
+gates. Its port buffer at the west pin drives one
 trunk to each region that it serves (the north strip, the central units and
 the south strip) and one to each engine pin, with a repeater every 600 um.
 In each region a tree of at most eight loads a net is built from the loads
