@@ -29,6 +29,7 @@ TOP_SPREAD_GROWTH = 0.05
 ALARM_CYCLES = 6
 FILLERS = ("sg13g2_fill", "sg13g2_decap")
 CLOCK_GATES = ("sg13g2_slgcp",)
+SRAMS = ("RM_IHPSG13_",)
 UNCOUNTED = FILLERS + ("lbist_engine", "vt_monitor", "RM_IHPSG13")
 SRAM_LIBS = ("RM_IHPSG13_1P_512x64_c2_bm_bist_{sram}.lib", "RM_IHPSG13_1P_256x32_c2_bm_bist_{sram}.lib")
 EDGE_PORTS = "chan_in* chan_out* dom_*"
@@ -894,14 +895,19 @@ def measure_clocks(args, faults):
                 roots.setdefault(row[1], []).append(float(row[3]))
         registers = [row for row in rows if row[0] == "register"]
         lines.append(f"clock at {corner}, register clock pins, ns (parasitics {job['spefs'][0]} and {job['spefs'][1]})")
-        # the domain clock gates' latches are cells of the top's tree, not registers
-        own = [float(row[3]) for row in registers if row[1] == "top" and not row[5].startswith(CLOCK_GATES)]
+        # Registers are the top's flip-flops. The domain clock gates' latches are cells of the tree, and the SRAMs' clock
+        # pins may lead their capture registers by the specification's window, so both are reported apart.
+        own = [float(row[3]) for row in registers if row[1] == "top" and not row[5].startswith(CLOCK_GATES + SRAMS)]
+        srams = [float(row[3]) for row in registers if row[1] == "top" and row[5].startswith(SRAMS)]
         if not own:
             faults.add(f"clock {corner}: no register of the top has a clock arrival")
             continue
         low, high, mean, skew = spread(own)
         lines.append(f"  lbist_top    {len(own):5} registers  insertion {low:.3f} to {high:.3f}, mean {mean:.3f}, "
                      f"skew {skew:.3f}")
+        if srams:
+            lines.append(f"  {'':12} {len(srams):5} SRAM clock pins at {min(srams):.3f} to {max(srams):.3f}, "
+                         f"{min(srams) - mean:+.3f} to {max(srams) - mean:+.3f} from the registers' mean")
         if corner == "slow":
             tree = tree_spread(args.tree_report, faults)
             if tree is not None:

@@ -1,5 +1,5 @@
 # hand-off views of both levels from their final databases, each level in a folder of its own with a manifest
-HANDOFF_RELEASE := 3.0
+HANDOFF_RELEASE := 4.0
 HANDOFF_ENGINE ?= $(ENGINE)
 HANDOFF_TOP ?= $(TOP)
 HANDOFF_OUT ?= $(BUILD)/handoff
@@ -16,7 +16,7 @@ HANDOFF_TOP_OUT := $(HANDOFF_OUT)/lbist_top
 # layout tool's own extraction of the release 3.0 top with the same rules and cuts gives 4% more capacitance in all and
 # up to 2.5 times as much on single nets. The kit's rule files for the minimum, nominal and maximum corners give about
 # 2.7 times this capacitance. Each corner's SPEF has its capacitance scaled as sign-off scales it, resistance nominal.
-HANDOFF_EXTRACT = FLOW_DIR=flow openroad -no_splash -no_init -threads $(THREADS) -exit $(HANDOFF_FLOW)/extract.tcl
+HANDOFF_EXTRACT = FLOW_DIR=flow openroad -no_splash -no_init -threads $(THREADS) -exit flow/common/extract_def.tcl
 HANDOFF_CAPACITANCE := $(CAPACITANCE_SCALE)
 
 # each folder's design and final database
@@ -36,7 +36,7 @@ handoff_scale = python3 scripts/spef_scale.py $(HANDOFF_WORK)/$(1).spef \
 HANDOFF_LOGS := $(HANDOFF_WORK)/logs
 
 # extraction, once a level, and the SPEF of each corner; the DEF is written by the session that writes the database
-$(HANDOFF_WORK)/stamps/extract_lbist_engine: $(HANDOFF_DATABASE_lbist_engine) $(FLOW_COMMON) $(HANDOFF_FLOW)/extract.tcl FORCE
+$(HANDOFF_WORK)/stamps/extract_lbist_engine: $(HANDOFF_DATABASE_lbist_engine) $(FLOW_COMMON) FORCE
 	$(stamp)
 
 # The extracted SPEFs are kept, or the scaling stamps would have them made again at every call. Each extraction also
@@ -44,8 +44,8 @@ $(HANDOFF_WORK)/stamps/extract_lbist_engine: $(HANDOFF_DATABASE_lbist_engine) $(
 .SECONDARY: $(foreach folder,lbist_engine lbist_top,$(HANDOFF_WORK)/$(folder).spef $(HANDOFF_WORK)/$(folder)_extraction.txt)
 $(HANDOFF_WORK)/%.spef $(HANDOFF_WORK)/%_extraction.txt: $(HANDOFF_WORK)/stamps/extract_%
 	mkdir -p $(HANDOFF_LOGS)
-	ENGINE_VIEWS=$(HANDOFF_ENGINE) HANDOFF_LEVEL=$(HANDOFF_DESIGN_$*) HANDOFF_DEF=$(HANDOFF_DEF_$*) \
-	  HANDOFF_SPEF=$(HANDOFF_WORK)/$*.spef HANDOFF_EXTRACTION=$(HANDOFF_WORK)/$*_extraction.txt $(HANDOFF_EXTRACT) 2>&1 \
+	ENGINE_VIEWS=$(HANDOFF_ENGINE) EXTRACT_LEVEL=$(HANDOFF_DESIGN_$*) EXTRACT_DEF=$(HANDOFF_DEF_$*) \
+	  EXTRACT_SPEF=$(HANDOFF_WORK)/$*.spef EXTRACT_NOTE=$(HANDOFF_WORK)/$*_extraction.txt $(HANDOFF_EXTRACT) 2>&1 \
 	  | tee $(HANDOFF_LOGS)/extract_$*.log
 
 # the capacitance factors are set in this file, so it is an input of the scaling
@@ -221,7 +221,7 @@ HANDOFF_FILES_$(1) := $(addprefix $(HANDOFF_OUT)/$(1)/,lbist_top.gds lbist_top.l
   $(HANDOFF_MONITOR))
 
 $(HANDOFF_WORK)/stamps/extract_$(1): $(2).odb $(HANDOFF_ENGINE)/lbist_engine.lef views/vt_monitor.lef $(FLOW_COMMON) \
-    $(TOP_FLOW)/setup.tcl $(HANDOFF_FLOW)/extract.tcl FORCE
+    $(TOP_FLOW)/setup.tcl FORCE
 	$$(stamp)
 
 $(call handoff_spefs,$(1)) &: $(HANDOFF_WORK)/stamps/spef_$(1)

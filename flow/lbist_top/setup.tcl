@@ -148,10 +148,16 @@ proc repair_hold {margin sram_margin} {
 # Sign-off extracts with the kit's rules and scales the capacitance by corner (1.12 at the slow one); routed wires are
 # extracted and scaled alike for the repairs and checks on them.
 set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
+# The routed wires are extracted in OpenROAD from a DEF of the stage, as sign-off extracts them. The layout tool's own
+# extraction with the same rules and cuts gave release 3.0's top 4% more capacitance, up to 2.5 times on single nets,
+# and a gated tree's register spread 0.221 ns where sign-off's parasitics gave 0.207 ns on the same layout.
 proc read_scaled_parasitics {stage} {
   price_as_signoff
-  extract_parasitics -ext_model_file $::extraction_rules
-  write_spef [stage_file $stage spef]
+  write_def [stage_file ${stage}_extract def]
+  exec env FLOW_DIR=$::env(FLOW_DIR) EXTRACT_LEVEL=lbist_top EXTRACT_DEF=[stage_file ${stage}_extract def] \
+    EXTRACT_SPEF=[stage_file $stage spef] openroad -no_splash -no_init -threads $::env(THREADS) \
+    -exit $::env(FLOW_DIR)/common/extract_def.tcl >& [stage_file ${stage}_extract log]
+  file delete [stage_file ${stage}_extract def]
   set channel [open [stage_file $stage spef]]
   set text [read $channel]
   close $channel
