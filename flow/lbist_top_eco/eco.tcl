@@ -197,25 +197,9 @@ foreach bit [dict get $patch revisions] {
   lassign [dict get $sides $from_side] from_inst from_pin from loads
   lassign [dict get $sides $to_side] to_inst to_pin to
 
-  # An unused tie cell has no route in the base, and where its neighbours abut it its pin can have no way in for the
-  # router (DRT-0073 on release 3.0). The bit then takes the nearest tie cell of the same kind that the base routes.
-  if {$to eq "NULL" || [$to getWire] eq "NULL"} {
-    set master [[$to_inst getMaster] getName]
-    lassign [$to_inst getLocation] x y
-    set best {}
-    foreach inst [$block getInsts] {
-      if {[[$inst getMaster] getName] ne $master || $inst eq $to_inst} continue
-      set net [[$inst findITerm $to_pin] getNet]
-      if {$net eq "NULL" || [$net getWire] eq "NULL" || [$net isDoNotTouch]} continue
-      lassign [$inst getLocation] other_x other_y
-      set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-      if {![llength $best] || $distance < [lindex $best 0]} { set best [list $distance $inst $net] }
-    }
-    if {![llength $best]} { error "eco: revision bit $bit finds no routed $master" }
-    note "revision bit $bit: its tie-$to_side cell has no route in the base, so the nearest routed one,\
-      [[lindex $best 1] getName], [microns [lindex $best 0]] um away, takes its loads"
-    lassign $best distance to_inst to
-  }
+  # The other tie cell has no route in the base, and the router reaches its pin as it stands: on a release 4.0 layout
+  # all eight bits moved up and back down with no violation. Where it could not, the stage stops on the router's fault
+  # rather than taking another tie cell.
   if {$to eq "NULL"} {
     set to [odb::dbNet_create $block "u_registers.u_revision.revision_$to_side\[$bit\]"]
     [$to_inst findITerm $to_pin] connect $to
@@ -225,7 +209,7 @@ foreach bit [dict get $patch revisions] {
     $iterm connect $to
   }
   note "revision bit $bit: [llength $loads] gate inputs from the tie-$from_side net [$from getName] to the tie-$to_side net\
-    [$to getName]"
+    [$to getName] of [$to_inst getName]"
 }
 foreach inst $taken { $inst setDoNotTouch 1 }
 foreach net [lsort -unique $left_ties] {
