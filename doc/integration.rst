@@ -409,6 +409,94 @@ the ends of the straps and the ``VDDA`` line to its pin. No signal of the
 block runs on TopMetal2 (run clean-signoff-1, routing check), and the routing
 blockage keeps the block's own signals off the monitor.
 
+Release 4.0
+-----------
+
+Release 4.0 is a new base layout of the top whose RTL puts each domain's
+engine and retiming station behind a clock gate of its own, open while the
+domain has a test to do (specification, Domain clocks). The engine is release
+2.0's, rebuilt byte for byte. The outline, signal pins, supply pins,
+keep-outs, power grid, port budgets and both modes' constraints are those of
+release 3.0, so the sections above hold with the port behaviour and figures
+below. The run record is ``runs/respin_4_0.rst``, the power census
+``runs/power_4_0.rst``.
+
+A domain's clock runs from the second edge after the scheduler launches one
+of its entries until 264 cycles after the entry ends, for 264 cycles after a
+reset, a ``STOP`` or an acknowledge timeout, while its synchronized
+acknowledge is high and 264 cycles after it falls, and during scan shift. While it is
+stopped the domain's ports are as follows (interface reference, Domain
+ports).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - port
+     - while the domain's clock is stopped
+   * - ``dom<d>_scan_en``, ``dom<d>_capture_req``
+     - low
+   * - ``dom<d>_chan_out[511:0]``
+     - the value of the last clocked edge
+   * - ``dom<d>_chan_in[511:0]``
+     - not sampled
+   * - ``dom<d>_capture_ack``
+     - not sampled; a change is seen at the second edge after the clock
+       starts again
+
+Every port takes the same value at every edge as with the domain clocks
+running free, as long as each domain's acknowledge keeps to the controller
+bounds above. The project's domain clock checks compare every output at
+every edge with such a copy of the top in every testbench run
+(``make domain-clocks``). The chip needs no change to its domain clock
+controllers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 42
+
+   * - item
+     - release 3.0
+     - release 4.0
+   * - ``ID`` (0x00)
+     - reads 0x4C420300
+     - reads 0x4C420400: base layout release 4, revision 0 on the tie pairs
+   * - domain clocks
+     - running at all times
+     - gated as above, one ``sg13g2_slgcp_1`` for each domain at the root
+       of the top's tree
+   * - ``clk`` to the port registers, mean, slow / typical / fast
+     - 2.882, 1.824, 1.222 ns
+     - 2.929, 1.852, 1.259 ns, port skew 0.112 ns at the slow corner
+   * - block idle, flat, typical corner
+     - 96.0 mW
+     - 28.7 mW; a domain whose clock is stopped draws 0.008 mW in its
+       engine, station and gated clock cells
+   * - block in the workload, flat, typical corner
+     - 106.6 mW
+     - 58.0 mW
+   * - sign-off's workload power, each engine at its own run's figure
+     - 130.33 mW
+     - 114.11 mW
+   * - ``VDD`` drop of the top
+     - 0.457%
+     - 0.418%
+   * - outline, signal pins and supply pins
+     - as release 2.0
+     - unchanged, checked by the hand-off against release 2.1's abstract
+   * - engine
+     - ``build/lbist_engine/9_final``
+     - the same engine and views, the same GDS and DEF
+   * - hand-off SPEFs
+     - the flow's platform rules
+     - sign-off's extraction, capacitance scaled by corner
+
+The clock arrivals are sign-off's figures of run record-signoff-4.0, the
+power figures the census of ``runs/power_4_0.rst``. The port budgets count
+from the block's own clock at its port registers, as before, so the chip
+balances its domain registers against these arrivals. Software tells release
+4.0 from 3.0 by ``ID``; both behave alike at every port.
+
 Release 3.0
 -----------
 

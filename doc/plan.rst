@@ -186,17 +186,17 @@ of their own, which is open while the domain has a test to do. The block
 tests only at key-off and is idle for most of its life, and with the clock
 running an idle engine and station spend 15.6 mW for each domain at the
 typical corner (10.58 mW and 5.04 mW in run census-3.0 on release 3.0's
-layouts, power census in ``runs/power_4_0.rst``). The gate is a ``sg13g2_slgcp_1``
-behind the clock gate wrapper in ``top_domain_clock``, one instance for each
-domain (``g_domain_clock[d].u_domain_clock``). The gated clock drives the
-engine's ``clk`` pin and every register of the domain's station, the
-acknowledge synchronizer included. The control units, the loaders, the SRAMs
+layouts, power census in ``runs/power_4_0.rst``). The gate is a
+``sg13g2_slgcp_1`` behind the clock gate wrapper in ``top_domain_clock``, one
+instance for each domain (``g_domain_clock[d].u_domain_clock``). The gated
+clock drives the engine's ``clk`` pin and every register of the domain's
+station, the acknowledge synchronizer included. The control units, the loaders, the SRAMs
 and the monitor interface stay on the free clock.
 
 The gate's enable register is set at every edge at which the domain is
 active and stays set for 264 edges after the last one, and the scheduler's
-``loader_start`` of the domain also opens the gate directly. The domain is active
-while the unit's reset is asserted (the port reset register, so that the
+``loader_start`` of the domain also opens the gate directly. The domain is
+active while the unit's reset is asserted (the port reset register, so that the
 gate opens one stage ahead of the reset that reaches the engine and the
 station), while the scheduler's ``loader_start`` or ``ctl_abort`` of the
 domain is high, and while the engine's ``ctl_busy`` or the synchronized
@@ -243,7 +243,9 @@ for every input that the engine or station would act on, each port of the
 block takes the same value at every edge as with the domain's clock free,
 as long as the domain's acknowledge keeps to the controller bounds of the
 interface reference. While a gate is closed the domain's registers hold
-their values. The synchronizer's second stage holds low, and its first stage
+their values. The synchronizer's second stage holds low, but for an
+acknowledge that reaches it at the last open edges, which reopens the gate
+two edges later through the acknowledge register beside it. The first stage
 keeps the acknowledge of the last open edge. An acknowledge that changes
 while the gate is closed reaches the synchronizer's output at the second
 gated edge, two edges later than with a free clock, and a stray acknowledge
@@ -962,7 +964,10 @@ limit on the final layout, and ``make signoff`` fails on any pin over it.
 
 The top's tree is built, routed and extracted with one wire model, sign-off's:
 the kit's OpenRCX rules with 20 ohm for each cut of Via1 to Via4, 4 ohm for
-TopVia1 and 2.2 ohm for TopVia2. The tree is priced on the layers that its
+TopVia1 and 2.2 ohm for TopVia2. Routed wires are extracted in OpenROAD from a
+DEF of the stage, as sign-off extracts them, since the layout tool's own
+extraction with the same rules gave up to 2.5 times the capacitance on single
+nets. The tree is priced on the layers that its
 nets above the leaves are routed on, Metal5 and TopMetal1, and those nets are
 routed ahead of all other nets, each held to its estimated length. An SRAM's
 clock pin joins a leaf of registers that keeps room for one more load after
@@ -975,12 +980,16 @@ repair.
 The tree stage evens out the built tree on trial routes of the whole design.
 Each round routes globally and in detail, extracts as sign-off does, repairs
 clock slew above 0.18 ns and then, from the root down, resizes each tree
-cell whose registers leave a window of 0.12 ns below the latest register, or
-puts a ``sg13g2_buf_2`` in front of it where they come more than 0.1 ns early
-and a resize leaves them 0.06 ns early. Sizes that would put a slew over
-0.18 ns are not taken, and an engine counts with its clock pin's arrival plus
-its model's insertion delay. Four rounds run, and the trial wires are taken
-out after each. The stage's own figures are read on a last trial route.
+cell whose registers leave a window of 0.12 ns below the latest register by
+half of the shift that would bring them into it, or puts a ``sg13g2_buf_2`` in
+front of it where they come more than 0.1 ns early and a resize leaves them
+0.06 ns early. Each trial route moves whole branches by 0.03 to 0.06 ns, and
+whole shifts made the rounds swing between 0.19 and 0.40 ns. Sizes that would
+put a slew over 0.18 ns are not taken, and an engine counts with its clock
+pin's arrival plus the insertion of its edge registers, taken as the mean of
+its model's shortest and longest insertion (1.21 ns at the slow corner). Up
+to six rounds run, until one moves no cell, and the trial wires are taken out
+after each. The stage's own figures are read on a last trial route.
 
 Release 4.0 puts the four domain clock gates (Domain clocks) at the root
 of the tree. They are placed with the clock structure, by query, before the
@@ -1009,8 +1018,15 @@ gate, clocked about 2.5 ns after the gate at the slow corner, so the gate's
 enable has about 5.5 ns of setup and its hold is met by the same 2.5 ns.
 
 The top's register clock spread at the slow corner, measured by the
-project's floorplan measures on the final layout with sign-off's parasitics,
-must be at most 0.20 ns and at most 0.05 ns over the tree stage's own figure.
+project's floorplan measures on the final layout with sign-off's parasitics
+over the top's flip-flops, must be at most 0.20 ns and at most 0.05 ns over
+the tree stage's own figure. The SRAMs' clock pins, which may lead their
+capture registers, and the domain clock gates are reported apart. Hold is
+repaired to 0.1 ns at the SRAMs' inputs, which need it, and to 0.03 ns
+elsewhere. With 0.1 ns everywhere the global route of a gated tree added
+some 3,200 hold buffers at channel outputs whose stations came a little
+before the port budgets' reference register, and went 83 edges over the
+router's reserve.
 Each engine's edge registers and the retiming registers of its strip must lie
 within 0.3 ns of each other at the slow and fast corners, with no clock
 balancing after routing. The routed repair changes the tree only where a
@@ -1019,8 +1035,8 @@ its inputs with less than the engine's partition budget leaves the top, so
 the routed repair puts a buffer in front of every engine input whose earliest
 data comes less than 0.03 ns after the engine's registers are clocked at the
 fast corner. Where the rerouted nets leave a pin
-over a slew or capacitance limit, a second round repairs it on the extracted
-wires.
+over a slew or capacitance limit, up to two more rounds repair it on the
+extracted wires.
 
 Power
 -----
@@ -1050,13 +1066,23 @@ which the kit's wide-line spacing applies. The first TopMetal2 strap is
 monitor. ``VDDA`` runs 15.8 um on TopMetal2 from its pin to the monitor's,
 0.06 ohm and 0.1 mV at 2 mA.
 
+Release 4.0 sets three power targets at the typical corner. The block's idle
+power (reset released, clocks running, no run), taken flat over both levels,
+is at most 30 mW. Each domain whose gate is closed draws at most 0.5 mW in its
+engine, its station and the clock buffers behind its gate. Sign-off's
+workload power stays below release 3.0's 130.33 mW. The project's power
+census measures them on the final layouts (``make power-census``,
+``runs/power_4_0.rst``).
+
 RTL freeze
 ----------
 
 The RTL is frozen at commit 817b163 (monitor divider free in shift, rsp_last
 known after reset), after the first full layout pass of both levels and their
 whole sign-off runs. A later RTL change needs a reason from a report, a review
-or a failing test.
+or a failing test. Release 4.0's domain clock gates (``top_domain_clock``)
+have theirs in the power census of release 3.0 (run census-3.0), which found
+96.0 mW in the idle block, 62.5 mW of it in the engines and stations.
 
 .. list-table::
    :header-rows: 1

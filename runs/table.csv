@@ -153,3 +153,17 @@ release-signoff-3.0-2,2026-12-26,all,make signoff --release,1.036,0.000,0.040,26
 handoff-release-3.0-2,2026-12-26,all,hand-off,,,,,,,,"make handoff THREADS=8 HANDOFF_RUN=handoff-release-3.0-2 in the release run's clone, 84 s: engine and top views, both abstracts equal to release 2.1's, corner order checked, clean tree",
 drc-full-top-2,2026-12-26,lbist_top,signoff --only drc,,,,,0,,,"make drc-full DRC_LEVEL=lbist_top THREADS=4 in the clone of record-signoff-3.0-3 (the release layout), beside the release run: 862 rules with the kit's extra decks, sign-off's drc check passes, 2,323 s",
 ci-3.0-3,2026-12-26,all,CI,,,,,,,,bash .ci/run on a fresh clone of 4c56a7f with an empty HOME: make ci passes in 442 s,
+handoff-parasitics-3.0,2026-12-26,all,hand-off,,,,,,,,"make handoff THREADS=4 on copies of release-signoff-3.0-2's databases with the extraction in OpenROAD as sign-off extracts: 101 s; each level's typical SPEF equals sign-off's but for the date, every net's slow and fast capacitance within rounding; the earlier hand-off carried 616.94 pF against sign-off's 593.29 pF in the top's typical SPEF",
+census-3.0,2026-12-27,all,power census,,,,,,,,"make power-census on release-signoff-3.0-2's layouts, 4 threads, about 5.5 minutes: workload 130.43 mW against sign-off's 130.33 mW (+0.08%), block flat 106.64 mW in the workload, 96.04 mW idle, 108.91 mW with domain 0 alone; engine 18.25 mW workload, 10.58 mW idle, 0.005 mW gated; each station 5.04 mW idle",
+tree-4.0-1,2026-12-26,lbist_top,global route,,,,163,,,,"domain gates at the trunk's end, gated parts built from them, free part delayed after the tree stage's repairs: 3,793 hold buffers at the tree stage and 3,428 at the global route; the stage stopped over the budget of 63",tree-4.0-2
+tree-4.0-2,2026-12-27,lbist_top,route,0.202,0.000,0.054,17,0,111948,4561585,"free part delayed before the repairs (11 buffers): tree stage 0.229 ns after rounds of 0.353, 0.190, 0.246 and 0.395 ns, routed 0.221 ns (layout tool's extraction); engine 0's edge 0.272 ns from its station; a strip spare flop 303 um from a free leaf",tree-4.0-3
+tree-4.0-3,2026-12-27,lbist_top,route,,,,21,,110602,4565954,"half shifts over six rounds: tree stage 0.177 ns, routed 0.182 ns (layout tool's extraction); the routed repair stopped with an SRAM data input at 0.45 ns of slew against 0.38 ns after its second round",tree-4.0-4
+tree-4.0-4,2026-12-27,lbist_top,global route,,,,83,,,,"whole shifts, engines at their edge registers' insertion, spare flops on free leaves: tree stage 0.182 ns; hold repaired to 0.1 ns everywhere added 3,241 buffers on 1,916 ends at the global route, and the stage stopped",tree-4.0-5
+tree-4.0-5,2026-12-27,lbist_top,route,,,,36,,,,half shifts with engines at their edge insertion and more routed repair rounds: tree stage 0.232 ns; the routed repair stopped when the layout tool's extraction found 166 faults after its first round,tree-4.0-6
+tree-4.0-6,2026-12-27,lbist_top,route,0.624,0.000,0.053,21,0,111470,4543675,"hold to 0.1 ns at SRAM inputs and 0.03 ns elsewhere (1,357 hold buffers at the global route), gate opened by the launch: tree stage 0.198 ns, routed 0.221 ns in the layout tool's extraction and 0.207 ns with sign-off's parasitics (SRAM clock pins apart); slack from signoff --only on that layout",tree-4.0-7
+tree-4.0-7,2026-12-27,lbist_top,route,1.012,0.000,0.051,15,0,111101,4540039,"routed wires extracted in OpenROAD as sign-off extracts them: tree stage 0.211 ns, routed 0.193 ns; taken for the release",
+tree-4.0-8,2026-12-27,lbist_top,tree stage,,,,,,,,"a buffer in front decided on the whole shift: rounds 0.314, 0.204, 0.208, 0.225 and 0.264 ns, drifting apart; stopped, not taken",
+tree-4.0-9,2026-12-27,lbist_top,tree stage,,,,,,,,"tree-4.0-7's flow with a free site on either side of each revision tie cell: the tree stage stopped, no leaf with room within 200 um of the schedule table's clock pin; not taken",
+ties-4.0,2026-12-27,lbist_top,revision rehearsal,,,,,,,,"on tree-4.0-2's layout, the metal-only stage without its fallback moved all eight revision bits to tie-high and back with no router violation; with free sites on tree-4.0-2's flow, rehearsals of bits 0 and 5 up and bit 0 down passed their eight check groups, about 18 to 19 minutes each at 4 threads",
+record-signoff-4.0,2026-12-27,all,signoff,1.012,0.000,0.065,13,0,38915,784111,"make signoff THREADS=8 SIGNOFF_FLAGS=--record on a fresh clone of 6a57b25, 3,094 s: SIGNOFF PASS at both levels; spread 0.193 ns, growth -0.018 ns; floorplan measures fail only on 13 gcell edges; power 114.11 mW; census idle 28.73 mW flat",
+ci-4.0,2026-12-27,all,CI,,,,,,,,bash .ci/run on a fresh clone of 6a57b25 with an empty HOME: make ci passes in 713 s,
