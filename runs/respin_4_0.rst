@@ -219,6 +219,14 @@ release run's layout is the same.
      - +1.036 ns, +0.040 ns
      - +1.012 ns, +0.065 ns
 
+In the release layout ten delay buffers took the free part from 1.076 ns
+ahead of the gated parts' mean to 0.069 ns. The tree stage's six rounds read
+0.314, 0.271, 0.276, 0.312, 0.313 and 0.329 ns over their sinks, which count
+each engine pin with its edge registers' insertion. The engine pins stayed
+about 0.1 ns early, as half of their shift never called for a buffer in
+front, while the registers alone read 0.211 ns at the stage's end. The
+engines' edges still lie within 0.235 ns of their stations.
+
 The spread now meets its target and leaves ``signoff/pending``. The global
 route still ends 13 edges over the reserve in the north channel, where
 release 3.0's census of the overflowing edges found the through-traffic of
