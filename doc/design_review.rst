@@ -720,8 +720,8 @@ loader's bus is idle once the engine's request has fallen, and the gates' own
        abort term is kept as the specification states it, since the busy term
        covers the wait only through the engine's own timing.
      - ``make domain-clocks`` and ``make test-domain-clocks``; sign-off's
-       mutants of ``top_domain_clock``, one of which (bit 5 of the hold count
-       inverted) only the directed case ``reset_closed`` catches
+       mutants of ``top_domain_clock``, whose survivors the domain clock
+       checks catch (``runs/release_4_0.rst``)
    * - W4
      - Release 4.0 edits ``tb/top_bench_pkg.sv`` (``ID_VALUE`` 0x4C420300 to
        0x4C420400), a file of the testbench as released in 3.0. With the
