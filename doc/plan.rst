@@ -1178,3 +1178,12 @@ Channels c with (37c + d) mod 64 = 0 of domain d are X sources: their
 captured values are random, and every record masks them. A fault is a single
 captured bit inverted in one capture, which must fail exactly the bank and
 interval whose window holds its unload.
+
+Release 4.0's domain clocks are checked beside the released testbench, which
+is kept as released but for its expected ``ID``. Properties of each gate are
+bound into every run of it, and a copy of the top whose domain clocks run
+free takes the same inputs, so that every output is compared at every edge
+after the first reset. Seven directed cases take a reset at closed gates, a
+start around a closing, ``STOP`` and the alarm mid-interval, late and closing
+acknowledges, a budget hand-over and scan shift (``make domain-clocks``).
+Each check is seen to fail on a planted fault (``make test-domain-clocks``).

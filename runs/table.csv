@@ -167,3 +167,4 @@ tree-4.0-9,2026-12-27,lbist_top,tree stage,,,,,,,,"tree-4.0-7's flow with a free
 ties-4.0,2026-12-27,lbist_top,revision rehearsal,,,,,,,,"on tree-4.0-2's layout, the metal-only stage without its fallback moved all eight revision bits to tie-high and back with no router violation; with free sites on tree-4.0-2's flow, rehearsals of bits 0 and 5 up and bit 0 down passed their eight check groups, about 18 to 19 minutes each at 4 threads",
 record-signoff-4.0,2026-12-27,all,signoff,1.012,0.000,0.065,13,0,38915,784111,"make signoff THREADS=8 SIGNOFF_FLAGS=--record on a fresh clone of 6a57b25, 3,094 s: SIGNOFF PASS at both levels; spread 0.193 ns, growth -0.018 ns; floorplan measures fail only on 13 gcell edges; power 114.11 mW; census idle 28.73 mW flat",
 ci-4.0,2026-12-27,all,CI,,,,,,,,bash .ci/run on a fresh clone of 6a57b25 with an empty HOME: make ci passes in 713 s,
+revision-rehearsal-4.0,2026-12-27,lbist_top,revision rehearsal,,,,,0,,,"make revision-rehearsal THREADS=4 REHEARSAL_BIT=0 on the layout of record-signoff-4.0 (the release layout), 1,108 s: bit 0 moved to its own tie-high cell, eight check groups pass, GDS differs in Metal2, Via1, Via2 and Metal3 only",
