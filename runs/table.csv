@@ -168,3 +168,6 @@ ties-4.0,2026-12-27,lbist_top,revision rehearsal,,,,,,,,"on tree-4.0-2's layout,
 record-signoff-4.0,2026-12-27,all,signoff,1.012,0.000,0.065,13,0,38915,784111,"make signoff THREADS=8 SIGNOFF_FLAGS=--record on a fresh clone of 6a57b25, 3,094 s: SIGNOFF PASS at both levels; spread 0.193 ns, growth -0.018 ns; floorplan measures fail only on 13 gcell edges; power 114.11 mW; census idle 28.73 mW flat",
 ci-4.0,2026-12-27,all,CI,,,,,,,,bash .ci/run on a fresh clone of 6a57b25 with an empty HOME: make ci passes in 713 s,
 revision-rehearsal-4.0,2026-12-27,lbist_top,revision rehearsal,,,,,0,,,"make revision-rehearsal THREADS=4 REHEARSAL_BIT=0 on the layout of record-signoff-4.0 (the release layout), 1,108 s: bit 0 moved to its own tie-high cell, eight check groups pass, GDS differs in Metal2, Via1, Via2 and Metal3 only",
+ci-4.0-2,2026-12-27,all,CI,,,,,,,,bash .ci/run on a fresh clone of ab4c4e0 with an empty HOME: make ci passes in 726 s,
+release-signoff-4.0,2026-12-27,all,signoff,1.012,0.000,0.065,13,0,38915,784111,"make signoff THREADS=8 SIGNOFF_FLAGS=--release on a fresh clone of 3df61a0, 2,944 s: SIGNOFF PASS at both levels, top DEF equal to record-signoff-4.0's (5a134c60), engine byte-identical to release 2.0; floorplan measures fail only on 13 gcell edges (pending); spread 0.193 ns; power 114.11 mW; census idle 28.73 mW flat",
+handoff-release-4.0,2026-12-27,all,hand-off,,,,,,,,"make handoff THREADS=8 HANDOFF_RUN=handoff-release-4.0 in the release run's clone, 116 s: both abstracts equal to release 2.1's, corner order checked, the top's typical SPEF equal to sign-off's but for its date",
