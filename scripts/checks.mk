@@ -230,18 +230,20 @@ test-level-spefs:
 	  --level 'lbist_top=$(OWN)/test-level-spefs/bad/signoff/lbist_top*/parasitics/{corner}.spef',$(OWN)/test-level-spefs/result.txt,level-spefs,tests/cases/level_spefs/expected.txt)
 
 # power census of the final layouts: the top in the workload, idle and with one domain running, and the engine's own
-# figures, by unit at the typical corner; CENSUS_BUILD and CENSUS_SIGNOFF may name another release's run
+# figures, by unit at the typical corner; CENSUS_BUILD and CENSUS_SIGNOFF may name another release's run. It fails where
+# the block's idle power or a closed domain misses its power target; CENSUS_TARGETS= measures a release without gates.
+CENSUS_TARGETS ?= --targets
 CENSUS_SOURCE ?= .
 CENSUS_BUILD ?= $(BUILD)
 CENSUS_SIGNOFF ?= $(CENSUS_BUILD)/signoff
 CENSUS_TOP_STAGE ?= 10_eco
 CENSUS_OUT ?= $(BUILD)/census
 POWER_CENSUS = python3 scripts/power_census.py --source $(CENSUS_SOURCE) --build $(CENSUS_BUILD) --signoff $(CENSUS_SIGNOFF) \
-  --top-stage $(CENSUS_TOP_STAGE) --simulator $(SIMULATE) --power-tool "$(POWER_ANALYSIS)" --threads $(SIM_THREADS) \
+  --top-stage $(CENSUS_TOP_STAGE) $(CENSUS_TARGETS) --simulator $(SIMULATE) --power-tool "$(POWER_ANALYSIS)" --threads $(SIM_THREADS) \
   --cells $(SIM_CELLS) --srams $(SIM_SRAMS) --kit-dir $(KIT_DIR) --sram-dir $(SRAM_DIR) --top-srams $(TOP_SRAMS)
 CENSUS_CASES = $(OWN)/test-power-census
-census_case = python3 scripts/power_census.py --build $(CENSUS_CASES)/$(1)/build --signoff $(CENSUS_CASES)/$(1)/signoff \
-  --from $(CENSUS_CASES)/$(1)/run --out $(CENSUS_CASES)/$(1)/out
+census_case = python3 scripts/power_census.py --targets --build $(CENSUS_CASES)/$(1)/build \
+  --signoff $(CENSUS_CASES)/$(1)/signoff --from $(CENSUS_CASES)/$(1)/run --out $(CENSUS_CASES)/$(1)/out
 
 .PHONY: power-census test-power-census
 power-census: $(SIM_CHECKS)/cells/sg13g2_stdcell.v
@@ -254,3 +256,7 @@ test-power-census:
 	$(call expect_failure,$(call census_case,unparsable_report),$(CENSUS_CASES)/unparsable_report.txt,power-census,tests/cases/power_census/expected_unparsable_report.txt)
 	$(call expect_failure,$(call census_case,missing_unit),$(CENSUS_CASES)/missing_unit.txt,power-census,tests/cases/power_census/expected_missing_unit.txt)
 	$(call expect_failure,$(call census_case,few_pins),$(CENSUS_CASES)/few_pins.txt,power-census,tests/cases/power_census/expected_few_pins.txt)
+	$(call expect_failure,$(call census_case,crossed_gates),$(CENSUS_CASES)/crossed_gates.txt,power-census,tests/cases/power_census/expected_crossed_gates.txt)
+	$(call expect_failure,$(call census_case,idle_over),$(CENSUS_CASES)/idle_over.txt,power-census,tests/cases/power_census/expected_idle_over.txt)
+	$(call expect_failure,$(call census_case,closed_over),$(CENSUS_CASES)/closed_over.txt,power-census,tests/cases/power_census/expected_closed_over.txt)
+	$(call expect_failure,$(call census_case,gate_open),$(CENSUS_CASES)/gate_open.txt,power-census,tests/cases/power_census/expected_gate_open.txt)

@@ -33,6 +33,13 @@ CLOCK_CELLS = [
 
 SRAM_WRAPPERS = re.compile(r"(u_record_ram\d+|u_schedule_ram|u_result_ram)$")
 
+# each domain's clock gate, in the clock gate wrapper of its domain clock
+DOMAIN_GATE = re.compile(r"g_domain_clock\[(\d+)\]\.u_domain_clock\.u_gate\.u_cell$")
+
+# targets of the specification's power targets at the typical corner
+IDLE_TARGET_MW = 30.0
+CLOSED_TARGET_MW = 0.5
+
 
 class CensusError(Exception):
     pass
@@ -89,17 +96,26 @@ class Netlist:
     def connected_pins(self):
         return sum(1 for _, _, pins in self.cells for _, net in pins if not net.startswith(("1'b", "1'h")))
 
-    def clock_tree(self, port="clk"):
-        # cells whose output carries the clock from the port, through buffers, inverters and clock gates
+    def connections(self):
         loads = {}
         outputs = {}
         for cell, name, pins in self.cells:
             for pin, net in pins:
                 loads.setdefault(net, []).append((cell, name, pin))
                 outputs[(name, pin)] = net
+        return loads, outputs
+
+    def clock_tree(self, port="clk"):
+        # cells whose output carries the clock from the port, through buffers, inverters and clock gates
+        return self.trace([port])[0]
+
+    def trace(self, start):
+        # the clock cells that the nets in start reach, and the cells and pins that take the clock there
+        loads, outputs = self.connections()
         tree = set()
-        nets = [port]
-        seen = {port}
+        sinks = set()
+        nets = list(start)
+        seen = set(start)
         while nets:
             for cell, name, pin in loads.get(nets.pop(), []):
                 for pattern, inputs, output in CLOCK_CELLS:
@@ -110,7 +126,22 @@ class Netlist:
                             seen.add(net)
                             nets.append(net)
                         break
-        return tree
+                else:
+                    if not any(pattern.match(cell) and pin == output for pattern, _, output in CLOCK_CELLS):
+                        sinks.add((name, pin))
+        return tree, sinks
+
+    def domain_gates(self):
+        # each domain's gate and the clock cells behind it, with the engine and station cells that they clock
+        _, outputs = self.connections()
+        gates = {}
+        for cell, name, _ in self.cells:
+            found = DOMAIN_GATE.search(name)
+            if found and re.match(r"sg13g2_(slgcp|lgcp)_\w+$", cell):
+                net = outputs.get((name, "GCLK"))
+                tree, sinks = self.trace([net] if net else [])
+                gates[found.group(1)] = {"gate": name, "cells": tree | {name}, "sinks": sinks}
+        return gates
 
 
 # activity
@@ -524,6 +555,7 @@ def census(arguments, source):
             raise CensusError(f"no power_mw in {report}") from None
 
     results = {}
+    gate_cells = {}
     for level in LEVELS:
         netlist = netlists[level]
         clock_tree = netlist.clock_tree()
@@ -534,6 +566,20 @@ def census(arguments, source):
             for unit in required_units(engines):
                 if unit not in present:
                     problems.append(f"unit {unit} has no instance in {netlist.path}")
+            gates = netlist.domain_gates()
+            for domain, gate in sorted(gates.items()):
+                if (f"u_engine{domain}", "clk") not in gate["sinks"]:
+                    problems.append(f"the gate of domain {domain} ({gate['gate']}) does not clock u_engine{domain}")
+                others = sorted(name for name, _ in gate["sinks"] if name != f"u_engine{domain}"
+                                and not name.startswith((f"u_retime{domain}.", "antenna_")))
+                if others:
+                    problems.append(f"the gate of domain {domain} also clocks {len(others)} cells outside its engine "
+                                    f"and station, {others[0]} first")
+                for name in gate["cells"]:
+                    if units.get(name, (None,))[0] == "clock tree":
+                        units[name] = ("clock tree", f"behind gate {domain}")
+            gate_cells = {domain: {"gate": gate["gate"], "clock_cells": len(gate["cells"])}
+                          for domain, gate in gates.items()}
         else:
             units = {name: ("clock tree" if name in clock_tree else "other cells", None)
                      for _, name, _ in netlist.cells}
@@ -593,6 +639,51 @@ def census(arguments, source):
         flat[activity] = {"top_cells_mw": top_cells, "engines": parts,
                           "total_mw": top_cells + sum(part["mw"] for part in parts.values())}
 
+    # each domain in the idle run and the run of one domain alone: its engine at its flat figure, its station and
+    # its gate with the clock cells behind it; a domain counts as closed where its engine's clock pin never toggles
+    domains = {}
+    for activity in ("idle", "domain"):
+        record = results["lbist_top"]["activities"][activity]
+        clock_details = record["details"].get("clock tree", {})
+        rows = {}
+        for name, part in flat[activity]["engines"].items():
+            domain = name.removeprefix("u_engine")
+            share = record["engines"][name]["clock_share"]
+            row = {"clock_share": share, "closed": share == 0, "engine_mw": part["mw"],
+                   "station_mw": record["units"].get(f"station {domain}", 0.0),
+                   "gated_clock_mw": clock_details.get(f"behind gate {domain}", 0.0),
+                   "gated_clock_cells": gate_cells.get(domain, {}).get("clock_cells", 0)}
+            row["total_mw"] = row["engine_mw"] + row["station_mw"] + row["gated_clock_mw"]
+            rows[domain] = row
+        domains[activity] = rows
+
+    targets = []
+    idle = flat["idle"]["total_mw"]
+    targets.append({"target": "block idle, flat", "limit_mw": IDLE_TARGET_MW, "mw": idle, "met": idle <= IDLE_TARGET_MW,
+                    "text": f"block idle, flat: {idle:.3f} mW against at most {IDLE_TARGET_MW:.1f} mW"})
+    for domain in sorted(domains["idle"]):
+        if domain not in gate_cells:
+            targets.append({"target": f"domain {domain} closed", "limit_mw": CLOSED_TARGET_MW, "mw": None,
+                            "met": False, "text": f"domain {domain}: no domain gate in the netlist"})
+            continue
+        for activity in ("idle", "domain"):
+            row = domains[activity][domain]
+            if activity == "domain" and not row["closed"]:
+                continue
+            if not row["closed"]:
+                targets.append({"target": f"domain {domain} closed, {activity}", "limit_mw": CLOSED_TARGET_MW,
+                                "mw": row["total_mw"], "met": False,
+                                "text": f"domain {domain}, {activity}: its gate did not stay closed (engine clock "
+                                        f"{row['clock_share'] * 100:.1f}% of the cycles)"})
+                continue
+            met = row["total_mw"] <= CLOSED_TARGET_MW
+            targets.append({"target": f"domain {domain} closed, {activity}", "limit_mw": CLOSED_TARGET_MW,
+                            "mw": row["total_mw"], "met": met,
+                            "text": f"domain {domain} closed, {activity}: {row['total_mw']:.4f} mW against at most "
+                                    f"{CLOSED_TARGET_MW:.1f} mW (engine {row['engine_mw']:.4f}, station "
+                                    f"{row['station_mw']:.4f}, gate and {row['gated_clock_cells'] - 1} clock cells "
+                                    f"{row['gated_clock_mw']:.4f})"})
+
     workload = results["lbist_top"]["activities"]["workload"]
     as_signoff = workload["total_mw"] + len(workload["engines"]) * signoff["lbist_engine"]
     difference = as_signoff / signoff["lbist_top"] - 1
@@ -605,7 +696,7 @@ def census(arguments, source):
                            "top_as_signoff_counts_mw": as_signoff, "top_difference_pct": difference * 100,
                            "engine_difference_pct": engine_difference * 100},
                "engine": {activity: engine[activity] for activity in engine},
-               "levels": results, "flat": flat,
+               "levels": results, "flat": flat, "gates": gate_cells, "domains": domains, "targets": targets,
                "cycle_counts": "busy cycles are the time high of the net on each engine's ctl_busy pin, clock cycles "
                                "the toggles on its clk pin over those of the clk port, both in the top's "
                                "simulation; the engine takes its workload figure while busy, its idle figure while "
@@ -627,6 +718,10 @@ def table(summary):
               ("monitor", "u_monitor"), ("other units", "other units")]
     for unit, label in labels:
         rows.append((label, [top[activity]["units"].get(unit, 0.0) for activity in names]))
+        if unit == "clock tree":
+            parts = sorted(first["details"].get(unit, {}))
+            rows += [(f"  {part} ({summary['gates'][part.split()[-1]]['clock_cells']} cells)",
+                      [top[activity]["details"].get(unit, {}).get(part, 0.0) for activity in names]) for part in parts]
         if unit == "other units":
             parts = sorted(first["details"].get(unit, {}), key=lambda part: (part == "flow cells", part))
             rows += [(f"  {part}", [top[activity]["details"].get(unit, {}).get(part, 0.0) for activity in names])
@@ -655,6 +750,8 @@ def table(summary):
                      f"{record['pins']['annotated']} of {record['pins']['connected']} pins annotated")
         for name, part in flat[activity]["engines"].items():
             lines.append(f"  {name}: busy {part['busy_cycles']:.0f} cycles, clock running {part['clock_cycles']:.0f}")
+    for target in summary["targets"]:
+        lines.append(f"target {'MET' if target['met'] else 'UNMET'}: {target['text']}")
     signoff = summary["signoff"]
     lines.append(f"workload with each engine at sign-off's {signoff['engine_mw']:.3f} mW: "
                  f"{signoff['top_as_signoff_counts_mw']:.2f} mW, sign-off {signoff['top_mw']:.2f} mW "
@@ -683,6 +780,7 @@ def main():
     parser.add_argument("--idle-cycles", type=int, default=2000)
     parser.add_argument("--start-seed", type=int, default=1, help="seed of the simulations' random start state")
     parser.add_argument("--keep-dumps", action="store_true")
+    parser.add_argument("--targets", action="store_true", help="fail where a power target is unmet")
     parser.add_argument("--from", dest="reuse", help="folder of an earlier run whose activity and power are read")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
@@ -725,6 +823,11 @@ def main():
     text = table(summary)
     (out / "census.txt").write_text(text)
     print(text, end="")
+    unmet = [target for target in summary["targets"] if not target["met"]]
+    if arguments.targets and unmet:
+        for target in unmet:
+            print(f"power census: target unmet: {target['text']}")
+        sim_support.finish("power census", False)
     sim_support.finish("power census", True)
 
 
