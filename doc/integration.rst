@@ -470,8 +470,9 @@ controllers.
      - 2.929, 1.852, 1.259 ns, port skew 0.112 ns at the slow corner
    * - block idle, flat, typical corner
      - 96.0 mW
-     - 28.7 mW; a domain whose clock is stopped draws 0.008 mW in its
-       engine, station and gated clock cells
+     - 28.7 mW; a domain whose clock is stopped draws at most 0.008 mW in
+       its engine, station and gated clock cells (0.0074 to 0.0077 mW in
+       the power census, run census-4.0)
    * - block in the workload, flat, typical corner
      - 106.6 mW
      - 58.0 mW

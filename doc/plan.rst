@@ -1071,8 +1071,8 @@ power (reset released, clocks running, no run), taken flat over both levels,
 is at most 30 mW. Each domain whose gate is closed draws at most 0.5 mW in its
 engine, its station and the clock buffers behind its gate. Sign-off's
 workload power stays below release 3.0's 130.33 mW. The project's power
-census measures them on the final layouts (``make power-census``,
-``runs/power_4_0.rst``).
+census measures them on the final layouts and fails where the first two are
+missed (``make power-census``, ``runs/power_4_0.rst``).
 
 RTL freeze
 ----------

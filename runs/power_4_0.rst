@@ -54,8 +54,13 @@ values differently from sign-off's (7,740 run cycles against 7,713).
 
 The script fails on a missing activity file, a missing or unreadable report,
 a missing unit, under 99% of pins annotated or known for half the window, a
-failed bench and a workload more than 1% off sign-off
-(``make test-power-census``, cases in ``tests/cases/power_census``).
+failed bench, a workload more than 1% off sign-off, a domain gate that clocks
+another domain's engine or any cell outside its engine and station, and,
+unless ``CENSUS_TARGETS`` is emptied for a release without gates, on a missed
+power target: the block's idle figure over 30 mW, a gate that does not stay
+closed in the idle run, or a closed domain over 0.5 mW in its engine, station
+and gated clock cells (``make test-power-census``, cases in
+``tests/cases/power_census``).
 
 Release 3.0
 -----------
@@ -186,13 +191,23 @@ mW against 0.11 mW idle). Of those, the four gates' enable registers, hold
 counts and input registers take 0.24 mW, since their 48 flops run on the
 free clock.
 
-A domain whose gate is closed draws 0.005 mW in its engine, 0.001 mW in its
-station and 0.0018 mW in its gate and the 161 to 163 clock cells behind it,
-0.008 mW in all against the 0.5 mW allowed. The last figure was summed once
-from the census's idle instance table of run record-signoff-4.0
-(``build/census/power/lbist_top_idle.tsv``), following each gate's output net
-through the buffers and inverters of the final netlist. The census script
-does not report it itself.
+A domain whose gate is closed draws 0.0074 to 0.0077 mW: 0.0049 mW in its
+engine, 0.0007 to 0.0010 mW in its station and 0.0018 mW in its gate and the
+161 to 163 clock cells behind it, against the 0.5 mW allowed. Run census-4.0
+(``make power-census`` on the layouts of run release-signoff-4.0-2, which are
+the release's) measured it so. The census follows each gate's output through
+the buffers and inverters of the final netlist, checks that the gate clocks
+its own engine and station and nothing else, and counts a domain as closed
+where its engine's clock pin never toggles in the window::
+
+  target MET: block idle, flat: 28.733 mW against at most 30.0 mW
+  target MET: domain 0 closed, idle: 0.0074 mW against at most 0.5 mW (engine 0.0049, station 0.0007, gate and 163 clock cells 0.0018)
+  target MET: domain 1 closed, domain: 0.0075 mW against at most 0.5 mW (engine 0.0049, station 0.0008, gate and 161 clock cells 0.0018)
+  target MET: domain 3 closed, domain: 0.0077 mW against at most 0.5 mW (engine 0.0049, station 0.0010, gate and 162 clock cells 0.0018)
+
+Its other figures equal those of run record-signoff-4.0 above. The earlier
+figure of 0.008 mW was a sum taken outside the census from that run's idle
+instance table.
 
 .. list-table::
    :header-rows: 1
@@ -208,7 +223,7 @@ does not report it itself.
    * - a closed domain: engine, station, clock cells behind the gate
      - <= 0.5 mW
      - no gate (15.6 mW with the clock running)
-     - 0.008 mW
+     - 0.0074 to 0.0077 mW (census-4.0)
    * - sign-off's workload power
      - below 130.33 mW
      - 130.33 mW

@@ -171,3 +171,7 @@ revision-rehearsal-4.0,2026-12-27,lbist_top,revision rehearsal,,,,,0,,,"make rev
 ci-4.0-2,2026-12-27,all,CI,,,,,,,,bash .ci/run on a fresh clone of ab4c4e0 with an empty HOME: make ci passes in 726 s,
 release-signoff-4.0,2026-12-27,all,signoff,1.012,0.000,0.065,13,0,38915,784111,"make signoff THREADS=8 SIGNOFF_FLAGS=--release on a fresh clone of 3df61a0, 2,944 s: SIGNOFF PASS at both levels, top DEF equal to record-signoff-4.0's (5a134c60), engine byte-identical to release 2.0; floorplan measures fail only on 13 gcell edges (pending); spread 0.193 ns; power 114.11 mW; census idle 28.73 mW flat",
 handoff-release-4.0,2026-12-27,all,hand-off,,,,,,,,"make handoff THREADS=8 HANDOFF_RUN=handoff-release-4.0 in the release run's clone, 116 s: both abstracts equal to release 2.1's, corner order checked, the top's typical SPEF equal to sign-off's but for its date",
+release-signoff-4.0-2,2026-12-27,all,signoff,1.012,0.000,0.065,13,0,,,"make signoff THREADS=8 SIGNOFF_FLAGS=--release on a fresh clone of f8c6886 (records only after 3df61a0), with drc-full-top-4.0 beside it: 4,163 s, exit 2 on the floorplan measures' overflow alone; SIGNOFF PASS at both levels; top DEF 5a134c60 and engine DEF and GDS as the release run's",
+census-4.0,2026-12-27,lbist_top,power census,,,,,,,,"make power-census with the census that reports each closed domain and its targets, on release-signoff-4.0-2's layouts: 427 s, pass; idle 28.733 mW flat, a closed domain 0.0074 to 0.0077 mW (engine 0.0049, station up to 0.0010, gate and clock cells 0.0018), workload 114.11 mW against sign-off's 114.11",
+drc-full-top-4.0,2026-12-27,lbist_top,signoff --only drc,,,,,0,,,"make drc-full DRC_LEVEL=lbist_top THREADS=4 on the GDS of release-signoff-4.0-2 (the release layout): 862 rules with the kit's extra decks, sign-off's drc check passes, 5,156 s; the extra decks' marker files empty, 774 NW.b1 entries of the wells deck all inside the kit's 512x64 SRAMs",
+ci-4.0-3,2026-12-27,all,ci,,,,,,,,"bash .ci/run with an empty HOME on a fresh clone of 628f291 (the census with its targets and new cases): every step passed, 1,493 s beside the extra DRC rules",
