@@ -175,3 +175,4 @@ release-signoff-4.0-2,2026-12-27,all,signoff,1.012,0.000,0.065,13,0,,,"make sign
 census-4.0,2026-12-27,lbist_top,power census,,,,,,,,"make power-census with the census that reports each closed domain and its targets, on release-signoff-4.0-2's layouts: 427 s, pass; idle 28.733 mW flat, a closed domain 0.0074 to 0.0077 mW (engine 0.0049, station up to 0.0010, gate and clock cells 0.0018), workload 114.11 mW against sign-off's 114.11",
 drc-full-top-4.0,2026-12-27,lbist_top,signoff --only drc,,,,,0,,,"make drc-full DRC_LEVEL=lbist_top THREADS=4 on the GDS of release-signoff-4.0-2 (the release layout): 862 rules with the kit's extra decks, sign-off's drc check passes, 5,156 s; the extra decks' marker files empty, 774 NW.b1 entries of the wells deck all inside the kit's 512x64 SRAMs",
 ci-4.0-3,2026-12-27,all,ci,,,,,,,,"bash .ci/run with an empty HOME on a fresh clone of 628f291 (the census with its targets and new cases): every step passed, 1,493 s beside the extra DRC rules",
+ci-4.0-4,2026-12-27,all,ci,,,,,,,,"bash .ci/run with an empty HOME on a fresh clone of f269b9d (the release 4.0 run record and the revision tie sites' pending row): every step passed, 1,068 s",
