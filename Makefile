@@ -106,7 +106,7 @@ $(ENGINE)/stamps/final: $(ENGINE)/8_route.odb $(ENGINE_SDC) $(FLOW_COMMON) $(ENG
 	$(stamp)
 
 # the DEF, netlist and SPEF are written by the same session
-$(ENGINE)/9_final.odb: $(ENGINE)/stamps/final
+$(ENGINE)/9_final.odb $(ENGINE)/9_final.spef &: $(ENGINE)/stamps/final
 	$(call layout,$(ENGINE_FLOW)/finish.tcl,$(ENGINE),,$(ENGINE_SDC)) 2>&1 | tee $(ENGINE)/logs/9_final.log
 
 $(ENGINE)/stamps/gds: $(ENGINE)/9_final.odb flow/common/gds.py FORCE
@@ -120,7 +120,8 @@ $(ENGINE)/lbist_engine.gds: $(ENGINE)/stamps/gds
 ENGINE_CORNERS := slow typ fast
 ENGINE_VIEWS_OUT := $(ENGINE)/lbist_engine.lef $(foreach corner,$(ENGINE_CORNERS),$(ENGINE)/lbist_engine_$(corner).lib)
 
-$(ENGINE)/stamps/spef_corners: $(ENGINE)/9_final.odb scripts/spef_scale.py Makefile FORCE
+# The scaling hashes the SPEF itself, since a change of extraction alone leaves the database as it was.
+$(ENGINE)/stamps/spef_corners: $(ENGINE)/9_final.spef scripts/spef_scale.py Makefile FORCE
 	$(stamp)
 
 ENGINE_SPEFS := $(foreach corner,$(ENGINE_CORNERS),$(ENGINE)/9_final_$(corner).spef)

@@ -924,10 +924,12 @@ constraints without their ``set_driving_cell`` lines, so that no port driver
 is counted into its arcs. The chip adds its own drivers. The engine's
 functional models are those of its own flow, with which the top was signed
 off, and its shift models are written in the same way from the same
-parasitics. These are the engine flow's extraction, not the SPEFs of its
-folder, and carry 3.0% more capacitance and about a fifth of their resistance
-(run handoff-parasitics-3.0), so flat timing on the engine's SPEFs does not
-reproduce the arcs of its models. The top's models are written from the SPEFs
+parasitics. From release 5.0 the engine flow extracts with the kit's rules
+and sign-off's cut resistances, and its SPEF equals sign-off's and the
+folder's but for the date (run engine-views-5.0). Up to release 4.0 the
+engine flow's extraction carried 3.0% more capacitance and about a fifth of
+the resistance (run handoff-parasitics-3.0), so flat timing on the engine's
+SPEFs did not reproduce the arcs of its models. The top's models are written from the SPEFs
 of its folder. The top's shift models are
 written with the engine's shift models, and its functional models with the
 engine's functional ones.

@@ -85,10 +85,11 @@ handoff_spare_list = $(1)_spares.csv=spare cells of the final layout, one a line
 HANDOFF_ABSTRACT_NOTE := --note "abstract: outline, signal pins and supply pins checked equal to release 2.1's \
   ($(HANDOFF_ABSTRACT_REFERENCE)); obstructions are not compared"
 
-# The engine's timing models are those that the top was signed off with, so they stay on the engine flow's extraction.
+# The engine's timing models are those that the top was signed off with, written on the engine flow's extraction,
+# which from release 5.0 is sign-off's and this folder's.
 HANDOFF_ENGINE_MODELS := timing models: the functional ones are the engine flow's, with which the top was signed off, \
-  and the shift ones are written on the same parasitics, the layout tool's extraction of the final layout in that flow, \
-  not this folder's SPEFs
+  and the shift ones are written on the same parasitics, the engine flow's extraction of the final layout with the \
+  kit's rules and sign-off's cut resistances, which equals this folder's SPEFs but for the date
 
 # engine: the views of its own flow, its netlist and its constraints beside the SPEFs, a shift-mode model at each
 # corner written here in the same way as the flow writes the functional one, and its spare list
