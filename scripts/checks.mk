@@ -260,3 +260,39 @@ test-power-census:
 	$(call expect_failure,$(call census_case,idle_over),$(CENSUS_CASES)/idle_over.txt,power-census,tests/cases/power_census/expected_idle_over.txt)
 	$(call expect_failure,$(call census_case,closed_over),$(CENSUS_CASES)/closed_over.txt,power-census,tests/cases/power_census/expected_closed_over.txt)
 	$(call expect_failure,$(call census_case,gate_open),$(CENSUS_CASES)/gate_open.txt,power-census,tests/cases/power_census/expected_gate_open.txt)
+
+# channel census of the top's global route: used and free tracks at the worst cut of each piece of the channels, strips
+# and row gaps, with the nets by unit and kind, checked against the router's own figures; CHANNEL_BUILD may name another
+# build's top and CHANNEL_SETUP its flow settings, and CHANNEL_FLAGS may add --free-share 0.2 or --no-overflow
+CHANNEL_BUILD ?= $(TOP)
+CHANNEL_STAGE ?= 7_groute
+CHANNEL_ENGINE_LEF ?= $(CHANNEL_BUILD)/../lbist_engine/lbist_engine.lef
+CHANNEL_OUT ?= $(BUILD)/census/channels
+CHANNEL_FLAGS ?=
+CHANNEL_SETUP ?= flow/lbist_top/setup.tcl
+CHANNEL_TECH_LEF = $(KIT_DIR)/lef/sg13g2_tech.lef
+CHANNEL_LEFS = $(KIT_DIR)/lef/sg13g2_stdcell.lef $(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/lef/$(sram).lef) views/vt_monitor.lef
+CHANNEL_CENSUS = python3 scripts/channel_census.py --def $(CHANNEL_BUILD)/$(CHANNEL_STAGE).def \
+  --guide $(CHANNEL_BUILD)/$(CHANNEL_STAGE).guide --congestion $(CHANNEL_BUILD)/$(CHANNEL_STAGE)_congestion.rpt \
+  --log $(CHANNEL_BUILD)/logs/$(CHANNEL_STAGE).log --tech-lef $(CHANNEL_TECH_LEF) \
+  $(foreach lef,$(CHANNEL_LEFS) $(CHANNEL_ENGINE_LEF),--lef $(lef)) --setup $(CHANNEL_SETUP) $(CHANNEL_FLAGS)
+CHANNEL_CASES = $(OWN)/test-channel-census
+channel_case = python3 scripts/channel_census.py --def $(CHANNEL_CASES)/$(1)/top.def --guide $(CHANNEL_CASES)/$(1)/top.guide \
+  --congestion $(CHANNEL_CASES)/$(1)/top_congestion.rpt --log $(CHANNEL_CASES)/$(1)/top.log --tech-lef $(CHANNEL_TECH_LEF) \
+  --lef $(KIT_DIR)/lef/sg13g2_stdcell.lef --lef $(CHANNEL_CASES)/$(1)/blocks.lef --setup $(CHANNEL_CASES)/$(1)/setup.tcl $(2)
+
+.PHONY: channel-census test-channel-census
+channel-census:
+	mkdir -p $(CHANNEL_OUT)
+	$(CHANNEL_CENSUS) --json $(CHANNEL_OUT)/channels.json | tee $(CHANNEL_OUT)/channels.txt
+
+test-channel-census:
+	python3 tests/cases/channel_census/make_cases.py $(CHANNEL_CASES) --tech-lef $(CHANNEL_TECH_LEF) \
+	  --cell-lef $(KIT_DIR)/lef/sg13g2_stdcell.lef
+	$(call channel_case,good) | tail -1
+	$(call expect_failure,$(call channel_case,missing_report),$(CHANNEL_CASES)/missing_report.txt,channel-census,tests/cases/channel_census/expected_missing_report.txt)
+	$(call expect_failure,$(call channel_case,unparsed_report),$(CHANNEL_CASES)/unparsed_report.txt,channel-census,tests/cases/channel_census/expected_unparsed_report.txt)
+	$(call expect_failure,$(call channel_case,capacity_differs),$(CHANNEL_CASES)/capacity_differs.txt,channel-census,tests/cases/channel_census/expected_capacity_differs.txt)
+	$(call expect_failure,$(call channel_case,free_share,--free-share 0.7),$(CHANNEL_CASES)/free_share.txt,channel-census,tests/cases/channel_census/expected_free_share.txt)
+	$(call expect_failure,$(call channel_case,unparsed_guide),$(CHANNEL_CASES)/unparsed_guide.txt,channel-census,tests/cases/channel_census/expected_unparsed_guide.txt)
+	$(call expect_failure,$(call channel_case,no_route_line),$(CHANNEL_CASES)/no_route_line.txt,channel-census,tests/cases/channel_census/expected_no_route_line.txt)
