@@ -271,7 +271,8 @@ ci: test-model
 	$(MAKE) function-top
 	$(MAKE) properties
 	$(MAKE) domain-clocks
-	$(MAKE) test-level-spefs test-reset-four-state test-properties test-domain-clocks test-power-census
+	$(MAKE) test-level-spefs test-reset-four-state test-properties release-rtl-compare test-release-rtl-compare \
+	  test-domain-clocks test-power-census
 	$(MAKE) ci-flow
 	$(MAKE) ci-top
 	@echo "ci: every step passed"
@@ -292,6 +293,8 @@ signoff:
 	$(MAKE) reset-four-state || status=1; \
 	$(MAKE) properties || status=1; \
 	$(MAKE) domain-clocks || status=1; \
+	$(MAKE) release-rtl-compare || status=1; \
+	$(MAKE) test-release-rtl-compare || status=1; \
 	$(MAKE) power-census || status=1; \
 	exit $$status
 

@@ -17,6 +17,7 @@
     "rtl/top_monitor_if.sv",
     "rtl/top_packet_decoder.sv",
     "rtl/top_record_loader.sv",
+    "rtl/top_record_write.sv",
     "rtl/top_registers.sv",
     "rtl/top_response_output.sv",
     "rtl/top_result_logger.sv",

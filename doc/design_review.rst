@@ -780,3 +780,141 @@ loader's bus is idle once the engine's request has fallen, and the gates' own
        chapter Domain clocks drops the remark on the watchdog.
      - a case of acknowledge pulses around the closing edge in the domain
        clock tests
+
+Release 5.0
+-----------
+
+Release 5.0's first step, the record SRAMs' write data moved from the
+loaders to a register beside each SRAM's data input pins and fed by the
+decoder's 32-bit record bus, was reviewed against the specification's section
+Record SRAM access and the chapters that it touches, the interface reference,
+the uncommitted RTL of that step and release 4.0's global route. The review's
+own runs used a simulation of release 4.0's and release 5.0's decoder and
+loaders side by side with SRAM models (review-5.0-ports), the timer on release
+4.0's final top with sign-off's fast-corner parasitics, and track counts on
+release 4.0's final global route and on a trial placement of the new RTL
+(review-5.0-tracks). No layout of release 5.0 was run for the review.
+
+These cases passed. In 24 random runs with 2,014 resets of 1 to 12 cycles at
+random points and 563,842 SRAM writes, among them writes two cycles apart and
+packets that are too short or too long, release 5.0 wrote every word at the
+same address, data and edge as release 4.0 and gave the same responses,
+``cfg_ready`` and load data at every edge. An odd part planted one cycle early
+was found at cycle 28. A host write and a loader read of one SRAM cannot
+meet, because packets to the record SRAMs are refused during a run, and when
+they are forced into one cycle both releases give the host access the address
+and write the host word. A reset that reaches the units between a word's even
+and odd parts clears the odd strobe or the loader's write register, so that
+nothing is written, as in release 4.0, and the write pipeline keeps four
+stages within the 8-cycle minimum reset. The write data registers, loaders and
+SRAMs are on the free clock, so a closing domain gate does not touch a host
+write. The read path is unchanged. The new write path from the decoder's
+registers to the farthest SRAM, about 3,100 um, takes about 4 ns of the
+8.435 ns budget at the slow corner. Its hold at ``A_DIN`` at the fast corner
+is about 0.28 ns short before repair, which the flow's hold repair closes with
+about two delay cells a bit beside the pins. The 34 added registers raise the
+idle power by at most about 0.26 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - V1
+     - The north channel at the mouth of row N's east gap and over the west
+       end of ``u_record_ram2`` (x 2,023 to about 2,090 um), where loader 1
+       and engine 1's load pins stand, used 190 to 217 tracks of 218 to 234
+       in release 4.0. The change removes only the 11 or 12 write data nets
+       that cross it, and leaves loader 1's load bus (48), the scheduler's,
+       result and control nets of engine 1 (52 or 53), read data (14 or 15)
+       and about 70 local nets: 181 to 205 tracks, 6 to 12% free, with no
+       record bus wire in the channel.
+     - serious
+     - Partly fixed. The loaders' load bus registers stand beside the
+       engine's load pins and the gates that choose each word at the median of
+       the register and its two captures, so that each word runs along the
+       channel once (trial-5.0-5). The cut still keeps under a fifth of its
+       tracks free, since the host read path takes the words a second time;
+       it stays listed in ``signoff/pending``.
+     - the channel census on the first-pass guide of each release 5.0
+       layout (``runs/channels_5_0.rst``)
+   * - V2
+     - The central channel over the schedule table (x 1,160 to 1,600 um)
+       used 321 of 350 to 378 tracks in release 4.0. The change removes the
+       host bus to the loaders (59) but keeps the 32-bit bus to the host
+       bridge and adds the record bus (34) wherever ``u_record_ram3`` is fed
+       along the central channel: 328 tracks, 6 to 13% free.
+     - serious
+     - Partly fixed. The record words travel on the host bus's own data
+       wires, which the host bridge reads for register and table writes, and
+       the central channel is 114 um (from 100). The cut at the host bridge
+       still keeps under a fifth of its tracks free (trial-5.0-5).
+     - the channel census
+   * - V3
+     - The specification does not say where the router takes the record bus,
+       and the route decides five segments. Along each channel from the west
+       end, the north channel over ``u_record_ram0``, at the west gap's mouth
+       and from x 1,400 to 1,986 um, and the south channel over
+       ``u_record_ram4`` and ``u_record_ram6``, keep 2 to 18% free. With a
+       trunk in the central channel and drops across the rows on TopMetal1,
+       they keep 24 to 32%, and TopMetal1 over ``u_record_ram1`` and
+       ``u_record_ram5`` is then 80 to 92% used.
+     - serious
+     - Partly fixed. The record words share the host bus's data wires, so
+       no second bus runs along the channels, and the census of each trial
+       counts them where the router takes them. They are not routed ahead.
+       TopMetal1 over the SRAMs is not yet a census segment.
+     - the channel census with TopMetal1 over the SRAMs as segments
+   * - V4
+     - The 10.4 um gap in row M between ``u_record_ram5`` and the schedule
+       table carries 35 nets in release 4.0, three of the 13 edges over the
+       reserve among them, against the Floorplan chapter's statement that no
+       bus crosses row M. The change leaves 30 on 34 to 38 tracks.
+     - minor
+     - Partly fixed. The row's gaps are 36 um beside ``u_record_ram5`` and
+       18 um between the other macros, the rows N and S having given the west
+       end's 40 um. Some placements still overflow there (run trial-5.0-8 with
+       seed 2).
+     - the channel census, row gaps
+   * - V5
+     - Two of release 4.0's 13 edges over the reserve lie in the north strip,
+       at (907.2, 1,951.2) and (2,224.8, 1,965.6) um, each with usage 10 on
+       capacity 9, on channel, port, clock leaf and scan enable nets that the
+       change does not touch.
+     - minor
+     - Open. The channel census reports the strips, and the edges stay listed
+       until a layout clears them.
+     - the final global route's congestion report of each release 5.0 layout
+   * - V6
+     - No flow step puts the write data registers beside their data input
+       pins. In a trial placement of the change, 139 of the 512 lie more than
+       50 um from their pin and 26 outside their SRAM's channel, one 1,867 um
+       away.
+     - minor
+     - The placement stage places each write data register by query under
+       its ``A_DIN`` pin before global placement, as it places the retiming
+       registers, and releases it for legalizing.
+     - the placement log's farthest distance, and the trial layout of
+       ``runs/respin_5_0.rst``
+   * - V7
+     - The 34 added registers join the top's chains, so the chain lengths and
+       ``dft_scan_out`` in shift mode differ from release 4.0. The statement
+       that every port behaves as in release 4.0 holds in functional mode.
+     - minor
+     - The specification limits the statement to functional mode. The chains
+       are stitched by location after each placement in every release, and
+       the integration notes give each release's chain lengths.
+     - the scan shift simulation through every chain of the release layout
+   * - V8
+     - In both releases the record SRAMs' ``A_MEN`` and ``A_WEN`` come from
+       the loaders' scan flops without test gating, so a chain load writes
+       chain data into every record SRAM, while the integration notes say
+       only that a reset keeps the SRAMs' contents.
+     - minor (since release 1.0)
+     - The integration notes state that the records and the schedule table
+       are loaded again after the block's own scan test.
+     - review of the integration notes

@@ -380,6 +380,13 @@ Each engine chain holds 1,177 flops (1,178 for chain 3). A load of the
 longest chain takes 1,764 shifts, 35.3 us at 50 MHz. The two divider flops of
 ``mon_clk`` are the only registers off the chains.
 
+The record SRAMs' chip enable and write pins are driven by the loaders' scan
+flops without test gating, so a chain load writes chain data into the record
+SRAMs, and the capture edge can write too. The records and the schedule table
+must be loaded again after the block's own scan test. Release 5.0 adds 34
+registers to the top's chains, whose lengths are stitched anew with each
+layout and are given here for the release layout.
+
 Keep-outs and routing over the block
 ------------------------------------
 

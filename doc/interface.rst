@@ -392,7 +392,7 @@ Run settings can be written only while no run is active (``BUSY`` otherwise).
    * - 0x00
      - ``ID``
      - read
-     - 0x4C420300
+     - 0x4C420500
      - bits 31:16 block code 0x4C42, bits 15:8 base layout release, bits 7:0
        revision (see below)
    * - 0x01
@@ -498,9 +498,10 @@ edge t the edge at which the alarm sets it.
      - reset takes precedence: the bit is 0 after that edge and stays 0 until
        an alarm is captured during a new run
 
-``ID`` tells the releases apart. Release 3.0 reads 0x4C420300, release 2.1
+``ID`` tells the releases apart. Release 5.0 reads 0x4C420500, release 4.0
+0x4C420400, release 3.0 0x4C420300, release 2.1
 0x4C420201, release 2.0 0x4C420200, release 1.1 0x4C420002 and release 1.0 0x4C420001. From release 2.0, bits 15:8 give the
-base layout release (2, and 3 from release 3.0) and bits 7:0 the revision within it, which starts at
+base layout release (2, 3 from release 3.0, 4 from release 4.0 and 5 from release 5.0) and bits 7:0 the revision within it, which starts at
 0 and is raised by each later release that changes only the metal layers. Each
 revision bit is driven by its own pair of tie cells (a tie-high and a tie-low
 cell) that stand beside the host bridge's return data register, so that a
@@ -817,4 +818,8 @@ Where requests meet
        request low until the synchronized acknowledge has been low for 256
        consecutive cycles
    * - packets and the scheduler at one record SRAM
-     - cannot meet, because packets are refused during a run
+     - cannot meet, because packets are refused during a run. From release
+       5.0 a record word reaches its SRAM through that SRAM's own write data
+       register rather than through the loader, and is written at the same
+       edge as before, four edges after the word's issue on the host bus,
+       so no order changes

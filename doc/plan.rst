@@ -128,6 +128,59 @@ registered once more before the control starts the shift. The masks of
 interval i therefore stay in use until its window closes, during pattern 0 of
 interval i+1, and a second slot holds interval i+1's record meanwhile.
 
+Record SRAM access
+~~~~~~~~~~~~~~~~~~
+
+Each domain's loader stands in its channel next to its engine's load bus
+pins. It walks the entry's records and drives the address, read, write and
+chip enable pins of both of its domain's record SRAMs from one register each,
+with an enable register for each SRAM. Each SRAM's 64 capture registers stand
+beside its data output pins, and the loader takes the word of the SRAM it
+read through its load bus register to the engine, or returns it to the
+decoder as two 32-bit halves for a packet read.
+
+Write data does not pass through the loaders. Each record SRAM has a write
+data register beside its data input pins (``u_record_write0`` to
+``u_record_write7``), and the decoder sends each record word to all eight on
+the 32 data wires of the host bus, in two cycles. In the cycle after the
+word's issue, bus bit j carries word bit 2j, and in the next cycle word bit
+2j+1, so that each wire serves two neighbouring data pins of each SRAM, 12 um
+apart. The decoder's ``record_issue`` marks the issue, and each write data
+register times both parts with strobes of its own, so that synthesis cannot
+merge the load gates of the eight registers into one set for each part. The
+central units read the same wires for register and table writes, whose data
+follows a header and comes two cycles after a record word's issue at the
+earliest, so the odd part never meets it. A word issued in cycle t is written
+as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - edge
+     - event
+   * - t+1
+     - the decoder's bus registers hold the write (``bus_valid``) and the
+       word's even part; each write data register's even strobe is set
+   * - t+2
+     - the loader's host registers take the write; every write data register
+       takes the even bits, and the bus holds the odd part
+   * - t+3
+     - every write data register takes the odd bits and holds the whole
+       word; the loader's write and enable registers select the SRAM
+   * - t+4
+     - the SRAM writes the word, at the same edge as in release 4.0
+
+A record word takes two packet words, so words are issued at least two
+cycles apart and the next word's even part reaches the write data registers
+at edge t+4 at the earliest, after the SRAM has taken the word. The write
+data registers load only these parts, and their contents matter only at a
+write. The loaders' address and control registers, and with them every read
+and write of a record SRAM, keep release 4.0's timing, so each port of the
+block behaves as in release 4.0 in functional mode. In shift mode the chains
+differ, as they do between any two layouts, since they are stitched by
+location after each placement.
+
 Interval switch
 ~~~~~~~~~~~~~~~
 
@@ -573,7 +626,7 @@ Floorplan
 ---------
 
 The die is 2,820 um by 2,020 um (1.40 to 1). Its width is set by the SRAM
-rows, which span 2,434 um and leave about 370 um at the west end for the
+rows, which span 2,474 um and leave about 326 um at the west end for the
 packet decoder beside the west pins. Its height is the sum of the bands, from
 south to north:
 
@@ -600,16 +653,17 @@ south to north:
      - ``u_record_ram4``, ``u_record_ram6``, ``u_record_ram7``, pins south;
        the SRAM is 191.34 um high
    * - SRAM row M
-     - 212
+     - 198
      - ``u_record_ram5``, ``u_schedule_ram``, ``u_result_ram``,
-       ``u_record_ram3``, pins north, back to back with row S
+       ``u_record_ram3``, pins north, back to back with row S, 7 um above
+       its SRAMs
    * - central channel
-     - 100
+     - 114
      - scheduler, logger, registers, start check, capture registers of row M
    * - SRAM row N
      - 192
      - ``u_record_ram0``, ``u_record_ram1``, ``u_record_ram2``, pins north,
-       40 um between them
+       60 um between them
    * - north channel
      - 60
      - capture registers of row N, load pipeline for domains 0 and 1
@@ -623,11 +677,18 @@ south to north:
 
 The kit's SRAMs have every signal pin on one edge, so row S stands R0 with
 pins south and rows N and M stand MX with pins north, bit order running west
-to east. Row M holds 2,402 um of macros, so no bus crosses it. Domain 2's
+to east. Row M holds 2,402 um of macros, so no bus crosses it. Its gap beside domain
+2's SRAM is 36 um wide, since the central units' nets to the south engines go
+down through it, and the other two are 18 um. Domain 2's
 second SRAM stands at its west end and its bus runs west out of the row and
 south through the free west end; domain 1's second SRAM stands at its east
-end and its bus runs north through the 40 um gap between row N's center and
-east SRAMs.
+end and its bus runs north through the 60 um gap between row N's center and
+east SRAMs. Release 5.0 widened the gaps of rows N and S from 40 um and those
+of row M from 10.4 um, taking the 40 um from the west end, since the row gaps
+are the only upright ways across the spine below TopMetal1 and were full in
+release 4.0's global route (channel census, run channels-4.0). It also took
+14 um from row M, whose record SRAMs had 20.7 um of routing space below them,
+for the central channel.
 
 The channels carry the horizontal wiring between the SRAM rows and the
 engines, on Metal3 and Metal5, since the engines block every layer below
@@ -640,6 +701,97 @@ bits running west to loader 0. The top's global route must end with no gcell
 edge over the router's reserve once its repairs are routed, without routing
 every net again. The global route stage stops over release 1.0's 63 edges,
 and the floorplan measures judge the target on the final layout.
+
+Row M is not closed. Its gaps beside the tables and the pocket under the
+tables carry upright nets of the central units, 35 of them in the 10.4 um gap
+between ``u_record_ram5`` and the schedule table in release 4.0.
+
+Channel demand
+~~~~~~~~~~~~~~
+
+Every channel segment and row gap must keep at least 20% of its tracks free
+at the global route's first pass. A full gcell row of a channel holds 25 to
+27 horizontal tracks after the router's adjustments (Metal3 at 0.8 and Metal5
+at 0.95 of their tracks, less the TopMetal1 strap cuts), so the 60 um north
+and south channels hold 208 to 234 and the 114 um central channel about 400.
+A 40 um row gap holds 94 to 112 upright tracks on Metal2 and Metal4, a 10.4 um
+gap in row M 34 to 38, and TopMetal1 over an SRAM 183 to 205.
+
+The demand of release 5.0's record write data step was derived before its
+layout work from release 4.0's measured demand by kind (the channel census,
+run channels-4.0), less the loaders' write data and host data nets, plus the
+record words where they pass, taken from the decoder along the central
+channel and across the rows on TopMetal1 to the SRAMs of rows N and S
+(figures of review-5.0-tracks):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 14 16 16
+
+   * - segment, worst cut
+     - release 4.0
+     - release 5.0
+     - capacity
+     - free
+   * - north channel over ``u_record_ram0`` (x 886)
+     - 203
+     - 166
+     - 218 to 234
+     - 24 to 29%
+   * - north channel at row N's west gap (x 1,390)
+     - 210
+     - 165
+     - 218 to 234
+     - 24 to 29%
+   * - north channel at row N's east gap (x 2,038)
+     - 217
+     - 205
+     - 218 to 234
+     - 6 to 12%
+   * - central channel over the schedule table (x 1,260)
+     - 321
+     - 328
+     - 350 to 378
+     - 6 to 13%
+   * - south channel over ``u_record_ram6`` (x 1,901)
+     - 210
+     - 170
+     - 208 to 224
+     - 18 to 24%
+   * - row N's west gap
+     - 98
+     - 84
+     - 100 to 112
+     - 16 to 25%
+   * - row M's gap beside the schedule table
+     - 35
+     - 30
+     - 34 to 38
+     - 12 to 21%
+
+That step alone missed the target where the load bus and the host read path
+run along the channels to the engines' load pins, in the central channel west
+of the schedule table and in the row gaps. The layout work of release 5.0
+(runs named trial-5.0) added four measures, each for a cut that the census of
+a trial placement named:
+
+* the gates that choose each load bus word between the domain's two capture
+  registers stand at the median x of the word's load bus register and its two
+  captures, a capture in another channel counted at the register, and the
+  load bus registers beside the engine's load pins, so that each word runs
+  along the channel once;
+* the gaps of rows N and S are 60 um, and row M's gap beside domain 2's SRAM
+  36 um;
+* the central channel is 114 um;
+* the gaps between the engines of a pair hold no cells at the first
+  placement.
+
+With these the global route's first pass ended 3 to 80 edges over the
+reserve over five placements, and no channel keeps a fifth of its tracks free
+at its worst cut. The host read path, which takes each captured word a
+second time beside the load bus and runs west to the decoder, the mouth of
+row N's east gap at engine 1's load pins, the central channel at the host
+bridge and row M's gap beside domain 2's SRAM stay the tightest cuts.
 
 Engine outline
 ~~~~~~~~~~~~~~

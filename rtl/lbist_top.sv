@@ -77,7 +77,8 @@ module lbist_top (
   logic [3:0]       bus_command;
   logic [3:0]       bus_target;
   logic [8:0]       bus_address;
-  logic [63:0]      bus_data;
+  logic [31:0]      bus_data;
+  logic             record_issue;
   logic             central_return_valid;
   logic [31:0]      central_return_data;
   logic [3:0]       loader_return_valid;
@@ -100,6 +101,7 @@ module lbist_top (
     .bus_target          (bus_target),
     .bus_address         (bus_address),
     .bus_data            (bus_data),
+    .record_issue        (record_issue),
     .central_return_valid(central_return_valid),
     .central_return_data (central_return_data),
     .loader_return_valid (loader_return_valid),
@@ -400,7 +402,7 @@ module lbist_top (
   logic [3:0]       record_write;
   logic [3:0]       record_read;
   logic [3:0][8:0]  record_address;
-  logic [3:0][63:0] record_write_data;
+  logic [7:0][63:0] record_write_data;
   logic [7:0][63:0] record_read_data;
   logic [7:0][63:0] record_captured;
 
@@ -419,14 +421,12 @@ module lbist_top (
     .bus_command    (bus_command),
     .bus_target     (bus_target),
     .bus_address    (bus_address),
-    .bus_data       (bus_data),
     .return_valid   (loader_return_valid[0]),
     .return_data    (loader_return_data[0]),
     .ram_enable     (record_enable[1:0]),
     .ram_write      (record_write[0]),
     .ram_read       (record_read[0]),
     .ram_address    (record_address[0]),
-    .ram_write_data (record_write_data[0]),
     .first_captured (record_captured[0]),
     .second_captured(record_captured[1])
   );
@@ -446,14 +446,12 @@ module lbist_top (
     .bus_command    (bus_command),
     .bus_target     (bus_target),
     .bus_address    (bus_address),
-    .bus_data       (bus_data),
     .return_valid   (loader_return_valid[1]),
     .return_data    (loader_return_data[1]),
     .ram_enable     (record_enable[3:2]),
     .ram_write      (record_write[1]),
     .ram_read       (record_read[1]),
     .ram_address    (record_address[1]),
-    .ram_write_data (record_write_data[1]),
     .first_captured (record_captured[2]),
     .second_captured(record_captured[3])
   );
@@ -473,14 +471,12 @@ module lbist_top (
     .bus_command    (bus_command),
     .bus_target     (bus_target),
     .bus_address    (bus_address),
-    .bus_data       (bus_data),
     .return_valid   (loader_return_valid[2]),
     .return_data    (loader_return_data[2]),
     .ram_enable     (record_enable[5:4]),
     .ram_write      (record_write[2]),
     .ram_read       (record_read[2]),
     .ram_address    (record_address[2]),
-    .ram_write_data (record_write_data[2]),
     .first_captured (record_captured[4]),
     .second_captured(record_captured[5])
   );
@@ -500,19 +496,24 @@ module lbist_top (
     .bus_command    (bus_command),
     .bus_target     (bus_target),
     .bus_address    (bus_address),
-    .bus_data       (bus_data),
     .return_valid   (loader_return_valid[3]),
     .return_data    (loader_return_data[3]),
     .ram_enable     (record_enable[7:6]),
     .ram_write      (record_write[3]),
     .ram_read       (record_read[3]),
     .ram_address    (record_address[3]),
-    .ram_write_data (record_write_data[3]),
     .first_captured (record_captured[6]),
     .second_captured(record_captured[7])
   );
 
-  // record SRAMs, each with its capture register beside its data pins
+  // record SRAMs, each with its write data and capture registers beside its data pins
+  top_record_write u_record_write0 (
+    .clk       (clk),
+    .word_issue(record_issue),
+    .word_part (bus_data),
+    .write_data(record_write_data[0])
+  );
+
   record_ram u_record_ram0 (
     .clk       (clk),
     .enable    (record_enable[0]),
@@ -531,13 +532,20 @@ module lbist_top (
     .captured (record_captured[0])
   );
 
+  top_record_write u_record_write1 (
+    .clk       (clk),
+    .word_issue(record_issue),
+    .word_part (bus_data),
+    .write_data(record_write_data[1])
+  );
+
   record_ram u_record_ram1 (
     .clk       (clk),
     .enable    (record_enable[1]),
     .write     (record_write[0]),
     .read      (record_read[0]),
     .address   (record_address[0]),
-    .write_data(record_write_data[0]),
+    .write_data(record_write_data[1]),
     .read_data (record_read_data[1])
   );
 
@@ -549,13 +557,20 @@ module lbist_top (
     .captured (record_captured[1])
   );
 
+  top_record_write u_record_write2 (
+    .clk       (clk),
+    .word_issue(record_issue),
+    .word_part (bus_data),
+    .write_data(record_write_data[2])
+  );
+
   record_ram u_record_ram2 (
     .clk       (clk),
     .enable    (record_enable[2]),
     .write     (record_write[1]),
     .read      (record_read[1]),
     .address   (record_address[1]),
-    .write_data(record_write_data[1]),
+    .write_data(record_write_data[2]),
     .read_data (record_read_data[2])
   );
 
@@ -567,13 +582,20 @@ module lbist_top (
     .captured (record_captured[2])
   );
 
+  top_record_write u_record_write3 (
+    .clk       (clk),
+    .word_issue(record_issue),
+    .word_part (bus_data),
+    .write_data(record_write_data[3])
+  );
+
   record_ram u_record_ram3 (
     .clk       (clk),
     .enable    (record_enable[3]),
     .write     (record_write[1]),
     .read      (record_read[1]),
     .address   (record_address[1]),
-    .write_data(record_write_data[1]),
+    .write_data(record_write_data[3]),
     .read_data (record_read_data[3])
   );
 
@@ -585,13 +607,20 @@ module lbist_top (
     .captured (record_captured[3])
   );
 
+  top_record_write u_record_write4 (
+    .clk       (clk),
+    .word_issue(record_issue),
+    .word_part (bus_data),
+    .write_data(record_write_data[4])
+  );
+
   record_ram u_record_ram4 (
     .clk       (clk),
     .enable    (record_enable[4]),
     .write     (record_write[2]),
     .read      (record_read[2]),
     .address   (record_address[2]),
-    .write_data(record_write_data[2]),
+    .write_data(record_write_data[4]),
     .read_data (record_read_data[4])
   );
 
@@ -603,13 +632,20 @@ module lbist_top (
     .captured (record_captured[4])
   );
 
+  top_record_write u_record_write5 (
+    .clk       (clk),
+    .word_issue(record_issue),
+    .word_part (bus_data),
+    .write_data(record_write_data[5])
+  );
+
   record_ram u_record_ram5 (
     .clk       (clk),
     .enable    (record_enable[5]),
     .write     (record_write[2]),
     .read      (record_read[2]),
     .address   (record_address[2]),
-    .write_data(record_write_data[2]),
+    .write_data(record_write_data[5]),
     .read_data (record_read_data[5])
   );
 
@@ -621,13 +657,20 @@ module lbist_top (
     .captured (record_captured[5])
   );
 
+  top_record_write u_record_write6 (
+    .clk       (clk),
+    .word_issue(record_issue),
+    .word_part (bus_data),
+    .write_data(record_write_data[6])
+  );
+
   record_ram u_record_ram6 (
     .clk       (clk),
     .enable    (record_enable[6]),
     .write     (record_write[3]),
     .read      (record_read[3]),
     .address   (record_address[3]),
-    .write_data(record_write_data[3]),
+    .write_data(record_write_data[6]),
     .read_data (record_read_data[6])
   );
 
@@ -639,13 +682,20 @@ module lbist_top (
     .captured (record_captured[6])
   );
 
+  top_record_write u_record_write7 (
+    .clk       (clk),
+    .word_issue(record_issue),
+    .word_part (bus_data),
+    .write_data(record_write_data[7])
+  );
+
   record_ram u_record_ram7 (
     .clk       (clk),
     .enable    (record_enable[7]),
     .write     (record_write[3]),
     .read      (record_read[3]),
     .address   (record_address[3]),
-    .write_data(record_write_data[3]),
+    .write_data(record_write_data[7]),
     .read_data (record_read_data[7])
   );
 

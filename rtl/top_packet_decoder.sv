@@ -21,7 +21,8 @@ module top_packet_decoder
   output logic [3:0]       bus_command,
   output logic [3:0]       bus_target,
   output logic [8:0]       bus_address,
-  output logic [63:0]      bus_data,
+  output logic [31:0]      bus_data,
+  output logic             record_issue,
 
   // read data and START verdicts
   input  logic             central_return_valid,
@@ -234,7 +235,7 @@ module top_packet_decoder
   logic [1:0]  words_left_q;
   logic        bus_valid_q;
   logic [8:0]  bus_address_q;
-  logic [63:0] bus_data_q;
+  logic [31:0] bus_data_q;
 
   state_t      state_next;
   logic [3:0]  opcode_next;
@@ -535,9 +536,47 @@ module top_packet_decoder
     low_q           <= low_next;
     words_left_q    <= words_left_next;
     bus_address_q   <= state_q == STATE_HEADER ? head_address : address_q + index_q;
-    bus_data_q      <= {head_data, (state_q == STATE_MEM_DATA && record_access) ? low_q : head_data};
     response_last_q <= push_last;
     response_word_q <= push_word;
+  end
+
+  // A record word leaves on the bus data wires in two parts, its even bits in the cycle after its issue and its odd
+  // bits in the next, and the record SRAMs' write data registers take both. The wires are free for the odd part,
+  // since the next issue that carries data needs a header and a data word first.
+  logic [63:0] record_word;
+  logic [31:0] record_even_bits;
+  logic [31:0] record_odd_bits;
+
+  assign record_issue = issue && state_q == STATE_MEM_DATA && record_access;
+  assign record_word  = {head_data, low_q};
+
+  always_comb begin
+    for (int j = 0; j < 32; j++) begin
+      record_even_bits[j] = record_word[2 * j];
+      record_odd_bits[j]  = record_word[2 * j + 1];
+    end
+  end
+
+  logic        record_even_q;
+  logic [31:0] record_odd_hold_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      record_even_q <= 1'b0;
+    end else begin
+      record_even_q <= record_issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    record_odd_hold_q <= record_odd_bits;
+    if (record_even_q) begin
+      bus_data_q <= record_odd_hold_q;
+    end else if (record_issue) begin
+      bus_data_q <= record_even_bits;
+    end else begin
+      bus_data_q <= head_data;
+    end
   end
 
   // the opcode and target registers hold the packet's own while its bus transfer is under way

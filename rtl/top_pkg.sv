@@ -44,7 +44,7 @@ package top_pkg;
 
   // ID: block code, base layout release, then the revision that the metal layers set
   localparam logic [15:0] ID_BLOCK    = 16'h4C42;
-  localparam logic [7:0]  ID_RELEASE  = 8'h04;
+  localparam logic [7:0]  ID_RELEASE  = 8'h05;
   localparam logic [7:0]  ID_REVISION = 8'h00;
 
   // record layout: 24 records of 20 words in each record SRAM

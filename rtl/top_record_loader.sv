@@ -21,7 +21,6 @@ module top_record_loader
   input  logic [3:0]  bus_command,
   input  logic [3:0]  bus_target,
   input  logic [8:0]  bus_address,
-  input  logic [63:0] bus_data,
   output logic        return_valid,
   output logic [31:0] return_data,
 
@@ -30,7 +29,6 @@ module top_record_loader
   output logic        ram_write,
   output logic        ram_read,
   output logic [8:0]  ram_address,
-  output logic [63:0] ram_write_data,
   input  logic [63:0] first_captured,
   input  logic [63:0] second_captured
 );
@@ -42,7 +40,6 @@ module top_record_loader
   logic [3:0]  host_command_q;
   logic [3:0]  host_target_q;
   logic [8:0]  host_address_q;
-  logic [63:0] host_data_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -59,7 +56,6 @@ module top_record_loader
     host_command_q <= bus_command;
     host_target_q  <= bus_target;
     host_address_q <= bus_address;
-    host_data_q    <= bus_data;
   end
 
   // record r lies in SRAM 2d + r / 24 from entry 20 * (r mod 24) on
@@ -109,11 +105,10 @@ module top_record_loader
   assign host_read   = host_access && host_command_q == OP_READ_MEM;
   assign host_second = host_target_q[0];
 
-  // SRAM input registers, shared by both SRAMs but for the enables
+  // address and control registers, shared by both SRAMs but for the enables
   logic [1:0]  ram_enable_q;
   logic        ram_write_q;
   logic [8:0]  ram_address_q;
-  logic [63:0] ram_write_data_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -127,8 +122,7 @@ module top_record_loader
   end
 
   always_ff @(posedge clk) begin
-    ram_address_q    <= host_access ? host_address_q : address_q;
-    ram_write_data_q <= host_data_q;
+    ram_address_q <= host_access ? host_address_q : address_q;
   end
 
   // what each read was for, until its data lies in the capture register
@@ -205,6 +199,5 @@ module top_record_loader
   assign ram_write      = ram_write_q;
   assign ram_read       = !ram_write_q;
   assign ram_address    = ram_address_q;
-  assign ram_write_data = ram_write_data_q;
 
 endmodule

@@ -49,13 +49,18 @@ reset-four-state: $(SIM_CHECKS)/cells/sg13g2_stdcell.v $(SIM_TOP_RTL) $(SIM_ENGI
 test-reset-four-state: $(SIM_TOP_RTL)
 	$(RESET_FOUR_STATE) --cases tests/cases/reset_four_state --out $(SIM_CHECKS)/reset_cases
 
-# properties, checked in every run of the top testbench
+# record writes cut by a reset in each cycle, and record words back to back, beside the top testbench's runs
+RECORD_WRITE_CASES := back_to_back reset_in_word
+RECORD_WRITE_BENCH = --extra-files tb/vt_monitor_stimulus_pkg.sv tb/top_bench_pkg.sv tb/record_write_tb.sv \
+  --extra-runs $(addprefix +case=,$(RECORD_WRITE_CASES))
+
+# properties, checked in every run of the top testbench and of the record write cases
 PROPERTY_CHECKS ?= $(SIM_CHECKS)/properties
-PROPERTY_CHECKERS := 17
+PROPERTY_CHECKERS := 18
 PROPERTIES = python3 scripts/properties.py --simulator $(SIMULATE) --design design.json --rtl $(SIM_TOP_RTL) \
   --models $(SIM_SRAMS) $(call rtl_cells,tb) \
-  --bench-files tb/vt_monitor_model.sv tb/top_properties.sv tb/domain_clock_properties.sv \
-  --checkers $(PROPERTY_CHECKERS)
+  --bench-files tb/vt_monitor_model.sv tb/top_properties.sv tb/domain_clock_properties.sv tb/record_write_properties.sv \
+  --checkers $(PROPERTY_CHECKERS) --extra-top record_write_tb $(RECORD_WRITE_BENCH)
 
 .PHONY: properties test-properties
 properties: $(SIM_TOP_RTL)
@@ -84,3 +89,30 @@ domain-clocks: $(SIM_TOP_RTL) $(FREE_CLOCK_TOP)
 
 test-domain-clocks: $(SIM_TOP_RTL) $(FREE_CLOCK_TOP)
 	$(DOMAIN_CLOCKS) --cases tests/cases/domain_clocks --out $(PROPERTY_CHECKS)/domain_clock_cases
+
+# release comparison: the top testbench's runs beside release 4.0's RTL, every output compared at every edge
+RELEASE_RTL_COMMIT := 3df61a0
+RELEASE_RTL := $(SIM_CHECKS)/release_rtl/lbist_top_release_4_0.sv
+RELEASE_RTL_COMPARE = python3 scripts/properties.py --simulator $(SIMULATE) --design design.json --rtl $(SIM_TOP_RTL) \
+  --models $(SIM_SRAMS) $(call rtl_cells,tb) \
+  --bench-files tb/vt_monitor_model.sv $(RELEASE_RTL) tb/release_rtl_compare.sv \
+  --checkers 1 --bench-top lbist_top_release_tb --extra-top record_write_release_tb $(RECORD_WRITE_BENCH)
+
+# written at every call, so that a checkout without the release's commit fails here
+.PHONY: release-rtl
+release-rtl:
+	python3 scripts/release_rtl.py --commit $(RELEASE_RTL_COMMIT) --prefix release_4_0_ --out $(RELEASE_RTL)
+
+# a commit that the checkout lacks
+RELEASE_RTL_MISSING = python3 scripts/release_rtl.py --commit 0000000 --prefix release_4_0_ \
+  --out $(PROPERTY_CHECKS)/release_rtl_missing/lbist_top.sv
+RELEASE_RTL_MISSING_RESULT = $(PROPERTY_CHECKS)/release_rtl_missing/result.txt
+RELEASE_RTL_MISSING_FAULTS = tests/cases/release_rtl_compare/missing_commit.txt
+
+.PHONY: release-rtl-compare test-release-rtl-compare
+release-rtl-compare: $(SIM_TOP_RTL) release-rtl
+	$(RELEASE_RTL_COMPARE) --out $(PROPERTY_CHECKS)/release_rtl_compare
+
+test-release-rtl-compare: $(SIM_TOP_RTL) release-rtl
+	$(call expect_failure,$(RELEASE_RTL_MISSING),$(RELEASE_RTL_MISSING_RESULT),release-rtl,$(RELEASE_RTL_MISSING_FAULTS))
+	$(RELEASE_RTL_COMPARE) --cases tests/cases/release_rtl_compare --out $(PROPERTY_CHECKS)/release_rtl_cases

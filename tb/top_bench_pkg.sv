@@ -39,7 +39,7 @@ package top_bench_pkg;
   localparam logic [7:0] REG_MONITOR_STATUS = 8'h07;
   localparam logic [7:0] REG_CHAIN_LENGTH = 8'h10;
 
-  localparam logic [31:0] ID_VALUE = 32'h4C42_0400;
+  localparam logic [31:0] ID_VALUE = 32'h4C42_0500;
   localparam logic [3:0] TARGET_SCHEDULE = 4'd8;
   localparam logic [3:0] TARGET_LOG = 4'd9;
 
