@@ -484,7 +484,7 @@ def read_congestion(path):
     return edges
 
 
-def read_log(path):
+def read_log(path, first_pass=False):
     text = need_file(path, "log").read_text()
     log = {"tables": [], "pitches": {}, "closer_tracks": "GRT-9013" in text}
     for table in re.finditer(r"\[INFO GRT-0053\] Routing resources analysis:\n(.*?)\n-+\n(.*?)\n-+\n", text, re.S):
@@ -511,6 +511,12 @@ def read_log(path):
         if adjusted else None
     overflow = re.findall(r"GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks", text)
     log["overflow"] = (int(overflow[-1][0]), int(overflow[-1][1])) if overflow else None
+    # the first route's guides are judged against the stage's first overflow line, which counts layer by layer
+    if first_pass:
+        if len(overflow) < 2:
+            raise CensusError(f"log: {path} has no GRT-9010 line of a first route ahead of the last route")
+        log["overflow"] = (int(overflow[0][0]), int(overflow[0][1]))
+        log["route_edges"] = log["overflow"][0]
     if log["overflow"] is None and log["route_edges"]:
         raise CensusError(f"log: {path} states {log['route_edges']} edges over and has no GRT-9010 line")
     return log
@@ -1151,6 +1157,8 @@ def main():
     parser.add_argument("--free-share", type=float, help="fail where a piece's worst cut keeps less free")
     parser.add_argument("--no-overflow", action="store_true", help="fail where an edge is over the reserve")
     parser.add_argument("--json", help="where the figures are written")
+    parser.add_argument("--first-pass", action="store_true",
+                        help="the guides and report are the stage's first route, judged by its first overflow line")
     arguments = parser.parse_args()
 
     faults = []
@@ -1198,7 +1206,7 @@ def census(arguments, faults):
         adjustments = setup_adjustments(arguments.setup)
     else:
         raise CensusError("adjustments: give --adjustments or --setup")
-    log = read_log(arguments.log)
+    log = read_log(arguments.log, arguments.first_pass)
     report = read_congestion(arguments.congestion)
     layout = read_def(arguments.layout)
     grid = Grid(layout)

@@ -11,17 +11,17 @@ DIE = (2820.0, 2020.0)
 DIE_REACH = 0.01
 ASPECT = (1.38, 1.42)
 BANDS = [
-    ("south strip", 115.0), ("south engines", 485.0), ("south channel", 60.0), ("row S", 192.0), ("row M", 212.0),
-    ("central channel", 100.0), ("row N", 192.0), ("north channel", 60.0), ("north engines", 485.0),
+    ("south strip", 115.0), ("south engines", 485.0), ("south channel", 60.0), ("row S", 192.0), ("row M", 198.0),
+    ("central channel", 114.0), ("row N", 192.0), ("north channel", 60.0), ("north engines", 485.0),
     ("north strip", 115.0),
 ]
 BAND_REACH = 3.0
 STRIP_REACH = 5.0
 ENGINE_GAP = (39.0, 40.0)
-SRAM_SPAN = 2434.0
-SRAM_GAP = 40.0
+SRAM_SPAN = 2474.0
+SRAM_GAP = 60.0
 SPAN_REACH = 2.0
-WEST_FREE = 370.0
+WEST_FREE = 330.0
 MONITOR_REACH = 1.0
 MONITOR_KEEPOUT = 20.0
 CAPTURE_REACH = 50.0

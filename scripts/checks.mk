@@ -296,3 +296,5 @@ test-channel-census:
 	$(call expect_failure,$(call channel_case,free_share,--free-share 0.7),$(CHANNEL_CASES)/free_share.txt,channel-census,tests/cases/channel_census/expected_free_share.txt)
 	$(call expect_failure,$(call channel_case,unparsed_guide),$(CHANNEL_CASES)/unparsed_guide.txt,channel-census,tests/cases/channel_census/expected_unparsed_guide.txt)
 	$(call expect_failure,$(call channel_case,no_route_line),$(CHANNEL_CASES)/no_route_line.txt,channel-census,tests/cases/channel_census/expected_no_route_line.txt)
+	$(call channel_case,first_pass,--first-pass) | tail -1
+	$(call expect_failure,$(call channel_case,good,--first-pass),$(CHANNEL_CASES)/first_pass_alone.txt,channel-census,tests/cases/channel_census/expected_first_pass_alone.txt)

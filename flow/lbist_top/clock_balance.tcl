@@ -39,6 +39,7 @@ proc route_globally {args} {
 proc tree_cell_pins {cell} {
   set master [[[ord::get_db_block] findInst $cell] getMaster]
   if {[string match sg13g2_slgcp_* [$master getName]]} { return {CLK GCLK} }
+  if {[string match sg13g2_inv_* [$master getName]]} { return {A Y} }
   return {A X}
 }
 

@@ -154,14 +154,27 @@ proc load_count {net} {
 }
 
 estimate_parasitics -placement
+# Each tree net with its driver's arrival and the places where a new load can join it: its driver, and above the
+# leaves also the buffers that it drives, since the SRAM's own leaf buffer can tap the net's wire beside one of them.
 set drivers {}
 foreach tree_net [lrange [tree_nets $net] 1 end] {
+  set leaf [is_leaf $tree_net]
+  set places {}
+  set time ""
   foreach iterm [$tree_net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    lassign [$iterm getAvgXY] found x y
-    lappend drivers [list $tree_net $x $y [get_property [get_pins [$iterm getName /]] arrival_max_rise] \
-      [is_leaf $tree_net]]
+    if {[$iterm isOutputSignal]} {
+      # A net behind an odd number of inverters falls on the clock's rising edge: its fall times the SRAM, and the
+      # SRAM's own leaf on it is an inverter.
+      set rise [get_property [get_pins [$iterm getName /]] arrival_max_rise]
+      set fall [get_property [get_pins [$iterm getName /]] arrival_max_fall]
+      set inverted [expr {$rise > $fall}]
+      set time [expr {$inverted ? $fall : $rise}]
+    } elseif {$leaf || [[[$iterm getInst] getMaster] isSequential]} {
+      continue
+    }
+    lappend places [lrange [$iterm getAvgXY] 1 2]
   }
+  if {$time ne ""} { lappend drivers [list $tree_net $places $time $leaf $inverted] }
 }
 set sram_leaves 0
 foreach iterm $sram_clocks {
@@ -173,32 +186,42 @@ foreach iterm $sram_clocks {
   }
   set capture_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   lassign [$iterm getAvgXY] found x y
-  # a leaf if one qualifies, else the nearest qualifying net above the leaves
+  # A leaf with room to spare if one qualifies, else the nearest qualifying net above the leaves, within the reach and
+  # then within twice the reach, since the SRAM's own leaf buffer stands at its pin; last, a leaf that the SRAM fills.
+  # With some placements no net above the leaves near the schedule table qualified (tree-4.0-9, trial-5.0-1).
   set near {}
-  foreach wanted {1 0} {
+  foreach {wanted reach room} [list 1 $sram_clock_reach 1 0 $sram_clock_reach 0 0 [expr {2 * $sram_clock_reach}] 0 \
+      1 $sram_clock_reach 0] {
     set best {}
     foreach driver $drivers {
-      lassign $driver tree_net driver_x driver_y time leaf
-      if {$leaf != $wanted} continue
+      lassign $driver tree_net places time leaf inverted
+      if {$leaf && $inverted} continue
       set lead [expr {$capture_mean - $time}]
-      set distance [ord::dbu_to_microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
-      if {$distance <= $sram_clock_reach} {
-        lappend near [format "%s (%.0f um, lead %.3f ns, %d loads)" [$tree_net getName] $distance $lead [load_count $tree_net]]
+      set distance [ord::dbu_to_microns [tcl::mathfunc::min {*}[lmap place $places {
+        lassign $place place_x place_y
+        expr {abs($place_x - $x) + abs($place_y - $y)}
+      }]]]
+      if {$distance <= 2 * $sram_clock_reach && $room} {
+        lappend near [list $distance [format "%s (%.0f um, lead %.3f ns, %d loads)" [$tree_net getName] $distance $lead \
+          [load_count $tree_net]]]
       }
+      if {$leaf != $wanted} continue
       # A leaf keeps room for one more load, which a spare flop near it may count on. Above the leaves the SRAM's own
       # leaf buffer takes about a leaf's delay off its lead.
       set window [expr {$leaf ? 0.0 : $sram_leaf_delay}]
+      # a spare flop taken off this net for the tree build comes back to it, so its place counts as a load
+      set held [llength [lsearch -all -exact -index 1 $::spare_built(CLK) [$tree_net getName]]]
       if {$lead < $sram_clock_lead_min + $window || $lead > $sram_clock_lead_max + $window
-          || [load_count $tree_net] >= $max_fanout - $leaf} continue
-      if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $tree_net $lead] }
+          || [load_count $tree_net] + $held >= $max_fanout - $room} continue
+      if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $tree_net $lead $inverted] }
     }
-    if {$best ne "" && [lindex $best 0] <= $sram_clock_reach} break
+    if {$best ne "" && [lindex $best 0] <= $reach} break
   }
-  if {$best eq "" || [lindex $best 0] > $sram_clock_reach} {
-    error "cts: no tree net within $sram_clock_reach um of $sram leads its capture registers as its clock may;\
-      nearby: [join [lrange [lsort $near] 0 11] {; }]"
+  if {$best eq "" || [lindex $best 0] > $reach} {
+    error "cts: no tree net within $reach um of $sram leads its capture registers as its clock may;\
+      nearby: [join [lmap item [lrange [lsort -real -index 0 $near] 0 15] { lindex $item 1 }] {; }]"
   }
-  lassign $best distance tree_net lead
+  lassign $best distance tree_net lead inverted
   if {$wanted} {
     $iterm connect $tree_net
     puts [format "cts: %s/A_CLK on %s, %.0f um from its driver, %.3f ns ahead of its %d capture registers" $sram \
@@ -209,15 +232,16 @@ foreach iterm $sram_clocks {
   # Above the leaves, the SRAM gets a leaf of its own beside its pin, which keeps its pin's load off the registers
   # below that net and brings its lead back by about one leaf's delay.
   set name clock_sram_buffer_[incr sram_leaves]
-  set buffer [odb::dbInst_create $block [$db findMaster $sram_leaf_buffer] $name]
+  set master [expr {$inverted ? $sram_leaf_inverter : $sram_leaf_buffer}]
+  set buffer [odb::dbInst_create $block [$db findMaster $master] $name]
   set leaf_net [odb::dbNet_create $block clock_sram_leaf_$sram_leaves]
   $leaf_net setSigType CLOCK
   [$buffer findITerm A] connect $tree_net
-  [$buffer findITerm X] connect $leaf_net
+  [$buffer findITerm [expr {$inverted ? "Y" : "X"}]] connect $leaf_net
   $iterm connect $leaf_net
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  puts [format "cts: %s/A_CLK on a leaf of its own from %s, %.0f um from its driver, %.3f ns ahead of its %d\
+  puts [format "cts: %s/A_CLK on a leaf of its own from %s, %.0f um from the net, %.3f ns ahead of its %d\
     capture registers before the leaf's buffer" $sram [$tree_net getName] $distance $lead [llength $times]]
 }
 

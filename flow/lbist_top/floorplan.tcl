@@ -79,11 +79,13 @@ place_macro_at [find_macro $record_sram *u_record_ram2*] $row_east $y MX
 # row M faces the central channel: domain 2's second, schedule table, result log, domain 1's second
 set record_y [expr {$band_top(row_m) - $record_height}]
 set table_y [expr {$band_top(row_m) - $table_height}]
-set spare [expr {($row_east - $row_west - $record_width - 2 * $table_width) / 3.0}]
-set schedule_x [expr {$row_west + $record_width + $spare}]
+# The gap beside domain 2's SRAM takes half of the row's room, since the central units' nets to the south engines
+# go down through it; the other two gaps share the rest.
+set spare [expr {$row_east - $row_west - $record_width - 2 * $table_width}]
+set schedule_x [expr {$row_west + $record_width + $spare / 2}]
 place_macro_at [find_macro $record_sram *u_record_ram5*] $row_west $record_y MX
 place_macro_at [find_macro $table_sram *u_schedule_ram*] $schedule_x $table_y MX
-place_macro_at [find_macro $table_sram *u_result_ram*] [expr {$schedule_x + $table_width + $spare}] $table_y MX
+place_macro_at [find_macro $table_sram *u_result_ram*] [expr {$schedule_x + $table_width + $spare / 4}] $table_y MX
 place_macro_at [find_macro $record_sram *u_record_ram3*] $row_east $record_y MX
 
 # row S feeds the south engines: domain 2's first west, domain 3's pair centre and east, pins south

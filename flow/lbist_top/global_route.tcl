@@ -76,7 +76,9 @@ check_placement
 # default, so it is given more rounds.
 source $::env(FLOW_DIR)/common/clock_slew.tcl
 source $::env(FLOW_DIR)/lbist_top/clock_balance.tcl
-route_globally -congestion_report_file [stage_file 7_groute_congestion rpt] -verbose
+route_globally -congestion_report_file [stage_file 7_groute_first_congestion rpt] -verbose
+write_guides [stage_file 7_groute_first guide]
+write_def [stage_file 7_groute_first def]
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3

@@ -56,6 +56,36 @@ proc register_before {net} {
   return {}
 }
 
+# the gates of a flop's data input cone up to $depth levels, each read by that cone alone, and the flops at its inputs
+# other than those read by many loads
+proc fanin_cone {flop depth} {
+  set gates {}
+  set sources {}
+  set frontier [list [[$flop findITerm D] getNet]]
+  for {set level 0} {$level < $depth && [llength $frontier]} {incr level} {
+    set next {}
+    foreach net $frontier {
+      set driver {}
+      set readers 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr readers }
+      }
+      if {$driver eq ""} continue
+      if {[[$driver getMaster] getName] in $::flops} {
+        if {$readers <= 4} { lappend sources $driver }
+        continue
+      }
+      if {$readers != 1 || [[$driver getMaster] isBlock]} continue
+      lappend gates $driver
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend next [$input getNet] }
+      }
+    }
+    set frontier $next
+  }
+  return [list $gates $sources]
+}
+
 # Cells in up to $depth rows beside an edge, rows = 1 above it or -1 below it, each as near to its target x as the rows
 # allow within x0 to x1; targets are {x instance} pairs. Where the east end has no room left, the targets are drawn in
 # towards the west end by a growing share of a cell width and the rows are filled again. The cells stay fixed through
@@ -118,15 +148,25 @@ repair_tie_fanout sg13g2_tielo/L_LO
 set kept [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] u_registers.u_revision.*]
 if {[llength $kept] != 16} { error "place: the tie repair left [llength $kept] of the 16 revision tie cells" }
 
-# SRAM capture registers in the rows next to each SRAM's pin edge, under their data pins
+# SRAM capture registers in the rows next to each SRAM's pin edge, under their data pins, and beside them each record
+# SRAM's write data registers under its data input pins
 set fixed {}
 foreach sram [$block getInsts] {
   if {[[$sram getMaster] getName] ni [list $record_sram $table_sram]} continue
   set targets {}
+  set writes 0
   foreach iterm [$sram getITerms] {
-    if {![string match A_DOUT* [[$iterm getMTerm] getName]]} continue
-    set flop [register_after [$iterm getNet] 1]
-    if {$flop eq ""} { error "place: [$sram getName]/[[$iterm getMTerm] getName] reaches no capture register" }
+    set pin [[$iterm getMTerm] getName]
+    if {[string match A_DOUT* $pin]} {
+      set flop [register_after [$iterm getNet] 1]
+      if {$flop eq ""} { error "place: [$sram getName]/$pin reaches no capture register" }
+    } elseif {[string match A_DIN* $pin] && [[$sram getMaster] getName] eq $record_sram} {
+      set flop [register_before [$iterm getNet]]
+      if {$flop eq ""} { error "place: [$sram getName]/$pin has no write data register" }
+      incr writes
+    } else {
+      continue
+    }
     lappend targets [list [ord::dbu_to_microns [lindex [$iterm getAvgXY] 1]] $flop]
   }
   set box [$sram getBBox]
@@ -136,10 +176,63 @@ foreach sram [$block getInsts] {
     set farthest [place_in_rows $targets [ord::dbu_to_microns [$box yMin]] -1 8 $core_x0 $core_x1]
   }
   if {$farthest > $capture_reach} {
-    error [format "place: a capture register of %s lies %.1f um from its pin" [$sram getName] $farthest]
+    error [format "place: a capture or write data register of %s lies %.1f um from its pin" [$sram getName] $farthest]
   }
-  puts [format "place: %d capture registers of %s, the farthest %.1f um from its pin" [llength $targets] [$sram getName] $farthest]
+  puts [format "place: %d capture and %d write data registers of %s, the farthest %.1f um from its pin" \
+    [expr {[llength $targets] - $writes}] $writes [$sram getName] $farthest]
   lappend fixed {*}[lmap target $targets { lindex $target 1 }]
+}
+
+# each loader's load bus registers in the channel rows beside its engine's load pins, so that the bus leaves them
+# straight for the pins and only the captured words run along the channel to them
+foreach engine [$block getInsts] {
+  if {[[$engine getMaster] getName] ne "lbist_engine"} continue
+  set targets {}
+  foreach iterm [$engine getITerms] {
+    if {![regexp {^load_(data|index|valid)} [[$iterm getMTerm] getName]]} continue
+    set flop [register_before [$iterm getNet]]
+    if {$flop eq ""} { error "place: [$engine getName]/[[$iterm getMTerm] getName] has no load bus register" }
+    lappend targets [list [ord::dbu_to_microns [lindex [$iterm getAvgXY] 1]] $flop]
+  }
+  set box [$engine getBBox]
+  if {[$engine getOrient] eq "MX"} {
+    set farthest [place_in_rows $targets [ord::dbu_to_microns [$box yMax]] 1 8 $core_x0 $core_x1]
+  } else {
+    set farthest [place_in_rows $targets [ord::dbu_to_microns [$box yMin]] -1 8 $core_x0 $core_x1]
+  }
+  puts [format "place: %d load bus registers of %s, the farthest %.1f um from its pin" [llength $targets] \
+    [$engine getName] $farthest]
+  lappend fixed {*}[lmap target $targets { lindex $target 1 }]
+
+  # The gates that choose a load bus register's word between the two SRAMs' capture registers stand in the channel's
+  # middle rows at the median x of the register and the two captures, a capture off the engine's channel counted at
+  # the register. Each bit then runs along the channel once, where the placer left the gates near the far SRAM and
+  # sent most bits along it twice.
+  set inner [expr {[$engine getOrient] eq "MX" ? [$box yMax] : [$box yMin]}]
+  set gate_targets {}
+  foreach target $targets {
+    lassign $target register_x flop
+    set cone [fanin_cone $flop 3]
+    if {![llength [lindex $cone 0]]} continue
+    set xs [list $register_x]
+    foreach source [lindex $cone 1] {
+      lassign [$source getLocation] source_x source_y
+      if {abs($source_y - $inner) < [ord::microns_to_dbu $capture_channel_reach]} {
+        lappend xs [ord::dbu_to_microns $source_x]
+      } else {
+        lappend xs $register_x
+      }
+    }
+    if {[llength $xs] != 3} continue
+    set gate_x [lindex [lsort -real $xs] 1]
+    foreach gate [lindex $cone 0] { lappend gate_targets [list $gate_x $gate] }
+  }
+  set rows [expr {[$engine getOrient] eq "MX" ? 1 : -1}]
+  set middle [expr {[ord::dbu_to_microns $inner] + $rows * 8 * $row_height}]
+  set farthest [place_in_rows $gate_targets $middle $rows 3 $core_x0 $core_x1]
+  puts [format "place: %d gates choosing the load words of %s, the farthest %.1f um from its place" \
+    [llength $gate_targets] [$engine getName] $farthest]
+  lappend fixed {*}[lmap target $gate_targets { lindex $target 1 }]
 }
 
 # retiming stations in the strip rows under their domain's pins, each synchronizer's second stage beside its first
@@ -204,7 +297,29 @@ foreach inst [$block getInsts] {
 }
 if {$gates != 4} { error "place: $gates domain clock gates, not 4" }
 
-global_placement -timing_driven -density $place_density
+# The gaps between the engines of a pair are kept free of cells for the first placement. The placer otherwise fills
+# them with the start check and the scheduler's entry logic (some 600 cells a gap), whose nets to the central channel
+# then take the row gaps and run along the engine channels. The spares, the tree and the repairs may still use them.
+set engines [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} \
+  [lmap inst [$block getInsts] { if {[[$inst getMaster] getName] eq "lbist_engine"} { set inst } else continue }]]
+set gap_blocks {}
+foreach engine $engines {
+  set box [$engine getBBox]
+  foreach other $engines {
+    set other_box [$other getBBox]
+    if {[$other_box yMin] != [$box yMin] || [$other_box xMin] <= [$box xMax]} continue
+    if {[$other_box xMin] - [$box xMax] > [ord::microns_to_dbu [expr {2 * $engine_gap}]]} continue
+    lappend gap_blocks [odb::dbBlockage_create $block [$box xMax] [$box yMin] [$other_box xMin] [$box yMax]]
+  }
+}
+if {[llength $gap_blocks] != 2} { error "place: [llength $gap_blocks] gaps between engines, not 2" }
+
+# trial placements draw other seeds through PLACE_SEED; the release flow keeps the placer's own
+set seed {}
+if {[info exists ::env(PLACE_SEED)]} { set seed [list -random_seed $::env(PLACE_SEED)] }
+global_placement -timing_driven -density $place_density {*}$seed
+
+foreach blockage $gap_blocks { odb::dbBlockage_destroy $blockage }
 
 # the registers placed by hand are free again for legalizing around the repairs
 foreach flop $fixed { $flop setPlacementStatus PLACED }

@@ -12,16 +12,16 @@ set bands {
   south_engines 485
   south_channel 60
   row_s 192
-  row_m 212
-  central_channel 100
+  row_m 198
+  central_channel 114
   row_n 192
   north_channel 60
   north_engines 485
   north_strip 115
 }
 set engine_gap 40.0
-set sram_row_span 2434.0
-set sram_gap 40.0
+set sram_row_span 2474.0
+set sram_gap 60.0
 
 # monitor at the south edge centre
 set monitor_keepout 20.0
@@ -58,6 +58,7 @@ set scan_enable_step 600.0
 # placement
 set place_density 0.62
 set capture_reach 50.0
+set capture_channel_reach 120.0
 
 # clock tree: a trunk from the west pin to the centre of the central channel, then a tree of at most 8 loads a net
 set trunk_buffer sg13g2_buf_16
@@ -90,6 +91,7 @@ set sram_clock_lead_max 0.25
 set sram_clock_reach 200.0
 # where no leaf qualifies, an SRAM gets a leaf buffer of its own, whose delay this is at the slow corner
 set sram_leaf_buffer sg13g2_buf_4
+set sram_leaf_inverter sg13g2_inv_4
 set sram_leaf_delay 0.15
 
 # The upper nets' slew is repaired above 0.18 ns only: each upsized cell moves its branch, and at 0.165 ns nine of

@@ -200,6 +200,12 @@ def write_case(folder, tech_lef, cell_lef, **faults):
         lines = (folder / "top.guide").read_text().splitlines()
         lines[2] = " ".join(lines[2].split()[:4])
         (folder / "top.guide").write_text("\n".join(lines) + "\n")
+    if faults.get("first_pass"):
+        text = (folder / "top.log").read_text()
+        first = "[INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.\n"
+        (folder / "top.log").write_text(text.replace(first, first + "[INFO GRT-9010] 0 gcell edges exceed the adjusted "
+                                                     "capacity by 0 tracks; all have free tracks.\n")
+                                        .replace("route: 1 gcell edges", "route: 0 gcell edges"))
     if faults.get("no_route_line"):
         text = (folder / "top.log").read_text()
         (folder / "top.log").write_text(text.replace("route: 1 gcell edges over the router's reserve (budget 63)\n", ""))
@@ -221,6 +227,7 @@ def main():
     write_case(out / "free_share", arguments.tech_lef, arguments.cell_lef)
     write_case(out / "unparsed_guide", arguments.tech_lef, arguments.cell_lef, bad_guide=True)
     write_case(out / "no_route_line", arguments.tech_lef, arguments.cell_lef, no_route_line=True)
+    write_case(out / "first_pass", arguments.tech_lef, arguments.cell_lef, first_pass=True)
 
 
 if __name__ == "__main__":
