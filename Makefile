@@ -296,6 +296,8 @@ signoff:
 	$(MAKE) release-rtl-compare || status=1; \
 	$(MAKE) test-release-rtl-compare || status=1; \
 	$(MAKE) power-census || status=1; \
+	$(MAKE) channel-census CHANNEL_STAGE=7_groute_first CHANNEL_LOG=$(TOP)/logs/7_groute.log \
+	  CHANNEL_FLAGS='--first-pass --free-share 0.2' CHANNEL_OUT=$(BUILD)/census/channels_first || status=1; \
 	exit $$status
 
 .PHONY: clean

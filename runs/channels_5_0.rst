@@ -339,4 +339,72 @@ fails on each.
 Release 5.0
 -----------
 
-The census of release 5.0's layout follows here.
+Release 5.0's trial layouts were counted with the census of the first
+route's guides and DEF, which the global route stage now writes
+(``--first-pass``, judged against the stage's first GRT-9010 line), and of the
+final route, as for release 4.0. The table gives each channel's and row
+gap's worst cut in release 4.0's final route (run channels-4.0) and in the
+flow's own placement of trial-5.0-8 (``runs/respin_5_0.rst``), whose census
+matched the router at every reported edge: used and available tracks summed
+over the layers of the cut's direction, and the share free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 20 30
+
+   * - segment
+     - release 4.0, final route
+     - trial-5.0-8, first route
+     - trial-5.0-8, final route
+     - leading units at the first route
+   * - north channel
+     - x 1,108.8: 212 / 219, 3%
+     - x 2,030.4: 223 / 223, 0%
+     - x 2,030.4: 221 / 223, 1%
+     - ``u_record_capture2`` 52, ``u_loader1`` 48, ``u_record_capture3`` 41
+   * - central channel
+     - x 1,267.2: 317 / 356, 11%
+     - x 1,108.8: 397 / 406, 2%
+     - x 1,108.8: 370 / 406, 9%
+     - ``u_host_bridge`` 91, ``u_packet_decoder`` 75, ``u_scheduler`` 51
+   * - south channel
+     - x 1,908.0: 207 / 208, 0%
+     - x 590.4: 184 / 212, 13%
+     - x 633.6: 171 / 208, 18%
+     - ``u_record_capture4`` 50, ``u_record_capture5`` 49, ``u_loader2`` 48
+   * - row N's west gap
+     - 105 / 114, 8%
+     - 142 / 192, 26%
+     - 116 / 192, 40%
+     - ``u_start_check`` 25, ``u_scheduler`` 25, ``u_packet_decoder`` 23
+   * - row N's east gap
+     - 90 / 109, 17%
+     - 153 / 186, 18%
+     - 148 / 186, 20%
+     - ``u_record_capture3`` 59, ``u_scheduler`` 38, ``u_packet_decoder`` 20
+   * - row M's gap beside ``u_record_ram5``
+     - 40 / 39, -3%
+     - 89 / 96, 7%
+     - 64 / 96, 33%
+     - ``u_registers`` 22, ``u_packet_decoder`` 21, ``u_scheduler`` 19
+   * - row M's other gaps
+     - 21 / 35, 40%; 29 / 40, 28%
+     - 26 / 66, 61%; 33 / 67, 51%
+     - 62%; 52%
+     - ``u_scheduler``, ``u_loader3``
+   * - row S's gaps
+     - 94 / 114, 18%; 60 / 109, 45%
+     - 108 / 192, 44%; 70 / 186, 62%
+     - 58%; 61%
+     - ``u_registers``, ``u_scheduler``
+
+The wider row gaps have room now, and the north and south channels lost the
+loaders' write data and the second run of each load word along them. At the
+first route 22 of the 227 pieces keep under a fifth of their tracks free,
+against 37 of 229 in release 4.0's final route. The tightest cuts are where
+release 5.0's trial-5.0-5 left them: the north channel at engine 1's load pins,
+where SRAM 2's and SRAM 3's words for both the load bus and the host read
+return meet SRAM 2's own capture registers and engine 1's control nets, and
+the central channel beside the host bridge, where the decoder's bus and
+returns, the registers' settings and the schedule table's captures pass.
+Neither target of release 5.0 is met at these cuts (``signoff/pending``).

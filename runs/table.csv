@@ -176,3 +176,14 @@ census-4.0,2026-12-27,lbist_top,power census,,,,,,,,"make power-census with the 
 drc-full-top-4.0,2026-12-27,lbist_top,signoff --only drc,,,,,0,,,"make drc-full DRC_LEVEL=lbist_top THREADS=4 on the GDS of release-signoff-4.0-2 (the release layout): 862 rules with the kit's extra decks, sign-off's drc check passes, 5,156 s; the extra decks' marker files empty, 774 NW.b1 entries of the wells deck all inside the kit's 512x64 SRAMs",
 ci-4.0-3,2026-12-27,all,ci,,,,,,,,"bash .ci/run with an empty HOME on a fresh clone of 628f291 (the census with its targets and new cases): every step passed, 1,493 s beside the extra DRC rules",
 ci-4.0-4,2026-12-27,all,ci,,,,,,,,"bash .ci/run with an empty HOME on a fresh clone of f269b9d (the release 4.0 run record and the revision tie sites' pending row): every step passed, 1,068 s",
+channels-4.0,2026-12-27,lbist_top,channel census,,,,13,,,,"make channel-census on release-signoff-4.0-2's global route (commit f8c6886), 17 s: PASS, matching the router at all 13 reported edges; 37 of 229 pieces under 20% free at their worst cut",
+engine-views-5.0,2026-12-27,lbist_engine,views,,,,,,,,"make views-engine THREADS=4 on a copy of release-signoff-4.0-2's engine build with the engine flow extracting as sign-off (commit 8b52c25), 32 s: SPEF equal to sign-off's but for the date, DEF a876c594 and GDS 0caf9cbb unchanged, insertion 0.015 ns longer at the slow corner",
+review-5.0-ports,2026-12-27,lbist_top,review,,,,,,,,"side-by-side simulation of release 4.0's and 5.0's decoder and loaders with SRAM models: 24 random runs, 2,014 resets, 563,842 SRAM writes, equal at every edge; a planted early odd part found at cycle 28",
+trial-5.0-1,2026-12-27,lbist_top,global route,0.991,,0.074,34,,,,"record write data registers on a 32-bit record bus with shared strobes, 4 threads: first route 28 edges over; synthesis merged the eight registers' load gates",trial-5.0-3
+trial-5.0-2,2026-12-27,lbist_top,global route,,,,132,,,,"trial-5.0-1 with the write data registers placed under their pins: 148 edges over at the first route, stage stopped",trial-5.0-3
+trial-5.0-3,2026-12-27,lbist_top,global route,1.139,,0.032,27,,,,"own strobes for each write data register, record words on the host bus's data wires, load bus registers beside the engines' load pins: first route 29 edges over",trial-5.0-5
+trial-5.0-4,2026-12-27,lbist_top,global route,1.138,,0.007,23,,,,"row gaps 60 um (N, S) and 24 um (M), engine gaps free at the first placement: first route 29",trial-5.0-5
+trial-5.0-5,2026-12-27,lbist_top,global route,1.146,,0.039,3,,,,"load word gates at the median of register and captures: first route 3 edges over; with the placer's seeds 2 to 5: 72 (stage stopped), 9, 44 and 11 after the repairs",trial-5.0-8
+trial-5.0-6,2026-12-27,lbist_top,global route,1.090,,0.039,9,,,,"one capture choice for load bus and host reads: first route 64 edges over; dropped",
+trial-5.0-7,2026-12-27,lbist_top,global route,,,,192,,,,"start check fenced into the central channel, row M 198 um, central channel 114 um, row M gap 36 um: first route 179 edges over, stage stopped; dropped",
+trial-5.0-8,2026-12-27,lbist_top,global route,1.101,,0.030,6,,,,"trial-5.0-7 without the fence (commit 0753874's flow): first route 8 edges over; seeds 2 to 5: 37, 5, 16 and 13 after the repairs; census 22 of 227 pieces under 20% free at the first route",

@@ -270,11 +270,12 @@ CHANNEL_ENGINE_LEF ?= $(CHANNEL_BUILD)/../lbist_engine/lbist_engine.lef
 CHANNEL_OUT ?= $(BUILD)/census/channels
 CHANNEL_FLAGS ?=
 CHANNEL_SETUP ?= flow/lbist_top/setup.tcl
+CHANNEL_LOG ?= $(CHANNEL_BUILD)/logs/$(CHANNEL_STAGE).log
 CHANNEL_TECH_LEF = $(KIT_DIR)/lef/sg13g2_tech.lef
 CHANNEL_LEFS = $(KIT_DIR)/lef/sg13g2_stdcell.lef $(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/lef/$(sram).lef) views/vt_monitor.lef
 CHANNEL_CENSUS = python3 scripts/channel_census.py --def $(CHANNEL_BUILD)/$(CHANNEL_STAGE).def \
   --guide $(CHANNEL_BUILD)/$(CHANNEL_STAGE).guide --congestion $(CHANNEL_BUILD)/$(CHANNEL_STAGE)_congestion.rpt \
-  --log $(CHANNEL_BUILD)/logs/$(CHANNEL_STAGE).log --tech-lef $(CHANNEL_TECH_LEF) \
+  --log $(CHANNEL_LOG) --tech-lef $(CHANNEL_TECH_LEF) \
   $(foreach lef,$(CHANNEL_LEFS) $(CHANNEL_ENGINE_LEF),--lef $(lef)) --setup $(CHANNEL_SETUP) $(CHANNEL_FLAGS)
 CHANNEL_CASES = $(OWN)/test-channel-census
 channel_case = python3 scripts/channel_census.py --def $(CHANNEL_CASES)/$(1)/top.def --guide $(CHANNEL_CASES)/$(1)/top.guide \

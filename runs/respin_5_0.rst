@@ -1,0 +1,196 @@
+Release 5.0 respin
+==================
+
+Release 5.0 is a new base layout of the top whose record SRAMs take their
+write data from registers beside their own pins (specification, Record SRAM
+access) and which reads ``ID`` 0x4C420500. The engine's RTL and layout are
+release 2.0's, with timing models from sign-off's extraction (run
+engine-views-5.0). The aim is a global route that ends within the router's
+reserve on every placement, with a fifth of each channel segment's tracks
+free at the first route (specification, Channel demand).
+
+Trial runs were built at four threads from synthesis to the end of the global
+route stage in side clones of the checkout, and are named ``trial-5.0-*``.
+Their figures are the stage's own: the edges over the reserve after the first
+route and after the repairs (GRT-9010, counted layer by layer), and the
+channel census of the first route's guides (``--first-pass``) with the share
+of tracks free at the worst cut of each channel.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 10 10 20
+
+   * - run
+     - change against the run before
+     - first route
+     - after repairs
+     - worst free share, north / central / south channel
+   * - release 4.0
+     - release-signoff-4.0-2's layout, census of the final route (channels-4.0)
+     -
+     - 15
+     - 3 / 11 / 0%
+   * - trial-5.0-1
+     - record write data registers fed by a 32-bit record bus with one pair of
+       strobes; SRAM clock leaves found where the tree stage stopped before
+     - 28
+     - 34
+     - 1 / 11 / 4%
+   * - trial-5.0-2
+     - write data registers placed under their data input pins
+     - 148
+     - 132 (stage stopped)
+     -
+   * - trial-5.0-3
+     - each write data register with strobes of its own, the record words on
+       the host bus's data wires; loaders' load bus registers placed beside
+       the engines' load pins
+     - 29
+     - 27
+     - 0 / 5 / 7%
+   * - trial-5.0-4
+     - row gaps of rows N and S 60 um (from 40), of row M about 24 um (from
+       10.4); engine gaps closed for the first placement
+     - 29
+     - 23
+     - -5 / 0 / 7%
+   * - trial-5.0-5
+     - the gates that choose each load bus word placed at the median of the
+       word's register and its two captures
+     - 3
+     - 3
+     - 1 / 0 / 4%
+   * - trial-5.0-6
+     - one choice between the captures for the load bus and host reads
+     - 64
+     - 9
+     - 3 / -1 / -1%
+   * - trial-5.0-7
+     - trial-5.0-5 with the start check fenced into the central channel east
+       of the schedule table, row M 198 um and the central channel 114 um,
+       row M's gap beside ``u_record_ram5`` 36 um
+     - 179
+     - 192 (stage stopped)
+     -
+   * - trial-5.0-8
+     - trial-5.0-7 without the fence
+     - 8
+     - 6
+     - 0 / 2 / 13%
+
+Diagnosis and fixes
+-------------------
+
+Trial-5.0-1 routed the record bus and its two strobes to the eight write
+data registers as planned, but synthesis merged the load gates of the eight
+registers, since they shared their strobes and data: the and of each strobe
+and data bit was made once and sent to all eight SRAMs, 64 nets across the
+die in place of 32. The census counted 40 to 47 of them at the mouth of row
+N's west gap. From trial-5.0-3 each register times the parts with strobes of
+its own, set from the decoder's ``record_issue``, and the parts travel on the
+host bus's own 32 data wires, which the central units read for register and
+table writes.
+
+Placing the write data registers under their pins (trial-5.0-2) while the
+load gates were still shared pulled the shared gates' nets along every
+channel, and the route ended 132 edges over. With strobes of their own the
+registers stand within 22 um of their pins.
+
+The SRAM clock pins found no tree net within reach in trial-5.0-1. The tree
+builder had built the free part above the leaves of inverters, whose nets
+rise on the clock's falling edge, and the search took their rise for the
+SRAM's lead (a lead of -4.3 ns), and the leaves within reach were full. The
+tree stage now takes an inverted net's fall, gives the SRAM's own leaf an
+inverter on such a net, measures a net above the leaves from its nearest
+buffer, and counts a spare flop's held place on a leaf as a load
+(``flow/lbist_top/cts.tcl``).
+
+Trial-5.0-3's census found the north channel at engine 1's load pins
+(x 2,030 um) with every track used: 106 nets of loader 1 cross there, most
+of them the gates choosing between SRAM 2's and SRAM 3's words, which the
+placer had put beside SRAM 2's captures, so that each bit ran along the
+channel twice. The same held at engine 0's load pins, where SRAM 1's words
+crossed SRAM 0's. Trial-5.0-5 places those gates by query at the median x of
+the load bus register and the two capture registers, a capture off the
+engine's channel counted at the register (``flow/lbist_top/place.tcl``). The
+first route then ended 3 edges over, against 29.
+
+Trial-5.0-4's row gaps took the census's row N and row M gap shares from -2
+and 0% to 27 and 10%. The engine gaps held the start check and the
+scheduler's entry logic (about 600 cells each) in release 4.0 and in
+trial-5.0-3; closed for the first placement, the start check moved into the
+north channel beside the gap instead.
+
+Trial-5.0-6 took the host read words from the gates that choose the load
+bus words, so that the host read path would not fetch the captured words a
+second time. Its first route ended 64 edges over, with 104 nets of loader 2
+at engine 2's load pins, and it was dropped.
+
+Trial-5.0-7's fence held the start check's 234 cells inside its region, but
+the placer kept every other cell out of it as well, and the route ended 192
+edges over, in the north channel at row N's east gap, in row M's gap beside
+``u_record_ram5`` and along the east end of row N. It was dropped. Row M's
+record SRAMs had 20.7 um of routing space below them, which trial-5.0-8 gave
+to the central channel, keeping 7 um above row S's SRAMs, and row M's gap
+beside domain 2's SRAM, through which the central units' nets go down to the
+south engines, takes half of the row's spare width.
+
+Placements
+----------
+
+The count of edges over the reserve swings with the global placement's
+seed. Trial-5.0-5's and trial-5.0-8's flows were run with the placer's seeds 1
+(the flow's) to 5 (``PLACE_SEED``), each from the same floorplan to the end
+of the global route stage, first route and after the repairs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - trial-5.0-5
+     - trial-5.0-8
+     - trial-5.0-8, pieces under 20% free at the first route
+   * - 1
+     - 3, 3
+     - 8, 6
+     - 22
+   * - 2
+     - 93, 72 (stage stopped)
+     - 80, 37
+     - 24
+   * - 3
+     - 10, 9
+     - 3, 5
+     - 22
+   * - 4
+     - 59, 44
+     - 19, 16
+     - 22
+   * - 5
+     - 17, 11
+     - 20, 13
+     - 26
+
+Trial-5.0-8 takes the flow's sum over the five placements from 139 edges to
+77 after the repairs, and its worst case from 72 to 37, against release
+4.0's 15 on its one placement. No placement ends within the reserve. With
+seed 2 and seed 4 the overflow lies in row M's gap beside ``u_record_ram5``
+and in the central channel beside it, with every seed at the mouth of row N's
+east gap. Setup slack at the end of the stage is 1.10 to 1.28 ns and hold
+slack 0.015 to 0.078 ns in trial-5.0-8's placements.
+
+What is left
+------------
+
+Trial-5.0-5's three edges over the reserve lie in the north channel at
+engine 0's load pins (x 662 um) and at the mouth of row N's east gap
+(x 2,023 and 2,059 um), and the other placements add row M's gap beside
+``u_record_ram5``. At those cuts the host read paths of loaders 0 and 1
+still take every SRAM's word twice, once for the load bus and once for the
+read return, and the return runs west to the decoder. The central channel's
+worst cut (x 1,109 um, every track used at the first route) carries the host
+bridge's, the decoder's and the registers' nets to the central units. No
+channel keeps a fifth of its tracks free at its worst cut.
