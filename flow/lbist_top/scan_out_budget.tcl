@@ -30,7 +30,9 @@ proc repair_scan_out_budgets {share port_delay} {
         $engine $bit [get_full_name $port] $engine_part $share [expr {$before - ($period - $share - $engine_part)}]]
     }
   }
-  repair_timing -setup -setup_margin 0.0
+  # The repair aims 0.05 ns over the share: aiming at zero, it once weighed area against the last picoseconds and
+  # stopped 0.001 ns short (record-signoff-5.0).
+  repair_timing -setup -setup_margin 0.05
   with_output_to_variable text {report_worst_slack -max -digits 3}
   if {![regexp {worst slack max ([-\d.]+)} $text all worst]} { error "scan out budget: no worst slack in: $text" }
   puts "scan out budget: worst slack $worst ns after the repair"
