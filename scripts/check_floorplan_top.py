@@ -395,8 +395,9 @@ class Checker:
                     None, None, row_n_bottom - row_m, None, north_engine[1] - row_n,
                     north_engine[3] - north_engine[1], y1 - north_engine[3]]
         stack = row_m - row_s
-        if abs(stack - 192.0 - 212.0) > BAND_REACH:
-            self.fault(f"bands: rows S and M span {stack:.2f} um, the floorplan gives 404")
+        planned_stack = dict(BANDS)["row S"] + dict(BANDS)["row M"]
+        if abs(stack - planned_stack) > BAND_REACH:
+            self.fault(f"bands: rows S and M span {stack:.2f} um, the floorplan gives {planned_stack:.0f}")
         if row_n - row_n_bottom > 192.0:
             self.fault("bands: row N is over 192 um high")
         shown = []
