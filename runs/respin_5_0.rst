@@ -80,6 +80,13 @@ Runs
      - 8
      - 6
      - 0 / 2 / 13%
+   * - trial-5.0-9
+     - trial-5.0-6's one choice of the captures, with each host read return
+       register and its gates placed at the median x of its two words and
+       the west end
+     - 135
+     - 41
+     -
 
 Diagnosis and fixes
 -------------------
@@ -138,6 +145,13 @@ to the central channel, keeping 7 um above row S's SRAMs, and row M's gap
 beside domain 2's SRAM, through which the central units' nets go down to the
 south engines, takes half of the row's spare width.
 
+Trial-5.0-9 took the host read return off the captures once more, now with
+the return registers placed by query. The mouth of row N's east gap cleared,
+but the return registers' 32 outputs of each loader then ran to the decoder
+through the central channel and row M's gap beside ``u_record_ram5``, where
+the route overflowed with the placer's seeds 1, 2 and 4 (41, 40 and 46 edges
+over after the repairs). It was dropped.
+
 Placements
 ----------
 
@@ -181,6 +195,78 @@ seed 2 and seed 4 the overflow lies in row M's gap beside ``u_record_ram5``
 and in the central channel beside it, with every seed at the mouth of row N's
 east gap. Setup slack at the end of the stage is 1.10 to 1.28 ns and hold
 slack 0.015 to 0.078 ns in trial-5.0-8's placements.
+
+Sign-off of the flow's layout
+-----------------------------
+
+Run record-signoff-5.0 (``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on
+a fresh clone of commit 3d82fd2) stopped in the top's ECO stage: its routed
+repair of the engines' scan outputs aimed at zero slack against the top's
+share of their shift budget, weighed area against the last picoseconds and
+stopped 0.001 ns short of it. The repair now aims 0.05 ns over the share
+(commit 2d7de8a), and run record-signoff-5.0-2 went on from that stage in the
+same clone, 3,626 s in all. It gave SIGNOFF PASS at both levels and wrote
+``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 4.0 (record-signoff-4.0)
+     - record-signoff-5.0-2
+   * - setup slack, slow corner
+     - 1.013 ns
+     - 1.092 ns
+   * - hold slack, fast corner
+     - 0.065 ns
+     - 0.052 ns
+   * - power_mw, workload
+     - 114.11
+     - 112.76
+   * - block idle, flat, typical (power census)
+     - 28.73 mW
+     - 28.06 mW
+   * - wire length
+     - 3.67 m
+     - 3.35 m
+   * - cell area of the top
+     - 784,111 um2
+     - 782,886 um2
+   * - IR drop
+     - 0.418%
+     - 0.417%
+   * - mutants killed, all and control
+     - 93.3%, 95.0%
+     - 93.3%, 95.0%
+   * - register clock spread, slow corner
+     - 0.193 ns (tree stage 0.211)
+     - 0.210 ns (tree stage 0.162)
+   * - edge against retiming registers
+     - at most 0.235 ns slow, 0.105 fast
+     - at most 0.178 ns slow, 0.101 fast
+   * - clock slew, top
+     - 0.184 ns
+     - 0.176 ns
+   * - global route over the reserve after the repairs
+     - 13
+     - 6
+
+The engine came out as release 2.0's (DEF a876c594, GDS 0caf9cbb); the top's
+DEF is 1e539ae2. Of the project's own checks, flat timing, the TopMetal2
+spacing, the clock slew, the partition budgets, the scan shift through every
+chain, the four-state reset, the properties, the domain clocks, the
+comparison with release 4.0's RTL and the power census passed. Three failed:
+
+* the floorplan measures, on the 6 edges over the reserve and on the
+  register clock spread, 0.210 ns against at most 0.20 ns, though within
+  0.05 ns of the tree stage's 0.162 ns;
+* the top's floorplan check, on a height of rows S and M typed in as release
+  4.0's 404 um, which now comes from the band list (commit 6096f5f) and
+  passes on this layout;
+* the channel census of the first route with a free share of 20%, on 23
+  pieces under it and on one edge at (1,987.2, 648.0) um in the south
+  channel, where the census's capacity is 3 tracks under the router's
+  usage, one more than its tolerance.
 
 What is left
 ------------
