@@ -200,11 +200,11 @@ Sign-off of the flow's layout
 -----------------------------
 
 Run record-signoff-5.0 (``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on
-a fresh clone of commit 3d82fd2) stopped in the top's ECO stage: its routed
+a fresh clone of commit 0753874) stopped in the top's ECO stage: its routed
 repair of the engines' scan outputs aimed at zero slack against the top's
 share of their shift budget, weighed area against the last picoseconds and
 stopped 0.001 ns short of it. The repair now aims 0.05 ns over the share
-(commit 2d7de8a), and run record-signoff-5.0-2 went on from that stage in the
+(commit 2d7de8a), and run record-signoff-5.0-2, at that commit, went on from that stage in the
 same clone, 3,626 s in all. It gave SIGNOFF PASS at both levels and wrote
 ``runs/signoff.csv``:
 

@@ -189,5 +189,5 @@ trial-5.0-7,2026-12-27,lbist_top,global route,,,,192,,,,"start check fenced into
 trial-5.0-8,2026-12-27,lbist_top,global route,1.101,,0.030,6,,,,"trial-5.0-7 without the fence (commit 0753874's flow): first route 8 edges over; seeds 2 to 5: 37, 5, 16 and 13 after the repairs; census 22 of 227 pieces under 20% free at the first route",
 trial-5.0-9,2026-12-27,lbist_top,global route,,,,41,,,,"trial-5.0-6's capture choice with the host read return registers placed by query: first route 135 edges over, seeds 2 and 4: 40 and 46 after the repairs, in row M's gap beside u_record_ram5; dropped",
 ci-5.0-1,2026-12-27,all,ci,,,,,,,,"bash .ci/run with an empty HOME on a fresh clone of 0753874 (release 5.0's RTL, checks and flow): every step passed, 1,173 s",
-record-signoff-5.0,2026-12-27,all,signoff,,,,,,,,"make signoff THREADS=8 SIGNOFF_FLAGS=--record on a fresh clone of 3d82fd2: the top's ECO stage stopped, its repair of the engines' scan outputs left one 0.001 ns short of the top's share",record-signoff-5.0-2
+record-signoff-5.0,2026-12-27,all,signoff,,,,,,,,"make signoff THREADS=8 SIGNOFF_FLAGS=--record on a fresh clone of 0753874: the top's ECO stage stopped, its repair of the engines' scan outputs left one 0.001 ns short of the top's share",record-signoff-5.0-2
 record-signoff-5.0-2,2026-12-27,all,signoff,1.092,0.000,0.052,6,0,38846,782886,"make signoff THREADS=8 SIGNOFF_FLAGS=--record in record-signoff-5.0's clone after commit 2d7de8a, 3,626 s: SIGNOFF PASS at both levels; power 112.76 mW; census idle 28.06 mW flat; own checks fail on the 6 edges, the spread 0.210 ns, the top floorplan check's typed row height (fixed in 6096f5f) and the channel census's 20% share",
