@@ -191,3 +191,4 @@ trial-5.0-9,2026-12-27,lbist_top,global route,,,,41,,,,"trial-5.0-6's capture ch
 ci-5.0-1,2026-12-27,all,ci,,,,,,,,"bash .ci/run with an empty HOME on a fresh clone of 0753874 (release 5.0's RTL, checks and flow): every step passed, 1,173 s",
 record-signoff-5.0,2026-12-27,all,signoff,,,,,,,,"make signoff THREADS=8 SIGNOFF_FLAGS=--record on a fresh clone of 0753874: the top's ECO stage stopped, its repair of the engines' scan outputs left one 0.001 ns short of the top's share",record-signoff-5.0-2
 record-signoff-5.0-2,2026-12-27,all,signoff,1.092,0.000,0.052,6,0,38846,782886,"make signoff THREADS=8 SIGNOFF_FLAGS=--record in record-signoff-5.0's clone after commit 2d7de8a, 3,626 s: SIGNOFF PASS at both levels; power 112.76 mW; census idle 28.06 mW flat; own checks fail on the 6 edges, the spread 0.210 ns, the top floorplan check's typed row height (fixed in 6096f5f) and the channel census's 20% share",
+ci-5.0-2,2026-12-27,all,ci,,,,,,,,"bash .ci/run with an empty HOME on a fresh clone of 1e85455 (release 5.0's records): every step passed, 1,624 s",
