@@ -268,6 +268,15 @@ comparison with release 4.0's RTL and the power census passed. Three failed:
   channel, where the census's capacity is 3 tracks under the router's
   usage, one more than its tolerance.
 
+The spread's ends lie in domain 2's corner (``own-checks/floorplan_measures``
+arrivals at the slow corner): the 147 registers after 3.04 ns are loader 2's
+load bus registers (59), the write data and capture registers of
+``u_record_ram4`` (54) and ``u_record_ram5`` (15), and 942 of the 1,045
+registers before 2.90 ns are domain 2's retiming station, whose gated part of
+the tree reaches them 0.2 ns earlier. The registers placed by query beside
+engine 2's load pins and under ``u_record_ram4``'s pins share leaves that the
+tree stage's evening out did not bring in.
+
 What is left
 ------------
 
