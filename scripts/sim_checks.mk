@@ -90,6 +90,22 @@ domain-clocks: $(SIM_TOP_RTL) $(FREE_CLOCK_TOP)
 test-domain-clocks: $(SIM_TOP_RTL) $(FREE_CLOCK_TOP)
 	$(DOMAIN_CLOCKS) --cases tests/cases/domain_clocks --out $(PROPERTY_CHECKS)/domain_clock_cases
 
+# a synchronized acknowledge high at the last edge of a reset, beside the copy of the top with free domain clocks
+ACKNOWLEDGE_RESET_CASES := acknowledge_at_reset_end acknowledge_at_power_up
+ACKNOWLEDGE_RESET = python3 scripts/properties.py --simulator $(SIMULATE) --design design.json --rtl $(SIM_TOP_RTL) \
+  --models $(SIM_SRAMS) $(call rtl_cells,tb) \
+  --bench-files tb/vt_monitor_model.sv tb/domain_clock_properties.sv $(FREE_CLOCK_TOP) tb/free_clock_compare.sv \
+  --checkers 5 --no-design-runs --extra-top acknowledge_reset_tb \
+  --extra-files tb/vt_monitor_stimulus_pkg.sv tb/top_bench_pkg.sv tb/top_domain.sv tb/acknowledge_reset_tb.sv \
+  --extra-runs $(addprefix +case=,$(ACKNOWLEDGE_RESET_CASES))
+
+.PHONY: acknowledge-reset test-acknowledge-reset
+acknowledge-reset: $(SIM_TOP_RTL) $(FREE_CLOCK_TOP)
+	$(ACKNOWLEDGE_RESET) --out $(PROPERTY_CHECKS)/acknowledge_reset
+
+test-acknowledge-reset: $(SIM_TOP_RTL) $(FREE_CLOCK_TOP)
+	$(ACKNOWLEDGE_RESET) --cases tests/cases/acknowledge_reset --out $(PROPERTY_CHECKS)/acknowledge_reset_cases
+
 # release comparison: the top testbench's runs beside release 4.0's RTL, every output compared at every edge
 RELEASE_RTL_COMMIT := 3df61a0
 RELEASE_RTL := $(SIM_CHECKS)/release_rtl/lbist_top_release_4_0.sv

@@ -54,6 +54,7 @@ module domain_clock_properties (
   logic             previous_busy;
   logic             previous_ack;
   logic             previous_ack_port;
+  logic             previous_reset;
   logic [535:0]     before_engine;
   logic [1026:0]    before_station;
 
@@ -73,6 +74,7 @@ module domain_clock_properties (
     previous_busy         = before_busy;
     previous_ack          = before_ack;
     previous_ack_port     = before_ack_port;
+    previous_reset        = before_reset;
     before_reset          = reset_port;
     before_scan           = scan_enable;
     before_enable         = gate_enable;
@@ -274,7 +276,8 @@ module domain_clock_properties (
       if (before_loader_start === 1'b1) last_start = e;
       if (before_abort === 1'b1) last_abort = e;
       if (previous_busy === 1'b1) last_busy = e;
-      if (previous_ack === 1'b1) last_ack = e;
+      // the register beside the gate takes no acknowledge at a reset edge, whose reload covers it
+      if (previous_ack === 1'b1 && previous_reset === 1'b1) last_ack = e;
     end
   endfunction
 
