@@ -272,7 +272,7 @@ ci: test-model
 	$(MAKE) properties
 	$(MAKE) domain-clocks
 	$(MAKE) test-level-spefs test-reset-four-state test-properties release-rtl-compare test-release-rtl-compare \
-	  test-domain-clocks test-power-census acknowledge-reset test-acknowledge-reset
+	  test-domain-clocks test-power-census decoder-reset test-decoder-reset acknowledge-reset test-acknowledge-reset
 	$(MAKE) ci-flow
 	$(MAKE) ci-top
 	@echo "ci: every step passed"
@@ -293,6 +293,7 @@ signoff:
 	$(MAKE) reset-four-state || status=1; \
 	$(MAKE) properties || status=1; \
 	$(MAKE) domain-clocks || status=1; \
+	$(MAKE) decoder-reset || status=1; \
 	$(MAKE) acknowledge-reset || status=1; \
 	$(MAKE) release-rtl-compare || status=1; \
 	$(MAKE) test-release-rtl-compare || status=1; \

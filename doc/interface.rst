@@ -372,8 +372,12 @@ Packet rules
   answers only after the schedule check (at most 300 cycles).
 * A ``READ_MEM`` of the result log during a run waits while the result logger
   writes, because the logger has priority at the result log.
-* The decoder takes at most one word a cycle and may hold ``cfg_ready`` low
-  while a response is being sent.
+* The decoder takes at most one word an edge, and only a word that it can act
+  on at once. ``cfg_ready`` is low while a ``READ_REG``, ``READ_MEM`` or
+  ``START`` waits for its answer, and while two or more response words,
+  counting those of the packets being decoded, wait behind the one on
+  ``rsp_data``. The word taken at the edge after such a header waits for that
+  answer.
 
 Registers
 ---------

@@ -406,7 +406,7 @@ The period is 8.695 ns at the slow corner, with 0.26 ns of setup uncertainty,
      - engine register, about 100 um, retiming register, port with 4.4 ns
        outside
    * - packets
-     - input register and skid buffer at the west edge, 3.5 ns outside
+     - input register and head word register at the west edge, 3.5 ns outside
 
 Engine port budgets
 ~~~~~~~~~~~~~~~~~~~
@@ -1264,7 +1264,7 @@ registered at the west edge and sent to the units through one more register
 stage, and each engine registers it again at its edge, so every register has
 seen reset by the fourth edge after the port falls. A reset:
 
-* clears the decoder, its skid buffers and the response path, so that
+* clears the decoder, its word registers and the response path, so that
   ``cfg_ready`` and ``rsp_valid`` are low; a packet cut by the reset is
   dropped and answered with ``DROPPED``;
 * clears the scheduler, the loaders, the logger and the registers (to the

@@ -51,46 +51,42 @@ module top_packet_decoder
   logic taken;
   assign taken = port_valid_q && ready_seen_q;
 
-  // skid buffer, shifting so that the head word comes straight from a register
-  logic [3:0][32:0] skid_q;
-  logic [2:0]       skid_count_q;
+  // head word, which holds one word while the decoder waits
+  logic [32:0] head_q;
+  logic        head_valid_q;
 
   logic        head_valid;
   logic        head_last;
   logic [31:0] head_data;
   logic        pop;
 
-  assign head_valid = skid_count_q != 3'd0;
-  assign head_last  = skid_q[0][32];
-  assign head_data  = skid_q[0][31:0];
-
-  // cfg_ready stays high only while the buffer can take this word, the next and the one after
-  logic [3:0] skid_demand;
-  assign skid_demand = {1'b0, skid_count_q} + {3'd0, taken} + {3'd0, cfg_ready_q} - {3'd0, pop};
+  assign head_valid = head_valid_q;
+  assign head_last  = head_q[32];
+  assign head_data  = head_q[31:0];
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
-      if (pop) begin
-        if (taken && skid_count_q == 3'(i + 1)) begin
-          skid_q[i] <= {port_last_q, port_data_q};
-        end else if (i < 3) begin
-          skid_q[i] <= skid_q[i + 1];
-        end
-      end else if (taken && skid_count_q == 3'(i)) begin
-        skid_q[i] <= {port_last_q, port_data_q};
-      end
+    if (taken) begin
+      head_q <= {port_last_q, port_data_q};
     end
   end
 
+  // packet framing at the port, the word after a packet's last one being a header
+  logic header_next_q;
+  logic hold;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cfg_ready_q  <= 1'b0;
-      ready_seen_q <= 1'b0;
-      skid_count_q <= 3'd0;
+      cfg_ready_q   <= 1'b0;
+      ready_seen_q  <= 1'b0;
+      head_valid_q  <= 1'b0;
+      header_next_q <= 1'b0;
     end else begin
-      cfg_ready_q  <= skid_demand <= 4'd3;
+      cfg_ready_q  <= !hold;
       ready_seen_q <= cfg_ready_q;
-      skid_count_q <= skid_count_q + {2'd0, taken} - {2'd0, pop};
+      head_valid_q <= taken || (head_valid_q && !pop);
+      if (taken) begin
+        header_next_q <= port_last_q;
+      end
     end
   end
 
@@ -504,6 +500,30 @@ module top_packet_decoder
       end
     endcase
   end
+
+  // A word is admitted only when the decoder will act on it at once, since a word left waiting would be lost at a
+  // reset. The one exception is the word taken at the edge after a header that waits for its answer, which the
+  // decoder sees only a cycle later. A header needs room for two answer words once the words ahead of it have
+  // pushed theirs: the one decoded now, the one in the port register if it is a last word, and one unseen.
+  logic       header_possible;
+  logic       port_header_waits;
+  logic       answer_waits;
+  logic [1:0] answers_due;
+
+  assign header_possible   = cfg_ready_q || (taken ? port_last_q : header_next_q);
+  assign port_header_waits = taken && header_next_q
+                          && (port_data_q[31:28] == OP_READ_REG
+                           || port_data_q[31:28] == OP_READ_MEM
+                           || port_data_q[31:28] == OP_START);
+  assign answer_waits      = state_next == STATE_REG_READ
+                          || state_next == STATE_MEM_ISSUE
+                          || state_next == STATE_MEM_WAIT
+                          || state_next == STATE_START_WAIT;
+  assign answers_due       = {1'b0, push} + {1'b0, taken && port_last_q} + {1'b0, cfg_ready_q};
+  assign hold              = port_header_waits
+                          || answer_waits
+                          || (head_valid && !pop)
+                          || (header_possible && {1'b0, response_room} < 4'd2 + {2'd0, answers_due});
 
   // after a reset the first stretch up to cfg_last is dropped and answered with DROPPED
   always_ff @(posedge clk) begin

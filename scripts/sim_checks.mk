@@ -56,10 +56,11 @@ RECORD_WRITE_BENCH = --extra-files tb/vt_monitor_stimulus_pkg.sv tb/top_bench_pk
 
 # properties, checked in every run of the top testbench and of the record write cases
 PROPERTY_CHECKS ?= $(SIM_CHECKS)/properties
-PROPERTY_CHECKERS := 18
+PROPERTY_CHECKERS := 19
 PROPERTIES = python3 scripts/properties.py --simulator $(SIMULATE) --design design.json --rtl $(SIM_TOP_RTL) \
   --models $(SIM_SRAMS) $(call rtl_cells,tb) \
   --bench-files tb/vt_monitor_model.sv tb/top_properties.sv tb/domain_clock_properties.sv tb/record_write_properties.sv \
+  tb/decoder_properties.sv \
   --checkers $(PROPERTY_CHECKERS) --extra-top record_write_tb $(RECORD_WRITE_BENCH)
 
 .PHONY: properties test-properties
@@ -89,6 +90,23 @@ domain-clocks: $(SIM_TOP_RTL) $(FREE_CLOCK_TOP)
 
 test-domain-clocks: $(SIM_TOP_RTL) $(FREE_CLOCK_TOP)
 	$(DOMAIN_CLOCKS) --cases tests/cases/domain_clocks --out $(PROPERTY_CHECKS)/domain_clock_cases
+
+# words taken behind a waiting answer or a START check, each trial ended by a reset and a read-back
+DECODER_RESET_CASES := schedule_behind_read record_behind_read short_behind_read behind_start behind_full_queue \
+  header_behind_read
+DECODER_RESET = python3 scripts/properties.py --simulator $(SIMULATE) --design design.json --rtl $(SIM_TOP_RTL) \
+  --models $(SIM_SRAMS) $(call rtl_cells,tb) \
+  --bench-files tb/vt_monitor_model.sv tb/top_properties.sv tb/domain_clock_properties.sv tb/record_write_properties.sv \
+  tb/decoder_properties.sv --checkers $(PROPERTY_CHECKERS) --no-design-runs --extra-top decoder_reset_tb \
+  --extra-files tb/vt_monitor_stimulus_pkg.sv tb/top_bench_pkg.sv tb/decoder_reset_tb.sv \
+  --extra-runs $(addprefix +case=,$(DECODER_RESET_CASES))
+
+.PHONY: decoder-reset test-decoder-reset
+decoder-reset: $(SIM_TOP_RTL)
+	$(DECODER_RESET) --out $(PROPERTY_CHECKS)/decoder_reset
+
+test-decoder-reset: $(SIM_TOP_RTL)
+	$(DECODER_RESET) --cases tests/cases/decoder_reset --out $(PROPERTY_CHECKS)/decoder_reset_cases
 
 # a synchronized acknowledge high at the last edge of a reset, beside the copy of the top with free domain clocks
 ACKNOWLEDGE_RESET_CASES := acknowledge_at_reset_end acknowledge_at_power_up

@@ -65,10 +65,17 @@ module release_rtl_compare (
   logic         release_dom3_capture_req;
   logic [15:0]  release_dft_scan_out;
 
+  // This release takes a word only when it can act on it, where release 4.0 may take it earlier and keep it
+  // waiting. Release 4.0 is offered a word only at the edges at which this release takes it, so both act on the
+  // same words, and its cfg_ready must be high wherever this release's is.
+  logic release_cfg_valid;
+
+  assign release_cfg_valid = cfg_valid && cfg_ready;
+
   release_4_0_lbist_top u_release (
     .clk             (clk),
     .rst_n           (rst_n),
-    .cfg_valid       (cfg_valid),
+    .cfg_valid       (release_cfg_valid),
     .cfg_last        (cfg_last),
     .cfg_data        (cfg_data),
     .cfg_ready       (release_cfg_ready),
@@ -167,6 +174,7 @@ module release_rtl_compare (
   longint      unknown_edges  = 0;
   longint      id_edges       = 0;
   longint      id_transfers   = 0;
+  longint      held_edges     = 0;
   bit          reset_seen     = 1'b0;
   int unsigned mismatches     = 0;
 
@@ -194,7 +202,9 @@ module release_rtl_compare (
   function automatic string differences();
     string names;
     names = "";
-    if (!same(cfg_ready, release_cfg_ready)) names = {names, pair("cfg_ready", cfg_ready, release_cfg_ready, 1)};
+    if (cfg_ready !== 1'b0 && !same(cfg_ready, release_cfg_ready)) begin
+      names = {names, pair("cfg_ready", cfg_ready, release_cfg_ready, 1)};
+    end
     if (!same(rsp_valid, release_rsp_valid)) names = {names, pair("rsp_valid", rsp_valid, release_rsp_valid, 1)};
     if (!same(rsp_last, release_rsp_last)) names = {names, pair("rsp_last", rsp_last, release_rsp_last, 1)};
     if (id_shown) begin
@@ -238,6 +248,9 @@ module release_rtl_compare (
         $error("property release_ports failed in %s at edge %0d:%s", where, edge_index, names);
       end
     end
+    if (cfg_ready === 1'b0 && release_cfg_ready === 1'b1) begin
+      held_edges++;
+    end
     if (reset_seen && release_unknown()) begin
       unknown_edges++;
     end
@@ -257,6 +270,7 @@ module release_rtl_compare (
 
   final begin
     $display("properties: %m: %0d edges compared with release 4.0, %0d with differences, ", compared, mismatches,
+             "%0d edges with cfg_ready low where release 4.0's is high, ", held_edges,
              "%0d ID words taken and %0d edges with one on rsp_data, ", id_transfers, id_edges,
              "%0d edges after a reset with unknown outputs", unknown_edges);
   end
