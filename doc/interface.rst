@@ -100,8 +100,9 @@ because a sender must know in the same cycle whether its word was taken. The
 reset passes two register stages before it reaches the units, so from the
 third edge after ``rst_n`` falls until the logic behind a port has left reset,
 ``cfg_ready`` and ``rsp_valid`` are low and ``dom<d>_scan_en`` and
-``dom<d>_capture_req`` are low. Words taken in the two cycles before belong to
-the stretch that is dropped after the reset. ``dom<d>_chan_out`` carries no meaning while ``dom<d>_scan_en`` is low.
+``dom<d>_capture_req`` are low. Words taken from the second edge before
+``rst_n`` falls until ``cfg_ready`` is low belong to the stretch that is
+dropped after the reset. ``dom<d>_chan_out`` carries no meaning while ``dom<d>_scan_en`` is low.
 
 Domain ports
 ------------
@@ -195,7 +196,7 @@ the packet's last word has been taken. The header is:
      -
    * - 8:0
      - address
-     - memory entry address, or register address in bits 7:0
+     - memory entry address, or register address in bits 7:0, bit 8 ignored
 
 .. list-table::
    :header-rows: 1
@@ -233,7 +234,9 @@ the packet's last word has been taken. The header is:
    * - 0x6
      - ``STOP``
      - 1
-     - ends a run at once
+     - aborts every running entry when it takes effect. The run ends at the
+       edge after its last word is written to the result log, at most 11
+       edges later, and until then counts as active
 
 Opcodes 0x7 to 0xF are not defined. Memories are numbered:
 
@@ -325,8 +328,8 @@ with ``rsp_last`` on its last word.
      - the packet ended before or after the length its header gives
    * - 0x08
      - ``DROPPED``
-     - the words up to this ``cfg_last`` were dropped after a reset or a
-       framing loss, and nothing was done
+     - the words up to this ``cfg_last`` were dropped after a reset, and
+       nothing was done
    * - 0x10
      - ``BAD_COUNT``
      - ``START``: the schedule count is 0 or above 128
@@ -346,15 +349,17 @@ Packet rules
 
 * The decoder checks a packet in this order and reports the first fault:
   opcode, target, address, refusal (``READ_ONLY``, ``BUSY``), value, length.
-  A packet with a fault other than its length changes nothing.
+  A packet with a fault other than its length changes nothing. ``BUSY`` is
+  judged when the header is decoded.
 * A ``WRITE_MEM`` writes each entry as soon as its last word arrives. If the
   packet ends early, the entries already complete stay written, and the
   response is ``BAD_LENGTH`` with their number as argument. A refused
   ``WRITE_MEM`` has its data words taken and dropped up to its ``cfg_last``.
 * A packet that has not ended after its last expected word is too long. The
   decoder drops words up to and including the next ``cfg_last`` and then
-  answers ``BAD_LENGTH``. A packet whose ``cfg_last`` comes on or before its
-  last expected word is never followed by dropping.
+  answers ``BAD_LENGTH``. A too-long ``START`` or ``STOP`` does nothing. A
+  packet whose ``cfg_last`` comes on or before its last expected word is never
+  followed by dropping.
 * After a reset the decoder drops words up to and including the next
   ``cfg_last`` and answers that stretch with ``DROPPED``, because it cannot
   tell a new packet from the rest of one cut by the reset. The host resends a
@@ -408,7 +413,7 @@ Run settings can be written only while no run is active (``BUSY`` otherwise).
        engine of domain d busy, bits 11:8 domain d aborted by the acknowledge
        timeout in this run, bit 12 failing result in this run (see below),
        bit 13 alarm seen in this run (see below, from release 2.1), bits 23:16
-       schedule entries finished in this run
+       schedule entries ended in this run, early ends included
    * - 0x02
      - ``BUDGET``
      - run setting
@@ -572,6 +577,9 @@ Entry e (0 to 127) takes schedule table words 2e and 2e+1.
      - patterns per interval
      - 1 to 65535
 
+The table stores each 32-bit word whole, and ``READ_MEM`` returns the bits
+outside the fields as written. ``START`` and the scheduler ignore them.
+
 The entry tests its domain with ``intervals`` seed intervals, using records
 ``first record`` onwards, each of ``patterns per interval`` patterns of
 ``CHAIN_LENGTH<d>`` shifts.
@@ -677,7 +685,8 @@ once, 1 to 3).
    * - ``ctl_start``
      - in
      - 1
-     - one-cycle pulse, starts a test with the three settings below
+     - one-cycle pulse, starts a test with the three settings below, which
+       are taken with ``ctl_start``; later values are ignored
    * - ``ctl_chain_length``
      - in
      - 12
@@ -701,8 +710,8 @@ once, 1 to 3).
    * - ``ctl_busy``
      - out
      - 1
-     - high from the edge after ``ctl_start`` until the last result, or an
-       abort
+     - high from the edge after the one that takes ``ctl_start`` until the
+       last result, or an abort
    * - ``res_valid``
      - out
      - 1
@@ -731,8 +740,9 @@ once, 1 to 3).
 Between results, ``res_interval``, ``res_fail`` and ``res_done`` hold the
 values of the last result, and are zero after reset. ``chan_out`` changes only
 in the cycle after a shift, when the generator steps, when an interval's
-seeds are loaded during the capture handshake before its first shift, and up
-to three edges after ``rst_n`` falls; its value carries meaning only at a
+seeds are loaded during the capture handshake before its first shift, at the
+edge after an abort, when seeds that were due load, and up to three edges
+after ``rst_n`` falls; its value carries meaning only at a
 shift.
 
 Load bus
@@ -783,6 +793,10 @@ Where requests meet
      - the result is logged; a timeout is taken only while no result is due
    * - ``STOP`` and a last result in one cycle
      - the result is logged with ``last``, and the entry gets no stopped word
+   * - the stopped words of one ``STOP``
+     - logged in any order
+   * - ``STOP`` and the acknowledge timeout of one entry at one edge
+     - the entry gets the timeout word and sets its timeout bit
    * - a failing result word written at the edge at which ``STOP`` takes
        effect
      - the word is logged and counted, and ``STATUS`` bit 12 is set at that

@@ -36,7 +36,9 @@ one. A start takes the entry's domain, patterns and intervals and the
 domain's chain length to the engine with ``ctl_start``, and points the
 domain's record loader at the entry's first record. An entry's weight counts
 from its start until its engine's last result or its early end. The run ends
-when every entry has started and ended, or at ``STOP``.
+at the edge after its last word is written to the result log. A ``STOP`` that
+takes effect before that edge ends it as stopped (bit 2), and one at that edge
+or later finds no run active.
 
 Because no entry's weight may exceed the budget and the budget cannot change
 during a run, every entry fits once the running ones have ended, and the
@@ -184,12 +186,13 @@ location after each placement.
 Interval switch
 ~~~~~~~~~~~~~~~
 
-At a pattern boundary the engine waits only for the capture handshake. At an
-interval boundary it also loads the PRPGs, which takes one cycle. The switch
-costs extra idle cycles only when a record word is late. The load bus brings
-one word a cycle, four cycles after the request, and a record has 20 words,
-so at D = 2 an interval can last no less than 20 cycles in steady state. The
-figures are derived in chapter Derived sizes.
+At a pattern boundary the engine waits for the capture handshake, and at the
+entry's first boundary also for the first window's mask and signature words
+(one cycle at L = 1). At an interval boundary it also loads the PRPGs, which
+takes one cycle. The switch costs extra idle cycles only when a record word is
+late. The load bus brings one word a cycle, four cycles after the request, and
+a record has 20 words, so at D = 2 an interval can last no less than 20 cycles
+in steady state. The figures are derived in chapter Derived sizes.
 
 Capture handshake
 ~~~~~~~~~~~~~~~~~
@@ -216,13 +219,17 @@ loading goes on. The testbench figure ``alarm_halt_cycles`` is the number of
 Abort and acknowledge timeout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-For each domain the top counts the cycles in which the engine is busy and its
-capture request differs from the synchronized acknowledge. When the count
-reaches ``ACK_TIMEOUT`` the top aborts the engine with ``ctl_abort``, logs
-the entry's timeout word, frees its domain and weight, and sets the domain's
-timeout bit in ``STATUS``. A domain whose acknowledge never rises, or never
-falls, therefore ends its entry with a failure and the run goes on. ``STOP``
-aborts every running engine and logs a stopped word for each running entry.
+For each domain the top counts the consecutive cycles in which the engine is
+busy and its capture request differs from the synchronized acknowledge. When
+the count reaches ``ACK_TIMEOUT`` the top aborts the engine with
+``ctl_abort``, logs the entry's timeout word, frees its domain and weight, and
+sets the domain's timeout bit in ``STATUS``. With the acknowledge never
+rising, the request falls at the domain's port ``ACK_TIMEOUT`` + 6 edges after
+it rose there. A domain whose acknowledge never rises, or never falls,
+therefore ends its entry with a failure and the run goes on. ``STOP`` aborts
+every running engine and logs a stopped word for each running entry. A
+domain's capture request can still rise at its port up to four edges after
+``STOP`` takes effect, and its last shift comes at most four edges after it.
 
 An abort ends the engine's test at once: scan enable and request go low at
 the next edge, no further result is given, and ``ctl_busy`` falls. As after a
@@ -282,7 +289,10 @@ acknowledge, each registered beside the gate, is high. The test enable
      - the ``ctl_abort`` pulse reloads the count, so the engine's 256-cycle
        acknowledge wait ends with the gate open
    * - acknowledge high
-     - reloads the count, so the wait after it also ends with the gate open
+     - reloads the count through the register beside the gate, which the port
+       reset register clears, so the wait after it also ends with the gate
+       open. At the reset's last edge the reset's own reload covers an
+       acknowledge there
    * - scan shift
      - open through the test enable
 
@@ -368,8 +378,8 @@ and 1 costs 18 - a - b, so D = 1 misses the 4-cycle limit at every ordinary
 acknowledge. D = 3 gives the same switches as D = 2, since the load bus and
 not the buffer is the limit, and is not used.
 
-After the acknowledge wait, the first shift follows ``ctl_start`` at the
-engine's port by 14 cycles: four seed words at five cycles of load latency,
+After the acknowledge wait, the first shift leaves 14 edges after the edge
+that takes ``ctl_start``: four seed words at five cycles of load latency,
 the seed load and one cycle to set up.
 
 Timing budget
