@@ -164,6 +164,12 @@ proc route_changes {round} {
 
   set_routing_layers -signal $::signal_layers -clock $::signal_layers
   detailed_route -output_drc [stage_file 10_eco_drc rpt] -top_routing_layer TopMetal1 -verbose 1
+
+  # The incremental route can stop with shorts over an SRAM once its count no longer falls within the call. A
+  # further call goes on from those wires (313 shorts over u_record_ram4 after the first call in one layout).
+  for {set call 2} {$call <= 4 && [file size [stage_file 10_eco_drc rpt]] > 0} {incr call} {
+    detailed_route -output_drc [stage_file 10_eco_drc rpt] -top_routing_layer TopMetal1 -verbose 1
+  }
 }
 
 route_changes 1
@@ -185,6 +191,14 @@ for {set round 2} {$round <= 3} {incr round} {
   route_changes $round
 }
 set antennas [check_antennas -report_file [stage_file 10_eco_antenna rpt]]
+
+# rerouted long nets can break the antenna rule again: diodes where they do, and the router once more
+for {set round 1} {$round <= 3 && $antennas > 0} {incr round} {
+  puts "eco: $antennas antenna faults, diode round $round"
+  repair_antennas
+  detailed_route -output_drc [stage_file 10_eco_drc rpt] -top_routing_layer TopMetal1 -verbose 1
+  set antennas [check_antennas -report_file [stage_file 10_eco_antenna rpt]]
+}
 
 filler_placement $fill_cells
 global_connect
