@@ -7,9 +7,11 @@ set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
 
-# the tree's cells, fixed since the tree stage, may move again where a repair resizes them
+# the tree's cells, fixed since the tree stage, may move again where a repair resizes them; the retiming stations stay
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
+  if {[$inst getPlacementStatus] ne "FIRM" || [[$inst getMaster] isBlock]} continue
+  if {[string match u_retime* [$inst getName]] && [[$inst getMaster] isSequential]} continue
+  $inst setPlacementStatus PLACED
 }
 
 # the pins over a slew, capacitance or fanout limit at any corner, as report_check_types lists them

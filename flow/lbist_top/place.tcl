@@ -321,8 +321,21 @@ global_placement -timing_driven -density $place_density {*}$seed
 
 foreach blockage $gap_blocks { odb::dbBlockage_destroy $blockage }
 
-# the registers placed by hand are free again for legalizing around the repairs
-foreach flop $fixed { $flop setPlacementStatus PLACED }
+# The registers placed by hand are free again for legalizing around the repairs, but for the retiming registers near
+# the die's centre, which stay where they stand through every stage: the legalizations of the repair, tree and route
+# stages pushed four of domain 0's registers past the centre, into domain 1's half of the strip (flow-5.0-decoder-2).
+# Holding every station's registers instead took the global route from 6 to 87 edges over the reserve (trial-5.0-11).
+set held_stations 0
+foreach flop $fixed {
+  set box [$flop getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  if {[string match u_retime* [$flop getName]] && abs($x - $centre) < $station_hold_reach} {
+    incr held_stations
+    continue
+  }
+  $flop setPlacementStatus PLACED
+}
+puts "place: $held_stations retiming registers within $station_hold_reach um of the centre held in place"
 
 # chains follow the first placement
 source $::env(FLOW_DIR)/lbist_top/stitch.tcl

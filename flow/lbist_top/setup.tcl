@@ -20,6 +20,8 @@ set bands {
   north_strip 115
 }
 set engine_gap 40.0
+# retiming registers held in place through the later legalizations where they stand this near the die's centre line
+set station_hold_reach 60.0
 set sram_row_span 2474.0
 set sram_gap 60.0
 
