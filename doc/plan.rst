@@ -178,10 +178,12 @@ cycles apart and the next word's even part reaches the write data registers
 at edge t+4 at the earliest, after the SRAM has taken the word. The write
 data registers load only these parts, and their contents matter only at a
 write. The loaders' address and control registers, and with them every read
-and write of a record SRAM, keep release 4.0's timing, so each port of the
-block behaves as in release 4.0 in functional mode. In shift mode the chains
-differ, as they do between any two layouts, since they are stitched by
-location after each placement.
+and write of a record SRAM, keep release 4.0's timing. Given the same words at
+the same edges, each port of the block behaves as in release 4.0 in
+functional mode. The decoder takes a word only when it can act on it at once
+(interface reference, Packet rules), so ``cfg_ready`` can be low where release
+4.0's is high. In shift mode the chains differ, as they do between any two
+layouts, since they are stitched by location after each placement.
 
 Interval switch
 ~~~~~~~~~~~~~~~
