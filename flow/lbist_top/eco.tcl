@@ -74,8 +74,16 @@ repair_scan_out_budgets 8.0 6.0
 # Routing the new wires shifts the couplings of their neighbours, so the worst setup paths are given some room.
 repair_timing -setup -setup_margin 0.3
 
-# Hold is repaired only where it fails: padding every end to the flow's margin took some 1,300 buffers.
+# Hold is repaired only where it fails: padding every end to the flow's margin took some 1,300 buffers. The channel
+# inputs are timed against the mean clock arrival of the registers in view, which across both levels takes in the
+# engines' own registers and comes about 0.05 ns earlier at the fast corner than at the top alone: a channel input
+# repaired to zero here missed hold by 0.004 ns in flat timing (record-signoff-5.0-4). For the repair their registers'
+# clock pins take that margin as more hold uncertainty.
+set channel_input_clocks [get_pins -of_objects [get_cells u_retime*.chan_in_q*] -filter "name == CLK"]
+if {![llength $channel_input_clocks]} { error "eco: no channel input registers" }
+set_clock_uncertainty -hold [expr {0.05 + $channel_input_hold_margin}] $channel_input_clocks
 repair_timing -hold -hold_margin $eco_hold_margin
+unset_clock_uncertainty -hold $channel_input_clocks
 
 # The engine's model passes hold at its inputs with less than its partition budget leaves the top: the earliest data at
 # an input must come no sooner than the engine's registers are clocked. An input short of that by the margin gets a

@@ -131,6 +131,7 @@ set sram_hold_margin 0.1
 # each cell it resizes moves a whole branch.
 set eco_clock_slew 0.19
 set eco_hold_margin 0.0
+set channel_input_hold_margin 0.06
 set engine_input_hold_margin 0.03
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
 
