@@ -23,16 +23,16 @@ lbist_top,bench_below_shortest_switch_idle_cycles,6
 lbist_top,bench_cycles,7713
 lbist_top,bench_shortest_switch_idle_cycles,4
 lbist_top,bench_switch_idle_cycles,0
-lbist_top,cell_area_um2,783001
+lbist_top,cell_area_um2,785615
 lbist_top,core_area_um2,5.6323e+06
 lbist_top,die_area_um2,5.6964e+06
 lbist_top,excepted_endpoints,16
 lbist_top,exceptions,6
-lbist_top,hold_slack_ns,0.04521
+lbist_top,hold_slack_ns,0.051921
 lbist_top,max_delays_ns,2
 lbist_top,period_ns,8.695
-lbist_top,power_mw,112.748
-lbist_top,setup_slack_ns,1.07384
+lbist_top,power_mw,112.763
+lbist_top,setup_slack_ns,1.07069
 lbist_top,synth_cells,16844
 lbist_top,timed_endpoints,42084
-lbist_top,wire_length_um,3.38854e+06
+lbist_top,wire_length_um,3.3958e+06
