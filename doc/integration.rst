@@ -9,9 +9,9 @@ STUMPS channels at key-off. The behaviour at its ports is specified in the
 interface reference and its design in the specification. What the chip must
 provide around the block is given here.
 
-Figures name the run that made them (``runs/table.csv``). Release 3.0 is a
-new layout of the top from an RTL with release 2.1's change (Release 3.0
-below), and the picture is drawn from its release run. Release 2.0 is a
+Figures name the run that made them (``runs/table.csv``). Releases 3.0, 4.0
+and 5.0 are new layouts of the top (the sections of those names below), and
+the picture is drawn from release 5.0's release run. Release 2.0 is a
 new layout of both levels that keeps the outline, pins and supply pins of
 releases 1.0 and 1.1, and what it changes for the chip is given under
 Release 2.0 below. The figures in the other sections are those of release
@@ -25,7 +25,7 @@ alone (Release 2.1 below), and release 1.1 changed two registers in release
    :width: 600
 
 The picture of the routed top is drawn from the layout of run
-release-signoff-3.0-2, north up. The engines of domains 0 and 1 stand along the
+release-signoff-5.0, north up. The engines of domains 0 and 1 stand along the
 north edge and those of domains 2 and 3 along the south edge, the SRAM rows
 lie between them, and the monitor sits at the centre of the south edge.
 
@@ -415,6 +415,62 @@ TopMetal2. The only chip wires inside the outline are the TopMetal2 feeds to
 the ends of the straps and the ``VDDA`` line to its pin. No signal of the
 block runs on TopMetal2 (run clean-signoff-1, routing check), and the routing
 blockage keeps the block's own signals off the monitor.
+
+Release 5.0
+-----------
+
+Release 5.0 is a new base layout of the top. Each record SRAM takes its write
+data from a register beside its own pins (specification, Record SRAM access),
+and the packet decoder takes a configuration word only when it can act on it
+at once (interface reference, Packet rules). The engine is release 2.0's,
+rebuilt byte for byte. The outline, signal pins, supply pins, keep-outs, power
+grid, port budgets and both modes' constraints are those of release 4.0, so
+the sections above and Release 4.0 below hold with the figures below. The run
+record is ``runs/respin_5_0.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 42
+
+   * - item
+     - release 4.0
+     - release 5.0
+   * - ``ID`` (0x00)
+     - reads 0x4C420400
+     - reads 0x4C420500: base layout release 5, revision 0 on the tie pairs
+   * - ``cfg_ready``
+     - low only while the decoder's four-word buffer is nearly full
+     - also low while a ``READ_REG``, ``READ_MEM`` or ``START`` waits for its
+       answer, and while two or more response words wait behind the one on
+       ``rsp_data``; a host must keep taking response words
+   * - ``clk`` to the port registers, mean, slow corner
+     - 2.929 ns, port skew 0.112 ns
+     - 2.931 ns, port skew 0.058 ns
+   * - block idle, flat, typical corner
+     - 28.7 mW
+     - 28.0 mW; a domain whose clock is stopped draws at most 0.008 mW in
+       its engine, station and gated clock cells
+   * - block in the workload, flat, typical corner
+     - 58.0 mW
+     - 56.2 mW
+   * - sign-off's workload power, each engine at its own run's figure
+     - 114.11 mW
+     - 112.76 mW
+   * - ``VDD`` drop of the top
+     - 0.418%
+     - 0.419%
+   * - top scan chains
+     - longest 1,766 flops
+     - 34 more registers; longest 1,762 flops on the release layout
+   * - engine
+     - ``build/lbist_engine/9_final``
+     - the same engine, GDS and DEF; timing models from sign-off's
+       extraction
+
+The figures are those of run record-signoff-5.0-5, whose layout the release
+run rebuilt, and of its power census. A host must keep taking response words
+while it sends: with ``rsp_ready`` held low, ``cfg_ready`` falls once two
+response words wait behind the one on ``rsp_data``.
 
 Release 4.0
 -----------

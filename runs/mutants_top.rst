@@ -254,3 +254,20 @@ testbench. It catches 29 of 30 and 18 of 20, and its three survivors are
 those of the earlier draw with seed 2 (loader 3's read enable, engine 1's
 record count and engine 2's chain length setting), with the answers given
 above.
+
+Release 5.0
+-----------
+
+Release 5.0's draw with seed 1 (run release-signoff-5.0) catches 28 of 30 and
+19 of 20. Its survivors are release 4.0's three: domain 3's gate enable held
+open by its launch term (``rtl/top_domain_clock.sv``), the free flag of a
+seed slot in engine 3's record buffer, and ``launch_domain[3]`` as a load
+condition of the scheduler, each with the answer above. The decoder's
+admission logic is new, and the released testbench reaches a waiting answer
+too seldom to catch faults in it: the four planted faults of ``make
+test-decoder-reset`` (the old skid buffer, the port header not held, the held
+word not held, room for the decoded answer only) pass the released testbench
+and the properties' runs, and each fails the decoder's cases, whose
+``head_holds_one_word`` and ``word_decoded_at_once`` properties and
+read-backs after a reset see it. None of those expressions was drawn in this
+release's draw.

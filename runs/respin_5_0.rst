@@ -277,15 +277,105 @@ the tree reaches them 0.2 ns earlier. The registers placed by query beside
 engine 2's load pins and under ``u_record_ram4``'s pins share leaves that the
 tree stage's evening out did not bring in.
 
+The decoder's change
+--------------------
+
+The packet decoder now takes a word only when it can act on it at once
+(interface reference, Packet rules), and its four-word skid buffer became one
+head word register: synthesis gives 16,844 cells, 464 fewer than the release
+5.0 RTL before it. The top was laid out again with the flow as it stood
+(flow-5.0-decoder, ``make gds-top THREADS=8`` on c6d8a6d). Its first route and
+its repairs ended 6 edges over the reserve and the tree stage spread the
+registers over 0.156 ns, but the ECO stage stopped: its incremental route left
+313 shorts on Metal5 and TopMetal1 over ``u_record_ram4`` after one router
+call, with 5 antenna faults::
+
+  [WARNING DRT-9910] 313 violations are left after 4 rounds; this call does not close the route.
+
+The router reported that its count no longer fell within the call and that a
+further call goes on from the wires. The stage now calls it up to three more
+times while violations remain, and adds diodes and another route for antenna
+faults (798e02a); the second call closed the route (flow-5.0-decoder-2). Run
+record-signoff-5.0-3 signed off that layout at both levels, but the top's
+floorplan check failed::
+
+  FAIL strips: 4 registers of domain 0 lie outside the north strip's west half, such as u_retime0.capture_req_q$_SDFF_PP0_
+
+The station's east end is placed by query within 10 um of the die's centre,
+and the legalizations of the repair, tree and route stages moved
+``u_retime0.chan_in_q[506]`` from 1,375.2 um to 1,392.5, 1,395.8 and
+1,414.1 um. Holding all 4,108 station registers in place from the first
+placement took the global route to 87 edges over the reserve (trial-5.0-11);
+holding the 55 within 60 um of the centre (a667906) kept it at 6 and the check
+passed. A third attempt at free sites beside the revision tie cells
+(trial-5.0-10) gave all 16 cells their sites but ended the global route 29
+edges over and the ECO stage on two trunk inputs at 0.21 ns of slew, and was
+dropped.
+
+Run record-signoff-5.0-4 signed off the new layout, and flat timing across
+both levels then failed hold by 0.004 ns at ``u_retime1.chan_in_q[50]`` at
+the fast corner, where sign-off's top-level timing gave +0.045 ns. The
+channel inputs are timed against the mean clock arrival of the registers in
+view, and across both levels that mean takes in the engines' own registers:
+at the fast corner it lies 0.049 ns earlier than the top's reference
+register (1.150 ns against 1.199 ns). The ECO stage now repairs the channel
+inputs' hold with 0.06 ns more margin (d2ee05f), which took 1,290 hold
+buffers against 194 and 0.015 mW. Run record-signoff-5.0-5 recorded the
+figures of that layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - record-signoff-5.0-2
+     - record-signoff-5.0-5
+   * - setup slack, slow corner
+     - 1.092 ns
+     - 1.071 ns
+   * - hold slack, fast corner
+     - 0.052 ns
+     - 0.052 ns
+   * - power_mw, workload
+     - 112.76
+     - 112.76
+   * - register clock spread, slow corner
+     - 0.210 ns (tree stage 0.162)
+     - 0.176 ns (tree stage 0.142)
+   * - edge against retiming registers
+     - at most 0.178 ns slow, 0.101 fast
+     - at most 0.251 ns slow, 0.125 fast
+   * - clock slew, top
+     - 0.176 ns
+     - 0.180 ns
+   * - global route over the reserve after the repairs
+     - 6
+     - 6
+   * - flat timing
+     - pass
+     - pass
+
+The register clock spread meets its target again and leaves
+``signoff/pending``. The global route still ends 6 edges over the reserve on
+the flow's placement (7 after the first route). With the placer's seeds 2 to
+5 (four threads, to the end of the global route stage) it ends 6, 27, 37 and
+23 edges over after the repairs (8, 43, 75 and 40 after the first route),
+against 37, 5, 16 and 13 before the change. The channel census of the first
+route finds 20 pieces under a fifth free on the flow's placement (north
+channel 3%, central 7%, south 7% at their worst cuts), and 22, 20, 22 and 19
+with seeds 2 to 5.
+
 What is left
 ------------
 
-Trial-5.0-5's three edges over the reserve lie in the north channel at
-engine 0's load pins (x 662 um) and at the mouth of row N's east gap
-(x 2,023 and 2,059 um), and the other placements add row M's gap beside
-``u_record_ram5``. At those cuts the host read paths of loaders 0 and 1
-still take every SRAM's word twice, once for the load bus and once for the
-read return, and the return runs west to the decoder. The central channel's
-worst cut (x 1,109 um, every track used at the first route) carries the host
+Of the flow's six edges over the reserve, four lie at the mouth of row N's
+east gap (x 1,987 to 2,030 um), one in the north channel at x 1,188 um and one
+in the north strip over domain 1's station (x 1,706 um). Every other
+placement has edges at that gap's mouth too, and seeds 3 to 5 add the north
+channel at engine 0's load pins (x 777 to 907 um), the south channel beside
+``u_record_ram4`` (x 547 to 705 um) and the strips over the stations. At those cuts
+the host read paths of loaders 0 and 1 still take every SRAM's word twice,
+once for the load bus and once for the read return, and the return runs west
+to the decoder. The central channel's worst cut (x 1,109 um) carries the host
 bridge's, the decoder's and the registers' nets to the central units. No
-channel keeps a fifth of its tracks free at its worst cut.
+channel keeps a fifth of its tracks free at its worst cut. Both targets, and
+the revision tie cells' free sites, stand in ``signoff/pending``.
