@@ -63,9 +63,7 @@ reserve.
 Sign-off excerpts are in ``runs/signoff/lbist_engine.txt`` and
 ``runs/signoff/lbist_top.txt``. Release 4.0 against 5.0, with a cause for
 every row, is ``runs/release_5_0_figures.rst`` (``make release-compare
-RELEASE_NAMES="4.0 5.0" RELEASE_REFERENCE=runs/release_4_0_figures.json
-RELEASE_NOTES=runs/release_5_0_notes.json
-RELEASE_TABLE=runs/release_5_0_figures.rst RELEASE_RUN=release-signoff-5.0``).
+RELEASE_RUN=release-signoff-5.0`` in the release run's clone).
 Release 4.0's figures come from run rebuild-4.0, which rebuilt its release
 commit 3df61a0 to the same top DEF (5a134c60) and signed off both levels
 with the record check passing against release 4.0's own figures.

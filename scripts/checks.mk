@@ -196,11 +196,11 @@ release_inputs = --engine $(1)/signoff/lbist_engine --top $(1)/signoff/lbist_top
 RELEASE_CASE = $(OWN)/test-release-compare
 
 .PHONY: release-compare test-release-compare
-# release 3.0's figures against the build's, with a cause for each row
-RELEASE_NAMES ?= 3.0 4.0
-RELEASE_REFERENCE ?= runs/release_3_0_figures.json
-RELEASE_NOTES ?= runs/release_4_0_notes.json
-RELEASE_TABLE ?= runs/release_4_0_figures.rst
+# release 4.0's figures against the build's, with a cause for each row
+RELEASE_NAMES ?= 4.0 5.0
+RELEASE_REFERENCE ?= runs/release_4_0_figures.json
+RELEASE_NOTES ?= runs/release_5_0_notes.json
+RELEASE_TABLE ?= runs/release_5_0_figures.rst
 release-compare:
 	$(if $(RELEASE_RUN),,$(error release-compare: set RELEASE_RUN to the run that wrote the sign-off reports))
 	python3 scripts/release_compare.py table --releases $(RELEASE_NAMES) --reference $(RELEASE_REFERENCE) \
