@@ -798,9 +798,10 @@ a trial placement named:
 * the gaps between the engines of a pair hold no cells at the first
   placement.
 
-With these the global route's first pass ended 3 to 80 edges over the
-reserve over five placements, and no channel keeps a fifth of its tracks free
-at its worst cut. The host read path, which takes each captured word a
+With these the global route's first pass ends 7 to 75 edges over the
+reserve over five placements of the release flow (7 on the flow's own,
+``runs/respin_5_0.rst``), and no channel keeps a fifth of its tracks free at
+its worst cut. The host read path, which takes each captured word a
 second time beside the load bus and runs west to the decoder, the mouth of
 row N's east gap at engine 1's load pins, the central channel at the host
 bridge and row M's gap beside domain 2's SRAM stay the tightest cuts.
